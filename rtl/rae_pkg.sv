@@ -70,4 +70,19 @@ package rae_pkg;
   localparam logic [1:0] CPL_FENCE  = 2'd1;
   localparam logic [1:0] CPL_ERROR  = 2'd2;
 
+  // Engine sizes
+  localparam int BANKS           = 4;
+  localparam int ROW_W           = 8;
+  localparam int LINK_FIFO_DEPTH = 5;
+  localparam int CMD_ENTRY_W     = 178;
+
+  // Command queue entry: command fields, operand, CAS compare value
+  localparam int Q_OPERAND_LO = 50;
+  localparam int Q_COMPARE_LO = 114;
+
+  // Response descriptors inside the engine
+  localparam logic [1:0] RSP_PUT_ACK = 2'd0;
+  localparam logic [1:0] RSP_GET     = 2'd1;
+  localparam logic [1:0] RSP_ATOMIC  = 2'd2;
+
 endpackage

@@ -1,0 +1,180 @@
+=================================
+Zapatawren-RAE Integration Notes
+=================================
+
+----------------------------------------------------------------------------
+1 Design
+----------------------------------------------------------------------------
+
+rae_cluster is the remote-access cluster of one group of eight tiles, about 705 x
+280 um in ASAP7, with eight hardened rae_engine partitions around a spine. A chip
+places 32 copies. These notes give what the chip team needs to place, connect, power,
+clock and reset it. Functions and ports are specified in the Zapatawren-RAE
+Specification and the Zapatawren-RAE Interface Specification.
+
+----------------------------------------------------------------------------
+2 Hand-off views
+----------------------------------------------------------------------------
+
+The Makefile builds the views below from a clean checkout with the installed tools.
+
+=========  ==================================  =========================================================
+View       Levels                              Contents
+=========  ==================================  =========================================================
+GDS        rae_cluster, rae_engine             final layout, the cluster with the engine merged in
+LEF        rae_cluster, rae_engine             abstract with pins, obstructions and power pins
+Liberty    rae_cluster, rae_engine             one file per corner (SS, TT, FF), each written in a
+                                               session of its own
+netlist    rae_cluster, rae_engine             final Verilog netlists after ECO
+SPEF       rae_cluster, rae_engine             parasitics per corner from the final layout
+SDC        rae_cluster, rae_engine             one file per mode (func, shift) with the budgets of the
+                                               Zapatawren-RAE Specification, section 11
+=========  ==================================  =========================================================
+
+The Liberty views are written from an SDC without the clock port's driving cell, which
+would otherwise be counted into every arc. Timing that rests on the engine abstract or
+on the SRAMs' typical-only views is an estimate. The flat timing run across both levels
+is the reference.
+
+----------------------------------------------------------------------------
+3 Engine abstract and placements
+----------------------------------------------------------------------------
+
+One engine netlist, layout and abstract serve all eight placements. Its outline is
+170 x 108 um, 400 rows, so that rows, rails and tracks map onto themselves under MX.
+Its pins are on M5, with core_* on the north edge and link_*, cfg_*, scan_*, clk and
+rst_n centred on the south edge. MX keeps the x position of every pin.
+
+The placements are listed below. Positions are the lower-left corners of the placed
+outlines in the cluster's frame and are corrected at RTL freeze with the outline.
+
+====================  ======  =======  ============  ===========
+Instance              Row     Column   Origin (um)   Orientation
+====================  ======  =======  ============  ===========
+g_engine[0].u_engine  north   0        (5, 167)      R0
+g_engine[1].u_engine  north   1        (180, 167)    R0
+g_engine[2].u_engine  north   2        (355, 167)    R0
+g_engine[3].u_engine  north   3        (530, 167)    R0
+g_engine[4].u_engine  south   0        (5, 5)        MX
+g_engine[5].u_engine  south   1        (180, 5)      MX
+g_engine[6].u_engine  south   2        (355, 5)      MX
+g_engine[7].u_engine  south   3        (530, 5)      MX
+====================  ======  =======  ============  ===========
+
+The abstract's Liberty does not depend on orientation. Every copy has the same
+internal insertion delay, and the port budgets of the link_* and cfg_* pins are set by
+the far columns, so they hold in every placement. The cluster's flat timing reads the
+engine netlist and parasitics once per instance and checks all eight copies.
+
+----------------------------------------------------------------------------
+4 Clock
+----------------------------------------------------------------------------
+
+clk enters at the cluster's south edge at the southwest corner. apb_pclk enters at the
+west end of the spine band. The cluster's budgets are given below, counted from the
+cluster's clk pin.
+
+==========================================  ==========  ==========
+Item                                        Planned     Limit
+==========================================  ==========  ==========
+insertion to the engine clk pins            300 ps
+insertion inside the engine                 220 ps
+total insertion                             520 ps      600 ps
+skew across both levels                                 100 ps
+clock-pin slew at typical                               60 ps
+==========================================  ==========  ==========
+
+The chip's distribution must deliver clk to the pin with a slew no worse than that of
+a BUFx4_ASAP7_75t_R driving the pin, which the SDC assumes. The cluster's insertion adds
+to the chip's own. The net_* budgets count from the mean clock arrival at the cluster's
+port registers, about 300 ps after the clk pin (planned), so the chip's clock plan must
+clock the router's port registers at that arrival to give the router its 550 ps of each
+path.
+
+----------------------------------------------------------------------------
+5 Power
+----------------------------------------------------------------------------
+
+The cluster has one supply pair, VDD and VSS, on an M8 and M9 mesh, joined through M7
+to the engines' M6 power pins and to the spine rails. The analysis assumes a bump array
+with VDD and VSS sources alternating on M9 at a 50 um pitch over the whole cluster. A
+chip with a coarser array must check the drop again. The static IR-drop limit of 3%
+per rail is shared as 1.0% inside each engine and 2.0% in the cluster.
+
+The SRAM power is estimated, not characterized. The figures used are given below.
+
+=====================  ======  ==============  ==============
+Macro                  Count   Each            Total
+=====================  ======  ==============  ==============
+fakeram_256x128        32      4 mW            128 mW
+fakeregfile_64x64      16      1.5 mW          24 mW
+=====================  ======  ==============  ==============
+
+Logic power comes from the activity of the testbench's workload run with every engine
+loaded (planned).
+
+----------------------------------------------------------------------------
+6 Network port and the router
+----------------------------------------------------------------------------
+
+The mesh router is a separate block beside the cluster's east end. The net_* ports are
+registered at the cluster's edge and are timed with 550 ps outside each way. The router
+must meet the obligations of the Zapatawren-RAE Interface Specification, section 4,
+summarized below.
+
+* Drive net_router_up, and treat the link as up only at edges at which both
+  net_router_up and net_cluster_up are high.
+* While the link is down, hold net_out_credit at 0, discard flits from the cluster,
+  close any packet it was receiving with an error tail (tail and error bits set) toward
+  its destination, and discard whole every packet for the cluster instead of holding it.
+* When the link comes up, start from zero credits, grant its input buffer depth one
+  credit per cycle per class, and send a head flit first in each class.
+* Turn a credit from net_in_credit into a flit on net_in within 3 cycles of sampling
+  it, and size its own input buffer for the cluster's turnaround of 3 cycles.
+* Keep the order of flits within a class and send packets of one class whole.
+
+----------------------------------------------------------------------------
+7 Reset sequencing
+----------------------------------------------------------------------------
+
+rst_n and apb_presetn may be asserted and released in any order and at any time. Their
+minimum lengths are 8 clk cycles and 4 apb_pclk cycles. Both clocks must run while a
+reset is applied, because every flop is reset through its clock.
+
+After a core reset the cluster becomes ready in the steps below.
+
+======  ===================================================  =========================================
+Step    Event                                                Time after rst_n rises
+======  ===================================================  =========================================
+1       spine and engines leave reset                        3 to 4 clk cycles
+2       configuration reload arrives, generation advanced    about 5 apb_pclk cycles
+3       net_cluster_up rises, timeout tick starts            with step 2
+4       cfg_ready rises for enabled engines, commands        6 x TIMEOUT clk cycles after step 2
+        accepted                                             (6,144 at the reset value)
+======  ===================================================  =========================================
+
+During the quiet period of step 4 the hub drops every packet for the cluster's engines,
+so requests that other tiles send there end in timeouts. APB accesses work throughout
+a core reset, and writes made then take effect with the reload. An APB reset alone
+returns the registers to their reset values and reloads them, which disables every
+engine until software enables them again.
+
+----------------------------------------------------------------------------
+8 Estimates and open figures
+----------------------------------------------------------------------------
+
+The figures below are estimates or targets until the runs that measure them exist.
+
+==========================================  ===============================================
+Figure                                      Basis
+==========================================  ===============================================
+SRAM timing                                 typical-only views, derated 10% at SS and FF
+SRAM power                                  4 mW per 256x128, 1.5 mW per 64x64
+cell counts                                 plan estimates until the first synthesis
+engine outline                              derived for 54% routed utilization, corrected at
+                                            RTL freeze
+link wire delays and repeaters              estimates until the routed bus plan
+bump array                                  assumed 50 um pitch on M9
+latency and throughput figures              bounds of the specification, measured by the
+                                            workload run (planned)
+==========================================  ===============================================

@@ -1,0 +1,1087 @@
+==============================
+Zapatawren-RAE Specification
+==============================
+
+----------------------------------------------------------------------------
+1 Overview
+----------------------------------------------------------------------------
+
+Zapatawren-RAE is the remote-access cluster of a partitioned-global-address-space
+accelerator. It serves eight tiles. Each tile has a core outside this block and an
+engine inside it, which takes one-sided put, get and 64-bit atomic commands from the
+core and owns the tile's 16 KB local store. A switch spine joins the eight engines to
+one cluster network port, loops traffic between engines of the cluster back, and holds
+the APB registers. A chip carries 32 clusters (256 tiles). The design is built in ASAP7
+and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels, listed in the table below.
+
+=============  ==================================================  ========================  =========================================
+Level          Contents                                            Planned cells             SRAMs
+=============  ==================================================  ========================  =========================================
+rae_engine     hardened partition, one netlist and one abstract    26,000 (TABLE_DEPTH 64)   4 fakeram_256x128, 2 fakeregfile_64x64
+               for all eight placements
+rae_cluster    top level, eight rae_engine instances and the       16,000 estimated for the  none of its own
+               spine logic placed flat                             spine, about 21,000
+                                                                   expected (section 5.6)
+=============  ==================================================  ========================  =========================================
+
+The whole cluster holds about 229,000 cells and 48 SRAMs. The sign-off ceilings are
+52,000 cells for the engine and 32,000 for the cluster's own logic. TABLE_DEPTH sets
+most of the engine's size. The default of 64 is the only value used, and rae_cluster
+instantiates the engine without a parameter override.
+
+The SRAM area per engine is 6,086 um2 (four banks of 16.72 x 84.00 um and two tables
+of 8.36 x 28.00 um). Section 10 derives the engine outline from it.
+
+----------------------------------------------------------------------------
+2 Function
+----------------------------------------------------------------------------
+
+2.1 Commands
+============
+
+The core issues commands on its command port, one 128-bit beat per handshake. A CAS
+takes two beats. Commands are listed in the table below.
+
+=======  ======  ==================================================================
+Opcode   Name    Action
+=======  ======  ==================================================================
+0        PUT     copy 1 to 4 local lines to the remote engine's local store
+1        GET     copy 1 to 4 remote lines into local lines
+2        FAA     remote fetch-and-add on a 64-bit word, returns the old value
+3        SWAP    remote swap of a 64-bit word, returns the old value
+4        CAS     remote compare-and-swap of a 64-bit word, returns the old value
+5        FENCE   completes when its completion counter reaches zero
+=======  ======  ==================================================================
+
+A remote byte address is 14 bits wide and addresses the 16 KB local store of the
+destination tile. Put and get ignore its bits [3:0], and atomics ignore bits [2:0]. An
+atomic works on the low word ([63:0]) of line address[13:4] when address bit 3 is 0,
+and on the high word ([127:64]) when it is 1. A put or get must stay inside one 64-byte
+block (address[5:4] plus length minus one at most 3). The outcome of one that crosses a
+block boundary is not specified, and the engine does not check it. Local line addresses
+of a multi-line put or get are consecutive and wrap at 1024.
+
+2.2 Remote operations at the target
+===================================
+
+The engine that owns the addressed local store serves every remote request in the
+order in which its request packets arrive. A PUT writes its lines and then returns
+PUT_ACK, so the acknowledgement is sent only after the last line has been written. A
+GET reads its lines and returns them in GET_DATA. An atomic reads the 64-bit word,
+writes the new value and returns the old value in ATOMIC_DATA. The new value is
+computed as follows.
+
+=======  ===============================================================
+Command  New value of the word
+=======  ===============================================================
+FAA      old + operand, modulo 2^64
+SWAP     operand
+CAS      swap value if old equals the compare value, else old (unchanged)
+=======  ===============================================================
+
+Every response carries the tag and reset generation of its request and goes to the
+request's source tile. The status bit of every head sent by this design is 0.
+
+2.3 Completions, counters and fences
+====================================
+
+Each engine has 16 completion counters. A PUT, GET or atomic names one of them. The
+counter is incremented when the command leaves the command queue and takes its tracker
+entry, and decremented when the operation completes. An operation completes when its
+PUT_ACK arrives, when the last line of its GET_DATA has been written to the local
+store, when its ATOMIC_DATA arrives, or when it ends in error (timeout or a response
+with status 1). A counter can reach 64 (TABLE_DEPTH), so it is 7 bits wide.
+
+A FENCE waits at the head of the command queue until its counter is zero and then
+returns a fence completion. Commands behind a waiting fence wait as well, whatever
+their counter.
+
+Completions are returned on the completion port in one queue, in the order in which
+they are produced. The engine sends one completion for every atomic (the old value),
+every fence, and every PUT, GET or atomic that ends in error. A successful put or get
+gives no completion. The counter of an operation is decremented only after its
+completion, if it has one, has entered the completion queue, so a fence completion
+always follows the completions of the earlier operations on its counter. The core must
+accept completions without waiting for any other action of the engine. While the
+completion queue is full, the engine stops taking responses from its link.
+
+2.4 Ordering
+============
+
+The tracker's match array holds back a request whose destination tile and 64-byte
+block (remote address[13:6]) match those of an older valid entry. A held request is
+sent only after every older matching entry has retired, so two operations of one
+engine on one block are performed at the target in issue order and never overlap.
+Requests to other tiles or blocks may pass a held request, and their responses
+complete in any order. The links and the hub keep the order of packets of one class on
+one path, so requests from one source to one block also arrive in order.
+
+At a bank of the local store, every access (a full-line read or write, and each
+read-modify-write) is applied whole and in the order in which the bank grants it.
+Between the read and the write of a read-modify-write the bank row is locked against
+every other access, except the read of a following read-modify-write on the same row,
+which takes the line from the result register (section 4.4). The outcome of each case
+in which requests meet on one address or resource is stated in the Zapatawren-RAE
+Interface Specification, section 5.
+
+2.5 Local store
+===============
+
+The local store holds 1024 lines of 16 bytes in four banks. Bank is line[1:0] and row
+is line[9:2], so the four lines of an aligned 64-byte block sit in four different
+banks. The core reads and writes it on its own port. A write with all 16 byte enables
+set is a single bank write. Any other write is a read-modify-write that merges the
+enabled bytes into the line and is kept atomic by the row lock. Read data returns a
+fixed 3 cycles after acceptance (section 9.1).
+
+----------------------------------------------------------------------------
+3 Formats
+----------------------------------------------------------------------------
+
+3.1 Flit
+========
+
+Every link and the network port carry 80-bit flits. The table below gives the fields.
+
+=======  ===========  ===================================================================
+Bits     Field        Meaning
+=======  ===========  ===================================================================
+79       class        0 request, 1 response
+78       head         first flit of a packet
+77       tail         last flit of a packet, set with head in a one-flit packet
+76       error        set on an inserted tail that closes a packet cut by a link drop
+75:68    destination  {cluster[4:0], engine[2:0]}, the same in every flit of a packet
+67:64    reserved     0
+63:0     payload      header in a head flit, data in every other flit
+=======  ===========  ===================================================================
+
+The hub routes on the destination of the head flit. An inserted error tail carries the
+destination of the packet that it closes and a payload of 0.
+
+3.2 Head payload
+================
+
+A head flit carries the header below in its payload.
+
+=======  ===============  ================================================================
+Bits     Field            Meaning
+=======  ===============  ================================================================
+3:0      opcode           requests 0 PUT, 1 GET, 2 FAA, 3 SWAP, 4 CAS, responses 8 PUT_ACK,
+                          9 GET_DATA, 10 ATOMIC_DATA
+11:4     source tile      requester's cfg_tile_id
+18:12    tag              requester's tracker entry, 0 to TABLE_DEPTH-1
+20:19    generation       requester's reset generation, echoed in the response
+34:21    remote address   byte address in the target's local store
+36:35    length           lines minus 1 (PUT, GET, GET_DATA), else 0
+37       status           1 = error at the target (bad address or engine disabled)
+63:38    reserved         0
+=======  ===============  ================================================================
+
+3.3 Packets
+===========
+
+The packets and their lengths are listed in the table below. Data flits of a line
+carry its low word [63:0] first and its high word [127:64] second, line by line.
+
+============  ========  ==========================================  ===========================
+Packet        Class     Flits after the head                        Length for 4 lines
+============  ========  ==========================================  ===========================
+PUT           request   2 per line                                  9
+GET           request   none                                        1
+FAA, SWAP     request   operand                                     2
+CAS           request   compare value, then swap value              3
+PUT_ACK       response  none                                        1
+GET_DATA      response  2 per line                                  9
+ATOMIC_DATA   response  old value                                   2
+============  ========  ==========================================  ===========================
+
+The engine takes the length of every received packet from its tail bit. The data flits
+of a response with status 1 are discarded.
+
+3.4 Command
+===========
+
+The command beat core_cmd_data[127:0] has the fields below.
+
+=========  ===============  ===========================================================
+Bits       Field            Meaning
+=========  ===============  ===========================================================
+3:0        opcode           0 PUT, 1 GET, 2 FAA, 3 SWAP, 4 CAS, 5 FENCE
+7:4        counter          completion counter 0 to 15
+15:8       destination      destination tile {cluster, engine}
+23:16      command id       echoed in the completion
+25:24      length           lines minus 1 (PUT, GET)
+35:26      local line       put source, get destination
+49:36      remote address   byte address at the destination
+63:50      reserved         0
+127:64     operand          FAA addend, SWAP value, CAS swap value
+=========  ===============  ===========================================================
+
+The second beat of a CAS carries the compare value in [127:64]. Its bits [63:0] are
+ignored. Fields that a command does not use are ignored.
+
+3.5 Completion
+==============
+
+The completion core_cpl_data[79:0] has the fields below.
+
+=========  ==========  ==============================================================
+Bits       Field       Meaning
+=========  ==========  ==============================================================
+63:0       value       old value of an atomic, else 0
+71:64      command id  from the command
+73:72      kind        0 atomic result, 1 fence done, 2 error (timeout or status 1)
+77:74      counter     from the command
+79:78      reserved    0
+=========  ==========  ==============================================================
+
+----------------------------------------------------------------------------
+4 Engine
+----------------------------------------------------------------------------
+
+4.1 Units
+=========
+
+The engine contains six units and the wrappers listed in the table below.
+
+=====================  ==================  ==========================================================
+Module                 Instance            Function
+=====================  ==================  ==========================================================
+rae_cmd_queue          u_cmd_queue         in-order command queue, fence wait
+rae_packetizer         u_packetizer        request packets and response packets for served requests
+rae_tracker            u_tracker           tag table, match array, counters, generation check,
+                                           timeout
+rae_atomic_unit        u_atomic            read-modify-write of atomics and partial core writes
+rae_ls_arbiter         u_ls_arbiter        per-bank arbitration of the local store
+rae_skid_buffer        u_skid              inbound FIFOs, credits, class arbitration, link registers
+rae_local_store        u_local_store       four banks (u_bank0 to u_bank3, rae_sram_256x128)
+rae_sram_64x64         u_table0, u_table1  tracker table, inside u_tracker
+rae_match_array        u_match             match array, inside u_tracker
+rae_reset_sync         u_reset_sync        the engine's reset synchronizer
+=====================  ==================  ==========================================================
+
+rae_clock_gate wraps the clock gates and rae_sync the single-bit crossings. Small
+common modules (FIFOs, round-robin arbiters) have one file each.
+
+4.2 Request pipeline
+====================
+
+With an idle engine and no contention, a one-line GET advances one stage per clock
+edge, counted from the edge that completes its command handshake.
+
+=====  ================================================================================
+Edge   Action
+=====  ================================================================================
+0      command enters the command queue
+1      queue head decoded, free tag chosen, match key registered (two copies)
+2      key compared with every entry, entry written to both tables
+3      match results reduced, counter incremented, head flit assembled
+4      head flit loaded into the link_out register (ENGINE_ISSUE_CYCLES = 4)
+=====  ================================================================================
+
+A PUT reads its first line from the local store in the cycle after edge 1, so its data
+flits follow the head without a gap. A 64-byte put leaves link_out in 9 consecutive
+cycles, head to tail.
+
+4.3 Target pipeline
+===================
+
+A remote GET of one line advances as follows, counted from the edge that loads its
+head into the link_in register.
+
+=====  ================================================================================
+Edge   Action
+=====  ================================================================================
+0      head in the link_in register
+1      head written to the inbound request FIFO
+2      head popped and decoded into the target request register
+3      bank captures the read
+4      line in the read data register
+5      response staged at the class arbiter
+6      GET_DATA head loaded into the link_out register (ENGINE_TURN_CYCLES = 6)
+=====  ================================================================================
+
+Reads of a multi-line GET are spaced two cycles apart, one per two data flits, so the
+GET_DATA packet leaves without a gap.
+
+4.4 Atomic unit
+===============
+
+The atomic unit performs every read-modify-write on the local store, the incoming
+atomics and the core's partial writes. An operation reads its line in bank cycle t,
+computes in cycle t+1 and writes in cycle t+2. The compute path runs from the bank's
+rd_out through the forwarding multiplexer, the word select and a 64-bit adder, compare
+or byte merge into a 128-bit result register, which drives wd_in in the next cycle.
+
+Two operations are in flight at most, so a stream uses its bank in the order read,
+read, write, write, and the unit retires one incoming atomic every two cycles. The
+second read of such a pair returns the line before the first write. The result
+register therefore holds the whole line together with its bank and row, and the read
+of any read-modify-write that follows on the same bank row takes the line from the
+result register, not from rd_out. This covers atomics on the same word and on the
+other word of the line, and partial writes (design review R1). A read that comes after
+the write has been performed reads the bank.
+
+4.5 Local-store arbiter
+=======================
+
+Each bank performs one access per cycle. Requesters are the core port, the atomic unit,
+returning response data (GET_DATA lines for this engine's gets), the target's PUT
+writes and the packetizer's reads (outgoing put data and served GETs). The policy is
+as follows.
+
+1. A core request is registered when it is accepted and owns its bank in the next
+   cycle, so its read data come at a fixed latency. core_ls_ready is set one cycle
+   ahead and does not depend on core_ls_valid or core_ls_addr in the same cycle.
+2. core_ls_ready is withheld while a read-modify-write could still be open when the
+   core reaches its bank (a read-modify-write read in this cycle, or a partial core
+   write being accepted), while the atomic unit is requesting, and after three core
+   accesses in a row while remote traffic waits.
+3. A core that has waited two cycles stops new read-modify-write reads, so a request
+   held valid is accepted within five cycles.
+4. The write of a read-modify-write always takes its slot, two cycles after its read.
+5. Remote requests use the banks that the core leaves, by fixed priority: returning
+   response data, then PUT writes, then packetizer reads. The atomic unit and this
+   group take turns on a bank that both want.
+6. A row between the read and the write of a read-modify-write is locked as stated in
+   section 2.4. Plain writes wait while a read-modify-write is open on their bank.
+
+The testbench relies only on acceptance within 8 cycles of continuous request and on
+the ordering rules.
+
+The target's request stream is one requester, so remote requests reach the banks in
+arrival order. Response data has priority over requests because every response must be
+sunk for the deadlock argument of section 5.2.
+
+4.6 Tracker
+===========
+
+The tracker has one entry per tag, TABLE_DEPTH entries in all. An entry holds the
+destination tile, remote address, local line, length, opcode, counter, command id and
+age. The addressing fields and the completion fields are kept in the two 64x64 table
+SRAMs (one row per tag in each), and the valid bits, ages and quarantine bits in flops.
+Free tags come from a free list.
+
+The match array holds the key (destination tile, remote address[13:6]) of every valid
+entry, 16 bits each. The new request's key is registered in two copies, each driving
+half of the entries, because fanout to 64 comparators is one of the engine's two
+critical paths. The compare results are reduced in the following cycle (section 4.2).
+
+Each incoming response is checked against its tag and generation. A response whose
+generation differs from cfg_generation, or whose tag has no valid entry, is dropped
+whole, and the engine pulses cfg_stale_drop for one cycle per dropped packet.
+
+4.7 Entry timeout and tag quarantine
+====================================
+
+The spine pulses cfg_timeout_tick once every TIMEOUT cycles (APB register, reset value
+1024, minimum 16), in every engine in the same cycle. Each entry has a 2-bit age,
+cleared at allocation and incremented by each tick. An entry that reaches age 3 retires
+with an error completion and its counter is decremented. Its tag then stays in
+quarantine until the next tick and returns to the free list after it. A late response
+to a retired or quarantined tag finds no valid entry and is dropped as stale.
+
+An entry therefore ends in error between 2 and 3 tick periods after allocation, 2,048
+to 3,072 cycles at the reset value, and its tag is free again 1 tick period later.
+
+4.8 Enable and configuration inputs
+===================================
+
+cfg_tile_id and cfg_generation come from the spine and are static while cfg_ready is
+high. While cfg_ready is low, the engine holds core_cmd_ready low, finishes the commands
+it has accepted and keeps serving remote requests. After its own reset the engine
+grants no link credits until cfg_ready first rises. It then grants its inbound FIFO
+depth, one credit per cycle per class. The local-store port works whatever the state
+of cfg_ready once the engine is out of reset.
+
+An engine that receives a packet whose tail has the error bit set abandons it and sends
+no response. The lines of a cut PUT that were complete may already be written. A cut
+response leaves its entry to time out.
+
+----------------------------------------------------------------------------
+5 Spine
+----------------------------------------------------------------------------
+
+5.1 Hub
+=======
+
+The hub (u_hub) has nine ports, the eight engine links and the network port, each with
+a request and a response class. Every input has one FIFO per class, 4 entries deep from
+an engine and 8 deep from the network port (section 8). FIFO entries are written
+through rae_clock_gate clock gates. Every output has a round-robin arbiter per class,
+which holds the output for one input until the tail flit, then a class arbiter and an
+output register.
+
+5.2 Class arbitration on a link
+===============================
+
+The same rule applies at every link output, the engine's link_out, each hub output and
+net_out. A request packet that has started keeps the output while it has a flit ready
+and a credit. A response flit takes the output between request packets, and in any
+cycle in which the started request packet has no flit or no credit (design review R3).
+Between packets responses go first. A 64-byte put therefore leaves in 9 consecutive
+cycles even while the engine serves remote gets.
+
+Deadlock freedom rests on separate buffers and credits per class and on every response
+being sunk. An engine issues a request only when it has a tracker entry for its
+response, and accepts responses at full rate except while its completion queue is full.
+
+5.3 Routing
+===========
+
+A head from an engine whose destination cluster equals the cluster id goes to the
+addressed engine of this cluster, the sender included. Any other head from an engine
+goes to the network port. A head from the network port whose destination cluster equals
+the cluster id goes to the addressed engine. Any other packet from the network port is
+dropped whole and counted in DROP_NET, never sent back.
+
+A packet addressed to an engine whose cfg_ready has not risen since that engine's reset
+is dropped whole by the hub. This covers the quiet period after a core reset and an
+engine that has not been enabled since reset. Without it such a packet would wait at
+the head of its FIFO for an engine that grants no credits, block the traffic behind it,
+and reach its engine after its requester's tag may have been reused. These drops are
+not counted, and the requesters of dropped requests time out.
+
+5.4 Network port
+================
+
+The network port block (u_net_port) at the east end registers every net_* signal at the
+port, because the 550 ps budgets leave no time for logic there. It drives
+net_cluster_up high once the spine is out of reset and the first configuration reload
+after the reset has arrived, and low while the spine is in reset.
+
+The link is up when net_cluster_up and net_router_up are both high. While it is down,
+the port behaves as follows.
+
+* net_in_credit is held at 0, and credits on net_out_credit are ignored and the count
+  of router credits is cleared.
+* Flits on net_in are discarded.
+* A packet that was being received from net_in into the hub is closed in each class by
+  an inserted error tail, written as soon as the FIFO has a free entry.
+* Packets that the hub sends toward the port are accepted and discarded whole, and
+  net_out_valid stays low. Their requesters time out.
+
+When the link comes up, the port grants the router one credit per cycle per class for
+every free entry of its input FIFO, after any pending error tail has been written, and
+afterwards one for every entry freed. The router's side is specified in the
+Zapatawren-RAE Interface Specification, section 4.
+
+5.5 APB block
+=============
+
+The APB block (u_apb) at the west end holds the registers of the Zapatawren-RAE
+Interface Specification, section 3. Its apb_pclk side has its own reset synchronizer.
+Configuration reaches the clk domain by a four-phase request and acknowledge handshake
+whose source data registers have no reset and are loaded only while the handshake is
+idle. A reload carries the cluster id, the engine enables, TIMEOUT and the generation.
+It is started after every write to CLUSTER_ID, ENGINE_ENABLE or TIMEOUT, after every
+core reset (at the request of the clk side) and after every APB reset. A write during a
+reload starts another reload when the first has finished.
+
+Drop counts travel the other way. The clk side accumulates drops since the last
+transfer and hands the increment to the APB side by the same kind of handshake, where
+it is added to the 16-bit saturating counters.
+
+5.6 Size
+========
+
+The spine's own logic is expected at about 21,000 cells against the 16,000 estimate.
+The hub FIFOs hold 16 x 4 + 2 x 8 = 80 entries of 80 bits, 6,400 flops with about
+5,000 cells of read multiplexers. The crossbar takes about 6,500 cells, output registers
+and arbiters about 1,700, and the APB and network port blocks about 1,200. Port buffers
+and repeaters add about 5,000 cells at layout. Clock-gated FIFO entries avoid the
+6,400 enable multiplexers that plain enable flops would need.
+
+----------------------------------------------------------------------------
+6 Memories and wrappers
+----------------------------------------------------------------------------
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper, listed in
+the table below.
+
+=================  ===========================  ==================================================
+Wrapper            Cell or macro                Use
+=================  ===========================  ==================================================
+rae_sram_256x128   fakeram_256x128              local-store bank, single port, no write mask
+rae_sram_64x64     fakeregfile_64x64            tracker table, one read and one write port, mask
+                                                tied high
+rae_clock_gate     ICGx1_ASAP7_75t_R            hub FIFO entries and wide enable registers, test
+                                                enable on scan_en
+rae_reset_sync     three flops, no reset        one per partition and per clock
+rae_sync           two flops, no reset          single-bit crossings
+=================  ===========================  ==================================================
+
+The SRAM timing figures used by this design are given below. Both macros have a
+typical view only (25 C, 0.7 V).
+
+==========================  ==================  ===========  ===========
+Figure                      Typical view        SS (+10%)    FF (-10%)
+==========================  ==================  ===========  ===========
+clock to rd_out/rdata_out   218 ps              240 ps       196 ps
+setup of inputs             50 ps               55 ps        45 ps
+hold of inputs              50 ps               55 ps        45 ps
+==========================  ==================  ===========  ===========
+
+The typical view is used at every corner with a 10% derate, late at SS and early at FF,
+in place of the 5% applied to cells and nets. Figures that rest on these views are
+estimates. A read of the row being written in the same cycle returns the old contents
+in the table SRAM, and the local-store bank performs one access per cycle.
+
+----------------------------------------------------------------------------
+7 Clocking and resets
+----------------------------------------------------------------------------
+
+7.1 Clocks and modes
+====================
+
+The design has two clocks and two modes.
+
+===========  ================================  ============  ============  ==========================
+Clock        Logic                             func          shift         Relation
+===========  ================================  ============  ============  ==========================
+clk          engines, hub, network port        1.000 ns      10 ns         asynchronous to apb_pclk
+apb_pclk     APB register block                10 ns         10 ns         asynchronous to clk
+===========  ================================  ============  ============  ==========================
+
+In mode func scan_en is 0. In mode shift scan_en is 1 and both clocks run at 10 ns. The
+design has full scan and clock gating.
+
+7.2 Reset synchronizers
+=======================
+
+rst_n (core domain) and apb_presetn (APB domain) are asynchronous and active low at the
+ports. Each engine, the spine's clk logic and the APB block have their own rae_reset_sync,
+three flops without asynchronous clear, so that both assertion and release follow the
+clock. Its output is a synchronous reset for every other flop. A reset asserted
+asynchronously would reach the D inputs of running flops, such as the net_out_valid and
+net_cluster_up registers, within their setup and hold window while the router runs.
+
+The internal reset therefore starts 3 edges after the port falls (4 if the first stage
+resolves late) and ends 3 or 4 edges after the port rises. The logic runs normally
+during the first 3 cycles of a port reset, and stays in reset for 3 cycles after the
+port is released. Every ready and credit output is low while the logic behind it is in
+reset.
+
+7.3 Minimum reset lengths
+=========================
+
+A port reset of N cycles resets the logic on at least N-1 edges. The clear time below
+is the number of edges that the internal reset must act on.
+
+===========  ===================================================  ======  ========  =========
+Reset        Longest chain to clear                               Clear   N needed  Specified
+===========  ===================================================  ======  ========  =========
+rst_n        two-flop crossing synchronizer, the handshake        4       5         8 cycles
+             register behind it, one edge of margin
+apb_presetn  two-flop crossing synchronizer, the handshake        3       4         4 cycles
+             register behind it
+===========  ===================================================  ======  ========  =========
+
+rst_n must be low for at least 8 clk cycles, which leaves 3 cycles of margin, one per
+synchronizer stage, for a synchronizer that starts from an unknown state. apb_presetn
+must be low for at least 4 apb_pclk cycles. The testbench applies exactly these lengths.
+
+7.4 Core reset alone
+====================
+
+A core reset clears the engines, the hub and the network port. Configuration copies,
+credit counters, tracker entries, counters and queues return to their reset state.
+net_cluster_up falls, so the router treats the link as down. The local store keeps its
+contents except that an access in progress may be lost whole. The APB block keeps
+running, and APB accesses during a core reset complete normally. Writes are held in the
+registers and reach the core domain with the reload after the reset. STATUS reads
+reload done 0 and net_cluster_up 0 until then.
+
+After the reset ends, the spine requests a reload. The APB block advances the
+generation by one (modulo 4) and sends the reload. The spine then drives
+net_cluster_up high, starts the timeout tick and keeps every cfg_ready low for two full
+timeout periods, 6 ticks or 6 x TIMEOUT cycles (6,144 cycles at the reset value). The
+hub drops packets for the engines meanwhile (section 5.3), so a response from before
+the reset cannot reach a new tracker entry. cfg_ready then rises for each enabled
+engine, which grants its initial credits and raises core_cmd_ready.
+
+7.5 APB reset alone
+===================
+
+An APB reset returns every register to its reset value (cluster id 0, all engines
+disabled, TIMEOUT 1024, generation 0, counters 0). The core domain keeps its
+configuration during the reset. apb_pready is low while the APB block is in reset, so
+no APB transfer completes then. After the reset the APB block sends a reload, which
+disables every engine (cfg_ready low) and carries generation 0. Accepted commands finish
+and remote requests are still served. If the generation has changed, responses to
+requests issued before the reload are dropped as stale, so those operations end in
+error by timeout. A handshake that the reset interrupts ends cleanly, because its source
+data have no reset and the clk side sees the request fall.
+
+7.6 Both resets
+===============
+
+When both resets are applied, in either order or together, each domain leaves reset on
+its own. The reload waits until both are out of reset. The generation then comes out
+as 1 every time, the same as after any earlier double reset, which is why the quiet
+period of section 7.4 follows every core reset.
+
+----------------------------------------------------------------------------
+8 Credit loops
+----------------------------------------------------------------------------
+
+Every credit buffer is as deep as the credit loop that it serves, counted register by
+register from the edge that sends a flit to the first edge that can send another flit
+on the credit for the same entry. Senders start from zero credits after reset. Each
+receiver grants its depth one credit per cycle per class after its reset (the engine
+after cfg_ready first rises, the network port once the link is up). A credit is a
+one-cycle pulse on bit c of a credit port. No link has a station (design
+review R2).
+
+The loop from an engine to a hub input (depth 4) runs as follows.
+
+=====  =====================================================================
+Edge   Register
+=====  =====================================================================
+0      flit loaded into the engine's link_out register, credit counter -1
+1      flit written to the hub input FIFO
+2      flit popped into the hub output register, hub credit register set
+3      engine credit counter +1
+4      next flit on that credit loaded into link_out
+=====  =====================================================================
+
+The loop from a hub output to an engine's inbound FIFO (depth 5) runs as follows.
+
+=====  =====================================================================
+Edge   Register
+=====  =====================================================================
+0      flit loaded into the hub output register, credit counter -1
+1      flit in the engine's link_in register
+2      flit written to the inbound FIFO
+3      flit popped, link_in_credit register set
+4      hub credit counter +1
+5      next flit on that credit loaded into the hub output register
+=====  =====================================================================
+
+The loop from the router into the network input FIFO (depth 8) includes the router's
+turnaround of at most 3 cycles, from the edge at which it samples a credit to the edge
+at which it drives the flit that the credit allows.
+
+=====  =====================================================================
+Edge   Register
+=====  =====================================================================
+0      router drives the flit on net_in
+1      flit in the net_in port register
+2      flit written to the hub input FIFO (340 um run)
+3      flit popped into a hub output register, hub credit register set
+4      net_in_credit port register set
+5      router samples the credit
+8      router drives the next flit on that credit (turnaround 3)
+=====  =====================================================================
+
+Each loop is as long as its buffer, so each path sustains one flit per cycle per class
+and a 64-byte put leaves in 9 cycles. A station on any link would add two edges to its
+loop. With 4 credits a put would then leave in cycles 0 to 3, 6 to 9 and 12 (13 cycles
+against 9), and the engine's inbound FIFOs are frozen in the hardened netlist before
+routing.
+
+In the other direction the cluster samples net_out_credit at edge k, its hub credit
+counter counts it at k+1, the hub output register loads at k+2 and net_out at k+3. The
+cluster's turnaround is therefore 3 cycles, which the router's input buffer must cover.
+
+----------------------------------------------------------------------------
+9 Latency
+----------------------------------------------------------------------------
+
+9.1 Definitions
+===============
+
+The contention-free latencies through the spine are given below. Both are at most 5
+and the same for every engine, because every engine link has the same registers.
+
+=========  ====================================================================  ======
+Path       Registers                                                             Edges
+=========  ====================================================================  ======
+outbound   engine link_out register, hub input FIFO, hub output register,        3
+           net_out register
+inbound    net_in register, hub input FIFO, hub output register, engine link_in  4
+           register
+=========  ====================================================================  ======
+
+Outbound counts edges from the edge that loads the flit into link_out to the edge that
+loads it into net_out. Inbound counts edges from the edge at which the router drives
+the flit on net_in to the edge that loads it into the engine's link_in register.
+
+The engine adds the two constants below, measured with an idle engine and no
+contention.
+
+====================  =====  =====================================================================
+Constant              Value  From, to
+====================  =====  =====================================================================
+ENGINE_ISSUE_CYCLES   4      edge completing the core_cmd handshake of a one-line GET, edge loading
+                             its head into link_out
+ENGINE_TURN_CYCLES    6      edge loading a one-line GET head into link_in, edge loading the
+                             GET_DATA head into link_out
+====================  =====  =====================================================================
+
+The local-store port returns read data with a latency of 3. core_ls_rvalid and
+core_ls_rdata are loaded into the engine's output registers at the third edge after
+the edge that accepted the read, so the core samples them at the fourth.
+
+9.2 Measurement at the ports
+============================
+
+The testbench cannot see the link registers, so it measures at the cluster ports and
+subtracts the engine constants.
+
+================================  =============================================  ==============
+Figure                            Measured at the ports                          Expected
+================================  =============================================  ==============
+outbound_latency_cycles           core_cmd handshake edge to the edge loading    7 - 4 = 3
+                                  the GET head into net_out, minus
+                                  ENGINE_ISSUE_CYCLES
+inbound_latency_cycles            edge driving a GET head on net_in to the edge  13 - 6 - 3 = 4
+                                  loading the GET_DATA head into net_out, minus
+                                  ENGINE_TURN_CYCLES and the outbound 3
+latency_spread_cycles             worst minus best engine, larger direction      0
+put_cycles                        head to tail of a 64-byte put at net_out,      9
+                                  inclusive
+faa_interval_cycles               mean cycles per ATOMIC_DATA head at net_out    2.0
+                                  over at least 64 FAA to distinct addresses
+faa_same_address_interval_cycles  the same, all to one address                   2.0
+================================  =============================================  ==============
+
+Each figure is taken for every engine alone, with no other traffic, and the worst
+engine is reported. The put figure equals the put's length at link_out, because the
+hub and the port pass one flit per cycle without a gap and the router model holds
+enough credits. The fetch-and-add figures use a stream from the router into one engine
+at a time. The run then loads every engine at once for power. All are bounds of the
+specification, and the measured values come from the workload run (planned).
+
+----------------------------------------------------------------------------
+10 Floorplan and physical plan
+----------------------------------------------------------------------------
+
+10.1 Engine outline
+===================
+
+Utilization is judged on the final layout, as cells, taps and macros over the core
+area, with a target of 54%. Cell area grows by about 15% from the scan netlist to the
+routed layout, so the outline is sized for routed area.
+
+==========================================  ===============
+Quantity                                    Value
+==========================================  ===============
+cells at TABLE_DEPTH 64                     26,000
+mean cell area (scan netlist)               0.127 um2
+scan netlist cell area                      3,300 um2
+routed cell area (+15%)                     3,800 um2
+SRAM area                                   6,086 um2
+occupied area                               9,886 um2
+core area at 54%                            18,300 um2
+outline                                     170 x 108 um
+utilization of the outline                  53.8%
+==========================================  ===============
+
+The height of 108 um is 400 rows of 0.27 um. An even row count puts the same rail at
+the top and bottom edges, so the rows map onto themselves under MX. The engine's M4
+and M6 track offsets are set from the height so that the tracks are symmetric about
+the middle of the outline. The outline is corrected at RTL freeze from the first
+synthesis (design review R8).
+
+10.2 Bank arrangement
+=====================
+
+In the engine's own frame the link edge is south and the core edge north. The banks
+stand upright (84 um tall) in two back-to-back pairs, L0 | B0 (R0) B1 (MY) | L1 | B2
+(R0) B3 (MY) | L2, so that the pin edge of each bank faces a logic column. The banks
+take 66.9 um of the width, leaving about 103 um for the columns, planned as about
+30 um for L0 and L2 and 43 um for L1, which serves two banks. The banks sit between a
+south strip of about 14 um for the link logic and a north strip of about 10 um for the
+core port registers. The two table SRAMs stand beside the tracker in L1 near the link
+edge. The macros block M1 to M4 and have their pins and power on M4.
+
+10.3 Pins
+=========
+
+Pins are on M5, with M4 or M6 allowed where the flow needs them. The core_* pins (498)
+are on the north edge over the logic columns. The link_* (166), clk, rst_n, cfg_* (13)
+and scan_* (9) pins are centred on the south edge, about 37 um wide at 0.192 um pitch,
+with clk at the centre. MX keeps the x position of every pin, so the north and south
+rows present their links to the spine in the same order.
+
+10.4 Cluster layout
+===================
+
+The cluster is about 705 x 280 um (2.5 to 1). Engines 0 to 3 form the north row in R0
+and engines 4 to 7 the south row in MX, engine i+4 below engine i, so every link edge
+faces the spine and every core edge faces the outside.
+
+============  ====================  ===================================================
+Item          Position (um)         Note
+============  ====================  ===================================================
+columns       x = 5, 180, 355, 530  170 wide, plain 5 um channels (at most 10 allowed)
+south row     y = 5 to 113          engines 4 to 7, MX
+spine band    y = 113 to 167        54 um
+north row     y = 167 to 275        engines 0 to 3, R0
+margins       5 um on every side    port buffers, joins from cluster to engine pins
+============  ====================  ===================================================
+
+The spine band holds the APB block at the west end, the hub near x = 350 between
+columns 1 and 2, and the network port block at the east end. Cluster pins are core_*
+on the north and south edges over their engines, net_* on the east edge of the spine
+band, apb_* and scan_* on its west edge, and clk and rst_n on the south edge at the
+southwest corner. scan_* pins run at 10 ns, so their distance to the chains does not
+matter.
+
+10.5 Channels, wiring and bus plan
+==================================
+
+Links run in the spine band on M4 and M6, north-row links in the upper half and
+south-row links in the lower half. The top routes over engines on M7 only, and no
+signal feeds through an engine. East of the hub the links of engines 2, 3, 6 and 7
+(4 x 166 wires) and the hub-to-port run (168) give about 830 wires, 16 per um of the
+band or 43% of its M4 and M6 tracks.
+
+The bus plan is given below. Lengths are Manhattan estimates from the engine's link
+pins to the hub. Repeater counts are planned, and the routed slack comes from the
+routed run (planned).
+
+=====================  ==============  ======  ========  =========  ======  ===================
+Link                   Length (um)     Layer   Stations  Repeaters  Cycles  Routed worst slack
+=====================  ==============  ======  ========  =========  ======  ===================
+engine 0, 4 to hub     about 265       M4/M6   0         2          1       planned
+engine 1, 5 to hub     about 90        M4/M6   0         0 to 1     1       planned
+engine 2, 6 to hub     about 90        M4/M6   0         0 to 1     1       planned
+engine 3, 7 to hub     about 265       M4/M6   0         2          1       planned
+hub to network port    about 345       M4/M6   0         3          1       planned
+=====================  ==============  ======  ========  =========  ======  ===================
+
+With repeaters about every 100 um (about 80 ps per 100 um at SS on M4), the longest run
+needs about 0.35 ns of the 1 ns cycle, so no link needs a station. A station would add
+two edges to a credit loop (section 8) and to the latencies, so it is a change of plan,
+not a flow setting.
+
+10.6 Clock structure and budgets
+================================
+
+The clk pin is on the south edge at the southwest corner. The trunk rises on M7 over
+engine 4 to the spine, runs east in the spine on M6 with double width and double
+spacing to the centre, and splits as an H-tree into four column taps. Each tap feeds
+the clk pins of its two engines, which sit at the centres of their link edges, and the
+spine registers nearby. Hub and port registers are tapped at the depth that matches the
+engines' internal insertion, and the port registers' arrivals are balanced by
+construction, because hold on the near engines' links is tight at FF. SRAM clock pins
+are on a branch of their own, tuned early to cover the macros' 50 ps hold and to give
+time to the read path.
+
+=============================================  =========  =========
+Budget                                         Planned    Limit
+=============================================  =========  =========
+insertion from clk pin to engine clk pins      300 ps
+insertion inside the engine                    220 ps
+total insertion                                520 ps     600 ps
+skew across both levels                                   100 ps
+clock-pin slew at typical                                 60 ps
+=============================================  =========  =========
+
+10.7 Power grid and IR drop
+===========================
+
+The engine grid has M1 and M2 rails with M5 and M6 straps, and its power pins on M6.
+The cluster grid is an M8 and M9 mesh, joined to the engine pins and the spine rails
+through M7, and fed from an assumed bump array of VDD and VSS sources on M9 at a 50 um
+pitch over the whole cluster. The 3% static IR-drop limit per rail is shared, because
+the drops of the two levels add.
+
+===========  ===========  ====================
+Level        Share        At TT, 0.70 V
+===========  ===========  ====================
+rae_engine   1.0%         7 mV
+rae_cluster  2.0%         14 mV
+total        3.0%         21 mV
+===========  ===========  ====================
+
+SRAM power is taken as 4 mW per fakeram_256x128 and 1.5 mW per fakeregfile_64x64
+(estimates), 19 mW per engine and 152 mW for the cluster. Logic power comes from the
+activity of the workload run (planned).
+
+10.8 Threshold voltages
+=======================
+
+Cells are LVT, with SLVT only on critical paths and at most 28% of the cells of each
+level. After routing, cells with slack move to RVT to recover leakage.
+
+----------------------------------------------------------------------------
+11 Timing constraints
+----------------------------------------------------------------------------
+
+11.1 Clocks and derates
+=======================
+
+Both levels use the clocks of section 7.1, with 30 ps setup and 8 ps hold uncertainty.
+Derates are 5% early and late on cells and nets, and 10% on the SRAM instances, which
+have typical views only. Setup and hold are checked at SS and FF, with extracted
+parasitics, and power, IR drop and clock slew at TT. scan_en is held at 0 by case
+analysis in func and at 1 in shift. Each crossing and each asynchronous reset input
+has a max-delay bound without clock latency and no hold check, of 1.0 ns into clk and
+10 ns into apb_pclk, with a written reason.
+
+11.2 Port budgets
+=================
+
+Budgets count from the mean clock arrival at the port registers. Every port budget is
+given below.
+
+=========  ======  ===================  ===================  ==============================
+Ports      Level   Input max / min      Output max / min     Note
+=========  ======  ===================  ===================  ==============================
+core_*     both    450 / 0 ps           400 / 0 ps           func
+net_*      top     550 / 0 ps           550 / 0 ps           func, registered at the port
+apb_*      top     4.0 / 0 ns           4.0 / 0 ns           func
+link_*     engine  550 / 0 ps           550 / 0 ps           func, derived in 11.3
+cfg_*      engine  550 / 0 ps           550 / 0 ps           func, spine registers
+scan_*     both    4.0 / 0 ns           4.0 / 0 ns           shift
+=========  ======  ===================  ===================  ==============================
+
+No output depends on an input of the same level in the same cycle, so no path crosses
+a level from port to port. apb_prdata and apb_pslverr are registered at the edge that
+ends the setup phase, and apb_pready comes from a register.
+
+11.3 Engine link budgets in every placement
+===========================================
+
+The outside part of a link_* path is the spine's wire between the engine pin and a hub
+register. Its worst case is set by the far columns (0 and 3, about 265 um), and is
+estimated below at SS for both directions.
+
+=========================================  ==================  ==================
+Item of the outside part                   link_out to hub     hub to link_in
+=========================================  ==================  ==================
+hub register clock to output               none                about 60 ps
+repeated wire, 265 um                      about 230 ps        about 230 ps
+hub FIFO entry setup                       about 30 ps         none
+clock arrival spread at port registers     50 ps               50 ps
+setup uncertainty                          30 ps               30 ps
+total                                      about 340 ps        about 370 ps
+budget                                     550 ps              550 ps
+=========================================  ==================  ==================
+
+The inside part has the 450 ps left by the budget, and uses a register at the south
+edge and an output buffer, about 120 ps. Every engine has the same netlist, abstract and
+internal insertion, and its clk pin is fed by a balanced tap, so its registers arrive at
+the same time in every copy. MX changes only the y direction and keeps the pin order, and
+the outside wire depends on the column, not on the orientation. The budget therefore
+holds in every placement when it holds for the far columns, and the flat timing run with
+all eight copies checks each placement. Hold relies on the real wire on every link, and
+the nearest columns (90 um) are checked at FF.
+
+11.4 Drivers and loads
+======================
+
+Every input is driven by BUFx4_ASAP7_75t_R, a mid-size driver within the limit of
+drive 8, clocks included. Output loads stand for the real neighbour.
+
+===========  ======  =====================  ======  ============================================
+Ports        Level   Input driver           Load    Neighbour that the load stands for
+===========  ======  =====================  ======  ============================================
+core_*       top     BUFx4_ASAP7_75t_R      4 fF    core input buffer behind a 20 um join
+net_*        top     BUFx4_ASAP7_75t_R      4 fF    router port register at the abutting edge
+apb_*        top     BUFx4_ASAP7_75t_R      10 fF   APB interconnect, about 50 um of wire
+scan_*       top     BUFx4_ASAP7_75t_R      10 fF   test access wiring
+clk, rst_n   top     BUFx4_ASAP7_75t_R      none    chip clock and reset distribution
+core_*       engine  BUFx4_ASAP7_75t_R      2 fF    5 um join and the cluster port buffer
+link_*       engine  BUFx4_ASAP7_75t_R      10 fF   first spine repeater behind up to 50 um
+cfg_*        engine  BUFx4_ASAP7_75t_R      10 fF   spine register behind up to 50 um
+scan_*       engine  BUFx4_ASAP7_75t_R      10 fF   spine scan wiring
+===========  ======  =====================  ======  ============================================
+
+The driver of a clock port is left out of the abstract's Liberty views, which are
+written from an SDC without it, so that it is not counted twice at the cluster.
+
+----------------------------------------------------------------------------
+12 Error handling and counters
+----------------------------------------------------------------------------
+
+The design detects the errors below and reports each in one place.
+
+==========================================  ==========================================================
+Event                                       Result
+==========================================  ==========================================================
+entry reaches age 3                         error completion, counter decremented, tag quarantined
+response with status 1                      error completion, counter decremented, data discarded
+response of another generation or without   packet dropped, cfg_stale_drop pulse, counted in
+a valid entry                               DROP_STALE
+packet from net_in for another cluster      packet dropped, counted in DROP_NET
+packet for an engine not ready since reset  packet dropped by the hub, not counted
+packet with an error tail                   abandoned by the engine without a response
+APB access to an unmapped offset            reads 0, PSLVERR
+APB write to CLUSTER_ID with an engine      ignored, PSLVERR
+enabled
+==========================================  ==========================================================
+
+DROP_NET and DROP_STALE are 16-bit counters in the APB domain that saturate at 0xFFFF.
+A write of any value clears a counter. A core reset loses the drops not yet handed to
+the APB side, at most those of one transfer.
+
+----------------------------------------------------------------------------
+13 Verification plan
+----------------------------------------------------------------------------
+
+13.1 Testbench
+==============
+
+One self-checking testbench of rae_cluster, written from this specification by an
+author other than the RTL's, stands for the eight cores and the mesh router. It tests
+the engine where it stands, in all eight copies, and runs in under 40 s. Its runs are
+listed below.
+
+=====================  ============================================================================
+Run                    Covers
+=====================  ============================================================================
+test=workload          figures of section 9.2 for every engine, then every engine loaded for power
+test=traffic           random commands with completion back-pressure, ordering, fences,
+                       intra-cluster loop-back, packets for another cluster, local-store port
+test=atomics           back-to-back FAA, SWAP and CAS on one word and on both words of one line,
+                       mixed with partial core writes
+test=backpressure      router returning credits at its 3-cycle turnaround, full rate per engine
+test=put_during_gets   a put issued while the engine serves remote gets
+test=registers         register map, PSLVERR cases, CLUSTER_ID refusal, counters
+test=timeout           entry timeout, quarantine, error completions, TIMEOUT register
+test=link_drop         net_router_up dropped in mid-packet in each direction, error tails,
+                       discards, link up again
+test=reset_core        core reset alone in mid-traffic at 8 cycles, first access after it, stale
+                       responses, quiet period
+test=reset_apb         APB reset alone in mid-traffic, at each cycle of a reload handshake
+test=reset_both        both resets together at their minimum lengths, from a random start state
+=====================  ============================================================================
+
+What each run checks is confirmed against the testbench when it is complete.
+
+13.2 Models
+===========
+
+Two Murphi models, run by make model, check the protocols at the smallest size at
+which requests collide. The message model has two engines, the hub and the router with
+link drops and resets, and checks order, deadlock, and that a message that a state does
+not expect is an error. The pipeline model follows the tracker and the atomic pipeline
+cycle by cycle, with the tables and only the stalls and forwarding stated here, and
+checks data and order. Each counterexample becomes a testbench case. A reference model
+of the engine's function gives the expected local-store contents and completions.
+
+13.3 Sign-off
+=============
+
+The installed signoff command signs off both levels, with signoff/rae_engine.toml and
+signoff/rae_cluster.toml. It covers the testbench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at SS and FF, electrical rules,
+layout, power grid, IR drop, DRC and LVS. The project's own scripts cover the rest.
+
+* A scan shift simulation through every chain.
+* A four-state Icarus run with no unknown control output after reset.
+* Flat timing across both levels with all eight engine copies.
+* Clock insertion and skew across the hierarchy.
+* Engine utilization and channel widths.
+* The SLVT share of each level.
+* The engine's port budgets in every placement.
+* The bus plan table of section 10.5 with routed slack.
+
+Measured figures are recorded with the runs when they exist. Until then every figure
+in this specification is a target or an estimate.
