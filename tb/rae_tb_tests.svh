@@ -1,0 +1,886 @@
+// ----------------------------------------------------------------------------
+// rae_tb_tests.svh
+// Test sequences of the cluster testbench
+// ----------------------------------------------------------------------------
+
+  // --------------------------------------------------------------------------
+  // Shared steps
+  // --------------------------------------------------------------------------
+
+  // DROP_STALE counts every stale response since the last clear
+  int stale_extra_base;
+
+  task automatic clear_drop_stale();
+    apb_write(REG_DROP_STALE, 0);
+    stale_extra_base = model.stale_extra;
+  endtask
+
+  // Responses that reach an entry which has just timed out add to the count
+  task automatic check_drop_stale(int expected, string what, bit at_most = 0);
+    bit [31:0] value;
+    int        low;
+    int        high;
+    // the count crosses to apb_pclk by handshake and may lag by 10 apb_pclk cycles
+    clocks(200);
+    apb_read(REG_DROP_STALE, value);
+    low  = at_most ? 0 : expected;
+    high = expected + model.stale_extra - stale_extra_base;
+    if (int'(value[15:0]) < low || int'(value[15:0]) > high) begin
+      fail($sformatf("%s: DROP_STALE %0d, expected %0d to %0d", what, value[15:0], low, high));
+    end
+  endtask
+
+  task automatic release_held_as_stale();
+    foreach (tx_queue[1][i]) begin
+      tx_queue[1][i].held  = 0;
+      tx_queue[1][i].stale = 1;
+    end
+  endtask
+
+  task automatic wait_stale_sent(int target, int limit);
+    int n;
+    n = 0;
+    while (stale_sent < target && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (stale_sent < target) fail($sformatf("router could not deliver %0d stale responses", target - stale_sent));
+    clocks(60);
+  endtask
+
+  task automatic wait_sent(rae_command c, int limit);
+    int n;
+    n = 0;
+    while (!c.sent && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!c.sent) fail($sformatf("%s never reached net_out", c.describe()));
+  endtask
+
+  task automatic remote_mix(bit [7:0] mask, int count, int hot_blocks);
+    for (int e = 0; e < engine_total; e++) begin
+      if (mask[e]) begin
+        for (int n = 0; n < count; n++) push_command(stim.make_command(e, 100, 0, 4, hot_blocks));
+      end
+    end
+  endtask
+
+  task automatic fence_all(bit [7:0] mask);
+    for (int e = 0; e < engine_total; e++) if (mask[e]) push_fences(e, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload: throughput and latency figures, then every engine at once
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint    outbound [8];
+    longint    inbound [8];
+    real       faa [8];
+    real       faa_same [8];
+    longint    put_worst;
+    longint    out_worst;
+    longint    out_best;
+    longint    in_worst;
+    longint    in_best;
+    real       faa_worst;
+    real       faa_same_worst;
+    rae_command c;
+    rae_packet p;
+    int        n_faa;
+    longint    load_start;
+
+    turnaround        = 3;
+    cmd_gap_percent   = 0;
+    ls_gap_percent    = 0;
+    response_delay_max = 0;
+    configure(5'd3, 8'hFF, 1024);
+    init_stores(8'hFF);
+    n_faa = 66;
+
+    for (int e = 0; e < engine_total; e++) begin
+      // 64-byte put to another cluster
+      put_span[e] = 0;
+      c = stim.single_command(e, OP_PUT, stim.remote_tile(), 64, 2'd3, 16);
+      push_command(c);
+      push_fences(e, 1);
+      wait_quiet(2000, "put figure");
+
+      // outbound: command handshake to head at net_out
+      c = stim.single_command(e, OP_GET, stim.remote_tile(), 80, 2'd0, GET_FIRST + e);
+      push_command(c);
+      push_fences(e, 1);
+      wait_quiet(2000, "outbound figure");
+      // the request head is seen one edge after the net_out register loads it
+      outbound[e] = last_request_head[e] - 1 - c.accept_cycle - ENGINE_ISSUE_CYCLES;
+
+      // inbound: GET presented at net_in to GET_DATA head at net_out
+      p = stim.make_router_request(e, OP_GET, ROUTER_FIRST, 2'd0, 0, 0, 0);
+      router_send(p);
+      wait_quiet(2000, "inbound figure");
+      inbound[e] = last_get_data_head[e] - 1 - p.head_cycle - ENGINE_TURN_CYCLES - outbound[e];
+
+      // fetch-and-add stream to distinct addresses
+      atomic_heads.delete();
+      atomic_engine = e;
+      for (int i = 0; i < n_faa; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + i, 2'd0, i[0], rng.next64(), 0));
+      end
+      wait_quiet(4000, "fetch-and-add figure");
+      if (atomic_heads.size() == n_faa) faa[e] = real'(atomic_heads[n_faa - 1] - atomic_heads[0]) / real'(n_faa - 1);
+      else faa[e] = 99.0;
+
+      // fetch-and-add stream to one address
+      atomic_heads.delete();
+      for (int i = 0; i < n_faa; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 100, 2'd0, 1, rng.next64(), 0));
+      end
+      wait_quiet(4000, "same-address figure");
+      if (atomic_heads.size() == n_faa) faa_same[e] = real'(atomic_heads[n_faa - 1] - atomic_heads[0]) / real'(n_faa - 1);
+      else faa_same[e] = 99.0;
+      atomic_engine = -1;
+
+      $display("engine %0d: put %0d cycles, outbound %0d, inbound %0d, fetch-and-add %0.2f, same address %0.2f", e,
+               put_span[e], outbound[e], inbound[e], faa[e], faa_same[e]);
+    end
+
+    put_worst      = 0;
+    out_worst      = outbound[0];
+    out_best       = outbound[0];
+    in_worst       = inbound[0];
+    in_best        = inbound[0];
+    faa_worst      = 0.0;
+    faa_same_worst = 0.0;
+    for (int e = 0; e < engine_total; e++) begin
+      if (put_span[e] > put_worst) put_worst = put_span[e];
+      if (outbound[e] > out_worst) out_worst = outbound[e];
+      if (outbound[e] < out_best) out_best = outbound[e];
+      if (inbound[e] > in_worst) in_worst = inbound[e];
+      if (inbound[e] < in_best) in_best = inbound[e];
+      if (faa[e] > faa_worst) faa_worst = faa[e];
+      if (faa_same[e] > faa_same_worst) faa_same_worst = faa_same[e];
+    end
+    $display("FIGURE put_cycles %0d", put_worst);
+    $display("FIGURE faa_interval_cycles %0.2f", faa_worst);
+    $display("FIGURE faa_same_address_interval_cycles %0.2f", faa_same_worst);
+    $display("FIGURE outbound_latency_cycles %0d", out_worst);
+    $display("FIGURE inbound_latency_cycles %0d", in_worst);
+    $display("FIGURE latency_spread_cycles %0d", (out_worst - out_best > in_worst - in_best) ? out_worst - out_best :
+                                                                                             in_worst - in_best);
+
+    // every engine at once, for power
+    response_delay_max = 6;
+    load_start = cycle;
+    traffic(8'hFF, 200, 400, 300, 50, 0);
+    wait_quiet(40000, "workload");
+    $display("all engines loaded from %0.1f ns to %0.1f ns", real'(load_start) * period_ns, real'(cycle) * period_ns);
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic: puts, gets and atomics, remote and loopback, with ordering
+  // --------------------------------------------------------------------------
+
+  task automatic test_traffic();
+    bit [31:0] value;
+    int        foreign;
+
+    configure(5'(rng.range(1, 30)), 8'hFF, 1024);
+    init_stores(8'hFF);
+    cpl_ready_percent    = 70;
+    cmd_gap_percent      = 20;
+    response_delay_max   = 40;
+    error_status_percent = 4;
+    stall_percent        = 5;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      traffic(8'hFF, 50, 60, 80, 60, 3);
+      wait_quiet(40000, "traffic phase");
+      check_stores(8'hFF);
+    end
+
+    // a burst of loopback only, all engines
+    error_status_percent = 0;
+    traffic(8'hFF, 40, 0, 40, 0, 0);
+    wait_quiet(40000, "loopback phase");
+    check_stores(8'hFF);
+
+    // flits for another cluster are dropped whole and counted
+    apb_write(REG_DROP_NET, 0);
+    apb_check(REG_DROP_NET, 0);
+    foreign = 0;
+    for (int e = 0; e < 8; e += 3) begin
+      router_send(stim.foreign_packet(e, OP_PUT));
+      router_send(stim.foreign_packet(e, OP_GET));
+      foreign += 2;
+    end
+    router_send(stim.random_router_request(2), 20);
+    wait_quiet(4000, "foreign packets");
+    clocks(300);
+    apb_read(REG_DROP_NET, value);
+    if (value[15:0] != 16'(foreign)) fail($sformatf("DROP_NET %0d, expected %0d", value[15:0], foreign));
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Atomics back to back on one line, from the router into one engine
+  // --------------------------------------------------------------------------
+
+  task automatic atomic_burst(int e, int line, int count, bit both_words);
+    line_t     shadow;
+    bit [63:0] old;
+    bit [63:0] compare;
+    bit [63:0] operand;
+    bit [3:0]  op;
+    bit        word;
+    shadow = model.mem.read(e, 10'(line));
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      word    = both_words ? bit'(rng.range(0, 1)) : 1'b0;
+      if (both_words && i < 8) word = i[0];
+      pick    = rng.range(0, 99);
+      op      = (pick < 45) ? OP_FAA : (pick < 70) ? OP_SWAP : OP_CAS;
+      old     = word ? shadow[127:64] : shadow[63:0];
+      operand = rng.next64();
+      compare = rng.chance(60) ? old : rng.next64();
+      if (word) shadow[127:64] = atomic_result(op, old, operand, compare);
+      else      shadow[63:0]   = atomic_result(op, old, operand, compare);
+      router_send(stim.make_router_request(e, op, line, 2'd0, word, operand, compare));
+    end
+  endtask
+
+  task automatic test_atomics();
+    configure(5'd9, 8'hFF, 1024);
+    init_stores(8'hFF);
+    response_delay_max = 0;
+
+    for (int e = 0; e < engine_total; e++) begin
+      // both words of one line, then one word, then two lines of one bank row
+      atomic_burst(e, ROUTER_FIRST + 4, 24, 1);
+      wait_quiet(4000, "atomics on both words");
+      atomic_burst(e, ROUTER_FIRST + 8, 24, 0);
+      wait_quiet(4000, "atomics on one word");
+      for (int i = 0; i < 16; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 12 + (i % 2) * 4, 2'd0, i[1], rng.next64(), 0));
+      end
+      wait_quiet(4000, "atomics on neighbouring rows");
+
+      // partial core writes to the other word of a line under a fetch-and-add stream
+      for (int i = 0; i < 24; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 16, 2'd0, 0, rng.next64(), 0));
+      end
+      for (int i = 0; i < 12; i++) ls_push(e, 1, ROUTER_FIRST + 16, rng.line(), 16'(1 << (8 + (i % 8))));
+      wait_quiet(4000, "partial writes beside atomics");
+    end
+
+    // every engine at once, mixed with puts and gets on the same lines
+    for (int e = 0; e < engine_total; e++) begin
+      atomic_burst(e, ROUTER_FIRST + 20, 16, 1);
+      router_send(stim.make_router_request(e, OP_PUT, ROUTER_FIRST + 20, 2'd0, 0, 0, 0));
+      atomic_burst(e, ROUTER_FIRST + 20, 16, 1);
+      router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 20, 2'd1, 0, 0, 0));
+    end
+    wait_quiet(8000, "atomics on all engines");
+
+    // loopback atomics from every core, each to its own lines
+    traffic(8'hFF, 40, 0, 0, 0, 0);
+    wait_quiet(20000, "loopback atomics");
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Back-pressure with the slowest router turnaround
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    turnaround         = 3;
+    cmd_gap_percent    = 0;
+    response_delay_max = 0;
+    configure(5'd17, 8'hFF, 1024);
+    init_stores(8'hFF);
+
+    // throughput at the slowest turnaround, one engine at a time
+    for (int e = 0; e < 8; e += 7) begin
+      rae_command c;
+      c = stim.single_command(e, OP_PUT, stim.remote_tile(), 128, 2'd3, 32);
+      push_command(c);
+      push_fences(e, 1);
+      wait_quiet(2000, "put at turnaround 3");
+      atomic_heads.delete();
+      atomic_engine = e;
+      for (int i = 0; i < 66; i++) router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + i, 2'd0, 0, rng.next64(), 0));
+      wait_quiet(4000, "fetch-and-add at turnaround 3");
+      if (atomic_heads.size() == 66) begin
+        $display("engine %0d at turnaround 3: put %0d cycles, fetch-and-add interval %0.2f", e, put_span[e],
+                 real'(atomic_heads[65] - atomic_heads[0]) / 65.0);
+      end
+      atomic_engine = -1;
+    end
+
+    // router slow to drain: credits come back late and in bursts
+    stall_percent      = 25;
+    cpl_ready_percent  = 60;
+    response_delay_max = 20;
+    for (int phase = 0; phase < 2; phase++) begin
+      remote_mix(8'hFF, 40, 0);
+      fence_all(8'hFF);
+      for (int n = 0; n < 120; n++) router_send(stim.random_router_request(stim.pick_engine(8'hFF)), rng.range(0, 200));
+      wait_quiet(40000, "back-pressure phase");
+    end
+    stall_percent = 0;
+    traffic(8'hFF, 40, 60, 40, 80, 2);
+    wait_quiet(40000, "back-pressure mixed");
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A put issued while the engine serves remote gets
+  // --------------------------------------------------------------------------
+
+  task automatic test_put_during_gets();
+    cmd_gap_percent    = 0;
+    response_delay_max = 0;
+    configure(5'd21, 8'hFF, 1024);
+    init_stores(8'hFF);
+    r3_check = 1;
+
+    for (int e = 0; e < engine_total; e++) begin
+      for (int i = 0; i < 12; i++) router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 4 * i, 2'd3, 0, 0, 0));
+      clocks(12 + e);
+      put_span[e] = 0;
+      push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 128 + e * 8, 2'd3, 40));
+      clocks(5);
+      push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 132 + e * 8, 2'd3, 48));
+      push_command(stim.single_command(e, OP_GET, stim.remote_tile(), 140 + e * 8, 2'd3, GET_FIRST));
+      push_fences(e, 1);
+      wait_quiet(4000, "put during gets");
+      if (put_span[e] != 9) fail($sformatf("engine %0d put took %0d cycles at net_out while serving gets", e, put_span[e]));
+    end
+    r3_check = 0;
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB registers and the configuration reload
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit        refused;
+    rae_packet p;
+    int        n;
+
+    // reset values
+    apb_check(REG_ID, ID_VALUE);
+    apb_check(REG_CLUSTER_ID, 0);
+    apb_check(REG_ENGINE_ENABLE, 0);
+    apb_check(REG_TIMEOUT, 1024);
+    apb_check(REG_DROP_NET, 0);
+    apb_check(REG_DROP_STALE, 0);
+    apb_write(REG_TIMEOUT, 16);
+    model.timeout_cycles = 16;
+    clocks(300);
+    // both resets at power-up: the generation comes out as 1
+    apb_check(REG_STATUS, 32'h0000_0017, 32'h0000_0037);
+
+    // engines stay closed until they are enabled, and the hub drops requests for them
+    stim.enabled_mask             = 8'h00;
+    check_served_after_ready = 1;
+    model.cluster_id         = 0;
+    for (int e = 0; e < engine_total; e++) push_fences(e, 1);
+    p = stim.make_router_request(2, OP_GET, ROUTER_FIRST, 2'd0, 0, 0, 0);
+    router_send(p);
+    router_send(stim.make_router_request(6, OP_PUT, ROUTER_FIRST, 2'd3, 0, 0, 0));
+    clocks(600);
+    for (int e = 0; e < engine_total; e++) begin
+      if (cmd_queue[e].size() == 0) fail($sformatf("engine %0d accepted a command while disabled", e));
+    end
+    apb_write(REG_ENGINE_ENABLE, 32'h0000_0004);
+    stim.enabled_mask = 8'h04;
+    n            = 0;
+    while (cmd_queue[2].size() > 0 && n < 8000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (cmd_queue[2].size() > 0) fail("engine 2 not ready after it was enabled");
+    router_send(stim.make_router_request(2, OP_GET, ROUTER_FIRST + 4, 2'd1, 0, 0, 0));
+    clocks(200);
+    for (int e = 0; e < engine_total; e++) begin
+      if (e != 2 && cmd_queue[e].size() == 0) fail($sformatf("engine %0d accepted a command while disabled", e));
+    end
+
+    // cluster id is refused while an engine is enabled
+    apb_write(REG_CLUSTER_ID, 32'h0000_0011, 1);
+    apb_check(REG_CLUSTER_ID, 0);
+
+    // read and write
+    apb_write(REG_ENGINE_ENABLE, 32'hFFFF_FFFF);
+    apb_check(REG_ENGINE_ENABLE, 32'h0000_00FF);
+    stim.enabled_mask = 8'hFF;
+    wait_quiet(4000, "engines enabled");
+    apb_write(REG_ENGINE_ENABLE, 32'h0000_00A5);
+    apb_check(REG_ENGINE_ENABLE, 32'h0000_00A5);
+    apb_write(REG_ENGINE_ENABLE, 0);
+    apb_write(REG_CLUSTER_ID, 32'hFFFF_FFFF);
+    apb_check(REG_CLUSTER_ID, 32'h0000_001F);
+    apb_write(REG_CLUSTER_ID, 32'h0000_0015);
+    apb_check(REG_CLUSTER_ID, 32'h0000_0015);
+    apb_write(REG_TIMEOUT, 32'h0000_0005);
+    apb_check(REG_TIMEOUT, 32'h0000_0010);
+    apb_write(REG_TIMEOUT, 32'h000A_BCDE);
+    apb_check(REG_TIMEOUT, 32'h0000_BCDE);
+    apb_write(REG_TIMEOUT, 32'h0000_0400);
+    apb_check(REG_TIMEOUT, 32'h0000_0400);
+
+    // writes to read-only registers are ignored without error
+    apb_write(REG_ID, 32'h0);
+    apb_check(REG_ID, ID_VALUE);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_check(REG_STATUS, 32'h0000_0017, 32'hFFFF_FFFF);
+
+    // unmapped offsets
+    apb_read(12'h01C, value, 1);
+    if (value != 0) fail($sformatf("unmapped offset read %h", value));
+    apb_read(12'h020, value, 1);
+    apb_read(12'h400, value, 1);
+    apb_read(12'hFFC, value, 1);
+    if (value != 0) fail($sformatf("unmapped offset read %h", value));
+    apb_write(12'h01C, 32'h1234_5678, 1);
+    apb_write(12'h800, 32'h1234_5678, 1);
+
+    // link state in STATUS
+    router_up_q = 0;
+    clocks(200);
+    apb_check(REG_STATUS, 32'h0000_0000, 32'h0000_0004);
+    router_up_q = 1;
+    clocks(200);
+    apb_check(REG_STATUS, 32'h0000_0007, 32'h0000_0007);
+
+    // cluster 0x15 from here
+    check_served_after_ready = 0;
+    forget_lost();
+    configure(5'h15, 8'hFF, 1024);
+    init_stores(8'hFF);
+
+    // DROP_NET counts packets for another cluster and clears on a write
+    for (int e = 0; e < 3; e++) router_send(stim.foreign_packet(e, OP_PUT));
+    router_send(stim.foreign_packet(5, OP_FAA));
+    wait_quiet(4000, "foreign packets");
+    clocks(300);
+    apb_check(REG_DROP_NET, 4, 32'h0000_FFFF);
+    apb_write(REG_DROP_NET, 32'h0);
+    apb_check(REG_DROP_NET, 0);
+
+    // a short burst with the new id
+    traffic(8'hFF, 30, 30, 30, 50, 0);
+    wait_quiet(20000, "traffic after configuration");
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Entry timeout and stale responses
+  // --------------------------------------------------------------------------
+
+  task automatic test_timeout();
+    bit [31:0] count_before;
+    int        sent;
+
+    configure(5'd6, 8'hFF, 16);
+    init_stores(8'hFF);
+    model.check_timeout_window = 1;
+    // with 16 cycles per tick an entry can also time out behind a busy network port
+    model.errors_allowed = 1;
+    cpl_ready_percent = 100;
+
+    // unanswered requests retire with errors, then the tags wait out their quarantine
+    drop_responses = 1;
+    remote_mix(8'hFF, 6, 0);
+    fence_all(8'hFF);
+    wait_quiet(4000, "timeouts");
+    drop_responses = 0;
+    response_delay_max = 0;
+    remote_mix(8'hFF, 10, 0);
+    fence_all(8'hFF);
+    wait_quiet(4000, "requests after timeouts");
+
+    // held responses arrive after their entries timed out: dropped and counted
+    clear_drop_stale();
+    count_before = 0;
+    hold_responses = 1;
+    for (int e = 0; e < engine_total; e++) begin
+      push_command(stim.single_command(e, OP_GET, stim.remote_tile(), 200, 2'd3, GET_FIRST));
+      push_command(stim.single_command(e, OP_FAA, stim.remote_tile(), 204, 2'd0, 0));
+      push_command(stim.single_command(e, OP_GET, stim.remote_tile(), 208, 2'd1, GET_FIRST + 8));
+    end
+    for (int e = 0; e < engine_total; e++) begin
+      cmd_queue[e][0].may_error = 1;
+      cmd_queue[e][1].may_error = 1;
+      cmd_queue[e][2].may_error = 1;
+    end
+    fence_all(8'hFF);
+    wait_quiet(4000, "timeouts with held responses");
+    hold_responses = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int l = 0; l < 4; l++) ls_push(e, 1, GET_FIRST + l, rng.line());
+      for (int l = 8; l < 10; l++) ls_push(e, 1, GET_FIRST + l, rng.line());
+    end
+    wait_quiet(2000, "pattern ahead of stale responses");
+    sent = stale_sent;
+    release_held_as_stale();
+    wait_stale_sent(sent + 24, 2000);
+    check_drop_stale(24, "stale responses after timeout");
+    check_stores(8'hFF);
+
+    // a longer tick period, so that an early tag reuse shows
+    configure(5'd6, 8'hFF, 64);
+    model.timeout_cycles = 64;
+    drop_responses = 1;
+    remote_mix(8'hFF, 8, 0);
+    fence_all(8'hFF);
+    wait_quiet(8000, "timeouts at 64");
+    drop_responses = 0;
+    remote_mix(8'hFF, 40, 0);
+    fence_all(8'hFF);
+    wait_quiet(8000, "requests after timeouts at 64");
+    model.check_timeout_window = 0;
+    model.errors_allowed = 0;
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Router link drops
+  // --------------------------------------------------------------------------
+
+  task automatic test_link_drop();
+    rae_packet p;
+    int        n;
+
+    configure(5'd12, 8'hFF, 64);
+    init_stores(8'hFF);
+    model.errors_allowed = 1;
+
+    // link lost half way through a 9-flit put into engine 2
+    p             = stim.make_router_request(2, OP_PUT, ROUTER_FIRST + 8, 2'd3, 0, 0, 0);
+    p.abort_after = 5;
+    router_send(p);
+    n = 0;
+    while (router_up_q && n < 500) begin
+      @(posedge clk);
+      n++;
+    end
+    if (router_up_q) fail("bench: put was not cut");
+
+    // engines 0 and 1 still reach engine 2 while the link is down
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 4; i++) begin
+        rae_command c;
+        c = stim.single_command(e, (i % 2) ? OP_GET : OP_PUT, {model.cluster_id, 3'd2}, LOOP_FIRST + e * LOOP_LINES + 4 * i,
+                           2'd3, (i % 2) ? GET_FIRST + 4 * i : 8 * i);
+        push_command(c);
+      end
+      push_fences(e, 1);
+    end
+    wait_quiet(3000, "loopback to engine 2 during the outage");
+    if (router_up_q) fail("bench: link came back too early");
+    router_up_q = 1;
+    wait_cluster_up(500);
+
+    // the next request from the router reaches engine 2 intact
+    router_send(stim.make_router_request(2, OP_PUT, ROUTER_FIRST + 8, 2'd3, 0, 0, 0));
+    router_send(stim.make_router_request(2, OP_GET, ROUTER_FIRST + 8, 2'd3, 0, 0, 0));
+    router_send(stim.make_router_request(2, OP_FAA, ROUTER_FIRST + 12, 2'd0, 1, rng.next64(), 0));
+    wait_quiet(3000, "router requests after the outage");
+    forget_lost();
+    check_stores(8'hFF);
+
+    // long outage with requests waiting: the router discards what waits for the cluster
+    hold_responses = 1;
+    response_delay_max = 8;
+    remote_mix(8'hFF, 6, 0);
+    for (int n2 = 0; n2 < 40; n2++) router_send(stim.random_router_request(stim.pick_engine(8'hFF)), rng.range(0, 400));
+    clocks(300);
+    router_up_q = 0;
+    hold_responses = 0;
+    clocks(20);
+    remote_mix(8'hFF, 4, 0);
+    fence_all(8'hFF);
+    clocks(12 * 64);
+    router_up_q = 1;
+    wait_cluster_up(500);
+    remote_mix(8'hFF, 20, 2);
+    fence_all(8'hFF);
+    for (int n2 = 0; n2 < 40; n2++) router_send(stim.random_router_request(stim.pick_engine(8'hFF)), rng.range(0, 100));
+    wait_quiet(20000, "after the long outage");
+    forget_lost();
+    check_stores(8'hFF);
+    traffic(8'hFF, 30, 30, 20, 60, 2);
+    wait_quiet(20000, "traffic after the outage");
+    forget_lost();
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic after_core_reset(bit [7:0] mask, bit [1:0] generation_before, bit check_generation);
+    recover_after_core_reset(mask, 4000);
+    if (check_generation && model.generation != generation_before + 2'd1) begin
+      fail($sformatf("generation %0d after a core reset, expected %0d", model.generation, generation_before + 2'd1));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    bit [1:0]  generation;
+    bit [7:0]  pattern;
+    int        stale_before;
+    int        held;
+
+    // 128 cycles per tick: a quiet period of 768 cycles, and no entry times out under this load
+    configure(5'd11, 8'hFF, 128);
+    init_stores(8'hFF);
+    keep_responses_on_drop = 1;
+    check_hold             = 1;
+
+    // in mid-traffic, with stale responses afterwards
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      generation         = model.generation;
+      response_delay_max = 4;
+      traffic(8'hFF, 16, 16, 20, 50, 2);
+      clocks(rng.range(60, 400));
+      check_hold = 1;
+      core_reset(iteration[0]);
+      wait_cluster_up(4000);
+      held = 0;
+      foreach (tx_queue[1][i]) held++;
+      if (iteration % 3 == 2) begin
+        // released at once: the hub drops them during the quiet period, uncounted
+        clear_drop_stale();
+        stale_before = stale_sent;
+        release_held_as_stale();
+        after_core_reset(8'hFF, generation, 1);
+        wait_quiet(8000, "after a core reset");
+        wait_stale_sent(stale_before + held, 4000);
+        check_drop_stale(held, "stale responses in the quiet period", 1);
+      end else begin
+        // released once the engines are ready: each is dropped by its engine and counted
+        after_core_reset(8'hFF, generation, 1);
+        wait_quiet(8000, "after a core reset");
+        clear_drop_stale();
+        stale_before = stale_sent;
+        release_held_as_stale();
+        wait_stale_sent(stale_before + held, 4000);
+        check_drop_stale(held, "stale responses after a core reset");
+      end
+      forget_lost();
+      check_stores(8'hFF);
+      init_stores(8'hFF);
+      traffic(8'hFF, 12, 12, 12, 50, 2);
+      wait_quiet(20000, "traffic after a core reset");
+      check_stores(8'hFF);
+    end
+
+    // in every cycle of a configuration transfer, with the shortest tick period
+    apb_write(REG_TIMEOUT, 16);
+    model.timeout_cycles = 16;
+    model.errors_allowed = 1;
+    clocks(100);
+    for (int k = 0; k < 72; k++) begin
+      pattern = (k % 2) ? 8'hF0 : 8'h3C;
+      if (k % 3 == 0) pattern = 8'hFF;
+      generation = model.generation;
+      apb_write(REG_ENGINE_ENABLE, {24'h0, pattern});
+      clocks(k);
+      stim.enabled_mask = pattern;
+      core_reset(k % 4 == 3);
+      after_core_reset(pattern, generation, 1);
+      wait_quiet(4000, "after a reset in a transfer");
+      for (int e = 0; e < engine_total; e++) begin
+        if (!pattern[e] && engine_ready_seen[e]) fail($sformatf("engine %0d ready although disabled", e));
+      end
+      if (k % 8 == 0) begin
+        traffic(pattern, 6, 6, 4, 0, 0);
+        wait_quiet(8000, "traffic after a reset in a transfer");
+        forget_lost();
+      end
+    end
+    apb_write(REG_ENGINE_ENABLE, 32'hFF);
+    stim.enabled_mask = 8'hFF;
+    wait_engines_ready(8'hFF, 2000);
+    init_stores(8'hFF);
+    traffic(8'hFF, 20, 20, 20, 60, 0);
+    wait_quiet(20000, "final traffic");
+    check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_apb();
+    bit [31:0] value;
+    bit [4:0]  cluster;
+
+    configure(5'd0, 8'hFF, 16);
+    init_stores(8'hFF);
+    model.errors_allowed = 1;
+    response_delay_max   = 4;
+
+    // in every cycle of a configuration transfer, cluster id and enables
+    for (int k = 0; k < 10; k++) begin
+      apb_write(REG_ENGINE_ENABLE, 0);
+      clocks(200);
+      cluster = 5'(rng.range(1, 31));
+      apb_write(REG_CLUSTER_ID, {27'h0, cluster});
+      repeat (k) @(posedge apb_pclk);
+      #(APB_SKEW + 2.0 * (k % 3));
+      cluster = 5'(rng.range(1, 31));
+      apb_reset(1, REG_CLUSTER_ID, {27'h0, cluster});
+      apb_check(REG_CLUSTER_ID, {27'h0, cluster});
+      model.cluster_id = cluster;
+      apb_write(REG_TIMEOUT, 16);
+      apb_write(REG_ENGINE_ENABLE, 32'hFF);
+      repeat (k) @(posedge apb_pclk);
+      #(APB_SKEW + 2.0 * (k % 3));
+      apb_reset(1, REG_CLUSTER_ID, {27'h0, cluster});
+      apb_write(REG_TIMEOUT, 16);
+      apb_write(REG_ENGINE_ENABLE, 32'hFF);
+      apb_check(REG_ENGINE_ENABLE, 32'hFF);
+      apb_check(REG_CLUSTER_ID, {27'h0, cluster});
+      model.generation       = 0;
+      model.generation_known = 1;
+      clocks(300);
+      wait_cluster_up(2000);
+      wait_engines_ready(8'hFF, 2000);
+      init_stores(8'hFF);
+      traffic(8'hFF, 6, 8, 4, 70, 0);
+      wait_quiet(8000, "traffic after an APB reset");
+      check_stores(8'hFF);
+    end
+
+    // in mid-traffic, with cluster 0, which is also the reset value, so that the routing stays put
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      traffic(8'hFF, 16, 16, 20, 50, 2);
+      clocks(rng.range(40, 300));
+      // the reload after the reset carries generation 0, so open requests may end in error
+      model.errors_allowed   = 1;
+      model.check_generation = 0;
+      for (int e = 0; e < engine_total; e++) begin
+        foreach (model.outstanding[e][i]) begin
+          if (!model.outstanding[e][i].local_target && !model.outstanding[e][i].responded) begin
+            model.outstanding[e][i].may_error = 1;
+          end
+        end
+      end
+      apb_reset(1, REG_TIMEOUT, 16);
+      apb_check(REG_TIMEOUT, 16);
+      apb_check(REG_CLUSTER_ID, 0);
+      apb_write(REG_ENGINE_ENABLE, 32'hFF);
+      wait_quiet(20000, "traffic across an APB reset");
+      apb_check(REG_STATUS, 32'h0000_0000, 32'h0000_0030);
+      model.check_generation = 1;
+      model.generation       = 0;
+      model.generation_known = 1;
+      forget_lost();
+      check_stores(8'hFF);
+      apb_check(REG_ENGINE_ENABLE, 32'hFF);
+      traffic(8'hFF, 12, 12, 12, 50, 2);
+      wait_quiet(20000, "traffic after an APB reset");
+      check_stores(8'hFF);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both resets together
+  // --------------------------------------------------------------------------
+
+  task automatic both_resets(bit [4:0] cluster);
+    @(posedge apb_pclk);
+    #(APB_SKEW);
+    rst_n = 1'b0;
+    apb_reset(1, REG_TIMEOUT, model.timeout_cycles);
+    apb_write(REG_CLUSTER_ID, {27'h0, cluster});
+    apb_write(REG_ENGINE_ENABLE, 32'hFF);
+    while (!rst_n) @(posedge clk);
+  endtask
+
+  task automatic test_reset_both();
+    rae_command c;
+    rae_packet  saved;
+    rae_packet  copy;
+    int         n;
+    bit [31:0]  value;
+    line_t      pattern [4];
+
+    configure(5'd7, 8'hFF, 128);
+    init_stores(8'hFF);
+    keep_responses_on_drop = 1;
+    response_delay_max     = 4;
+
+    // a get response still in the mesh across both resets
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      hold_responses = 1;
+      c = stim.single_command(3, OP_GET, stim.remote_tile(), 300, 2'd3, GET_FIRST + 16);
+      push_command(c);
+      wait_sent(c, 2000);
+      saved = null;
+      foreach (tx_queue[1][i]) if (f_dest(tx_queue[1][i].head()) == model.tile_of(3)) saved = tx_queue[1][i];
+      hold_responses = 0;
+      if (iteration > 0) begin
+        traffic(8'hFF & ~8'h08, 20, 20, 20, 60, 0);
+        clocks(rng.range(20, 200));
+      end
+      check_hold = 1;
+      both_resets(5'd7);
+      wait_cluster_up(4000);
+
+      // released in the quiet period: the hub drops it, nothing is written or counted
+      for (int l = 0; l < 4; l++) begin
+        pattern[l] = rng.line();
+        ls_push(3, 1, GET_FIRST + 16 + l, pattern[l]);
+      end
+      n = stale_sent;
+      release_held_as_stale();
+      recover_after_core_reset(8'hFF, 20000);
+      if (model.generation != 2'd1) fail($sformatf("generation %0d after both resets, expected 1", model.generation));
+      wait_stale_sent(n + 1, 4000);
+      wait_quiet(20000, "after both resets");
+      // the hub drops it uncounted unless engine 3 was already ready when it arrived
+      if (iteration == 0) check_drop_stale(stale_to_ready ? 1 : 0, "stale response in the quiet period");
+
+      // the same response once engine 3 is ready: dropped by the engine and counted
+      clear_drop_stale();
+      copy      = new();
+      copy.flit = saved.flit;
+      copy.stale = 1;
+      n = stale_sent;
+      tx_queue[1].push_back(copy);
+      wait_stale_sent(n + 1, 4000);
+      check_drop_stale(1, "stale response after both resets");
+      for (int l = 0; l < 4; l++) ls_push(3, 0, GET_FIRST + 16 + l, '0);
+      wait_quiet(20000, "stale response check");
+      forget_lost();
+      check_stores(8'hFF);
+      init_stores(8'hFF);
+      traffic(8'hFF, 20, 20, 20, 60, 2);
+      wait_quiet(20000, "traffic after both resets");
+      check_stores(8'hFF);
+    end
+
+    // in every cycle of a configuration transfer
+    for (int k = 0; k < 8; k++) begin
+      apb_write(REG_ENGINE_ENABLE, (k % 2) ? 32'h0F : 32'hFF);
+      repeat (k) @(posedge apb_pclk);
+      check_hold = 1;
+      both_resets(5'd7);
+      recover_after_core_reset(8'hFF, 20000);
+      if (model.generation != 2'd1) fail($sformatf("generation %0d after both resets, expected 1", model.generation));
+      wait_quiet(20000, "after both resets in a transfer");
+      forget_lost();
+    end
+    init_stores(8'hFF);
+    traffic(8'hFF, 20, 20, 20, 60, 0);
+    wait_quiet(20000, "final traffic");
+    check_stores(8'hFF);
+  endtask
