@@ -46,3 +46,55 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets, drivers and loads
+# ----------------------------------------------------------------------------
+
+# Core ports: the core's flop input plus about 15 um of wire.
+[[timing.port]]
+name    = "core_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name      = "core_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
+# Link and configuration ports: up to 350 ps of repeated wire to the hub,
+# whose registers sit within 30 ps of the engine's mean clock arrival.
+[[timing.port]]
+name      = "link_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.040, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.040, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.040, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.040, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_R"

@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build flow of the engine partition and the cluster
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ----------------------------------------------------------------------------
+# Tools and platform
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+SIGNOFF      ?= signoff
+
+# Every OpenROAD session runs this many threads, so that runs repeat
+# exactly. Yosys and ABC run on one thread.
+THREADS ?= 4
+
+BUILD    := build
+LIB_DIR  := $(CURDIR)/$(BUILD)/lib
+FLOW_DIR := $(CURDIR)/flow
+STAMP    := sh flow/common/stamp.sh
+
+export FLOW_HOME PLATFORM_DIR THREADS LIB_DIR FLOW_DIR
+
+.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# Synthesis, both levels
+SYNTH_VT         ?= LVT
+CLOCK_PERIOD_PS  ?= 1000
+
+# Engine floorplan (um). The outline is sized for about 54% routed
+# utilization, cells taken 15% above the scan netlist.
+ENGINE_WIDTH          ?= 193.0
+ENGINE_HEIGHT         ?= 126.9
+ENGINE_CENTER_COLUMN  ?= 56.0
+ENGINE_SOUTH_STRIP    ?= 24.0
+MACRO_HALO            ?= 2.0
+PIN_PITCH_SOUTH       ?= 0.192
+PIN_PITCH_NORTH       ?= 0.240
+
+# Engine power grid (um)
+PDN_M5_PITCH ?= 2.7
+PDN_M6_PITCH ?= 5.4
+
+# Engine placement
+PLACE_DENSITY       ?= 0.62
+PLACE_REPAIR_TIMING ?= 1
+MAX_ROUTING_LAYER   ?= M6
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+SPINE_RTL       := rtl/rae_cluster.sv rtl/rae_hub%.sv rtl/rae_net_port.sv rtl/rae_apb_%.sv
+ALL_RTL         := rtl/rae_pkg.sv $(filter-out rtl/rae_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_rae_engine  := $(filter-out $(SPINE_RTL),$(ALL_RTL))
+RTL_rae_cluster := $(ALL_RTL)
+
+BLACKBOXES_rae_engine  :=
+BLACKBOXES_rae_cluster := rae_engine
+
+ENGINE     := $(BUILD)/rae_engine
+ENGINE_SDC := constraints/rae_engine.sdc
+ENGINE_LEF := $(ENGINE)/rae_engine.lef
+export ENGINE_LEF
+
+OPENROAD_COMMON := flow/common/setup.tcl flow/common/scan.tcl
+
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-abstract \
+        engine-image engine-check engine-early ci ci-flow model clean FORCE
+
+all: engine
+
+engine: engine-place engine-abstract engine-check
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Liberty files are unpacked at run time into build/lib
+LIB_GROUPS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT, \
+                AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
+                OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120))
+LIBS := $(foreach group,$(LIB_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis, for either level
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/synth.stamp: FORCE
+	@$(STAMP) $@ "$* $(SYNTH_VT) $(CLOCK_PERIOD_PS) $(BLACKBOXES_$*)" flow/common/synth.tcl $(RTL_$*)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp $(LIBS)
+	@mkdir -p $(@D)/logs
+	@echo "synthesis of $*"
+	@start=$$(date +%s); \
+	LEVEL=$* OUT_DIR=$(CURDIR)/$(@D) RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_$*))" \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	$(YOSYS) -c flow/common/synth.tcl > $(@D)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(@D)/logs/1_synth.log; exit 1; }; \
+	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/1_synth.log
+
+engine-synth: $(ENGINE)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Engine stages
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_SETTINGS = ENGINE_WIDTH=$(ENGINE_WIDTH) ENGINE_HEIGHT=$(ENGINE_HEIGHT) \
+                     ENGINE_CENTER_COLUMN=$(ENGINE_CENTER_COLUMN) ENGINE_SOUTH_STRIP=$(ENGINE_SOUTH_STRIP) \
+                     MACRO_HALO=$(MACRO_HALO) PIN_PITCH_SOUTH=$(PIN_PITCH_SOUTH) PIN_PITCH_NORTH=$(PIN_PITCH_NORTH)
+PDN_SETTINGS       = PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH)
+PLACE_SETTINGS     = PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
+                     MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+ENGINE_ENV = OUT_DIR=$(CURDIR)/$(ENGINE) SDC_FILE=$(CURDIR)/$(ENGINE_SDC) EXTRA_LEFS= EXTRA_LIBS= \
+             $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+
+# One OpenROAD stage: script, log name
+define openroad_stage
+	@mkdir -p $(ENGINE)/logs
+	@echo "$(2) of rae_engine"
+	@start=$$(date +%s); \
+	$(ENGINE_ENV) $(OPENROAD) -no_splash -exit $(1) > $(ENGINE)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(ENGINE)/logs/$(2).log; exit 1; }; \
+	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(ENGINE)/logs/$(2).log
+endef
+
+$(ENGINE)/floorplan.stamp: FORCE
+	@$(STAMP) $@ "$(FLOORPLAN_SETTINGS)" flow/engine/floorplan.tcl $(OPENROAD_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.stamp $(ENGINE)/1_synth.v
+	$(call openroad_stage,flow/engine/floorplan.tcl,2_floorplan)
+
+$(ENGINE)/pdn.stamp: FORCE
+	@$(STAMP) $@ "$(PDN_SETTINGS)" flow/engine/pdn.tcl $(OPENROAD_COMMON)
+
+$(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.stamp $(ENGINE)/2_floorplan.odb
+	$(call openroad_stage,flow/engine/pdn.tcl,3_pdn)
+
+$(ENGINE)/place.stamp: FORCE
+	@$(STAMP) $@ "$(PLACE_SETTINGS)" flow/engine/place.tcl $(OPENROAD_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/4_place.odb: $(ENGINE)/place.stamp $(ENGINE)/3_pdn.odb
+	$(call openroad_stage,flow/engine/place.tcl,4_place)
+
+# The abstract comes from the power grid stage, whose outline, pins and
+# supply straps placement keeps, so that the cluster can start early.
+$(ENGINE_LEF): flow/engine/abstract.tcl $(ENGINE)/3_pdn.odb
+	$(call openroad_stage,flow/engine/abstract.tcl,abstract)
+
+$(ENGINE)/reports/place.png: flow/common/layout_image.py $(ENGINE)/4_place.odb
+	@mkdir -p $(@D)
+	echo "read_db $(ENGINE)/4_place.odb; write_def $(ENGINE)/4_place.def" | $(OPENROAD) -no_splash -exit > /dev/null
+	DEF=$(ENGINE)/4_place.def IMAGE=$@ $(KLAYOUT) -zz -r flow/common/layout_image.py
+
+engine-floorplan: $(ENGINE)/2_floorplan.odb
+engine-pdn:       $(ENGINE)/3_pdn.odb
+engine-place:     $(ENGINE)/4_place.odb
+engine-abstract:  $(ENGINE_LEF)
+engine-image:     $(ENGINE)/reports/place.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Floorplan and scan targets on the placed engine
+engine-check: $(ENGINE)/4_place.odb
+	@$(ENGINE_ENV) $(OPENROAD) -no_splash -exit flow/ci_check.tcl 2>&1 | tee $(ENGINE)/logs/check.log; \
+	  exit $${PIPESTATUS[0]}
+
+engine-early: $(ENGINE)/4_place.odb
+	$(SIGNOFF) run signoff/rae_engine.toml --early $(ENGINE)/4_place.odb --out $(ENGINE)/early
+
+# The engine through placement, held to its floorplan and constraints. A
+# constraint that matches nothing shows as an STA warning in the stage logs.
+ci-flow: engine-place engine-check
+	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' \
+	  $(ENGINE)/logs/2_floorplan.log $(ENGINE)/logs/4_place.log
+
+ci: ci-flow engine-early
+
+# ----------------------------------------------------------------------------
+# Models and cleaning
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/rae_engine $(BUILD)/rae_cluster $(BUILD)/lib
+
+FORCE:
+
+-include flow/cluster.mk
