@@ -144,10 +144,9 @@ proc stitch_scan_chains {in_ports out_ports band_height {candidates {}}} {
       set previous_net [$qn getNet]
     }
 
-    # The RTL ties scan_out low through a buffer: drop it, and let the last
-    # flop drive the port. Placement repair may have removed the buffer, so
-    # that the port hangs on a tie net with other loads: the port then gets
-    # a net of its own.
+    # The RTL ties scan_out low through a buffer: drop it. Placement repair
+    # may have removed the buffer, so that the port hangs on a tie net with
+    # other loads: the port then gets a net of its own.
     set out_net [$out_port getNet]
     if {[llength [$out_net getITerms]] > 1} {
       $out_port disconnect
@@ -166,22 +165,18 @@ proc stitch_scan_chains {in_ports out_ports band_height {candidates {}}} {
         odb::dbNet_destroy $tie_net
       }
     }
-    set last_qn [[lindex $ordered end] findITerm QN]
-    set last_net [$last_qn getNet]
-    if {[llength [$last_net getITerms]] > 1 || [llength [$last_net getBTerms]] > 0} {
-      # The last flop keeps its own loads, so the port gets a buffer
-      set buffer_name [string trim [regsub -all {\W+} [$out_port getName] _] _]_buffer
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
-      [$buffer findITerm A] connect $last_net
-      [$buffer findITerm Y] connect $out_net
-      lassign [[lindex $ordered end] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    } else {
-      $last_qn disconnect
-      $last_qn connect $out_net
-      odb::dbNet_destroy $last_net
-    }
+    # The port is gated by scan_en, so that it reads 0 in functional mode as
+    # in the RTL instead of the last flop's unreset data.
+    set last_net [[[lindex $ordered end] findITerm QN] getNet]
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set gate_name [string trim [regsub -all {\W+} [$out_port getName] _] _]_gate
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $gate_name]
+    [$gate findITerm A] connect $last_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $out_net
+    lassign [[lindex $ordered end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $ordered] flops"
   }
 }
