@@ -16,12 +16,12 @@ module rae_apb_config #(
   output logic        reset_note,
 
   input  logic        poll_request,
-  input  logic [1:0]  poll_clear,
+  input  logic [1:0]  clear_toggle,
   output logic        poll_acknowledge,
   output logic [31:0] poll_data,
+  output logic [1:0]  poll_clears,
 
   input  logic [7:0]  engine_stale_drop,
-  input  logic [8:0]  hub_stale_drop,
   input  logic        network_drop,
 
   output logic [4:0]  cluster_id,
@@ -36,6 +36,9 @@ module rae_apb_config #(
 
   logic                config_request_sync;
   logic                poll_request_sync;
+  logic [1:0]          clear_toggle_sync;
+  logic [1:0]          clear_seen;
+  logic [1:0]          clear_now;
   logic [SETTLE_W-1:0] settle_count;
   logic                settled;
 
@@ -53,10 +56,10 @@ module rae_apb_config #(
   logic                quiet_done;
 
   logic                poll_capture;
-  logic [16:0]         stale_pulses;
+  logic [7:0]          stale_pulses;
   logic                network_pulse;
-  logic [4:0]          stale_increment;
-  logic [4:0]          stale_sum;
+  logic [3:0]          stale_increment;
+  logic [3:0]          stale_sum;
   logic [15:0]         network_count;
   logic [15:0]         stale_count;
   logic [16:0]         network_next;
@@ -76,6 +79,18 @@ module rae_apb_config #(
     .clk      (clk),
     .async_in (poll_request),
     .sync_out (poll_request_sync)
+  );
+
+  rae_sync u_clear_network_sync (
+    .clk      (clk),
+    .async_in (clear_toggle[0]),
+    .sync_out (clear_toggle_sync[0])
+  );
+
+  rae_sync u_clear_stale_sync (
+    .clk      (clk),
+    .async_in (clear_toggle[1]),
+    .sync_out (clear_toggle_sync[1])
   );
 
   // Both handshakes stay idle for a while after reset. The APB side may still
@@ -119,9 +134,9 @@ module rae_apb_config #(
         cluster_id    <= hold_cluster_id;
         engine_enable <= hold_enable;
         tick_last     <= hold_timeout - 1'b1;
+        generation    <= hold_generation;
       end
       if (hold_fresh && !configured) begin
-        generation <= hold_generation;
         configured <= 1'b1;
       end
     end else if (!config_request_sync) begin
@@ -188,7 +203,7 @@ module rae_apb_config #(
       network_pulse <= 1'b0;
       stale_sum     <= '0;
     end else begin
-      stale_pulses  <= {hub_stale_drop, engine_stale_drop};
+      stale_pulses  <= engine_stale_drop;
       network_pulse <= network_drop;
       stale_sum     <= stale_increment;
     end
@@ -196,8 +211,8 @@ module rae_apb_config #(
 
   always_comb begin
     stale_increment = '0;
-    for (int i = 0; i < 17; i++) begin
-      stale_increment = stale_increment + 5'(stale_pulses[i]);
+    for (int i = 0; i < 8; i++) begin
+      stale_increment = stale_increment + 4'(stale_pulses[i]);
     end
   end
 
@@ -205,19 +220,31 @@ module rae_apb_config #(
   assign stale_next   = {1'b0, stale_count} + 17'(stale_sum);
   assign poll_capture = settled & poll_request_sync & ~poll_acknowledge;
 
-  // Counters saturate at all ones
+  // A clear toggles its bit on the APB side
+  assign clear_now = clear_toggle_sync ^ clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_seen <= '0;
+    end else begin
+      clear_seen <= clear_toggle_sync;
+    end
+  end
+
+  // Drops since the last poll or clear, saturating at all ones. Both restart
+  // the sum from the drops of the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       network_count    <= '0;
       stale_count      <= '0;
       poll_acknowledge <= 1'b0;
     end else begin
-      if (poll_capture && poll_clear[0]) begin
+      if (poll_capture || clear_now[0]) begin
         network_count <= 16'(network_pulse);
       end else begin
         network_count <= network_next[16] ? 16'hffff : network_next[15:0];
       end
-      if (poll_capture && poll_clear[1]) begin
+      if (poll_capture || clear_now[1]) begin
         stale_count <= 16'(stale_sum);
       end else begin
         stale_count <= stale_next[16] ? 16'hffff : stale_next[15:0];
@@ -230,10 +257,13 @@ module rae_apb_config #(
     end
   end
 
+  // The reply names the clears already applied, so that the APB side can
+  // throw away a sum that still holds drops from before a clear
   always_ff @(posedge clk) begin
     if (poll_capture) begin
-      poll_data[15:0]  <= poll_clear[0] ? 16'h0000 : network_count;
-      poll_data[31:16] <= poll_clear[1] ? 16'h0000 : stale_count;
+      poll_data[15:0]  <= network_count;
+      poll_data[31:16] <= stale_count;
+      poll_clears      <= clear_seen;
     end
   end
 

@@ -20,7 +20,6 @@ module rae_apb_regs (
   input  logic        cluster_up,
   input  logic        router_up,
   input  logic [7:0]  engine_stale_drop,
-  input  logic [8:0]  hub_stale_drop,
   input  logic        network_drop,
 
   output logic [4:0]  cluster_id,
@@ -79,9 +78,11 @@ module rae_apb_regs (
 
   logic        poll_request;
   logic        poll_start;
-  logic [1:0]  poll_clear;
-  logic [1:0]  clear_pending;
+  logic [1:0]  clear_toggle;
   logic [31:0] poll_data;
+  logic [1:0]  poll_clears;
+  logic [16:0] network_total;
+  logic [16:0] stale_total;
   logic [15:0] shadow_network;
   logic [15:0] shadow_stale;
 
@@ -150,14 +151,16 @@ module rae_apb_regs (
     endcase
   end
 
-  // Read data and error are registered in the setup phase
+  // Read data and error are registered in the setup phase. A transfer whose
+  // setup falls in the reset is registered again in its wait states, the last
+  // time at the edge that ends the reset.
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
-      prdata_q  <= '0;
-      pslverr_q <= 1'b0;
-    end else if (setup) begin
+    if (setup || (access && !apb_pready)) begin
       prdata_q  <= apb_pwrite ? 32'd0 : read_value;
       pslverr_q <= error;
+    end else if (!apb_rst_n) begin
+      prdata_q  <= '0;
+      pslverr_q <= 1'b0;
     end else begin
       pslverr_q <= 1'b0;
     end
@@ -234,15 +237,17 @@ module rae_apb_regs (
   // Counter poll
   // ==========================================================================
 
-  // Each poll carries pending clears to the core domain and returns the
-  // counters. A reply to a poll sent before a clear is not taken for the
-  // cleared counter.
-  assign poll_start = ~poll_request & ~poll_acknowledge_sync;
+  // Each poll returns the drops counted in the core domain since the last
+  // one, which are added here. A reply that was captured before the core
+  // domain saw the latest clear is not taken for the cleared counter.
+  assign poll_start    = ~poll_request & ~poll_acknowledge_sync;
+  assign network_total = {1'b0, shadow_network} + {1'b0, poll_data[15:0]};
+  assign stale_total   = {1'b0, shadow_stale} + {1'b0, poll_data[31:16]};
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       poll_request      <= 1'b0;
-      clear_pending     <= 2'b11;
+      clear_toggle      <= '0;
       shadow_network    <= '0;
       shadow_stale      <= '0;
     end else begin
@@ -253,32 +258,22 @@ module rae_apb_regs (
       end
 
       if (write_drop_net) begin
-        clear_pending[0] <= 1'b1;
-      end else if (poll_start) begin
-        clear_pending[0] <= 1'b0;
+        clear_toggle[0] <= ~clear_toggle[0];
       end
       if (write_drop_stale) begin
-        clear_pending[1] <= 1'b1;
-      end else if (poll_start) begin
-        clear_pending[1] <= 1'b0;
+        clear_toggle[1] <= ~clear_toggle[1];
       end
 
       if (write_drop_net) begin
         shadow_network <= '0;
-      end else if (poll_request && poll_acknowledge_sync && !clear_pending[0]) begin
-        shadow_network <= poll_data[15:0];
+      end else if (poll_request && poll_acknowledge_sync && (poll_clears[0] == clear_toggle[0])) begin
+        shadow_network <= network_total[16] ? 16'hffff : network_total[15:0];
       end
       if (write_drop_stale) begin
         shadow_stale <= '0;
-      end else if (poll_request && poll_acknowledge_sync && !clear_pending[1]) begin
-        shadow_stale <= poll_data[31:16];
+      end else if (poll_request && poll_acknowledge_sync && (poll_clears[1] == clear_toggle[1])) begin
+        shadow_stale <= stale_total[16] ? 16'hffff : stale_total[15:0];
       end
-    end
-  end
-
-  always_ff @(posedge apb_pclk) begin
-    if (poll_start) begin
-      poll_clear <= clear_pending;
     end
   end
 
@@ -294,11 +289,11 @@ module rae_apb_regs (
     .config_acknowledge (config_acknowledge),
     .reset_note         (reset_note),
     .poll_request       (poll_request),
-    .poll_clear         (poll_clear),
+    .clear_toggle       (clear_toggle),
     .poll_acknowledge   (poll_acknowledge),
     .poll_data          (poll_data),
+    .poll_clears        (poll_clears),
     .engine_stale_drop  (engine_stale_drop),
-    .hub_stale_drop     (hub_stale_drop),
     .network_drop       (network_drop),
     .cluster_id         (cluster_id),
     .generation         (generation),

@@ -67,7 +67,6 @@ module rae_cluster (
   logic                link_up;
   logic                router_up;
   logic                network_drop;
-  logic [8:0]          hub_stale_drop;
   logic                unused_scan_in;
 
   // ==========================================================================
@@ -141,8 +140,7 @@ module rae_cluster (
     .out_flit        (hub_out_flit),
     .out_credit      (hub_out_credit),
     .network_link_up (link_up),
-    .network_drop    (network_drop),
-    .stale_drop      (hub_stale_drop)
+    .network_drop    (network_drop)
   );
 
   // ==========================================================================
@@ -191,7 +189,6 @@ module rae_cluster (
     .cluster_up        (net_cluster_up),
     .router_up         (router_up),
     .engine_stale_drop (engine_stale_drop),
-    .hub_stale_drop    (hub_stale_drop),
     .network_drop      (network_drop),
     .cluster_id        (cluster_id),
     .generation        (generation),

@@ -6,7 +6,7 @@
 module rae_engine
   import rae_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 64
+  parameter int TABLE_DEPTH = 48
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

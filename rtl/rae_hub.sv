@@ -26,8 +26,7 @@ module rae_hub #(
   input  logic [8:0][1:0]      out_credit,
   input  logic                 network_link_up,
 
-  output logic                 network_drop,
-  output logic [8:0]           stale_drop
+  output logic                 network_drop
 );
 
   localparam int PORTS           = 9;
@@ -58,26 +57,26 @@ module rae_hub #(
     logic                       flit_class;
     logic                       own_cluster;
     logic [2:0]                 engine_index;
-    logic                       unstarted_response;
+    logic                       unstarted;
     logic [ROUTE_W-1:0]         head_route;
     logic [ROUTE_W-1:0]         write_route;
     logic [1:0][ROUTE_W-1:0]    held_route;
     logic [1:0]                 write;
     logic [1:0][COUNT_W-1:0]    count;
-    logic                       stale_drop_q;
 
-    assign head               = in_flit[i][rae_pkg::F_HEAD];
-    assign flit_class         = in_flit[i][rae_pkg::F_CLASS];
-    assign own_cluster        = in_flit[i][75:71] == cluster_id;
-    assign engine_index       = in_flit[i][70:68];
-    assign unstarted_response = flit_class & ~engine_started[engine_index];
+    assign head         = in_flit[i][rae_pkg::F_HEAD];
+    assign flit_class   = in_flit[i][rae_pkg::F_CLASS];
+    assign own_cluster  = in_flit[i][75:71] == cluster_id;
+    assign engine_index = in_flit[i][70:68];
+    assign unstarted    = ~engine_started[engine_index];
 
     // Output port, decided on the head and held for the packet. A route of
-    // all zeros drops the packet. Responses for an engine that has not
-    // started since reset are stale by definition.
+    // all zeros drops the packet. Packets of either class for an engine that
+    // has not started since reset are dropped uncounted, because that engine
+    // grants no credits and would block the FIFO for every other output.
     always_comb begin
       head_route = '0;
-      if (own_cluster && !unstarted_response) begin
+      if (own_cluster && !unstarted) begin
         head_route[4'(engine_index)] = 1'b1;
       end else if (!own_cluster && i != NETWORK) begin
         head_route[NETWORK] = 1'b1;
@@ -95,17 +94,6 @@ module rae_hub #(
         end
       end
     end
-
-    // Stale response drops, one per packet
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stale_drop_q <= 1'b0;
-      end else begin
-        stale_drop_q <= in_valid[i] & head & own_cluster & unstarted_response;
-      end
-    end
-
-    assign stale_drop[i] = stale_drop_q;
 
     // One FIFO per class. The class bit is implied by the FIFO and the
     // reserved bits are zero, so neither is stored.

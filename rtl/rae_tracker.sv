@@ -102,7 +102,7 @@ module rae_tracker
   assign slot_is_atomic  = is_atomic(slot_op);
 
   assign request_go = slot_valid_q && slot_compared_q && slot_is_request && !match_hit && alloc_valid_q
-                      && !request_busy && (!slot_is_atomic || cpl_space);
+                      && !request_busy && (!slot_is_atomic || cpl_space_two);
   assign fence_go   = slot_valid_q && slot_is_fence && counter_zero && cpl_space && !sink_push && !scan_push;
   assign drop_go    = slot_valid_q && !slot_is_fence && !slot_is_request;
   assign slot_done  = request_go || fence_go || drop_go;
@@ -155,6 +155,7 @@ module rae_tracker
   logic [TAG_W-1:0]       alloc_next;
 
   logic                   sink_busy;
+  logic                   sink_gone_q;
   logic                   sink_retire;
   logic                   sink_fail;
   logic [TAG_W-1:0]       sink_tag_q;
@@ -171,7 +172,7 @@ module rae_tracker
     logic age_up;
 
     assign allocate    = request_go && (alloc_tag_q == TAG_W'(i));
-    assign held        = sink_busy && (sink_tag_q == TAG_W'(i));
+    assign held        = (sink_retire || sink_fail) && (sink_tag_q == TAG_W'(i));
     assign retire      = sink_retire && (sink_tag_q == TAG_W'(i));
     assign fail        = sink_fail && (sink_tag_q == TAG_W'(i));
     assign reported    = scan_done && (scan_tag_q == TAG_W'(i));
@@ -369,6 +370,7 @@ module rae_tracker
   logic             write_free;
   logic             sink_release;
   logic [127:0]     valid_wide;
+  logic [127:0]     expire_wide;
 
   assign head          = rsp_flit[F_HEAD];
   assign tail          = rsp_flit[F_TAIL];
@@ -377,11 +379,12 @@ module rae_tracker
   assign head_gen      = rsp_flit[H_GEN_LO +: GEN_W];
   assign sink_read_tag = rsp_flit[H_TAG_LO +: TAG_W];
   assign valid_wide    = 128'(entry_valid_q);
+  assign expire_wide   = 128'(expire);
   assign tag_live      = valid_wide[sink_read_tag];
   assign known_op      = (head_op == OP_PUT_ACK) || (head_op == OP_GET_DATA) || (head_op == OP_ATOMIC_DATA);
   assign stale         = (head_gen != cfg_generation) || !tag_live || !known_op;
 
-  // Heads wait out a timeout tick, so an entry never expires under the sink
+  // Heads wait out a timeout tick, so the entry is live when the sink takes it
   assign sink_read  = (sink_state_q == SINK_IDLE) && rsp_valid && !timeout_tick && head && !stale;
   assign sink_busy  = sink_state_q != SINK_IDLE;
   assign write_free = !write_req_q || write_gnt;
@@ -409,16 +412,18 @@ module rae_tracker
         end
       end
       SINK_DECIDE: begin
-        if (sink_status_q || !expected) begin
-          sink_fail = 1'b1;
-        end else if (sink_op_q == OP_PUT_ACK) begin
-          sink_retire = 1'b1;
+        if (!sink_gone_q) begin
+          if (sink_status_q || !expected) begin
+            sink_fail = 1'b1;
+          end else if (sink_op_q == OP_PUT_ACK) begin
+            sink_retire = 1'b1;
+          end
         end
       end
       SINK_VALUE: begin
         if (rsp_valid) begin
           rsp_pop = 1'b1;
-          if (!error) begin
+          if (!error && !sink_gone_q) begin
             sink_push    = 1'b1;
             sink_retire  = 1'b1;
             sink_release = 1'b1;
@@ -426,12 +431,12 @@ module rae_tracker
         end
       end
       SINK_DATA: begin
-        if (rsp_valid && (error || !sink_half_q || write_free)) begin
+        if (rsp_valid && (error || sink_gone_q || !sink_half_q || write_free)) begin
           rsp_pop = 1'b1;
         end
       end
       SINK_FINISH: begin
-        sink_retire = write_free;
+        sink_retire = write_free && !sink_gone_q;
       end
       SINK_DROP: begin
         rsp_pop = rsp_valid;
@@ -459,7 +464,7 @@ module rae_tracker
           sink_state_q <= SINK_DECIDE;
         end
         SINK_DECIDE: begin
-          if (sink_status_q || !expected || (sink_op_q == OP_PUT_ACK)) begin
+          if (sink_gone_q || sink_status_q || !expected || (sink_op_q == OP_PUT_ACK)) begin
             sink_state_q <= sink_tail_q ? SINK_IDLE : SINK_DROP;
           end else if (sink_op_q == OP_ATOMIC_DATA) begin
             sink_state_q <= SINK_VALUE;
@@ -476,6 +481,8 @@ module rae_tracker
           if (rsp_valid) begin
             if (error) begin
               sink_state_q <= SINK_IDLE;
+            end else if (sink_gone_q) begin
+              sink_state_q <= tail ? SINK_IDLE : SINK_DROP;
             end else if (sink_half_q && write_free
                          && (sink_line_q == sink_entry_q[E_LINES_LO +: 2])) begin
               sink_state_q <= SINK_FINISH;
@@ -499,6 +506,17 @@ module rae_tracker
     end
   end
 
+  // An entry that times out under the sink loses the rest of its response
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sink_gone_q <= 1'b0;
+    end else if (sink_read) begin
+      sink_gone_q <= 1'b0;
+    end else if (sink_busy && expire_wide[sink_tag_q]) begin
+      sink_gone_q <= 1'b1;
+    end
+  end
+
   // Sink data path
   always_ff @(posedge clk) begin
     if (sink_read) begin
@@ -515,7 +533,7 @@ module rae_tracker
       sink_line_q <= 2'd0;
       sink_half_q <= 1'b0;
     end
-    if (sink_state_q == SINK_DATA && rsp_valid && !error) begin
+    if (sink_state_q == SINK_DATA && rsp_valid && !error && !sink_gone_q) begin
       if (!sink_half_q) begin
         sink_low_q  <= rsp_flit[63:0];
         sink_half_q <= 1'b1;
@@ -530,7 +548,8 @@ module rae_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       write_req_q <= 1'b0;
-    end else if (sink_state_q == SINK_DATA && rsp_valid && !error && sink_half_q && write_free) begin
+    end else if (sink_state_q == SINK_DATA && rsp_valid && !error && !sink_gone_q && sink_half_q
+                 && write_free) begin
       write_req_q <= 1'b1;
     end else if (write_gnt) begin
       write_req_q <= 1'b0;
@@ -587,7 +606,7 @@ module rae_tracker
   assign scan_atomic  = is_atomic(scan_entry_q[E_OP_LO +: 4]);
 
   // An atomic spends its own reservation, other requests need a free slot
-  assign scan_push = (scan_state_q == SCAN_REPORT) && !sink_push && (scan_atomic || cpl_space_two);
+  assign scan_push = (scan_state_q == SCAN_REPORT) && !sink_push && (scan_atomic || cpl_space);
   assign scan_done = scan_push;
 
   always_ff @(posedge clk) begin
@@ -641,6 +660,8 @@ module rae_tracker
   logic                 reserve;
   logic                 unreserve;
 
+  // Atomics reserve at most CPL_DEPTH - 1 slots, so an error report of another
+  // request always finds one once the core has drained the queue
   assign cpl_used      = (CPL_CNT_W + 1)'(cpl_count) + (CPL_CNT_W + 1)'(reserved_q);
   assign cpl_space     = cpl_used < (CPL_CNT_W + 1)'(CPL_FULL);
   assign cpl_space_two = (cpl_used + 1'b1) < (CPL_CNT_W + 1)'(CPL_FULL);
