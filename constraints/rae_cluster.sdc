@@ -106,10 +106,24 @@ if {$mode eq "shift"} {
 } else {
   set scan_budget 600
 }
-set_input_delay  {*}$outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$outside -min 0            $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0            $scan_outputs
+
+# Chains 0 to 35 shift on clk
+set scan_core_inputs  {}
+set scan_core_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend scan_core_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$outside -max $scan_budget $scan_core_inputs
+set_input_delay  {*}$outside -min 0            $scan_core_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_core_outputs
+set_output_delay {*}$outside -min 0            $scan_core_outputs
+
+# Chain 36 holds the APB block's flops and shifts on apb_pclk
+set_input_delay  {*}$apb_outside -max $scan_budget [get_ports {scan_in[36]}]
+set_input_delay  {*}$apb_outside -min 0            [get_ports {scan_in[36]}]
+set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[36]}]
+set_output_delay {*}$apb_outside -min 0            [get_ports {scan_out[36]}]
 
 # Scan data pins capture only while scan_en is high, which this mode holds
 # low, so the chain ends at the ports carry no functional path

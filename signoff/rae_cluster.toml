@@ -53,3 +53,63 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets, drivers and loads
+# ----------------------------------------------------------------------------
+
+# Core ports: the core's flop input plus about 15 um of wire. Shift mode
+# keeps the functional budgets.
+[[timing.port]]
+name    = "core_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name      = "core_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
+# Network port and APB: about 50 um of wire and the neighbour's buffer
+[[timing.port]]
+name    = "net_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "net_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name    = "apb_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_R"
