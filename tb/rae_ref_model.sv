@@ -159,6 +159,9 @@ package rae_ref_model;
     bit [3:0] unknown_line;
     bit     stale;
     int     abort_after;
+    int     pause_after;
+    int     pause_cycles;
+    longint resume_cycle;
 
     function new();
       not_before  = 0;
@@ -169,6 +172,9 @@ package rae_ref_model;
       unknown_line = 0;
       stale       = 0;
       abort_after = -1;
+      pause_after  = -1;
+      pause_cycles = 0;
+      resume_cycle = 0;
     endfunction
 
     function flit_t head();
@@ -257,6 +263,7 @@ package rae_ref_model;
   class rae_memory;
     line_t data[int];
     int    pending[int];
+    bit    loose[int];
 
     function int key(int store, bit [9:0] line);
       return store * LINES + int'(line);
@@ -271,6 +278,8 @@ package rae_ref_model;
 
     function bit known(int store, bit [9:0] line);
       if (store >= 256) return 1;
+      // lines under a race that the test judges itself
+      if (loose.exists(key(store, line))) return 0;
       return data.exists(key(store, line));
     endfunction
 
@@ -366,6 +375,8 @@ package rae_ref_model;
     int           timeout_cycles;
     bit           check_timeout_window;
     longint       tag_free_after[ENGINES][TABLE_DEPTH];
+    longint       error_batch_start[ENGINES];
+    longint       last_error_cycle[ENGINES];
     bit           link_is_down;
     bit           errors_allowed;
     bit           check_generation;
@@ -385,6 +396,8 @@ package rae_ref_model;
       check_generation     = 1;
       for (int e = 0; e < ENGINES; e++) begin
         for (int t = 0; t < TABLE_DEPTH; t++) tag_free_after[e][t] = 0;
+        error_batch_start[e] = 0;
+        last_error_cycle[e]  = -1000000;
       end
     endfunction
 
@@ -798,9 +811,12 @@ package rae_ref_model;
               fail($sformatf("%s: timed out only after %0d cycles, tick period %0d", c.describe(), now - c.sent_cycle, timeout_cycles));
             end
           end
-          // a timed-out tag stays in quarantine for one tick period
+          // a timed-out tag stays in quarantine for one tick period. Entries that expire
+          // together are reported one after another, so the first report of a batch dates the tick.
+          if (now - last_error_cycle[e] > timeout_cycles / 2) error_batch_start[e] = now;
+          last_error_cycle[e] = now;
           if (c.sent && !c.expect_error && c.tag >= 0 && c.tag < TABLE_DEPTH) begin
-            tag_free_after[e][c.tag] = now + timeout_cycles - 12;
+            tag_free_after[e][c.tag] = error_batch_start[e] + timeout_cycles - 12;
           end
           c.errored = 1;
           if (c.responded) stale_extra++;

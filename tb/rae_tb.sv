@@ -112,6 +112,8 @@ module rae_tb;
   localparam int NET_IN_DEPTH        = 8;
   localparam int CORE_RESET_CYCLES   = 8;
   localparam int APB_RESET_CYCLES    = 4;
+  // tracker entries of the engine as built, which the whole-table cases fill
+  localparam int ENGINE_TAGS         = 48;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -188,6 +190,11 @@ module rae_tb;
   bit [1023:0]      ls_wdata_q;
   bit [127:0]       ls_wstrb_q;
   int               ls_wait [8];
+  int               ls_wait_limit;
+  int               ls_run [8];
+  bit               ls_streak_check;
+  int               ls_wait_worst;
+  line_t            ls_seen [8][int];
   bit [9:0]         recent_write_line [8][$];
   longint           recent_write_cycle [8][$];
   int               ls_gap_percent;
@@ -225,6 +232,11 @@ module rae_tb;
   int               error_status_percent;
   bit               keep_responses_on_drop;
   bit               router_maybe_lost [int];
+  int               pause_responses;
+  int               response_spacing;
+  longint           response_next [8];
+  bit               watch [int];
+  bit [63:0]        watched [int];
   int               stale_sent;
   bit               stale_to_ready;
 
@@ -450,6 +462,7 @@ module rae_tb;
         known = ls_known[e].pop_front();
         line  = ls_rline[e].pop_front();
         if (due != cycle) fail($sformatf("engine %0d read of line %0d returned %0d cycles late", e, line, cycle - due));
+        ls_seen[e][int'(line)] = core_ls_rdata[128 * e +: 128];
         if (known && core_ls_rdata[128 * e +: 128] != value) begin
           fail($sformatf("engine %0d line %0d read %h, expected %h", e, line, core_ls_rdata[128 * e +: 128], value));
         end
@@ -462,9 +475,22 @@ module rae_tb;
       void'(ls_known[e].pop_front());
       void'(ls_rline[e].pop_front());
     end
+    // without read-modify-writes the core is refused only after three accesses in a row
+    if (ls_accepted) begin
+      ls_run[e]++;
+    end else if (ls_valid_q[e]) begin
+      if (judge && ls_streak_check && ls_run[e] > 0 && ls_run[e] < 3) begin
+        fail($sformatf("engine %0d local-store request refused after %0d accesses in a row", e, ls_run[e]));
+      end
+      ls_run[e] = 0;
+    end
     if (judge && ls_valid_q[e] && !ls_accepted && !in_core_reset && cycle > quiet_until + 2) begin
       ls_wait[e]++;
-      if (ls_wait[e] == 9) fail($sformatf("engine %0d local-store request waited more than 8 cycles", e));
+      if (ls_wait[e] > ls_wait_worst) ls_wait_worst = ls_wait[e];
+      // accepted within N cycles of raising valid means at most N-1 edges without ready
+      if (ls_wait[e] == ls_wait_limit) begin
+        fail($sformatf("engine %0d local-store request not accepted within %0d cycles", e, ls_wait_limit));
+      end
     end else begin
       ls_wait[e] = 0;
     end
@@ -572,6 +598,15 @@ module rae_tb;
             model.response_error(f_dest(r.head()), int'(f_tag(r.head())));
           end
           r.not_before = cycle + rng.range(0, response_delay_max);
+          if (response_spacing > 0) begin
+            // responses to each engine leave the mesh in request order, spaced apart
+            if (r.not_before < response_next[e]) r.not_before = response_next[e];
+            response_next[e] = r.not_before + response_spacing;
+          end
+          if (pause_responses > 0) begin
+            r.pause_after  = 1;
+            r.pause_cycles = pause_responses;
+          end
           r.held       = hold_responses;
           // a held response may come after its entry timed out
           if (hold_responses) model.response_lost(f_dest(r.head()), int'(f_tag(r.head())));
@@ -593,6 +628,7 @@ module rae_tb;
       end
       if (f_op(h) == OP_GET_DATA) last_get_data_head[e] = head_cycle;
       if (f_op(h) == OP_ATOMIC_DATA && e == atomic_engine) atomic_heads.push_back(head_cycle);
+      if (watch.exists(k)) watched[k] = p.flit[p.flit.size() - 1][63:0];
       if (router_maybe_lost.exists(k) && !model.expected.exists(k)) begin
         router_maybe_lost.delete(k);
         stim.router_busy.delete(k);
@@ -722,7 +758,8 @@ module rae_tb;
         ready[c] = 0;
         if (in_credits[c] > 0) begin
           if (tx_current[c] != null) begin
-            ready[c] = 1;
+            // a packet paused inside keeps its class until it resumes
+            ready[c] = !(tx_index[c] == tx_current[c].pause_after && cycle < tx_current[c].resume_cycle);
           end else begin
             foreach (tx_queue[c][i]) begin
               if (!tx_queue[c][i].held && tx_queue[c][i].not_before <= cycle) ready[c] = 1;
@@ -781,6 +818,7 @@ module rae_tb;
         in_flit_total[pick]++;
         tx_last_class = pick;
         tx_index[pick]++;
+        if (p.pause_after == tx_index[pick]) p.resume_cycle = cycle + p.pause_cycles;
         if (p.abort_after == tx_index[pick]) begin
           // the router loses the link half way through this packet
           router_up_q = 0;
@@ -1277,6 +1315,11 @@ module rae_tb;
     ls_wdata_q               = '0;
     ls_wstrb_q               = '0;
     ls_gap_percent           = 20;
+    ls_wait_limit            = 8;
+    ls_streak_check          = 0;
+    ls_wait_worst            = 0;
+    pause_responses          = 0;
+    response_spacing         = 0;
     router_active            = 0;
     router_up_q              = 0;
     link_up                  = 0;
@@ -1299,6 +1342,7 @@ module rae_tb;
     for (int e = 0; e < engine_total; e++) begin
       cmd_beat[e]          = 0;
       ls_wait[e]           = 0;
+      ls_run[e]            = 0;
       engine_ready_seen[e] = 0;
       put_span[e]          = 0;
     end
@@ -1338,6 +1382,8 @@ module rae_tb;
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
     checks_on   = 1;
+    // the timeout run keeps engine 7 disabled from power-up
+    if (test_name == "timeout") stim.enabled_mask = 8'h7F;
     watchdog_cycles = 400000;
     // a short tick period from the first APB access keeps the quiet period after reset short
     if (test_name != "registers") model.timeout_cycles = 16;
@@ -1369,7 +1415,7 @@ module rae_tb;
 
     wait_quiet(20000, "end of test");
     if (model.open_count() != 0) fail("commands still open at the end");
-    $display("cycles %0d", cycle);
+    $display("cycles %0d, worst local-store wait %0d", cycle, ls_wait_worst);
     finish_bench();
   end
 

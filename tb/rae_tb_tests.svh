@@ -250,6 +250,76 @@
     end
   endtask
 
+  // Router atomics on one word race a full-line core write of the line. The write may
+  // take any place among the atomics, which keep their arrival order.
+  task automatic atomic_write_race(int e, int line, int write_delay, int second_gap, bit [3:0] first_op);
+    line_t     start;
+    line_t     written;
+    line_t     result;
+    line_t     serial;
+    bit [3:0]  op [2];
+    bit [63:0] operand [2];
+    bit [63:0] compare [2];
+    int        key [2];
+    int        count;
+    bit        word;
+    bit        found;
+    rae_packet p;
+
+    count = (second_gap >= 0) ? 2 : 1;
+    word  = bit'(write_delay % 2);
+    start = rng.line();
+    ls_push(e, 1, line, start);
+    wait_quiet(2000, "line ahead of a race");
+    model.mem.loose[model.mem.key(e, 10'(line))] = 1;
+
+    written = rng.line();
+    for (int i = 0; i < count; i++) begin
+      op[i]      = (i == 0) ? first_op : OP_FAA;
+      operand[i] = rng.next64();
+      compare[i] = word ? start[127:64] : start[63:0];
+      p          = stim.make_router_request(e, op[i], line, 2'd0, word, operand[i], compare[i]);
+      key[i]     = router_key(p);
+      watch[key[i]] = 1;
+      router_send(p, (i == 0) ? 2 : 2 + second_gap);
+    end
+    clocks(write_delay);
+    ls_push(e, 1, line, written);
+    wait_quiet(2000, "atomics and a core write on one line");
+    ls_push(e, 0, line, '0);
+    wait_quiet(2000, "line after a race");
+    result = ls_seen[e][line];
+
+    // the outcome must be one of the serial orders
+    found = 0;
+    for (int place = 0; place <= count && !found; place++) begin
+      bit match;
+      match  = 1;
+      serial = start;
+      for (int i = 0; i < count; i++) begin
+        bit [63:0] value;
+        if (i == place) serial = written;
+        value = word ? serial[127:64] : serial[63:0];
+        if (!watched.exists(key[i]) || watched[key[i]] != value) match = 0;
+        if (word) serial[127:64] = atomic_result(op[i], value, operand[i], compare[i]);
+        else      serial[63:0]   = atomic_result(op[i], value, operand[i], compare[i]);
+      end
+      if (place == count) serial = written;
+      if (match && serial == result) found = 1;
+    end
+    if (!found) begin
+      fail($sformatf("engine %0d line %0d: %s and a core write %0d cycles later fit no serial order (line %h)", e, line,
+                     op_name(first_op), write_delay, result));
+      for (int i = 0; i < count; i++) if (watched.exists(key[i])) $display("  atomic %0d returned %h", i, watched[key[i]]);
+    end
+    for (int i = 0; i < count; i++) begin
+      watch.delete(key[i]);
+      watched.delete(key[i]);
+    end
+    model.mem.loose.delete(model.mem.key(e, 10'(line)));
+    model.mem.data[model.mem.key(e, 10'(line))] = result;
+  endtask
+
   task automatic test_atomics();
     configure(5'd9, 8'hFF, 1024);
     init_stores(8'hFF);
@@ -282,6 +352,75 @@
       router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 20, 2'd1, 0, 0, 0));
     end
     wait_quiet(8000, "atomics on all engines");
+
+    // atomics with gets and puts of the same lines right behind them
+    for (int e = 0; e < engine_total; e++) begin
+      for (int i = 0; i < 48; i++) begin
+        int pick;
+        pick = rng.range(0, 9);
+        if (pick < 5) begin
+          router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 48 + 4 * (i % 2), 2'd0, i[2], rng.next64(), 0));
+        end else if (pick < 8) begin
+          router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 48 + 4 * (i % 2), 2'd0, 0, 0, 0));
+        end else begin
+          router_send(stim.make_router_request(e, OP_PUT, ROUTER_FIRST + 48 + 4 * (i % 2), 2'd0, 0, 0, 0));
+        end
+      end
+      if (e % 2 == 0) begin
+        for (int i = 0; i < 30; i++) ls_push(e, i % 2, PRIVATE_FIRST + 4 * (i % 8), rng.line());
+      end
+    end
+    wait_quiet(8000, "atomics with gets and puts behind them");
+
+    // the core keeps its share of a bank that a stream of remote atomics uses
+    ls_gap_percent = 0;
+    ls_wait_limit  = 4;
+    for (int e = 0; e < engine_total; e += 3) begin
+      for (int i = 0; i < 64; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 4 * (i % 8), 2'd0, i[3], rng.next64(), 0));
+        if (i % 8 == 3) router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 64 + 4 * (i % 16), 2'd3, 0, 0, 0));
+      end
+      for (int i = 0; i < 40; i++) begin
+        int pick;
+        pick = rng.range(0, 2);
+        if (pick == 0) ls_push(e, 0, PRIVATE_FIRST + 4 * rng.range(0, 7), '0);
+        else if (pick == 1) ls_push(e, 1, PRIVATE_FIRST + 4 * rng.range(0, 7), rng.line());
+        else ls_push(e, 1, PRIVATE_FIRST + 4 * rng.range(0, 7), rng.line(), 16'(rng.next64()));
+      end
+      wait_quiet(4000, "core accesses beside an atomic stream");
+
+      // remote gets whose line reads meet the core and the atomic unit on every bank
+      for (int i = 0; i < 32; i++) begin
+        router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 64 + 4 * (i % 16), 2'd3, 0, 0, 0));
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 1 + (i % 4) + 4 * (i % 8), 2'd0, i[2],
+                                             rng.next64(), 0));
+        if (i == 16) for (int k = 0; k < 60; k++) ls_push(e, k % 3 == 0, PRIVATE_FIRST + rng.range(0, 31), rng.line());
+      end
+      wait_quiet(4000, "remote gets beside atomics and core accesses");
+    end
+    ls_wait_limit = 8;
+
+    // full-line core accesses while remote gets and puts wait for the banks
+    ls_gap_percent = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int i = 0; i < 12; i++) begin
+        router_send(stim.make_router_request(e, (i % 3 == 2) ? OP_PUT : OP_GET, ROUTER_FIRST + 64 + 4 * i, 2'd3, 0, 0, 0));
+      end
+      for (int i = 0; i < 80; i++) ls_push(e, i % 4 == 0, PRIVATE_FIRST + rng.range(0, 31), rng.line());
+      clocks(12);
+      ls_streak_check = 1;
+      wait_quiet(4000, "core accesses beside remote gets and puts");
+      ls_streak_check = 0;
+    end
+
+    // a core write right behind an atomic, and between two atomics on one word
+    for (int delay = 0; delay < 20; delay++) begin
+      for (int gap = -1; gap < 10; gap += 2) begin
+        atomic_write_race((delay + gap + 1) % 8, ROUTER_FIRST + 40 + 4 * (delay % 4), delay, gap,
+                          (gap < 0 && delay % 3 == 1) ? OP_SWAP : (gap < 0 && delay % 3 == 2) ? OP_CAS : OP_FAA);
+      end
+    end
+    ls_gap_percent = 20;
 
     // loopback atomics from every core, each to its own lines
     traffic(8'hFF, 40, 0, 0, 0, 0);
@@ -316,6 +455,26 @@
                  real'(atomic_heads[65] - atomic_heads[0]) / 65.0);
       end
       atomic_engine = -1;
+    end
+
+    // responses back up into the engines while the router stops draining
+    for (int e = 0; e < 8; e++) begin
+      stall_left = 400;
+      for (int i = 0; i < 24; i++) begin
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 4 * (i % 4), 2'd0, i[2], rng.next64(), 0));
+      end
+      for (int i = 0; i < 40; i++) begin
+        router_send(stim.make_router_request(e, (i % 5 == 4) ? OP_GET : (i % 5 == 3) ? OP_CAS : OP_FAA,
+                                             ROUTER_FIRST + 4 * (i % 4), (i % 5 == 4) ? 2'd3 : 2'd0, i[2], rng.next64(),
+                                             rng.next64()));
+      end
+      // gets with an atomic and a put on the same block right behind them
+      for (int i = 0; i < 6; i++) begin
+        router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 32 + 4 * i, 2'd3, 0, 0, 0));
+        router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 33 + 4 * i, 2'd0, i[0], rng.next64(), 0));
+        router_send(stim.make_router_request(e, OP_PUT, ROUTER_FIRST + 34 + 4 * i, 2'd1, 0, 0, 0));
+      end
+      wait_quiet(4000, "atomics while the router stops draining");
     end
 
     // router slow to drain: credits come back late and in bursts
@@ -482,10 +641,197 @@
   // Entry timeout and stale responses
   // --------------------------------------------------------------------------
 
+  // Engine 7 is never enabled after the reset, so the hub drops every packet for it
+  task automatic never_enabled_engine();
+    rae_command lost [$];
+    line_t      saved [int];
+    bit [3:0]   op;
+
+    configure(5'd6, 8'h7F, 64);
+    init_stores(8'hFF);
+    for (int l = LOOP_FIRST; l < LOOP_FIRST + 8 * LOOP_LINES; l++) saved[l] = model.mem.read(7, 10'(l));
+    for (int l = ROUTER_FIRST; l <= ROUTER_LAST; l++) saved[l] = model.mem.read(7, 10'(l));
+    apb_write(REG_DROP_STALE, 0);
+    apb_write(REG_DROP_NET, 0);
+
+    // requests for engine 7 from the router and from every other engine, mixed with traffic
+    for (int i = 0; i < 6; i++) begin
+      op = (i % 3 == 0) ? OP_PUT : (i % 3 == 1) ? OP_GET : OP_FAA;
+      router_send(stim.make_router_request(7, op, ROUTER_FIRST + 8 * i, (op == OP_FAA) ? 2'd0 : 2'd3, 0, rng.next64(),
+                                           0), 4 * i);
+    end
+    for (int e = 0; e < 7; e++) begin
+      for (int i = 0; i < 3; i++) begin
+        rae_command c;
+        op = (i == 0) ? OP_PUT : (i == 1) ? OP_GET : OP_FAA;
+        c  = stim.single_command(e, op, model.tile_of(7), LOOP_FIRST + e * LOOP_LINES + 4 * i,
+                                 (op == OP_FAA) ? 2'd0 : 2'd3, (op == OP_GET) ? GET_LAST - 3 : 4 * i);
+        c.may_error    = 1;
+        c.expect_error = 1;
+        push_command(c);
+        lost.push_back(c);
+      end
+      push_fences(e, 1);
+    end
+    traffic(8'h7F, 16, 30, 10, 50, 0);
+    wait_quiet(8000, "requests for a disabled engine");
+    forget_lost();
+    foreach (lost[i]) if (!lost[i].errored) fail($sformatf("%s: no error completion", lost[i].describe()));
+    if (engine_ready_seen[7]) fail("engine 7 ready although never enabled");
+
+    // nothing reached engine 7, and the hub counted none of the drops
+    apb_check(REG_DROP_STALE, 0);
+    apb_check(REG_DROP_NET, 0);
+    foreach (saved[l]) model.mem.data[model.mem.key(7, 10'(l))] = saved[l];
+    check_stores(8'hFF);
+  endtask
+
+  // A response whose entry times out after its head and before its data
+  task automatic timeout_inside_response();
+    rae_command c;
+    line_t      pattern [8][4];
+
+    for (int e = 0; e < engine_total; e++) begin
+      for (int l = 0; l < 4; l++) begin
+        pattern[e][l] = rng.line();
+        ls_push(e, 1, GET_LAST - 7 + l, pattern[e][l]);
+      end
+    end
+    wait_quiet(2000, "pattern ahead of paused responses");
+    clear_drop_stale();
+
+    // the router holds the data of each response for longer than three tick periods
+    pause_responses = 4 * model.timeout_cycles;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        c = stim.single_command(e, (k == 0) ? OP_GET : OP_FAA, stim.remote_tile(), 240 + 4 * k, (k == 0) ? 2'd3 : 2'd0,
+                                GET_LAST - 7);
+        c.may_error = 1;
+        push_command(c);
+        push_fences(e, 1);
+        wait_quiet(4000, "response paused after its head");
+        if (!c.errored) fail($sformatf("%s: no error completion after its entry timed out", c.describe()));
+      end
+    end
+    pause_responses = 0;
+    check_drop_stale(16, "data of responses after a timeout", 1);
+
+    // the counter went back to zero once: a new request and its fence complete in order
+    for (int e = 0; e < engine_total; e++) begin
+      push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 248, 2'd3, 0));
+      push_fences(e, 1);
+    end
+    wait_quiet(4000, "requests after paused responses");
+    for (int e = 0; e < engine_total; e++) begin
+      for (int l = 0; l < 4; l++) model.mem.data[model.mem.key(e, 10'(GET_LAST - 7 + l))] = pattern[e][l];
+    end
+    check_stores(8'hFF);
+  endtask
+
+  // The requests of each engine took every tag once
+  task automatic check_tags_used(rae_command list [8][$], string what);
+    bit used [int];
+    for (int e = 0; e < engine_total; e++) begin
+      used.delete();
+      foreach (list[e][j]) used[list[e][j].tag] = 1;
+      if (used.size() != ENGINE_TAGS) fail($sformatf("engine %0d: %0d tags of %0d %s", e, used.size(), ENGINE_TAGS, what));
+    end
+  endtask
+
+  task automatic wait_all_sent(rae_command list [8][$], int limit);
+    bit waiting;
+    int n;
+    n = 0;
+    do begin
+      @(posedge clk);
+      n++;
+      waiting = 0;
+      for (int e = 0; e < engine_total; e++) foreach (list[e][j]) if (!list[e][j].sent) waiting = 1;
+    end while (waiting && n < limit);
+    if (waiting) fail("not every tag was in use at once");
+  endtask
+
+  // Every tag of every engine holds back a later request to its own block. Responses
+  // come back in request order and spaced apart, so each later request waits in turn.
+  task automatic every_tag_holds();
+    rae_command first [8][$];
+    rae_command second [8][$];
+    rae_command c;
+    bit [7:0]   dest;
+
+    configure(5'd6, 8'hFF, 2048);
+    init_stores(8'hFF);
+    response_delay_max = 0;
+    response_spacing   = 64;
+    for (int e = 0; e < engine_total; e++) begin
+      response_next[e] = cycle + 1200 + 8 * e;
+      dest = stim.remote_tile();
+      for (int j = 0; j < ENGINE_TAGS; j++) begin
+        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j);
+        push_command(c);
+        first[e].push_back(c);
+      end
+      foreach (first[e][j]) begin
+        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j);
+        push_command(c);
+        second[e].push_back(c);
+      end
+      push_fences(e, 1);
+    end
+
+    // later responses come at once, so that each waiting request finds a free tag
+    wait_all_sent(first, 2000);
+    response_spacing = 0;
+    wait_quiet(8000, "every tag holding a request");
+    check_tags_used(first, "holding a request");
+    check_stores(8'hFF);
+  endtask
+
+  // Every tag of every engine times out, and a second request waits for each
+  task automatic every_tag_times_out();
+    rae_command first [8][$];
+    rae_command c;
+
+    configure(5'd6, 8'hFF, 1024);
+    init_stores(8'hFF);
+    response_delay_max = 0;
+    drop_responses     = 1;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int j = 0; j < ENGINE_TAGS; j++) begin
+        c = stim.single_command(e, (j % 16 == 5) ? OP_FAA : OP_GET, stim.remote_tile(), 4 * j, 2'd0, GET_FIRST + j);
+        c.counter = 4'(j % 4);
+        push_command(c);
+        first[e].push_back(c);
+      end
+    end
+
+    // all tags are in use before the first of them times out
+    wait_all_sent(first, 2000);
+
+    // the second requests keep their tags until all of them are out, so every tag is taken again
+    drop_responses   = 0;
+    response_spacing = 2;
+    for (int e = 0; e < engine_total; e++) begin
+      response_next[e] = cycle + 4000;
+      for (int j = 0; j < ENGINE_TAGS; j++) push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j, 2'd0, j));
+      push_fences(e, 4);
+    end
+    wait_quiet(12000, "every tag timing out");
+    response_spacing = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      foreach (first[e][j]) if (!first[e][j].errored) fail($sformatf("%s: no timeout", first[e][j].describe()));
+    end
+    check_tags_used(first, "timing out");
+    check_stores(8'hFF);
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
 
+    never_enabled_engine();
+    every_tag_holds();
+    every_tag_times_out();
     configure(5'd6, 8'hFF, 16);
     init_stores(8'hFF);
     model.check_timeout_window = 1;
@@ -543,6 +889,7 @@
     remote_mix(8'hFF, 40, 0);
     fence_all(8'hFF);
     wait_quiet(8000, "requests after timeouts at 64");
+    timeout_inside_response();
     model.check_timeout_window = 0;
     model.errors_allowed = 0;
     check_stores(8'hFF);
@@ -760,6 +1107,8 @@
     end
 
     // in mid-traffic, with cluster 0, which is also the reset value, so that the routing stays put
+    configure(5'd0, 8'hFF, 16);
+    init_stores(8'hFF);
     for (int iteration = 0; iteration < 3; iteration++) begin
       traffic(8'hFF, 16, 16, 20, 50, 2);
       clocks(rng.range(40, 300));
