@@ -98,3 +98,28 @@ load_ff   = 10
 [[timing.port]]
 name   = "*"
 driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Structure and crossings
+# ----------------------------------------------------------------------------
+
+# Reserved command bits, the flit's reserved bits and its destination field,
+# which only the hub reads: every flit that reaches an engine is its own.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "core_cmd_data[50]", "core_cmd_data[51]", "core_cmd_data[52]", "core_cmd_data[53]",
+  "core_cmd_data[54]", "core_cmd_data[55]", "core_cmd_data[56]", "core_cmd_data[57]",
+  "core_cmd_data[58]", "core_cmd_data[59]", "core_cmd_data[60]", "core_cmd_data[61]",
+  "core_cmd_data[62]", "core_cmd_data[63]", "link_in_flit[64]", "link_in_flit[65]",
+  "link_in_flit[66]", "link_in_flit[67]", "link_in_flit[68]", "link_in_flit[69]",
+  "link_in_flit[70]", "link_in_flit[71]", "link_in_flit[72]", "link_in_flit[73]",
+  "link_in_flit[74]", "link_in_flit[75]",
+]
+reason = "reserved command bits, reserved flit bits and the destination, which the hub routes on"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1"]
+reason = "the asynchronous reset input meets only the engine's reset synchronizer"

@@ -1,0 +1,52 @@
+Runs
+====
+
+The table below lists every flow run that decided something, newest last.
+Timing is at the SS corner with 5% derates and the specification's
+uncertainty. Before the clock tree, clocks are ideal and hold is indicative
+only. Overflow and DRC count are blank where the run stopped before global or
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `rae_engine-synth-1`_
+     - 98661b2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 44,061 cells
+   * - `rae_engine-place-1`_
+     - 98661b2
+     - placement
+     - 0
+     - 0.000
+     - +11.7
+     -
+     -
+     - 24,012 um2 core, 50.9%
+   * - `rae_cluster-place-1`_
+     - 53be27a
+     - placement
+     - -1023
+     - -597
+     - +27
+     -
+     -
+     - 798 x 319 um die, band 17.7%
+
+.. _rae_engine-synth-1: rae_engine-synth-1.rst
+.. _rae_engine-place-1: rae_engine-place-1.rst
+.. _rae_cluster-place-1: rae_cluster-place-1.rst
