@@ -30,20 +30,27 @@ module rae_hub #(
 );
 
   localparam int PORTS           = 9;
-  localparam int NETWORK         = 8;
-  localparam int ROUTE_W         = 9;
-  localparam int STORED_W        = 75;
-  localparam int ENTRY_W         = STORED_W + ROUTE_W;
+  localparam int NETWORK         = rae_pkg::NUM_ENGINES;
   localparam int OWED_W          = $clog2(ENGINE_DEPTH + 1);
   localparam int ENGINE_CREDIT_W = $clog2(ENGINE_CREDITS + 1);
   localparam int ROUTER_CREDIT_W = $clog2(ROUTER_CREDITS + 1);
 
-  logic [PORTS-1:0][1:0]               fifo_valid;
-  logic [PORTS-1:0][1:0][79:0]         fifo_flit;
-  logic [PORTS-1:0][1:0][STORED_W-1:0] fifo_stored;
-  logic [PORTS-1:0][1:0][ROUTE_W-1:0]  fifo_route;
-  logic [PORTS-1:0][1:0]               fifo_pop;
-  logic [PORTS-1:0][1:0][PORTS-1:0]    grant;
+  logic [PORTS-1:0][1:0][8:0]       fifo_request;
+  logic [PORTS-1:0][1:0]            fifo_drop;
+  logic [PORTS-1:0][1:0]            fifo_tail;
+  logic [PORTS-1:0][1:0][74:0]      fifo_popped;
+  logic [PORTS-1:0][1:0]            fifo_pop;
+  logic [PORTS-1:0][1:0][PORTS-1:0] grant;
+  logic [4:0]                       route_cluster_id;
+  logic [7:0]                       route_started;
+
+  // Routing reads its own copies of the configuration, because the APB block
+  // sits at the far end of the band. The copies lag by one cycle, so packets
+  // for a newly started engine are dropped for one cycle longer.
+  always_ff @(posedge clk) begin
+    route_cluster_id <= cluster_id;
+    route_started    <= engine_started;
+  end
 
   // ==========================================================================
   // Input ports
@@ -53,44 +60,33 @@ module rae_hub #(
     localparam int DEPTH   = (i == NETWORK) ? NETWORK_DEPTH : ENGINE_DEPTH;
     localparam int COUNT_W = $clog2(DEPTH + 1);
 
-    logic                       head;
-    logic                       flit_class;
-    logic                       own_cluster;
-    logic [2:0]                 engine_index;
-    logic                       unstarted;
-    logic [ROUTE_W-1:0]         head_route;
-    logic [ROUTE_W-1:0]         write_route;
-    logic [1:0][ROUTE_W-1:0]    held_route;
-    logic [1:0]                 write;
-    logic [1:0][COUNT_W-1:0]    count;
+    logic                    head;
+    logic                    flit_class;
+    logic                    own_cluster;
+    logic [2:0]              engine_index;
+    logic [1:0]              head_kind;
+    logic [1:0][1:0]         held_kind;
+    logic [1:0]              write;
+    logic [1:0][COUNT_W-1:0] count;
 
     assign head         = in_flit[i][rae_pkg::F_HEAD];
     assign flit_class   = in_flit[i][rae_pkg::F_CLASS];
-    assign own_cluster  = in_flit[i][75:71] == cluster_id;
+    assign own_cluster  = in_flit[i][rae_pkg::F_DEST_LO + 3 +: rae_pkg::CLUSTER_W] == route_cluster_id;
     assign engine_index = in_flit[i][70:68];
-    assign unstarted    = ~engine_started[engine_index];
 
-    // Output port, decided on the head and held for the packet. A route of
-    // all zeros drops the packet. Packets of either class for an engine that
-    // has not started since reset are dropped uncounted, because that engine
-    // grants no credits and would block the FIFO for every other output.
-    always_comb begin
-      head_route = '0;
-      if (own_cluster && !unstarted) begin
-        head_route[4'(engine_index)] = 1'b1;
-      end else if (!own_cluster && i != NETWORK) begin
-        head_route[NETWORK] = 1'b1;
-      end
-    end
-
-    assign write_route = head ? head_route : held_route[flit_class];
-    assign write[0]    = in_valid[i] & ~flit_class;
-    assign write[1]    = in_valid[i] & flit_class;
+    // Route kind {network, engine}, decided on the head and held for the rest
+    // of the packet. Neither bit set drops the packet. Packets for an engine
+    // that has not started since reset are dropped uncounted, because that
+    // engine grants no credits and would block the FIFO for every other output.
+    assign head_kind[1] = ~own_cluster & (i != NETWORK);
+    assign head_kind[0] = own_cluster & route_started[engine_index];
+    assign write[0]     = in_valid[i] & ~flit_class;
+    assign write[1]     = in_valid[i] & flit_class;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 2; c++) begin
         if (write[c] && head) begin
-          held_route[c] <= head_route;
+          held_kind[c] <= head_kind;
         end
       end
     end
@@ -99,22 +95,23 @@ module rae_hub #(
     // reserved bits are zero, so neither is stored.
     for (genvar c = 0; c < 2; c++) begin : g_class
       rae_hub_fifo #(
-        .DEPTH (DEPTH),
-        .WIDTH (ENTRY_W)
+        .DEPTH (DEPTH)
       ) u_fifo (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .write      (write[c]),
-        .write_data ({write_route, in_flit[i][78:68], in_flit[i][63:0]}),
-        .pop        (fifo_pop[i][c]),
-        .head_valid (fifo_valid[i][c]),
-        .head_data  ({fifo_route[i][c], fifo_stored[i][c]}),
-        .count      (count[c])
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .write         (write[c]),
+        .write_kind    (head ? head_kind : held_kind[c]),
+        .write_flit    ({in_flit[i][78:68], in_flit[i][63:0]}),
+        .pop           (fifo_pop[i][c]),
+        .head_request  (fifo_request[i][c]),
+        .head_drop     (fifo_drop[i][c]),
+        .head_tail     (fifo_tail[i][c]),
+        .popped_flit   (fifo_popped[i][c]),
+        .count         (count[c])
       );
 
-      assign fifo_flit[i][c] = {1'(c), fifo_stored[i][c][74:64], 4'b0000, fifo_stored[i][c][63:0]};
-      assign fifo_pop[i][c]  = (|grant[i][c]) | (fifo_valid[i][c] & ~(|fifo_route[i][c]));
+      assign fifo_pop[i][c] = (|grant[i][c]) | fifo_drop[i][c];
     end
 
     if (i == NETWORK) begin : g_network
@@ -170,15 +167,15 @@ module rae_hub #(
 
     logic [1:0][INPUTS-1:0]       request;
     logic [1:0][INPUTS-1:0]       tail;
-    logic [1:0][INPUTS-1:0][79:0] flit;
+    logic [1:0][INPUTS-1:0][74:0] popped;
     logic [1:0][INPUTS-1:0]       output_grant;
 
     always_comb begin
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < INPUTS; i++) begin
-          request[c][i] = fifo_valid[i][c] & fifo_route[i][c][o];
-          tail[c][i]    = fifo_flit[i][c][rae_pkg::F_TAIL];
-          flit[c][i]    = fifo_flit[i][c];
+          request[c][i] = fifo_request[i][c][o];
+          tail[c][i]    = fifo_tail[i][c];
+          popped[c][i]  = fifo_popped[i][c];
         end
       end
     end
@@ -188,17 +185,17 @@ module rae_hub #(
       .CREDIT_W (CREDIT_W),
       .NETWORK  (o == NETWORK)
     ) u_output (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .request   (request),
-      .tail      (tail),
-      .flit      (flit),
-      .credit    (out_credit[o]),
-      .link_up   (network_link_up),
-      .grant     (output_grant),
-      .out_valid (out_valid[o]),
-      .out_flit  (out_flit[o])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .request     (request),
+      .tail        (tail),
+      .popped_flit (popped),
+      .credit      (out_credit[o]),
+      .link_up     (network_link_up),
+      .grant       (output_grant),
+      .out_valid   (out_valid[o]),
+      .out_flit    (out_flit[o])
     );
 
     for (genvar i = 0; i < PORTS; i++) begin : g_grant

@@ -1,30 +1,91 @@
 // ----------------------------------------------------------------------------
 // rae_hub_fifo.sv
-// Hub input FIFO with clock-gated entries
+// Hub input FIFO with registered head and gated entries
 // ----------------------------------------------------------------------------
 
 module rae_hub_fifo #(
   parameter int DEPTH   = 4,
-  parameter int WIDTH   = 90,
   parameter int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               write,
-  input  logic [WIDTH-1:0]   write_data,
+  input  logic [1:0]         write_kind,
+  input  logic [74:0]        write_flit,
   input  logic               pop,
-  output logic               head_valid,
-  output logic [WIDTH-1:0]   head_data,
+  output logic [8:0]         head_request,
+  output logic               head_drop,
+  output logic               head_tail,
+  output logic [74:0]        popped_flit,
   output logic [COUNT_W-1:0] count
 );
 
-  logic [DEPTH-1:0]             write_pointer;
-  logic [DEPTH-1:0]             read_pointer;
-  logic [DEPTH-1:0]             entry_clk;
-  logic [DEPTH-1:0][WIDTH-1:0]  selected_entry;
+  // Route kind {network, engine}, tail and engine index of an entry
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       tail;
+    logic [2:0] index;
+  } control_t;
 
+  logic [DEPTH-1:0]            write_pointer;
+  logic [DEPTH-1:0]            read_pointer;
+  logic [DEPTH-1:0]            next_pointer;
+  logic [DEPTH-1:0]            popped_pointer;
+  logic [DEPTH-1:0]            entry_clk;
+  logic [DEPTH-1:0][74:0]      popped_entry;
+  logic [DEPTH-1:0][5:0]       next_entry;
+  logic                        head_valid;
+  logic                        more;
+  control_t                    write_control;
+  control_t                    next_control;
+  control_t                    advance_control;
+  logic                        advance_valid;
+  logic [8:0]                  advance_request;
+  logic [8:0]                  stay_request;
+  logic [8:0]                  write_request;
+  logic                        stay_drop;
+  logic                        stay_tail;
+
+  function automatic logic [8:0] request_of(logic valid, logic [1:0] kind, logic [2:0] index);
+    request_of = {valid & kind[1], {8{valid & kind[0]}} & (8'(1) << index)};
+  endfunction
+
+  assign next_pointer   = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+  assign popped_pointer = {read_pointer[0], read_pointer[DEPTH-1:1]};
+  assign write_control  = {write_kind, write_flit[73], write_flit[66:64]};
+
+  // ==========================================================================
+  // Entries, one clock gate each
+  // ==========================================================================
+
+  // The route kind is stored with the flit, and the engine index is taken
+  // from its destination field. Entries are stored inverted, so that the read
+  // multiplexers take the flops' inverting outputs without an inverter.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [76:0] data_n;
+    logic [76:0] data;
+
+    rae_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write & write_pointer[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      data_n <= ~{write_kind, write_flit};
+    end
+
+    assign data            = ~data_n;
+    assign next_entry[k]   = {data[76:75], data[73], data[66:64]} & {6{next_pointer[k]}};
+    assign popped_entry[k] = data[74:0] & {75{popped_pointer[k]}};
+  end
+
+  // ==========================================================================
   // Pointers and occupancy
+  // ==========================================================================
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
@@ -36,41 +97,54 @@ module rae_hub_fifo #(
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+        read_pointer <= next_pointer;
       end
-      if (write && !pop) begin
-        count      <= count + 1'b1;
-        head_valid <= 1'b1;
-      end else if (pop && !write) begin
-        count      <= count - 1'b1;
-        head_valid <= (count != COUNT_W'(1));
-      end
+      count      <= count + COUNT_W'(write) - COUNT_W'(pop);
+      head_valid <= pop ? advance_valid : (head_valid | write);
     end
   end
 
-  // Entries, one clock gate each
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic [WIDTH-1:0] data;
+  // ==========================================================================
+  // Head registers
+  // ==========================================================================
 
-    rae_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (write & write_pointer[k]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[k])
-    );
-
-    always_ff @(posedge entry_clk[k]) begin
-      data <= write_data;
-    end
-
-    assign selected_entry[k] = data & {WIDTH{read_pointer[k]}};
-  end
-
-  // Head read
+  // The head is kept as the request vector that the output arbiters read,
+  // with valid folded in. Both outcomes of the pop are prepared from registers
+  // and the write, so the late pop only selects between them.
   always_comb begin
-    head_data = '0;
+    next_control = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      head_data = head_data | selected_entry[k];
+      next_control = next_control | next_entry[k];
+    end
+  end
+
+  assign more            = count > COUNT_W'(1);
+  assign advance_control = more ? next_control : write_control;
+  assign advance_valid   = more | write;
+  assign advance_request = request_of(advance_valid, advance_control.kind, advance_control.index);
+  assign write_request   = request_of(write, write_kind, write_flit[66:64]);
+  assign stay_request    = head_valid ? head_request : write_request;
+  assign stay_drop       = head_valid ? head_drop : (write & (write_kind == 2'b00));
+  assign stay_tail       = head_valid ? head_tail : write_flit[73];
+
+  // No reset: head_valid is low from the first reset edge, so these are
+  // cleared at the next one.
+  always_ff @(posedge clk) begin
+    head_request <= pop ? advance_request : stay_request;
+    head_drop    <= pop ? (advance_valid & (advance_control.kind == 2'b00)) : stay_drop;
+    head_tail    <= pop ? advance_control.tail : stay_tail;
+  end
+
+  // ==========================================================================
+  // Read of the popped entry
+  // ==========================================================================
+
+  // The output register loads the entry popped at the last edge. A full FIFO
+  // takes no write, so no write reaches that entry before the edge that loads it.
+  always_comb begin
+    popped_flit = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      popped_flit = popped_flit | popped_entry[k];
     end
   end
 

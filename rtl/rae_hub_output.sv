@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // rae_hub_output.sv
-// Hub output arbitration, credits and output register
+// Hub output arbitration, grant stage and output register
 // ----------------------------------------------------------------------------
 
 module rae_hub_output #(
@@ -13,7 +13,7 @@ module rae_hub_output #(
   input  logic                          scan_en,
   input  logic [1:0][INPUTS-1:0]        request,
   input  logic [1:0][INPUTS-1:0]        tail,
-  input  logic [1:0][INPUTS-1:0][79:0]  flit,
+  input  logic [1:0][INPUTS-1:0][74:0]  popped_flit,
   input  logic [1:0]                    credit,
   input  logic                          link_up,
   output logic [1:0][INPUTS-1:0]        grant,
@@ -29,10 +29,18 @@ module rae_hub_output #(
   logic [1:0]             credit_ok;
   logic [1:0]             ready;
   logic [1:0]             send;
+  logic [1:0]             forward;
   logic [1:0]             tail_sent;
-  logic                   discard;
-  logic [79:0]            selected_flit;
+  logic [1:0][INPUTS-1:0] selected;
+  logic                   selected_any;
+  logic                   deliver;
+  logic [74:0]            selected_flit;
+  logic [75:0]            out_data_n;
   logic                   flit_clk;
+
+  // ==========================================================================
+  // Arbitration stage
+  // ==========================================================================
 
   // Per-class round robin, held to the tail
   for (genvar c = 0; c < 2; c++) begin : g_class
@@ -59,6 +67,7 @@ module rae_hub_output #(
     if (!rst_n) begin
       locked     <= '0;
       last_grant <= {2{INPUTS'(1) << (INPUTS - 1)}};
+      selected   <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (send[c]) begin
@@ -67,55 +76,70 @@ module rae_hub_output #(
         if (send[c] && !locked[c]) begin
           last_grant[c] <= grant[c];
         end
+        selected[c] <= candidate[c] & {INPUTS{forward[c]}};
       end
     end
   end
 
-  // Crossbar column
+  // ==========================================================================
+  // Data stage
+  // ==========================================================================
+
+  // Crossbar column, one-hot over the sources
   always_comb begin
     selected_flit = '0;
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < INPUTS; i++) begin
-        selected_flit = selected_flit | (flit[c][i] & {80{grant[c][i]}});
+        selected_flit = selected_flit | (popped_flit[c][i] & {75{selected[c][i]}});
       end
     end
   end
 
-  // Output register
+  assign selected_any = |selected;
+
   rae_clock_gate u_flit_gate (
     .clk         (clk),
-    .enable      (|send),
+    .enable      (selected_any),
     .test_enable (scan_en),
     .gated_clk   (flit_clk)
   );
 
+  // Stored inverted, so that the flops' inverting outputs drive the port
   always_ff @(posedge flit_clk) begin
-    out_flit <= selected_flit;
+    out_data_n <= ~{|selected[1], selected_flit};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= |send & ~discard;
+      out_valid <= selected_any & deliver;
     end
   end
 
+  assign out_flit = {~out_data_n[75:64], 4'b0000, ~out_data_n[63:0]};
+
+  // ==========================================================================
   // Credits for the downstream buffer
+  // ==========================================================================
+
+  // A credit pulse counts toward the grant in the cycle it arrives. The grant
+  // register sits one edge ahead of the output register, so waiting for the
+  // counter would make each loop one edge longer than its buffer.
   if (NETWORK) begin : g_network
     logic [1:0][CREDIT_W-1:0] count;
     logic                     link_up_q;
     logic [1:0]               open;
     logic [1:0]               drop;
     logic [1:0]               sink;
-    logic [1:0]               forward;
 
     // While the link is down, or a cut packet is still draining, flits are
-    // popped and thrown away here instead of waiting for router credits.
+    // popped and thrown away here instead of waiting for router credits. A
+    // flit granted just before a drop is also stopped at the output register.
     assign sink      = {2{~link_up_q}} | drop;
-    assign credit_ok = {(count[1] != '0), (count[0] != '0)} | sink;
+    assign credit_ok = {(count[1] != '0) | credit[1], (count[0] != '0) | credit[0]} | sink;
     assign forward   = send & ~sink;
-    assign discard   = |(send & sink);
+    assign deliver   = link_up_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -149,8 +173,9 @@ module rae_hub_output #(
     logic                     unused_link_up;
 
     assign unused_link_up = link_up;
-    assign credit_ok      = {(count[1] != '0), (count[0] != '0)};
-    assign discard        = 1'b0;
+    assign credit_ok      = {(count[1] != '0) | credit[1], (count[0] != '0) | credit[0]};
+    assign forward        = send;
+    assign deliver        = 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

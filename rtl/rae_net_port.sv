@@ -46,6 +46,7 @@ module rae_net_port #(
   logic [79:0]      error_tail;
   logic [1:0]       open;
   logic [1:0]       closing;
+  logic [1:0]       room;
   logic [1:0][7:0]  open_destination;
   logic [1:0][3:0]  granted;
   logic [1:0][4:0]  committed;
@@ -95,11 +96,14 @@ module rae_net_port #(
 
   // A packet cut off by a link drop is closed with an error tail, request
   // class first. The tail waits for a free entry and never meets a router
-  // flit, because no credit is granted while a class is closing.
+  // flit, because no credit is granted while a class is closing. Room for
+  // the tail is registered, because the count comes from across the hub, and
+  // counts the writes of its own cycle but not the pops, so it never
+  // overstates the free entries.
   assign in_class  = in_flit_q[rae_pkg::F_CLASS];
   assign accept    = in_valid_q & link_up;
-  assign insert[0] = closing[0] & (hub_in_count[0] < 4'(INPUT_DEPTH)) & ~accept;
-  assign insert[1] = closing[1] & (hub_in_count[1] < 4'(INPUT_DEPTH)) & ~accept & ~insert[0];
+  assign insert[0] = closing[0] & room[0] & ~accept;
+  assign insert[1] = closing[1] & room[1] & ~accept & ~insert[0];
   assign insert_class = insert[1];
 
   always_comb begin
@@ -117,8 +121,14 @@ module rae_net_port #(
     if (!rst_n) begin
       open    <= '0;
       closing <= '0;
+      room    <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        if (insert[c] || (accept && in_class == c[0])) begin
+          room[c] <= hub_in_count[c] < 4'(INPUT_DEPTH - 1);
+        end else begin
+          room[c] <= hub_in_count[c] < 4'(INPUT_DEPTH);
+        end
         if (insert[c]) begin
           open[c]    <= 1'b0;
           closing[c] <= 1'b0;

@@ -228,16 +228,16 @@ proc cell_area {cells} {
   return $area
 }
 
-# Each fence spans the band's rows and is as wide as its cells need at half
-# fill, at least 20 um. Clock and repair buffers join no group, so the
+# Each fence spans the band's rows and is as wide as its cells need at the
+# given fill, at least 20 um. Clock and repair buffers join no group, so the
 # band between fences stays free for them.
-proc make_fence {name anchor} {
+proc make_fence {name anchor fill} {
   set cells [spine_block_cells $name]
   if {[llength $cells] == 0} {
     puts "fence $name: no cells"
     return
   }
-  set width [expr {max([um 20.0], [cell_area $cells] / ($::band_rows * 0.5))}]
+  set width [expr {max([um 20.0], [cell_area $cells] / ($::band_rows * $fill))}]
   set width [snap_up $width [um 0.432]]
   switch $anchor {
     west   { set x_low [expr {$::core_inset}];                 set x_high [expr {$x_low + $width}] }
@@ -256,10 +256,12 @@ proc make_fence {name anchor} {
 }
 
 # Without its fence the hub spread along the band and global placement
-# diverged (GPL-0305) once routability had doubled its cells' area.
-make_fence u_apb      west
-make_fence u_hub      centre
-make_fence u_net_port east
+# diverged (GPL-0305) once routability had doubled its cells' area. The hub
+# is filled denser than the end blocks, because its one-cycle paths cross
+# it twice and shorter wires are worth more than the room left for repair.
+make_fence u_apb      west   0.50
+make_fence u_hub      centre 0.55
+make_fence u_net_port east   0.50
 
 # ----------------------------------------------------------------------------
 # Rows and taps
