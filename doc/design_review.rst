@@ -2,79 +2,125 @@
 Zapatawren-RAE Design Review
 ==============================
 
-The plan of the cluster was reviewed before design work by readers who had no part in
-it. They worked concrete cases through the plan and reported faults that they could
-show. Rows R1 to R8 come from the review of the plan, and rows R9 to R13 from a second
-review of reset, link-drop and clock-crossing behaviour. Each fix is part of the
-Zapatawren-RAE Specification or the Zapatawren-RAE Interface Specification. Covering
-runs marked (planned) are not yet confirmed against the testbench.
+The plan of the cluster was reviewed before design work by working concrete cases
+through it. Rows R1 to R8 come from that review, and rows R9 to R13 from a second
+review of reset, link-drop and clock-crossing behaviour. Rows R14 to R22 are faults
+found later by the testbench, the protocol models and the flow. Each fix is part of the
+Zapatawren-RAE Specification, the Zapatawren-RAE Interface Specification or Protocol
+models.
+
+Covering runs are named as they exist. Bench runs are given by their test argument,
+rae_message and rae_pipeline are the protocol models (make model), and flow runs are
+given by the name of their record. Each bench run was checked against the testbench to
+cover its row. Where a row is not fully covered, the missing part is marked Open.
 
 The findings are listed below.
 
-====  ========  ==============================================  ==============================================  ======================================
-ID    Severity  Failing case                                    Fix                                             Covering test or run
-====  ========  ==============================================  ==============================================  ======================================
-R1    high      Two fetch-and-adds on the two words of one      Forwarding matches on bank and row, the result  test=atomics (planned), back-to-back
-                line, back to back. The bank runs read, read,   register holds the whole line, and every        FAA, SWAP and CAS on one word and on
-                write, write, so the second read returns the    read-modify-write that follows on the row       both words of a line. Pipeline model
-                line before the first write and the second      takes the line from it (Specification 4.4).     (make model).
-                write restores the first word. One update is
+====  ========  ==============================================  ==============================================  ============================================
+ID    Severity  Failing case                                    Fix                                             Covering run
+====  ========  ==============================================  ==============================================  ============================================
+R1    high      Two fetch-and-adds on the two words of one      Forwarding matches on bank and row, the result  test=atomics, back-to-back FAA, SWAP and CAS
+                line, back to back. The bank runs read, read,   register holds the whole line, and every        on one word, on both words of a line and on
+                write, write, so the second read returns the    read-modify-write that follows on the row       neighbouring rows, and partial core writes
+                line before the first write and the second      takes the line from it (Specification 4.4).     beside them. rae_pipeline (switch
+                write restores the first word. One update is                                                    FORWARD_WHOLE_LINE).
                 lost without an error.
-R2    high      A spare link station adds two cycles to a       No stations. Each credit buffer is sized from   test=workload (planned), figures
-                credit loop. With 4 credits a 64-byte put       its own loop, register by register: 4 at the    put_cycles and faa_interval_cycles.
-                leaves in 13 cycles instead of 9 and            hub's engine inputs, 5 in the engine, 8 at the  test=backpressure (planned), router
-                fetch-and-adds retire every 3 cycles. The       network input (Specification 8).                at its 3-cycle turnaround.
-                engine's FIFOs are frozen before routing, and
-                the network input loop is longer than 4.
-R3    medium    Responses given priority flit by flit. One      A started request packet keeps the link while   test=put_during_gets (planned), a
-                PUT_ACK or a 9-flit GET_DATA on the same        it has a flit and a credit. Responses go        put while the engine serves remote
-                link stretches a put to 10 or 18 cycles.        between packets or while it stalls. Deadlock    gets. Message model, deadlock.
-                                                                freedom rests on separate buffers and credits
-                                                                per class (Specification 5.2).
-R4    high      Core reset alone while the router holds         Link-state wires net_cluster_up and             test=reset_core (planned), reset in
-                credits for net_in. Flits sent during the       net_router_up. While either is low both ends    mid-traffic in each direction of the
-                reset are lost, old and new credits overflow    hold credits at zero, discard flits and close   network port at the minimum length,
-                the FIFO, net_out credits never return, and a   cut packets. Credits are granted once both are  then traffic again.
+R2    high      A spare link station adds two cycles to a       No stations. Each credit buffer is sized from   test=workload, FIGURE lines put_cycles 9 and
+                credit loop. With 4 credits a 64-byte put       its own loop, register by register: 4 at the    faa_interval_cycles 2.00 with the router at
+                leaves in 13 cycles instead of 9 and            hub's engine inputs, 5 in the engine, 8 at the  its 3-cycle turnaround. Every run checks
+                fetch-and-adds retire every 3 cycles. The       network input (Specification 8).                net_in credits against the 8-entry buffer.
+                engine's FIFOs are frozen before routing, and                                                   test=backpressure at turnaround 3 prints its
+                the network input loop is longer than 4.                                                        rates but does not judge them.
+R3    medium    Responses given priority flit by flit. One      A started request packet keeps the link while   test=put_during_gets, each put 9 cycles at
+                PUT_ACK or a 9-flit GET_DATA on the same link   it has a flit and a credit. Responses go        net_out while the engine serves remote gets,
+                stretches a put to 10 or 18 cycles.             between packets or while it stalls. Deadlock    no request stretched while the router holds
+                                                                freedom rests on separate buffers and credits   credit. rae_message, deadlock and a response
+                                                                per class (Specification 5.2).                  passing a stalled request.
+R4    high      Core reset alone while the router holds         Link-state wires net_cluster_up and             test=reset_core, core reset of exactly 8
+                credits for net_in. Flits sent during the       net_router_up. While either is low both ends    cycles in mid-traffic, with the router
+                reset are lost, old and new credits overflow    hold credits at zero, discard flits and close   model's link-state and credit checks, then
+                the FIFO, net_out credits never return, and a   cut packets. Credits are granted once both are  traffic again. test=link_drop.
                 cut packet holds a router output.               high (Interface 4).
-R5    high      Core reset alone with a GET outstanding to      Two-bit reset generation in every request       test=reset_core (planned), stale
-                another cluster. Tag 0 is reused, the old       head, echoed in the response, kept in the APB   responses injected after the reset.
-                response writes wrong data and retires the new  domain and advanced on each core reset. Stale   test=timeout (planned). Message
-                entry. Tiles elsewhere wait forever for a       or unmatched responses are dropped and          model with a reset.
-                cluster that lost their requests.               counted. Entry timeout with an error
-                                                                completion and tag quarantine
-                                                                (Specification 4.6, 4.7).
-R6    high      Core reset alone after the cluster id was set   Configuration reloaded after every core reset,  test=reset_core, test=reset_apb at
-                to 5. The clk-domain copies return to 0,        command ready and credits held until then.      each cycle of a reload handshake,
-                responses go to cluster 0, and flits for        Handshake source data without reset. The        test=registers (planned). First access
-                cluster 5 are sent back to the router. An APB   cluster id is written only while every engine   after each reset.
-                reset during a write leaves a mixed id.         is disabled. A net_in flit for another cluster
-                                                                is dropped and counted.
-R7    medium    The hub alone needs about 18,000 cells at       FIFO entries are clock-gated. The spine is      Cell count by module from the first
-                depth 4, above the spine's 16,000 estimate,     planned at about 21,000 cells with its          synthesis, in the README and the run
-                and enable multiplexers on FIFO entries would   breakdown, and the difference from the          table (planned).
-                add about 5,800.                                estimate is stated (Specification 5.6).
-R8    medium    54% utilization on the scan netlist becomes     Utilization is judged on the final layout. The  Utilization script on the final engine
-                56 to 59% on the routed layout, because cell    outline is sized for routed area (170 x         layout (planned).
-                area grows by 8 to 24% and taps are added.      108 um) and corrected at RTL freeze
-                                                                (Specification 10.1).
-R9    high      A packet cut off by a link drop never gets its  The receiving end closes each open packet per   test=link_drop (planned), drop in
-                tail, so the hub output that carries it stays   class with an inserted error tail. The engine   mid-packet in each direction. Message
-                locked.                                         abandons such a packet without a response. The  model with link drops.
-                                                                router must do the same (Interface 4.2).
-R10   high      Both resets together return the generation to   Every cfg_ready stays low for two full timeout  test=reset_both (planned), old
-                the same value, so a response from before the   periods (6 ticks) after each core reset, and    responses injected after both resets
-                resets is accepted by a new entry.              the hub drops packets for engines that are not  at their minimum lengths.
-                                                                yet ready (Specification 5.3, 7.4).
-R11   high      An engine leaves reset before the spine and     Engine input cfg_ready, raised by the spine     test=reset_core (planned), engines and
-                grants credits that the hub, still in reset,    once the reload has arrived and the engine is   spine leaving reset in different
-                loses. Its inbound FIFO is then never fully     enabled. Until it first rises the engine keeps  cycles, full-rate traffic afterwards.
-                used, or not at all.                            core_cmd_ready low and grants no credits.
-R12   high      A request held in the router during a long      The network port accepts and discards whole     test=link_drop (planned), outage
-                link outage reaches its target after its        packets while the link is down, and the router  longer than the entry timeout.
-                requester timed out, freed and reused the tag.  must do the same (Interface 4.2).
+R5    high      Core reset alone with a GET outstanding to      Two-bit reset generation in every request       test=reset_core, responses held across the
+                another cluster. Tag 0 is reused, the old       head, echoed in the response, kept in the APB   reset and released as stale, counted in
+                response writes wrong data and retires the new  domain and advanced on each core reset. Stale   DROP_STALE. test=timeout, timeouts,
+                entry. Tiles elsewhere wait forever for a       or unmatched responses are dropped and          quarantine and late responses. rae_message,
+                cluster that lost their requests.               counted. Entry timeout with an error            reset run.
+                                                                completion and tag quarantine (Specification
+                                                                4.6, 4.7).
+R6    high      Core reset alone after the cluster id was set   Configuration reloaded after every core reset,  test=reset_core, reset in each of 72 cycles
+                to 5. The clk-domain copies return to 0,        command ready and credits held until then.      of a configuration transfer. test=reset_apb,
+                responses go to cluster 0, and flits for        Handshake source data without reset. The        APB reset in each of 10 cycles of a transfer
+                cluster 5 are sent back to the router. An APB   cluster id is written only while every engine   of the cluster id. test=registers,
+                reset during a write leaves a mixed id.         is disabled. A net_in flit for another cluster  CLUSTER_ID refusal and DROP_NET. First
+                                                                is dropped and counted.                         access after each reset in all three.
+R7    medium    The hub alone needs about 18,000 cells at       FIFO entries are clock-gated. The spine's       Synthesis of the RTL of rae_cluster-place-1,
+                depth 4, above the spine's 16,000 estimate,     count by module is stated with the causes of    33,914 cells by module. Open: above the
+                and enable multiplexers on FIFO entries would   the difference from the estimate                32,000 ceiling, and not yet counted for the
+                add about 5,800.                                (Specification 5.6).                            two-stage hub.
+R8    medium    54% utilization on the scan netlist becomes 56  Utilization is judged on the final layout. The  rae_engine-place-1 (50.9% placed, 54.4%
+                to 59% on the routed layout, because cell area  outline is sized for routed area (193 x 126.9   expected at routing) and flow/ci_check.tcl,
+                grows by 8 to 24% and taps are added.           um) and corrected at RTL freeze (Specification  window 44 to 56% at placement. Open:
+                                                                10.1).                                          utilization of the routed engine is not
+                                                                                                                recorded.
+R9    high      A packet cut off by a link drop never gets its  The receiving end closes each open packet per   test=link_drop, link lost half way through a
+                tail, so the hub output that carries it stays   class with an inserted error tail. The engine   put from the router, then requests to the
+                locked.                                         abandons such a packet without a response. The  same engine. Open: rae_message leaves link
+                                                                router must do the same (Interface 4.2).        drops out.
+R10   high      Both resets together return the generation to   Every cfg_ready stays low for two full timeout  test=reset_both, a held get response
+                the same value, so a response from before the   periods (6 ticks) after each core reset, and    released in the quiet period and again after
+                resets is accepted by a new entry.              the hub drops packets for engines that are not  it, at the minimum reset lengths.
+                                                                yet ready (Specification 5.3, 7.4).             rae_message, reset run with both resets.
+R11   high      An engine leaves reset before the spine and     Engine input cfg_ready, raised by the spine     test=reset_core and test=reset_both (command
+                grants credits that the hub, still in reset,    once the reload has arrived and the engine is   ready held until the quiet period has
+                loses. Its inbound FIFO is then never fully     enabled. Until it first rises the engine keeps  passed, traffic afterwards), test=registers
+                used, or not at all.                            core_cmd_ready low and grants no credits.       (a disabled engine accepts nothing). Open:
+                                                                                                                RTL simulation cannot make the synchronizers
+                                                                                                                release in different cycles.
+R12   high      A request held in the router during a long      The network port accepts and discards whole     test=link_drop, outage of 768 cycles at
+                link outage reaches its target after its        packets while the link is down, and the router  TIMEOUT 64, four times the entry timeout,
+                requester timed out, freed and reused the tag.  must do the same (Interface 4.2).               with requests waiting.
                 Its response then retires the new entry.
-R13   high      An asynchronously asserted reset reaches the    Reset synchronizers with clocked assertion and  Crossing check of the installed
-                D inputs of running flops, so port registers    release, three flops without asynchronous       signoff command. test=reset_core,
-                such as net_out_valid and net_cluster_up can    clear. Their delay is part of the minimum       test=reset_apb and test=reset_both at
-                go metastable while the router runs.            reset length (Specification 7.2, 7.3).          the minimum lengths (planned).
-====  ========  ==============================================  ==============================================  ======================================
+R13   high      An asynchronously asserted reset reaches the D  Reset synchronizers with clocked assertion and  test=reset_core (asserted off the clock
+                inputs of running flops, so port registers      release, three flops without asynchronous       edge, net_* outputs must move only at
+                such as net_out_valid and net_cluster_up can    clear. Their delay is part of the minimum       edges), test=reset_apb and test=reset_both
+                go metastable while the router runs.            reset length (Specification 7.2, 7.3).          at the minimum lengths. Crossing check of
+                                                                                                                the signoff command, which failed in
+                                                                                                                rae_engine-backend-1 on a missing entry for
+                                                                                                                rst_n, since added and not yet rerun.
+R14   high      Entries time out while atomics hold every       An atomic reserves a completion slot only       test=timeout, every tag timing out with
+                completion-queue slot. The timed-out entries    while two are free, so at most 3 atomics are    atomics among the requests, and timeouts
+                can never report their errors, so they never    outstanding and one slot is left for errors     with held responses.
+                retire and their tags and counters are never    (Specification 2.3).
+                freed.
+R15   medium    Drop counters lose increments across the clock  The clk side hands over increments since the    test=traffic +seed=2, DROP_NET against the
+                crossing while absolute counts are handed over  last transfer, and a clear crosses as a toggle  packets sent. test=reset_core, DROP_STALE
+                from the clk domain.                            (Specification 5.5).                            after each reset.
+R16   high      A fence passes a request that is allocated but  The counter is incremented when the command     rae_message (switch COUNT_AT_ALLOCATE).
+                held by the match array, because its counter    takes its tracker entry (Specification 2.3,     test=traffic, fences behind requests to hot
+                was incremented only when the head left.        Protocol models 7.1).                           blocks. test=timeout, every tag holding a
+                                                                                                                later request, then a fence.
+R17   high      A read-modify-write takes the line from the     A read-modify-write forwards only from the      rae_pipeline (switch FORWARD_FROM_WRITER).
+                result register after a full-line core write    operation just ahead of it, which writes the    test=atomics, a core write between two
+                has replaced it, and returns a stale value.     same row in its compute cycle (Specification    atomics on one word at every gap.
+                                                                4.4, Protocol models 7.6).
+R18   high      A full-line core write accepted between an      An atomic locks its row against plain writes    rae_pipeline (switch ATOMIC_LOCKS_ROW).
+                atomic's read and write is overwritten by the   as a partial core write does (Specification     test=atomics, a core write right behind an
+                atomic's write-back.                            2.4, Protocol models 7.7).                      atomic at every delay from 0 to 19 cycles.
+R19   medium    A tick retires an entry between the head of     The tracker checks the entry again at the data  test=timeout, response data held for four
+                its response and the data flit, and the data    flit and drops the rest of the response whole   tick periods after its head, one error
+                would be written for a retired entry.           (Protocol models 7.4).                          completion and the line unchanged.
+                                                                                                                rae_message cover point.
+R20   high      An engine that is never enabled grants no       The hub drops packets of both classes for an    test=timeout, engine 7 never enabled with
+                credits, so a packet for it blocks its hub      engine whose cfg_ready has not risen since      requests for it from the router and every
+                FIFO and every packet behind it.                reset, uncounted (Specification 5.3).           other engine among normal traffic.
+                                                                                                                test=registers.
+R21   medium    On the stitched netlist every scan_out is       Every scan_out is gated by scan_en at the end   scripts/fourstate.sh on the RTL, both
+                unknown after reset, because each chain ends    of its chain, so it reads 0 in mode func        synthesized netlists and the placed engine.
+                on a data flop without reset.                   (Specification 10.9).
+R22   high      The single-cycle arbitration and the 18:1 data  A grant stage on registered head state pops     test=workload, FIGURE lines outbound 4,
+                multiplexer across the 217 um wide hub miss 1   the FIFO, and a data stage selects the popped   inbound 5, spread 0, put 9, FAA 2.00. Open:
+                GHz by 1.02 ns after placement                  entry into the output register. Latency 4       the placement of the two-stage hub is not
+                (rae_cluster-place-1).                          outbound and 5 inbound, credit loops unchanged  yet recorded.
+                                                                (Specification 5.1, 8, 9).
+====  ========  ==============================================  ==============================================  ============================================

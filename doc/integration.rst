@@ -6,8 +6,8 @@ Zapatawren-RAE Integration Notes
 1 Design
 ----------------------------------------------------------------------------
 
-rae_cluster is the remote-access cluster of one group of eight tiles, about 705 x
-280 um in ASAP7, with eight hardened rae_engine partitions around a spine. A chip
+rae_cluster is the remote-access cluster of one group of eight tiles, 798.2 x
+318.6 um in ASAP7, with eight hardened rae_engine partitions around a spine. A chip
 places 32 copies. These notes give what the chip team needs to place, connect, power,
 clock and reset it. Functions and ports are specified in the Zapatawren-RAE
 Specification and the Zapatawren-RAE Interface Specification.
@@ -41,25 +41,26 @@ is the reference.
 ----------------------------------------------------------------------------
 
 One engine netlist, layout and abstract serve all eight placements. Its outline is
-170 x 108 um, 400 rows, so that rows, rails and tracks map onto themselves under MX.
+193 x 126.9 um, 470 rows, so that rows, rails and tracks map onto themselves under MX.
 Its pins are on M5, with core_* on the north edge and link_*, cfg_*, scan_*, clk and
 rst_n centred on the south edge. MX keeps the x position of every pin.
 
-The placements are listed below. Positions are the lower-left corners of the placed
-outlines in the cluster's frame and are corrected at RTL freeze with the outline.
+The placements are listed below, as placed in run rae_cluster-place-1. Positions are
+the lower-left corners of the placed outlines in the cluster's frame, with 5.288 um
+channels between columns. They are corrected at RTL freeze with the outline.
 
-====================  ======  =======  ============  ===========
-Instance              Row     Column   Origin (um)   Orientation
-====================  ======  =======  ============  ===========
-g_engine[0].u_engine  north   0        (5, 167)      R0
-g_engine[1].u_engine  north   1        (180, 167)    R0
-g_engine[2].u_engine  north   2        (355, 167)    R0
-g_engine[3].u_engine  north   3        (530, 167)    R0
-g_engine[4].u_engine  south   0        (5, 5)        MX
-g_engine[5].u_engine  south   1        (180, 5)      MX
-g_engine[6].u_engine  south   2        (355, 5)      MX
-g_engine[7].u_engine  south   3        (530, 5)      MX
-====================  ======  =======  ============  ===========
+====================  ======  =======  ==================  ===========
+Instance              Row     Column   Origin (um)         Orientation
+====================  ======  =======  ==================  ===========
+g_engine[0].u_engine  north   0        (5.184, 186.300)    R0
+g_engine[1].u_engine  north   1        (203.472, 186.300)  R0
+g_engine[2].u_engine  north   2        (401.760, 186.300)  R0
+g_engine[3].u_engine  north   3        (600.048, 186.300)  R0
+g_engine[4].u_engine  south   0        (5.184, 5.400)      MX
+g_engine[5].u_engine  south   1        (203.472, 5.400)    MX
+g_engine[6].u_engine  south   2        (401.760, 5.400)    MX
+g_engine[7].u_engine  south   3        (600.048, 5.400)    MX
+====================  ======  =======  ==================  ===========
 
 The abstract's Liberty does not depend on orientation. Every copy has the same
 internal insertion delay, and the port budgets of the link_* and cfg_* pins are set by
@@ -72,17 +73,18 @@ engine netlist and parasitics once per instance and checks all eight copies.
 
 clk enters at the cluster's south edge at the southwest corner. apb_pclk enters at the
 west end of the spine band. The cluster's budgets are given below, counted from the
-cluster's clk pin.
+cluster's clk pin, with the engine's figure from the sign-off of run
+rae_engine-backend-1 (SS). The cluster's tree has not been built yet.
 
-==========================================  ==========  ==========
-Item                                        Planned     Limit
-==========================================  ==========  ==========
+==========================================  ==========  ==========  ==========
+Item                                        Planned     Limit       Measured
+==========================================  ==========  ==========  ==========
 insertion to the engine clk pins            300 ps
-insertion inside the engine                 220 ps
+insertion inside the engine                 220 ps                  213 ps
 total insertion                             520 ps      600 ps
 skew across both levels                                 100 ps
 clock-pin slew at typical                               60 ps
-==========================================  ==========  ==========
+==========================================  ==========  ==========  ==========
 
 The chip's distribution must deliver clk to the pin with a slew no worse than that of
 a BUFx4_ASAP7_75t_R driving the pin, which the SDC assumes. The cluster's insertion adds
@@ -96,10 +98,14 @@ path.
 ----------------------------------------------------------------------------
 
 The cluster has one supply pair, VDD and VSS, on an M8 and M9 mesh, joined through M7
-to the engines' M6 power pins and to the spine rails. The analysis assumes a bump array
-with VDD and VSS sources alternating on M9 at a 50 um pitch over the whole cluster. A
-chip with a coarser array must check the drop again. The static IR-drop limit of 3%
-per rail is shared as 1.0% inside each engine and 2.0% in the cluster.
+to the engines' M6 power pins and to the spine rails. Its power pins are on M9. The
+analysis assumes a bump array on a 25 um lattice with VDD and VSS in a checkerboard, so
+each rail's bumps are 50 um apart, and 16 um pads on M9 over the whole cluster. A chip
+with a coarser array must check the drop again. The static IR-drop limit of 3% per rail
+is shared as 1.0% inside each engine and 2.0% in the cluster. The engine's sign-off
+(run rae_engine-backend-1) reads 0.61%. The spine's own estimate after placement (run
+rae_cluster-place-1) reads 4.4%, over its share, and the band's grid is still to be
+made denser.
 
 The SRAM power is estimated, not characterized. The figures used are given below.
 
@@ -110,8 +116,9 @@ fakeram_256x128        32      4 mW            128 mW
 fakeregfile_64x64      16      1.5 mW          24 mW
 =====================  ======  ==============  ==============
 
-Logic power comes from the activity of the testbench's workload run with every engine
-loaded (planned).
+The sign-off of run rae_engine-backend-1 reports 55.6 mW for one engine. The cluster's
+logic power, from the activity of the testbench's workload run with every engine
+loaded, has not been analysed yet.
 
 ----------------------------------------------------------------------------
 6 Network port and the router
@@ -163,18 +170,21 @@ engine until software enables them again.
 8 Estimates and open figures
 ----------------------------------------------------------------------------
 
-The figures below are estimates or targets until the runs that measure them exist.
+The figures below are estimates or targets, or measured with the limits given.
 
 ==========================================  ===============================================
 Figure                                      Basis
 ==========================================  ===============================================
 SRAM timing                                 typical-only views, derated 10% at SS and FF
 SRAM power                                  4 mW per 256x128, 1.5 mW per 64x64
-cell counts                                 plan estimates until the first synthesis
-engine outline                              derived for 54% routed utilization, corrected at
-                                            RTL freeze
+cell counts                                 synthesis: engine 42,001 (rae_engine-synth-1),
+                                            spine 33,914 for the RTL of rae_cluster-place-1,
+                                            to be counted again for the two-stage hub
+engine outline                              derived for 54% routed utilization at 44,061
+                                            cells (rae_engine-place-1), corrected at RTL
+                                            freeze
 link wire delays and repeaters              estimates until the routed bus plan
-bump array                                  assumed 50 um pitch on M9
-latency and throughput figures              bounds of the specification, measured by the
-                                            workload run (planned)
+bump array                                  assumed, 50 um per rail and 16 um pads on M9
+latency and throughput figures              measured by the workload run: outbound 4,
+                                            inbound 5, put 9, fetch-and-add 2.00
 ==========================================  ===============================================

@@ -136,8 +136,9 @@ the accepting edge and are high for one cycle, so the core samples them at the f
 core_ls_rvalid is low in every other cycle. A write with core_ls_wstrb all ones
 replaces the line. Any other write changes only the enabled bytes, and a write with no
 byte enabled leaves the line unchanged. Writes give no response. A request that is held
-valid is accepted within 8 cycles, whatever the remote traffic. Accesses of the core are
-applied in acceptance order.
+valid is accepted at the latest in its fourth cycle, whatever the remote traffic, so the
+core has at least a quarter of its bank. Accesses of the core are applied in acceptance
+order.
 
 2.5 Links and credits
 =====================
@@ -146,9 +147,9 @@ A flit is transferred at every edge at which valid is high. A credit pulse of on
 cycle on bit c of a credit port returns one buffer entry of class c. Senders start
 from zero credits after reset and send a flit of class c only while they hold a credit
 of class c. The engine grants 5 credits per class, one per cycle, after cfg_ready first
-rises following its reset, and the hub grants 4 per class to each engine after the
-spine's reset. Within one class the flits of a packet are contiguous. Flits of the
-other class may come between them.
+rises following its reset. The hub grants 4 per class to each engine once the spine is
+out of reset and that engine's cfg_ready has risen. Within one class the flits of a
+packet are contiguous. Flits of the other class may come between them.
 
 2.6 Ports during reset
 ======================
@@ -308,10 +309,12 @@ argument of the cluster rests on every response being sunk.
 5.1 Local store
 ===============
 
-Every bank access is applied whole, in the order in which the bank grants it. A
-read-modify-write (a remote atomic or a partial core write) locks its bank row between
-its read and its write. The table below states the outcome wherever requests meet on
-one line of a local store.
+Every bank access is applied whole, in the order in which the bank grants it. Between
+the read and the write of a read-modify-write (a remote atomic or a partial core write)
+the row is locked against writes. No other write reaches the bank, and the core port
+accepts no access in that window. A remote read in that window (a served GET or
+outgoing put data) returns the line from before the read-modify-write. The table below
+states the outcome wherever requests meet on one line of a local store.
 
 =============================================  ======================================================================
 Requests                                       Outcome
@@ -354,8 +357,10 @@ requests from one engine to different blocks   may be in flight together, perfor
 or tiles
 PUT from one engine and GET from another to    order free. The GET returns each line either before or after the PUT
 one block                                      wrote it.
-requests from several engines to one target    performed in arrival order at the target. Order between sources is
-                                               free, order from one source to one block is kept.
+requests from several engines to one target    order between sources is free, and so is the order between blocks.
+                                               Requests from one source to one block are performed in issue order.
+                                               A later PUT or atomic may be applied ahead of the line reads of an
+                                               earlier GET from another source or to another block.
 FENCE                                          completes after every earlier PUT, GET and atomic on its counter has
                                                completed, and after their completions. Commands behind it are not
                                                issued until it completes. Operations on other counters may still be

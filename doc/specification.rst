@@ -14,22 +14,24 @@ one cluster network port, loops traffic between engines of the cluster back, and
 the APB registers. A chip carries 32 clusters (256 tiles). The design is built in ASAP7
 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-The design has two levels, listed in the table below.
+The design has two levels, listed in the table below with their estimated sizes and
+the sizes at synthesis.
 
-=============  ==================================================  ========================  =========================================
-Level          Contents                                            Planned cells             SRAMs
-=============  ==================================================  ========================  =========================================
-rae_engine     hardened partition, one netlist and one abstract    26,000 (TABLE_DEPTH 64)   4 fakeram_256x128, 2 fakeregfile_64x64
-               for all eight placements
-rae_cluster    top level, eight rae_engine instances and the       16,000 estimated for the  none of its own
-               spine logic placed flat                             spine, about 21,000
-                                                                   expected (section 5.6)
-=============  ==================================================  ========================  =========================================
+=============  ==============================================  ==========  =================  ======================================
+Level          Contents                                        Estimate    At synthesis       SRAMs
+=============  ==============================================  ==========  =================  ======================================
+rae_engine     hardened partition, one netlist and one         26,000      42,001             4 fakeram_256x128, 2 fakeregfile_64x64
+               abstract for all eight placements                           (section 4.9)
+rae_cluster    top level, eight rae_engine instances and the   16,000      33,914 for the     none of its own
+               spine logic placed flat                         (spine)     spine (section
+                                                                           5.6)
+=============  ==============================================  ==========  =================  ======================================
 
-The whole cluster holds about 229,000 cells and 48 SRAMs. The sign-off ceilings are
-52,000 cells for the engine and 32,000 for the cluster's own logic. TABLE_DEPTH sets
-most of the engine's size. The default of 64 is the only value used, and rae_cluster
-instantiates the engine without a parameter override.
+The whole cluster holds about 370,000 cells and 48 SRAMs. The sign-off ceilings are
+52,000 cells for the engine and 32,000 for the cluster's own logic. TABLE_DEPTH is 48,
+the only value used, and rae_cluster instantiates the engine without a parameter
+override. Section 4.9 gives the sizing rule and why the engine is larger than its
+estimate.
 
 The SRAM area per engine is 6,086 um2 (four banks of 16.72 x 84.00 um and two tables
 of 8.36 x 28.00 um). Section 10 derives the engine outline from it.
@@ -66,8 +68,13 @@ of a multi-line put or get are consecutive and wrap at 1024.
 2.2 Remote operations at the target
 ===================================
 
-The engine that owns the addressed local store serves every remote request in the
-order in which its request packets arrive. A PUT writes its lines and then returns
+The engine that owns the addressed local store serves the requests from one source to
+one 64-byte block in the order in which they were issued. The requester's match array
+holds a request until the older one to the same block has completed (section 2.4), so
+two such requests are never in the target at the same time. The order between requests
+from different sources, or to different blocks, is free. A later PUT or atomic can
+reach a bank ahead of the line reads of an earlier GET, because the GET's lines are
+read when its response is sent (section 4.5). A PUT writes its lines and then returns
 PUT_ACK, so the acknowledgement is sent only after the last line has been written. A
 GET reads its lines and returns them in GET_DATA. An atomic reads the 64-bit word,
 writes the new value and returns the old value in ATOMIC_DATA. The new value is
@@ -92,7 +99,7 @@ counter is incremented when the command leaves the command queue and takes its t
 entry, and decremented when the operation completes. An operation completes when its
 PUT_ACK arrives, when the last line of its GET_DATA has been written to the local
 store, when its ATOMIC_DATA arrives, or when it ends in error (timeout or a response
-with status 1). A counter can reach 64 (TABLE_DEPTH), so it is 7 bits wide.
+with status 1). A counter can reach TABLE_DEPTH (48), and it is 7 bits wide.
 
 A FENCE waits at the head of the command queue until its counter is zero and then
 returns a fence completion. Commands behind a waiting fence wait as well, whatever
@@ -107,6 +114,11 @@ always follows the completions of the earlier operations on its counter. The cor
 accept completions without waiting for any other action of the engine. While the
 completion queue is full, the engine stops taking responses from its link.
 
+The completion queue has 4 entries. An atomic reserves one of them when it is issued,
+and is issued only while at least two are free, so each engine has at most 3 of its
+own atomics outstanding. Once the core has drained the queue, the error completion of
+an entry that times out therefore always finds a free entry (design review R14).
+
 2.4 Ordering
 ============
 
@@ -120,9 +132,12 @@ one path, so requests from one source to one block also arrive in order.
 
 At a bank of the local store, every access (a full-line read or write, and each
 read-modify-write) is applied whole and in the order in which the bank grants it.
-Between the read and the write of a read-modify-write the bank row is locked against
-every other access, except the read of a following read-modify-write on the same row,
-which takes the line from the result register (section 4.4). The outcome of each case
+Between the read and the write of a read-modify-write no other write reaches the bank,
+and the core port accepts no access in that window. A read granted in that window to a
+remote request or to outgoing put data returns the line from before the
+read-modify-write, and so takes effect ahead of it. The read of a following
+read-modify-write on the same row takes the line from the result register
+(section 4.4). The outcome of each case
 in which requests meet on one address or resource is stated in the Zapatawren-RAE
 Interface Specification, section 5.
 
@@ -133,7 +148,7 @@ The local store holds 1024 lines of 16 bytes in four banks. Bank is line[1:0] an
 is line[9:2], so the four lines of an aligned 64-byte block sit in four different
 banks. The core reads and writes it on its own port. A write with all 16 byte enables
 set is a single bank write. Any other write is a read-modify-write that merges the
-enabled bytes into the line and is kept atomic by the row lock. Read data returns a
+enabled bytes into the line and is kept atomic as stated in section 2.4. Read data returns a
 fixed 3 cycles after acceptance (section 9.1).
 
 ----------------------------------------------------------------------------
@@ -340,20 +355,23 @@ as follows.
    write being accepted), while the atomic unit is requesting, and after three core
    accesses in a row while remote traffic waits.
 3. A core that has waited two cycles stops new read-modify-write reads, so a request
-   held valid is accepted within five cycles.
+   held valid is accepted at the latest in its fourth cycle. The core therefore has at
+   least a quarter of its bank.
 4. The write of a read-modify-write always takes its slot, two cycles after its read.
 5. Remote requests use the banks that the core leaves, by fixed priority: returning
    response data, then PUT writes, then packetizer reads. The atomic unit and this
    group take turns on a bank that both want.
-6. A row between the read and the write of a read-modify-write is locked as stated in
-   section 2.4. Plain writes wait while a read-modify-write is open on their bank.
+6. Plain writes (returning response data and PUT writes) wait while a read-modify-write
+   is open on their bank. Packetizer reads do not wait, and read the line from before
+   the read-modify-write (section 2.4).
 
-The testbench relies only on acceptance within 8 cycles of continuous request and on
-the ordering rules.
+The testbench checks acceptance in the fourth cycle beside a stream of remote atomics
+and within 8 cycles in every other case, together with the ordering rules.
 
-The target's request stream is one requester, so remote requests reach the banks in
-arrival order. Response data has priority over requests because every response must be
-sunk for the deadlock argument of section 5.2.
+The target decodes remote requests one at a time, in arrival order. The lines of a
+served GET are read by the packetizer when it sends GET_DATA, so a PUT or atomic that
+arrived later can be applied first (section 2.2). Response data has priority over
+requests because every response must be sunk for the deadlock argument of section 5.2.
 
 4.6 Tracker
 ===========
@@ -366,7 +384,7 @@ Free tags come from a free list.
 
 The match array holds the key (destination tile, remote address[13:6]) of every valid
 entry, 16 bits each. The new request's key is registered in two copies, each driving
-half of the entries, because fanout to 64 comparators is one of the engine's two
+half of the entries, because fanout to TABLE_DEPTH comparators is one of the engine's
 critical paths. The compare results are reduced in the following cycle (section 4.2).
 
 Each incoming response is checked against its tag and generation. A response whose
@@ -400,6 +418,40 @@ An engine that receives a packet whose tail has the error bit set abandons it an
 no response. The lines of a cut PUT that were complete may already be written. A cut
 response leaves its entry to time out.
 
+4.9 Size
+========
+
+TABLE_DEPTH is set to the value in the accepted range of 48 to 96 that brings the
+engine nearest its estimate of 26,000 cells, because throughput does not depend on it.
+The depth scales only the tracker, the match array and the free list, about 5,000
+cells together at depth 64, so no accepted depth reaches the estimate. Depth 48 is the
+nearest, and the engine's default. The synthesized sizes of run rae_engine-synth-1 are
+given below (SRAMs included in the area).
+
+===========  ========  ==================
+TABLE_DEPTH  Cells     Cell area (um2)
+===========  ========  ==================
+64           44,061    11,489
+48           42,001    11,117
+===========  ========  ==================
+
+The engine is therefore about 16,000 cells (62%) above its estimate. The difference
+lies mainly in three places, whose counts at depth 64 are given below.
+
+==========================  ===========  ================================================
+Module                      Own cells    Cause
+==========================  ===========  ================================================
+rae_packetizer              8,302        put-data prefetch, a whole 64-byte put is read
+                                         before its head leaves
+rae_fifo (5 instances)      7,544        enable multiplexers on the entries of the engine
+                                         FIFOs
+rae_ls_arbiter              6,597        staging registers of the write sources and the
+                                         core port
+==========================  ===========  ================================================
+
+The count stays under the sign-off ceiling of 52,000 cells. Nothing was removed or
+added to move it.
+
 ----------------------------------------------------------------------------
 5 Spine
 ----------------------------------------------------------------------------
@@ -410,9 +462,31 @@ response leaves its entry to time out.
 The hub (u_hub) has nine ports, the eight engine links and the network port, each with
 a request and a response class. Every input has one FIFO per class, 4 entries deep from
 an engine and 8 deep from the network port (section 8). FIFO entries are written
-through rae_clock_gate clock gates. Every output has a round-robin arbiter per class,
-which holds the output for one input until the tail flit, then a class arbiter and an
-output register.
+through rae_clock_gate clock gates. The route of a packet is decided when its head is
+written and held for the rest of the packet. Only its kind (engine, network or drop) is
+stored with the flit, because the engine index is part of every flit's destination.
+
+A flit crosses the hub in two registered stages.
+
+* Grant stage. Every FIFO presents registered head state (a one-hot request over the
+  outputs with valid folded in, a drop flag and the tail flag). Every output has a
+  round-robin arbiter per class, which holds the output for one input until the tail
+  flit, and a class arbiter. The winner is loaded into a grant register, one-hot over
+  the 18 sources (16 at the network output), and its FIFO is popped at the same edge.
+* Data stage. The grant register selects the popped entry through a one-hot AND-OR
+  multiplexer into the output register. A full FIFO takes no write, so the popped entry
+  cannot be written again before the edge that loads it into the output register.
+
+A credit pulse from the downstream buffer counts toward a grant in the cycle in which
+it arrives, as well as in the credit counter. Each credit loop therefore keeps its
+length although the flit reaches the output register one edge after its grant
+(section 8). A flit granted toward the network port is sent only if the link was up in
+every cycle from its grant to the net_out edge.
+
+The single-stage hub of the first placement put arbitration and the 18:1 data
+multiplexer in one cycle across the 217 um wide hub, and missed 1 GHz by 1.02 ns (run
+rae_cluster-place-1, design review R22). The grant stage adds one edge to each
+direction (section 9.1).
 
 5.2 Class arbitration on a link
 ===============================
@@ -487,12 +561,33 @@ it is added to the 16-bit saturating counters.
 5.6 Size
 ========
 
-The spine's own logic is expected at about 21,000 cells against the 16,000 estimate.
-The hub FIFOs hold 16 x 4 + 2 x 8 = 80 entries of 80 bits, 6,400 flops with about
-5,000 cells of read multiplexers. The crossbar takes about 6,500 cells, output registers
-and arbiters about 1,700, and the APB and network port blocks about 1,200. Port buffers
-and repeaters add about 5,000 cells at layout. Clock-gated FIFO entries avoid the
-6,400 enable multiplexers that plain enable flops would need.
+The spine was estimated at 16,000 cells, and at about 21,000 after the hub was sized
+(19,000 with 4-entry network FIFOs). The RTL placed in run rae_cluster-place-1
+synthesizes to 33,914 cells, by module as given below.
+
+=====================================  ===========
+Module                                 Own cells
+=====================================  ===========
+rae_hub_fifo (18 instances)            13,634
+rae_hub_output (9 instances)           14,796
+rae_hub, routing and credits           2,229
+rae_rr_arbiter (18 instances)          946
+rae_apb_regs and rae_apb_config        1,605
+rae_net_port                           552
+clock gates, synchronizers, others     152
+total                                  33,914
+=====================================  ===========
+
+The difference from the estimate has three causes. The FIFO entries were 84 bits wide
+(the 75 stored flit bits and a 9-bit route), not 80, in 16 x 4 + 2 x 8 = 80 entries,
+6,720 flops. The network FIFOs are 8 deep for the router's credit loop (section 8), not
+4. The outputs (crossbar, output registers and credit counters) and their arbiters take
+15,742 cells against about 8,200 estimated. The count is above the sign-off ceiling of
+32,000 cells, and port buffers and repeaters add to it at layout. Clock-gated FIFO
+entries still avoid about 6,700 enable multiplexers.
+
+The two-stage hub (section 5.1) stores a 2-bit route kind instead of the 9-bit route,
+which makes each entry 77 bits wide. Its count is taken again with its placement.
 
 ----------------------------------------------------------------------------
 6 Memories and wrappers
@@ -631,7 +726,8 @@ Every credit buffer is as deep as the credit loop that it serves, counted regist
 register from the edge that sends a flit to the first edge that can send another flit
 on the credit for the same entry. Senders start from zero credits after reset. Each
 receiver grants its depth one credit per cycle per class after its reset (the engine
-after cfg_ready first rises, the network port once the link is up). A credit is a
+after cfg_ready first rises, the hub to an engine once that engine's cfg_ready has
+risen, the network port once the link is up). A credit is a
 one-cycle pulse on bit c of a credit port. No link has a station (design
 review R2).
 
@@ -641,10 +737,11 @@ The loop from an engine to a hub input (depth 4) runs as follows.
 Edge   Register
 =====  =====================================================================
 0      flit loaded into the engine's link_out register, credit counter -1
-1      flit written to the hub input FIFO
-2      flit popped into the hub output register, hub credit register set
-3      engine credit counter +1
-4      next flit on that credit loaded into link_out
+1      flit written to the hub input FIFO, head registers loaded
+2      hub grant register loaded and entry popped, hub credit register set
+3      engine's link_out_credit input register set
+4      next flit on that credit loaded into link_out (the pulse is spent in
+       the cycle it is seen)
 =====  =====================================================================
 
 The loop from a hub output to an engine's inbound FIFO (depth 5) runs as follows.
@@ -652,13 +749,16 @@ The loop from a hub output to an engine's inbound FIFO (depth 5) runs as follows
 =====  =====================================================================
 Edge   Register
 =====  =====================================================================
-0      flit loaded into the hub output register, credit counter -1
-1      flit in the engine's link_in register
-2      flit written to the inbound FIFO
-3      flit popped, link_in_credit register set
-4      hub credit counter +1
-5      next flit on that credit loaded into the hub output register
+0      hub grant register loaded, hub credit counter -1
+1      flit loaded into the hub output register
+2      flit in the engine's link_in register
+3      flit written to the inbound FIFO
+4      flit popped, link_in_credit register set
+5      next grant on that credit, the pulse taken in the cycle it arrives
 =====  =====================================================================
+
+Waiting for the counter to count the pulse would make this loop 6 edges long against
+5 entries, and limit an engine's inbound rate to 5 flits in 6 cycles.
 
 The loop from the router into the network input FIFO (depth 8) includes the router's
 turnaround of at most 3 cycles, from the edge at which it samples a credit to the edge
@@ -669,22 +769,24 @@ Edge   Register
 =====  =====================================================================
 0      router drives the flit on net_in
 1      flit in the net_in port register
-2      flit written to the hub input FIFO (340 um run)
-3      flit popped into a hub output register, hub credit register set
+2      flit written to the hub input FIFO (about 380 um run)
+3      hub grant register loaded and entry popped, FIFO count -1
 4      net_in_credit port register set
 5      router samples the credit
 8      router drives the next flit on that credit (turnaround 3)
 =====  =====================================================================
 
 Each loop is as long as its buffer, so each path sustains one flit per cycle per class
-and a 64-byte put leaves in 9 cycles. A station on any link would add two edges to its
+and a 64-byte put leaves in 9 cycles. The hub's pop stays in the grant stage, so the
+data stage adds no edge to any loop. A station on any link would add two edges to its
 loop. With 4 credits a put would then leave in cycles 0 to 3, 6 to 9 and 12 (13 cycles
 against 9), and the engine's inbound FIFOs are frozen in the hardened netlist before
 routing.
 
-In the other direction the cluster samples net_out_credit at edge k, its hub credit
-counter counts it at k+1, the hub output register loads at k+2 and net_out at k+3. The
-cluster's turnaround is therefore 3 cycles, which the router's input buffer must cover.
+In the other direction the cluster samples net_out_credit at edge k, the hub's grant
+register takes the pulse at k+1, the hub output register loads at k+2 and net_out at
+k+3. The cluster's turnaround is therefore 3 cycles, which the router's input buffer
+must cover.
 
 ----------------------------------------------------------------------------
 9 Latency
@@ -693,16 +795,17 @@ cluster's turnaround is therefore 3 cycles, which the router's input buffer must
 9.1 Definitions
 ===============
 
-The contention-free latencies through the spine are given below. Both are at most 5
-and the same for every engine, because every engine link has the same registers.
+The contention-free latencies through the spine are given below. Both are within the
+requirement of at most 5 and the same for every engine, because every engine link has
+the same registers.
 
 =========  ====================================================================  ======
 Path       Registers                                                             Edges
 =========  ====================================================================  ======
-outbound   engine link_out register, hub input FIFO, hub output register,        3
-           net_out register
-inbound    net_in register, hub input FIFO, hub output register, engine link_in  4
-           register
+outbound   engine link_out register, hub input FIFO, hub grant register, hub     4
+           output register, net_out register
+inbound    net_in register, hub input FIFO, hub grant register, hub output       5
+           register, engine link_in register
 =========  ====================================================================  ======
 
 Outbound counts edges from the edge that loads the flit into link_out to the edge that
@@ -734,12 +837,12 @@ subtracts the engine constants.
 ================================  =============================================  ==============
 Figure                            Measured at the ports                          Expected
 ================================  =============================================  ==============
-outbound_latency_cycles           core_cmd handshake edge to the edge loading    7 - 4 = 3
+outbound_latency_cycles           core_cmd handshake edge to the edge loading    8 - 4 = 4
                                   the GET head into net_out, minus
                                   ENGINE_ISSUE_CYCLES
-inbound_latency_cycles            edge driving a GET head on net_in to the edge  13 - 6 - 3 = 4
+inbound_latency_cycles            edge driving a GET head on net_in to the edge  15 - 6 - 4 = 5
                                   loading the GET_DATA head into net_out, minus
-                                  ENGINE_TURN_CYCLES and the outbound 3
+                                  ENGINE_TURN_CYCLES and the outbound 4
 latency_spread_cycles             worst minus best engine, larger direction      0
 put_cycles                        head to tail of a 64-byte put at net_out,      9
                                   inclusive
@@ -752,8 +855,10 @@ Each figure is taken for every engine alone, with no other traffic, and the wors
 engine is reported. The put figure equals the put's length at link_out, because the
 hub and the port pass one flit per cycle without a gap and the router model holds
 enough credits. The fetch-and-add figures use a stream from the router into one engine
-at a time. The run then loads every engine at once for power. All are bounds of the
-specification, and the measured values come from the workload run (planned).
+at a time, with the router at its 3-cycle turnaround. The run then loads every engine
+at once for power. The workload run (test=workload) prints each figure on a FIGURE
+line. With the two-stage hub it measures every figure at its expected value: put 9,
+fetch-and-add intervals 2.00 and 2.00, latencies 4 and 5, spread 0.
 
 ----------------------------------------------------------------------------
 10 Floorplan and physical plan
@@ -764,72 +869,109 @@ specification, and the measured values come from the workload run (planned).
 
 Utilization is judged on the final layout, as cells, taps and macros over the core
 area, with a target of 54%. Cell area grows by about 15% from the scan netlist to the
-routed layout, so the outline is sized for routed area.
+routed layout, so the outline is sized for routed area. The outline was derived in run
+rae_engine-place-1 from the first synthesis at TABLE_DEPTH 64, as given below.
 
-==========================================  ===============
+==========================================  ==============================
 Quantity                                    Value
-==========================================  ===============
-cells at TABLE_DEPTH 64                     26,000
-mean cell area (scan netlist)               0.127 um2
-scan netlist cell area                      3,300 um2
-routed cell area (+15%)                     3,800 um2
+==========================================  ==============================
+cells at synthesis (TABLE_DEPTH 64)         44,061
+standard-cell area                          5,526 um2
+scan flop swap                              +519 um2
+routed cell area (+15%)                     about 6,950 um2
 SRAM area                                   6,086 um2
-occupied area                               9,886 um2
-core area at 54%                            18,300 um2
-outline                                     170 x 108 um
-utilization of the outline                  53.8%
-==========================================  ===============
+outline                                     193 x 126.9 um
+core area (inset 1.08 um in x, 0.54 in y)   190.8 x 125.8 um, 24,011 um2
+utilization at routing                      54.4%
+utilization at placement                    50.9%
+==========================================  ==============================
 
-The height of 108 um is 400 rows of 0.27 um. An even row count puts the same rail at
-the top and bottom edges, so the rows map onto themselves under MX. The engine's M4
-and M6 track offsets are set from the height so that the tracks are symmetric about
-the middle of the outline. The outline is corrected at RTL freeze from the first
-synthesis (design review R8).
+The width keeps the cluster at 2.5 to 1 (section 10.4). The height of 126.9 um is 470
+rows of 0.27 um. An even row count puts the same rail at the top and bottom edges, so
+the rows map onto themselves under MX. The engine's track offsets are set from the
+height so that the tracks are symmetric about the middle of the outline.
+
+At TABLE_DEPTH 48 the engine is about 2,000 cells smaller, and its placement (the
+database of run rae_engine-backend-1) fills 49.2% of the core, so routing will end
+below the 54% target. The outline is corrected at RTL freeze (design review R8).
 
 10.2 Bank arrangement
 =====================
 
 In the engine's own frame the link edge is south and the core edge north. The banks
-stand upright (84 um tall) in two back-to-back pairs, L0 | B0 (R0) B1 (MY) | L1 | B2
-(R0) B3 (MY) | L2, so that the pin edge of each bank faces a logic column. The banks
-take 66.9 um of the width, leaving about 103 um for the columns, planned as about
-30 um for L0 and L2 and 43 um for L1, which serves two banks. The banks sit between a
-south strip of about 14 um for the link logic and a north strip of about 10 um for the
-core port registers. The two table SRAMs stand beside the tracker in L1 near the link
-edge. The macros block M1 to M4 and have their pins and power on M4.
+stand upright (84 um tall) in two back-to-back pairs, so that the pin edge of each bank
+faces a logic column. The two table SRAMs stand back to back in the middle of the centre
+column, just above the link strip. The macros are placed as given below (lower-left and
+upper-right corners in the engine's frame).
+
+=========  =====================  ======  =====================  ======================
+Macro      Instance               Orient  x (um)                 y (um)
+=========  =====================  ======  =====================  ======================
+B0         u_local_store.u_bank0  R0      35.100 to 51.820       24.534 to 108.534
+B1         u_local_store.u_bank1  MY      51.840 to 68.560       24.534 to 108.534
+B2         u_local_store.u_bank2  R0      124.524 to 141.244     24.534 to 108.534
+B3         u_local_store.u_bank3  MY      141.264 to 157.984     24.534 to 108.534
+T0         u_tracker.u_table0     R0      88.182 to 96.542       24.534 to 52.534
+T1         u_tracker.u_table1     MY      96.552 to 104.912      24.534 to 52.534
+=========  =====================  ======  =====================  ======================
+
+This leaves three logic columns, L0 (34.0 um) west of B0, L1 (56.0 um) between B1 and
+B2, and L2 (33.9 um) east of B3, a south strip of 24 um for the link logic and a north
+strip of 17.8 um for the core port registers. Macros have a 2 um halo, in which rows are
+cut. Each macro's y position puts its M4 pins on the engine's M4 tracks. The macros
+block M1 to M4 and have their pins and power on M4.
 
 10.3 Pins
 =========
 
-Pins are on M5, with M4 or M6 allowed where the flow needs them. The core_* pins (498)
-are on the north edge over the logic columns. The link_* (166), clk, rst_n, cfg_* (13)
-and scan_* (9) pins are centred on the south edge, about 37 um wide at 0.192 um pitch,
-with clk at the centre. MX keeps the x position of every pin, so the north and south
-rows present their links to the spine in the same order.
+Every engine pin is on M5, in bus order and centred on its edge. The core_* pins (498)
+are on the north edge at 0.240 um pitch. The link_* (166), clk, rst_n, cfg_* (13) and
+scan_* (9) pins are on the south edge at 0.192 um pitch, about 36 um wide. MX keeps the
+x position of every pin, so the north and south rows present their links to the spine
+in the same order.
 
 10.4 Cluster layout
 ===================
 
-The cluster is about 705 x 280 um (2.5 to 1). Engines 0 to 3 form the north row in R0
-and engines 4 to 7 the south row in MX, engine i+4 below engine i, so every link edge
-faces the spine and every core edge faces the outside.
+The cluster die is 798.2 x 318.6 um (2.5 to 1), as placed in run rae_cluster-place-1.
+Engines 0 to 3 form the north row in R0 and engines 4 to 7 the south row in MX, engine
+i+4 below engine i, so every link edge faces the spine and every core edge faces the
+outside. Engine origins lie on a 0.432 um grid in x (site and M5 track), which MX
+leaves alone, and on row pairs (0.54 um) in y. The positions are given below.
 
-============  ====================  ===================================================
-Item          Position (um)         Note
-============  ====================  ===================================================
-columns       x = 5, 180, 355, 530  170 wide, plain 5 um channels (at most 10 allowed)
-south row     y = 5 to 113          engines 4 to 7, MX
-spine band    y = 113 to 167        54 um
-north row     y = 167 to 275        engines 0 to 3, R0
-margins       5 um on every side    port buffers, joins from cluster to engine pins
-============  ====================  ===================================================
+============  ====================================  ==========================================
+Item          Position (um)                         Note
+============  ====================================  ==========================================
+columns       x = 5.184, 203.472, 401.760, 600.048  193 wide, plain 5.288 um channels (at most
+                                                    10 allowed)
+south row     y = 5.4 to 132.3                      engines 4 to 7, MX
+spine band    y = 132.3 to 186.3                    54 um
+north row     y = 186.3 to 313.2                    engines 0 to 3, R0
+margins       5.184 east and west, 5.4 north and    port buffers, joins from cluster to engine
+              south                                 pins
+============  ====================================  ==========================================
 
-The spine band holds the APB block at the west end, the hub near x = 350 between
-columns 1 and 2, and the network port block at the east end. Cluster pins are core_*
-on the north and south edges over their engines, net_* on the east edge of the spine
-band, apb_* and scan_* on its west edge, and clk and rst_n on the south edge at the
-southwest corner. scan_* pins run at 10 ns, so their distance to the chains does not
-matter.
+The spine band holds three fences, the APB block at the west end (x = 1.08 to
+21.38 um), the hub at the centre of the die (x = 399.1 um) and the network port block
+at the east end (x = 776.85 to 797.15 um). Each fence spans the band's rows and is as
+wide as its cells need at 50% fill (55% for the hub). Clock and repair buffers stay
+outside the fences. Rows stop 1.08 um short of every engine, and rows shorter than
+4 um are dropped, so the channels and the east and west margins are plain routing
+channels.
+
+Cluster pins are placed as follows.
+
+* core_* on M5 on the north and south edges, straight over their engine pins.
+* net_* on M4 on the east edge, centred on the band, at 0.192 um pitch.
+* apb_*, scan_in[36] and scan_out[36] on M4 on the west edge, centred on the band.
+* Each engine's scan_* pins on M5 at the mouth of the channel on its outer side (west
+  for columns 0 and 1, east for 2 and 3), on its core edge.
+* clk and rst_n on M5 on the south edge at the southwest corner, beside engine 4's scan
+  pins.
+* scan_en and the spine chains 32 to 35 at the north mouth of the channel east of
+  column 1.
+
+scan_* pins run at 10 ns, so their distance to the chains does not matter.
 
 10.5 Channels, wiring and bus plan
 ==================================
@@ -841,17 +983,18 @@ signal feeds through an engine. East of the hub the links of engines 2, 3, 6 and
 band or 43% of its M4 and M6 tracks.
 
 The bus plan is given below. Lengths are Manhattan estimates from the engine's link
-pins to the hub. Repeater counts are planned, and the routed slack comes from the
-routed run (planned).
+pins, at the middle of the engine's south edge, to the centre of the hub. Repeater
+counts are planned. No routed slack exists yet, because the cluster has not been
+routed.
 
 =====================  ==============  ======  ========  =========  ======  ===================
 Link                   Length (um)     Layer   Stations  Repeaters  Cycles  Routed worst slack
 =====================  ==============  ======  ========  =========  ======  ===================
-engine 0, 4 to hub     about 265       M4/M6   0         2          1       planned
-engine 1, 5 to hub     about 90        M4/M6   0         0 to 1     1       planned
-engine 2, 6 to hub     about 90        M4/M6   0         0 to 1     1       planned
-engine 3, 7 to hub     about 265       M4/M6   0         2          1       planned
-hub to network port    about 345       M4/M6   0         3          1       planned
+engine 0, 4 to hub     about 325       M4/M6   0         3          1       not routed
+engine 1, 5 to hub     about 125       M4/M6   0         1          1       not routed
+engine 2, 6 to hub     about 125       M4/M6   0         1          1       not routed
+engine 3, 7 to hub     about 325       M4/M6   0         3          1       not routed
+hub to network port    about 390       M4/M6   0         3          1       not routed
 =====================  ==============  ======  ========  =========  ======  ===================
 
 With repeaters about every 100 um (about 80 ps per 100 um at SS on M4), the longest run
@@ -868,46 +1011,87 @@ spacing to the centre, and splits as an H-tree into four column taps. Each tap f
 the clk pins of its two engines, which sit at the centres of their link edges, and the
 spine registers nearby. Hub and port registers are tapped at the depth that matches the
 engines' internal insertion, and the port registers' arrivals are balanced by
-construction, because hold on the near engines' links is tight at FF. SRAM clock pins
-are on a branch of their own, tuned early to cover the macros' 50 ps hold and to give
-time to the read path.
+construction, because hold on the near engines' links is tight at FF.
 
-=============================================  =========  =========
-Budget                                         Planned    Limit
-=============================================  =========  =========
+Inside the engine each SRAM has a clock buffer of its own beside its pins. The banks
+are fed from the root buffer, about 70 ps ahead of the flops, which gives the atomic
+loop from rd_out time that the bank inputs can spare. The tables are fed from the
+nearest leaf buffer, about 40 ps after the flops, because their read address is the
+late side (run rae_engine-backend-1).
+
+The budgets are given below with the engine's figures after routing from the sign-off
+of run rae_engine-backend-1 (insertion at SS, slew at TT). The cluster's tree has not
+been built yet.
+
+=============================================  =========  =========  ==============
+Budget                                         Planned    Limit      Engine, routed
+=============================================  =========  =========  ==============
 insertion from clk pin to engine clk pins      300 ps
-insertion inside the engine                    220 ps
+insertion inside the engine                    220 ps                213 ps
 total insertion                                520 ps     600 ps
-skew across both levels                                   100 ps
-clock-pin slew at typical                                 60 ps
-=============================================  =========  =========
+skew across both levels                                   100 ps     30.6 ps inside
+                                                                     the engine
+clock-pin slew at typical                                 60 ps      31.7 ps
+=============================================  =========  =========  ==============
 
 10.7 Power grid and IR drop
 ===========================
 
-The engine grid has M1 and M2 rails with M5 and M6 straps, and its power pins on M6.
-The cluster grid is an M8 and M9 mesh, joined to the engine pins and the spine rails
-through M7, and fed from an assumed bump array of VDD and VSS sources on M9 at a 50 um
-pitch over the whole cluster. The 3% static IR-drop limit per rail is shared, because
-the drops of the two levels add.
+The engine grid has M1 and M2 rails, M5 straps (0.12 um wide, 2.7 um pitch) and M6
+straps (0.288 um wide, 5.4 um pitch). The M6 straps are the engine's power pins. The
+SRAMs' M4 supply bars are crossed by M5 straps of their own at 2.0 um pitch, joined to
+the M6 straps, so that a narrow table is fed from several points.
 
-===========  ===========  ====================
-Level        Share        At TT, 0.70 V
-===========  ===========  ====================
-rae_engine   1.0%         7 mV
-rae_cluster  2.0%         14 mV
+The cluster grid has M1 and M2 rails and M5 straps at 10.8 um pitch. M6 straps stand
+only where rows are, one pair in each edge margin and five across the spine band, and
+the rest of M6 in the band is left to the links. M7 straps (0.544 um wide, 10.8 um
+pitch) cross the engines' M6 pins and the band's M6 straps. M8 and M9 straps (1.6 um
+wide, 10 um pitch) interleave the two rails at 5 um, and the cluster's power pins are
+on M9.
+
+The drop analysis assumes a bump array that the chip must provide. Bumps stand on a
+25 um lattice in a checkerboard of VDD and VSS, so the bumps of each rail are 50 um
+apart along rows and columns. Each 16 um pad feeds every M9 strap of its rail under it,
+at three points 5 um apart. The 3% static IR-drop limit per rail is shared, because the
+drops of the two levels add.
+
+===========  ===========  ====================  ==================================================
+Level        Share        At TT, 0.70 V         Result
+===========  ===========  ====================  ==================================================
+rae_engine   1.0%         7 mV                  0.61% at sign-off (rae_engine-backend-1)
+rae_cluster  2.0%         14 mV                 4.4% (30.6 mV VDD, 27.0 mV VSS) at the spine
+                                                cells, the flow's own estimate after placement
+                                                (rae_cluster-place-1)
 total        3.0%         21 mV
-===========  ===========  ====================
+===========  ===========  ====================  ==================================================
+
+The spine's drop is over its share, because the band's M5 straps are 10.8 um apart.
+The band's grid must be made denser before the cluster is routed.
 
 SRAM power is taken as 4 mW per fakeram_256x128 and 1.5 mW per fakeregfile_64x64
-(estimates), 19 mW per engine and 152 mW for the cluster. Logic power comes from the
-activity of the workload run (planned).
+(estimates), 19 mW per engine and 152 mW for the cluster. The sign-off of run
+rae_engine-backend-1 reports 55.6 mW for one engine. The cluster's power from the
+activity of the workload run has not been analysed yet.
 
 10.8 Threshold voltages
 =======================
 
 Cells are LVT, with SLVT only on critical paths and at most 28% of the cells of each
-level. After routing, cells with slack move to RVT to recover leakage.
+level. After routing, cells with slack move to RVT to recover leakage. The placed
+engine of run rae_engine-place-1 has 0.5% SLVT cells.
+
+10.9 Scan chains
+================
+
+Scan flops are swapped in at the floorplan, and the chains are stitched after global
+placement. The engine has four chains, of 1,778 to 1,779 flops in run
+rae_engine-place-1, balanced within 2 flops. The spine has four chains on clk (scan
+bits 32 to 35) and one on apb_pclk (bit 36). No chain ends on the first stage of a
+synchronizer.
+
+Every scan_out is gated by scan_en at the end of its chain (an AND2 cell), so it reads
+0 in mode func, as in the RTL. Without the gate, the stitched engine's chains ended on
+data flops without reset, and scan_out was unknown after reset (design review R21).
 
 ----------------------------------------------------------------------------
 11 Timing constraints
@@ -949,18 +1133,18 @@ ends the setup phase, and apb_pready comes from a register.
 ===========================================
 
 The outside part of a link_* path is the spine's wire between the engine pin and a hub
-register. Its worst case is set by the far columns (0 and 3, about 265 um), and is
-estimated below at SS for both directions.
+register. Its worst case is set by the far columns (0 and 3, about 300 um to the hub's
+registers), and is estimated below at SS for both directions.
 
 =========================================  ==================  ==================
 Item of the outside part                   link_out to hub     hub to link_in
 =========================================  ==================  ==================
 hub register clock to output               none                about 60 ps
-repeated wire, 265 um                      about 230 ps        about 230 ps
+repeated wire, 300 um                      about 260 ps        about 260 ps
 hub FIFO entry setup                       about 30 ps         none
 clock arrival spread at port registers     50 ps               50 ps
 setup uncertainty                          30 ps               30 ps
-total                                      about 340 ps        about 370 ps
+total                                      about 370 ps        about 400 ps
 budget                                     550 ps              550 ps
 =========================================  ==================  ==================
 
@@ -971,7 +1155,7 @@ the same time in every copy. MX changes only the y direction and keeps the pin o
 the outside wire depends on the column, not on the orientation. The budget therefore
 holds in every placement when it holds for the far columns, and the flat timing run with
 all eight copies checks each placement. Hold relies on the real wire on every link, and
-the nearest columns (90 um) are checked at FF.
+the nearest columns (about 100 um) are checked at FF.
 
 11.4 Drivers and loads
 ======================
@@ -1028,60 +1212,118 @@ the APB side, at most those of one transfer.
 13.1 Testbench
 ==============
 
-One self-checking testbench of rae_cluster, written from this specification by an
-author other than the RTL's, stands for the eight cores and the mesh router. It tests
-the engine where it stands, in all eight copies, and runs in under 40 s. Its runs are
-listed below.
+One self-checking testbench of rae_cluster (tb/rae_tb.sv, with its cases in
+tb/rae_tb_tests.svh and its stimulus in tb/rae_tb_stimulus.sv) stands for the eight
+cores and the mesh router. It tests the engine where it stands, in all eight copies.
+The reference model tb/rae_ref_model.sv gives the expected completions, returned
+values and local-store contents, and the bench compares every completion, every read
+and, at the end of each phase, every local store against it. The sign-off
+configuration runs the twelve runs listed below.
 
-=====================  ============================================================================
-Run                    Covers
-=====================  ============================================================================
-test=workload          figures of section 9.2 for every engine, then every engine loaded for power
-test=traffic           random commands with completion back-pressure, ordering, fences,
-                       intra-cluster loop-back, packets for another cluster, local-store port
-test=atomics           back-to-back FAA, SWAP and CAS on one word and on both words of one line,
-                       mixed with partial core writes
-test=backpressure      router returning credits at its 3-cycle turnaround, full rate per engine
-test=put_during_gets   a put issued while the engine serves remote gets
-test=registers         register map, PSLVERR cases, CLUSTER_ID refusal, counters
-test=timeout           entry timeout, quarantine, error completions, TIMEOUT register
-test=link_drop         net_router_up dropped in mid-packet in each direction, error tails,
-                       discards, link up again
-test=reset_core        core reset alone in mid-traffic at 8 cycles, first access after it, stale
-                       responses, quiet period
-test=reset_apb         APB reset alone in mid-traffic, at each cycle of a reload handshake
-test=reset_both        both resets together at their minimum lengths, from a random start state
-=====================  ============================================================================
+=========================================  =====================================================================
+Run                                        Covers
+=========================================  =====================================================================
+test=workload                              router at its 3-cycle turnaround, each engine alone: a 64-byte put,
+                                           a one-line get, a get from the router, 66 fetch-and-adds to distinct
+                                           addresses and 66 to one address. Prints the six FIGURE lines of
+                                           section 9.2, then loads every engine at once for power.
+test=traffic +seed=1                       random puts, gets and atomics, remote and loop-back, with fences,
+                                           completion back-pressure, 4% error status, router stalls, a
+                                           loop-back burst, and packets for another cluster counted in DROP_NET
+test=traffic +seed=2 +turnaround=2         the same with another seed and a router turnaround of 2
+test=atomics                               back-to-back FAA, SWAP and CAS on both words and on one word of a
+                                           line and on neighbouring rows, partial core writes beside an atomic
+                                           stream, atomics mixed with puts and gets of the same lines on every
+                                           engine, the core's share beside an atomic stream (accepted in its
+                                           fourth cycle), no refusal before three core accesses in a row, a
+                                           full-line core write raced against one or two atomics at every delay
+                                           from 0 to 19 cycles, loop-back atomics
+test=backpressure                          router at its 3-cycle turnaround, responses backing up while the
+                                           router stops draining for 400 cycles, gets with an atomic and a put
+                                           right behind them, credits returned late and in bursts
+test=put_during_gets                       each engine serves 12 remote gets while it sends two puts and a get.
+                                           Each put must leave net_out in 9 cycles, and no request packet may
+                                           stretch while the router holds credit (design review R3).
+test=registers                             reset values, generation 1 after both resets at power-up, engines
+                                           closed until enabled with the hub dropping their requests,
+                                           CLUSTER_ID refusal, field widths, TIMEOUT minimum, writes to
+                                           read-only registers, unmapped offsets, link state in STATUS, DROP_NET
+                                           count and clear, traffic under a new cluster id
+test=timeout                               an engine never enabled (its packets dropped at the hub, uncounted,
+                                           no other traffic blocked), every tag holding a later request to its
+                                           block, every tag timing out with a second request waiting for each,
+                                           timeouts and quarantine at TIMEOUT 16 and 64, late responses dropped
+                                           and counted in DROP_STALE, a response whose entry times out between
+                                           its head and its data
+test=link_drop                             link lost half way through a put from the router (error tail),
+                                           loop-back traffic during the outage, a long outage (768 cycles at
+                                           TIMEOUT 64) with requests waiting, traffic afterwards
+test=reset_core                            core reset of exactly 8 cycles, asserted on and off the clock edge,
+                                           four times in mid-traffic with held responses released in or after
+                                           the quiet period, then in each of 72 cycles of a configuration
+                                           transfer with changing enables. First access after each reset,
+                                           generation advanced, command ready held for two timeout periods.
+test=reset_apb                             APB reset of exactly 4 cycles in each of 10 cycles of a
+                                           configuration transfer with a write right after it, then three times
+                                           in mid-traffic
+test=reset_both                            both resets together with a get response held in the mesh, released
+                                           in the quiet period (dropped by the hub) and again once the engine is
+                                           ready (dropped and counted), generation 1 every time, then in each of
+                                           8 cycles of a configuration transfer
+=========================================  =====================================================================
 
-What each run checks is confirmed against the testbench when it is complete.
+The router model and the port monitors check the following in every run.
+
+* Flits on net_out only with a credit, whole packets with a head first and the
+  destination unchanged, reserved bits and the error bit at 0.
+* Credits on net_in_credit never above the 8-entry buffer, and none while the link is
+  down.
+* net_* outputs change only at clock edges, also for a reset asserted off the edge.
+* Every ready, valid and credit output low while its logic is in reset.
+* Completions held while stalled, read data exactly 3 cycles after acceptance, and
+  local-store requests accepted within 8 cycles.
 
 13.2 Models
 ===========
 
-Two Murphi models, run by make model, check the protocols at the smallest size at
-which requests collide. The message model has two engines, the hub and the router with
-link drops and resets, and checks order, deadlock, and that a message that a state does
-not expect is an error. The pipeline model follows the tracker and the atomic pipeline
-cycle by cycle, with the tables and only the stalls and forwarding stated here, and
-checks data and order. Each counterexample becomes a testbench case. A reference model
-of the engine's function gives the expected local-store contents and completions.
+Two Murphi models, rae_message and rae_pipeline, check the protocols at the smallest
+size at which requests collide. make model builds and runs both with rumur, on four
+threads with a limit of 300 s each. The message model has two engines, the hub and the
+mesh with a core reset, and checks ownership of tags, data, order, the completion
+counter, deadlock and unexpected messages. The pipeline model follows the atomic unit
+of one bank cycle by cycle and checks returned values and lost updates. Each
+counterexample is a case in the testbench (design review R16 to R19). The sizes,
+omissions and results are given in Protocol models, sections 2 to 6.
 
-13.3 Sign-off
+13.3 Project's own checks
+=========================
+
+The checks below cover what the installed signoff command does not.
+
+=====================  ==================================================================================
+Script                 Check
+=====================  ==================================================================================
+scripts/fourstate.sh   four-state Icarus run of rae_cluster from reset, on the RTL or on the cluster
+                       and engine netlists, with no unknown control output after reset
+scripts/scan_flush.sh  scan shift simulation through every chain of the engine (4) or the cluster (37)
+scripts/vt_share.tcl   share of SLVT cells of a netlist or database, limit 28%
+flow/ci_check.tcl      placed engine against its floorplan: utilization 44 to 56% at placement, macro
+                       orientation, order and halos, rows and tracks symmetric under MX, pins on their
+                       edge and on M4 to M6, every flop on a balanced chain, supplies, routing layers up
+                       to M6 (make engine-check, part of make ci)
+=====================  ==================================================================================
+
+Flat timing across both levels with all eight engine copies, clock insertion and skew
+across the hierarchy, the engine's port budgets in every placement and the bus plan
+with routed slack have no script yet.
+
+13.4 Sign-off
 =============
 
-The installed signoff command signs off both levels, with signoff/rae_engine.toml and
+Sign-off is the installed signoff command, run with signoff/rae_engine.toml and
 signoff/rae_cluster.toml. It covers the testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing in both modes at SS and FF, electrical rules,
-layout, power grid, IR drop, DRC and LVS. The project's own scripts cover the rest.
-
-* A scan shift simulation through every chain.
-* A four-state Icarus run with no unknown control output after reset.
-* Flat timing across both levels with all eight engine copies.
-* Clock insertion and skew across the hierarchy.
-* Engine utilization and channel widths.
-* The SLVT share of each level.
-* The engine's port budgets in every placement.
-* The bus plan table of section 10.5 with routed slack.
-
-Measured figures are recorded with the runs when they exist. Until then every figure
-in this specification is a target or an estimate.
+layout, power grid, IR drop, DRC and LVS. The first sign-off of the engine (run
+rae_engine-backend-1) failed, and its record lists the open checks. Measured figures
+are recorded with the runs. Every other figure in this specification is a target or an
+estimate.
