@@ -189,9 +189,11 @@ Test: core reset and APB reset together with a get to another cluster outstandin
 GET_DATA at the first credit after the link comes up, and a get with tag 0 is issued as soon as core_cmd_ready
 rises. The old response must be dropped.
 
-Decision: the engine grants its initial link credits as soon as the reload has arrived and keeps core_cmd_ready low
-for six more timeout ticks (two timeout periods). Stale responses are then taken and dropped during the hold. In the
-model the hold is six ticks, and four would be enough under the bound.
+Decision: the design resolves it in the hub instead. The hub drops every packet, of either class, addressed to an
+engine whose cfg_ready has not risen since that engine's reset, so the stale response is dropped during the hold
+and never waits for credits (Zapatawren-RAE Specification, section 5.3). The model, with its switch
+CREDITS_AT_RELOAD, checks the engine-side variant of the same rule (credits at the reload, core_cmd_ready held for
+six ticks); the hub's drop rule itself is not modelled and rests on the bench runs test=reset_both and test=timeout.
 
 7.4 Timeout between response head and data
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
