@@ -174,7 +174,8 @@ result [expr {![llength $wrong_layer]}] "pins off M4 to M6: [llength $wrong_laye
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The next scan input reached from a net through buffers and inverters only
+# The next scan input reached from a net through buffers, inverters and the
+# port gates only
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -192,7 +193,8 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match AND2* $master] && [[$iterm getMTerm] getName] eq "A")} {
+        # An AND2 is the port gate at a chain's end, open while scan_en is high
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

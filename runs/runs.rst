@@ -47,6 +47,17 @@ detailed routing.
      -
      - 798 x 319 um die, band 17.7%
 
+   * - `rae_cluster-place-2`_
+     - 433654b
+     - placement
+     - -2.4
+     - -0.004
+     - +27.8
+     -
+     -
+     - 798 x 319 um die, band 14.9%
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
+.. _rae_cluster-place-2: rae_cluster-place-2.rst

@@ -107,6 +107,12 @@ foreach region [$block getRegions] {
 }
 check_placement -verbose
 
+# Setup repair at SS, once the cells are legal
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 10
+detailed_placement
+check_placement -verbose
+
 write_db $out_dir/4_place.odb
 
 # ----------------------------------------------------------------------------
