@@ -114,6 +114,7 @@ module rae_tb;
   localparam int APB_RESET_CYCLES    = 4;
   // tracker entries of the engine as built, which the whole-table cases fill
   localparam int ENGINE_TAGS         = 48;
+  localparam int COUNTERS            = 16;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -229,6 +230,7 @@ module rae_tb;
   int               response_delay_max;
   bit               hold_responses;
   bit               drop_responses;
+  int               drop_tag_parity;
   int               error_status_percent;
   bit               keep_responses_on_drop;
   bit               router_maybe_lost [int];
@@ -590,7 +592,7 @@ module rae_tb;
       end
       r = model.request_at_port(p, cycle);
       if (r != null) begin
-        if (drop_responses) begin
+        if (drop_responses || (drop_tag_parity >= 0 && int'(f_tag(r.head())) % 2 == drop_tag_parity)) begin
           model.response_lost(f_dest(r.head()), int'(f_tag(r.head())));
         end else begin
           if (rng.chance(error_status_percent) && f_op(r.head()) != OP_GET_DATA) begin
@@ -1057,8 +1059,8 @@ module rae_tb;
                               int hot_blocks);
     for (int e = 0; e < engine_total; e++) begin
       if (mask[e]) begin
-        for (int n = 0; n < commands; n++) push_command(stim.make_command(e, remote_percent, 8, 4, hot_blocks));
-        push_fences(e, 4);
+        for (int n = 0; n < commands; n++) push_command(stim.make_command(e, remote_percent, 8, COUNTERS, hot_blocks));
+        push_fences(e, COUNTERS);
         for (int n = 0; n < ls_ops; n++) begin
           int pick;
           pick = rng.range(0, 99);
@@ -1334,6 +1336,7 @@ module rae_tb;
     response_delay_max       = 12;
     hold_responses           = 0;
     drop_responses           = 0;
+    drop_tag_parity          = -1;
     error_status_percent     = 0;
     keep_responses_on_drop   = 0;
     stale_sent               = 0;

@@ -61,13 +61,13 @@
   task automatic remote_mix(bit [7:0] mask, int count, int hot_blocks);
     for (int e = 0; e < engine_total; e++) begin
       if (mask[e]) begin
-        for (int n = 0; n < count; n++) push_command(stim.make_command(e, 100, 0, 4, hot_blocks));
+        for (int n = 0; n < count; n++) push_command(stim.make_command(e, 100, 0, COUNTERS, hot_blocks));
       end
     end
   endtask
 
   task automatic fence_all(bit [7:0] mask);
-    for (int e = 0; e < engine_total; e++) if (mask[e]) push_fences(e, 4);
+    for (int e = 0; e < engine_total; e++) if (mask[e]) push_fences(e, COUNTERS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -321,6 +321,8 @@
   endtask
 
   task automatic test_atomics();
+    int worst_before;
+
     configure(5'd9, 8'hFF, 1024);
     init_stores(8'hFF);
     response_delay_max = 0;
@@ -376,6 +378,8 @@
     ls_gap_percent = 0;
     ls_wait_limit  = 4;
     for (int e = 0; e < engine_total; e += 3) begin
+      worst_before  = ls_wait_worst;
+      ls_wait_worst = 0;
       for (int i = 0; i < 64; i++) begin
         router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + 4 * (i % 8), 2'd0, i[3], rng.next64(), 0));
         if (i % 8 == 3) router_send(stim.make_router_request(e, OP_GET, ROUTER_FIRST + 64 + 4 * (i % 16), 2'd3, 0, 0, 0));
@@ -388,6 +392,14 @@
         else ls_push(e, 1, PRIVATE_FIRST + 4 * rng.range(0, 7), rng.line(), 16'(rng.next64()));
       end
       wait_quiet(4000, "core accesses beside an atomic stream");
+
+      // A core that has waited less than two cycles leaves the atomic unit its reads, so
+      // under a steady stream some core request is accepted only in its fourth cycle.
+      if (ls_wait_worst != ls_wait_limit - 1) begin
+        fail($sformatf("engine %0d: core waited at most %0d cycles beside an atomic stream, expected %0d", e,
+                       ls_wait_worst, ls_wait_limit - 1));
+      end
+      if (worst_before > ls_wait_worst) ls_wait_worst = worst_before;
 
       // remote gets whose line reads meet the core and the atomic unit on every bank
       for (int i = 0; i < 32; i++) begin
@@ -425,7 +437,36 @@
     // loopback atomics from every core, each to its own lines
     traffic(8'hFF, 40, 0, 0, 0, 0);
     wait_quiet(20000, "loopback atomics");
+    atomics_behind_held_completions();
     check_stores(8'hFF);
+  endtask
+
+  // The core holds its completions, so each engine issues three atomics and the rest wait
+  task automatic atomics_behind_held_completions();
+    rae_command list [8][$];
+    rae_command c;
+    int         sent;
+
+    cpl_ready_percent = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int i = 0; i < 10; i++) begin
+        c = stim.single_command(e, (i % 3 == 2) ? OP_SWAP : OP_FAA, stim.remote_tile(), 4 * i + 1, 2'd0, 0);
+        c.counter = 4'(i % COUNTERS);
+        push_command(c);
+        list[e].push_back(c);
+      end
+    end
+    clocks(800);
+    for (int e = 0; e < engine_total; e++) begin
+      sent = 0;
+      foreach (list[e][i]) if (list[e][i].sent) sent++;
+      if (sent != 3) begin
+        fail($sformatf("engine %0d sent %0d atomics while its completion queue was held, expected 3", e, sent));
+      end
+    end
+    cpl_ready_percent = 100;
+    for (int e = 0; e < engine_total; e++) push_fences(e, COUNTERS);
+    wait_quiet(4000, "atomics behind held completions");
   endtask
 
   // --------------------------------------------------------------------------
@@ -825,13 +866,99 @@
     check_stores(8'hFF);
   endtask
 
+  // Every tag of one parity times out while the tags beside it retire and are taken
+  // again by loopback traffic, which keeps retiring through the ticks that age them.
+  task automatic alternate_tags_time_out(int parity);
+    rae_command first [8][$];
+    rae_command c;
+    bit         expired [int];
+
+    response_delay_max = 0;
+    drop_tag_parity    = parity;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int j = 0; j < 80; j++) begin
+        c = stim.single_command(e, OP_GET, stim.remote_tile(), 4 * j + 2, 2'd0, GET_FIRST + j);
+        c.counter = 4'(j % COUNTERS);
+        push_command(c);
+        first[e].push_back(c);
+      end
+      stim.get_next[e] = GET_FIRST + 80;
+    end
+    wait_all_sent(first, 2000);
+    model.check_timeout_window = 1;
+    for (int k = 0; k < 3 * model.timeout_cycles / 64; k++) begin
+      for (int e = 0; e < engine_total; e++) begin
+        for (int n = 0; n < 3; n++) push_command(stim.make_command(e, 0, 0, COUNTERS, 0));
+      end
+      clocks(64);
+    end
+    for (int e = 0; e < engine_total; e++) push_fences(e, COUNTERS);
+    wait_quiet(6 * model.timeout_cycles, "every other tag timing out");
+    model.check_timeout_window = 0;
+    drop_tag_parity            = -1;
+    for (int e = 0; e < engine_total; e++) begin
+      expired.delete();
+      foreach (first[e][j]) begin
+        if (first[e][j].tag % 2 == parity) begin
+          if (!first[e][j].errored) fail($sformatf("%s: no timeout", first[e][j].describe()));
+          expired[first[e][j].tag] = 1;
+        end else if (first[e][j].errored) begin
+          fail($sformatf("%s: timed out", first[e][j].describe()));
+        end
+      end
+      if (expired.size() != ENGINE_TAGS / 2) begin
+        fail($sformatf("engine %0d: %0d tags of %0d timed out", e, expired.size(), ENGINE_TAGS / 2));
+      end
+    end
+    clocks(model.timeout_cycles + 16);
+  endtask
+
+  // Every tag of every engine answers with the error status and is free again at once
+  task automatic every_tag_fails();
+    rae_command first [8][$];
+    rae_command c;
+
+    response_delay_max   = 0;
+    response_spacing     = 4;
+    error_status_percent = 100;
+    for (int e = 0; e < engine_total; e++) begin
+      response_next[e] = cycle + 1200;
+      for (int j = 0; j < ENGINE_TAGS; j++) begin
+        c = stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j + 3, 2'd0, j);
+        c.counter = 4'(j % COUNTERS);
+        push_command(c);
+        first[e].push_back(c);
+      end
+      push_fences(e, COUNTERS);
+    end
+    wait_all_sent(first, 2000);
+
+    // error completions follow the responses well ahead of any timeout
+    wait_quiet(1500, "error status on every tag");
+    error_status_percent = 0;
+    response_spacing     = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      foreach (first[e][j]) if (!first[e][j].errored) fail($sformatf("%s: no error completion", first[e][j].describe()));
+    end
+    check_tags_used(first, "answering with an error");
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
 
     never_enabled_engine();
-    every_tag_holds();
+
+    // The whole-table cases follow the timeouts and error responses, so that a tag
+    // which any of them leaves behind shows as a missing tag.
     every_tag_times_out();
+    configure(5'd6, 8'hFF, 512);
+    init_stores(8'hFF);
+    alternate_tags_time_out(0);
+    alternate_tags_time_out(1);
+    configure(5'd6, 8'hFF, 2048);
+    every_tag_fails();
+    every_tag_holds();
     configure(5'd6, 8'hFF, 16);
     init_stores(8'hFF);
     model.check_timeout_window = 1;
