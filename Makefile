@@ -58,6 +58,26 @@ PLACE_DENSITY       ?= 0.62
 PLACE_REPAIR_TIMING ?= 1
 MAX_ROUTING_LAYER   ?= M6
 
+# Engine clock tree. The SRAMs hang on branches of their own (cts.tcl).
+CTS_ROOT_BUFFER      ?= BUFx16f_ASAP7_75t_L
+CTS_BUFFERS          ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_SRAM_BUFFER      ?= BUFx8_ASAP7_75t_L
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 30
+
+# Hold margin (ps) of every repair after the tree, for the 4 to 6 ps that
+# flat timing with the cluster reads worse than the engine alone
+HOLD_MARGIN ?= 10
+
+# Engine routing. The repair after routing keeps a setup margin (ps) for
+# the difference between the flow's extraction and sign-off's.
+ROUTE_ADJUSTMENT   ?= 0.25
+ROUTE_SETUP_MARGIN ?= 5
+
+# The abstract is written from this database. 3_pdn lets the cluster start
+# before the engine is routed, and has the same outline, pins and straps.
+ENGINE_ABSTRACT_SOURCE ?= 6_final
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -78,11 +98,11 @@ export ENGINE_LEF
 OPENROAD_COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
 .PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-abstract \
-        engine-image engine-check engine-early ci ci-flow model clean FORCE
+        engine-cts engine-route engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
 
 all: engine
 
-engine: engine-place engine-abstract engine-check
+engine: engine-place engine-check engine-final engine-views
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -127,16 +147,21 @@ FLOORPLAN_SETTINGS = ENGINE_WIDTH=$(ENGINE_WIDTH) ENGINE_HEIGHT=$(ENGINE_HEIGHT)
 PDN_SETTINGS       = PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH)
 PLACE_SETTINGS     = PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
+                     CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+                     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN) \
+                     MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 ENGINE_ENV = OUT_DIR=$(CURDIR)/$(ENGINE) SDC_FILE=$(CURDIR)/$(ENGINE_SDC) EXTRA_LEFS= EXTRA_LIBS= \
-             $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+             $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-# One OpenROAD stage: script, log name
+# One OpenROAD stage: script, log name, settings of this stage alone
 define openroad_stage
 	@mkdir -p $(ENGINE)/logs
 	@echo "$(2) of rae_engine"
 	@start=$$(date +%s); \
-	$(ENGINE_ENV) $(OPENROAD) -no_splash -exit $(1) > $(ENGINE)/logs/$(2).log 2>&1 \
+	$(ENGINE_ENV) $(3) $(OPENROAD) -no_splash -exit $(1) > $(ENGINE)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(ENGINE)/logs/$(2).log; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(ENGINE)/logs/$(2).log
 endef
@@ -159,10 +184,57 @@ $(ENGINE)/place.stamp: FORCE
 $(ENGINE)/4_place.odb: $(ENGINE)/place.stamp $(ENGINE)/3_pdn.odb
 	$(call openroad_stage,flow/engine/place.tcl,4_place)
 
-# The abstract comes from the power grid stage, whose outline, pins and
-# supply straps placement keeps, so that the cluster can start early.
-$(ENGINE_LEF): flow/engine/abstract.tcl $(ENGINE)/3_pdn.odb
-	$(call openroad_stage,flow/engine/abstract.tcl,abstract)
+BACKEND_COMMON := flow/common/setup.tcl flow/engine/corners.tcl
+
+$(ENGINE)/cts.stamp: FORCE
+	@$(STAMP) $@ "$(CTS_SETTINGS)" flow/engine/cts.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/4_place.odb
+	$(call openroad_stage,flow/engine/cts.tcl,5_cts)
+
+$(ENGINE)/route.stamp: FORCE
+	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/engine/route.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_2_route.odb: $(ENGINE)/route.stamp $(ENGINE)/5_cts.odb
+	$(call openroad_stage,flow/engine/route.tcl,5_route)
+
+$(ENGINE)/route_repair.stamp: FORCE
+	@$(STAMP) $@ "$(ROUTE_SETTINGS) $(ROUTE_SETUP_MARGIN)" flow/engine/route_repair.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_3_repair.odb: $(ENGINE)/route_repair.stamp $(ENGINE)/5_2_route.odb
+	$(call openroad_stage,flow/engine/route_repair.tcl,5_repair,ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN))
+
+$(ENGINE)/finish.stamp: FORCE
+	@$(STAMP) $@ "" flow/engine/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/5_3_repair.odb
+	$(call openroad_stage,flow/engine/finish.tcl,6_final)
+
+$(ENGINE)/6_final.def $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written for the real path of that folder. The cells come from the
+# platform's GDS, and the SRAMs, which have no layout, stay empty.
+$(ENGINE)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(CURDIR)/$(ENGINE) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_final.def $(ENGINE)/objects/klayout.lyt
+	@echo "6_final.gds of rae_engine"
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rae_engine -rd in_def=$$(realpath $(ENGINE)/6_final.def) \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ENGINE)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/logs/6_gds.log 2>&1 || { tail -20 $(ENGINE)/logs/6_gds.log; exit 1; }
+
+# Timing views, one corner a session
+$(ENGINE)/rae_engine_%.lib: flow/engine/views.tcl flow/engine/corners.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb
+	$(call openroad_stage,flow/engine/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+
+$(ENGINE_LEF): flow/engine/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
+	$(call openroad_stage,flow/engine/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE))
 
 $(ENGINE)/reports/place.png: flow/common/layout_image.py $(ENGINE)/4_place.odb
 	@mkdir -p $(@D)
@@ -174,6 +246,10 @@ engine-pdn:       $(ENGINE)/3_pdn.odb
 engine-place:     $(ENGINE)/4_place.odb
 engine-abstract:  $(ENGINE_LEF)
 engine-image:     $(ENGINE)/reports/place.png
+engine-cts:       $(ENGINE)/5_cts.odb
+engine-route:     $(ENGINE)/5_2_route.odb
+engine-final:     $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
+engine-views:     $(ENGINE_LEF) $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -184,6 +260,9 @@ engine-check: $(ENGINE)/4_place.odb
 	@$(ENGINE_ENV) $(OPENROAD) -no_splash -exit flow/ci_check.tcl 2>&1 | tee $(ENGINE)/logs/check.log; \
 	  exit $${PIPESTATUS[0]}
 
+engine-signoff: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
+	$(SIGNOFF) run signoff/rae_engine.toml --out $(ENGINE)/signoff -j $(THREADS)
+
 engine-early: $(ENGINE)/4_place.odb
 	$(SIGNOFF) run signoff/rae_engine.toml --early $(ENGINE)/4_place.odb --out $(ENGINE)/early
 
@@ -193,7 +272,18 @@ ci-flow: engine-place engine-check
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' \
 	  $(ENGINE)/logs/2_floorplan.log $(ENGINE)/logs/4_place.log
 
-ci: ci-flow engine-early
+# Lock, design, bench and mutants at both levels
+SIGNOFF_JOBS ?= 8
+
+ci-function:
+	$(SIGNOFF) run signoff/rae_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_engine
+	$(SIGNOFF) run signoff/rae_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_cluster
+
+# The cluster's constraints on its synthesized netlist
+cluster-early-synth: $(BUILD)/rae_cluster/1_synth.v
+	$(SIGNOFF) run signoff/rae_cluster.toml --early $(BUILD)/rae_cluster/1_synth.v --out $(BUILD)/rae_cluster/early-synth
+
+ci: ci-function ci-flow engine-early cluster-early-synth
 
 # ----------------------------------------------------------------------------
 # Models and cleaning

@@ -6,8 +6,10 @@ taken from placement through clock tree, routing, repair on extracted
 parasitics and finishing with ``make engine-final THREADS=8``, and signed off
 with ``signoff run signoff/rae_engine.toml --out build/rae_engine/signoff
 -j 8``. Stage times were 144 s for the tree, 1,882 s for global and detailed
-routing (26.5 minutes of it in the detailed router), 92 s for the final
-database and 18 minutes for the sign-off run.
+routing (26.5 minutes of it in the detailed router), 1,710 s for the repair
+on extracted parasitics and its second detailed route, 95 s for the final
+database, 2 minutes for the abstract and the three timing views, and 18
+minutes for each sign-off run.
 
 Clock tree
 ----------
@@ -113,6 +115,11 @@ corner, flow's own figures).
      - -391
      - -0.4
      - +8.9
+   * - Repair on extracted parasitics, routed again
+     - +7.6
+     - 0
+     - +3.1
+     - +14.2
 
 The detailed route lost 37 ps at SS against global routing, where the
 closing notes expected a gain. The worst path now runs from the atomic
@@ -121,10 +128,29 @@ unit's alu_source_q to its result register, launched 246 ps and captured
 The bank read paths, which bound placement, have slack. The hold miss is
 the table 1 read address (raddr_in[4]) at FF by 0.4 ps.
 
+The stage ``route_repair.tcl`` therefore extracts the routed layout, repairs
+slew, setup (5 ps margin) and hold (10 ps margin) on those parasitics, and
+routes again. Its repair reached +6.2 ps of setup and +10.0 ps of hold with
+31 resized cells, 132 hold buffers and 2 slew buffers. A first version
+removed only the wires of nets on changed cells, and the detailed router
+then stopped on a broken net and crashed:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net core_cmd_data[39]
+   Segmentation fault
+
+Every signal wire is now removed and the nets are routed again on their
+guides, which took 28 minutes and ended with no violation. After it, the
+flow reads +7.6 ps of setup at SS and +3.1 ps of hold at FF, so the 10 ps
+hold margin did not survive the new wires. Ten pins in the atomic unit
+remain over the 320 ps slew limit, by at most 5.8 ps (33 pins and 80 ps
+before the repair).
+
 Sign-off
 --------
 
-The sign-off run on this database gave SIGNOFF FAIL with 22 checks passed.
+The first sign-off run, on the database before the repair, gave SIGNOFF FAIL with 22 checks passed.
 Placement, grid, macros, routing (no router violation), drc, lvs, parasitics,
 corners, clocks, sdc, constrained, exceptions, power (55.6 mW) and ir (0.61%)
 passed. The failures are listed in the following table.
@@ -156,3 +182,38 @@ passed. The failures are listed in the following table.
    * - record
      - runs/signoff.csv has no row for rae_engine
      - the project's record file
+
+The second sign-off run, on the repaired database, gave SIGNOFF FAIL with
+24 checks passed. Setup is +5.9 ps at SS and hold +4.9 ps at FF (no timing
+item misses), the clock reads 213 ps of insertion at SS, 28.8 ps of skew,
+15.8 ps of port-register skew and 30.9 ps of slew at TT. Routing has no
+violation, drc and lvs pass, utilization is 50.1% and the static drop is
+0.61%. The remaining items are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - State
+   * - slack
+     - every timing item passes; the pending row for slack no longer matches a failure
+     - FAIL until the row is removed
+   * - mutants
+     - the pending row no longer matches a failure
+     - FAIL until the row is removed
+   * - electrical
+     - 10 pins over the 320 ps slew limit at SS, worst 325.8 ps (u_atomic._4010_/A1)
+     - open
+   * - rtl
+     - 80 of 296 outputs and 1,965 registers differ from the RTL; equiv against the synthesized netlist passes
+     - open
+   * - record
+     - runs/signoff.csv has no row for rae_engine
+     - open
+
+Not done: the slew repair of the last ten pins, which needs another repair
+and detailed route (about 30 minutes), and a hold margin of 10 ps after the
+second route (4.9 ps at sign-off). The views were written from the repaired
+database, one corner a session, with clock to link_out_valid at 11.5 fF of
+347 ps at SS, 254 ps at TT and 202 ps at FF.

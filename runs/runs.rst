@@ -57,7 +57,18 @@ detailed routing.
      -
      - 798 x 319 um die, band 14.9%
 
+   * - `rae_engine-backend-1`_
+     - c25043b
+     - routed, GDS, sign-off
+     - +5.9
+     - 0.000
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 24,011 um2 core, 50.1%
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
 .. _rae_cluster-place-2: rae_cluster-place-2.rst
+.. _rae_engine-backend-1: rae_engine-backend-1.rst

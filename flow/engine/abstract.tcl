@@ -5,7 +5,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
-read_db $out_dir/3_pdn.odb
+read_db $out_dir/$::env(ABSTRACT_SOURCE).odb
 
 # Layers M1 to M6 are covered whole, since the cluster crosses the engine on
 # M7 only.
