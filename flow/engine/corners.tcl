@@ -106,3 +106,17 @@ proc report_corner_timing {file_name} {
   report_checks -corner ss -path_delay max -fields {slew cap fanout} -digits 1 >> $file_name
   report_checks -corner ff -path_delay min -fields {slew cap fanout} -digits 1 >> $file_name
 }
+
+# Fill and decap in every row, in each threshold flavour, since the placer
+# matches each gap's implant
+proc place_fill {} {
+  set fill_masters {}
+  foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+}

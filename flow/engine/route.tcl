@@ -50,15 +50,7 @@ write_db $out_dir/5_1_grt.odb
 # Fill goes in ahead of the detailed router, so that it routes around the
 # decap cells' M1 and no spacing is broken afterwards. The placer matches
 # each gap's threshold implant, so every flavour is offered.
-set fill_masters {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+place_fill
 
 # ----------------------------------------------------------------------------
 # Detailed route

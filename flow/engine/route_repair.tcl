@@ -54,15 +54,7 @@ foreach net [$block getNets] {
 # Fill and detailed route
 # ----------------------------------------------------------------------------
 
-set fill_masters {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+place_fill
 
 detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 
