@@ -217,3 +217,17 @@ and detailed route (about 30 minutes), and a hold margin of 10 ps after the
 second route (4.9 ps at sign-off). The views were written from the repaired
 database, one corner a session, with clock to link_out_valid at 11.5 fF of
 347 ps at SS, 254 ps at TT and 202 ps at FF.
+
+A third whole run, with ``--record``, on the same database with the bench of
+commit 8718453, passed 26 checks, the mutants (28 of 30 and 19 of 20) and
+coverage among them. The slew on ten pins and the comparison with the RTL stay
+open, and the run wrote the engine's rows of runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rae_engine (not signed off): 26 passed; failed: record; open: rtl, electrical
+           fail pending/*: nothing fails under the pending row rae_engine:record: remove the row
+           note: 19 figures were written to runs/signoff.csv, not compared
+
+The record row of signoff/pending was removed after it.
+

@@ -23,8 +23,8 @@ integration notes.
 The design is not signed off. The engine has been routed, streamed to GDS and
 run through the whole sign-off: timing at every corner and mode, DRC, LVS,
 routing, the grid and the static drop pass, while the slew on ten pins of the
-atomic unit, the comparison of the final netlist with the RTL and the run record
-stay open. The cluster has been placed on the engine's abstract, and its clock
+atomic unit and the comparison of the final netlist with the RTL stay open
+(26 checks pass). The cluster has been placed on the engine's abstract, and its clock
 tree, routing and flat timing are still to come. Every open item is listed, with
 its figure, in [signoff/pending](signoff/pending).
 
