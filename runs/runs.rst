@@ -67,8 +67,19 @@ detailed routing.
      - 0
      - 24,011 um2 core, 50.1%
 
+   * - `rae_cluster-place-3`_
+     - 3215ab4
+     - placement, engine view
+     - -171.5
+     - -23.7
+     - +28.5
+     -
+     -
+     - 798 x 319 um die
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
 .. _rae_cluster-place-2: rae_cluster-place-2.rst
 .. _rae_engine-backend-1: rae_engine-backend-1.rst
+.. _rae_cluster-place-3: rae_cluster-place-3.rst

@@ -42,7 +42,7 @@ the commit it was made at.
 | Latency spread between engines | 0 | 0 | bench test=workload, 433654b |
 | Engine setup slack, SS, routed and extracted | at least 0 | +5.9 ps | rae_engine-backend-1, 4ea1688 |
 | Engine hold slack, FF, routed and extracted | at least 0 | +4.9 ps | rae_engine-backend-1, 4ea1688 |
-| Cluster setup slack, SS | at least 0, flat across both levels | -2.4 ps placed, spine only, ideal clocks | rae_cluster-place-2, 3e589ef |
+| Cluster setup slack, SS | at least 0, flat across both levels | -2.4 ps placed, spine only; -171.5 ps placed with the engine's view (links into the hub, scan outputs) | rae_cluster-place-2, 3e589ef; rae_cluster-place-3, 3215ab4 |
 | Engine utilization, routed | 54% | 50.1% | rae_engine-backend-1, 4ea1688 |
 | Channels between engines | at most 10 um | 5.288 um | rae_cluster-place-2, 3e589ef |
 | SLVT share per level | at most 28% | 0.56% (engine, routed), 0% (spine, placed) | rae_engine-backend-1, 4ea1688; rae_cluster-place-2 |
