@@ -56,17 +56,33 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flops before any optimization, so that each element
+# keeps its RTL name (tile_q[17][3]). A widened memory renumbers its words, and
+# the sign-off RTL comparison then pairs flops of different entries.
+yosys proc
+memory_collect
+memory_map
+
+# Every flop gets a zero initial value, which the RTL comparison assumes for
+# flops without reset. Otherwise Yosys ties a flop that is only ever loaded
+# with one constant to that constant, and the RTL flop has no partner.
+setundef -zero -init {t:$*dff*}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------
 
-synth -top $top -run :fine
+# State machines keep their RTL encoding and state bit names
+synth -top $top -run :fine -nofsm
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Registers are named after their outputs, so that reports and the scan
 # stitching see RTL names
 yosys rename -wire
+
+# The kit's flops have no initial value
+setattr -unset init
 
 # ----------------------------------------------------------------------------
 # Technology mapping
