@@ -41,10 +41,10 @@ CLOCK_PERIOD_PS  ?= 1000
 
 # Engine floorplan (um). The outline is sized for about 54% routed
 # utilization, cells taken 15% above the scan netlist.
-ENGINE_WIDTH          ?= 193.0
-ENGINE_HEIGHT         ?= 126.9
+ENGINE_WIDTH          ?= 183.0
+ENGINE_HEIGHT         ?= 124.74
 ENGINE_CENTER_COLUMN  ?= 56.0
-ENGINE_SOUTH_STRIP    ?= 24.0
+ENGINE_SOUTH_STRIP    ?= 23.0
 MACRO_HALO            ?= 2.0
 PIN_PITCH_SOUTH       ?= 0.192
 PIN_PITCH_NORTH       ?= 0.240
@@ -73,6 +73,10 @@ HOLD_MARGIN ?= 10
 # the difference between the flow's extraction and sign-off's.
 ROUTE_ADJUSTMENT   ?= 0.25
 ROUTE_SETUP_MARGIN ?= 5
+
+# The ECO on the routed database aims higher, since its reroute moves
+# slack by up to 25 ps
+ECO_SETUP_MARGIN ?= 15
 
 # The abstract is written from this database. 3_pdn lets the cluster start
 # before the engine is routed, and has the same outline, pins and straps.
@@ -151,9 +155,10 @@ CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFE
                      CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
                      CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_MARGIN)
 ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN) \
-                     MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+                     MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
+                     ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
-ENGINE_ENV = OUT_DIR=$(CURDIR)/$(ENGINE) SDC_FILE=$(CURDIR)/$(ENGINE_SDC) EXTRA_LEFS= EXTRA_LIBS= \
+ENGINE_ENV = LEVEL=rae_engine OUT_DIR=$(CURDIR)/$(ENGINE) SDC_FILE=$(CURDIR)/$(ENGINE_SDC) EXTRA_LEFS= EXTRA_LIBS= \
              $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 # One OpenROAD stage: script, log name, settings of this stage alone
@@ -184,7 +189,7 @@ $(ENGINE)/place.stamp: FORCE
 $(ENGINE)/4_place.odb: $(ENGINE)/place.stamp $(ENGINE)/3_pdn.odb
 	$(call openroad_stage,flow/engine/place.tcl,4_place)
 
-BACKEND_COMMON := flow/common/setup.tcl flow/engine/corners.tcl
+BACKEND_COMMON := flow/common/setup.tcl flow/engine/corners.tcl flow/common/backend.tcl
 
 $(ENGINE)/cts.stamp: FORCE
 	@$(STAMP) $@ "$(CTS_SETTINGS)" flow/engine/cts.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
@@ -193,22 +198,28 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/4_place.odb
 	$(call openroad_stage,flow/engine/cts.tcl,5_cts)
 
 $(ENGINE)/route.stamp: FORCE
-	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/engine/route.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/common/route.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
 $(ENGINE)/5_2_route.odb: $(ENGINE)/route.stamp $(ENGINE)/5_cts.odb
-	$(call openroad_stage,flow/engine/route.tcl,5_route)
+	$(call openroad_stage,flow/common/route.tcl,5_route)
 
 $(ENGINE)/route_repair.stamp: FORCE
-	@$(STAMP) $@ "$(ROUTE_SETTINGS) $(ROUTE_SETUP_MARGIN)" flow/engine/route_repair.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/common/route_repair.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
 $(ENGINE)/5_3_repair.odb: $(ENGINE)/route_repair.stamp $(ENGINE)/5_2_route.odb
-	$(call openroad_stage,flow/engine/route_repair.tcl,5_repair,ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN))
+	$(call openroad_stage,flow/common/route_repair.tcl,5_repair)
+
+$(ENGINE)/eco.stamp: FORCE
+	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/common/eco.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
+	$(call openroad_stage,flow/common/eco.tcl,5_eco)
 
 $(ENGINE)/finish.stamp: FORCE
-	@$(STAMP) $@ "" flow/engine/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+	@$(STAMP) $@ "" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
-$(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/5_3_repair.odb
-	$(call openroad_stage,flow/engine/finish.tcl,6_final)
+$(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/5_4_eco.odb
+	$(call openroad_stage,flow/common/finish.tcl,6_final)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 

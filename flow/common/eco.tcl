@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Last timing and slew fixes on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/backend.tcl
+open_stage 5_3_repair.odb
+set reports $out_dir/reports
+set block [ord::get_db_block]
+
+extract_corners $out_dir/5_3_repair.spef
+report_corner_timing $reports/eco_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells and their connections before the repair, to find the nets it touches
+proc connections {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [connections]
+
+# Sizing and threshold swaps only. Rebuffering on this database stopped on
+# nets whose stored guides reach only some of their pins (RSZ-0074).
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+detailed_placement
+
+# Every net whose cells changed, moved or were added loses its wire and is
+# routed again on a fresh guide
+set after [connections]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+place_fill
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $out_dir/5_4_eco.odb
