@@ -140,6 +140,15 @@ if {$mode eq "flow"} {
   # Both signed-off modes hold scan_en constant, and it settles long before
   # a capture, so its own setup is left out of repair in the flow.
   set_false_path -setup -from [get_ports scan_en]
+
+  # The chain ends shift at 10 ns, where the shift mode times them. At the
+  # functional clock the flow gives them the same ten cycles for setup and
+  # keeps hold at the launch edge, so that repair neither buffers them for
+  # 1 GHz nor leaves their hold open.
+  set_multicycle_path -setup 10 -from $scan_inputs
+  set_multicycle_path -hold 9   -from $scan_inputs
+  set_multicycle_path -setup 10 -to $scan_outputs
+  set_multicycle_path -hold 9   -to $scan_outputs
 }
 
 # ----------------------------------------------------------------------------

@@ -9,13 +9,41 @@ CLUSTER_SDC := constraints/rae_cluster.sdc
 # Engine timing view at SS, read once the engine flow has written one
 CLUSTER_ENGINE_LIB ?= $(firstword $(wildcard $(ENGINE)/rae_engine_ss.lib $(ENGINE)/rae_engine_slow.lib))
 
-CLUSTER_ENV = OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
-              EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)"
+# The spine's registers scale less from SS to FF than the engine's own
+# tree, so they are balanced a little late at SS, to share the offset
+# between the corners. The engine keeps its own hold margin, and the
+# cluster's repairs a smaller one.
+CTS_BALANCE_BIAS    ?= 8
+CLUSTER_GLOBAL_ROUTE_ARGS ?= -resistance_aware
+CLUSTER_HOLD_MARGIN ?= 4
+
+ENGINE_VIEWS        = $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
+ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
+
+# Clock trunk, H-tree and register trees. The trunk's repeaters stand at
+# most CTS_TRUNK_SPAN apart, and the delay chains grow by one delay buffer.
+# Sink clustering is off: over the 800 um band it joined hub flops to
+# leaves 300 um away, 150 ps late.
+CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS= \
+                       CTS_TRUNK_SPAN=120 CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
+                       HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
+
+# The cluster routes on M2 to M7, and over the engines on M7 alone. The
+# layer assignment weighs resistance, so that the long links go high.
+CLUSTER_ROUTE_SETTINGS = MAX_ROUTING_LAYER=M7 ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
+                         GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
+              EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)" \
+              ENGINE_VIEW_TT=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib ENGINE_VIEW_FF=$(CURDIR)/$(ENGINE)/rae_engine_ff.lib \
+              ENGINE_CLOCK_REPORT=$(CURDIR)/$(ENGINE_CLOCK_REPORT) \
+              $(CLUSTER_CTS_SETTINGS) $(CLUSTER_ROUTE_SETTINGS)
 
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion \
-        cluster-early
+        cluster-early cluster-cts cluster-route cluster-final cluster-signoff
 
 # One OpenROAD stage of the cluster: script, log name
 define cluster_stage
@@ -45,7 +73,7 @@ $(CLUSTER)/3_pdn.odb: $(CLUSTER)/pdn.stamp $(CLUSTER)/2_floorplan.odb
 
 $(CLUSTER)/place.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
-	  $(CLUSTER_ENGINE_LIB)
+	  $(CLUSTER_ENGINE_LIB) $(ENGINE_CLOCK_REPORT)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp $(CLUSTER)/3_pdn.odb
 	$(call cluster_stage,flow/cluster/place.tcl,4_place)
@@ -57,6 +85,64 @@ $(CLUSTER)/reports/place.png: flow/cluster/image.tcl $(CLUSTER)/4_place.odb
 # The route estimate takes longer than placement, so it has its own target
 $(CLUSTER)/reports/place_congestion.rpt: flow/cluster/congestion.tcl $(CLUSTER)/4_place.odb
 	$(call cluster_stage,flow/cluster/congestion.tcl,congestion)
+
+CLUSTER_BACKEND := $(CLUSTER_COMMON) flow/common/backend.tcl flow/engine/corners.tcl $(CLUSTER_SDC) \
+                   $(ENGINE_VIEWS) $(ENGINE_CLOCK_REPORT)
+
+$(CLUSTER)/cts.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_CTS_SETTINGS)" flow/cluster/cts.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_cts.odb: $(CLUSTER)/cts.stamp $(CLUSTER)/4_place.odb
+	$(call cluster_stage,flow/cluster/cts.tcl,5_cts)
+
+$(CLUSTER)/route.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS)" flow/common/route.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_2_route.odb: $(CLUSTER)/route.stamp $(CLUSTER)/5_cts.odb
+	$(call cluster_stage,flow/common/route.tcl,5_route)
+
+$(CLUSTER)/route_repair.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS)" flow/common/route_repair.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.odb
+	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
+
+$(CLUSTER)/eco.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS)" flow/common/eco.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_3_repair.odb
+	$(call cluster_stage,flow/common/eco.tcl,5_eco)
+
+$(CLUSTER)/finish.stamp: FORCE
+	@$(STAMP) $@ "" flow/common/finish.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/finish.stamp $(CLUSTER)/5_4_eco.odb
+	$(call cluster_stage,flow/common/finish.tcl,6_final)
+
+$(CLUSTER)/6_final.def $(CLUSTER)/6_final.spef $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.odb
+
+$(CLUSTER)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ENGINE_LEF)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(CURDIR)/$(CLUSTER) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CURDIR)/$(ENGINE_LEF)
+
+# The engine's own GDS goes in with the cells, so that the cluster's layout
+# is complete down to the engines' SRAMs, which have no layout.
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.def $(CLUSTER)/objects/klayout.lyt $(ENGINE)/6_final.gds
+	@echo "6_final.gds of rae_cluster"
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rae_cluster -rd in_def=$$(realpath $(CLUSTER)/6_final.def) \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CURDIR)/$(ENGINE)/6_final.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CLUSTER)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER)/logs/6_gds.log 2>&1 || { tail -20 $(CLUSTER)/logs/6_gds.log; exit 1; }
+
+cluster-cts:       $(CLUSTER)/5_cts.odb
+cluster-route:     $(CLUSTER)/5_2_route.odb
+cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
+
+cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
+	$(SIGNOFF) run signoff/rae_cluster.toml --out $(CLUSTER)/signoff -j $(THREADS)
 
 cluster-synth:     $(CLUSTER)/1_synth.v
 cluster-floorplan: $(CLUSTER)/2_floorplan.odb

@@ -3,7 +3,11 @@
 # rae_cluster session setup and design queries
 # ----------------------------------------------------------------------------
 
-source [file dirname [info script]]/../common/setup.tcl
+# Back-end stages set ::cluster_corners and read SS, TT and FF through
+# setup_cluster_corners instead.
+if {![info exists ::cluster_corners]} {
+  source [file dirname [info script]]/../common/setup.tcl
+}
 
 # The engine view is read when the engine flow has written one. Until then
 # the engine is a black box and only the spine's own paths are timed.
@@ -15,6 +19,53 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   set_cell_choice
   set_wire_rc -clock -layer M5
+  model_engine_latency
+}
+
+# ----------------------------------------------------------------------------
+# Engine clock latency
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival at the engine's registers at SS, behind its clk pin,
+# from the engine's final clock report
+proc engine_clock_latency {} {
+  set file_name $::env(ENGINE_CLOCK_REPORT)
+  set report [open $file_name]
+  set latency ""
+  while {[gets $report line] >= 0} {
+    if {[regexp {^ss\s+flops\s+\d+\s+\S+\s+(\S+)} $line -> mean]} {
+      set latency $mean
+    }
+  }
+  close $report
+  if {![string is double -strict $latency]} {
+    error "no SS flop latency in $file_name"
+  }
+  return $latency
+}
+
+# Before the tree, the spine's registers take the engine's internal latency
+# as ideal latency and the engine pins none, as the tree will build it.
+proc model_engine_latency {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return
+  }
+  set_clock_latency [engine_clock_latency] [get_clocks clk]
+  foreach entry [engine_instances] {
+    set_clock_latency 0 [engine_clock_pin [lindex $entry 1]]
+  }
+}
+
+proc engine_clock_pin {inst} {
+  return [sta::find_pin "[$inst getName]/clk"]
+}
+
+# Sessions at SS, TT and FF, with the engine view of each corner
+proc setup_cluster_corners {} {
+  uplevel #0 {source $::env(FLOW_DIR)/engine/corners.tcl}
+  setup_corners
+  read_liberty -corner tt $::env(ENGINE_VIEW_TT)
+  read_liberty -corner ff $::env(ENGINE_VIEW_FF)
 }
 
 # ----------------------------------------------------------------------------
@@ -43,4 +94,268 @@ proc spine_block_cells {prefix} {
     }
   }
   return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# Arrival at the engine pins and at the spine's registers by corner, and
+# the spine's registers against the engine pins plus the engine's latency
+proc report_cluster_clock {file_name engine_pins register_pins} {
+  set target [engine_clock_latency]
+  sta::worst_slack_cmd max
+  set file [open $file_name w]
+  puts $file [format "%-6s %-10s %6s %8s %8s %8s %8s" corner sinks count min_ps mean_ps max_ps spread_ps]
+  foreach corner {ss tt ff} {
+    foreach group {engines registers} pins [list $engine_pins $register_pins] {
+      set values {}
+      foreach pin $pins {
+        set arrivals [clock_arrivals $pin]
+        if {[dict exists $arrivals $corner]} {
+          lappend values [dict get $arrivals $corner]
+        }
+      }
+      if {[llength $values] == 0} {
+        close $file
+        error "no clock arrival at $corner on the $group"
+      }
+      set min  [tcl::mathfunc::min {*}$values]
+      set max  [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set means $corner $group $mean
+      puts $file [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $values] \
+        $min $mean $max [expr {$max - $min}]]
+    }
+  }
+  set ss_offset [expr {[dict get $means ss registers] - [dict get $means ss engines] - $target}]
+  puts $file [format "registers trail the engine pins by %.1f ps at SS, %+.1f ps off the engine's %.1f ps" \
+    [expr {[dict get $means ss registers] - [dict get $means ss engines]}] $ss_offset $target]
+  close $file
+  foreach corner {ss ff} {
+    report_clock_skew -setup -scenes $corner >> $file_name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# Clock buffer on a new net from a driver net, placed at (x, y) in dbu
+proc add_clock_buffer {name master input_net x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net    [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driving cell"
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x_pin y_pin
+    set x [expr {$x + $x_pin}]
+    set y [expr {$y + $y_pin}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Net at the end of the delay chain of one kind (regs or engines) that
+# hangs from the trunk's centre, and the pins that it feeds
+proc chain_end {kind} {
+  set net [[ord::get_db_block] findNet clknet_trunk_centre]
+  if {$net eq "NULL"} {
+    error "no clock trunk centre net"
+  }
+  while {1} {
+    set next ""
+    foreach iterm [input_pins $net] {
+      if {[string match clkbuf_delay_${kind}_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+proc chain_loads {kind} {
+  set loads {}
+  foreach iterm [input_pins [chain_end $kind]] {
+    set name [[$iterm getInst] getName]
+    set branch [string match clkbuf_branch_* $name]
+    if {[string match clkbuf_delay_* $name] || ($kind eq "regs") == $branch} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Delay buffers are added and removed next to the centre, so that each one
+# drives the next and the step is one small cell's delay. The register
+# chain's first buffer is a strong one at its loads.
+proc first_in_chain {kind} {
+  foreach iterm [input_pins [[ord::get_db_block] findNet clknet_trunk_centre]] {
+    if {[string match clkbuf_delay_${kind}_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc grow_chain {kind} {
+  set block  [ord::get_db_block]
+  set centre [$block findNet clknet_trunk_centre]
+  set index 0
+  while {[$block findInst clkbuf_delay_${kind}_$index] ne "NULL"} {
+    incr index
+  }
+  set first [first_in_chain $kind]
+  if {$first eq ""} {
+    set loads [chain_loads $kind]
+    set master [expr {$kind eq "regs" ? $::env(CTS_ROOT_BUFFER) : $::env(CTS_DELAY_BUFFER)}]
+    lassign [centre_of $loads] x y
+  } else {
+    set loads [list [$first findITerm A]]
+    set master $::env(CTS_DELAY_BUFFER)
+    lassign [[net_driver $centre] getLocation] x y
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set net [add_clock_buffer clkbuf_delay_${kind}_$index $master $centre $x $y]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+proc shrink_chain {kind} {
+  set block  [ord::get_db_block]
+  set centre [$block findNet clknet_trunk_centre]
+  set buffer [first_in_chain $kind]
+  set output [[$buffer findITerm Y] getNet]
+  set loads  [input_pins $output]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $centre
+  }
+}
+
+proc chain_length {kind} {
+  set length 0
+  set net [chain_end $kind]
+  while {$net ne [[ord::get_db_block] findNet clknet_trunk_centre]} {
+    incr length
+    set net [[[net_driver $net] findITerm A] getNet]
+  }
+  return $length
+}
+
+# Mean clock arrival at SS over a list of pins, in ps
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin]
+    if {[dict exists $arrivals ss]} {
+      set total [expr {$total + [dict get $arrivals ss]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival at SS on [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+proc engine_clock_pins {} {
+  return [lmap entry [engine_instances] {engine_clock_pin [lindex $entry 1]}]
+}
+
+proc spine_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match g_engine* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The spine's registers are to trail the engine pins by the engine's own
+# latency. The register chain grows by a strong buffer, the engines' chain
+# by a small one, which also makes up for a register step too far.
+proc balance_clock {tolerance estimate {bias 0.0}} {
+  set target [expr {[engine_clock_latency] + $bias}]
+  set engine_pins   [engine_clock_pins]
+  set register_pins [spine_register_pins]
+  set undo ""
+  for {set step 0} {$step < 40} {incr step} {
+    eval $estimate
+    set engine_arrival   [mean_arrival $engine_pins]
+    set register_arrival [mean_arrival $register_pins]
+    set offset [expr {$register_arrival - $engine_arrival - $target}]
+    puts [format "balance step %2d: engines %.1f ps, registers %.1f ps, offset %+.1f ps, chains %d and %d" \
+      $step $engine_arrival $register_arrival $offset [chain_length regs] [chain_length engines]]
+    if {abs($offset) <= $tolerance} {
+      return $offset
+    }
+
+    # One delay buffer can be a larger step than the tolerance. Once the
+    # offset changes sign, the better of the last two states is kept.
+    if {$undo ne "" && $offset * $last_offset < 0} {
+      if {abs($last_offset) < abs($offset)} {
+        eval $undo
+        set offset $last_offset
+      }
+      puts [format "balance kept at offset %+.1f ps, one delay buffer apart" $offset]
+      return $offset
+    }
+    set last_offset $offset
+    if {$offset < 0} {
+      if {[chain_length engines] > 0} {
+        shrink_chain engines
+        set undo {grow_chain engines}
+      } else {
+        grow_chain regs
+        set undo {shrink_chain regs}
+      }
+    } else {
+      grow_chain engines
+      set undo {shrink_chain engines}
+    }
+  }
+  error [format "the spine's registers stay %+.1f ps off the engine's latency" $offset]
 }

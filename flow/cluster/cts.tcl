@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# rae_cluster clock trunk, H-tree, register tree and repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/backend.tcl
+
+read_db $out_dir/4_place.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Engine clock pins
+# ----------------------------------------------------------------------------
+
+# The engines come off the register tree before it is built. They get the
+# trunk and H-tree below, and the spine's registers are balanced to them.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+foreach entry [engine_instances] {
+  [[lindex $entry 1] findITerm clk] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  {*}$::env(CTS_TREE_ARGS) -repair_clock_nets
+
+# The builder joins the port to its tree with a buffered wire. That wire is
+# replaced by the trunk: the buffers that feed one pin each are removed, and
+# the pins of the first net that fans out are the tree's top.
+set top_net $clock_net
+set feed_buffers {}
+while {[llength [input_pins $top_net]] == 1} {
+  set inst [[lindex [input_pins $top_net] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend feed_buffers $inst
+  set top_net [[$inst findITerm Y] getNet]
+}
+set tree_top [input_pins $top_net]
+foreach iterm $tree_top {
+  $iterm disconnect
+}
+foreach inst $feed_buffers {
+  set output_net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+if {[llength [$clock_net getITerms]] != 0} {
+  error "the clock port still drives [llength [$clock_net getITerms]] pins besides the trunk"
+}
+puts "cts: [llength $feed_buffers] feed buffers removed, [llength $tree_top] pins at the tree's top"
+
+proc connect_top {net} {
+  foreach iterm $::tree_top {
+    $iterm connect $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree
+# ----------------------------------------------------------------------------
+
+proc add_buffer {name master input_net x y} {
+  set net [add_clock_buffer $name $master $input_net [um $x] [um $y]]
+  lappend ::trunk_nets $net
+  return $net
+}
+
+set trunk_nets {}
+set band_low  0
+set band_high [[$block getDieArea] yMax]
+foreach entry [engine_instances] {
+  set box [[lindex $entry 1] getBBox]
+  if {[[lindex $entry 1] getOrient] eq "MX"} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set band_centre [microns [expr {($band_low + $band_high) / 2}]]
+set die_centre  [microns [expr {[[$block getDieArea] xMax] / 2}]]
+
+# Buffers along a leg from (x0, y0) to (x1, y1), at most CTS_TRUNK_SPAN apart,
+# the last at the leg's end. Returns the last buffer's net.
+proc add_leg {name input_net x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count  [expr {max(1, int(ceil($length / $::env(CTS_TRUNK_SPAN))))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set suffix [expr {$i == $count ? "" : "_$i"}]
+    set net [add_buffer clkbuf_${name}${suffix} $::env(CTS_ROOT_BUFFER) $net $x $y]
+  }
+  return $net
+}
+
+# The clock enters at the southwest corner. The first buffer stands in the
+# south margin and the next at the west end of the band, straight above
+# it, so the wire between them crosses engine 4 on M7. From there the
+# trunk runs east along the band to the centre.
+set south_row [lindex [engine_instances] 4]
+set trunk_x   [expr {[microns [[[lindex $south_row 1] getBBox] xMin]] + 20.0}]
+set net [add_buffer clkbuf_trunk_0 $::env(CTS_ROOT_BUFFER) $clock_net $trunk_x 2.7]
+set net [add_buffer clkbuf_trunk_1 $::env(CTS_ROOT_BUFFER) $net $trunk_x $band_centre]
+set centre_net [add_leg trunk_centre $net $trunk_x $band_centre $die_centre $band_centre]
+
+# H-tree: one branch a half, one tap a column, each tap feeding the two
+# engines of its column at their clk pins
+set column_x {}
+foreach entry [lrange [engine_instances] 0 3] {
+  set box [[lindex $entry 1] getBBox]
+  lappend column_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+foreach half {west east} columns {{0 1} {2 3}} {
+  set x [expr {([lindex $column_x [lindex $columns 0]] + [lindex $column_x [lindex $columns 1]]) / 2}]
+  set branch_net [add_leg branch_$half $centre_net $die_centre $band_centre $x $band_centre]
+  foreach column $columns {
+    set north [lindex [engine_instances] $column 1]
+    set south [lindex [engine_instances] [expr {$column + 4}] 1]
+    lassign [[$north findITerm clk] getAvgXY] found pin_x
+    set tap_net [add_leg tap_$column $branch_net $x $band_centre [microns $pin_x] $band_centre]
+    [$north findITerm clk] connect $tap_net
+    [$south findITerm clk] connect $tap_net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+unset_clock_latency [get_clocks clk]
+foreach entry [engine_instances] {
+  unset_clock_latency [engine_clock_pin [lindex $entry 1]]
+}
+
+connect_top $centre_net
+balance_clock 8.0 {estimate_parasitics -placement} $::env(CTS_BALANCE_BIAS)
+
+# ----------------------------------------------------------------------------
+# Trunk wiring rule
+# ----------------------------------------------------------------------------
+
+# The trunk, branches and taps carry double width and double spacing
+set double {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+create_ndr -name clock_trunk -width $double -spacing $double
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+detailed_placement
+check_placement -verbose
+
+# The port budgets follow the built tree, so the constraints are read again
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_cluster_clock $reports/cts_clock_before_repair.txt [engine_clock_pins] [spine_register_pins]
+report_corner_timing $reports/cts_timing_before_repair.txt
+write_db $out_dir/objects/5_0_tree.odb
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup waits for the global route, whose layers the spine's long links
+# depend on: the placement estimate times them on an average layer, three
+# times the resistance of M6, and repair here only loaded them with buffers.
+repair_hold $::env(HOLD_MARGIN) 25
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_cluster_clock $reports/cts_clock.txt [engine_clock_pins] [spine_register_pins]
+report_corner_timing $reports/cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+write_db $out_dir/5_cts.odb
