@@ -219,7 +219,7 @@ $(ENGINE)/finish.stamp: FORCE
 	@$(STAMP) $@ "" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/5_4_eco.odb
-	$(call openroad_stage,flow/common/finish.tcl,6_final)
+	$(call openroad_stage,flow/common/finish.tcl,6_final,FINISH_FROM=5_4_eco)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 
@@ -272,7 +272,7 @@ engine-check: $(ENGINE)/4_place.odb
 	  exit $${PIPESTATUS[0]}
 
 engine-signoff: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
-	$(SIGNOFF) run signoff/rae_engine.toml --out $(ENGINE)/signoff -j $(THREADS)
+	$(SIGNOFF) run signoff/rae_engine.toml -j $(THREADS) --record
 
 engine-early: $(ENGINE)/4_place.odb
 	$(SIGNOFF) run signoff/rae_engine.toml --early $(ENGINE)/4_place.odb --out $(ENGINE)/early
@@ -283,12 +283,12 @@ ci-flow: engine-place engine-check
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' \
 	  $(ENGINE)/logs/2_floorplan.log $(ENGINE)/logs/4_place.log
 
-# Lock, design, bench and mutants at both levels
+# Lock, design, bench, mutants and coverage at both levels
 SIGNOFF_JOBS ?= 8
 
 ci-function:
-	$(SIGNOFF) run signoff/rae_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_engine
-	$(SIGNOFF) run signoff/rae_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_cluster
+	$(SIGNOFF) run signoff/rae_engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_engine
+	$(SIGNOFF) run signoff/rae_cluster.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/rae_cluster
 
 # The cluster's constraints on its synthesized netlist
 cluster-early-synth: $(BUILD)/rae_cluster/1_synth.v
@@ -309,3 +309,4 @@ clean:
 FORCE:
 
 -include flow/cluster.mk
+-include flow/checks.mk

@@ -89,8 +89,9 @@ set_output_delay {*}$outside -min 0   $core_outputs
 # Link and configuration, from and to the spine. A repeated link wire to
 # the hub takes up to 350 ps at SS and the hub registers are clocked within
 # 30 ps of the engine's mean arrival, so 600 ps outside leaves 370 ps inside
-# after uncertainty. Outputs hold 40 ps past the edge, the hub register's
-# hold time and that skew, with no credit taken for the shortest wire.
+# after uncertainty. The outputs' minimum delay of 40 ps lets their data
+# change up to 40 ps before the edge, so the engine promises no hold margin
+# of its own there, and the hub's hold is checked at the cluster.
 set_input_delay  {*}$outside -max 600 [concat $link_inputs $cfg_inputs]
 set_input_delay  {*}$outside -min 0   [concat $link_inputs $cfg_inputs]
 set_output_delay {*}$outside -max 600 [concat $link_outputs $cfg_outputs]

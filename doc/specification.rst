@@ -1300,22 +1300,28 @@ omissions and results are given in Protocol models, sections 2 to 6.
 
 The checks below cover what the installed signoff command does not.
 
-=====================  ==================================================================================
-Script                 Check
-=====================  ==================================================================================
-scripts/fourstate.sh   four-state Icarus run of rae_cluster from reset, on the RTL or on the cluster
-                       and engine netlists, with no unknown control output after reset
-scripts/scan_flush.sh  scan shift simulation through every chain of the engine (4) or the cluster (37)
-scripts/vt_share.tcl   share of SLVT cells of a netlist or database, limit 28%
-flow/ci_check.tcl      placed engine against its floorplan: utilization 44 to 56% at placement, macro
-                       orientation, order and halos, rows and tracks symmetric under MX, pins on their
-                       edge and on M4 to M6, every flop on a balanced chain, supplies, routing layers up
-                       to M6 (make engine-check, part of make ci)
-=====================  ==================================================================================
+======================  ==================================================================================
+Script                  Check
+======================  ==================================================================================
+scripts/fourstate.sh    four-state Icarus run of rae_cluster from reset, on the RTL or on the cluster
+                        and engine netlists, with no unknown control output after reset
+scripts/scan_flush.sh   scan shift simulation through every chain of the engine (4) or the cluster (37)
+scripts/vt_share.tcl    share of SLVT cells of a netlist or database, limit 28%
+flow/ci_check.tcl       placed engine against its floorplan: utilization 44 to 56% at placement, macro
+                        orientation, order and halos, rows and tracks symmetric under MX, pins on their
+                        edge and on M4 to M6, every flop on a balanced chain, supplies, routing layers up
+                        to M6 (make engine-check, part of make ci)
+scripts/flat_timing.sh  flat timing of both final netlists with each engine copy's parasitics, modes
+                        func and shift at SS and FF, and the engine's link and configuration budgets
+                        for every copy (flat_timing.tcl); clock insertion at most 600 ps and skew at
+                        most 100 ps across the hierarchy at SS, TT and FF (clock_hierarchy.tcl)
+scripts/bus_plan.tcl    the spine link table: layers, stations, repeaters, cycles and routed slack
+scripts/ir_drop.tcl     static drop of a level within its share (engine 1.0%, cluster 2.0%)
+======================  ==================================================================================
 
-Flat timing across both levels with all eight engine copies, clock insertion and skew
-across the hierarchy, the engine's port budgets in every placement and the bus plan
-with routed slack have no script yet.
+make own-checks runs them all on the final layouts, and make signoff runs them after
+both levels' sign-off. Verification, section 2, lists the bad inputs they were seen
+to fail on.
 
 13.4 Sign-off
 =============

@@ -50,7 +50,7 @@ define cluster_stage
 	@mkdir -p $(CLUSTER)/logs
 	@echo "$(2) of rae_cluster"
 	@start=$$(date +%s); \
-	$(CLUSTER_ENV) $(OPENROAD) -no_splash -exit $(1) > $(CLUSTER)/logs/$(2).log 2>&1 \
+	$(CLUSTER_ENV) $(3) $(OPENROAD) -no_splash -exit $(1) > $(CLUSTER)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(CLUSTER)/logs/$(2).log; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(CLUSTER)/logs/$(2).log
 endef
@@ -113,11 +113,15 @@ $(CLUSTER)/eco.stamp: FORCE
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_3_repair.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco)
 
-$(CLUSTER)/finish.stamp: FORCE
-	@$(STAMP) $@ "" flow/common/finish.tcl $(CLUSTER_BACKEND)
+# The final stage can take the routed database straight, without the
+# post-route repair and the ECO (CLUSTER_FINISH_FROM=5_2_route)
+CLUSTER_FINISH_FROM ?= 5_4_eco
 
-$(CLUSTER)/6_final.odb: $(CLUSTER)/finish.stamp $(CLUSTER)/5_4_eco.odb
-	$(call cluster_stage,flow/common/finish.tcl,6_final)
+$(CLUSTER)/finish.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_FINISH_FROM)" flow/common/finish.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/finish.stamp $(CLUSTER)/$(CLUSTER_FINISH_FROM).odb
+	$(call cluster_stage,flow/common/finish.tcl,6_final,FINISH_FROM=$(CLUSTER_FINISH_FROM))
 
 $(CLUSTER)/6_final.def $(CLUSTER)/6_final.spef $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.odb
 
@@ -142,7 +146,7 @@ cluster-route:     $(CLUSTER)/5_2_route.odb
 cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
 
 cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
-	$(SIGNOFF) run signoff/rae_cluster.toml --out $(CLUSTER)/signoff -j $(THREADS)
+	$(SIGNOFF) run signoff/rae_cluster.toml -j $(THREADS) --record
 
 cluster-synth:     $(CLUSTER)/1_synth.v
 cluster-floorplan: $(CLUSTER)/2_floorplan.odb

@@ -3,7 +3,7 @@
 # Sign-off configuration of the cluster top
 # ----------------------------------------------------------------------------
 
-include = "signoff/rae_cluster.limits.toml"
+include = ["signoff/rae_cluster.limits.toml", "signoff/rae_cluster.power.toml"]
 design  = "designs/rae_cluster.json"
 patience = 3
 

@@ -173,16 +173,6 @@ proc input_pins {net} {
   return $pins
 }
 
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x_pin y_pin
-    set x [expr {$x + $x_pin}]
-    set y [expr {$y + $y_pin}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
 
 # Net at the end of the delay chain of one kind (regs or engines) that
 # hangs from the trunk's centre, and the pins that it feeds

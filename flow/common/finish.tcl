@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/backend.tcl
-open_stage 5_4_eco.odb
+open_stage $::env(FINISH_FROM).odb
 set reports $out_dir/reports
 set block [ord::get_db_block]
 

@@ -55,3 +55,15 @@ proc set_cell_choice {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
   source $::platform/setRC.tcl
 }
+
+# Mean location of a list of pins, in database units
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x_pin y_pin
+    set x [expr {$x + $x_pin}]
+    set y [expr {$y + $y_pin}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}

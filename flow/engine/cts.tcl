@@ -68,16 +68,6 @@ proc add_clock_buffer {name master input_net loads x y} {
   return $net
 }
 
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x_pin y_pin
-    set x [expr {$x + $x_pin}]
-    set y [expr {$y + $y_pin}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
 
 # Clock pins by SRAM instance
 set srams [dict create]

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# The project's own checks on the final layouts, and make signoff
+# ----------------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+
+.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir own-checks signoff
+
+FINAL_VIEWS := $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef
+
+# Flat timing, both netlists and every engine copy by its path, per mode
+# and corner, and the clock insertion and skew across the hierarchy
+check-flat: $(FINAL_VIEWS)
+	FLAT_OUT_ROOT=$(CURDIR)/$(CHECKS)/flat scripts/flat_timing.sh timing
+
+check-clocks: $(FINAL_VIEWS)
+	FLAT_OUT_ROOT=$(CURDIR)/$(CHECKS)/flat scripts/flat_timing.sh clocks
+
+check-bus: $(CLUSTER)/6_final.odb
+	@mkdir -p $(CHECKS)/bus
+	OUT_DIR=$(CURDIR)/$(CHECKS)/bus BUS_DESIGN=$(CLUSTER)/6_final.odb EXTRA_LIBS=$(CURDIR)/$(ENGINE)/rae_engine_ss.lib \
+	  ENGINE_CLOCK_REPORT=$(CURDIR)/$(ENGINE_CLOCK_REPORT) $(OPENROAD) -no_splash -exit scripts/bus_plan.tcl \
+	  > $(CHECKS)/bus/bus_plan.log 2>&1 || { tail -5 $(CHECKS)/bus/bus_plan.log; exit 1; }
+
+check-scan: $(ENGINE)/6_final.v $(CLUSTER)/6_final.v
+	OUT_DIR=$(CURDIR)/$(CHECKS)/scan/rae_engine scripts/scan_flush.sh rae_engine $(ENGINE)/6_final.v
+	OUT_DIR=$(CURDIR)/$(CHECKS)/scan/rae_cluster scripts/scan_flush.sh rae_cluster $(CLUSTER)/6_final.v $(ENGINE)/6_final.v
+
+check-fourstate: $(ENGINE)/6_final.v $(CLUSTER)/6_final.v
+	OUT_DIR=$(CURDIR)/$(CHECKS)/fourstate scripts/fourstate.sh $(CLUSTER)/6_final.v $(ENGINE)/6_final.v
+
+check-vt: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
+	VT_DESIGN=$(ENGINE)/6_final.odb $(OPENROAD) -no_splash -exit scripts/vt_share.tcl
+	VT_DESIGN=$(CLUSTER)/6_final.odb EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) $(OPENROAD) -no_splash -exit scripts/vt_share.tcl
+
+# Static drop of each level against its share of the 3% budget: the engine
+# fed over its top straps, the cluster from its bumps with each engine drawing
+# the power of the engine's own sign-off run
+ENGINE_POWER_MW ?= 55.6
+
+check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
+	@mkdir -p $(CHECKS)/ir/rae_engine $(CHECKS)/ir/rae_cluster
+	OUT_DIR=$(CURDIR)/$(CHECKS)/ir/rae_engine IR_DESIGN=$(ENGINE)/6_final.odb IR_SHARE=1.0 \
+	  IR_SDC=$(CURDIR)/$(ENGINE_SDC) IR_REPORT=$(CURDIR)/$(CHECKS)/ir/rae_engine/ir.txt \
+	  $(OPENROAD) -no_splash -exit scripts/ir_drop.tcl > $(CHECKS)/ir/rae_engine/ir.log 2>&1 \
+	  || { tail -5 $(CHECKS)/ir/rae_engine/ir.log; exit 1; }
+	OUT_DIR=$(CURDIR)/$(CHECKS)/ir/rae_cluster IR_DESIGN=$(CLUSTER)/6_final.odb IR_SHARE=2.0 \
+	  IR_SOURCES=$(CURDIR)/$(CLUSTER)/reports IR_ENGINE_MW=$(ENGINE_POWER_MW) \
+	  IR_EXTRA_LIBS=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib IR_REPORT=$(CURDIR)/$(CHECKS)/ir/rae_cluster/ir.txt \
+	  $(OPENROAD) -no_splash -exit scripts/ir_drop.tcl > $(CHECKS)/ir/rae_cluster/ir.log 2>&1 \
+	  || { tail -5 $(CHECKS)/ir/rae_cluster/ir.log; exit 1; }
+
+OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir
+
+# Each step runs whatever failed before it; the target fails at the end if
+# any step did, and lists them
+own-checks:
+	@failed=""; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Both levels from the committed files to GDS, sign-off at both levels and
+# the project's own checks
+signoff:
+	@failed=""; \
+	for step in engine-final engine-views engine-signoff cluster-final cluster-signoff own-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
