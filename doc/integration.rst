@@ -41,25 +41,25 @@ is the reference.
 ----------------------------------------------------------------------------
 
 One engine netlist, layout and abstract serve all eight placements. Its outline is
-193 x 126.9 um, 470 rows, so that rows, rails and tracks map onto themselves under MX.
+183 x 124.74 um, 462 rows, so that rows, rails and tracks map onto themselves under MX.
 Its pins are on M5, with core_* on the north edge and link_*, cfg_*, scan_*, clk and
 rst_n centred on the south edge. MX keeps the x position of every pin.
 
-The placements are listed below, as placed in run rae_cluster-place-1. Positions are
-the lower-left corners of the placed outlines in the cluster's frame, with 5.288 um
-channels between columns. They are corrected at RTL freeze with the outline.
+The placements are listed below, as placed in run rae_cluster-place-5. Positions are
+the lower-left corners of the placed outlines in the cluster's frame, with 5.352 um
+channels between columns, on a die of 758.424 x 314.280 um.
 
 ====================  ======  =======  ==================  ===========
 Instance              Row     Column   Origin (um)         Orientation
 ====================  ======  =======  ==================  ===========
-g_engine[0].u_engine  north   0        (5.184, 186.300)    R0
-g_engine[1].u_engine  north   1        (203.472, 186.300)  R0
-g_engine[2].u_engine  north   2        (401.760, 186.300)  R0
-g_engine[3].u_engine  north   3        (600.048, 186.300)  R0
+g_engine[0].u_engine  north   0        (5.184, 184.140)    R0
+g_engine[1].u_engine  north   1        (193.536, 184.140)  R0
+g_engine[2].u_engine  north   2        (381.888, 184.140)  R0
+g_engine[3].u_engine  north   3        (570.240, 184.140)  R0
 g_engine[4].u_engine  south   0        (5.184, 5.400)      MX
-g_engine[5].u_engine  south   1        (203.472, 5.400)    MX
-g_engine[6].u_engine  south   2        (401.760, 5.400)    MX
-g_engine[7].u_engine  south   3        (600.048, 5.400)    MX
+g_engine[5].u_engine  south   1        (193.536, 5.400)    MX
+g_engine[6].u_engine  south   2        (381.888, 5.400)    MX
+g_engine[7].u_engine  south   3        (570.240, 5.400)    MX
 ====================  ======  =======  ==================  ===========
 
 The abstract's Liberty does not depend on orientation. Every copy has the same

@@ -5,7 +5,7 @@
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir own-checks signoff
+.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range own-checks signoff
 
 FINAL_VIEWS := $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef
 
@@ -51,7 +51,12 @@ check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 	  $(OPENROAD) -no_splash -exit scripts/ir_drop.tcl > $(CHECKS)/ir/rae_cluster/ir.log 2>&1 \
 	  || { tail -5 $(CHECKS)/ir/rae_cluster/ir.log; exit 1; }
 
-OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir
+# The global router's top layer over the engine: the flow's M8 ceiling is
+# still needed and still works (tests/route/top_layer.sh)
+check-route-range: $(ENGINE_LEF)
+	ENGINE_LEF=$(ENGINE_LEF) tests/route/top_layer.sh $(CHECKS)/route_range
+
+OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range
 
 # Each step runs whatever failed before it; the target fails at the end if
 # any step did, and lists them

@@ -14,6 +14,15 @@ CLUSTER_ENGINE_LIB ?= $(firstword $(wildcard $(ENGINE)/rae_engine_ss.lib $(ENGIN
 # between the corners. The engine keeps its own hold margin, and the
 # cluster's repairs a smaller one.
 CTS_BALANCE_BIAS    ?= 8
+
+# Trunk repeaters stand at most this far apart (um). On M6 at double width
+# a BUFx16f stage is fastest per um between about 200 and 300 um.
+CTS_TRUNK_SPAN      ?= 200
+
+# The trunk, branches and taps: six stages from the clk pin to the engine
+# pins, in SLVT, whose stage delay is the smaller part of the insertion
+# budget left once the engine's own 264 ps (its table SRAMs at SS) is spent
+CTS_TRUNK_BUFFER    ?= BUFx16f_ASAP7_75t_SL
 CLUSTER_GLOBAL_ROUTE_ARGS ?= -resistance_aware
 CLUSTER_HOLD_MARGIN ?= 4
 
@@ -23,14 +32,23 @@ ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
 # Clock trunk, H-tree and register trees. The trunk's repeaters stand at
 # most CTS_TRUNK_SPAN apart, and the delay chains grow by one delay buffer.
 # Sink clustering is off: over the 800 um band it joined hub flops to
-# leaves 300 um away, 150 ps late.
-CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS= \
-                       CTS_TRUNK_SPAN=120 CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
-                       HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
+# leaves 300 um away, 150 ps late. The stock trees take no wiring rule:
+# the global router dropped it on the hub's gated roots to ease the band
+# (GRT-0273), and only the trunk carries one (cts.tcl).
+CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS='-apply_ndr none -balance_levels' \
+                       CTS_TRUNK_BUFFER=$(CTS_TRUNK_BUFFER) \
+                       CTS_TRUNK_SPAN=$(CTS_TRUNK_SPAN) CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
+                       HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) $(CLUSTER_LAYERS)
 
-# The cluster routes on M2 to M7, and over the engines on M7 alone. The
-# layer assignment weighs resistance, so that the long links go high.
-CLUSTER_ROUTE_SETTINGS = MAX_ROUTING_LAYER=M7 ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
+# The cluster routes on M2 to M7, and over the engines on M7 alone. M8
+# joins the global router's range with no capacity, so that M7 keeps its
+# tracks over the engines (set_routing_range in the shared setup). Clock
+# nets route on M5 to M7, so that the trunk's run along the band, which is
+# horizontal, takes M6.
+CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M5 ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+
+# The layer assignment weighs resistance, so that the long links go high.
+CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
@@ -72,7 +90,7 @@ $(CLUSTER)/3_pdn.odb: $(CLUSTER)/pdn.stamp $(CLUSTER)/2_floorplan.odb
 	$(call cluster_stage,flow/cluster/pdn.tcl,3_pdn)
 
 $(CLUSTER)/place.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
+	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB) $(CLUSTER_LAYERS)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
 	  $(CLUSTER_ENGINE_LIB) $(ENGINE_CLOCK_REPORT)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp $(CLUSTER)/3_pdn.odb

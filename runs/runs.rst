@@ -77,9 +77,70 @@ detailed routing.
      -
      - 798 x 319 um die
 
+   * - `rae_engine-rtl-1`_
+     - 02d7a6d
+     - RTL comparison
+     -
+     -
+     -
+     -
+     -
+     - 11,137.7 um2 synthesized
+   * - `rae_engine-backend-2`_
+     - d9b3d5c
+     - routed, GDS
+     - -20.8
+     - -0.041
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 183 x 124.74 um, 54.2%
+   * - `rae_cluster-place-4`_
+     - d9b3d5c
+     - placement, engine view
+     - -84.8
+     - -0.87
+     -
+     -
+     -
+     - 758 x 314 um die, band 15.7%
+   * - `rae_engine-backend-3`_
+     - d9b3d5c
+     - routed, GDS, sign-off
+     - -47.1 (sign-off)
+     - -1.47 (flow)
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 183 x 124.74 um, 54.2%
+   * - `rae_cluster-cts-1`_
+     - 94566cb
+     - clock tree
+     - -222.9
+     - -41.2
+     - -31.6 (FF)
+     -
+     -
+     - 10,280 hold buffers
+   * - `rae_cluster-route-1`_
+     - addccda
+     - global route, stopped
+     -
+     -
+     -
+     - 22,202 (probe)
+     -
+     - 758 x 314 um die
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
 .. _rae_cluster-place-2: rae_cluster-place-2.rst
 .. _rae_engine-backend-1: rae_engine-backend-1.rst
 .. _rae_cluster-place-3: rae_cluster-place-3.rst
+.. _rae_engine-rtl-1: rae_engine-rtl-1.rst
+.. _rae_engine-backend-2: rae_engine-backend-2.rst
+.. _rae_cluster-place-4: rae_cluster-place-4.rst
+.. _rae_engine-backend-3: rae_engine-backend-3.rst
+.. _rae_cluster-cts-1: rae_cluster-cts-1.rst
+.. _rae_cluster-route-1: rae_cluster-route-1.rst

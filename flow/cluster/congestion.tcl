@@ -7,8 +7,8 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $out_dir/4_place.odb
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_range $::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_CEILING) \
+  $::env(ROUTE_CLOCK_BOTTOM)
 
 # A few rip-up rounds are enough to read where the spine overflows
 set start [clock seconds]

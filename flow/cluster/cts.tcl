@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reports $out_dir/reports
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_range $::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_CEILING) \
+  $::env(ROUTE_CLOCK_BOTTOM)
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -108,7 +109,7 @@ proc add_leg {name input_net x0 y0 x1 y1} {
     set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
     set suffix [expr {$i == $count ? "" : "_$i"}]
-    set net [add_buffer clkbuf_${name}${suffix} $::env(CTS_ROOT_BUFFER) $net $x $y]
+    set net [add_buffer clkbuf_${name}${suffix} $::env(CTS_TRUNK_BUFFER) $net $x $y]
   }
   return $net
 }
@@ -119,8 +120,8 @@ proc add_leg {name input_net x0 y0 x1 y1} {
 # trunk runs east along the band to the centre.
 set south_row [lindex [engine_instances] 4]
 set trunk_x   [expr {[microns [[[lindex $south_row 1] getBBox] xMin]] + 20.0}]
-set net [add_buffer clkbuf_trunk_0 $::env(CTS_ROOT_BUFFER) $clock_net $trunk_x 2.7]
-set net [add_buffer clkbuf_trunk_1 $::env(CTS_ROOT_BUFFER) $net $trunk_x $band_centre]
+set net [add_buffer clkbuf_trunk_0 $::env(CTS_TRUNK_BUFFER) $clock_net $trunk_x 2.7]
+set net [add_buffer clkbuf_trunk_1 $::env(CTS_TRUNK_BUFFER) $net $trunk_x $band_centre]
 set centre_net [add_leg trunk_centre $net $trunk_x $band_centre $die_centre $band_centre]
 
 # H-tree: one branch a half, one tap a column, each tap feeding the two
@@ -147,9 +148,17 @@ foreach half {west east} columns {{0 1} {2 3}} {
 # Balance
 # ----------------------------------------------------------------------------
 
+# The balance times the clock on the trunk's wire: M6 at double width, half
+# the platform's M6 resistance at its capacitance. The trunk's long legs
+# carry most of the wire delay to the engines; the register trees' short
+# leaf wires are timed a little fast by it.
+proc set_trunk_wire_rc {} {
+  set_wire_rc -clock -resistance [expr {1.18619e-02 / 2}] -capacitance 1.76146e-01
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_wire_rc -clock -layer M5
+set_trunk_wire_rc
 unset_clock_latency [get_clocks clk]
 foreach entry [engine_instances] {
   unset_clock_latency [engine_clock_pin [lindex $entry 1]]
@@ -174,6 +183,7 @@ check_placement -verbose
 
 # The port budgets follow the built tree, so the constraints are read again
 read_sdc $::env(SDC_FILE)
+set_trunk_wire_rc
 estimate_parasitics -placement
 report_cluster_clock $reports/cts_clock_before_repair.txt [engine_clock_pins] [spine_register_pins]
 report_corner_timing $reports/cts_timing_before_repair.txt

@@ -22,12 +22,20 @@ set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 repair_tie_fanout -separation 5 -max_fanout 8 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 -max_fanout 8 TIEHIx1_ASAP7_75t_L/H
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_range $::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_CEILING) \
+  $::env(ROUTE_CLOCK_BOTTOM)
 
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "global placement [expr {[clock seconds] - $start}] s"
+
+# Timing-driven placement keeps the buffers of its own trial repairs. They
+# join no fence's group, so the placer puts them outside the fences, away
+# from the loads they were made for: a scan-enable buffer for 112 hub flops
+# stood in the north margin, 134 um from them, at 1,373 ps of slew. Every
+# buffer, synthesis's too, is removed here, and the repair below buffers the
+# nets again, with the fences' buffers in their groups.
+remove_buffers
 write_db $out_dir/objects/4_1_global_place.odb
 
 # ----------------------------------------------------------------------------

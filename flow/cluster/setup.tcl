@@ -209,8 +209,9 @@ proc chain_loads {kind} {
 }
 
 # Delay buffers are added and removed next to the centre, so that each one
-# drives the next and the step is one small cell's delay. The register
-# chain's first buffer is a strong one at its loads.
+# drives the next and the step is one small cell's delay. Each chain's first
+# buffer is a strong one at its loads, since the engines' chain drives the
+# H-tree's branch legs.
 proc first_in_chain {kind} {
   foreach iterm [input_pins [[ord::get_db_block] findNet clknet_trunk_centre]] {
     if {[string match clkbuf_delay_${kind}_* [[$iterm getInst] getName]]} {
@@ -230,7 +231,7 @@ proc grow_chain {kind} {
   set first [first_in_chain $kind]
   if {$first eq ""} {
     set loads [chain_loads $kind]
-    set master [expr {$kind eq "regs" ? $::env(CTS_ROOT_BUFFER) : $::env(CTS_DELAY_BUFFER)}]
+    set master $::env(CTS_ROOT_BUFFER)
     lassign [centre_of $loads] x y
   } else {
     set loads [list [$first findITerm A]]
@@ -305,8 +306,7 @@ proc spine_register_pins {} {
 }
 
 # The spine's registers are to trail the engine pins by the engine's own
-# latency. The register chain grows by a strong buffer, the engines' chain
-# by a small one, which also makes up for a register step too far.
+# latency. Each chain starts with a strong buffer and grows by small ones.
 proc balance_clock {tolerance estimate {bias 0.0}} {
   set target [expr {[engine_clock_latency] + $bias}]
   set engine_pins   [engine_clock_pins]

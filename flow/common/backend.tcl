@@ -18,8 +18,8 @@ proc open_stage {database} {
   set_cell_choice
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  set_routing_range $::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_CEILING) \
+    $::env(ROUTE_CLOCK_BOTTOM)
 }
 
 # The kit has one set of extraction rules. It is read once for each corner,

@@ -55,6 +55,6 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
 place_fill
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route_range $reports/eco_drc.rpt
 
 write_db $out_dir/5_4_eco.odb

@@ -37,6 +37,6 @@ write_db $out_dir/5_1_grt.odb
 
 # Fill goes in first, so that the router works around the decap cells' M1
 place_fill
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route_range $reports/route_drc.rpt
 
 write_db $out_dir/5_2_route.odb

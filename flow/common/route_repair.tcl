@@ -32,6 +32,6 @@ foreach net [$block getNets] {
 }
 
 place_fill
-detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route_range $reports/route_repair_drc.rpt
 
 write_db $out_dir/5_3_repair.odb

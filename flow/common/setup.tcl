@@ -6,7 +6,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir  $::env(LIB_DIR)
 set out_dir  $::env(OUT_DIR)
-file mkdir $out_dir/reports $out_dir/logs
+file mkdir $out_dir/reports $out_dir/logs $out_dir/objects
 
 set_thread_count $::env(THREADS)
 
@@ -54,6 +54,33 @@ foreach lib $::env(EXTRA_LIBS) {
 proc set_cell_choice {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
   source $::platform/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Global routing takes the highest layer of its range as blocked over a
+# hard macro. On a test die of one engine (183 x 140 um), M7 offered 77,169
+# units of resource with M2 to M7 and 355,956 with M2 to M8, and a net
+# across the engine went to the blocked M5 rather than M7. A level that
+# routes over its macros on its top layer therefore names the layer above
+# as its ceiling: that layer joins the range with no capacity, so the top
+# layer keeps its tracks over the macros and no signal goes above it. The
+# detailed router is held to the top layer by its own arguments.
+proc set_routing_range {top adjustment {ceiling ""} {clock_bottom M4}} {
+  set upper [expr {$ceiling eq "" ? $top : $ceiling}]
+  set_routing_layers -signal M2-$upper -clock $clock_bottom-$upper
+  set_global_routing_layer_adjustment M2-$top $adjustment
+  if {$ceiling ne ""} {
+    set_global_routing_layer_adjustment $ceiling 1.0
+  }
+}
+
+# Detailed routing of the signal layers M2 to the top layer
+proc detailed_route_range {drc_report} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
 # Mean location of a list of pins, in database units
