@@ -35,7 +35,7 @@ ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
 # leaves 300 um away, 150 ps late. The stock trees take no wiring rule:
 # the global router dropped it on the hub's gated roots to ease the band
 # (GRT-0273), and only the trunk carries one (cts.tcl).
-CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS='-apply_ndr none -balance_levels' \
+CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS='-apply_ndr none' \
                        CTS_TRUNK_BUFFER=$(CTS_TRUNK_BUFFER) \
                        CTS_TRUNK_SPAN=$(CTS_TRUNK_SPAN) CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
                        HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) $(CLUSTER_LAYERS)

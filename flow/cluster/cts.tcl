@@ -35,6 +35,20 @@ foreach entry [engine_instances] {
   [[lindex $entry 1] findITerm clk] disconnect
 }
 
+# The APB block's clk registers stand at the band's west end, 360 um from
+# the centre, where the register tree reached them 85 ps after the hub. They
+# come off it too, and hang from column 0's tap below.
+set west_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match u_apb.* [[$iterm getInst] getName]]} {
+    lappend west_pins $iterm
+  }
+}
+foreach iterm $west_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $west_pins] clk registers of u_apb off the register tree"
+
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
@@ -144,6 +158,17 @@ foreach half {west east} columns {{0 1} {2 3}} {
   }
 }
 
+# The APB block's clk registers: one strong buffer at their centre, fed from
+# column 0's tap, which stands 80 um east of them, through the delay chain
+# that the balance below grows
+lassign [centre_of $west_pins] west_x west_y
+set tap_0_net  [[[$block findInst clkbuf_tap_0] findITerm Y] getNet]
+set west_net   [add_clock_buffer clkbuf_west_regs $::env(CTS_ROOT_BUFFER) $tap_0_net $west_x $west_y]
+foreach iterm $west_pins {
+  $iterm connect $west_net
+}
+set west_load  [[$block findInst clkbuf_west_regs] findITerm A]
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
@@ -166,6 +191,46 @@ foreach entry [engine_instances] {
 
 connect_top $centre_net
 balance_clock 8.0 {estimate_parasitics -placement} $::env(CTS_BALANCE_BIAS)
+
+# The stock tree's top has two pins: the tree of the hub's clock gates and
+# the tree of the ungated registers, which the builder left about 60 ps
+# ahead of the gated ones. The ungated tree gets a delay chain up to the
+# gated registers' mean, and the engines are balanced again.
+set west_sinks  [lmap iterm $west_pins {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+set gated_sinks {}
+set ungated_top ""
+foreach iterm $tree_top {
+  set sinks [sinks_below $iterm]
+  set gates [lsearch -all -inline -glob [lmap pin $sinks {get_property [get_cells -of_objects $pin] ref_name}] ICG*]
+  if {[llength $gates] > 0} {
+    continue
+  }
+  if {$ungated_top ne ""} {
+    error "more than one ungated register tree at the tree's top"
+  }
+  set ungated_top   $iterm
+  set ungated_sinks $sinks
+}
+if {$ungated_top eq ""} {
+  error "no ungated register tree at the tree's top"
+}
+set ungated_names [lmap pin $ungated_sinks {get_full_name $pin}]
+set west_names    [lmap pin $west_sinks {get_full_name $pin}]
+foreach pin [spine_register_pins] {
+  set name [get_full_name $pin]
+  if {$name ni $ungated_names && $name ni $west_names} {
+    lappend gated_sinks $pin
+  }
+}
+puts "cts: [llength $ungated_sinks] ungated, [llength $gated_sinks] gated and [llength $west_sinks] u_apb clk registers"
+delay_subtree ungated $ungated_top {estimate_parasitics -placement} $ungated_sinks \
+  {mean_arrival $::gated_sinks} 8.0
+balance_clock 8.0 {estimate_parasitics -placement} $::env(CTS_BALANCE_BIAS)
+
+# The APB block's registers to the mean of the others
+set spine_sinks [concat $gated_sinks $ungated_sinks]
+delay_subtree west $west_load {estimate_parasitics -placement} $west_sinks \
+  {mean_arrival $::spine_sinks} 8.0
 
 # ----------------------------------------------------------------------------
 # Trunk wiring rule

@@ -349,3 +349,69 @@ proc balance_clock {tolerance estimate {bias 0.0}} {
   }
   error [format "the spine's registers stay %+.1f ps off the engine's latency" $offset]
 }
+
+# ----------------------------------------------------------------------------
+# Subtree delays
+# ----------------------------------------------------------------------------
+
+# Delay buffers in front of one clock input pin, added one at a time until
+# the pins behind it arrive no earlier than a target less a tolerance. Of
+# the last two states the one nearer the target is kept. The target is a
+# script, evaluated after each estimate.
+proc delay_subtree {name load estimate measure_pins target tolerance} {
+  set block [ord::get_db_block]
+  set count 0
+  set last_offset ""
+  for {set step 0} {$step < 40} {incr step} {
+    eval $estimate
+    set arrival [mean_arrival $measure_pins]
+    set goal    [eval $target]
+    set offset  [expr {$arrival - $goal}]
+    puts [format "%s step %2d: %.1f ps against %.1f ps, offset %+.1f ps, %d delay buffers" \
+      $name $step $arrival $goal $offset $count]
+    if {$offset >= -$tolerance} {
+      if {$last_offset ne "" && abs($last_offset) < abs($offset)} {
+        incr count -1
+        set buffer [$block findInst clkbuf_${name}_$count]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        $load disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $load connect $input
+        puts [format "%s kept at offset %+.1f ps, %d delay buffers" $name $last_offset $count]
+        return $last_offset
+      }
+      return $offset
+    }
+    set net [$load getNet]
+    lassign [$load getAvgXY] found x y
+    $load disconnect
+    set output [add_clock_buffer clkbuf_${name}_$count $::env(CTS_DELAY_BUFFER) $net $x $y]
+    $load connect $output
+    incr count
+    set last_offset $offset
+  }
+  error [format "%s stays %+.1f ps early" $name $offset]
+}
+
+# Sink pins below a clock input pin, through the tree's buffers, as timing
+# pins
+proc sinks_below {iterm} {
+  set sinks {}
+  set queue [list $iterm]
+  while {[llength $queue] > 0} {
+    set pin   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst  [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend queue {*}[input_pins $net]
+      }
+    } else {
+      lappend sinks [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
