@@ -43,9 +43,16 @@ CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUF
 # The cluster routes on M2 to M7, and over the engines on M7 alone. M8
 # joins the global router's range with no capacity, so that M7 keeps its
 # tracks over the engines (set_routing_range in the shared setup). Clock
-# nets route on M5 to M7, so that the trunk's run along the band, which is
-# horizontal, takes M6.
-CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M5 ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+# nets route on M4 to M7: on M5 to M7 the register trees' leaves left M6
+# with 1,759 of 1,836 overflow after 30 rounds (run rae_cluster-route-2).
+# The cluster's layers keep 16% of their tracks back, where the router
+# asked for no more than that (GRT-0704).
+CLUSTER_ROUTE_ADJUSTMENT ?= 0.16
+
+# Routability-driven placement reads the adjustment too, and keeps the 25%
+# that the cluster's placements were made with
+CLUSTER_PLACE_ADJUSTMENT ?= 0.25
+CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROUTE_ADJUSTMENT=$(CLUSTER_ROUTE_ADJUSTMENT)
 
 # The layer assignment weighs resistance, so that the long links go high.
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
@@ -90,11 +97,11 @@ $(CLUSTER)/3_pdn.odb: $(CLUSTER)/pdn.stamp $(CLUSTER)/2_floorplan.odb
 	$(call cluster_stage,flow/cluster/pdn.tcl,3_pdn)
 
 $(CLUSTER)/place.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB) $(CLUSTER_LAYERS)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
+	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB) $(CLUSTER_LAYERS) $(CLUSTER_PLACE_ADJUSTMENT)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
 	  $(CLUSTER_ENGINE_LIB) $(ENGINE_CLOCK_REPORT)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp $(CLUSTER)/3_pdn.odb
-	$(call cluster_stage,flow/cluster/place.tcl,4_place)
+	$(call cluster_stage,flow/cluster/place.tcl,4_place,ROUTE_ADJUSTMENT=$(CLUSTER_PLACE_ADJUSTMENT))
 
 $(CLUSTER)/reports/place.png: flow/cluster/image.tcl $(CLUSTER)/4_place.odb
 	OUT_DIR=$(CURDIR)/$(CLUSTER) QT_QPA_PLATFORM=offscreen \
