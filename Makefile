@@ -241,11 +241,11 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.def $(ENGINE)/objects/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/logs/6_gds.log 2>&1 || { tail -20 $(ENGINE)/logs/6_gds.log; exit 1; }
 
 # Timing views, one corner a session
-$(ENGINE)/rae_engine_%.lib: flow/engine/views.tcl flow/engine/corners.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb
-	$(call openroad_stage,flow/engine/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+$(ENGINE)/rae_engine_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb
+	$(call openroad_stage,flow/common/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
 
-$(ENGINE_LEF): flow/engine/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
-	$(call openroad_stage,flow/engine/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE))
+$(ENGINE_LEF): flow/common/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
+	$(call openroad_stage,flow/common/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) ABSTRACT_LEF=$(CURDIR)/$(ENGINE_LEF))
 
 $(ENGINE)/reports/place.png: flow/common/layout_image.py $(ENGINE)/4_place.odb
 	@mkdir -p $(@D)

@@ -54,15 +54,16 @@ R6    high      Core reset alone after the cluster id was set   Configuration re
                 cluster 5 are sent back to the router. An APB   cluster id is written only while every engine   of the cluster id. test=registers,
                 reset during a write leaves a mixed id.         is disabled. A net_in flit for another cluster  CLUSTER_ID refusal and DROP_NET. First
                                                                 is dropped and counted.                         access after each reset in all three.
-R7    medium    The hub alone needs about 18,000 cells at       FIFO entries are clock-gated. The spine's       Synthesis of the RTL of rae_cluster-place-1,
-                depth 4, above the spine's 16,000 estimate,     count by module is stated with the causes of    33,914 cells by module. Open: above the
-                and enable multiplexers on FIFO entries would   the difference from the estimate                32,000 ceiling, and not yet counted for the
-                add about 5,800.                                (Specification 5.6).                            two-stage hub.
-R8    medium    54% utilization on the scan netlist becomes 56  Utilization is judged on the final layout. The  rae_engine-place-1 (50.9% placed, 54.4%
-                to 59% on the routed layout, because cell area  outline is sized for routed area (193 x 126.9   expected at routing) and flow/ci_check.tcl,
-                grows by 8 to 24% and taps are added.           um) and corrected at RTL freeze (Specification  window 44 to 56% at placement. Open:
-                                                                10.1).                                          utilization of the routed engine is not
-                                                                                                                recorded.
+R7    medium    The hub alone needs about 18,000 cells at       FIFO entries are clock-gated. The spine's       Synthesis of the two-stage hub for run
+                depth 4, above the spine's 16,000 estimate,     count by module is stated with the causes of    rae_cluster-place-5: 31,320 cells by module
+                and enable multiplexers on FIFO entries would   the difference from the estimate                (14,434 in the FIFOs, 12,503 in the
+                add about 5,800.                                (Specification 5.6).                            outputs), under the 32,000 ceiling and about
+                                                                                                                twice the 16,000 estimate.
+R8    medium    54% utilization on the scan netlist becomes 56  Utilization is judged on the final layout. The  rae_engine-backend-3: 54.2% on the routed
+                to 59% on the routed layout, because cell area  outline is sized for routed area (193 x 126.9   183 x 124.74 um outline, fill left out.
+                grows by 8 to 24% and taps are added.           um) and corrected at RTL freeze (Specification  flow/ci_check.tcl, window 44 to 56% at
+                                                                10.1).                                          placement.
+
 R9    high      A packet cut off by a link drop never gets its  The receiving end closes each open packet per   test=link_drop, link lost half way through a
                 tail, so the hub output that carries it stays   class with an inserted error tail. The engine   put from the router, then requests to the
                 locked.                                         abandons such a packet without a response. The  same engine. Open: rae_message leaves link
@@ -87,7 +88,7 @@ R13   high      An asynchronously asserted reset reaches the D  Reset synchroniz
                 go metastable while the router runs.            reset length (Specification 7.2, 7.3).          at the minimum lengths. Crossing check of
                                                                                                                 the signoff command, which failed in
                                                                                                                 rae_engine-backend-1 on a missing entry for
-                                                                                                                rst_n, since added and not yet rerun.
+                                                                                                                rst_n and passed in rae_engine-backend-3.
 R14   high      Entries time out while atomics hold every       An atomic reserves a completion slot only       test=timeout, every tag timing out with
                 completion-queue slot. The timed-out entries    while two are free, so at most 3 atomics are    atomics among the requests, and timeouts
                 can never report their errors, so they never    outstanding and one slot is left for errors     with held responses.
@@ -119,8 +120,8 @@ R21   medium    On the stitched netlist every scan_out is       Every scan_out i
                 unknown after reset, because each chain ends    of its chain, so it reads 0 in mode func        synthesized netlists and the placed engine.
                 on a data flop without reset.                   (Specification 10.9).
 R22   high      The single-cycle arbitration and the 18:1 data  A grant stage on registered head state pops     test=workload, FIGURE lines outbound 4,
-                multiplexer across the 217 um wide hub miss 1   the FIFO, and a data stage selects the popped   inbound 5, spread 0, put 9, FAA 2.00. Open:
-                GHz by 1.02 ns after placement                  entry into the output register. Latency 4       the placement of the two-stage hub is not
-                (rae_cluster-place-1).                          outbound and 5 inbound, credit loops unchanged  yet recorded.
-                                                                (Specification 5.1, 8, 9).
+                multiplexer across the 217 um wide hub miss 1   the FIFO, and a data stage selects the popped   inbound 5, spread 0, put 9, FAA 2.00.
+                GHz by 1.02 ns after placement                  entry into the output register. Latency 4       Placement of the two-stage hub: rae_cluster-
+                (rae_cluster-place-1).                          outbound and 5 inbound, credit loops unchanged  place-2 (spine alone, -2.4 ps) and
+                                                                (Specification 5.1, 8, 9).                      rae_cluster-place-5.
 ====  ========  ==============================================  ==============================================  ============================================

@@ -88,6 +88,9 @@ in the following table.
        disconnected, the engine's database: exit 1 with the cause
    * - scripts/ir_drop.tcl
      - the engine's final layout against a share of 0.3%: exit 1, drop 0.50%
+   * - tests/route/top_layer.sh
+     - the engine abstract with its obstructions taken out, so that the range
+       M2 to M7 crosses it without overflow: exit 1, both cases named
 
 3 Known weaknesses
 ------------------
@@ -105,3 +108,12 @@ in the following table.
 - A staggered release of the spine's and an engine's resets cannot be
   produced in RTL simulation, so the credit hold-off at cfg_ready is checked
   only with both released together.
+- The cluster's clock balance is timed on one wire model for every clock
+  net, that of the trunk (M6 at double width). The register trees' leaf
+  wires, which run on single-width M4 and M5, are timed fast by it, and the
+  global router's parasitics leave the double width out, so the balance, the
+  routed tree and the extracted tree differ by some tens of ps. The flat
+  clock report on the final layout is the measure.
+- The global router cannot be held to a layer net by net, so the trunk's
+  legs along the band take M6 only where the router chooses it; in the probe
+  of run rae_cluster-cts-2 one leg went to M4.

@@ -61,13 +61,14 @@ CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
 
 CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
               EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)" \
-              ENGINE_VIEW_TT=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib ENGINE_VIEW_FF=$(CURDIR)/$(ENGINE)/rae_engine_ff.lib \
+              ENGINE_VIEW_SS=$(CURDIR)/$(ENGINE)/rae_engine_ss.lib ENGINE_VIEW_TT=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib \
+              ENGINE_VIEW_FF=$(CURDIR)/$(ENGINE)/rae_engine_ff.lib \
               ENGINE_CLOCK_REPORT=$(CURDIR)/$(ENGINE_CLOCK_REPORT) \
               $(CLUSTER_CTS_SETTINGS) $(CLUSTER_ROUTE_SETTINGS)
 
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion \
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion cluster-views \
         cluster-early cluster-cts cluster-route cluster-final cluster-signoff
 
 # One OpenROAD stage of the cluster: script, log name
@@ -106,6 +107,10 @@ $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp $(CLUSTER)/3_pdn.odb
 $(CLUSTER)/reports/place.png: flow/cluster/image.tcl $(CLUSTER)/4_place.odb
 	OUT_DIR=$(CURDIR)/$(CLUSTER) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui -exit flow/cluster/image.tcl > $(CLUSTER)/logs/image.log 2>&1
+
+$(CLUSTER)/reports/final.png: flow/cluster/image.tcl $(CLUSTER)/6_final.odb
+	OUT_DIR=$(CURDIR)/$(CLUSTER) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/cluster/image.tcl > $(CLUSTER)/logs/image_final.log 2>&1
 
 # The route estimate takes longer than placement, so it has its own target
 $(CLUSTER)/reports/place_congestion.rpt: flow/cluster/congestion.tcl $(CLUSTER)/4_place.odb
@@ -166,9 +171,20 @@ $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.def $(CLUSTER)/objects/klayout.lyt $(
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CLUSTER)/objects/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER)/logs/6_gds.log 2>&1 || { tail -20 $(CLUSTER)/logs/6_gds.log; exit 1; }
 
+# Hand-off views of the cluster: its abstract, and Liberty at SS, TT and FF,
+# one corner a session, on the engines' views of the same corner
+CLUSTER_VIEWS = $(CLUSTER)/rae_cluster.lef $(foreach corner,ss tt ff,$(CLUSTER)/rae_cluster_$(corner).lib)
+
+$(CLUSTER)/rae_cluster.lef: flow/common/abstract.tcl $(CLUSTER)/6_final.odb
+	$(call cluster_stage,flow/common/abstract.tcl,abstract,ABSTRACT_SOURCE=6_final ABSTRACT_LEF=$(CURDIR)/$@)
+
+$(CLUSTER)/rae_cluster_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(CLUSTER_SDC) $(CLUSTER)/6_final.odb $(ENGINE_VIEWS)
+	$(call cluster_stage,flow/common/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+
+cluster-views:     $(CLUSTER_VIEWS)
 cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb
-cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
+cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds $(CLUSTER_VIEWS)
 
 cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
 	$(SIGNOFF) run signoff/rae_cluster.toml -j $(THREADS) --record
@@ -177,7 +193,7 @@ cluster-synth:     $(CLUSTER)/1_synth.v
 cluster-floorplan: $(CLUSTER)/2_floorplan.odb
 cluster-pdn:       $(CLUSTER)/3_pdn.odb
 cluster-place:     $(CLUSTER)/4_place.odb
-cluster-image:     $(CLUSTER)/reports/place.png
+cluster-image:     $(CLUSTER)/reports/place.png $(CLUSTER)/reports/final.png
 cluster-congestion: $(CLUSTER)/reports/place_congestion.rpt
 
 cluster-early: $(CLUSTER)/4_place.odb

@@ -131,6 +131,42 @@ detailed routing.
      - 22,202 (probe)
      -
      - 758 x 314 um die
+   * - `rae_cluster-place-5`_
+     - 41bd115
+     - placement, engine view
+     - -222.9
+     - -4.74
+     -
+     -
+     -
+     - 758 x 314 um die, band 15.9%
+   * - `rae_cluster-cts-2`_
+     - 41bd115
+     - clock tree
+     - -347.8
+     - -22.2
+     - +3.3 (FF)
+     - 440 (probe, attempt 1)
+     -
+     - 4,762 hold buffers
+   * - `rae_cluster-route-2`_
+     - 41bd115
+     - global route, stopped
+     -
+     -
+     -
+     - 1,836
+     -
+     - 758 x 314 um die
+   * - `rae_cluster-cts-3`_
+     - 02303af
+     - clock tree
+     - -293.0
+     - -11.0
+     - +3.3 (FF)
+     -
+     -
+     - 5,406 hold buffers
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -144,3 +180,7 @@ detailed routing.
 .. _rae_engine-backend-3: rae_engine-backend-3.rst
 .. _rae_cluster-cts-1: rae_cluster-cts-1.rst
 .. _rae_cluster-route-1: rae_cluster-route-1.rst
+.. _rae_cluster-place-5: rae_cluster-place-5.rst
+.. _rae_cluster-cts-2: rae_cluster-cts-2.rst
+.. _rae_cluster-route-2: rae_cluster-route-2.rst
+.. _rae_cluster-cts-3: rae_cluster-cts-3.rst

@@ -44,9 +44,6 @@ set design       [setting BUS_DESIGN $repository/build/rae_cluster/6_final.odb]
 set global_route [expr {[setting BUS_GLOBAL_ROUTE 0] ne "0"}]
 set table_file   [setting BUS_TABLE $repository/doc/bus_plan.rst]
 
-if {$::env(THREADS) > 4} {
-  fail "THREADS is $::env(THREADS), at most 4 are allowed"
-}
 foreach file [list $design $::env(SDC_FILE) {*}$::env(EXTRA_LIBS)] {
   if {![file readable $file]} {
     fail "$file not found"
@@ -377,7 +374,7 @@ foreach link $links {
 # The spine band overflows in the placed database, where every rip-up round
 # takes up to a minute. A few rounds settle the layer assignment.
 if {$global_route} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_range M7 0.16 M8
   global_route -allow_congestion -congestion_iterations [setting BUS_CONGESTION_ITERATIONS 3] -verbose
   set route_source "global route of this session"
 } else {

@@ -1,16 +1,22 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Engine timing view at one corner
+# Timing view of the engine or the cluster at one corner
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/engine/corners.tcl
 
 # One corner a session: with several loaded, every view takes the slow
-# corner's clock-to-output, which hides hold at the cluster.
+# corner's clock-to-output, which hides hold at the level above.
 set out_dir $::env(OUT_DIR)
 set corner  $::env(VIEW_CORNER)
+set level   $::env(LEVEL)
 set_thread_count $::env(THREADS)
 read_corner_libraries $corner
+
+# The cluster reads its engines' view of the same corner
+if {$level eq "rae_cluster"} {
+  read_liberty $::env(ENGINE_VIEW_$corner)
+}
 
 read_db $out_dir/6_final.odb
 read_spef $out_dir/6_final.spef
@@ -34,5 +40,5 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $views_sdc
 
-write_timing_model -library_name rae_engine_[string tolower $corner] -cell_name rae_engine \
-  $out_dir/rae_engine_[string tolower $corner].lib
+write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level \
+  $out_dir/${level}_[string tolower $corner].lib
