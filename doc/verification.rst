@@ -108,6 +108,12 @@ in the following table.
 - A staggered release of the spine's and an engine's resets cannot be
   produced in RTL simulation, so the credit hold-off at cfg_ready is checked
   only with both released together.
+- The cluster's mutant check passes with three survivors that no test
+  kills yet (``signoff run --only mutants`` on the cluster, this session's
+  RTL of commit 433654b): a constant bit in the network port's room
+  comparison (rae_net_port, line 128), rmw_first_q stuck at 0 in
+  rae_ls_arbiter (line 233), and the retire-or-fail term stuck at 1 in
+  rae_tracker (line 175). Each needs a better test.
 - The cluster's clock balance is timed on one wire model for every clock
   net, that of the trunk (M6 at double width). The register trees' leaf
   wires, which run on single-width M4 and M5, are timed fast by it, and the

@@ -167,6 +167,15 @@ detailed routing.
      -
      -
      - 5,406 hold buffers
+   * - `rae_cluster-route-3`_
+     - 3541a0d
+     - global route, repaired, rerouted
+     - +0.06 (estimate)
+     - 0.000
+     - +2.6 (FF)
+     - 0, then 304
+     -
+     - 729 hold buffers
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -184,3 +193,4 @@ detailed routing.
 .. _rae_cluster-cts-2: rae_cluster-cts-2.rst
 .. _rae_cluster-route-2: rae_cluster-route-2.rst
 .. _rae_cluster-cts-3: rae_cluster-cts-3.rst
+.. _rae_cluster-route-3: rae_cluster-route-3.rst
