@@ -72,17 +72,28 @@ engine netlist and parasitics once per instance and checks all eight copies.
 ----------------------------------------------------------------------------
 
 clk enters at the cluster's south edge at the southwest corner. apb_pclk enters at the
-west end of the spine band. The cluster's budgets are given below, counted from the
-cluster's clk pin, with the engine's figure from the sign-off of run
-rae_engine-backend-1 (SS). The cluster's tree has not been built yet.
+west end of the spine band. The cluster's tree is built as planned: two buffers carry
+the clock over engine 4 on M7 to the band's west end, the trunk runs east along the band
+to the centre with repeaters at most 200 um apart under a double-width, double-spacing
+rule, and an H-tree splits it to four column taps, each feeding the clk pins of the two
+engines of its column. The trunk's buffers are BUFx16f_ASAP7_75t_SL. The spine's
+registers hang from the centre through delay chains that set their mean arrival to the
+engines' internal latency after the engine pins; u_apb's registers at the band's west
+end hang from column 0's tap through a chain of their own. The figures below are the
+clock tree stage's estimate at SS (run rae_cluster-cts-3), counted from the cluster's
+clk pin, with the engine's own figures from its sign-off run (rae_engine-backend-3). The
+routed figures come from the flat clock report, which has not yet run on a routed
+cluster.
 
 ==========================================  ==========  ==========  ==========
-Item                                        Planned     Limit       Measured
+Item                                        Planned     Limit       Estimate
 ==========================================  ==========  ==========  ==========
-insertion to the engine clk pins            300 ps
-insertion inside the engine                 220 ps                  213 ps
-total insertion                             520 ps      600 ps
-skew across both levels                                 100 ps
+insertion to the engine clk pins            300 ps                  307 ps
+insertion inside the engine, flops (mean)   220 ps                  212 ps
+insertion inside the engine, tables         220 ps                  264 ps
+spine registers, earliest to latest                                 513 to 648 ps
+total insertion, latest sink                520 ps      600 ps      648 ps
+skew across both levels                                 100 ps      135 ps (spine)
 clock-pin slew at typical                               60 ps
 ==========================================  ==========  ==========  ==========
 

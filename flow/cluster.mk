@@ -181,6 +181,10 @@ $(CLUSTER)/rae_cluster.lef: flow/common/abstract.tcl $(CLUSTER)/6_final.odb
 $(CLUSTER)/rae_cluster_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(CLUSTER_SDC) $(CLUSTER)/6_final.odb $(ENGINE_VIEWS)
 	$(call cluster_stage,flow/common/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
 
+# The README's picture: the placed cluster, scaled to 1000 pixels wide
+doc/images/rae_cluster_place.png: $(CLUSTER)/reports/place.png
+	convert $< -resize 1000x $@
+
 cluster-views:     $(CLUSTER_VIEWS)
 cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb

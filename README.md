@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Placed cluster: eight engines around the spine, hub at the centre](doc/images/rae_cluster_place.png)
+![Placed cluster (run rae_cluster-place-5): eight engines around the spine, hub at the centre](doc/images/rae_cluster_place.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,13 +20,29 @@ integration notes.
 
 ## Status
 
-The design is not signed off. The engine has been routed, streamed to GDS and
-run through the whole sign-off: timing at every corner and mode, DRC, LVS,
-routing, the grid and the static drop pass, while the slew on ten pins of the
-atomic unit and the comparison of the final netlist with the RTL stay open
-(26 checks pass). The cluster has been placed on the engine's abstract, and its clock
-tree, routing and flat timing are still to come. Every open item is listed, with
-its figure, in [signoff/pending](signoff/pending).
+The design is not signed off. Both levels have been taken to GDS and run
+through the whole sign-off (`signoff run` at every corner and mode):
+
+- The engine (run rae_engine-backend-3) reads SIGNOFF OPEN: 27 checks pass,
+  among them DRC, LVS, routing, the grid, the static drop, the RTL comparison
+  and hold at every corner, and setup at SS misses by 47.1 ps on 73 of 14,091
+  endpoints.
+- The cluster has been placed on the engine's abstract, its clock tree
+  built as planned (trunk, spine run and H-tree, with the spine's registers
+  balanced to the engines' internal latency) and globally routed without
+  overflow (run rae_cluster-route-3). After the setup and hold repairs the
+  second global route left an overflow of 304 at the hub for the detailed
+  router; its detailed route, GDS and sign-off run are the next work, and
+  the cluster has no sign-off verdict yet.
+
+Every open item is listed, with its figure, in
+[signoff/pending](signoff/pending). Where the `signoff` command itself could
+not serve the design, the item's reason starts with 'tool:', and the check
+of the project's own that stands in for it is named there.
+
+The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
+on, and an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -40,19 +56,20 @@ the commit it was made at.
 | Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 433654b |
 | Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 433654b |
 | Latency spread between engines | 0 | 0 | bench test=workload, 433654b |
-| Engine setup slack, SS, routed and extracted | at least 0 | +5.9 ps | rae_engine-backend-1, 4ea1688 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +4.9 ps | rae_engine-backend-1, 4ea1688 |
-| Cluster setup slack, SS | at least 0, flat across both levels | -2.4 ps placed, spine only; -171.5 ps placed with the engine's view (links into the hub, scan outputs) | rae_cluster-place-2, 3e589ef; rae_cluster-place-3, 3215ab4 |
-| Engine utilization, routed | 54% | 50.1% | rae_engine-backend-1, 4ea1688 |
-| Channels between engines | at most 10 um | 5.288 um | rae_cluster-place-2, 3e589ef |
-| SLVT share per level | at most 28% | 0.56% (engine, routed), 0% (spine, placed) | rae_engine-backend-1, 4ea1688; rae_cluster-place-2 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 213 ps inside the engine (SS); the cluster's tree is not built | rae_engine-backend-1, 4ea1688 |
-| Clock skew | at most 100 ps across the hierarchy | 28.8 ps inside the engine; across the hierarchy not measured | rae_engine-backend-1, 4ea1688 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.61% in the engine; the cluster's own estimate at placement is 1.7% at spine cells and 3.0% at the engines' pins | rae_engine-backend-1, 4ea1688; rae_cluster-place-2 |
-| Engine size | about 26,000 cells (estimate) | 42,001 cells at TABLE_DEPTH 48 | rae_engine-synth-1, c25043b |
-| Spine size | about 16,000 cells (estimate) | 31,320 cells | rae_cluster-place-2, 433654b |
-| Bus plan table | each spine link routed | not made: the cluster is not routed | |
-| Flat timing across both levels | setup and hold met | not run: the cluster is not routed | |
+| Engine setup slack, SS, routed and extracted | at least 0 | -47.1 ps on 73 of 14,091 endpoints (sign-off) | rae_engine-backend-3, d9b3d5c |
+| Engine hold slack, FF, routed and extracted | at least 0 | +4.3 ps (sign-off) | rae_engine-backend-3, d9b3d5c |
+| Cluster setup slack, SS, flat across both levels | at least 0 | not extracted; -235.6 ps at the first global route, +0.06 ps in the repair's estimate | rae_cluster-route-3, 3541a0d |
+| Cluster hold slack, FF, flat across both levels | at least 0 | not extracted; -13.1 ps at the first global route, +2.6 ps after repair | rae_cluster-route-3, 3541a0d |
+| Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
+| Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
+| SLVT share per level | at most 28% | 0.52% (engine); the cluster's is not measured on a final layout | check-vt on rae_engine-backend-3 |
+| Clock insertion delay | at most 600 ps across the hierarchy | estimate before routing: spine registers up to 647.6 ps, engine table SRAMs 571 ps (SS) | rae_cluster-cts-3, 02303af |
+| Clock skew | at most 100 ps across the hierarchy | estimate before routing: spine registers 135.1 ps at SS; engine's own sinks 101.4 ps | rae_cluster-cts-3, 02303af; rae_engine-backend-3 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; the cluster's not measured on a final layout | check-ir on rae_engine-backend-3 |
+| Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
+| Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
+| Bus plan table | each spine link routed | not made for this layout: the cluster is not detail-routed | |
+| Flat timing across both levels | setup and hold met | not run on final netlists | |
 
 ## Building
 
@@ -61,20 +78,37 @@ command, which is the project's sign-off and is not part of this repository,
 OpenROAD, Yosys (with its built-in `read_slang`), Verilator, Icarus Verilog,
 KLayout and, for `make model`, Debian's `rumur`. `build/` holds every result and
 is rebuilt from the committed files. A stage reruns when the content of its
-inputs changes.
+inputs changes. `THREADS` (4 by default) pins the thread count of every
+OpenROAD session, so that a run repeats exactly.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the engine through placement with its floorplan check, and the early sign-off of both levels |
-| `make engine` | the engine through placement, clock tree, routing, GDS and its views (LEF, Liberty at SS, TT and FF) |
-| `make engine-signoff` | `signoff run signoff/rae_engine.toml` on the finished engine |
-| `make cluster-place` | the cluster through placement on the engine's abstract |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the engine through placement with its floorplan check, and the early sign-off of both levels |
+| `make engine` | the engine through placement, clock tree, routing, GDS and its views (LEF, Liberty at SS, TT and FF, each written in a session of its own) |
+| `make engine-signoff` | `signoff run signoff/rae_engine.toml --record` on the finished engine |
+| `make cluster-final` | the cluster on the engine's abstract through placement, clock tree, routing, GDS and its hand-off views (LEF, Liberty at SS, TT and FF) |
+| `make cluster-signoff` | `signoff run signoff/rae_cluster.toml --record` on the finished cluster |
+| `make own-checks` | the project's own checks on both final layouts (below) |
+| `make signoff` | both levels from the committed files to GDS, sign-off at both levels and the project's own checks; it runs outside CI, carries on past a failing step and names the failed steps at the end |
+| `make cluster-image` | pictures of the placed and the finished cluster; `make doc/images/rae_cluster_place.png` scales the placed one for this page |
 | `make model` | the two Murphi protocol models, outside CI |
 
-The project's own checks are `scripts/fourstate.sh` (a four-state Icarus run
-with no unknown control output after reset), `scripts/scan_flush.sh` (a shift
-through every scan chain), `scripts/vt_share.tcl` (the SLVT share) and
-`flow/ci_check.tcl` (the placed engine against its floorplan and scan targets).
+The project's own checks, each run by `make own-checks` and each seen to fail
+on a bad input (doc/verification.rst, section 2):
+
+| Check | Script | What it reports |
+|---|---|---|
+| `check-flat` | `scripts/flat_timing.sh timing` | flat timing of the cluster's and the engine's final netlists and parasitics in one session, every engine copy by its path, modes func and shift, SS and FF, setup, hold and the engine's port budgets in every placement |
+| `check-clocks` | `scripts/flat_timing.sh clocks` | clock insertion (at most 600 ps) and skew (at most 100 ps) across both levels, at SS, TT and FF in both modes |
+| `check-bus` | `scripts/bus_plan.tcl` | the bus plan table: each spine link's layer, stations, repeaters, cycles and routed worst slack |
+| `check-scan` | `scripts/scan_flush.sh` | a shift through every scan chain of each level's final netlist |
+| `check-fourstate` | `scripts/fourstate.sh` | a four-state Icarus run in which no control output is unknown after reset |
+| `check-vt` | `scripts/vt_share.tcl` | the SLVT share of each level |
+| `check-ir` | `scripts/ir_drop.tcl` | the static IR drop of each level against its share of the 3% budget |
+| `check-route-range` | `tests/route/top_layer.sh` | that the global router still needs, and still honours, the cluster's M8 ceiling over the engines |
+
+`flow/ci_check.tcl` checks the placed engine against its floorplan and scan
+targets in CI.
 
 ## Repository
 
