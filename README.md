@@ -20,8 +20,9 @@ integration notes.
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS and run
-through the whole sign-off (`signoff run` at every corner and mode):
+The design is not signed off. The engine has been taken to GDS and run
+through the whole sign-off (`signoff run` at every corner and mode); the
+cluster has not yet reached GDS:
 
 - The engine (run rae_engine-backend-3) reads SIGNOFF OPEN: 27 checks pass,
   among them DRC, LVS, routing, the grid, the static drop, the RTL comparison
@@ -36,9 +37,9 @@ through the whole sign-off (`signoff run` at every corner and mode):
   the cluster has no sign-off verdict yet.
 
 Every open item is listed, with its figure, in
-[signoff/pending](signoff/pending). Where the `signoff` command itself could
-not serve the design, the item's reason starts with 'tool:', and the check
-of the project's own that stands in for it is named there.
+[signoff/pending](signoff/pending). None of them is open for a fault of the
+`signoff` command; such an item would carry a reason that starts with
+'tool:' and name the project's own check that stands in for it.
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
