@@ -43,6 +43,31 @@ and disabled the trunk centre's wiring rule on the way (GRT-0273):
 
 The 729 hold buffers and the repair's buffers, legalized into the hub's
 fence at 58%, overfill the horizontal layers there. The stage now lets the
-second route end with its overflow and leaves it to the detailed router
-(``make BUILD=build/c6 THREADS=8 CLUSTER_FINISH_FROM=5_2_route``), which
-was still running when this record was written.
+second route end with its overflow (``make BUILD=build/c6 THREADS=8
+CLUSTER_FINISH_FROM=5_2_route``). That run showed two faults:
+
+- Timed on the second route, the repairs had not held: without the
+  incremental router they timed their changed nets on placement estimates,
+  and the design came out worse than before them.
+
+  .. code-block:: text
+
+     ss  setup wns   -365.9  tns   -21239.7  hold wns     -3.2
+     tt  setup wns   -129.4  tns     -708.1  hold wns    -11.7
+     ff  setup wns     -1.2  tns       -1.2  hold wns    -27.5
+
+- The detailed route stopped at once:
+
+  .. code-block:: text
+
+     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+  The detailed router now takes M2 to M7 from set_routing_layers, set
+  once global routing is done. A detailed route of the saved global route
+  (5_1_grt.odb) was started with the fix and had not finished when this
+  record was written.
+
+The repair after global routing needs the incremental router's parasitics,
+and the incremental route of the cluster needs to be made faster or
+smaller (fewer hold buffers at the hub, whose fence is at 58%) before the
+cluster can reach its detailed route with its timing repaired.

@@ -168,11 +168,11 @@ detailed routing.
      -
      - 5,406 hold buffers
    * - `rae_cluster-route-3`_
-     - 3541a0d
+     - c3a144c
      - global route, repaired, rerouted
-     - +0.06 (estimate)
-     - 0.000
-     - +2.6 (FF)
+     - -365.9
+     - -21.2
+     - -27.5 (FF)
      - 0, then 304
      -
      - 729 hold buffers

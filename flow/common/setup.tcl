@@ -77,10 +77,14 @@ proc set_routing_range {top adjustment {ceiling ""} {clock_bottom M4}} {
   }
 }
 
-# Detailed routing of the signal layers M2 to the top layer
+# Detailed routing of the signal layers M2 to the top layer. The detailed
+# router takes its range from set_routing_layers (its own layer arguments
+# stop with DRT-0509), so the ceiling is taken off once global routing is
+# done.
 proc detailed_route_range {drc_report} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set top $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top -clock $::env(ROUTE_CLOCK_BOTTOM)-$top
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
 # Mean location of a list of pins, in database units

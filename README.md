@@ -31,10 +31,12 @@ cluster has not yet reached GDS:
 - The cluster has been placed on the engine's abstract, its clock tree
   built as planned (trunk, spine run and H-tree, with the spine's registers
   balanced to the engines' internal latency) and globally routed without
-  overflow (run rae_cluster-route-3). After the setup and hold repairs the
-  second global route left an overflow of 304 at the hub for the detailed
-  router; its detailed route, GDS and sign-off run are the next work, and
-  the cluster has no sign-off verdict yet.
+  overflow (run rae_cluster-route-3). The repairs after it, without the
+  incremental router, were timed on placement estimates and left setup at
+  -365.9 ps on the second global route, whose overflow of 304 at the hub
+  goes to the detailed router. A repair that holds, the detailed route, GDS
+  and the sign-off run are the next work; the cluster has no sign-off
+  verdict yet.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -59,8 +61,8 @@ the commit it was made at.
 | Latency spread between engines | 0 | 0 | bench test=workload, 433654b |
 | Engine setup slack, SS, routed and extracted | at least 0 | -47.1 ps on 73 of 14,091 endpoints (sign-off) | rae_engine-backend-3, d9b3d5c |
 | Engine hold slack, FF, routed and extracted | at least 0 | +4.3 ps (sign-off) | rae_engine-backend-3, d9b3d5c |
-| Cluster setup slack, SS, flat across both levels | at least 0 | not extracted; -235.6 ps at the first global route, +0.06 ps in the repair's estimate | rae_cluster-route-3, 3541a0d |
-| Cluster hold slack, FF, flat across both levels | at least 0 | not extracted; -13.1 ps at the first global route, +2.6 ps after repair | rae_cluster-route-3, 3541a0d |
+| Cluster setup slack, SS, flat across both levels | at least 0 | not extracted; -235.6 ps at the first global route, -365.9 ps on the second, after repairs timed on placement estimates | rae_cluster-route-3, c3a144c |
+| Cluster hold slack, FF, flat across both levels | at least 0 | not extracted; -13.1 ps at the first global route, -27.5 ps on the second | rae_cluster-route-3, c3a144c |
 | Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.52% (engine); the cluster's is not measured on a final layout | check-vt on rae_engine-backend-3 |
