@@ -55,6 +55,9 @@ CLUSTER_PLACE_ADJUSTMENT ?= 0.25
 CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROUTE_ADJUSTMENT=$(CLUSTER_ROUTE_ADJUSTMENT)
 
 # The layer assignment weighs resistance, so that the long links go high.
+# The repairs' changes are routed by a second full global route, since the
+# incremental one ran for over 70 minutes; the repairs then time their new
+# nets on placement estimates, and did not hold (run rae_cluster-route-3).
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=full \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
