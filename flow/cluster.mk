@@ -55,12 +55,14 @@ CLUSTER_PLACE_ADJUSTMENT ?= 0.25
 CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROUTE_ADJUSTMENT=$(CLUSTER_ROUTE_ADJUSTMENT)
 
 # The layer assignment weighs resistance, so that the long links go high.
-# The repairs' changes are routed by a second full global route, since the
-# incremental one ran for over 70 minutes; the repairs then time their new
-# nets on placement estimates, and did not hold (run rae_cluster-route-3).
-CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=full \
+# The first global route goes to the detailed router without repairs: the
+# incremental reroute of the repairs ran for over 70 minutes, and a second
+# full route left setup 130 ps worse (run rae_cluster-route-3). Setup sizing
+# and hold buffers then go in as an ECO on the routed database, which routes
+# only the nets it changed.
+CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=none \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
 
 CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
               EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)" \
@@ -143,11 +145,12 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 $(CLUSTER)/eco.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS)" flow/common/eco.tcl $(CLUSTER_BACKEND)
 
-$(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_3_repair.odb
+$(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco)
 
-# The final stage can take the routed database straight, without the
-# post-route repair and the ECO (CLUSTER_FINISH_FROM=5_2_route)
+# The final stage can take the routed database straight, without the ECO
+# (CLUSTER_FINISH_FROM=5_2_route). The post-route repair with its second
+# detailed route (5_3_repair) is not part of the cluster's flow.
 CLUSTER_FINISH_FROM ?= 5_4_eco
 
 $(CLUSTER)/finish.stamp: FORCE

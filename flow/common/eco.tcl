@@ -4,11 +4,17 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/backend.tcl
-open_stage 5_3_repair.odb
+# The ECO starts from the post-route repair, or on the cluster, whose
+# detailed route is too long to run twice, from the first detailed route
+set eco_from 5_3_repair
+if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
+  set eco_from $::env(ECO_FROM)
+}
+open_stage $eco_from.odb
 set reports $out_dir/reports
 set block [ord::get_db_block]
 
-extract_corners $out_dir/5_3_repair.spef
+extract_corners $out_dir/$eco_from.spef
 report_corner_timing $reports/eco_before.txt
 
 # ----------------------------------------------------------------------------
@@ -37,6 +43,16 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Hold buffers, where asked for (ECO_HOLD_MARGIN). The cluster reaches this
+# stage without a repair on its global routes. Where the repair stops on a
+# net's guides, the stop is written to the log and the ECO goes on with the
+# changes made so far, which the reroute below takes in.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  if {[catch {repair_hold $::env(ECO_HOLD_MARGIN) 5} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+}
 detailed_placement
 
 # Every net whose cells changed, moved or were added loses its wire and is

@@ -22,24 +22,33 @@ report_corner_timing $reports/route_grt_before_repair.txt
 
 # The repairs' nets are routed again either incrementally or, where that
 # is slower (ROUTE_AFTER_REPAIR=full), by a second global route of the
-# whole design. On the cluster, the incremental route of 729 hold buffers
-# and the setup repair's changes ran single-threaded for over 40 minutes,
-# four times the full route. The second full route left an overflow of 304
-# after 30 rounds (run rae_cluster-route-3), which is left to the detailed
-# router.
-set full_reroute [expr {[info exists ::env(ROUTE_AFTER_REPAIR)] && $::env(ROUTE_AFTER_REPAIR) eq "full"}]
-if {!$full_reroute} {
-  global_route -start_incremental
+# whole design; or the repairs wait for the routed database
+# (ROUTE_AFTER_REPAIR=none). On the cluster, the incremental route of 729
+# hold buffers and the setup repair's changes ran single-threaded for over
+# 70 minutes, and the second full route left an overflow of 304 and setup
+# 130 ps worse than before the repairs (run rae_cluster-route-3), so the
+# cluster takes its first global route to the detailed router unchanged.
+set after_repair incremental
+if {[info exists ::env(ROUTE_AFTER_REPAIR)] && $::env(ROUTE_AFTER_REPAIR) ne ""} {
+  set after_repair $::env(ROUTE_AFTER_REPAIR)
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 10
-repair_hold $::env(HOLD_MARGIN) 10
-detailed_placement
-if {$full_reroute} {
-  global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion_repair.rpt -verbose \
-    -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
-} else {
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+if {$after_repair ni {incremental full none}} {
+  error "route: ROUTE_AFTER_REPAIR is $after_repair, not incremental, full or none"
+}
+if {$after_repair ne "none"} {
+  if {$after_repair eq "incremental"} {
+    global_route -start_incremental
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -max_passes 10
+  repair_hold $::env(HOLD_MARGIN) 10
+  detailed_placement
+  if {$after_repair eq "full"} {
+    global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion_repair.rpt -verbose \
+      -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  } else {
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  }
 }
 
 estimate_parasitics -global_routing
