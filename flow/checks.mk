@@ -46,7 +46,7 @@ check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 	  $(OPENROAD) -no_splash -exit scripts/ir_drop.tcl > $(CHECKS)/ir/rae_engine/ir.log 2>&1 \
 	  || { tail -5 $(CHECKS)/ir/rae_engine/ir.log; exit 1; }
 	OUT_DIR=$(CURDIR)/$(CHECKS)/ir/rae_cluster IR_DESIGN=$(CLUSTER)/6_final.odb IR_SHARE=2.0 \
-	  IR_SOURCES=$(CURDIR)/$(CLUSTER)/reports IR_ENGINE_MW=$(ENGINE_POWER_MW) \
+	  IR_SDC=$(CURDIR)/$(CLUSTER_SDC) IR_SOURCES=$(CURDIR)/$(CLUSTER)/reports IR_ENGINE_MW=$(ENGINE_POWER_MW) \
 	  IR_EXTRA_LIBS=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib IR_REPORT=$(CURDIR)/$(CHECKS)/ir/rae_cluster/ir.txt \
 	  $(OPENROAD) -no_splash -exit scripts/ir_drop.tcl > $(CHECKS)/ir/rae_cluster/ir.log 2>&1 \
 	  || { tail -5 $(CHECKS)/ir/rae_cluster/ir.log; exit 1; }

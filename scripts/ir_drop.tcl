@@ -4,18 +4,19 @@
 # ----------------------------------------------------------------------------
 #
 # usage: IR_DESIGN=build/rae_cluster/6_final.odb IR_SHARE=2.0 IR_SOURCES=DIR \
-#          IR_ENGINE_MW=55.6 openroad -no_splash -exit scripts/ir_drop.tcl
+#          IR_SDC=constraints/rae_cluster.sdc IR_ENGINE_MW=55.6 openroad -no_splash -exit scripts/ir_drop.tcl
 #        IR_SOURCES holds bumps_VDD.vsrc and bumps_VSS.vsrc. Without it the
 #        grid is fed over all its top straps, as a partition is by its top.
-#        IR_ENGINE_MW is the power of each rae_engine instance, drawn at
-#        one node of the block. IR_REPORT names the report file.
+#        IR_SDC gives the clocks that the power is taken at. IR_ENGINE_MW
+#        is the power of each rae_engine instance, drawn at one node of
+#        the block. IR_REPORT names the report file.
 
 proc fail {message} {
   puts "ir_drop: FAIL, $message"
   exit 1
 }
 
-foreach name {IR_DESIGN IR_SHARE IR_REPORT} {
+foreach name {IR_DESIGN IR_SHARE IR_REPORT IR_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -44,9 +45,7 @@ if {![file readable $::env(IR_DESIGN)]} {
 }
 read_db $::env(IR_DESIGN)
 set block [ord::get_db_block]
-if {[info exists ::env(IR_SDC)]} {
-  read_sdc $::env(IR_SDC)
-}
+read_sdc $::env(IR_SDC)
 source $platform/setRC.tcl
 
 # The kit leaves M8 and M9 without resistance, which the analysis refuses
