@@ -127,12 +127,19 @@ module rae_hub_fifo #(
   assign stay_drop       = head_valid ? head_drop : (write & (write_kind == 2'b00));
   assign stay_tail       = head_valid ? head_tail : write_flit[73];
 
-  // No reset: head_valid is low from the first reset edge, so these are
-  // cleared at the next one.
+  // Reset although head_valid alone would clear them at the second reset
+  // edge: in gate simulation the unknown requests reach the arbiters and
+  // come back as an unknown pop, which holds them unknown for good.
   always_ff @(posedge clk) begin
-    head_request <= pop ? advance_request : stay_request;
-    head_drop    <= pop ? (advance_valid & (advance_control.kind == 2'b00)) : stay_drop;
-    head_tail    <= pop ? advance_control.tail : stay_tail;
+    if (!rst_n) begin
+      head_request <= '0;
+      head_drop    <= 1'b0;
+      head_tail    <= 1'b0;
+    end else begin
+      head_request <= pop ? advance_request : stay_request;
+      head_drop    <= pop ? (advance_valid & (advance_control.kind == 2'b00)) : stay_drop;
+      head_tail    <= pop ? advance_control.tail : stay_tail;
+    end
   end
 
   // ==========================================================================
