@@ -1042,10 +1042,10 @@ straps (0.288 um wide, 5.4 um pitch). The M6 straps are the engine's power pins.
 SRAMs' M4 supply bars are crossed by M5 straps of their own at 2.0 um pitch, joined to
 the M6 straps, so that a narrow table is fed from several points.
 
-The cluster grid has M1 and M2 rails and M5 straps at 10.8 um pitch. M6 straps stand
-only where rows are, one pair in each edge margin and five across the spine band, and
-the rest of M6 in the band is left to the links. M7 straps (0.544 um wide, 10.8 um
-pitch) cross the engines' M6 pins and the band's M6 straps. M8 and M9 straps (1.6 um
+The cluster grid has M1 and M2 rails and M5 straps at 5.4 um pitch. M6 straps stand
+only where rows are, one pair in each edge margin and nine at 5.4 um pitch across the
+spine band, and the rest of M6 in the band is left to the links. M7 straps (0.544 um
+wide, 5.4 um pitch) cross the engines' M6 pins and the band's M6 straps. M8 and M9 straps (1.6 um
 wide, 10 um pitch) interleave the two rails at 5 um, and the cluster's power pins are
 on M9.
 

@@ -68,10 +68,18 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Both levels from the committed files to GDS, sign-off at both levels and
-# the project's own checks
+# the project's own checks. The engine's sign-off runs beside the cluster's
+# flow, which needs only the engine's views. Every step runs whatever failed
+# before it; the target fails at the end if any step did, and lists them.
 signoff:
 	@failed=""; \
-	for step in engine-final engine-views engine-signoff cluster-final cluster-signoff own-checks; do \
+	$(MAKE) --no-print-directory engine-final engine-views || failed="$$failed engine-final"; \
+	mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory engine-signoff > $(BUILD)/engine_signoff.log 2>&1 & engine=$$!; \
+	for step in cluster-final cluster-signoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$engine || failed="$$failed engine-signoff"; \
+	cat $(BUILD)/engine_signoff.log; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -62,23 +62,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # Rails and local straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 
-# M6 straps only where rows are: one pair in each edge margin and five
+# M6 straps only where rows are: one pair in each edge margin and nine
 # across the spine band. The rest of M6 in the band is left to the links.
+# At 10.8 um with five pairs the hub's cells dropped 18.1 mV, over the
+# cluster's 2% share (tree database of run rae_cluster-cts-3).
 set pair_height 0.672
 set strap_pitch 10.8
+set band_pitch  5.4
+set band_straps 9
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -number_of_straps 1 \
   -offset [expr {($south_low - $core_low - $pair_height) / 2.0}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -number_of_straps 5 \
-  -offset [expr {$spine_low - $core_low + ($spine_high - $spine_low - 4 * $strap_pitch - $pair_height) / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch -number_of_straps $band_straps \
+  -offset [expr {$spine_low - $core_low + ($spine_high - $spine_low - ($band_straps - 1) * $band_pitch - $pair_height) / 2.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -number_of_straps 1 \
   -offset [expr {$north_high - $core_low + ($core_high - $north_high - $pair_height) / 2.0}]
 
 # Upper mesh. M7 crosses the engines' M6 pins and the band's M6 straps.
 # M8 and M9 interleave the rails at 5 um so that every bump pad covers a
 # strap of its own rail.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
