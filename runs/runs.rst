@@ -177,6 +177,16 @@ detailed routing.
      -
      - 729 hold buffers
 
+   * - `rae_cluster-ir-1`_
+     - e9ffabb
+     - drop analysis on the tree database
+     -
+     -
+     -
+     -
+     -
+     - cells 18.1 to 8.3 mV
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -194,3 +204,4 @@ detailed routing.
 .. _rae_cluster-route-2: rae_cluster-route-2.rst
 .. _rae_cluster-cts-3: rae_cluster-cts-3.rst
 .. _rae_cluster-route-3: rae_cluster-route-3.rst
+.. _rae_cluster-ir-1: rae_cluster-ir-1.rst
