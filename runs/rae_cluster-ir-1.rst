@@ -55,10 +55,11 @@ time, and the analysis repeated:
 
 The three changes went into the cluster's grid together. The spine cells now
 drop 8.3 mV, inside the cluster's 14 mV share. The engines' figure stays
-0.6 mV over it. The script draws each engine's 55.6 mW at one node of the
-cluster grid, whereas the engine takes its current through its M6 strap
-pins, so this figure overstates the drop. It stays a listed miss until the
-engines' current is spread over their pins in the analysis.
+0.6 mV over it and is a listed miss. The script hands each engine's 55.6 mW
+to the analysis as one instance power, and the analysis reports it at one
+node. How the analysis spreads that current over the engine's M6 strap pins
+was not examined, so it is not known whether the figure overstates the drop
+at the pins.
 
 Not checked: these figures were taken on a placed database with the new
 grid laid over it, not on a routed layout built with that grid. The M6 pairs
