@@ -162,6 +162,7 @@ package rae_ref_model;
     int     pause_after;
     int     pause_cycles;
     longint resume_cycle;
+    bit     exact;
 
     function new();
       not_before  = 0;
@@ -175,6 +176,7 @@ package rae_ref_model;
       pause_after  = -1;
       pause_cycles = 0;
       resume_cycle = 0;
+      exact        = 0;
     endfunction
 
     function flit_t head();
@@ -214,6 +216,10 @@ package rae_ref_model;
     int          pin_store[$];
     int          pin_line[$];
 
+    // planned presentation and response cycles
+    longint      present_at;
+    longint      response_at;
+
     function new();
       seq           = -1;
       accept_cycle  = -1;
@@ -221,6 +227,8 @@ package rae_ref_model;
       respond_cycle = -1;
       done_cycle    = -1;
       tag           = -1;
+      present_at    = 0;
+      response_at   = -1;
     endfunction
 
     function int beats();
@@ -380,6 +388,7 @@ package rae_ref_model;
     bit           link_is_down;
     bit           errors_allowed;
     bit           check_generation;
+    rae_command   last_request;
 
     function new();
       mem                  = new();
@@ -529,6 +538,7 @@ package rae_ref_model;
       h = p.head();
       e = int'(f_source(h)[2:0]);
       c = null;
+      last_request = null;
 
       if (!is_local(f_source(h))) begin
         fail($sformatf("request at net_out with foreign source %02h", f_source(h)));
@@ -648,6 +658,7 @@ package rae_ref_model;
       c.sent_cycle = now;
       c.tag        = int'(f_tag(h));
       c.generation = f_gen(h);
+      last_request = c;
 
       // Remote tile
       target = store_of(c.dest);

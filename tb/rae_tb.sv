@@ -397,7 +397,7 @@ module rae_tb;
         cmd_valid_q[e]            = 1;
         cmd_probe[e]              = 1;
         cmd_data_q[128 * e +: 128] = {124'h0, OP_FENCE};
-      end else if (!in_core_reset && cmd_queue[e].size() > 0 &&
+      end else if (!in_core_reset && cmd_queue[e].size() > 0 && cmd_queue[e][0].present_at <= cycle &&
                    (cycle + 1 == reset_release_cycle || !rng.chance(cmd_gap_percent))) begin
         cmd_valid_q[e]            = 1;
         cmd_data_q[128 * e +: 128] = cmd_queue[e][0].beat(cmd_beat[e]);
@@ -591,7 +591,14 @@ module rae_tb;
                        cycle - head_cycle + 1));
       end
       r = model.request_at_port(p, cycle);
-      if (r != null) begin
+      if (r != null && model.last_request != null && model.last_request.response_at >= 0) begin
+        // planned response
+        r.not_before = model.last_request.response_at;
+        r.exact      = 1;
+        if (r.not_before <= cycle) fail($sformatf("%s left net_out only after its planned response at cycle %0d",
+                                                  model.last_request.describe(), r.not_before));
+        tx_queue[1].push_back(r);
+      end else if (r != null) begin
         if (drop_responses || (drop_tag_parity >= 0 && int'(f_tag(r.head())) % 2 == drop_tag_parity)) begin
           model.response_lost(f_dest(r.head()), int'(f_tag(r.head())));
         end else begin
@@ -756,6 +763,28 @@ module rae_tb;
     if (link_up) begin
       bit ready [2];
       int pick;
+      int due;
+      int due_index;
+
+      // planned packets first, each in its own cycle
+      due       = -1;
+      due_index = -1;
+      for (int c = 0; c < 2; c++) begin
+        foreach (tx_queue[c][i]) begin
+          if (due < 0 && tx_queue[c][i].exact && !tx_queue[c][i].held && tx_queue[c][i].not_before <= cycle) begin
+            due       = c;
+            due_index = i;
+          end
+        end
+      end
+      if (due >= 0) begin
+        if (tx_queue[due][due_index].not_before != cycle || tx_current[due] != null || in_credits[due] == 0) begin
+          fail($sformatf("bench: planned class %0d packet for cycle %0d left at cycle %0d", due,
+                         tx_queue[due][due_index].not_before, cycle));
+        end
+        if (tx_current[due] != null || in_credits[due] == 0) due = -1;
+      end
+
       for (int c = 0; c < 2; c++) begin
         ready[c] = 0;
         if (in_credits[c] > 0) begin
@@ -773,7 +802,14 @@ module rae_tb;
       if (ready[0] && ready[1]) pick = (tx_last_class == 0) ? 1 : 0;
       else if (ready[0]) pick = 0;
       else if (ready[1]) pick = 1;
-      if (pick >= 0) begin
+      if (due >= 0) begin
+        pick                        = due;
+        tx_current[pick]            = tx_queue[pick][due_index];
+        tx_index[pick]              = 0;
+        tx_current[pick].head_cycle = cycle;
+        tx_queue[pick].delete(due_index);
+        if (pick == 0 && !tx_current[pick].stale) void'(model.router_request(tx_current[pick]));
+      end else if (pick >= 0) begin
         if (tx_current[pick] == null) begin
           int found;
           found = -1;
@@ -1049,8 +1085,9 @@ module rae_tb;
 
 
 
-  task automatic router_send(rae_packet p, longint delay = 0);
+  task automatic router_send(rae_packet p, longint delay = 0, bit exact = 0);
     p.not_before = cycle + delay;
+    p.exact      = exact;
     tx_queue[0].push_back(p);
   endtask
 

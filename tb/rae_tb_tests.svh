@@ -320,12 +320,118 @@
     model.mem.data[model.mem.key(e, 10'(line))] = result;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Turns between the atomic unit and returning get data
+  // --------------------------------------------------------------------------
+
+  int turn_remote_line;
+
+  // Get data for a line of engine e race a remote fetch-and-add on its low word,
+  // which reaches net_in 'offset' cycles after the get data
+  task automatic turn_race(int e, int line, int offset, output bit data_first);
+    rae_command c;
+    rae_packet  p;
+    bit [7:0]   tile;
+    line_t      previous;
+    line_t      fetched;
+    line_t      result;
+    bit [63:0]  operand;
+    bit [63:0]  old;
+    longint     arrival;
+    int         key;
+    int         local_key;
+
+    tile             = {model.cluster_id + 5'd1, 3'(e)};
+    turn_remote_line = (turn_remote_line + 1) % LINES;
+    previous         = model.mem.read(e, 10'(line));
+    fetched          = model.mem.read(model.store_of(tile), 10'(turn_remote_line));
+    local_key        = model.mem.key(e, 10'(line));
+    model.mem.loose[local_key] = 1;
+
+    // get, answered at a planned cycle
+    c             = stim.single_command(e, OP_GET, tile, turn_remote_line, 2'd0, line);
+    arrival       = cycle + 32;
+    c.present_at  = cycle + 8;
+    c.response_at = arrival;
+    push_command(c);
+    push_fences(e, 1);
+
+    // fetch-and-add on the same line
+    operand    = rng.next64();
+    p          = stim.make_router_request(e, OP_FAA, line, 2'd0, 0, operand, 0);
+    key        = router_key(p);
+    watch[key] = 1;
+    router_send(p, arrival + offset - cycle, 1);
+    wait_quiet(2000, "get data and a fetch-and-add on one line");
+
+    // order from the old value
+    old        = watched.exists(key) ? watched[key] : ~previous[63:0];
+    data_first = (old == fetched[63:0]);
+    result     = fetched;
+    if (data_first) begin
+      result[63:0] = fetched[63:0] + operand;
+    end else if (old != previous[63:0]) begin
+      fail($sformatf("engine %0d line %0d: fetch-and-add returned %h, neither the old line (%h) nor the get data (%h)",
+                     e, line, old, previous[63:0], fetched[63:0]));
+    end
+    watch.delete(key);
+    watched.delete(key);
+    model.mem.loose.delete(local_key);
+    model.mem.data[local_key] = result;
+  endtask
+
+  // Where both want a bank in one cycle the winner alternates. The offset that
+  // makes them meet is found on engine 0 and then raced on every bank.
+  task automatic bank_turns();
+    bit    data_first;
+    bit    data_next;
+    int    meet_offset;
+    string winner;
+
+    // offset at which the order changes from race to race
+    meet_offset = 0;
+    for (int offset = -4; offset <= 6; offset++) begin
+      // both heads would need net_in in one cycle
+      if (offset == 0) continue;
+      turn_race(0, PRIVATE_FIRST, offset, data_first);
+      turn_race(0, PRIVATE_FIRST, offset, data_next);
+      if (data_first != data_next) begin
+        if (meet_offset != 0) begin
+          fail($sformatf("atomic unit and get data meet on a bank at offsets %0d and %0d", meet_offset, offset));
+        end
+        meet_offset = offset;
+      end
+    end
+    $display("bank turns: fetch-and-add %0d cycles behind the get data", meet_offset);
+    if (meet_offset == 0) begin
+      fail("no offset at which the atomic unit and get data want a bank together");
+      return;
+    end
+
+    // three races on each bank
+    for (int e = 0; e < engine_total; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        turn_race(e, PRIVATE_FIRST + b, meet_offset, data_first);
+        for (int k = 0; k < 2; k++) begin
+          turn_race(e, PRIVATE_FIRST + b, meet_offset, data_next);
+          if (data_next == data_first) begin
+            if (data_first) winner = "get data";
+            else            winner = "the atomic unit";
+            fail($sformatf("engine %0d bank %0d: %s won the bank twice in a row", e, b, winner));
+          end
+          data_first = data_next;
+        end
+      end
+    end
+  endtask
+
   task automatic test_atomics();
     int worst_before;
 
     configure(5'd9, 8'hFF, 1024);
     init_stores(8'hFF);
     response_delay_max = 0;
+    bank_turns();
 
     for (int e = 0; e < engine_total; e++) begin
       // both words of one line, then one word, then two lines of one bank row
@@ -943,6 +1049,237 @@
     check_tags_used(first, "answering with an error");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Responses on the expiry tick
+  // --------------------------------------------------------------------------
+
+  // Expiry timing, probed on engine 0: a put presented tie_turn plus n ticks past
+  // tie_grid expires on the tick that a response driven at tie_grid + tie_offset
+  // plus n + 1 ticks just beats.
+  longint     tie_grid;
+  int         tie_offset;
+  int         tie_turn;
+  int         tie_block [8];
+  bit         tie_covered [8][int];
+  rae_command tie_on_tick [8][$];
+  rae_command tie_retaken [8][$];
+  rae_command tie_late [8][$];
+
+  // Response cycle that lands on the expiry tick of a put presented at 'present'
+  function automatic longint tie_of(longint present);
+    longint tick;
+    longint n;
+    tick = longint'(model.timeout_cycles);
+    n    = present - tie_grid - longint'(tie_turn);
+    n    = (n >= 0) ? n / tick : -((tick - 1 - n) / tick);
+    return tie_grid + tick * (n + 1) + longint'(tie_offset);
+  endfunction
+
+  // First cycle from 'earliest' on that lies 'phase' cycles into a presentation period
+  function automatic longint tie_slot(longint earliest, int phase);
+    longint tick;
+    longint n;
+    tick = longint'(model.timeout_cycles);
+    n    = earliest - tie_grid - longint'(tie_turn) - longint'(phase);
+    n    = (n <= 0) ? 0 : (n + tick - 1) / tick;
+    return tie_grid + longint'(tie_turn) + longint'(phase) + tick * n;
+  endfunction
+
+  // One-line put to a block of its own, which the match array never holds
+  function automatic rae_command tie_put(int e, longint present);
+    rae_command c;
+    c = stim.single_command(e, OP_PUT, {model.cluster_id + 5'd1, 3'(e)}, 4 * tie_block[e], 2'd0,
+                            rng.range(0, SOURCE_LAST));
+    tie_block[e] = (tie_block[e] + 1) % 256;
+    c.present_at = present;
+    return c;
+  endfunction
+
+  function automatic rae_command tie_late_put(int e, longint present, int after);
+    rae_command c;
+    c             = tie_put(e, present);
+    c.response_at = tie_of(present) + longint'(after);
+    c.may_error   = 1;
+    tie_late[e].push_back(c);
+    return c;
+  endfunction
+
+  task automatic tie_probe(longint present, longint response, output bit errored);
+    rae_command c;
+    c             = tie_put(0, present);
+    c.response_at = response;
+    c.may_error   = 1;
+    push_command(c);
+    while (cycle < response + 3 * model.timeout_cycles) @(posedge clk);
+    errored = c.errored;
+  endtask
+
+  task automatic calibrate_expiry_tick();
+    bit errored;
+    int lo;
+    int hi;
+    int mid;
+
+    // latest response that beats the expiry
+    tie_grid = cycle + 16;
+    tie_turn = 0;
+    lo       = 12;
+    hi       = 12 + 4 * model.timeout_cycles;
+    while (hi - lo > 1) begin
+      longint present;
+      mid     = (lo + hi) / 2;
+      present = tie_slot(cycle + 8, 0);
+      tie_probe(present, present + mid, errored);
+      if (errored) hi = mid;
+      else         lo = mid;
+    end
+    tie_offset = lo;
+
+    // presentation phase that moves the expiry to the next tick
+    lo = 0;
+    hi = model.timeout_cycles;
+    while (hi - lo > 1) begin
+      longint present;
+      mid     = (lo + hi) / 2;
+      present = tie_slot(cycle + 8, 0);
+      tie_probe(present + mid, present + tie_offset + 1, errored);
+      if (errored) lo = mid;
+      else         hi = mid;
+    end
+    tie_turn = hi;
+
+    $display("expiry tick: response offset %0d, presentation turn %0d", tie_offset, tie_turn);
+    if (tie_offset <= 12 || tie_offset >= 12 + 4 * model.timeout_cycles - 1) begin
+      fail($sformatf("bench: response offset %0d on the expiry tick out of range", tie_offset));
+    end
+  endtask
+
+  // Free list back to tag 0. A put that took tag 0 leaves tag 1 next, so a second
+  // one follows. Engines go 16 cycles apart, since puts queued at net_out would
+  // outlast the shortest timeout.
+  task automatic free_list_from_zero();
+    rae_command first [8];
+    longint     start;
+
+    start = cycle + 8;
+    for (int e = 0; e < engine_total; e++) begin
+      first[e] = tie_put(e, start + 16 * e);
+      push_command(first[e]);
+      push_fences(e, 1);
+    end
+    wait_quiet(2000, "free list from tag 0");
+
+    start = cycle + 8;
+    for (int e = 0; e < engine_total; e++) begin
+      if (first[e].tag == 0) begin
+        push_command(tie_put(e, start + 16 * e));
+        push_fences(e, 1);
+      end
+    end
+    wait_quiet(2000, "free list from tag 0");
+  endtask
+
+  // Each step gives the lowest free tag a put answered on its expiry tick, then a
+  // late put to the next tag and another to the first tag again. Expired tags stay
+  // taken behind the held completions, so the steps walk up the table. Engines
+  // answer on ticks of their own and late answers come 5, 10 or 13 cycles after a
+  // tick, so no two planned heads need net_in in one cycle.
+  task automatic tie_pass(bit odd);
+    longint     tick;
+    longint     start;
+    longint     present;
+    longint     next;
+    rae_command c;
+    int         steps;
+
+    tick  = longint'(model.timeout_cycles);
+    steps = ENGINE_TAGS / 2;
+    start = tie_slot(cycle + 64, 8);
+    for (int e = 0; e < engine_total; e++) begin
+      present = start + tick * longint'(e + 8);
+      if (odd) push_command(tie_late_put(e, present - tick, 13));
+      for (int k = 0; k < steps; k++) begin
+        c             = tie_put(e, present);
+        c.response_at = tie_of(present);
+        push_command(c);
+        tie_on_tick[e].push_back(c);
+
+        next = tie_slot(c.response_at + 24, 8);
+        if (!(odd && k == steps - 1)) push_command(tie_late_put(e, next, 5));
+        c = tie_late_put(e, next + tick, 10);
+        push_command(c);
+        tie_retaken[e].push_back(c);
+        present = present + 8 * tick;
+      end
+    end
+    while (cycle < present) @(posedge clk);
+  endtask
+
+  task automatic every_tag_meets_its_expiry_tick();
+    bit [31:0] value;
+    int        late;
+
+    configure(5'd6, 8'hFF, 16);
+    response_delay_max = 0;
+    cmd_gap_percent    = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      tie_block[e] = 0;
+      tie_covered[e].delete();
+    end
+    calibrate_expiry_tick();
+
+    // even tags, then odd tags behind one late put
+    for (int pass = 0; pass < 2; pass++) begin
+      clocks(3 * model.timeout_cycles);
+      free_list_from_zero();
+      clear_drop_stale();
+
+      // four held fence completions fill the completion queue
+      cpl_ready_percent = 0;
+      for (int e = 0; e < engine_total; e++) begin
+        for (int k = COUNTERS - 4; k < COUNTERS; k++) push_command(stim.fence(e, k));
+      end
+      clocks(64);
+
+      tie_pass(bit'(pass));
+      cpl_ready_percent = 100;
+      fence_all(8'hFF);
+      wait_quiet(8000, "responses on the expiry tick");
+
+      // tags, late errors and stale drops
+      late = 0;
+      for (int e = 0; e < engine_total; e++) begin
+        foreach (tie_on_tick[e][k]) begin
+          if (tie_retaken[e][k].tag != tie_on_tick[e][k].tag) begin
+            fail($sformatf("bench: engine %0d gave tag %0d, not tag %0d, to the put after a retire", e,
+                           tie_retaken[e][k].tag, tie_on_tick[e][k].tag));
+          end
+          tie_covered[e][tie_on_tick[e][k].tag] = 1;
+        end
+        foreach (tie_late[e][k]) begin
+          if (!tie_late[e][k].errored) begin
+            fail($sformatf("%s: tag %0d answered after its expiry tick, and no error completion",
+                           tie_late[e][k].describe(), tie_late[e][k].tag));
+          end
+        end
+        late += tie_late[e].size();
+        tie_on_tick[e].delete();
+        tie_retaken[e].delete();
+        tie_late[e].delete();
+      end
+      clocks(200);
+      apb_read(REG_DROP_STALE, value);
+      if (int'(value[15:0]) != late) fail($sformatf("DROP_STALE %0d after %0d late responses", value[15:0], late));
+    end
+
+    for (int e = 0; e < engine_total; e++) begin
+      if (tie_covered[e].size() != ENGINE_TAGS) begin
+        fail($sformatf("engine %0d: %0d tags of %0d answered on their expiry tick", e, tie_covered[e].size(),
+                       ENGINE_TAGS));
+      end
+    end
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
@@ -959,6 +1296,7 @@
     configure(5'd6, 8'hFF, 2048);
     every_tag_fails();
     every_tag_holds();
+    every_tag_meets_its_expiry_tick();
     configure(5'd6, 8'hFF, 16);
     init_stores(8'hFF);
     model.check_timeout_window = 1;
