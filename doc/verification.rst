@@ -108,12 +108,26 @@ in the following table.
 - A staggered release of the spine's and an engine's resets cannot be
   produced in RTL simulation, so the credit hold-off at cfg_ready is checked
   only with both released together.
-- The cluster's mutant check passes with three survivors that no test
-  kills yet (``signoff run --only mutants`` on the cluster, this session's
-  RTL of commit 433654b): a constant bit in the network port's room
-  comparison (rae_net_port, line 128), rmw_first_q stuck at 0 in
-  rae_ls_arbiter (line 233), and the retire-or-fail term stuck at 1 in
-  rae_tracker (line 175). Each needs a better test.
+- The mutant checks kill every mutant at the engine (30 of 30) and 29 of 30
+  at the cluster (``signoff run --only bench,mutants`` at both levels on
+  commit 3b8ba75). The survivor, a constant bit in the network port's room
+  comparison (rae_net_port, line 128), is equivalent under the link
+  protocol: the value is read only when a class closes with a flit accepted
+  in that class, and no credit is granted while a class is closing. A probe
+  on that branch never fired in the twelve runs. The argument holds for a
+  router turnaround of at least one cycle, which the bench draws from 1 to 3.
+- The expiry test calibrates on engine 0 and assumes every engine has the
+  same latency, and it relies on the lowest free tag being allocated first,
+  which the specification does not state. It also requires that a response
+  arriving exactly on the expiry tick wins, a tie rule taken from the RTL.
+- The core-share check beside an atomic stream covers engines 0, 3 and 6.
+- The four-state check on the cluster's gate netlist failed with
+  net_out_valid unknown from 143 ns, on the tree netlist of run
+  rae_cluster-cts-3. The hub FIFOs' unreset head registers fed unknown
+  requests to the arbiters, whose unknown pop held them unknown through the
+  cell models' select logic; in RTL the same code passes. The head registers
+  now take the reset (commit 45b83ad), and the check passes on the
+  synthesized netlist of that commit.
 - The cluster's clock balance is timed on one wire model for every clock
   net, that of the trunk (M6 at double width). The register trees' leaf
   wires, which run on single-width M4 and M5, are timed fast by it, and the
