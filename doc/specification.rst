@@ -1237,7 +1237,9 @@ test=atomics                               back-to-back FAA, SWAP and CAS on bot
                                            engine, the core's share beside an atomic stream (accepted in its
                                            fourth cycle), no refusal before three core accesses in a row, a
                                            full-line core write raced against one or two atomics at every delay
-                                           from 0 to 19 cycles, loop-back atomics
+                                           from 0 to 19 cycles, loop-back atomics, get data and a remote
+                                           fetch-and-add meeting on each bank of every engine three times in a
+                                           row (the winner alternates)
 test=backpressure                          router at its 3-cycle turnaround, responses backing up while the
                                            router stops draining for 400 cycles, gets with an atomic and a put
                                            right behind them, credits returned late and in bursts
@@ -1254,7 +1256,8 @@ test=timeout                               an engine never enabled (its packets 
                                            block, every tag timing out with a second request waiting for each,
                                            timeouts and quarantine at TIMEOUT 16 and 64, late responses dropped
                                            and counted in DROP_STALE, a response whose entry times out between
-                                           its head and its data
+                                           its head and its data, each of the 48 tags of every engine answered
+                                           exactly on its expiry tick and then after it
 test=link_drop                             link lost half way through a put from the router (error tail),
                                            loop-back traffic during the outage, a long outage (768 cycles at
                                            TIMEOUT 64) with requests waiting, traffic afterwards
