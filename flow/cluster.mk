@@ -62,7 +62,12 @@ CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROU
 # only the nets it changed.
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=none \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
+                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
+                         DRT_END_ITER=$(CLUSTER_DRT_END_ITER)
+
+# Detailed-route rounds of the route stage and of the ECO's reroute
+CLUSTER_DRT_END_ITER ?= 20
+CLUSTER_ECO_END_ITER ?= 8
 
 CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
               EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)" \
@@ -143,10 +148,10 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
 
 $(CLUSTER)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS)" flow/common/eco.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER)" flow/common/eco.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
-	$(call cluster_stage,flow/common/eco.tcl,5_eco)
+	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))
 
 # The final stage can take the routed database straight, without the ECO
 # (CLUSTER_FINISH_FROM=5_2_route). The post-route repair with its second

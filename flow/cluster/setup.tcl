@@ -66,6 +66,17 @@ proc setup_cluster_corners {} {
   setup_corners
   read_liberty -corner tt $::env(ENGINE_VIEW_TT)
   read_liberty -corner ff $::env(ENGINE_VIEW_FF)
+
+  # The cluster's detailed route stops after DRT_END_ITER rounds. Past its
+  # 16th round the last 54 violations at the hub took 2 to 3 minutes a round
+  # on one thread without falling (run rae_cluster-route-4).
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    proc ::detailed_route_range {drc_report} {
+      set top $::env(MAX_ROUTING_LAYER)
+      set_routing_layers -signal M2-$top -clock $::env(ROUTE_CLOCK_BOTTOM)-$top
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
