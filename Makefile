@@ -102,7 +102,7 @@ export ENGINE_LEF
 OPENROAD_COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
 .PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-abstract \
-        engine-cts engine-route engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
+        engine-cts engine-route engine-eco engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
 
 all: engine
 
@@ -215,11 +215,16 @@ $(ENGINE)/eco.stamp: FORCE
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 	$(call openroad_stage,flow/common/eco.tcl,5_eco)
 
-$(ENGINE)/finish.stamp: FORCE
-	@$(STAMP) $@ "" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+# The final stage takes the post-route repair. The ECO's incremental route
+# stops on congestion (GRT-0116, run rae_engine-backend-3), so the ECO is a
+# target of its own (engine-eco) and not yet part of the engine's flow.
+ENGINE_FINISH_FROM ?= 5_3_repair
 
-$(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/5_4_eco.odb
-	$(call openroad_stage,flow/common/finish.tcl,6_final,FINISH_FROM=5_4_eco)
+$(ENGINE)/finish.stamp: FORCE
+	@$(STAMP) $@ "$(ENGINE_FINISH_FROM)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/$(ENGINE_FINISH_FROM).odb
+	$(call openroad_stage,flow/common/finish.tcl,6_final,FINISH_FROM=$(ENGINE_FINISH_FROM))
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 
@@ -259,6 +264,7 @@ engine-abstract:  $(ENGINE_LEF)
 engine-image:     $(ENGINE)/reports/place.png
 engine-cts:       $(ENGINE)/5_cts.odb
 engine-route:     $(ENGINE)/5_2_route.odb
+engine-eco:       $(ENGINE)/5_4_eco.odb
 engine-final:     $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
 engine-views:     $(ENGINE_LEF) $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
 

@@ -79,7 +79,7 @@ CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion cluster-views \
-        cluster-early cluster-cts cluster-route cluster-final cluster-signoff
+        cluster-early cluster-cts cluster-route cluster-eco cluster-final cluster-signoff
 
 # One OpenROAD stage of the cluster: script, log name
 define cluster_stage
@@ -153,10 +153,11 @@ $(CLUSTER)/eco.stamp: FORCE
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))
 
-# The final stage can take the routed database straight, without the ECO
-# (CLUSTER_FINISH_FROM=5_2_route). The post-route repair with its second
-# detailed route (5_3_repair) is not part of the cluster's flow.
-CLUSTER_FINISH_FROM ?= 5_4_eco
+# The final stage takes the routed database. The ECO (cluster-eco) uses the
+# incremental route that stopped on congestion in the engine's flow, and is
+# not yet part of the cluster's. The post-route repair with its second
+# detailed route (5_3_repair) is not part of the cluster's flow either.
+CLUSTER_FINISH_FROM ?= 5_2_route
 
 $(CLUSTER)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_FINISH_FROM)" flow/common/finish.tcl $(CLUSTER_BACKEND)
@@ -199,6 +200,7 @@ doc/images/rae_cluster_place.png: $(CLUSTER)/reports/place.png
 cluster-views:     $(CLUSTER_VIEWS)
 cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb
+cluster-eco:       $(CLUSTER)/5_4_eco.odb
 cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds $(CLUSTER_VIEWS)
 
 cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
