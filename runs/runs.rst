@@ -187,6 +187,16 @@ detailed routing.
      -
      - cells 18.1 to 8.3 mV
 
+   * - `rae_cluster-route-4`_
+     - b5cd5c2
+     - global route, detailed route stopped in round 53
+     - -235.6 (global route)
+     - -5.9
+     - -13.1 (FF)
+     - 0
+     - 1 (round 30 on)
+     -
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -205,3 +215,4 @@ detailed routing.
 .. _rae_cluster-cts-3: rae_cluster-cts-3.rst
 .. _rae_cluster-route-3: rae_cluster-route-3.rst
 .. _rae_cluster-ir-1: rae_cluster-ir-1.rst
+.. _rae_cluster-route-4: rae_cluster-route-4.rst
