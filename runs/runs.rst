@@ -197,6 +197,16 @@ detailed routing.
      - 1 (round 30 on)
      -
 
+   * - `make-signoff-1`_
+     - 7605916
+     - both levels routed, GDS, sign-off
+     - -69.3 (engine), -208.8 (cluster)
+     - -3.58 (engine)
+     - +6.8 (engine), -35.1 (cluster)
+     - 0
+     - 0 (engine), 29 (cluster)
+     - engine 5,938.9 um2 cells
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -216,3 +226,4 @@ detailed routing.
 .. _rae_cluster-route-3: rae_cluster-route-3.rst
 .. _rae_cluster-ir-1: rae_cluster-ir-1.rst
 .. _rae_cluster-route-4: rae_cluster-route-4.rst
+.. _make-signoff-1: make-signoff-1.rst

@@ -20,23 +20,26 @@ integration notes.
 
 ## Status
 
-The design is not signed off. The engine has been taken to GDS and run
-through the whole sign-off (`signoff run` at every corner and mode); the
-cluster has not yet reached GDS:
+The design is not signed off. `make signoff` has been run from a clean
+checkout (run make-signoff-1, commit 7605916) and has taken both levels to
+GDS and their hand-off views:
 
-- The engine (run rae_engine-backend-3) reads SIGNOFF OPEN: 27 checks pass,
-  among them DRC, LVS, routing, the grid, the static drop, the RTL comparison
-  and hold at every corner, and setup at SS misses by 47.1 ps on 73 of 14,091
-  endpoints.
-- The cluster has been placed on the engine's abstract, its clock tree
-  built as planned (trunk, spine run and H-tree, with the spine's registers
-  balanced to the engines' internal latency) and globally routed without
-  overflow (run rae_cluster-route-3). The repairs after it, without the
-  incremental router, were timed on placement estimates and left setup at
-  -365.9 ps on the second global route, whose overflow of 304 at the hub
-  goes to the detailed router. A repair that holds, the detailed route, GDS
-  and the sign-off run are the next work; the cluster has no sign-off
-  verdict yet.
+- The engine reads SIGNOFF OPEN: 26 checks pass, among them DRC, LVS,
+  routing, the grid, the static drop, the RTL comparison and hold at every
+  corner, and setup at SS misses by 69.3 ps on 104 of 14,091 endpoints.
+- The cluster is placed on the engine's abstract, its clock tree built as
+  planned, globally routed without overflow and detail-routed for 20 rounds,
+  leaving 29 violations at the hub. Its sign-off run has failing items in
+  timing (setup -208.8 ps at SS, hold -35.1 ps), electrical rules, routing,
+  DRC and others, listed in signoff/pending. No repair follows the global
+  route at this level: the ECO on the routed database stops at its
+  incremental global route at the engine and is left out of both flows.
+- Flat timing across both levels misses setup by 193.9 ps at SS and hold
+  by 35.1 ps at SS and 28.8 ps at FF in mode func.
+
+The cluster's worst paths run from the engines' credit outputs through the
+hub's output arbitration into the input FIFOs' head registers, about 1 ns of
+logic and wire in one cycle, and need a change in the RTL.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -45,7 +48,9 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test.
+failing test. One change has been made since: the hub FIFOs' head registers
+take the reset (commit 45b83ad), because the four-state check failed on the
+cluster's gate netlist.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -59,20 +64,20 @@ the commit it was made at.
 | Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 433654b |
 | Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 433654b |
 | Latency spread between engines | 0 | 0 | bench test=workload, 433654b |
-| Engine setup slack, SS, routed and extracted | at least 0 | -47.1 ps on 73 of 14,091 endpoints (sign-off) | rae_engine-backend-3, d9b3d5c |
-| Engine hold slack, FF, routed and extracted | at least 0 | +4.3 ps (sign-off) | rae_engine-backend-3, d9b3d5c |
-| Cluster setup slack, SS, flat across both levels | at least 0 | not extracted; -235.6 ps at the first global route, -365.9 ps on the second, after repairs timed on placement estimates | rae_cluster-route-3, c3a144c |
-| Cluster hold slack, FF, flat across both levels | at least 0 | not extracted; -13.1 ps at the first global route, -27.5 ps on the second | rae_cluster-route-3, c3a144c |
+| Engine setup slack, SS, routed and extracted | at least 0 | -69.3 ps on 104 of 14,091 endpoints (sign-off) | make-signoff-1, 7605916 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +6.8 ps (sign-off) | make-signoff-1, 7605916 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -208.8 ps (cluster sign-off), -193.9 ps on 895 endpoints (flat, mode func) | make-signoff-1, 7605916 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -28.8 ps on 2,240 endpoints (flat, mode func); -35.1 ps at SS | make-signoff-1, 7605916 |
 | Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.52% (engine); the cluster's is not measured on a final layout | check-vt on rae_engine-backend-3 |
-| Clock insertion delay | at most 600 ps across the hierarchy | estimate before routing: spine registers up to 647.6 ps, engine table SRAMs 571 ps (SS) | rae_cluster-cts-3, 02303af |
-| Clock skew | at most 100 ps across the hierarchy | estimate before routing: spine registers 135.1 ps at SS; engine's own sinks 101.4 ps | rae_cluster-cts-3, 02303af; rae_engine-backend-3 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; the cluster's not measured on a final layout | check-ir on rae_engine-backend-3 |
+| SLVT share per level | at most 28% | 0.52% (engine); 0.24% (cluster, tree database) | check-vt on rae_engine-backend-3; rae_cluster-ir-1 |
+| Clock insertion delay | at most 600 ps across the hierarchy | estimate at the clock tree: spine registers up to 608.3 ps at SS | make-signoff-1, 7605916 |
+| Clock skew | at most 100 ps across the hierarchy | estimate at the clock tree: spine registers 90.0 ps at SS; engine's own sinks 101.4 ps | make-signoff-1, 7605916; rae_engine-backend-3 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; cluster on the tree database with the current grid: cells 1.19%, engines 2.08% (each drawn at one node) | check-ir on rae_engine-backend-3; rae_cluster-ir-1 |
 | Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
 | Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
-| Bus plan table | each spine link routed | not made for this layout: the cluster is not detail-routed | |
-| Flat timing across both levels | setup and hold met | not run on final netlists | |
+| Bus plan table | each spine link routed | not yet made for the routed layout of make-signoff-1; doc/bus_plan.rst is from an older placement | |
+| Flat timing across both levels | setup and hold met | missed in mode func (above); mode shift not recorded | make-signoff-1, 7605916 |
 
 ## Building
 
