@@ -35,7 +35,9 @@ GDS and their hand-off views:
   route at this level: the ECO on the routed database stops at its
   incremental global route at the engine and is left out of both flows.
 - Flat timing across both levels misses setup by 193.9 ps at SS and hold
-  by 35.1 ps at SS and 28.8 ps at FF in mode func.
+  by 35.1 ps at SS and 28.8 ps at FF in mode func, and hold by 24.0 ps at
+  FF in mode shift, and the engines' port budgets are missed in every
+  placement.
 
 The cluster's worst paths run from the engines' credit outputs through the
 hub's output arbitration into the input FIFOs' head registers, about 1 ns of
@@ -77,7 +79,7 @@ the commit it was made at.
 | Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
 | Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
 | Bus plan table | each spine link routed | not yet made for the routed layout of make-signoff-1; doc/bus_plan.rst is from an older placement | |
-| Flat timing across both levels | setup and hold met | missed in mode func (above); mode shift not recorded | make-signoff-1, 7605916 |
+| Flat timing across both levels | setup and hold met | func: setup -193.9 ps (SS), hold -28.8 ps (FF); shift: hold -24.0 ps (FF); port budgets missed at engines 0 to 7 | make-signoff-1, 7605916 |
 
 ## Building
 
