@@ -197,6 +197,9 @@ $(CLUSTER)/rae_cluster_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(CL
 doc/images/rae_cluster_place.png: $(CLUSTER)/reports/place.png
 	convert $< -resize 1000x $@
 
+doc/images/rae_cluster_final.png: $(CLUSTER)/reports/final.png
+	convert $< -resize 1000x $@
+
 cluster-views:     $(CLUSTER_VIEWS)
 cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb

@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Placed cluster (run rae_cluster-place-5): eight engines around the spine, hub at the centre](doc/images/rae_cluster_place.png)
+![Routed cluster (run make-signoff-1): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -100,7 +100,7 @@ OpenROAD session, so that a run repeats exactly.
 | `make cluster-signoff` | `signoff run signoff/rae_cluster.toml --record` on the finished cluster |
 | `make own-checks` | the project's own checks on both final layouts (below) |
 | `make signoff` | both levels from the committed files to GDS, sign-off at both levels and the project's own checks; it runs outside CI, carries on past a failing step and names the failed steps at the end |
-| `make cluster-image` | pictures of the placed and the finished cluster; `make doc/images/rae_cluster_place.png` scales the placed one for this page |
+| `make cluster-image` | pictures of the placed and the finished cluster; `make doc/images/rae_cluster_final.png` scales the finished one for this page |
 | `make model` | the two Murphi protocol models, outside CI |
 
 The project's own checks, each run by `make own-checks` and each seen to fail
