@@ -73,8 +73,8 @@ the commit it was made at.
 | Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.52% (engine); 0.24% (cluster, tree database) | check-vt on rae_engine-backend-3; rae_cluster-ir-1 |
-| Clock insertion delay | at most 600 ps across the hierarchy | estimate at the clock tree: spine registers up to 608.3 ps at SS | make-signoff-1, 7605916 |
-| Clock skew | at most 100 ps across the hierarchy | estimate at the clock tree: spine registers 90.0 ps at SS; engine's own sinks 101.4 ps | make-signoff-1, 7605916; rae_engine-backend-3 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 679.2 ps at the spine's registers, SS, routed and extracted (flat) | make-signoff-1, 7605916 |
+| Clock skew | at most 100 ps across the hierarchy | 160.7 ps over all clk registers at SS; 89.0 ps in the spine, 102.6 ps inside each engine (flat) | make-signoff-1, 7605916 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; cluster on the tree database with the current grid: cells 1.19%, engines 2.08% (each drawn at one node) | check-ir on rae_engine-backend-3; rae_cluster-ir-1 |
 | Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
 | Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
