@@ -79,23 +79,20 @@ rule, and an H-tree splits it to four column taps, each feeding the clk pins of 
 engines of its column. The trunk's buffers are BUFx16f_ASAP7_75t_SL. The spine's
 registers hang from the centre through delay chains that set their mean arrival to the
 engines' internal latency after the engine pins; u_apb's registers at the band's west
-end hang from column 0's tap through a chain of their own. The figures below are the
-clock tree stage's estimate at SS (run rae_cluster-cts-3), counted from the cluster's
-clk pin, with the engine's own figures from its sign-off run (rae_engine-backend-3). The
-routed figures come from the flat clock report, which has not yet run on a routed
-cluster.
+end hang from column 0's tap through a chain of their own. The figures below are
+measured at SS on the final layouts of both levels in one flat session, with extracted
+parasitics, counted from the cluster's clk pin (run make-signoff-1).
 
-==========================================  ==========  ==========  ==========
-Item                                        Planned     Limit       Estimate
-==========================================  ==========  ==========  ==========
-insertion to the engine clk pins            300 ps                  307 ps
-insertion inside the engine, flops (mean)   220 ps                  212 ps
-insertion inside the engine, tables         220 ps                  264 ps
-spine registers, earliest to latest                                 513 to 648 ps
-total insertion, latest sink                520 ps      600 ps      648 ps
-skew across both levels                                 100 ps      135 ps (spine)
+==========================================  ==========  ==========  ==============
+Item                                        Planned     Limit       Routed, SS
+==========================================  ==========  ==========  ==============
+engine registers, earliest to latest                                518 to 639 ps
+skew inside each engine                                 100 ps      103 ps
+spine registers, earliest to latest                                 590 to 679 ps
+total insertion, latest sink                520 ps      600 ps      679 ps
+skew across both levels                                 100 ps      161 ps
 clock-pin slew at typical                               60 ps
-==========================================  ==========  ==========  ==========
+==========================================  ==========  ==========  ==============
 
 The chip's distribution must deliver clk to the pin with a slew no worse than that of
 a BUFx4_ASAP7_75t_R driving the pin, which the SDC assumes. The cluster's insertion adds
@@ -114,9 +111,9 @@ analysis assumes a bump array on a 25 um lattice with VDD and VSS in a checkerbo
 each rail's bumps are 50 um apart, and 16 um pads on M9 over the whole cluster. A chip
 with a coarser array must check the drop again. The static IR-drop limit of 3% per rail
 is shared as 1.0% inside each engine and 2.0% in the cluster. The engine's sign-off
-(run rae_engine-backend-1) reads 0.61%. The spine's own estimate after placement (run
-rae_cluster-place-1) reads 4.4%, over its share, and the band's grid is still to be
-made denser.
+(run rae_engine-backend-1) reads 0.61%. With the band's denser grid the spine's cells
+drop 1.19% on the tree database, and the engines, each drawn at one node, 2.08% (run
+rae_cluster-ir-1).
 
 The SRAM power is estimated, not characterized. The figures used are given below.
 
