@@ -1059,14 +1059,14 @@ drops of the two levels add.
 Level        Share        At TT, 0.70 V         Result
 ===========  ===========  ====================  ==================================================
 rae_engine   1.0%         7 mV                  0.61% at sign-off (rae_engine-backend-1)
-rae_cluster  2.0%         14 mV                 4.4% (30.6 mV VDD, 27.0 mV VSS) at the spine
-                                                cells, the flow's own estimate after placement
-                                                (rae_cluster-place-1)
+rae_cluster  2.0%         14 mV                 1.19% (8.3 mV VDD) at the spine cells and 2.08%
+                                                (14.6 mV) at the engines, each drawn at one
+                                                node, on the tree database (rae_cluster-ir-1)
 total        3.0%         21 mV
 ===========  ===========  ====================  ==================================================
 
-The spine's drop is over its share, because the band's M5 straps are 10.8 um apart.
-The band's grid must be made denser before the cluster is routed.
+At the first grid, with M5 and M7 at 10.8 um and five M6 pairs in the band, the
+hub's cells dropped 18.1 mV, over the cluster's share, and the grid was made denser.
 
 SRAM power is taken as 4 mW per fakeram_256x128 and 1.5 mW per fakeregfile_64x64
 (estimates), 19 mW per engine and 152 mW for the cluster. The sign-off of run
