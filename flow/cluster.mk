@@ -148,7 +148,7 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
 
 $(CLUSTER)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER)" flow/common/eco.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))

@@ -8,6 +8,7 @@
 #        with BUS_CONGESTION_ITERATIONS rip-up rounds (3), and takes the
 #        parasitics from that route. Otherwise the database must be routed,
 #        and its parasitics come from BUS_SPEF (the .spef beside it). The
+#        header names the run BUS_RUN, where given. The
 #        table goes to BUS_TABLE (doc/bus_plan.rst) only when every figure
 #        is known, and the bits to $OUT_DIR/bus_plan_bits.txt.
 
@@ -349,8 +350,9 @@ foreach entry [engine_instances] {
   lassign $entry index inst
   lappend links [list "engine $index out" "engine to hub" \
     [engine_bits $inst {^(link_out_flit|link_out_valid|link_in_credit)} 83 {u_hub}]]
+  # The hub's reserved flit bits reach the engine from tie cells
   lappend links [list "engine $index in" "hub to engine" \
-    [engine_bits $inst {^(link_in_flit|link_in_valid|link_out_credit)} 83 {u_hub}]]
+    [engine_bits $inst {^(link_in_flit|link_in_valid|link_out_credit)} 83 {u_hub tie}]]
   lappend links [list "engine $index cfg" "both" \
     [engine_bits $inst {^cfg_} 13 {u_apb tie}]]
 }
@@ -658,7 +660,9 @@ puts $out "=============="
 puts $out ""
 set run_time   [clock format $run_start -format {%Y-%m-%d %H:%M}]
 set saved_time [clock format [file mtime $design] -format {%Y-%m-%d %H:%M}]
-puts $out [join [list "Written by scripts/bus_plan.tcl on $run_time from $design_name (saved $saved_time)," \
+set run_name [setting BUS_RUN ""]
+set run_note [expr {$run_name eq "" ? "" : " of run $run_name"}]
+puts $out [join [list "Written by scripts/bus_plan.tcl on $run_time from $design_name$run_note (saved $saved_time)," \
   "with the $route_source, $parasitics, at commit $commit."]]
 puts $out ""
 puts $out "1 Links"

@@ -268,8 +268,11 @@ make_fence u_net_port east   0.50
 # ----------------------------------------------------------------------------
 
 # Rows shorter than 4 um are dropped, which leaves the channels and the
-# east and west margins as plain routing channels.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+# east and west margins as plain routing channels. The taps are the
+# engine's own master: with another one at the top, sign-off's well check
+# on the merged layout found none of the engines' 4,832 n-wells tied (run
+# make-signoff-1), since it knows a tap by the masters of the top.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 4
 
 write_db $out_dir/2_floorplan.odb

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Last timing and slew fixes on the routed database
+# Last slew, timing and hold fixes on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/backend.tcl
@@ -10,12 +10,23 @@ set eco_from 5_3_repair
 if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
   set eco_from $::env(ECO_FROM)
 }
+# Extraction drops the router's patches from the wires it reads: after it,
+# the detailed router found 618,750 violations in its first round on the
+# engine and ran out of memory. The parasitics come from a session of their
+# own (extract.tcl).
+set spef $out_dir/$eco_from.spef
+set ::env(EXTRACT_FROM) $eco_from
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_splash -exit $::env(FLOW_DIR)/common/extract.tcl > $out_dir/logs/5_eco_extract.log 2>@1
+
 open_stage $eco_from.odb
 set reports $out_dir/reports
 set block [ord::get_db_block]
-
-extract_corners $out_dir/$eco_from.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $spef
+}
 report_corner_timing $reports/eco_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -35,25 +46,80 @@ proc connections {} {
   }
   return $found
 }
-set before [connections]
 
-# Sizing and threshold swaps only. Rebuffering on this database stopped on
-# nets whose stored guides reach only some of their pins (RSZ-0074).
+# Cells that the repair leaves as they were stay where they are: only new
+# and resized cells are legalized
+proc cell_masters {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+# A repair step that stops with an error is written to the log, and the ECO
+# goes on with the changes made so far, which the reroute below takes in
+proc eco_step {name script} {
+  if {[catch {uplevel 1 $script} message]} {
+    puts "eco: $name stopped: $message"
+    return 0
+  }
+  return 1
+}
+
+set before [connections]
+set masters [cell_masters]
+
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Slew, capacitance and fanout first, then setup by sizing and threshold
+# swaps. Rebuffering stopped on nets whose stored guides reach only some of
+# their pins (RSZ-0074), so setup repair keeps to the cells in place.
+eco_step "slew and capacitance repair" {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+eco_step "setup repair" {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 
 # Hold buffers, where asked for (ECO_HOLD_MARGIN). The cluster reaches this
-# stage without a repair on its global routes. Where the repair stops on a
-# net's guides, the stop is written to the log and the ECO goes on with the
-# changes made so far, which the reroute below takes in.
+# stage without a repair on its global routes.
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-  if {[catch {repair_hold $::env(ECO_HOLD_MARGIN) 5} message]} {
-    puts "eco: hold repair stopped: $message"
+  # The platform's delay cells are barred with the rest of its *xp* cells.
+  # They give hold repair about twice a buffer's delay for each cell placed,
+  # which halves the cells that go into the hub's fence.
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  eco_step "hold repair" {
+    repair_hold $::env(ECO_HOLD_MARGIN) 5
+  }
+  set_dont_use $delay_cells
+}
+
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
   }
 }
-detailed_placement
+set failed [catch {detailed_placement} message]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# Where the new cells find no room among the held ones, every cell may move
+if {$failed} {
+  puts "eco: legalization with unchanged cells held stopped: $message"
+  set locked 0
+  detailed_placement
+}
+puts "eco: $locked cells held in place, [expr {[llength [$block getInsts]] - $locked}] legalized"
 
 # Every net whose cells changed, moved or were added loses its wire and is
 # routed again on a fresh guide
@@ -68,7 +134,13 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+
+# The incremental global route stopped on congestion at the engine
+# (GRT-0116), and at the cluster's hub its rounds against the overflow ran
+# for over 70 minutes on one thread (run rae_cluster-route-3). It gets five
+# rounds, and what overflow is left goes to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/eco_congestion.rpt
 
 place_fill
 detailed_route_range $reports/eco_drc.rpt
