@@ -199,13 +199,13 @@ detailed routing.
 
    * - `make-signoff-1`_
      - 7605916
-     - both levels routed, GDS, sign-off
+     - both levels routed, GDS, sign-off verdicts (engine OPEN, cluster FAIL)
      - -69.3 (engine), -208.8 (cluster)
-     - -3.58 (engine)
+     - -3.58 (engine), -26.57 (cluster)
      - +6.8 (engine), -35.1 (cluster)
      - 0
      - 0 (engine), 29 (cluster)
-     - engine 5,938.9 um2 cells
+     - engine 5,938.9 um2 cells, cluster 7,387.1 um2
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst

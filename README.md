@@ -22,26 +22,32 @@ integration notes.
 
 The design is not signed off. `make signoff` has been run from a clean
 checkout (run make-signoff-1, commit 7605916) and has taken both levels to
-GDS and their hand-off views:
+GDS, their hand-off views and a sign-off verdict:
 
 - The engine reads SIGNOFF OPEN: 26 checks pass, among them DRC, LVS,
   routing, the grid, the static drop, the RTL comparison and hold at every
   corner, and setup at SS misses by 69.3 ps on 104 of 14,091 endpoints.
-- The cluster is placed on the engine's abstract, its clock tree built as
-  planned, globally routed without overflow and detail-routed for 20 rounds,
-  leaving 29 violations at the hub. Its sign-off run has failing items in
-  timing (setup -208.8 ps at SS, hold -35.1 ps), electrical rules, routing,
-  DRC and others, listed in signoff/pending. No repair follows the global
-  route at this level: the ECO on the routed database stops at its
-  incremental global route at the engine and is left out of both flows.
+- The cluster reads SIGNOFF FAIL. Every failed check failed only on a row
+  of signoff/pending under which nothing failed any longer; those rows are
+  gone. Open are timing (setup -208.8 ps at SS, hold -35.1 ps), electrical
+  rules, clock slew at TT, the static drop at the engines (2.22% against
+  2%), LVS (the engines' wells, and 3 shorts at the hub), routing and DRC
+  (the detailed route's last 29 violations, at the hub) and the engine's
+  own verdict. Structure and crossings, open in that run for want of
+  configuration entries, pass on its layout with them.
+- No repair follows the global route at the cluster, and the engine's
+  final layout is its post-route repair: the ECO on the routed database did
+  not yet run through at either level.
 - Flat timing across both levels misses setup by 193.9 ps at SS and hold
   by 35.1 ps at SS and 28.8 ps at FF in mode func, and hold by 24.0 ps at
   FF in mode shift, and the engines' port budgets are missed in every
-  placement.
+  placement. The scan chains of both final netlists flush, the four-state
+  run shows no unknown control output, and the SLVT share is under 1% at
+  both levels.
 
 The cluster's worst paths run from the engines' credit outputs through the
-hub's output arbitration into the input FIFOs' head registers, about 1 ns of
-logic and wire in one cycle, and need a change in the RTL.
+hub's output arbitration into the input FIFOs' head registers, about 1.2 ns
+of logic and wire in one cycle.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -72,13 +78,13 @@ the commit it was made at.
 | Cluster hold slack, FF, flat across both levels | at least 0 | -28.8 ps on 2,240 endpoints (flat, mode func); -35.1 ps at SS | make-signoff-1, 7605916 |
 | Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.52% (engine); 0.24% (cluster, tree database) | check-vt on rae_engine-backend-3; rae_cluster-ir-1 |
+| SLVT share per level | at most 28% | 0.51% (engine); 0.28% (cluster) | make-signoff-1, 7605916 |
 | Clock insertion delay | at most 600 ps across the hierarchy | 679.2 ps at the spine's registers, SS, routed and extracted (flat) | make-signoff-1, 7605916 |
 | Clock skew | at most 100 ps across the hierarchy | 160.7 ps over all clk registers at SS; 89.0 ps in the spine, 102.6 ps inside each engine (flat) | make-signoff-1, 7605916 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; cluster on the tree database with the current grid: cells 1.19%, engines 2.08% (each drawn at one node) | check-ir on rae_engine-backend-3; rae_cluster-ir-1 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; in the cluster its cells 1.18%, its engines 2.09% (each drawn at one node); sign-off 2.22% on VDD | make-signoff-1, 7605916 |
 | Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
 | Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
-| Bus plan table | each spine link routed | not yet made for the routed layout of make-signoff-1; doc/bus_plan.rst is from an older placement | |
+| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; worst link setup -209 ps (engine 4 outbound) | make-signoff-1, 7605916 |
 | Flat timing across both levels | setup and hold met | func: setup -193.9 ps (SS), hold -28.8 ps (FF); shift: hold -24.0 ps (FF); port budgets missed at engines 0 to 7 | make-signoff-1, 7605916 |
 
 ## Building
