@@ -478,9 +478,14 @@ A flit crosses the hub in two registered stages.
   cannot be written again before the edge that loads it into the output register.
 
 A credit pulse from the downstream buffer counts toward a grant in the cycle in which
-it arrives, as well as in the credit counter. Each credit loop therefore keeps its
-length although the flit reaches the output register one edge after its grant
-(section 8). A flit granted toward the network port is sent only if the link was up in
+it is seen, as well as in the credit counter. The network port registers the router's
+pulses, and the network output takes them as they arrive from the port, so that the
+router's loop keeps its length although the flit reaches the output register one edge
+after its grant. An engine's pulses cross up to 230 um of the band into the output
+arbitration, and in the first routed cluster that path, with the arbitration, the pop
+and the head registers behind it, missed setup by 208.8 ps (run make-signoff-1). An
+engine output therefore registers the pulse first, which adds one edge to the engine's
+loop, and the engine's inbound FIFOs are one entry deeper (section 8). A flit granted toward the network port is sent only if the link was up in
 every cycle from its grant to the net_out edge.
 
 The single-stage hub of the first placement put arbitration and the 18:1 data
@@ -744,7 +749,7 @@ Edge   Register
        the cycle it is seen)
 =====  =====================================================================
 
-The loop from a hub output to an engine's inbound FIFO (depth 5) runs as follows.
+The loop from a hub output to an engine's inbound FIFO (depth 6) runs as follows.
 
 =====  =====================================================================
 Edge   Register
@@ -754,11 +759,14 @@ Edge   Register
 2      flit in the engine's link_in register
 3      flit written to the inbound FIFO
 4      flit popped, link_in_credit register set
-5      next grant on that credit, the pulse taken in the cycle it arrives
+5      the pulse in the hub output's credit register
+6      next grant on that credit, the pulse taken in the cycle it is seen
 =====  =====================================================================
 
-Waiting for the counter to count the pulse would make this loop 6 edges long against
-5 entries, and limit an engine's inbound rate to 5 flits in 6 cycles.
+The credit register at the hub keeps the band's wire and the arbitration in separate
+cycles. Waiting for the counter to count the pulse as well would make this loop 7
+edges long against 6 entries, and limit an engine's inbound rate to 6 flits in 7
+cycles.
 
 The loop from the router into the network input FIFO (depth 8) includes the router's
 turnaround of at most 3 cycles, from the edge at which it samples a credit to the edge

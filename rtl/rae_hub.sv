@@ -6,7 +6,7 @@
 module rae_hub #(
   parameter int ENGINE_DEPTH   = 4,
   parameter int NETWORK_DEPTH  = 8,
-  parameter int ENGINE_CREDITS = 5,
+  parameter int ENGINE_CREDITS = 6,
   parameter int ROUTER_CREDITS = 31
 ) (
   input  logic                 clk,

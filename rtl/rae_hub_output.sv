@@ -123,9 +123,13 @@ module rae_hub_output #(
   // Credits for the downstream buffer
   // ==========================================================================
 
-  // A credit pulse counts toward the grant in the cycle it arrives. The grant
-  // register sits one edge ahead of the output register, so waiting for the
-  // counter would make each loop one edge longer than its buffer.
+  // A credit pulse counts toward the grant in the cycle it is seen. The grant
+  // register sits one edge ahead of the output register. The network port
+  // has registered the router's pulse already, and the output takes it as it
+  // arrives, so that the loop keeps the router's length. An engine's pulse
+  // crosses up to 230 um of the band and is registered here first, which
+  // makes its loop one edge longer, and the engine's inbound FIFOs are as
+  // much deeper (Specification, section 8).
   if (NETWORK) begin : g_network
     logic [1:0][CREDIT_W-1:0] count;
     logic                     link_up_q;
@@ -170,19 +174,22 @@ module rae_hub_output #(
     end
   end else begin : g_engine
     logic [1:0][CREDIT_W-1:0] count;
+    logic [1:0]               credit_q;
     logic                     unused_link_up;
 
     assign unused_link_up = link_up;
-    assign credit_ok      = {(count[1] != '0) | credit[1], (count[0] != '0) | credit[0]};
+    assign credit_ok      = {(count[1] != '0) | credit_q[1], (count[0] != '0) | credit_q[0]};
     assign forward        = send;
     assign deliver        = 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= '0;
+        credit_q <= '0;
+        count    <= '0;
       end else begin
+        credit_q <= credit;
         for (int c = 0; c < 2; c++) begin
-          count[c] <= count[c] + CREDIT_W'(credit[c]) - CREDIT_W'(send[c]);
+          count[c] <= count[c] + CREDIT_W'(credit_q[c]) - CREDIT_W'(send[c]);
         end
       end
     end

@@ -73,7 +73,7 @@ package rae_pkg;
   // Engine sizes
   localparam int BANKS           = 4;
   localparam int ROW_W           = 8;
-  localparam int LINK_FIFO_DEPTH = 5;
+  localparam int LINK_FIFO_DEPTH = 6;
   localparam int CMD_ENTRY_W     = 178;
 
   // Command queue entry: command fields, operand, CAS compare value
