@@ -91,8 +91,11 @@ set_output_delay {*}$outside -min 0   $core_outputs
 # 30 ps of the engine's mean arrival, so 600 ps outside leaves 370 ps inside
 # after uncertainty. The outputs' minimum delay of 40 ps lets their data
 # change up to 40 ps before the edge, so the engine promises no hold margin
-# of its own there, and the hub's hold is checked at the cluster.
-set_input_delay  {*}$outside -max 600 [concat $link_inputs $cfg_inputs]
+# of its own there, and the hub's hold is checked at the cluster. The
+# configuration inputs come from the APB block at the west end, up to 780 ps
+# away at the east engines, and go straight into registers.
+set_input_delay  {*}$outside -max 600 $link_inputs
+set_input_delay  {*}$outside -max 800 $cfg_inputs
 set_input_delay  {*}$outside -min 0   [concat $link_inputs $cfg_inputs]
 set_output_delay {*}$outside -max 600 [concat $link_outputs $cfg_outputs]
 set_output_delay {*}$outside -min 40  [concat $link_outputs $cfg_outputs]

@@ -1128,8 +1128,8 @@ Ports      Level   Input max / min      Output max / min     Note
 core_*     both    450 / 0 ps           400 / 0 ps           func
 net_*      top     550 / 0 ps           550 / 0 ps           func, registered at the port
 apb_*      top     4.0 / 0 ns           4.0 / 0 ns           func
-link_*     engine  550 / 0 ps           550 / 0 ps           func, derived in 11.3
-cfg_*      engine  550 / 0 ps           550 / 0 ps           func, spine registers
+link_*     engine  600 / 0 ps           600 / 40 ps          func, derived in 11.3
+cfg_*      engine  800 / 0 ps           600 / 40 ps          func, inputs registered at the pins
 scan_*     both    4.0 / 0 ns           4.0 / 0 ns           shift
 =========  ======  ===================  ===================  ==============================
 
@@ -1153,11 +1153,20 @@ hub FIFO entry setup                       about 30 ps         none
 clock arrival spread at port registers     50 ps               50 ps
 setup uncertainty                          30 ps               30 ps
 total                                      about 370 ps        about 400 ps
-budget                                     550 ps              550 ps
+budget                                     600 ps              600 ps
 =========================================  ==================  ==================
 
-The inside part has the 450 ps left by the budget, and uses a register at the south
-edge and an output buffer, about 120 ps. Every engine has the same netlist, abstract and
+The inside part has the 370 ps left by the budget after uncertainty, and uses a
+register at the south edge and an output buffer, about 120 ps. An output's minimum
+delay of 40 ps lets its data change up to 40 ps before the edge, so the engine keeps no
+hold margin of its own there, and the hub's hold is checked at the cluster.
+
+The configuration inputs run from the APB block at the west end of the band, up to
+780 ps at the east engines in the first routed cluster (run make-signoff-1). The
+engine registers cfg_tile_id and cfg_generation together with cfg_ready and
+cfg_timeout_tick at its pins, so their budget is 800 ps. The four are registered in
+the same cycle, and the tile id and generation change only while cfg_ready is low
+(section 4.8), so the engine sees them change together. Every engine has the same netlist, abstract and
 internal insertion, and its clk pin is fed by a balanced tap, so its registers arrive at
 the same time in every copy. MX changes only the y direction and keeps the pin order, and
 the outside wire depends on the column, not on the orientation. The budget therefore

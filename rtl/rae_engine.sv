@@ -50,8 +50,10 @@ module rae_engine
 
   logic rst_sync_n;
   logic rst;
-  logic ready_q;
-  logic tick_q;
+  logic              ready_q;
+  logic              tick_q;
+  logic [TILE_W-1:0] tile_id_q;
+  logic [GEN_W-1:0]  generation_q;
 
   rae_reset_sync u_reset_sync (
     .clk        (clk),
@@ -69,6 +71,13 @@ module rae_engine
       ready_q <= cfg_ready;
       tick_q  <= cfg_timeout_tick;
     end
+  end
+
+  // The tile id and generation are registered with cfg_ready, so that the
+  // run from the APB block and the logic behind them take a cycle each
+  always_ff @(posedge clk) begin
+    tile_id_q    <= cfg_tile_id;
+    generation_q <= cfg_generation;
   end
 
   // Scan chains are stitched after synthesis
@@ -179,7 +188,7 @@ module rae_engine
   ) u_tracker (
     .clk            (clk),
     .rst            (rst),
-    .cfg_generation (cfg_generation),
+    .cfg_generation (generation_q),
     .timeout_tick   (tick_q),
     .cfg_stale_drop (cfg_stale_drop),
     .cmd_valid      (cmd_valid),
@@ -210,8 +219,8 @@ module rae_engine
   rae_packetizer u_packetizer (
     .clk              (clk),
     .rst              (rst),
-    .cfg_tile_id      (cfg_tile_id),
-    .cfg_generation   (cfg_generation),
+    .cfg_tile_id      (tile_id_q),
+    .cfg_generation   (generation_q),
     .request_busy     (request_busy),
     .issue_valid      (issue_valid),
     .issue_op         (issue_op),

@@ -353,17 +353,22 @@ foreach engine $engines {
 # requireds at its driver. Clock uncertainty belongs to the engine's share.
 set period     [get_property [get_clocks clk] period]
 set outside    [setting BUDGET_OUTSIDE_PS 600]
+set config_in  [setting BUDGET_CONFIG_INPUT_PS 800]
 set hold_after [setting BUDGET_HOLD_PS 40]
 set setup_edge [expr {$period - $outside - [dict get $uncertainty setup]}]
 set hold_edge  [expr {$hold_after + [dict get $uncertainty hold]}]
+
+# Configuration inputs go straight into registers inside the engine, so
+# they may arrive later than the links
 set limits [dict create \
+  in_config [list late [list $config_in max] early [list 0.0 min]] \
   in  [list late  [list $outside max] early [list 0.0 min]] \
   out [list late  [list $setup_edge max] early [list $hold_edge min] \
             setup [list $setup_edge min] hold  [list $hold_edge max]]]
 
 puts $summary ""
 puts $summary "Engine link and configuration ports against the mean register clock arrival of each copy (ps)."
-puts $summary "Inputs arrive at most $outside ps and at least 0 ps after it. Outputs arrive at most $setup_edge ps and"
+puts $summary "Inputs arrive at most $outside ps ($config_in ps for cfg_*) and at least 0 ps after it. Outputs arrive at most $setup_edge ps and"
 puts $summary "at least $hold_edge ps after it, and the cluster requires them no earlier (setup) and no later (hold)."
 puts $summary ""
 puts $summary [format "%-22s %-18s %-3s %4s %9s %9s %9s %9s %9s %9s %s" instance port dir bits mean late early \
@@ -449,7 +454,11 @@ foreach engine $engines {
         continue
       }
 
-      dict for {key limit} [dict get $limits $direction] {
+      set rule $direction
+      if {$direction eq "in" && [string match cfg_* $name]} {
+        set rule in_config
+      }
+      dict for {key limit} [dict get $limits $rule] {
         if {![dict exists $times $key]} continue
         lassign $limit edge bound
         set value [dict get $times $key]

@@ -64,7 +64,9 @@ input_ns  = [0.0, 0.450]
 output_ns = [0.0, 0.400]
 
 # Link and configuration ports: up to 350 ps of repeated wire to the hub,
-# whose registers sit within 30 ps of the engine's mean clock arrival.
+# whose registers sit within 30 ps of the engine's mean clock arrival. The
+# configuration inputs run from the APB block at the west end and go
+# straight into registers, so they may arrive later.
 [[timing.port]]
 name      = "link_*"
 input_ns  = [0.0, 0.600]
@@ -74,7 +76,7 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.800]
 output_ns = [0.040, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
