@@ -215,10 +215,8 @@ $(ENGINE)/eco.stamp: FORCE
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 	$(call openroad_stage,flow/common/eco.tcl,5_eco)
 
-# The final stage takes the post-route repair. The ECO's incremental route
-# stops on congestion (GRT-0116, run rae_engine-backend-3), so the ECO is a
-# target of its own (engine-eco) and not yet part of the engine's flow.
-ENGINE_FINISH_FROM ?= 5_3_repair
+# The final stage takes the ECO on the routed database (run rae_engine-eco-1)
+ENGINE_FINISH_FROM ?= 5_4_eco
 
 $(ENGINE)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(ENGINE_FINISH_FROM)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)

@@ -206,6 +206,15 @@ detailed routing.
      - 0
      - 0 (engine), 29 (cluster)
      - engine 5,938.9 um2 cells, cluster 7,387.1 um2
+   * - `rae_engine-eco-1`_
+     - d22234a
+     - ECO on the routed engine of make-signoff-1, final stage
+     - -42.5
+     - -1.02
+     - +6.0 (FF)
+     -
+     - 0
+     - 44 cells resized, 1 buffer
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -227,3 +236,4 @@ detailed routing.
 .. _rae_cluster-ir-1: rae_cluster-ir-1.rst
 .. _rae_cluster-route-4: rae_cluster-route-4.rst
 .. _make-signoff-1: make-signoff-1.rst
+.. _rae_engine-eco-1: rae_engine-eco-1.rst

@@ -59,6 +59,78 @@ stitch_scan_chains {scan_in[36]} {scan_out[36]} 5.0 [domain_flops apb_pclk]
 stitch_scan_chains {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} \
                    {scan_out[32] scan_out[33] scan_out[34] scan_out[35]} 5.0 [domain_flops clk]
 
+# Each chain then takes the flops of one clock net at a time, in the order
+# that the chain first meets them. In location order the chains stepped
+# between the hub's free and gated clocks at almost every flop, and the
+# tree put the gated ones late: 4,604 of the tree's 5,176 hold buffers
+# (run make-signoff-1) stood on such shift paths, at the hub.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc order_chain_by_clock {in_port} {
+  set block [ord::get_db_block]
+  set in_net [[$block findBTerm $in_port] getNet]
+
+  # Units in chain order, a synchronizer's first stage with its follower
+  set units {}
+  set unit {}
+  set net $in_net
+  while {[set load [scan_load $net]] ne "NULL"} {
+    set inst [$load getInst]
+    lappend unit $inst
+    if {![regexp {stage1\$} [$inst getName]]} {
+      lappend units $unit
+      set unit {}
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  set gate_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match scan_out*_gate [[$iterm getInst] getName]]} {
+      lappend gate_pins $iterm
+    }
+  }
+  if {[llength $gate_pins] != 1} {
+    error "scan: $in_port ends without its scan_out gate"
+  }
+
+  # Groups by the clock net of the unit's last flop, in order of first use
+  set groups [dict create]
+  foreach unit $units {
+    set clock [[[lindex $unit end] findITerm CLK] getNet]
+    dict lappend groups [$clock getName] $unit
+  }
+  set ordered {}
+  dict for {clock members} $groups {
+    foreach unit $members {
+      lappend ordered {*}$unit
+    }
+  }
+
+  set previous_net $in_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $previous_net
+  }
+  puts "scan: $in_port reordered, [llength $ordered] flops in [dict size $groups] clock groups"
+}
+
+foreach port {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} {
+  order_chain_by_clock $port
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalisation
 # ----------------------------------------------------------------------------
