@@ -39,8 +39,11 @@ if {$after_repair ne "none"} {
   if {$after_repair eq "incremental"} {
     global_route -start_incremental
   }
+  # Buffer removal is skipped: after the first removed buffer the router's
+  # incremental update stopped with an edge usage of 65531 (GRT-0228, run
+  # rae_engine-backend-4), an underflow of the removed net's usage
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 10
+  repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
   repair_hold $::env(HOLD_MARGIN) 10
   detailed_placement
   if {$after_repair eq "full"} {

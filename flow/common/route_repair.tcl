@@ -18,7 +18,8 @@ report_corner_timing $reports/route_repair_before.txt
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes 10
+# No buffer removal, as in the route stage (GRT-0228)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes 10 -skip_buffer_removal
 repair_hold $::env(HOLD_MARGIN) 10
 detailed_placement
 global_route -end_incremental
