@@ -116,6 +116,16 @@ in the following table.
   in that class, and no credit is granted while a class is closing. A probe
   on that branch never fired in the twelve runs. The argument holds for a
   router turnaround of at least one cycle, which the bench draws from 1 to 3.
+- A mutant that held every tracker entry whenever any tag retired or failed
+  (rae_tracker, line 175) survived the bench after the inbound FIFOs went
+  to 6 entries (commit 3c7e423). The timeout run now expires every tag on
+  a tick on which another tag's put retires, and checks that the expired
+  tag's late response is dropped with an error completion. With the
+  mutation made by hand on entries 0, 2, 5 and 47 in a copy of the RTL, the
+  timeout run fails each time. Only a put's retire is placed on the tick:
+  a failing response, or a retire through the get or atomic paths, on that
+  tick is not tested, nor the ageing that the same term stops at ages 0
+  and 1.
 - The expiry test calibrates on engine 0 and assumes every engine has the
   same latency, and it relies on the lowest free tag being allocated first,
   which the specification does not state. It also requires that a response

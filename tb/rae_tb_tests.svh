@@ -1064,6 +1064,7 @@
   rae_command tie_on_tick [8][$];
   rae_command tie_retaken [8][$];
   rae_command tie_late [8][$];
+  rae_command tie_retiring [8][$];
 
   // Response cycle that lands on the expiry tick of a put presented at 'present'
   function automatic longint tie_of(longint present);
@@ -1280,6 +1281,110 @@
     end
   endtask
 
+  // One-line get to a block of its own, answered 'after' cycles past the expiry tick
+  function automatic rae_command tie_late_get(int e, longint present, int after);
+    rae_command c;
+    c = stim.single_command(e, OP_GET, {model.cluster_id + 5'd1, 3'(e)}, 4 * tie_block[e], 2'd0,
+                            GET_FIRST + tie_block[e] % (GET_LAST - GET_FIRST + 1));
+    tie_block[e]  = (tie_block[e] + 1) % 256;
+    c.present_at  = present;
+    c.response_at = tie_of(present) + longint'(after);
+    c.may_error   = 1;
+    tie_late[e].push_back(c);
+    return c;
+  endfunction
+
+  // One presentation period of engine e from 'opening': gets three cycles apart from
+  // phase 1, then a put that retires on the tick on which they expire. Their responses
+  // come 4, 8 and 12 cycles after the put's, all ahead of the next tick.
+  task automatic tie_beside(int e, longint opening, int gets);
+    rae_command c;
+    for (int k = 0; k < gets; k++) push_command(tie_late_get(e, opening + longint'(1 + 3 * k), 4 + 4 * k));
+    c             = tie_put(e, opening + longint'(1 + 3 * gets));
+    c.response_at = tie_of(opening);
+    push_command(c);
+    repeat (gets) tie_retiring[e].push_back(c);
+  endtask
+
+  // Every tag expires on a tick on which a put to another tag retires at the sink, and
+  // its late response must still be dropped as stale. Expired tags stay taken behind
+  // the held completions, so the rounds walk up the table three tags at a time. The
+  // put of the last round keeps its tag until the completions drain, so a final round
+  // expires that tag.
+  task automatic every_tag_expires_as_another_retires();
+    bit [31:0] value;
+    longint    tick;
+    longint    start;
+    longint    last;
+    int        free_tags;
+    int        gets;
+    int        round;
+    int        late;
+
+    tick = longint'(model.timeout_cycles);
+    for (int e = 0; e < engine_total; e++) tie_covered[e].delete();
+    clocks(3 * model.timeout_cycles);
+    free_list_from_zero();
+    clear_drop_stale();
+
+    // held fences fill the completion queue
+    cpl_ready_percent = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int k = COUNTERS - 4; k < COUNTERS; k++) push_command(stim.fence(e, k));
+    end
+    clocks(64);
+
+    // rounds up the table, each engine on a tick of its own
+    start     = tie_slot(cycle + 64, 0);
+    free_tags = ENGINE_TAGS;
+    round     = 0;
+    while (free_tags > 1) begin
+      gets = (free_tags > 3) ? 3 : free_tags - 1;
+      for (int e = 0; e < engine_total; e++) tie_beside(e, start + tick * longint'(8 * round + e), gets);
+      free_tags -= gets;
+      round++;
+    end
+
+    // Wait for the last puts to retire before the completions drain: a tag that an
+    // error report freed first would be the next tag instead of the one left over.
+    last = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      foreach (tie_late[e][k]) if (tie_late[e][k].response_at > last) last = tie_late[e][k].response_at;
+    end
+    while (cycle < last + tick) @(posedge clk);
+    cpl_ready_percent = 100;
+    fence_all(8'hFF);
+    wait_quiet(8000, "tags expiring beside a retire");
+
+    // final round, after the quarantine
+    clocks(2 * model.timeout_cycles);
+    start = tie_slot(cycle + 64, 0);
+    for (int e = 0; e < engine_total; e++) tie_beside(e, start + tick * longint'(e), 3);
+    fence_all(8'hFF);
+    wait_quiet(8000, "tags expiring beside a retire");
+
+    // late errors, tags and stale drops
+    late = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      foreach (tie_late[e][k]) begin
+        if (!tie_late[e][k].errored) begin
+          fail($sformatf("%s: tag %0d answered after the expiry tick on which tag %0d retired, and no error completion",
+                         tie_late[e][k].describe(), tie_late[e][k].tag, tie_retiring[e][k].tag));
+        end
+        if (tie_late[e][k].tag >= 0) tie_covered[e][tie_late[e][k].tag] = 1;
+      end
+      if (tie_covered[e].size() != ENGINE_TAGS) begin
+        fail($sformatf("engine %0d: %0d tags of %0d expired beside a retire", e, tie_covered[e].size(), ENGINE_TAGS));
+      end
+      late += tie_late[e].size();
+      tie_late[e].delete();
+      tie_retiring[e].delete();
+    end
+    clocks(200);
+    apb_read(REG_DROP_STALE, value);
+    if (int'(value[15:0]) != late) fail($sformatf("DROP_STALE %0d after %0d late responses", value[15:0], late));
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
@@ -1297,6 +1402,7 @@
     every_tag_fails();
     every_tag_holds();
     every_tag_meets_its_expiry_tick();
+    every_tag_expires_as_another_retires();
     configure(5'd6, 8'hFF, 16);
     init_stores(8'hFF);
     model.check_timeout_window = 1;
