@@ -27,10 +27,12 @@ R1    high      Two fetch-and-adds on the two words of one      Forwarding match
                 lost without an error.
 R2    high      A spare link station adds two cycles to a       No stations. Each credit buffer is sized from   test=workload, FIGURE lines put_cycles 9 and
                 credit loop. With 4 credits a 64-byte put       its own loop, register by register: 4 at the    faa_interval_cycles 2.00 with the router at
-                leaves in 13 cycles instead of 9 and            hub's engine inputs, 5 in the engine, 8 at the  its 3-cycle turnaround. Every run checks
-                fetch-and-adds retire every 3 cycles. The       network input (Specification 8).                net_in credits against the 8-entry buffer.
-                engine's FIFOs are frozen before routing, and                                                   test=backpressure at turnaround 3 prints its
-                the network input loop is longer than 4.                                                        rates but does not judge them.
+                leaves in 13 cycles instead of 9 and            hub's engine inputs, 6 in the engine (the hub   its 3-cycle turnaround. Every run checks
+                fetch-and-adds retire every 3 cycles. The       registers the engine's credit), 8 at the        net_in credits against the 8-entry buffer.
+                engine's FIFOs are frozen before routing, and   network input (Specification 8).                With the credit register and 5 entries the
+                the network input loop is longer than 4.                                                        bench read 2.4 cycles a fetch-and-add.
+                                                                                                                test=backpressure at turnaround 3 prints its
+                                                                                                                rates but does not judge them.
 R3    medium    Responses given priority flit by flit. One      A started request packet keeps the link while   test=put_during_gets, each put 9 cycles at
                 PUT_ACK or a 9-flit GET_DATA on the same link   it has a flit and a credit. Responses go        net_out while the engine serves remote gets,
                 stretches a put to 10 or 18 cycles.             between packets or while it stalls. Deadlock    no request stretched while the router holds

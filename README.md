@@ -56,9 +56,19 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test. One change has been made since: the hub FIFOs' head registers
-take the reset (commit 45b83ad), because the four-state check failed on the
-cluster's gate netlist.
+failing test. Three changes have been made since, each for a report:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 45b83ad | the hub FIFOs' head registers take the reset | the four-state check failed on the cluster's gate netlist |
+| 0a690c2 | the hub's engine outputs register the engines' credit pulses, and the engines' inbound FIFOs are 6 deep instead of 5 | cluster sign-off of make-signoff-1: 279 of the 341 setup misses start at an engine's credit output (worst -208.8 ps) |
+| 3c7e423 | the engine registers cfg_tile_id and cfg_generation at its pins | engine ECO of rae_engine-eco-1: 40 of its 44 setup misses start at those inputs; the cluster's cfg bundles to engines 3 and 7 miss by up to 60 ps |
+
+On the last of them the bench passes at both levels with the same
+figures, coverage is 97.8% of lines and 96.9% of branches in the engine and
+98.5% and 97.1% in the cluster, and the mutant checks pass at both levels
+(``signoff run --only design,bench,mutants,coverage``). No layout of both
+levels has been made from them yet.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
