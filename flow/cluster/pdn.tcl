@@ -80,10 +80,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
   -offset [expr {$north_high - $core_low + ($core_high - $north_high - $pair_height) / 2.0}]
 
 # Upper mesh. M7 crosses the engines' M6 pins and the band's M6 straps.
-# M8 and M9 interleave the rails at 5 um so that every bump pad covers a
-# strap of its own rail.
+# M9 interleaves the rails at 5 um so that every bump pad covers a strap of
+# its own rail. M8 does so at 2.5 um, which shortens the M7 runs between
+# M8 crossings over the engines: the engines' drop went from 14.59 to
+# 11.22 mV on the tree database of run rae_cluster-cts-3, against 14 mV.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
