@@ -62,12 +62,13 @@ CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROU
 # only the nets it changed.
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=none \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) \
+                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ECO_REROUTE=full \
                          DRT_END_ITER=$(CLUSTER_DRT_END_ITER)
 
-# Detailed-route rounds of the route stage and of the ECO's reroute
+# Detailed-route rounds of the route stage and of the ECO, which routes the
+# whole design again
 CLUSTER_DRT_END_ITER ?= 20
-CLUSTER_ECO_END_ITER ?= 8
+CLUSTER_ECO_END_ITER ?= 20
 
 CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
               EXTRA_LEFS=$(CURDIR)/$(ENGINE_LEF) EXTRA_LIBS="$(CLUSTER_ENGINE_LIB)" \
@@ -153,10 +154,11 @@ $(CLUSTER)/eco.stamp: FORCE
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))
 
-# The final stage takes the routed database. The ECO (cluster-eco) uses the
-# incremental route that stopped on congestion in the engine's flow, and is
-# not yet part of the cluster's. The post-route repair with its second
-# detailed route (5_3_repair) is not part of the cluster's flow either.
+# The final stage takes the routed database. The ECO (cluster-eco) routes
+# the whole design again after its repairs, since its incremental route did
+# not end at the hub (run rae_cluster-eco-1); its detailed route has not yet
+# been run through, so it is not part of the cluster's flow. The post-route
+# repair with its second detailed route (5_3_repair) is not either.
 CLUSTER_FINISH_FROM ?= 5_2_route
 
 $(CLUSTER)/finish.stamp: FORCE

@@ -70,8 +70,24 @@ proc eco_step {name script} {
 set before [connections]
 set masters [cell_masters]
 
+# The repaired nets are routed again incrementally (ECO_REROUTE =
+# incremental) or every signal wire is routed again (full). At the
+# cluster's hub the incremental route's rounds against the overflow widened
+# their search window each round, and stood at round 28 after 14 minutes
+# on one thread; the full global route of the same design took 24 (run
+# rae_cluster-eco-1).
+set reroute incremental
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set reroute $::env(ECO_REROUTE)
+}
+if {$reroute ni {incremental full}} {
+  error "eco: ECO_REROUTE is $reroute, not incremental or full"
+}
+
 remove_fillers
-global_route -start_incremental
+if {$reroute eq "incremental"} {
+  global_route -start_incremental
+}
 
 # Slew, capacitance and fanout first, then setup by sizing and threshold
 # swaps. Rebuffering stopped on nets whose stored guides reach only some of
@@ -121,26 +137,34 @@ if {$failed} {
 }
 puts "eco: $locked cells held in place, [expr {[llength [$block getInsts]] - $locked}] legalized"
 
-# Every net whose cells changed, moved or were added loses its wire and is
-# routed again on a fresh guide
-set after [connections]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {$reroute eq "incremental"} {
+  # Every net whose cells changed, moved or were added loses its wire and
+  # is routed again on a fresh guide
+  set after [connections]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
+  puts "eco: $rerouted nets to route again"
 
-# The incremental global route stopped on congestion at the engine
-# (GRT-0116), and at the cluster's hub its rounds against the overflow ran
-# for over 70 minutes on one thread (run rae_cluster-route-3). It gets five
-# rounds, and what overflow is left goes to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $reports/eco_congestion.rpt
+  # The incremental global route stopped on congestion at the engine
+  # (GRT-0116); what overflow is left goes to the detailed router
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $reports/eco_congestion.rpt
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose \
+    -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 place_fill
 detailed_route_range $reports/eco_drc.rpt
