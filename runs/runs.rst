@@ -215,6 +215,24 @@ detailed routing.
      -
      - 0
      - 44 cells resized, 1 buffer
+   * - `rae_cluster-eco-1`_
+     - d22234a
+     - ECO on the routed cluster of make-signoff-1, stopped in its route
+     - -17.3 (repair's estimate)
+     -
+     - +4.0 (repair's estimate)
+     - 0 (full global route)
+     -
+     - 1,257 hold buffers, 228 slew buffers
+   * - `rae_engine-backend-4`_
+     - fbe6c97
+     - engine of the registered credits and configuration inputs, sign-off
+     - +10.2
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 6,024 um2 cells, 54.6%
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -237,3 +255,5 @@ detailed routing.
 .. _rae_cluster-route-4: rae_cluster-route-4.rst
 .. _make-signoff-1: make-signoff-1.rst
 .. _rae_engine-eco-1: rae_engine-eco-1.rst
+.. _rae_cluster-eco-1: rae_cluster-eco-1.rst
+.. _rae_engine-backend-4: rae_engine-backend-4.rst

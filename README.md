@@ -67,7 +67,7 @@ failing test. Three changes have been made since, each for a report:
 On the last of them the bench passes at both levels with the same
 figures, coverage is 97.8% of lines and 96.9% of branches in the engine and
 98.5% and 97.1% in the cluster, and the mutant checks pass at both levels
-(``signoff run --only design,bench,mutants,coverage``). No layout of both
+(`signoff run --only design,bench,mutants,coverage`). No layout of both
 levels has been made from them yet.
 
 The table below gives the requirements' targets against the measured results.
