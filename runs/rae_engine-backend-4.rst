@@ -68,4 +68,13 @@ their inputs had not changed.
 The sign-off run passed every check but two: slack failed on the pending
 row for the engine's setup miss, under which nothing failed any longer,
 and record on the figures of run make-signoff-1 in runs/signoff.csv. The
-row is gone, and the run was repeated with ``--record``.
+row is gone, and the run was repeated with ``--record`` on the same
+layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS rae_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It is the engine's first whole pass. runs/signoff.csv holds its figures.
+The run was made from the committed files in an empty folder, but with
+make's targets for the engine alone, not by ``make signoff``.
