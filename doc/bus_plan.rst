@@ -1,7 +1,7 @@
 Spine bus plan
 ==============
 
-Written by scripts/bus_plan.tcl on 2026-12-25 04:40 from build/rae_cluster/6_final.odb of run make-signoff-1 (saved 2026-12-25 02:07), with the detailed route, parasitics from 6_final.spef, at commit d22234a.
+Written by scripts/bus_plan.tcl on 2026-12-25 08:22 from build/rae_cluster/6_final.odb of run rae_cluster-route-5 (saved 2026-12-25 08:01), with the detailed route, parasitics from 6_final.spef, at commit 140b895.
 
 1 Links
 -------
@@ -13,32 +13,32 @@ Table 1 gives every spine link: the outbound link, the inbound link and the cfg 
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
    Link          Direction      Bits  Wire um  M2 %  M3 %  M4 %  M5 %  M6 %  M7 %  Stations  Repeaters  Per bit  Cycles  Setup ps  Hold ps
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
-   engine 0 out  engine to hub  79    19634    46    5     27    4     17    0     0         203        4        1       -199      128
-   engine 0 in   hub to engine  83    18771    16    1     27    6     50    1     0         2          1        1       324       263
-   engine 0 cfg  both           13    1945     48    17    10    5     14    5     0         14         2        1       329       122
-   engine 1 out  engine to hub  79    2686     8     12    34    22    21    3     0         0          0        1       -97       10
-   engine 1 in   hub to engine  83    2199     5     14    35    25    20    0     0         0          0        1       529       218
-   engine 1 cfg  both           13    3371     54    13    8     2     19    3     0         25         4        1       194       266
-   engine 2 out  engine to hub  79    9073     16    5     37    10    31    1     0         37         2        1       -50       38
-   engine 2 in   hub to engine  83    791      13    21    40    26    1     0     0         0          0        1       516       177
-   engine 2 cfg  both           13    6708     26    7     18    9     38    2     0         42         6        1       97        398
-   engine 3 out  engine to hub  79    24672    46    5     26    5     19    0     0         273        4        1       -133      156
-   engine 3 in   hub to engine  83    22837    8     2     30    6     54    0     0         21         2        1       325       289
-   engine 3 cfg  both           13    7820     30    6     14    11    35    3     0         58         8        1       -56       496
-   engine 4 out  engine to hub  79    17170    52    5     24    3     16    0     0         174        4        1       -209      129
-   engine 4 in   hub to engine  83    18842    13    1     34    5     47    0     0         0          0        1       332       267
-   engine 4 cfg  both           13    1136     45    24    6     8     11    6     0         1          1        1       408       136
-   engine 5 out  engine to hub  79    5523     18    6     32    16    25    2     0         0          0        1       -121      31
-   engine 5 in   hub to engine  83    2330     11    16    34    18    21    1     0         0          0        1       541       201
-   engine 5 cfg  both           13    4254     43    17    11    6     20    3     0         35         5        1       147       267
-   engine 6 out  engine to hub  79    10814    13    4     29    13    32    9     0         28         2        1       -56       45
-   engine 6 in   hub to engine  83    1873     16    11    49    12    12    0     0         0          0        1       490       189
-   engine 6 cfg  both           13    6989     25    8     18    12    36    2     0         48         6        1       39        414
-   engine 7 out  engine to hub  79    24680    43    4     25    4     23    0     0         272        4        1       -161      156
-   engine 7 in   hub to engine  83    23033    6     2     32    6     55    0     0         3          1        1       197       298
-   engine 7 cfg  both           13    7764     30    6     13    10    37    3     0         58         8        1       -60       489
-   network out   hub to port    85    24411    85    3     10    0     2     0     0         246        3        1       371       167
-   network in    port to hub    80    24819    72    4     9     1     14    0     0         489        7        1       -94       177
+   engine 0 out  engine to hub  79    17848    46    6     30    4     13    0     0         174        3        1       268       94
+   engine 0 in   hub to engine  83    19133    25    1     20    5     49    0     0         1          1        1       374       268
+   engine 0 cfg  both           13    2004     62    11    3     6     14    5     0         14         2        1       591       127
+   engine 1 out  engine to hub  79    1419     4     16    15    59    3     2     0         0          0        1       389       26
+   engine 1 in   hub to engine  83    2868     5     11    36    20    26    1     0         0          0        1       534       189
+   engine 1 cfg  both           13    3620     48    11    12    5     20    3     0         29         4        1       423       236
+   engine 2 out  engine to hub  79    7904     9     5     34    14    37    0     0         10         2        1       198       85
+   engine 2 in   hub to engine  83    1196     11    25    32    23    7     1     0         0          0        1       481       167
+   engine 2 cfg  both           13    5755     34    4     19    4     36    2     0         45         6        1       280       388
+   engine 3 out  engine to hub  79    23403    44    5     29    4     19    0     0         261        5        1       118       201
+   engine 3 in   hub to engine  83    17381    19    2     26    4     49    0     0         0          0        1       373       274
+   engine 3 cfg  both           13    7429     34    5     21    7     29    3     0         67         8        1       153       488
+   engine 4 out  engine to hub  79    18584    58    7     23    2     10    0     0         224        3        1       261       185
+   engine 4 in   hub to engine  83    24630    16    2     28    4     51    0     0         3          1        1       101       258
+   engine 4 cfg  both           13    1804     60    18    6     5     7     4     0         9          2        1       618       119
+   engine 5 out  engine to hub  79    2100     4     19    20    51    6     0     0         0          0        1       404       64
+   engine 5 in   hub to engine  83    1578     8     11    51    11    19    0     0         0          0        1       630       144
+   engine 5 cfg  both           13    3792     52    15    6     5     19    3     0         33         5        1       389       244
+   engine 6 out  engine to hub  79    7007     11    5     38    12    34    0     0         2          2        1       253       78
+   engine 6 in   hub to engine  83    1343     9     9     52    20    10    0     0         0          0        1       485       162
+   engine 6 cfg  both           13    6231     31    4     15    8     37    4     0         53         6        1       216       345
+   engine 7 out  engine to hub  79    21977    46    4     32    3     16    0     0         243        4        1       76        164
+   engine 7 in   hub to engine  83    19546    12    2     34    4     48    0     0         3          1        1       408       281
+   engine 7 cfg  both           13    7358     33    5     20    6     33    3     0         67         8        1       147       488
+   network out   hub to port    85    25102    88    3     7     0     1     0     0         240        3        1       368       183
+   network in    port to hub    80    24835    73    4     15    1     7     0     0         489        7        1       -20       196
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
 
 2 Notes

@@ -37,7 +37,7 @@ check-vt: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 # Static drop of each level against its share of the 3% budget: the engine
 # fed over its top straps, the cluster from its bumps with each engine drawing
 # the power of the engine's own sign-off run
-ENGINE_POWER_MW ?= 55.6
+ENGINE_POWER_MW ?= 55.8
 
 check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 	@mkdir -p $(CHECKS)/ir/rae_engine $(CHECKS)/ir/rae_cluster

@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-1): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run rae_cluster-route-5): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,34 +20,33 @@ integration notes.
 
 ## Status
 
-The design is not signed off. `make signoff` has been run from a clean
-checkout (run make-signoff-1, commit 7605916) and has taken both levels to
-GDS, their hand-off views and a sign-off verdict:
+The design is not signed off.
 
-- The engine reads SIGNOFF OPEN: 26 checks pass, among them DRC, LVS,
-  routing, the grid, the static drop, the RTL comparison and hold at every
-  corner, and setup at SS misses by 69.3 ps on 104 of 14,091 endpoints.
-- The cluster reads SIGNOFF FAIL. Every failed check failed only on a row
-  of signoff/pending under which nothing failed any longer; those rows are
-  gone. Open are timing (setup -208.8 ps at SS, hold -35.1 ps), electrical
-  rules, clock slew at TT, the static drop at the engines (2.22% against
-  2%), LVS (the engines' wells, and 3 shorts at the hub), routing and DRC
-  (the detailed route's last 29 violations, at the hub) and the engine's
-  own verdict. Structure and crossings, open in that run for want of
-  configuration entries, pass on its layout with them.
-- No repair follows the global route at the cluster, and the engine's
-  final layout is its post-route repair: the ECO on the routed database did
-  not yet run through at either level.
-- Flat timing across both levels misses setup by 193.9 ps at SS and hold
-  by 35.1 ps at SS and 28.8 ps at FF in mode func, and hold by 24.0 ps at
-  FF in mode shift, and the engines' port budgets are missed in every
-  placement. The scan chains of both final netlists flush, the four-state
-  run shows no unknown control output, and the SLVT share is under 1% at
-  both levels.
-
-The cluster's worst paths run from the engines' credit outputs through the
-hub's output arbitration into the input FIFOs' head registers, about 1.2 ns
-of logic and wire in one cycle.
+- The engine of the current RTL reads **SIGNOFF PASS** (28 checks, run
+  rae_engine-backend-4, commit fbe6c97): setup +10.2 ps at SS and hold
+  +2.6 ps at FF, with the ECO on its routed database in its flow. It was
+  built from the committed files in an empty folder by make's engine
+  targets.
+- The cluster of the current RTL (run rae_cluster-route-5, commit 73f5f31)
+  routes without a detailed-route violation, and its LVS, static drop,
+  routing, grid, structure and crossings pass sign-off. Open are setup
+  (-166.1 ps at SS, inside the hub, where the register trees spread 110
+  ps), hold (-27.6 ps at FF), slew on the hub's scan-enable nets and on
+  clock pins at TT, and the clock insertion across both levels (up to
+  684.5 ps against 600). No repair follows its global route: the ECO on
+  the routed database does not yet run through at this level. That run
+  went through the flow's stage commands by hand, with the engine's views
+  of run make-signoff-1 until the route and those of rae_engine-backend-4
+  from the final stage on.
+- The last `make signoff` from a clean checkout (run make-signoff-1,
+  commit 7605916) is of the RTL before the credit and configuration
+  registers: the engine read SIGNOFF OPEN (setup -69.3 ps) and the cluster
+  SIGNOFF FAIL (setup -208.8 ps). No clean run of the current commit has
+  been made yet.
+- Flat timing across both levels of rae_cluster-route-5 misses setup by
+  166.1 ps at SS and hold by 27.6 ps at FF in mode func, and hold by 27.6
+  ps at FF in mode shift. Every engine link meets setup in the bus plan;
+  some engines' link_out ports miss their budgets.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -67,8 +66,9 @@ failing test. Three changes have been made since, each for a report:
 On the last of them the bench passes at both levels with the same
 figures, coverage is 97.8% of lines and 96.9% of branches in the engine and
 98.5% and 97.1% in the cluster, and the mutant checks pass at both levels
-(`signoff run --only design,bench,mutants,coverage`). No layout of both
-levels has been made from them yet.
+(`signoff run --only design,bench,mutants,coverage`); after the timeout
+test's new step (commit 4053c95) the engine's mutant check kills every
+mutant drawn.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -76,26 +76,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | bench test=workload, 433654b |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | bench test=workload, 433654b |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | bench test=workload, 433654b |
-| Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 433654b |
-| Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 433654b |
-| Latency spread between engines | 0 | 0 | bench test=workload, 433654b |
-| Engine setup slack, SS, routed and extracted | at least 0 | -69.3 ps on 104 of 14,091 endpoints (sign-off) | make-signoff-1, 7605916 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +6.8 ps (sign-off) | make-signoff-1, 7605916 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -208.8 ps (cluster sign-off), -193.9 ps on 895 endpoints (flat, mode func) | make-signoff-1, 7605916 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -28.8 ps on 2,240 endpoints (flat, mode func); -35.1 ps at SS | make-signoff-1, 7605916 |
-| Engine utilization, routed | 54% | 54.2% | rae_engine-backend-3, d9b3d5c |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | bench test=workload, 4053c95 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 |
+| Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 4053c95 |
+| Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 4053c95 |
+| Latency spread between engines | 0 | 0 | bench test=workload, 4053c95 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +10.2 ps (sign-off) | rae_engine-backend-4, fbe6c97 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +2.6 ps (sign-off) | rae_engine-backend-4, fbe6c97 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -166.1 ps (cluster sign-off and flat, mode func, 264 endpoints) | rae_cluster-route-5, 73f5f31 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -27.6 ps on 2,335 endpoints (flat, mode func) | rae_cluster-route-5, 73f5f31 |
+| Engine utilization, routed | 54% | 54.6% | rae_engine-backend-4, fbe6c97 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.51% (engine); 0.28% (cluster) | make-signoff-1, 7605916 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 679.2 ps at the spine's registers, SS, routed and extracted (flat) | make-signoff-1, 7605916 |
-| Clock skew | at most 100 ps across the hierarchy | 160.7 ps over all clk registers at SS; 89.0 ps in the spine, 102.6 ps inside each engine (flat) | make-signoff-1, 7605916 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | 0.50% in the engine; in the cluster its cells 1.18%, its engines 2.09% (each drawn at one node); sign-off 2.22% on VDD | make-signoff-1, 7605916 |
-| Engine size | about 26,000 cells (estimate) | 41,663 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-3, d9b3d5c |
-| Spine size | about 16,000 cells (estimate) | 31,320 cells synthesized | rae_cluster-place-5, 41bd115 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; worst link setup -209 ps (engine 4 outbound) | make-signoff-1, 7605916 |
-| Flat timing across both levels | setup and hold met | func: setup -193.9 ps (SS), hold -28.8 ps (FF); shift: hold -24.0 ps (FF); port budgets missed at engines 0 to 7 | make-signoff-1, 7605916 |
+| SLVT share per level | at most 28% | 0.26% (engine); 0.40% (cluster) | rae_cluster-route-5, 73f5f31 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 684.5 ps at the spine's registers, SS, routed and extracted (flat) | rae_cluster-route-5, 73f5f31 |
+| Clock skew | at most 100 ps across the hierarchy | 165.8 ps over all clk registers at SS; 111.0 ps in the spine, 92.1 ps inside each engine (flat) | rae_cluster-route-5, 73f5f31 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | see signoff/pending and runs/rae_cluster-route-5 | rae_cluster-route-5, 73f5f31 |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-4, fbe6c97 |
+| Spine size | about 16,000 cells (estimate) | 31,344 cells synthesized | rae_cluster-route-5, 73f5f31 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +76 ps), the port-to-hub link misses by 20 ps | rae_cluster-route-5, 73f5f31 |
+| Flat timing across both levels | setup and hold met | func: setup -166.1 ps (SS), hold -27.6 ps (FF); shift: hold -27.6 ps (FF); link_out budgets missed at engines 1, 3 and 7, link_in at engine 4 | rae_cluster-route-5, 73f5f31 |
 
 ## Building
 
