@@ -1097,6 +1097,14 @@ rae_engine-place-1, balanced within 2 flops. The spine has four chains on clk (s
 bits 32 to 35) and one on apb_pclk (bit 36). No chain ends on the first stage of a
 synchronizer.
 
+The spine's clk chains are stitched in location order and then take the flops of one
+clock net at a time, in the order in which each chain first meets them. In location
+order a chain stepped between the hub's free clock and its gated entry clocks at
+about 1,500 of its 2,000 hops, and each such hop was a hold path: 4,604 of the tree's
+5,176 hold buffers stood on them (run make-signoff-1). Grouped, each chain changes
+clock net 28 to 50 times, and the tree needed 515 hold buffers (run
+rae_cluster-route-5).
+
 Every scan_out is gated by scan_en at the end of its chain (an AND2 cell), so it reads
 0 in mode func, as in the RTL. Without the gate, the stitched engine's chains ended on
 data flops without reset, and scan_out was unknown after reset (design review R21).

@@ -108,9 +108,9 @@ in the following table.
 - A staggered release of the spine's and an engine's resets cannot be
   produced in RTL simulation, so the credit hold-off at cfg_ready is checked
   only with both released together.
-- The mutant checks kill every mutant at the engine (30 of 30) and 29 of 30
-  at the cluster (``signoff run --only bench,mutants`` at both levels on
-  commit 3b8ba75). The survivor, a constant bit in the network port's room
+- The mutant checks kill every mutant at the engine (30 of 30, commit
+  4053c95) and 29 of 30 at the cluster (commit 3c7e423), with ``signoff run
+  --only design,bench,mutants,coverage``. The survivor, a constant bit in the network port's room
   comparison (rae_net_port, line 128), is equivalent under the link
   protocol: the value is read only when a class closes with a flit accepted
   in that class, and no credit is granted while a class is closing. A probe
