@@ -84,5 +84,62 @@ The routed clock is slower than the tree's estimate: the engine pins see
 registers 574 to 685 ps, over the 600 ps limit. The scan-enable nets of
 the hub's FIFO entries reach 702 ps of slew against 320.
 
-The sign-off run on this layout had not finished when this record was
-written.
+Sign-off
+--------
+
+``signoff run signoff/rae_cluster.toml -j 8`` on this layout, without
+``--record``, so that runs/signoff.csv keeps the cluster's figures of run
+make-signoff-1:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   fail slew/func/SS: 348 pins over; worst load_slew19850/A 0.6314 ns (at most 0.32)
+   OPEN  slack        24 of 30 items passed
+   fail setup/func/SS: -0.16608 ns (at least 0), u_hub.g_input[1].g_class[0].u_fifo.head_request[6]$_SDFFE_PN0P_/QN
+   to u_hub.g_input[8].g_class[0].u_fifo.count[2]$_SDFF_PN0_/D; 262 of 19506 endpoints miss, by 16.5 ns in all
+   fail hold/func/FF: -0.027577 ns (at least 0), ...; 1110 of 19487 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+   fail slew/func/TT: 160.47 ps (at most 60), u_apb.u_config.tick_count[15]$_SDFF_PP0_/CLK; 270 of 8309 pins over
+
+LVS (the engines' n-wells now reach the engines' taps, and no short),
+routing, the grid, macros, structure, crossings, equivalence, the RTL
+comparison and gate simulation pass. LVS, IR and routing failed only on
+their rows in signoff/pending, under which nothing failed any longer; the
+rows are gone.
+
+The run's power and IR checks ran while the engine's own sign-off run
+was rewriting its report, and so counted each engine at 0 W. They were run
+again once that report stood (``--only power,ir``): with each engine at
+its 55.8 mW the drop is 11.8 mV on VDD (1.69%) and 12.2 mV on VSS (1.74%),
+at engines 3 and 1, against 2%, where the layout of run make-signoff-1
+read 2.22% and 2.10%.
+
+Own checks
+----------
+
+Run by their scripts on this layout and the engine of run
+rae_engine-backend-4 (make's check targets would have rebuilt the
+cluster, whose stages ran outside make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - func SS: setup -166.1 ps (264 endpoints), hold -11.6 ps; func FF: hold -27.6 ps (2,335); shift SS met; shift FF: hold -27.6 ps (2,188)
+   * - port budgets
+     - every credit and configuration port met; link_out of engines 1, 3 and 7 and engine 4's link_in missed
+   * - clock hierarchy
+     - fails at SS, TT and FF in mode func (spine registers up to 684.5 ps at SS, skew 165.8 ps)
+   * - bus plan
+     - every engine link meets setup (worst engine 7 outbound, +76 ps); port to hub -20 ps
+   * - static drop
+     - passes: cells 5.79 mV, engines 11.26 mV on VDD (1.61%)
+   * - SLVT share
+     - 0.26% (engine), 0.40% (cluster)
+   * - four-state
+     - passes
+   * - scan flush
+     - the engine's four chains pass; the cluster's had not finished when this record was written

@@ -91,7 +91,7 @@ the commit it was made at.
 | SLVT share per level | at most 28% | 0.26% (engine); 0.40% (cluster) | rae_cluster-route-5, 73f5f31 |
 | Clock insertion delay | at most 600 ps across the hierarchy | 684.5 ps at the spine's registers, SS, routed and extracted (flat) | rae_cluster-route-5, 73f5f31 |
 | Clock skew | at most 100 ps across the hierarchy | 165.8 ps over all clk registers at SS; 111.0 ps in the spine, 92.1 ps inside each engine (flat) | rae_cluster-route-5, 73f5f31 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | see signoff/pending and runs/rae_cluster-route-5 | rae_cluster-route-5, 73f5f31 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine; own check: cells 0.83%, engines 1.61% (each drawn at one node) | rae_cluster-route-5, 73f5f31 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-4, fbe6c97 |
 | Spine size | about 16,000 cells (estimate) | 31,344 cells synthesized | rae_cluster-route-5, 73f5f31 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +76 ps), the port-to-hub link misses by 20 ps | rae_cluster-route-5, 73f5f31 |
