@@ -233,6 +233,15 @@ detailed routing.
      - 0
      - 0
      - 6,024 um2 cells, 54.6%
+   * - `rae_cluster-route-5`_
+     - 73f5f31
+     - cluster of the current RTL, routed, final stage, sign-off
+     - -166.1
+     - -16.50
+     - -27.6 (FF)
+     - 0
+     - 0
+     - 515 hold buffers at the tree
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -257,3 +266,4 @@ detailed routing.
 .. _rae_engine-eco-1: rae_engine-eco-1.rst
 .. _rae_cluster-eco-1: rae_cluster-eco-1.rst
 .. _rae_engine-backend-4: rae_engine-backend-4.rst
+.. _rae_cluster-route-5: rae_cluster-route-5.rst
