@@ -103,10 +103,14 @@ make-signoff-1:
    fail slew/func/TT: 160.47 ps (at most 60), u_apb.u_config.tick_count[15]$_SDFF_PP0_/CLK; 270 of 8309 pins over
 
 LVS (the engines' n-wells now reach the engines' taps, and no short),
-routing, the grid, macros, structure, crossings, equivalence, the RTL
-comparison and gate simulation pass. LVS, IR and routing failed only on
-their rows in signoff/pending, under which nothing failed any longer; the
-rows are gone.
+DRC, routing, the grid, macros, structure, crossings, equivalence, the RTL
+comparison and gate simulation pass. LVS, IR, routing and DRC failed only
+on their rows in signoff/pending, under which nothing failed any longer;
+the rows are gone. The verdict read SIGNOFF FAIL on those rows and on
+record, since the run compared its figures with those of run
+make-signoff-1 and was not recorded. Levels read the engine's report while
+the engine's own run was rewriting it; run alone afterwards (``--only
+levels``) it passes.
 
 The run's power and IR checks ran while the engine's own sign-off run
 was rewriting its report, and so counted each engine at 0 W. They were run
@@ -142,4 +146,4 @@ cluster, whose stages ran outside make):
    * - four-state
      - passes
    * - scan flush
-     - the engine's four chains pass; the cluster's had not finished when this record was written
+     - the engine's four chains pass; the cluster's 37 chains had not finished their shift when this record was written

@@ -28,8 +28,8 @@ The design is not signed off.
   built from the committed files in an empty folder by make's engine
   targets.
 - The cluster of the current RTL (run rae_cluster-route-5, commit 73f5f31)
-  routes without a detailed-route violation, and its LVS, static drop,
-  routing, grid, structure and crossings pass sign-off. Open are setup
+  routes without a detailed-route violation, and its DRC, LVS, static
+  drop, routing, grid, structure and crossings pass sign-off. Open are setup
   (-166.1 ps at SS, inside the hub, where the register trees spread 110
   ps), hold (-27.6 ps at FF), slew on the hub's scan-enable nets and on
   clock pins at TT, and the clock insertion across both levels (up to
