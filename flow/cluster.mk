@@ -23,6 +23,13 @@ CTS_TRUNK_SPAN      ?= 200
 # pins, in SLVT, whose stage delay is the smaller part of the insertion
 # budget left once the engine's own 264 ps (its table SRAMs at SS) is spent
 CTS_TRUNK_BUFFER    ?= BUFx16f_ASAP7_75t_SL
+
+# The end blocks' registers (APB, network port) hang from a local tree of
+# one leaf buffer per CTS_LEAF_SIZE registers. The hub's clock gates that
+# are early get delay buffers up to this percentile of the gates' arrivals.
+CTS_LEAF_SIZE       ?= 20
+CTS_LEAF_BUFFER     ?= BUFx8_ASAP7_75t_L
+CTS_GATE_PERCENTILE ?= 0.9
 CLUSTER_GLOBAL_ROUTE_ARGS ?= -resistance_aware
 CLUSTER_HOLD_MARGIN ?= 4
 
@@ -36,7 +43,8 @@ ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
 # the global router dropped it on the hub's gated roots to ease the band
 # (GRT-0273), and only the trunk carries one (cts.tcl).
 CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS='-apply_ndr none' \
-                       CTS_TRUNK_BUFFER=$(CTS_TRUNK_BUFFER) \
+                       CTS_TRUNK_BUFFER=$(CTS_TRUNK_BUFFER) CTS_LEAF_SIZE=$(CTS_LEAF_SIZE) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
+                       CTS_GATE_PERCENTILE=$(CTS_GATE_PERCENTILE) \
                        CTS_TRUNK_SPAN=$(CTS_TRUNK_SPAN) CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
                        HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) $(CLUSTER_LAYERS)
 

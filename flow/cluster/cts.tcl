@@ -36,18 +36,27 @@ foreach entry [engine_instances] {
 }
 
 # The APB block's clk registers stand at the band's west end, 360 um from
-# the centre, where the register tree reached them 85 ps after the hub. They
-# come off it too, and hang from column 0's tap below.
-set west_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [string match u_apb.* [[$iterm getInst] getName]]} {
-    lappend west_pins $iterm
+# the centre, where the register tree reached them 85 ps after the hub. The
+# network port's stand at the east end, and on the register tree they drew
+# its root 135 um east of the hub, whose registers it then reached through
+# long leaf wires, up to 80 ps late and at up to 110 ps of slew (run
+# rae_cluster-route-5). Both groups come off it, and hang from the taps of
+# columns 0 and 3 below.
+proc detach_block_pins {prefix} {
+  set pins {}
+  foreach iterm [$::clock_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ${prefix}.* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
   }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  puts "cts: [llength $pins] clk registers of $prefix off the register tree"
+  return $pins
 }
-foreach iterm $west_pins {
-  $iterm disconnect
-}
-puts "cts: [llength $west_pins] clk registers of u_apb off the register tree"
+set west_pins [detach_block_pins u_apb]
+set east_pins [detach_block_pins u_net_port]
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -158,16 +167,39 @@ foreach half {west east} columns {{0 1} {2 3}} {
   }
 }
 
-# The APB block's clk registers: one strong buffer at their centre, fed from
-# column 0's tap, which stands 80 um east of them, through the delay chain
-# that the balance below grows
-lassign [centre_of $west_pins] west_x west_y
-set tap_0_net  [[[$block findInst clkbuf_tap_0] findITerm Y] getNet]
-set west_net   [add_clock_buffer clkbuf_west_regs $::env(CTS_ROOT_BUFFER) $tap_0_net $west_x $west_y]
-foreach iterm $west_pins {
-  $iterm connect $west_net
+# The end blocks' registers: a strong buffer at their centre, fed from the
+# tap of the column next to them through the delay chain that the balance
+# below grows, and below it one buffer for each CTS_LEAF_SIZE registers in
+# rows, since one buffer for all of the APB block's 167 reached 160 ps of
+# slew at TT against the limit of 60 (run rae_cluster-route-5). Returns the
+# strong buffer's input pin.
+proc add_local_tree {name input_net iterms} {
+  lassign [centre_of $iterms] x y
+  set root_net [add_clock_buffer clkbuf_${name}_regs $::env(CTS_ROOT_BUFFER) $input_net $x $y]
+  set sorted {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend sorted [list $pin_y $pin_x $iterm]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $sorted]]
+  set size $::env(CTS_LEAF_SIZE)
+  set leaves [expr {int(ceil([llength $sorted] / double($size)))}]
+  set per_leaf [expr {int(ceil([llength $sorted] / double($leaves)))}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set group [lmap entry [lrange $sorted [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]] {lindex $entry 2}]
+    lassign [centre_of $group] leaf_x leaf_y
+    set leaf_net [add_clock_buffer clkbuf_${name}_leaf_$leaf $::env(CTS_LEAF_BUFFER) $root_net $leaf_x $leaf_y]
+    foreach iterm $group {
+      $iterm connect $leaf_net
+    }
+  }
+  puts "cts: $name registers: [llength $iterms] on $leaves leaf buffers"
+  return [[[ord::get_db_block] findInst clkbuf_${name}_regs] findITerm A]
 }
-set west_load  [[$block findInst clkbuf_west_regs] findITerm A]
+set tap_0_net [[[$block findInst clkbuf_tap_0] findITerm Y] getNet]
+set tap_3_net [[[$block findInst clkbuf_tap_3] findITerm Y] getNet]
+set west_load [add_local_tree west $tap_0_net $west_pins]
+set east_load [add_local_tree east $tap_3_net $east_pins]
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -196,7 +228,11 @@ balance_clock 8.0 {estimate_parasitics -placement} $::env(CTS_BALANCE_BIAS)
 # the tree of the ungated registers, which the builder left about 60 ps
 # ahead of the gated ones. The ungated tree gets a delay chain up to the
 # gated registers' mean, and the engines are balanced again.
-set west_sinks  [lmap iterm $west_pins {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+proc timing_pins {iterms} {
+  return [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+}
+set west_sinks  [timing_pins $west_pins]
+set east_sinks  [timing_pins $east_pins]
 set gated_sinks {}
 set ungated_top ""
 foreach iterm $tree_top {
@@ -215,21 +251,30 @@ if {$ungated_top eq ""} {
   error "no ungated register tree at the tree's top"
 }
 set ungated_names [lmap pin $ungated_sinks {get_full_name $pin}]
-set west_names    [lmap pin $west_sinks {get_full_name $pin}]
+set end_names     [lmap pin [concat $west_sinks $east_sinks] {get_full_name $pin}]
 foreach pin [spine_register_pins] {
   set name [get_full_name $pin]
-  if {$name ni $ungated_names && $name ni $west_names} {
+  if {$name ni $ungated_names && $name ni $end_names} {
     lappend gated_sinks $pin
   }
 }
-puts "cts: [llength $ungated_sinks] ungated, [llength $gated_sinks] gated and [llength $west_sinks] u_apb clk registers"
+puts "cts: [llength $ungated_sinks] ungated, [llength $gated_sinks] gated, [llength $west_sinks] u_apb and [llength $east_sinks] u_net_port clk registers"
+
+# Below the gated tree the hub's clock gates reached their registers
+# between 585 and 644 ps at SS, each gate's own registers within 10 ps
+# (run rae_cluster-route-5). Each gate that is early gets delay buffers at
+# its clock pin, up to the later gates.
+balance_gates $gated_sinks {estimate_parasitics -placement} $::env(CTS_GATE_PERCENTILE) 5.0
+
 delay_subtree ungated $ungated_top {estimate_parasitics -placement} $ungated_sinks \
   {mean_arrival $::gated_sinks} 8.0
 balance_clock 8.0 {estimate_parasitics -placement} $::env(CTS_BALANCE_BIAS)
 
-# The APB block's registers to the mean of the others
+# The end blocks' registers to the mean of the others
 set spine_sinks [concat $gated_sinks $ungated_sinks]
 delay_subtree west $west_load {estimate_parasitics -placement} $west_sinks \
+  {mean_arrival $::spine_sinks} 8.0
+delay_subtree east $east_load {estimate_parasitics -placement} $east_sinks \
   {mean_arrival $::spine_sinks} 8.0
 
 # ----------------------------------------------------------------------------

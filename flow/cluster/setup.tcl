@@ -426,3 +426,135 @@ proc sinks_below {iterm} {
   }
   return $sinks
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate balance
+# ----------------------------------------------------------------------------
+
+# Registers below each clock gate, through the tree's buffers, as a dict
+# from the gate's name to timing pins; only pins in the given list count
+proc gate_groups {sinks} {
+  set wanted [dict create]
+  foreach pin $sinks {
+    dict set wanted [get_full_name $pin] 1
+  }
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pin [concat {*}[lmap iterm [input_pins $net] {sinks_below $iterm}]] {
+      if {[dict exists $wanted [get_full_name $pin]]} {
+        dict lappend groups [$inst getName] $pin
+      }
+    }
+  }
+  return $groups
+}
+
+# One delay buffer more or less in front of a clock gate's clock pin. The
+# buffers are named clkbuf_gate<index>_<n>, the last one at the pin.
+proc grow_gate_chain {gate index count} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$gate getLocation] x y
+  $clock_pin disconnect
+  $clock_pin connect [add_clock_buffer clkbuf_gate${index}_$count $::env(CTS_DELAY_BUFFER) $net $x $y]
+}
+
+proc shrink_gate_chain {gate index count} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst clkbuf_gate${index}_[expr {$count - 1}]]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $clock_pin connect $input
+}
+
+# Each clock gate whose registers arrive earlier than the given percentile
+# of the gates' mean arrivals at SS before the balance, less a tolerance, gets delay buffers at
+# its clock pin; a gate that then overshoots loses them again. A few rounds,
+# each with one estimate; the delay of one buffer is measured as it goes.
+proc balance_gates {sinks estimate percentile tolerance} {
+  set groups [gate_groups $sinks]
+  set block [ord::get_db_block]
+  set names [lsort [dict keys $groups]]
+  set counts [dict create]
+  foreach name $names {
+    dict set counts $name 0
+  }
+  set step 15.0
+  set last_means ""
+  for {set round 0} {$round < 6} {incr round} {
+    eval $estimate
+    set means [dict create]
+    foreach name $names {
+      dict set means $name [mean_arrival [dict get $groups $name]]
+    }
+    set values [lsort -real [dict values $means]]
+
+    # The target is taken once: the delay buffers load the tree's leaves,
+    # which makes every gate later, and a target taken again each round
+    # followed them up by 40 ps in five rounds.
+    if {$round == 0} {
+      set target [lindex $values [expr {int(floor($percentile * ([llength $values] - 1)))}]]
+    }
+
+    # The delay of one buffer, from the gates that changed in the last round
+    if {$last_means ne ""} {
+      set gain 0.0
+      set added 0
+      foreach name $names {
+        set delta [expr {[dict get $counts $name] - [dict get $last_counts $name]}]
+        if {$delta != 0} {
+          set gain  [expr {$gain + [dict get $means $name] - [dict get $last_means $name]}]
+          incr added $delta
+        }
+      }
+      if {$added != 0 && $gain / $added > 2.0} {
+        set step [expr {$gain / $added}]
+      }
+    }
+    puts [format "gate balance round %d: %d gates, %.1f to %.1f ps, target %.1f ps, %d delay buffers, %.1f ps each" \
+      $round [llength $names] [lindex $values 0] [lindex $values end] $target \
+      [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[dict values $counts]]] $step]
+
+    set last_means  $means
+    set last_counts $counts
+    set changed 0
+    foreach name $names {
+      set offset [expr {[dict get $means $name] - $target}]
+      set count  [dict get $counts $name]
+      set gate   [$block findInst $name]
+      set index  [lsearch -exact $names $name]
+      if {$offset < -$tolerance} {
+        set add [expr {max(1, round(-$offset / $step))}]
+        for {set i 0} {$i < $add} {incr i} {
+          grow_gate_chain $gate $index $count
+          incr count
+        }
+      } elseif {$offset > $tolerance && $count > 0} {
+        set remove [expr {min($count, max(1, round($offset / $step)))}]
+        for {set i 0} {$i < $remove} {incr i} {
+          shrink_gate_chain $gate $index $count
+          incr count -1
+        }
+      } else {
+        continue
+      }
+      dict set counts $name $count
+      set changed 1
+    }
+    if {!$changed} {
+      return
+    }
+  }
+  eval $estimate
+}
