@@ -1345,6 +1345,8 @@ scripts/flat_timing.sh  flat timing of both final netlists with each engine copy
                         most 100 ps across the hierarchy at SS, TT and FF (clock_hierarchy.tcl)
 scripts/bus_plan.tcl    the spine link table: layers, stations, repeaters, cycles and routed slack
 scripts/ir_drop.tcl     static drop of a level within its share (engine 1.0%, cluster 2.0%)
+scripts/trunk_rule.py   the cluster's clock trunk, branches and taps in the routed DEF: each carries the
+                        double-width, double-spacing rule and lies at least 95% on M6 and M7
 ======================  ==================================================================================
 
 make own-checks runs them all on the final layouts, and make signoff runs them after

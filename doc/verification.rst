@@ -91,6 +91,10 @@ in the following table.
    * - tests/route/top_layer.sh
      - the engine abstract with its obstructions taken out, so that the range
        M2 to M7 crosses it without overflow: exit 1, both cases named
+   * - scripts/trunk_rule.py
+     - a trunk net without the clock_trunk rule and one routed on M4: exit 1
+       with the net named; a DEF without a NETS section: exit 2
+       (tests/route/trunk_rule.sh)
 
 3 Known weaknesses
 ------------------

@@ -5,7 +5,7 @@
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range own-checks signoff
+.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk own-checks signoff
 
 FINAL_VIEWS := $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef
 
@@ -56,7 +56,14 @@ check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 check-route-range: $(ENGINE_LEF)
 	ENGINE_LEF=$(ENGINE_LEF) tests/route/top_layer.sh $(CHECKS)/route_range
 
-OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range
+# The trunk, branches and taps keep their double-width rule on M6 and M7 in
+# the routed layout (the router may drop it on congestion, GRT-0273)
+check-trunk: $(CLUSTER)/6_final.def
+	@mkdir -p $(CHECKS)
+	tests/route/trunk_rule.sh $(CHECKS)/trunk_rule_test
+	scripts/trunk_rule.py $(CLUSTER)/6_final.def $(CHECKS)/trunk_rule.txt
+
+OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk
 
 # Each step runs whatever failed before it; the target fails at the end if
 # any step did, and lists them
