@@ -78,21 +78,30 @@ to the centre with repeaters at most 200 um apart under a double-width, double-s
 rule, and an H-tree splits it to four column taps, each feeding the clk pins of the two
 engines of its column. The trunk's buffers are BUFx16f_ASAP7_75t_SL. The spine's
 registers hang from the centre through delay chains that set their mean arrival to the
-engines' internal latency after the engine pins; u_apb's registers at the band's west
-end hang from column 0's tap through a chain of their own. The figures below are
-measured at SS on the final layouts of both levels in one flat session, with extracted
-parasitics, counted from the cluster's clk pin (run make-signoff-1).
+engines' internal latency after the engine pins; the hub's clock gates that arrive early
+get delay buffers up to the gates' 90th percentile. The registers of u_apb at the band's
+west end and of u_net_port at its east end hang from local trees (one buffer for each 20
+registers) fed from the taps of columns 0 and 3 through chains of their own. The figures
+below are measured at SS on the final layouts of both levels in one flat session, with
+extracted parasitics, counted from the cluster's clk pin (run rae_cluster-route-6, whose
+layout took the ECO; scripts/flat_timing.sh clocks).
 
 ==========================================  ==========  ==========  ==============
 Item                                        Planned     Limit       Routed, SS
 ==========================================  ==========  ==========  ==============
-engine registers, earliest to latest                                518 to 639 ps
-skew inside each engine                                 100 ps      103 ps
-spine registers, earliest to latest                                 590 to 679 ps
-total insertion, latest sink                520 ps      600 ps      679 ps
-skew across both levels                                 100 ps      161 ps
-clock-pin slew at typical                               60 ps
+engine registers, earliest to latest                                526 to 638 ps
+skew inside each engine                                 100 ps      92 ps
+spine registers, earliest to latest                                 600 to 671 ps
+total insertion, latest sink                520 ps      600 ps      671 ps
+skew across both levels                                 100 ps      146 ps
+clock-pin slew at typical                               60 ps       under 60 ps
 ==========================================  ==========  ==========  ==============
+
+At TT and FF the same layout meets both limits (latest sink 524 and 468 ps, skew across
+both levels 86 and 79 ps). The clock-pin slew was read at every register clock pin by an
+OpenSTA probe on that layout, at the worst of the three corners; the sign-off command's
+own reading of it is on the layout of run make-signoff-2, before the local trees: 254
+pins over at TT, worst 156 ps.
 
 The chip's distribution must deliver clk to the pin with a slew no worse than that of
 a BUFx4_ASAP7_75t_R driving the pin, which the SDC assumes. The cluster's insertion adds

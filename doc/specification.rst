@@ -1019,7 +1019,12 @@ spacing to the centre, and splits as an H-tree into four column taps. Each tap f
 the clk pins of its two engines, which sit at the centres of their link edges, and the
 spine registers nearby. Hub and port registers are tapped at the depth that matches the
 engines' internal insertion, and the port registers' arrivals are balanced by
-construction, because hold on the near engines' links is tight at FF.
+construction, because hold on the near engines' links is tight at FF. The hub's clock
+gates that arrive early get delay buffers up to the gates' 90th percentile. The
+registers of the APB block and of the network port, at the band's two ends, hang from
+local trees (one buffer for each 20 registers) fed from the taps of columns 0 and 3:
+on the common register tree the network port drew the tree's root 135 um east of the
+hub, whose registers it then reached up to 80 ps late (run rae_cluster-route-5).
 
 Inside the engine each SRAM has a clock buffer of its own beside its pins. The banks
 are fed from the root buffer, about 70 ps ahead of the flops, which gives the atomic
@@ -1028,19 +1033,27 @@ nearest leaf buffer, about 40 ps after the flops, because their read address is 
 late side (run rae_engine-backend-1).
 
 The budgets are given below with the engine's figures after routing from the sign-off
-of run rae_engine-backend-1 (insertion at SS, slew at TT). The cluster's tree has not
-been built yet.
+of run rae_engine-backend-1 (insertion at SS, slew at TT), and the cluster's from the
+final layouts of run rae_cluster-route-6 (the engine pins from the flow's clock report;
+total insertion and skew from the flat clock session over every clk register of both
+levels, the SRAM clock pins included).
 
-=============================================  =========  =========  ==============
-Budget                                         Planned    Limit      Engine, routed
-=============================================  =========  =========  ==============
-insertion from clk pin to engine clk pins      300 ps
+=============================================  =========  =========  ==============  ==============
+Budget                                         Planned    Limit      Engine, routed  Cluster, SS
+=============================================  =========  =========  ==============  ==============
+insertion from clk pin to engine clk pins      300 ps                                383 to 402 ps
 insertion inside the engine                    220 ps                213 ps
-total insertion                                520 ps     600 ps
-skew across both levels                                   100 ps     30.6 ps inside
-                                                                     the engine
+total insertion                                520 ps     600 ps                     671 ps
+skew across both levels                                   100 ps     30.6 ps inside  146 ps (92 ps
+                                                                     the engine      inside each
+                                                                                     engine)
 clock-pin slew at typical                                 60 ps      31.7 ps
-=============================================  =========  =========  ==============
+=============================================  =========  =========  ==============  ==============
+
+The insertion from the clk pin to the engine pins is over its plan because the
+extracted trunk on M6 has the resistance of a single-width wire (2.26 kohm over 177 um
+in run rae_cluster-route-5), not the half that the tree's balance assumes. At TT and FF
+the same layout meets both limits (latest sink 524 and 468 ps, skew 86 and 79 ps).
 
 10.7 Power grid and IR drop
 ===========================

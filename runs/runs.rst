@@ -242,6 +242,24 @@ detailed routing.
      - 0
      - 0
      - 515 hold buffers at the tree
+   * - `make-signoff-2`_
+     - e485c65
+     - both levels from a clean checkout, GDS, sign-off verdicts (engine PASS, cluster OPEN)
+     - +10.2 (engine), -207.0 (cluster)
+     - 0.00 (engine), -14.53 (cluster)
+     - +2.6 (engine), -24.0 (cluster)
+     - 0
+     - 0
+     - engine 6,024.0 um2 cells, cluster 7,050.1 um2
+   * - `rae_cluster-route-6`_
+     - bc20c55
+     - cluster tree with local end-block trees and balanced gates, routed; ECO with full reroute, final
+     - -188.1 (routed), -242.0 (after the ECO)
+     - -13.60 (routed), -21.08 (after the ECO)
+     - -19.2 (FF, routed), -13.8 (after the ECO)
+     - 0
+     - 1 (route), 0 (ECO)
+     - spine register spread 69.9 ps at SS (110.2 before)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -267,3 +285,5 @@ detailed routing.
 .. _rae_cluster-eco-1: rae_cluster-eco-1.rst
 .. _rae_engine-backend-4: rae_engine-backend-4.rst
 .. _rae_cluster-route-5: rae_cluster-route-5.rst
+.. _make-signoff-2: make-signoff-2.rst
+.. _rae_cluster-route-6: rae_cluster-route-6.rst

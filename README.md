@@ -22,31 +22,30 @@ integration notes.
 
 The design is not signed off.
 
-- The engine of the current RTL reads **SIGNOFF PASS** (28 checks, run
-  rae_engine-backend-4, commit fbe6c97): setup +10.2 ps at SS and hold
-  +2.6 ps at FF, with the ECO on its routed database in its flow. It was
-  built from the committed files in an empty folder by make's engine
-  targets.
-- The cluster of the current RTL (run rae_cluster-route-5, commit 73f5f31)
-  routes without a detailed-route violation, and its DRC, LVS, static
-  drop, routing, grid, structure and crossings pass sign-off. Open are setup
-  (-166.1 ps at SS, inside the hub, where the register trees spread 110
-  ps), hold (-27.6 ps at FF), slew on the hub's scan-enable nets and on
-  clock pins at TT, and the clock insertion across both levels (up to
-  684.5 ps against 600). No repair follows its global route: the ECO on
-  the routed database does not yet run through at this level. That run
-  went through the flow's stage commands by hand, with the engine's views
-  of run make-signoff-1 until the route and those of rae_engine-backend-4
-  from the final stage on.
-- The last `make signoff` from a clean checkout (run make-signoff-1,
-  commit 7605916) is of the RTL before the credit and configuration
-  registers: the engine read SIGNOFF OPEN (setup -69.3 ps) and the cluster
-  SIGNOFF FAIL (setup -208.8 ps). No clean run of the current commit has
-  been made yet.
-- Flat timing across both levels of rae_cluster-route-5 misses setup by
-  166.1 ps at SS and hold by 27.6 ps at FF in mode func, and hold by 27.6
-  ps at FF in mode shift. Every engine link meets setup in the bus plan;
-  some engines' link_out ports miss their budgets.
+- `make signoff` from a clean checkout of commit e485c65 (run
+  make-signoff-2) built both levels from the committed files to GDS and
+  reached a verdict at each: **SIGNOFF PASS** for rae_engine (28 checks;
+  setup +10.2 ps at SS, hold +2.6 ps at FF, the figures of run
+  rae_engine-backend-4 to the last digit) and **SIGNOFF OPEN** for
+  rae_cluster (26 checks pass, DRC, LVS, IR and levels among them; open
+  are slack, clocks and electrical, each on its row in signoff/pending).
+- The cluster's worst setup path is its synchronous reset: from the spine's
+  reset synchronizer through a chain of repair buffers into the network
+  port's and the hub's registers, -207.0 ps at SS (make-signoff-2). Hold
+  misses by 24.0 ps at FF at the APB block's scan inputs; slew is over at
+  287 pins and at the APB block's clock pins.
+- The cluster's clock tree has changed since that run (commit bc20c55, run
+  rae_cluster-route-6, stage commands of the flow run by hand): the APB
+  and network-port registers hang from local trees and the hub's clock
+  gates are balanced. The spine registers' routed spread at SS fell from
+  110.2 to 69.9 ps, clock insertion and skew across the hierarchy now pass
+  at TT and FF, and every setup path not launched by the reset
+  synchronizer is within 3.6 ps at SS. The reset distribution is the next
+  work; that run also showed that the ECO with a full reroute makes the
+  cluster's setup worse, so the final stage keeps the routed database.
+- Flat timing across both levels of make-signoff-2 misses setup by 207.0
+  ps at SS and hold by 42.2 ps at FF in mode func, and hold by 42.2 ps at
+  FF in mode shift. Six engines' link_out ports miss their budgets.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -82,20 +81,20 @@ the commit it was made at.
 | Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 4053c95 |
 | Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 4053c95 |
 | Latency spread between engines | 0 | 0 | bench test=workload, 4053c95 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +10.2 ps (sign-off) | rae_engine-backend-4, fbe6c97 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +2.6 ps (sign-off) | rae_engine-backend-4, fbe6c97 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -166.1 ps (cluster sign-off and flat, mode func, 264 endpoints) | rae_cluster-route-5, 73f5f31 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -27.6 ps on 2,335 endpoints (flat, mode func) | rae_cluster-route-5, 73f5f31 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +10.2 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
+| Engine hold slack, FF, routed and extracted | at least 0 | +2.6 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -207.0 ps (cluster sign-off, 206 endpoints, and flat, 200, mode func; the spine's reset); -188.1 ps on the routed layout of the new tree, whose other paths are within 3.6 ps (flow reports) | make-signoff-2, e485c65; rae_cluster-route-6, bc20c55 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -42.2 ps on 2,335 endpoints (flat, mode func); -24.0 ps on 117 (cluster sign-off) | make-signoff-2, e485c65 |
 | Engine utilization, routed | 54% | 54.6% | rae_engine-backend-4, fbe6c97 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.26% (engine); 0.40% (cluster) | rae_cluster-route-5, 73f5f31 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 684.5 ps at the spine's registers, SS, routed and extracted (flat) | rae_cluster-route-5, 73f5f31 |
-| Clock skew | at most 100 ps across the hierarchy | 165.8 ps over all clk registers at SS; 111.0 ps in the spine, 92.1 ps inside each engine (flat) | rae_cluster-route-5, 73f5f31 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine; own check: cells 0.83%, engines 1.61% (each drawn at one node) | rae_cluster-route-5, 73f5f31 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 671.2 ps at the spine's registers at SS (the engines' registers up to 638.4 ps); met at TT (523.6 ps) and FF (468.2 ps) (flat) | rae_cluster-route-6, bc20c55 |
+| Clock skew | at most 100 ps across the hierarchy | 145.5 ps over all clk registers at SS (70.8 ps in the spine, 92.1 ps inside each engine); met at TT (86.2 ps) and FF (79.3 ps) (flat) | rae_cluster-route-6, bc20c55 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine | make-signoff-2, e485c65 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-4, fbe6c97 |
-| Spine size | about 16,000 cells (estimate) | 31,344 cells synthesized | rae_cluster-route-5, 73f5f31 |
+| Spine size | about 16,000 cells (estimate) | 31,336 cells synthesized | make-signoff-2, e485c65 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +76 ps), the port-to-hub link misses by 20 ps | rae_cluster-route-5, 73f5f31 |
-| Flat timing across both levels | setup and hold met | func: setup -166.1 ps (SS), hold -27.6 ps (FF); shift: hold -27.6 ps (FF); link_out budgets missed at engines 1, 3 and 7, link_in at engine 4 | rae_cluster-route-5, 73f5f31 |
+| Flat timing across both levels | setup and hold met | func: setup -207.0 ps (SS), hold -42.2 ps (FF); shift: hold -42.2 ps (FF); link_out budgets missed at engines 1, 2, 3, 5, 6 and 7, link_in at engine 4 | make-signoff-2, e485c65 |
 
 ## Building
 
