@@ -1,7 +1,7 @@
 Spine bus plan
 ==============
 
-Written by scripts/bus_plan.tcl on 2026-12-25 08:22 from build/rae_cluster/6_final.odb of run rae_cluster-route-5 (saved 2026-12-25 08:01), with the detailed route, parasitics from 6_final.spef, at commit 140b895.
+Written by scripts/bus_plan.tcl on 2026-12-25 14:23 from build/rae_cluster/6_final.odb of run make-signoff-2 (saved 2026-12-25 12:41), with the detailed route, parasitics from 6_final.spef, at commit e485c65 with uncommitted changes.
 
 1 Links
 -------
@@ -13,32 +13,32 @@ Table 1 gives every spine link: the outbound link, the inbound link and the cfg 
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
    Link          Direction      Bits  Wire um  M2 %  M3 %  M4 %  M5 %  M6 %  M7 %  Stations  Repeaters  Per bit  Cycles  Setup ps  Hold ps
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
-   engine 0 out  engine to hub  79    17848    46    6     30    4     13    0     0         174        3        1       268       94
-   engine 0 in   hub to engine  83    19133    25    1     20    5     49    0     0         1          1        1       374       268
-   engine 0 cfg  both           13    2004     62    11    3     6     14    5     0         14         2        1       591       127
-   engine 1 out  engine to hub  79    1419     4     16    15    59    3     2     0         0          0        1       389       26
-   engine 1 in   hub to engine  83    2868     5     11    36    20    26    1     0         0          0        1       534       189
-   engine 1 cfg  both           13    3620     48    11    12    5     20    3     0         29         4        1       423       236
-   engine 2 out  engine to hub  79    7904     9     5     34    14    37    0     0         10         2        1       198       85
-   engine 2 in   hub to engine  83    1196     11    25    32    23    7     1     0         0          0        1       481       167
-   engine 2 cfg  both           13    5755     34    4     19    4     36    2     0         45         6        1       280       388
-   engine 3 out  engine to hub  79    23403    44    5     29    4     19    0     0         261        5        1       118       201
-   engine 3 in   hub to engine  83    17381    19    2     26    4     49    0     0         0          0        1       373       274
-   engine 3 cfg  both           13    7429     34    5     21    7     29    3     0         67         8        1       153       488
-   engine 4 out  engine to hub  79    18584    58    7     23    2     10    0     0         224        3        1       261       185
-   engine 4 in   hub to engine  83    24630    16    2     28    4     51    0     0         3          1        1       101       258
-   engine 4 cfg  both           13    1804     60    18    6     5     7     4     0         9          2        1       618       119
-   engine 5 out  engine to hub  79    2100     4     19    20    51    6     0     0         0          0        1       404       64
-   engine 5 in   hub to engine  83    1578     8     11    51    11    19    0     0         0          0        1       630       144
-   engine 5 cfg  both           13    3792     52    15    6     5     19    3     0         33         5        1       389       244
-   engine 6 out  engine to hub  79    7007     11    5     38    12    34    0     0         2          2        1       253       78
-   engine 6 in   hub to engine  83    1343     9     9     52    20    10    0     0         0          0        1       485       162
-   engine 6 cfg  both           13    6231     31    4     15    8     37    4     0         53         6        1       216       345
-   engine 7 out  engine to hub  79    21977    46    4     32    3     16    0     0         243        4        1       76        164
-   engine 7 in   hub to engine  83    19546    12    2     34    4     48    0     0         3          1        1       408       281
-   engine 7 cfg  both           13    7358     33    5     20    6     33    3     0         67         8        1       147       488
-   network out   hub to port    85    25102    88    3     7     0     1     0     0         240        3        1       368       183
-   network in    port to hub    80    24835    73    4     15    1     7     0     0         489        7        1       -20       196
+   engine 0 out  engine to hub  79    18635    50    9     23    6     12    0     0         172        3        1       314       119
+   engine 0 in   hub to engine  83    18911    39    2     18    2     40    0     0         0          0        1       305       320
+   engine 0 cfg  both           13    1646     57    18    0     1     17    6     0         9          2        1       584       123
+   engine 1 out  engine to hub  79    1468     6     22    12    57    2     2     0         1          1        1       409       13
+   engine 1 in   hub to engine  83    2681     6     11    41    23    18    1     0         0          0        1       488       182
+   engine 1 cfg  both           13    4088     53    11    3     1     20    12    0         28         4        1       428       239
+   engine 2 out  engine to hub  79    7235     19    5     35    10    31    0     0         4          2        1       278       60
+   engine 2 in   hub to engine  83    1311     11    29    31    23    6     0     0         0          0        1       460       183
+   engine 2 cfg  both           13    7081     29    7     16    4     29    16    0         49         6        1       177       470
+   engine 3 out  engine to hub  79    23458    44    5     34    3     14    0     0         261        4        1       95        174
+   engine 3 in   hub to engine  83    17290    9     1     31    4     55    0     0         0          0        1       388       276
+   engine 3 cfg  both           13    8240     30    6     16    6     29    12    0         63         8        1       100       530
+   engine 4 out  engine to hub  79    18793    59    7     19    2     13    0     0         225        3        1       309       138
+   engine 4 in   hub to engine  83    24120    15    2     25    3     54    0     0         4          1        1       202       296
+   engine 4 cfg  both           13    1153     53    24    6     2     11    5     0         4          2        1       595       112
+   engine 5 out  engine to hub  79    1664     4     21    13    59    3     0     0         0          0        1       452       29
+   engine 5 in   hub to engine  83    1583     9     10    51    9     21    0     0         0          0        1       596       177
+   engine 5 cfg  both           13    4482     49    17    3     3     18    11    0         35         4        1       381       233
+   engine 6 out  engine to hub  79    6228     15    4     36    8     35    0     0         2          2        1       278       55
+   engine 6 in   hub to engine  83    745      9     20    42    22    7     0     0         0          0        1       459       163
+   engine 6 cfg  both           13    7250     29    7     14    7     30    12    0         56         7        1       129       306
+   engine 7 out  engine to hub  79    22309    47    4     31    3     15    0     0         249        4        1       138       163
+   engine 7 in   hub to engine  83    20116    8     1     40    6     45    0     0         1          1        1       362       255
+   engine 7 cfg  both           13    8151     30    6     17    5     31    12    0         63         8        1       96        482
+   network out   hub to port    85    24988    86    3     10    0     1     0     0         243        3        1       338       140
+   network in    port to hub    80    24816    73    4     14    1     8     0     0         491        7        1       -79       184
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ======  ========  =======
 
 2 Notes

@@ -83,9 +83,12 @@ chain are the difference.
 Own checks
 ----------
 
-The own checks ran after both sign-off runs, in the same clone. Their
-results, as far as they had run when this record was written, are in the
-table; a check that had not finished is named as such.
+make's own checks ran after both sign-off runs, in the same clone, in the
+order of the target (flat timing, clocks, bus plan, scan). The rest of the
+list (four-state, SLVT share, static drop, route range) was run beside
+them on the same final layouts by the scripts' own commands, with the
+settings of flow/checks.mk, since the cluster's scan flush was still
+running when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -93,4 +96,31 @@ table; a check that had not finished is named as such.
    * - Check
      - Result
    * - check-flat
-     - func SS: fails (204 checks); the remaining sessions: see below
+     - fails: func SS setup -207.0 ps (200 endpoints), hold -22.8 ps (112); func FF hold -42.2 ps
+       (2,335); shift SS setup met, hold -21.9 ps (9); shift FF hold -42.2 ps (2,293). Port budgets:
+       link_out_flit of engines 1, 2, 3, 5, 6 and 7 (worst engine 3, -68.2 ps), link_out_valid of
+       engines 1, 3 and 5, link_in_credit of engines 1, 5 and 6, and engine 4's link_in_flit (616.2 ps,
+       600 allowed) miss; every configuration port meets its budget
+   * - check-clocks
+     - fails at SS, TT and FF in both modes: at SS the spine's registers see 577.1 to 705.9 ps, the
+       engines' 520.6 to 619.5 ps, all clk registers spread 185.3 ps (146.0 at TT, 125.1 at FF); in
+       mode shift 6,844 registers behind the hub's clock gates have no clock in OpenSTA (known weakness)
+   * - check-bus
+     - table written (doc/bus_plan.rst, with BUS_RUN set, by the same script): every engine link meets
+       setup (worst engine 3 outbound, +95 ps); the network port to hub link misses by 79 ps, 73% of its
+       wire on M2
+   * - check-scan
+     - the engine's 4 chains pass; the cluster's 37 chains were still shifting when this record was
+       written (not reported)
+   * - check-fourstate
+     - passes on the cluster's final netlist
+   * - check-vt
+     - SLVT 0.26% of the engine's cells, 0.30% of the cluster's
+   * - check-ir
+     - passes: the engine drops 3.51 mV on VDD (0.50%, share 1.0%); the cluster's cells 6.42 mV and its
+       engines 11.26 mV on VDD (1.61%, share 2.0%), 11.68 mV on VSS (1.67%)
+   * - check-route-range
+     - passes: M2 to M7 alone overflows over the engine (219), the M8 ceiling routes it without overflow
+   * - check-trunk
+     - not in commit e485c65; scripts/trunk_rule.py, run on this layout afterwards, passes (10 nets,
+       97.4 to 99.8% of each on M6 and M7)

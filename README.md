@@ -87,13 +87,13 @@ the commit it was made at.
 | Cluster hold slack, FF, flat across both levels | at least 0 | -42.2 ps on 2,335 endpoints (flat, mode func); -24.0 ps on 117 (cluster sign-off) | make-signoff-2, e485c65 |
 | Engine utilization, routed | 54% | 54.6% | rae_engine-backend-4, fbe6c97 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.26% (engine); 0.40% (cluster) | rae_cluster-route-5, 73f5f31 |
+| SLVT share per level | at most 28% | 0.26% (engine); 0.30% (cluster) | make-signoff-2, e485c65 |
 | Clock insertion delay | at most 600 ps across the hierarchy | 671.2 ps at the spine's registers at SS (the engines' registers up to 638.4 ps); met at TT (523.6 ps) and FF (468.2 ps) (flat) | rae_cluster-route-6, bc20c55 |
 | Clock skew | at most 100 ps across the hierarchy | 145.5 ps over all clk registers at SS (70.8 ps in the spine, 92.1 ps inside each engine); met at TT (86.2 ps) and FF (79.3 ps) (flat) | rae_cluster-route-6, bc20c55 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine | make-signoff-2, e485c65 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-4, fbe6c97 |
 | Spine size | about 16,000 cells (estimate) | 31,336 cells synthesized | make-signoff-2, e485c65 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +76 ps), the port-to-hub link misses by 20 ps | rae_cluster-route-5, 73f5f31 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +95 ps), the port-to-hub link misses by 79 ps | make-signoff-2, e485c65 |
 | Flat timing across both levels | setup and hold met | func: setup -207.0 ps (SS), hold -42.2 ps (FF); shift: hold -42.2 ps (FF); link_out budgets missed at engines 1, 2, 3, 5, 6 and 7, link_in at engine 4 | make-signoff-2, e485c65 |
 
 ## Building
