@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run rae_cluster-route-5): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-2, from a clean checkout): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -38,9 +38,10 @@ The design is not signed off.
   rae_cluster-route-6, stage commands of the flow run by hand): the APB
   and network-port registers hang from local trees and the hub's clock
   gates are balanced. The spine registers' routed spread at SS fell from
-  110.2 to 69.9 ps, clock insertion and skew across the hierarchy now pass
-  at TT and FF, and every setup path not launched by the reset
-  synchronizer is within 3.6 ps at SS. The reset distribution is the next
+  110.2 to 69.9 ps, clock insertion and skew across the hierarchy pass at
+  TT and FF, and every setup path not launched by the reset
+  synchronizer is within 3.6 ps at SS, on its final layout after the ECO's
+  sizing. The reset distribution is the next
   work; that run also showed that the ECO with a full reroute makes the
   cluster's setup worse, so the final stage keeps the routed database.
 - Flat timing across both levels of make-signoff-2 misses setup by 207.0
