@@ -121,6 +121,16 @@ The trunk rule (scripts/trunk_rule.py) passes on this layout: all ten
 trunk, branch and tap nets carry the rule, 97.6 to 99.7% of each on M6 and
 M7 (97.4 to 99.8% on the layout of run make-signoff-2).
 
+The chain's nets, read from the final DEF: each of the five buffers that
+drive 85 to 115 pins spreads them over 107 to 155 um of wire, 58 to 70% of
+it on M2 and M3, while the nets between the chain's buffers are short (5 to
+26 um). The delay sits at the far ends of those long low-layer nets: a
+BUFx24 that drives 13 fF over 13 um takes 171.6 ps, from the slew at its
+input. On the placed database (the placement's own estimate, probed in an
+OpenROAD session) the reset took 192 ps from the synchronizer's output
+through two buffers to its first gate; on the extracted final layout its
+chain takes about 650 ps to the same kind of gate.
+
 Next: the spine's reset distribution needs a planned tree (or a register
 stage per block) in place of the repair chain, and the engines' core
 inputs need hold delay that survives the route.
