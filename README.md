@@ -46,7 +46,9 @@ The design is not signed off.
   cluster's setup worse, so the final stage keeps the routed database.
 - Flat timing across both levels of make-signoff-2 misses setup by 207.0
   ps at SS and hold by 42.2 ps at FF in mode func, and hold by 42.2 ps at
-  FF in mode shift. Six engines' link_out ports miss their budgets.
+  FF in mode shift. Six engines' link_out ports miss their budgets. The
+  scan flush (4 chains in the engine, 37 in the cluster), the four-state
+  run, the static drop and the SLVT share pass on its final layouts.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
