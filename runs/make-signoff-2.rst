@@ -9,6 +9,14 @@ the cluster on those views to GDS and its hand-off views, sign-off at both
 levels (the engine's beside the cluster's flow, as the target runs them),
 and the project's own checks.
 
+The target ended after 5 h 40 min (09:27 to 15:07 on 8 threads), with
+the own checks' two misses as its only failed step:
+
+.. code-block:: text
+
+   own checks failed: check-flat check-clocks
+   make signoff: failed: own-checks
+
 Sign-off verdicts
 -----------------
 
