@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size of the top's own logic (spine) 16,000 cells; this is the ceiling.
+# Twice the spine's estimate of 16,000 cells; the size check allows 1.5 times this.
 cells = 32000
 
 [limits]
@@ -78,3 +78,9 @@ max    = 5
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max    = 0
+
+# Outline at RTL freeze: eight engines of 183 x 124.74 um in two rows of
+# four, channels under 10 um, and the spine band between them
+[[goal]]
+figure = "die_area_um2"
+max    = 238358

@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 26,000 cells at TABLE_DEPTH = 64; this is the ceiling.
+# Twice the engine's estimate of 26,000 cells; the size check allows 1.5 times this.
 cells = 52000
 
 [limits]
@@ -50,3 +50,9 @@ max    = 2.0
 [[goal]]
 figure = "bench_faa_same_address_interval_cycles"
 max    = 2.0
+
+# Outline at RTL freeze: 183 x 124.74 um, sized for 54% utilization of the
+# routed engine
+[[goal]]
+figure = "die_area_um2"
+max    = 22828
