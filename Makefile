@@ -86,7 +86,7 @@ ENGINE_ABSTRACT_SOURCE ?= 6_final
 # Sources
 # ----------------------------------------------------------------------------
 
-SPINE_RTL       := rtl/rae_cluster.sv rtl/rae_hub%.sv rtl/rae_net_port.sv rtl/rae_apb_%.sv
+SPINE_RTL       := rtl/rae_cluster.sv rtl/rae_hub%.sv rtl/rae_net_port.sv rtl/rae_apb_%.sv rtl/rae_reset_stage.sv
 ALL_RTL         := rtl/rae_pkg.sv $(filter-out rtl/rae_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_rae_engine  := $(filter-out $(SPINE_RTL),$(ALL_RTL))
 RTL_rae_cluster := $(ALL_RTL)

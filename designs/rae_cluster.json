@@ -19,6 +19,7 @@
     "rtl/rae_match_array.sv",
     "rtl/rae_net_port.sv",
     "rtl/rae_packetizer.sv",
+    "rtl/rae_reset_stage.sv",
     "rtl/rae_reset_sync.sv",
     "rtl/rae_rr_arbiter.sv",
     "rtl/rae_skid_buffer.sv",

@@ -5,7 +5,11 @@ Zapatawren-RAE Design Review
 The plan of the cluster was reviewed before design work by working concrete cases
 through it. Rows R1 to R8 come from that review, and rows R9 to R13 from a second
 review of reset, link-drop and clock-crossing behaviour. Rows R14 to R22 are faults
-found later by the testbench, the protocol models and the flow. Each fix is part of the
+found later by the testbench, the protocol models and the flow. Rows R23 to R25 come
+from a review of the spine's reset stages (Specification 7.2), which worked a core reset
+in mid-traffic, both resets in either order, a reset in mid-packet on every link, the
+first cycle after release, scan shift and capture and power-up from an unknown state
+through the change, and found no failure at the specified length. Each fix is part of the
 Zapatawren-RAE Specification, the Zapatawren-RAE Interface Specification or Protocol
 models.
 
@@ -38,7 +42,7 @@ R3    medium    Responses given priority flit by flit. One      A started reques
                 stretches a put to 10 or 18 cycles.             between packets or while it stalls. Deadlock    no request stretched while the router holds
                                                                 freedom rests on separate buffers and credits   credit. rae_message, deadlock and a response
                                                                 per class (Specification 5.2).                  passing a stalled request.
-R4    high      Core reset alone while the router holds         Link-state wires net_cluster_up and             test=reset_core, core reset of exactly 8
+R4    high      Core reset alone while the router holds         Link-state wires net_cluster_up and             test=reset_core, core reset of exactly 9
                 credits for net_in. Flits sent during the       net_router_up. While either is low both ends    cycles in mid-traffic, with the router
                 reset are lost, old and new credits overflow    hold credits at zero, discard flits and close   model's link-state and credit checks, then
                 the FIFO, net_out credits never return, and a   cut packets. Credits are granted once both are  traffic again. test=link_drop.
@@ -126,4 +130,21 @@ R22   high      The single-cycle arbitration and the 18:1 data  A grant stage on
                 GHz by 1.02 ns after placement                  entry into the output register. Latency 4       Placement of the two-stage hub: rae_cluster-
                 (rae_cluster-place-1).                          outbound and 5 inbound, credit loops unchanged  place-2 (spine alone, -2.4 ps) and
                                                                 (Specification 5.1, 8, 9).                      rae_cluster-place-5.
+R23   medium    The spine's reset stages move the long run to   The synchronizer is placed in the hub's fence,  Open: the next routed cluster run, setup and
+                the synchronizer's output. With the             so the hub's 18 stages are local and the runs   hold from u_reset_sync's last stage to every
+                synchronizer at the cluster's corner, its run   to the APB block's and the network port's       stage register.
+                to the network port's stage is about 780 um,    stages are half the band each (Specification
+                and such nets were routed 58 to 70% on M2 and   7.2).
+                M3 (rae_cluster-route-6).
+R24   low       With a 1-cycle port reset the engines leave     None in the RTL, since the 9-cycle minimum      test=reset_core at 9 cycles. The runs at 1
+                reset before the spine enters it. Each engine   covers it. The ordering condition (spine in     to 3 cycles were made on the change once and
+                samples the spine's old cfg_ready, grants its   reset before the engines leave it, 3 cycles)    are not in the bench's list, since they lie
+                credits and raises core_cmd_ready before the    is given with the minimum (Specification 7.3).  below the minimum.
+                quiet period (11 errors in test=reset_core at
+                1 cycle). Lengths of 2 to 8 cycles pass.
+R25   low       The bench's router drives net_in only while     The bench drives net_in and net_out_credit      Open: test=reset_core with net_in traffic
+                its link is up, so no net_in flit meets the     from the fall of rst_n to 5 cycles after its    through the reset.
+                port during a core reset, and the reset-output  release, and checks the reset outputs to the
+                check ends two cycles before the spine's last   spine's last reset edge.
+                reset edge.
 ====  ========  ==============================================  ==============================================  ============================================

@@ -162,7 +162,7 @@ summarized below.
 ----------------------------------------------------------------------------
 
 rst_n and apb_presetn may be asserted and released in any order and at any time. Their
-minimum lengths are 8 clk cycles and 4 apb_pclk cycles. Both clocks must run while a
+minimum lengths are 9 clk cycles and 4 apb_pclk cycles. Both clocks must run while a
 reset is applied, because every flop is reset through its clock.
 
 After a core reset the cluster becomes ready in the steps below.
@@ -170,7 +170,7 @@ After a core reset the cluster becomes ready in the steps below.
 ======  ===================================================  =========================================
 Step    Event                                                Time after rst_n rises
 ======  ===================================================  =========================================
-1       spine and engines leave reset                        3 to 4 clk cycles
+1       engines leave reset, the spine one cycle later       3 to 5 clk cycles
 2       configuration reload arrives, generation advanced    about 5 apb_pclk cycles
 3       net_cluster_up rises, timeout tick starts            with step 2
 4       cfg_ready rises for enabled engines, commands        6 x TIMEOUT clk cycles after step 2

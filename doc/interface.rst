@@ -27,7 +27,7 @@ the slice given under Description.
 Name                Dir   Width  Clock       Description
 ==================  ====  =====  ==========  ==============================================================
 clk                 in    1                  core clock, 1.0 GHz in func, 10 ns in shift
-rst_n               in    1      async       core-domain reset, active low, at least 8 clk cycles
+rst_n               in    1      async       core-domain reset, active low, at least 9 clk cycles
 apb_pclk            in    1                  APB clock, 100 MHz, asynchronous to clk
 apb_presetn         in    1      async       APB-domain reset, active low, at least 4 apb_pclk cycles
 apb_psel            in    1      apb_pclk    APB select
@@ -156,8 +156,10 @@ packet are contiguous. Flits of the other class may come between them.
 
 While the logic behind a port is in reset, every valid, ready and credit output of
 that port is low, net_cluster_up is low and apb_pready is low. Inputs are ignored. The
-logic is in reset from the third edge after its reset input falls until the third or
-fourth edge after it rises (Zapatawren-RAE Specification, section 7.2).
+engines and the APB block are in reset from the third edge after their reset input falls
+until the third or fourth edge after it rises. The spine's clk logic (the hub, the
+network port and the APB block's clk side) follows one edge later, from the fourth edge
+to the fourth or fifth (Zapatawren-RAE Specification, section 7.2).
 
 ----------------------------------------------------------------------------
 3 APB registers

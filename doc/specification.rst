@@ -380,7 +380,9 @@ The tracker has one entry per tag, TABLE_DEPTH entries in all. An entry holds th
 destination tile, remote address, local line, length, opcode, counter, command id and
 age. The addressing fields and the completion fields are kept in the two 64x64 table
 SRAMs (one row per tag in each), and the valid bits, ages and quarantine bits in flops.
-Free tags come from a free list.
+Free tags come from a free list. When a request takes its tag, the lowest tag then free
+is set aside for the next request (with none free, the lowest of the first tags to
+become free).
 
 The match array holds the key (destination tile, remote address[13:6]) of every valid
 entry, 16 bits each. The new request's key is registered in two copies, each driving
@@ -610,6 +612,7 @@ rae_sram_64x64     fakeregfile_64x64            tracker table, one read and one 
 rae_clock_gate     ICGx1_ASAP7_75t_R            hub FIFO entries and wide enable registers, test
                                                 enable on scan_en
 rae_reset_sync     three flops, no reset        one per partition and per clock
+rae_reset_stage    one flop, no reset           the spine's reset, one per block
 rae_sync           two flops, no reset          single-bit crossings
 =================  ===========================  ==================================================
 
@@ -654,15 +657,38 @@ design has full scan and clock gating.
 rst_n (core domain) and apb_presetn (APB domain) are asynchronous and active low at the
 ports. Each engine, the spine's clk logic and the APB block have their own rae_reset_sync,
 three flops without asynchronous clear, so that both assertion and release follow the
-clock. Its output is a synchronous reset for every other flop. A reset asserted
+clock. Its output is a synchronous reset for every other flop, through one register stage
+in the spine (below). A reset asserted
 asynchronously would reach the D inputs of running flops, such as the net_out_valid and
 net_cluster_up registers, within their setup and hold window while the router runs.
 
 The internal reset therefore starts 3 edges after the port falls (4 if the first stage
-resolves late) and ends 3 or 4 edges after the port rises. The logic runs normally
-during the first 3 cycles of a port reset, and stays in reset for 3 cycles after the
+resolves late) and ends 3 or 4 edges after the port rises. The engines run normally
+during the first 3 cycles of a port reset, and stay in reset for 3 cycles after the
 port is released. Every ready and credit output is low while the logic behind it is in
 reset.
+
+The spine's registers are spread over the whole band, about 760 um. The synchronizer's
+output therefore drives one rae_reset_stage register per block,
+listed below, and each stage register resets only its own block. Each stage is placed
+with its block, so the run across the band is a register-to-register path of its own.
+The spine's registers thus enter and leave reset one edge after the engines' (4 edges
+after the port, 5 if the first stage resolves late). Every engine therefore enters reset
+one edge before the hub and leaves it one edge before the hub, and never after it
+(design review R11, R24). The synchronizer itself is placed with the hub, so that its
+runs to the two end blocks are half the band each (design review R23). The stages are
+listed in the table below.
+
+==========================  ======  ==========================================================
+Block                       Stages  Registers reset
+==========================  ======  ==========================================================
+hub input                   9       FIFO pointers, counts and head, credit owed and credit
+                                    register, the network input's drop register
+hub output                  9       lock, last grant, grant stage, out_valid, credit counters,
+                                    the network output's link state, open and drop registers
+network port                1       port registers, link state, router credits
+APB block, clk side         1       configuration copies, tick, drop counters
+==========================  ======  ==========================================================
 
 7.3 Minimum reset lengths
 =========================
@@ -673,15 +699,20 @@ is the number of edges that the internal reset must act on.
 ===========  ===================================================  ======  ========  =========
 Reset        Longest chain to clear                               Clear   N needed  Specified
 ===========  ===================================================  ======  ========  =========
-rst_n        two-flop crossing synchronizer, the handshake        4       5         8 cycles
+rst_n        two-flop crossing synchronizer, the handshake        4       5         9 cycles
              register behind it, one edge of margin
 apb_presetn  two-flop crossing synchronizer, the handshake        3       4         4 cycles
              register behind it
 ===========  ===================================================  ======  ========  =========
 
-rst_n must be low for at least 8 clk cycles, which leaves 3 cycles of margin, one per
-synchronizer stage, for a synchronizer that starts from an unknown state. apb_presetn
-must be low for at least 4 apb_pclk cycles. The testbench applies exactly these lengths.
+rst_n must be low for at least 9 clk cycles. This is the 5 edges of the table, with one
+cycle of margin for each synchronizer stage and one for the spine's reset stage. A
+register stage delays the reset but does not shorten it. Its cost is an ordering
+condition: the spine must enter reset before the engines leave it, or an engine samples
+the spine's old cfg_ready and grants credits before the quiet period. That needs a port
+reset of at least 3 cycles (2 if the first stage resolves early), and the 9 cycles
+cover it (design review R24). apb_presetn must be low for at least 4 apb_pclk cycles.
+The testbench applies exactly these lengths.
 
 7.4 Core reset alone
 ====================

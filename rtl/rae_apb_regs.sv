@@ -40,6 +40,7 @@ module rae_apb_regs (
   localparam logic [9:0]  REG_DROP_STALE = 10'd6;
 
   logic        apb_rst_n;
+  logic        config_rst_n;
   logic        reset_note;
   logic        reset_note_sync;
   logic        reset_note_seen;
@@ -281,9 +282,15 @@ module rae_apb_regs (
   // Core domain
   // ==========================================================================
 
+  rae_reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (config_rst_n)
+  );
+
   rae_apb_config u_config (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (config_rst_n),
     .config_request     (config_request),
     .config_data        (config_data),
     .config_acknowledge (config_acknowledge),

@@ -68,6 +68,13 @@ module rae_hub #(
     logic [1:0][1:0]         held_kind;
     logic [1:0]              write;
     logic [1:0][COUNT_W-1:0] count;
+    logic                    input_rst_n;
+
+    rae_reset_stage u_reset_stage (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (input_rst_n)
+    );
 
     assign head         = in_flit[i][rae_pkg::F_HEAD];
     assign flit_class   = in_flit[i][rae_pkg::F_CLASS];
@@ -98,7 +105,7 @@ module rae_hub #(
         .DEPTH (DEPTH)
       ) u_fifo (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (input_rst_n),
         .scan_en       (scan_en),
         .write         (write[c]),
         .write_kind    (head ? head_kind : held_kind[c]),
@@ -118,7 +125,7 @@ module rae_hub #(
       logic network_drop_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!input_rst_n) begin
           network_drop_q <= 1'b0;
         end else begin
           network_drop_q <= in_valid[i] & head & ~own_cluster;
@@ -142,7 +149,7 @@ module rae_hub #(
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!input_rst_n) begin
           owed     <= {2{OWED_W'(ENGINE_DEPTH)}};
           credit_q <= '0;
         end else begin
@@ -169,6 +176,13 @@ module rae_hub #(
     logic [1:0][INPUTS-1:0]       tail;
     logic [1:0][INPUTS-1:0][74:0] popped;
     logic [1:0][INPUTS-1:0]       output_grant;
+    logic                         output_rst_n;
+
+    rae_reset_stage u_reset_stage (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (output_rst_n)
+    );
 
     always_comb begin
       for (int c = 0; c < 2; c++) begin
@@ -186,7 +200,7 @@ module rae_hub #(
       .NETWORK  (o == NETWORK)
     ) u_output (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (output_rst_n),
       .scan_en     (scan_en),
       .request     (request),
       .tail        (tail),

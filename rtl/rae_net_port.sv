@@ -51,13 +51,20 @@ module rae_net_port #(
   logic [1:0][3:0]  granted;
   logic [1:0][4:0]  committed;
   logic [1:0]       issue;
+  logic             port_rst_n;
+
+  rae_reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (port_rst_n)
+  );
 
   // ==========================================================================
   // Port registers
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       in_valid_q   <= 1'b0;
       router_up_q  <= 1'b0;
       out_credit_q <= '0;
@@ -118,7 +125,7 @@ module rae_net_port #(
   assign hub_in_flit  = (|insert) ? error_tail : in_flit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       open    <= '0;
       closing <= '0;
       room    <= '0;
@@ -163,7 +170,7 @@ module rae_net_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       granted <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin

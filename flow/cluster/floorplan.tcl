@@ -263,6 +263,14 @@ make_fence u_apb      west   0.50
 make_fence u_hub      centre 0.55
 make_fence u_net_port east   0.50
 
+# The spine's reset synchronizer stands in the hub's fence, so that its
+# runs to the reset stages of the end blocks are half the band each and
+# the hub's eighteen stages are local.
+foreach inst [spine_block_cells u_reset_sync] {
+  [$block findGroup u_hub] addInst $inst
+}
+puts "fence u_hub: [llength [spine_block_cells u_reset_sync]] reset synchronizer cells added"
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 
 module rae_fourstate_tb;
 
-  localparam int RESET_CYCLES     = 8;
+  localparam int RESET_CYCLES     = 9;
   localparam int APB_RESET_CYCLES = 4;
   localparam int SYNC_CYCLES      = 3;
   localparam int CONTROLS         = 10;
