@@ -23,6 +23,9 @@ import sys
 
 RULE = "clock_trunk"
 LAYERS = {"M6", "M7"}
+
+# Default wire widths of the trunk's layers in the kit's technology LEF (um)
+DEFAULT_WIDTH = {"M6": 0.032, "M7": 0.032}
 DRIVERS = re.compile(r"^clkbuf_(trunk|branch_|tap_)")
 
 
@@ -67,6 +70,32 @@ def read_nets(path):
     fail_input(f"{path} ends inside its NETS section")
 
 
+def read_rule_widths(path, units):
+    """Widths of the rule's layers, in um, from the DEF's NONDEFAULTRULES."""
+    widths = {}
+    in_rules = False
+    in_rule = False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("NONDEFAULTRULES"):
+                in_rules = True
+                continue
+            if not in_rules:
+                if stripped.startswith("NETS "):
+                    break
+                continue
+            if stripped.startswith("END NONDEFAULTRULES"):
+                break
+            name = re.match(r"-\s+(\S+)", stripped)
+            if name:
+                in_rule = name.group(1) == RULE
+            width = re.search(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", stripped)
+            if in_rule and width:
+                widths[width.group(1)] = int(width.group(2)) / units
+    return widths
+
+
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:\S+\s+)*?\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)"
                      r"(?:\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\))?")
 
@@ -100,6 +129,19 @@ def main():
     units = read_units(path)
     rows = []
     failed = 0
+
+    # The rule itself must be double width on M6 and M7
+    widths = read_rule_widths(path, units)
+    for layer in sorted(LAYERS):
+        if layer not in widths:
+            problem = f"rule {RULE} has no width on {layer}"
+        elif widths[layer] < 2 * DEFAULT_WIDTH[layer] - 1e-6:
+            problem = f"rule {RULE} is {widths[layer]:.3f} um wide on {layer}, at least {2 * DEFAULT_WIDTH[layer]:.3f}"
+        else:
+            problem = "pass"
+        if problem != "pass":
+            failed += 1
+        rows.append((f"rule {RULE} {layer}", "", 0, 1.0, problem))
     for text in read_nets(path):
         head = re.match(r"-\s+(\S+)", text)
         if not head:

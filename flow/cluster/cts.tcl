@@ -281,9 +281,18 @@ delay_subtree east $east_load {estimate_parasitics -placement} $east_sinks \
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# The trunk, branches and taps carry double width and double spacing
-set double {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+# The trunk, branches and taps carry double width and double spacing. The
+# values go in as layer and value pairs: a "layer:value" list is read as a
+# layer range, and left the rule at single width with only ODB-1009 warnings.
+set double {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 create_ndr -name clock_trunk -width $double -spacing $double
+foreach layer {M6 M7} {
+  set rule  [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  set width [[$rule getLayerRule [[ord::get_db_tech] findLayer $layer]] getWidth]
+  if {$width != 2 * [[[ord::get_db_tech] findLayer $layer] getWidth]} {
+    error "cts: clock_trunk is [ord::dbu_to_microns $width] um wide on $layer, not double width"
+  }
+}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
