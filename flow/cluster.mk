@@ -68,7 +68,13 @@ CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROU
 # full route left setup 130 ps worse (run rae_cluster-route-3). Setup sizing
 # and hold buffers then go in as an ECO on the routed database, which routes
 # only the nets it changed.
+# Over the band's links M2 and M3 keep 15% and 50% of their capacity, which
+# took the long links near the network port from 80% to 21% on M2 at global
+# route, without overflow (run rae_cluster-grt-1).
+LINK_M2_ADJUSTMENT ?= 0.85
+LINK_M3_ADJUSTMENT ?= 0.5
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=none \
+                         LINK_M2_ADJUSTMENT=$(LINK_M2_ADJUSTMENT) LINK_M3_ADJUSTMENT=$(LINK_M3_ADJUSTMENT) \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ECO_REROUTE=full \
                          DRT_END_ITER=$(CLUSTER_DRT_END_ITER)

@@ -558,3 +558,50 @@ proc balance_gates {sinks estimate percentile tolerance} {
   }
   eval $estimate
 }
+
+# ----------------------------------------------------------------------------
+# Link layers
+# ----------------------------------------------------------------------------
+
+# The long links run through the band between the end blocks and the hub,
+# where the cells are repeaters and clock buffers. Left to itself the
+# global router took 80% of their wire to M2, at 46 ohm/um against 20 on
+# M4, so M2 and M3 keep only part of their capacity there.
+proc plan_link_layers {m2_adjustment m3_adjustment} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set band_low  0
+  set band_high [[$block getDieArea] yMax]
+  foreach entry [engine_instances] {
+    set box [[lindex $entry 1] getBBox]
+    if {[[lindex $entry 1] getOrient] eq "MX"} {
+      set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin])}]
+    }
+  }
+
+  # Each block's extent along the band, from its own cells
+  foreach prefix {u_apb u_hub u_net_port} {
+    set low  ""
+    set high ""
+    foreach inst [spine_block_cells $prefix] {
+      set box [$inst getBBox]
+      if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+      if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+    set extent($prefix) [list $low $high]
+  }
+
+  set margin [expr {5 * $dbu}]
+  set gaps [list [lindex $extent(u_apb) 1] [lindex $extent(u_hub) 0] \
+                 [lindex $extent(u_hub) 1] [lindex $extent(u_net_port) 0]]
+  foreach {x_low x_high} $gaps {
+    set box [list [expr {($x_low + $margin) / double($dbu)}] [expr {$band_low / double($dbu)}] \
+                  [expr {($x_high - $margin) / double($dbu)}] [expr {$band_high / double($dbu)}]]
+    set_global_routing_region_adjustment $box -layer M2 -adjustment $m2_adjustment
+    set_global_routing_region_adjustment $box -layer M3 -adjustment $m3_adjustment
+    puts [format "links: M2 at %.2f and M3 at %.2f over x %.1f .. %.1f um, y %.1f .. %.1f um" \
+      $m2_adjustment $m3_adjustment {*}$box]
+  }
+}

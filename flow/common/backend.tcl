@@ -20,6 +20,9 @@ proc open_stage {database} {
   read_sdc $::env(SDC_FILE)
   set_routing_range $::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_CEILING) \
     $::env(ROUTE_CLOCK_BOTTOM)
+  if {$::env(LEVEL) eq "rae_cluster" && [info exists ::env(LINK_M2_ADJUSTMENT)]} {
+    plan_link_layers $::env(LINK_M2_ADJUSTMENT) $::env(LINK_M3_ADJUSTMENT)
+  }
 }
 
 # The kit has one set of extraction rules. It is read once for each corner,
