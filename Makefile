@@ -65,6 +65,12 @@ CTS_SRAM_BUFFER      ?= BUFx8_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 30
 CTS_CLUSTER_DIAMETER ?= 30
 
+# The banks lead the flops' mean clock by this much (ps at SS): the atomic
+# loop from rd_out had 31 ps of setup slack with a lead of 45 ps (run
+# rae_engine-backend-4), and the hierarchy's skew limit counts the SRAMs.
+SRAM_BANK_LEAD       ?= 25
+CTS_SRAM_DELAY       ?= BUFx2_ASAP7_75t_L
+
 # Hold margin (ps) of every repair after the tree, for the 4 to 6 ps that
 # flat timing with the cluster reads worse than the engine alone
 HOLD_MARGIN ?= 10
@@ -153,7 +159,8 @@ PLACE_SETTINGS     = PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_TIMING=$(PLACE_
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
                      CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-                     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_MARGIN)
+                     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_MARGIN) \
+                     SRAM_BANK_LEAD=$(SRAM_BANK_LEAD) CTS_DELAY_BUFFER=$(CTS_SRAM_DELAY)
 ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING= ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
                      ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
@@ -314,3 +321,4 @@ FORCE:
 
 -include flow/cluster.mk
 -include flow/checks.mk
+-include flow/handoff.mk

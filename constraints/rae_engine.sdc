@@ -80,25 +80,31 @@ set_load 10 [concat $link_outputs $cfg_outputs $scan_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold is carried by the engine at every input and at its link and
+# configuration outputs. In the cluster an engine's registers are clocked
+# up to 35.5 ps after the cluster's reference and the hub's, and the hub's
+# flits arrived up to 15.3 ps before an engine's mean clock (FF, run
+# rae_cluster-route-6), so inputs may change 40 ps before the mean edge and
+# outputs must hold 40 ps after it.
+set hold_budget 40
+
 # Core interface
 set_input_delay  {*}$outside -max 450 $core_inputs
-set_input_delay  {*}$outside -min 0   $core_inputs
+set_input_delay  {*}$outside -min -$hold_budget $core_inputs
 set_output_delay {*}$outside -max 400 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
 
 # Link and configuration, from and to the spine. A repeated link wire to
 # the hub takes up to 350 ps at SS and the hub registers are clocked within
 # 30 ps of the engine's mean arrival, so 600 ps outside leaves 370 ps inside
-# after uncertainty. The outputs' minimum delay of 40 ps lets their data
-# change up to 40 ps before the edge, so the engine promises no hold margin
-# of its own there, and the hub's hold is checked at the cluster. The
-# configuration inputs come from the APB block at the west end, up to 780 ps
-# away at the east engines, and go straight into registers.
+# after uncertainty. The configuration inputs come from the APB block at the
+# west end, up to 780 ps away at the east engines, and go straight into
+# registers.
 set_input_delay  {*}$outside -max 600 $link_inputs
 set_input_delay  {*}$outside -max 800 $cfg_inputs
-set_input_delay  {*}$outside -min 0   [concat $link_inputs $cfg_inputs]
+set_input_delay  {*}$outside -min -$hold_budget [concat $link_inputs $cfg_inputs]
 set_output_delay {*}$outside -max 600 [concat $link_outputs $cfg_outputs]
-set_output_delay {*}$outside -min 40  [concat $link_outputs $cfg_outputs]
+set_output_delay {*}$outside -min -$hold_budget [concat $link_outputs $cfg_outputs]
 
 # Scan, from and to the cluster ports
 if {$mode eq "shift"} {
@@ -106,10 +112,10 @@ if {$mode eq "shift"} {
 } else {
   set scan_budget 600
 }
-set_input_delay  {*}$outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$outside -min 0            $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 40           $scan_outputs
+set_input_delay  {*}$outside -max $scan_budget     $scan_inputs
+set_input_delay  {*}$outside -min -$hold_budget    $scan_inputs
+set_output_delay {*}$outside -max $scan_budget     $scan_outputs
+set_output_delay {*}$outside -min -$hold_budget    $scan_outputs
 
 # In the flow the enable is free, so that the scan paths get hold repair.
 if {$mode eq "flow"} {

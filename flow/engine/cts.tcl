@@ -75,9 +75,9 @@ foreach iterm $sram_pins {
   dict lappend srams [[$iterm getInst] getName] $iterm
 }
 
-# The banks are clocked early, from the root buffer's output through a
-# buffer of their own, so that the atomic loop from rd_out gets the time
-# that the bank inputs have to spare, and the banks' 50 ps hold is covered.
+# The banks are clocked a little early, from the root buffer's output
+# through a buffer of their own and a delay chain, so that the atomic loop
+# from rd_out gets some of the time that the bank inputs have to spare.
 set root_buffer [[lindex [$clock_net getITerms] 0] getInst]
 set root_net    [[$root_buffer findITerm Y] getNet]
 set bank_pins {}
@@ -89,9 +89,8 @@ dict for {name pins} $srams {
 lassign [centre_of $bank_pins] x y
 set bank_net [add_clock_buffer clkbuf_sram_banks $::env(CTS_ROOT_BUFFER) $root_net {} $x [expr {$y - 10 * $dbu}]]
 
-# The tables take the clock at the depth of the register leaves, from the
-# net that feeds the nearest leaf buffer, because their read address
-# arrives late in the cycle and their read data has time to spare.
+# The tables start from the net that feeds the nearest leaf buffer. Both
+# groups are moved to their targets once the tree is timed (below).
 set table_pins {}
 dict for {name pins} $srams {
   if {[string match *u_table* $name]} {
@@ -135,6 +134,127 @@ puts "cts: banks from [$root_net getName], tables from [$table_net getName]"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock balance
+# ----------------------------------------------------------------------------
+
+proc mean_ss_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals ss]} {
+      error "cts: no clock arrival at SS on [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [dict get $arrivals ss]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc sram_clock_pins {pattern} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fake* [get_property $cell ref_name]] && [string match $pattern [get_full_name $cell]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set flop_pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+set flop_mean  [mean_ss_arrival $flop_pins]
+set bank_pins  [sram_clock_pins *u_bank*]
+set table_pins [sram_clock_pins *u_table*]
+
+# The tables go to the flops' mean: their inputs and read data both have
+# time to spare, and the hierarchy's skew counts their clock pins. Each net
+# from the nearest leaf's input up to the root is tried.
+set table_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_sram_table* [$inst getName]]} {
+    lappend table_inputs [$inst findITerm A]
+  }
+}
+set candidates {}
+set net $table_net
+while {$net ne "NULL"} {
+  lappend candidates $net
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set best_error ""
+foreach net $candidates {
+  foreach iterm $table_inputs {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set mean [mean_ss_arrival $table_pins]
+  puts [format "cts: tables from %s at %.1f ps, flops' mean %.1f ps" [$net getName] $mean $flop_mean]
+  if {$best_error eq "" || abs($mean - $flop_mean) < $best_error} {
+    set best_error [expr {abs($mean - $flop_mean)}]
+    set table_net $net
+  }
+}
+foreach iterm $table_inputs {
+  $iterm disconnect
+  $iterm connect $table_net
+}
+
+# The banks lead the flops' mean by SRAM_BANK_LEAD. Delay buffers go in
+# ahead of the banks' buffer while the banks stay at least that early.
+set bank_target [expr {$flop_mean - $::env(SRAM_BANK_LEAD)}]
+set bank_buffer [$block findInst clkbuf_sram_banks]
+set delays 0
+while {1} {
+  estimate_parasitics -placement
+  set bank_mean [mean_ss_arrival $bank_pins]
+  puts [format "cts: banks at %.1f ps after %d delay buffers, target %.1f ps" $bank_mean $delays $bank_target]
+  if {$delays > 0 && $bank_mean > $bank_target} {
+    # One buffer too many: take the last one out
+    set last  [$block findInst clkbuf_sram_bank_delay_[expr {$delays - 1}]]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    incr delays -1
+    estimate_parasitics -placement
+    break
+  }
+  if {$bank_mean > $bank_target || $delays >= 6} {
+    break
+  }
+  set input [$bank_buffer findITerm A]
+  set feed  [$input getNet]
+  $input disconnect
+  lassign [$bank_buffer getLocation] x y
+  set net [add_clock_buffer clkbuf_sram_bank_delay_$delays $::env(CTS_DELAY_BUFFER) $feed [list $input] \
+             $x [expr {$y - 2 * $dbu}]]
+  incr delays
+}
+puts [format "cts: banks at %.1f ps with %d delay buffers" [mean_ss_arrival $bank_pins] $delays]
+
 report_clock_figures $out_dir/reports/cts_clock_before_repair.txt
 
 # Hold is repaired with margin, since flat timing with the cluster read
