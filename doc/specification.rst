@@ -1171,18 +1171,21 @@ has a max-delay bound without clock latency and no hold check, of 1.0 ns into cl
 11.2 Port budgets
 =================
 
-Budgets count from the mean clock arrival at the port registers. Every port budget is
-given below.
+Budgets count from the mean clock arrival at the port registers. A negative minimum
+input delay lets an input change that long before the edge, and a negative minimum
+output delay makes an output hold that long after it. Every port budget is given below.
 
 =========  ======  ===================  ===================  ==============================
 Ports      Level   Input max / min      Output max / min     Note
 =========  ======  ===================  ===================  ==============================
-core_*     both    450 / 0 ps           400 / 0 ps           func
+core_*     top     450 / 0 ps           400 / 0 ps           func
+core_*     engine  450 / -40 ps         400 / 0 ps           func, hold derived in 11.3
 net_*      top     550 / 0 ps           550 / 0 ps           func, registered at the port
 apb_*      top     4.0 / 0 ns           4.0 / 0 ns           func
-link_*     engine  600 / 0 ps           600 / 40 ps          func, derived in 11.3
-cfg_*      engine  800 / 0 ps           600 / 40 ps          func, inputs registered at the pins
-scan_*     both    4.0 / 0 ns           4.0 / 0 ns           shift
+link_*     engine  600 / -40 ps         600 / -40 ps         func, derived in 11.3
+cfg_*      engine  800 / -40 ps         600 / -40 ps         func, inputs registered at the pins
+scan_*     top     4.0 / 0 ns           4.0 / 0 ns           shift
+scan_*     engine  4.0 / -0.04 ns       4.0 / -0.04 ns       shift, hold derived in 11.3
 =========  ======  ===================  ===================  ==============================
 
 No output depends on an input of the same level in the same cycle, so no path crosses
@@ -1209,9 +1212,18 @@ budget                                     600 ps              600 ps
 =========================================  ==================  ==================
 
 The inside part has the 370 ps left by the budget after uncertainty, and uses a
-register at the south edge and an output buffer, about 120 ps. An output's minimum
-delay of 40 ps lets its data change up to 40 ps before the edge, so the engine keeps no
-hold margin of its own there, and the hub's hold is checked at the cluster.
+register at the south edge and an output buffer, about 120 ps.
+
+Hold is carried by the engine on both sides of its boundary, so that it does not rest
+on the cluster's wires and repairs. The cluster's reference for its core ports is the
+mean clock of all its registers, and its hub registers are clocked on either side of an
+engine's mean. On the routed cluster of run rae_cluster-route-6 at FF, the engines'
+means lay 20.5 to 35.5 ps after the cluster's reference, and the hub's flits reached an
+engine up to 15.3 ps before its mean. Every engine input may therefore change 40 ps
+before the engine's mean edge, and every link, configuration and scan output holds
+for 40 ps after it, which leaves at least 4.5 ps over the measured skew. The engine's
+own hold repair adds the delay inside the partition, where the cluster's route cannot
+change it.
 
 The configuration inputs run from the APB block at the west end of the band, up to
 780 ps at the east engines in the first routed cluster (run make-signoff-1). The
@@ -1287,7 +1299,7 @@ cores and the mesh router. It tests the engine where it stands, in all eight cop
 The reference model tb/rae_ref_model.sv gives the expected completions, returned
 values and local-store contents, and the bench compares every completion, every read
 and, at the end of each phase, every local store against it. The sign-off
-configuration runs the twelve runs listed below.
+configuration runs the first twelve runs listed below.
 
 =========================================  =====================================================================
 Run                                        Covers
@@ -1330,7 +1342,7 @@ test=timeout                               an engine never enabled (its packets 
 test=link_drop                             link lost half way through a put from the router (error tail),
                                            loop-back traffic during the outage, a long outage (768 cycles at
                                            TIMEOUT 64) with requests waiting, traffic afterwards
-test=reset_core                            core reset of exactly 8 cycles, asserted on and off the clock edge,
+test=reset_core                            core reset of exactly 9 cycles, asserted on and off the clock edge,
                                            four times in mid-traffic with held responses released in or after
                                            the quiet period, then in each of 72 cycles of a configuration
                                            transfer with changing enables. First access after each reset,
@@ -1342,6 +1354,13 @@ test=reset_both                            both resets together with a get respo
                                            in the quiet period (dropped by the hub) and again once the engine is
                                            ready (dropped and counted), generation 1 every time, then in each of
                                            8 cycles of a configuration transfer
+test=reset_offsets                         core reset in mid-traffic with the engines' synchronizer outputs
+                                           released 4 to 1 cycles before the spine's, with it and 1 to 4 cycles
+                                           after it, for every engine at once and then for one engine against
+                                           the others. Ready, valid and credit outputs low while held, then each
+                                           engine's put span, latencies and fetch-and-add interval unchanged,
+                                           and traffic. The outputs are held by force, so tb/reset_offsets.sh
+                                           runs it outside the sign-off configuration.
 =========================================  =====================================================================
 
 The router model and the port monitors check the following in every run.
@@ -1354,6 +1373,9 @@ The router model and the port monitors check the following in every run.
 * Every ready, valid and credit output low while its logic is in reset.
 * Completions held while stalled, read data exactly 3 cycles after acceptance, and
   local-store requests accepted within 8 cycles.
+* The tag of every request head on net_out against the allocation rule of section 4.6.
+  No lower tag may have been free when it was chosen, apart from those that loopback
+  requests, whose tags no port shows, can hold.
 
 13.2 Models
 ===========
