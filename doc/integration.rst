@@ -21,12 +21,12 @@ The Makefile builds the views below from a clean checkout with the installed too
 =========  ==================================  =========================================================
 View       Levels                              Contents
 =========  ==================================  =========================================================
-GDS        rae_cluster, rae_engine             final layout, the cluster with the engine merged in
+GDS        rae_cluster                         final layout, the engine merged in
 LEF        rae_cluster, rae_engine             abstract with pins, obstructions and power pins
 Liberty    rae_cluster, rae_engine             one file per corner (SS, TT, FF), each written in a
                                                session of its own
 netlist    rae_cluster, rae_engine             final Verilog netlists after ECO
-SPEF       rae_cluster, rae_engine             parasitics per corner from the final layout
+SPEF       rae_cluster                         one extraction of the final layout, given once per corner
 SDC        rae_cluster, rae_engine             one file per mode (func, shift) with the budgets of the
                                                Zapatawren-RAE Specification, section 11
 =========  ==================================  =========================================================
@@ -35,6 +35,53 @@ The Liberty views are written from an SDC without the clock port's driving cell,
 would otherwise be counted into every arc. Timing that rests on the engine abstract or
 on the SRAMs' typical-only views is an estimate. The flat timing run across both levels
 is the reference.
+
+2.1 Hand-off set
+~~~~~~~~~~~~~~~~
+
+The set that chip integration receives is collected from the final results of one
+run by ``make handoff HANDOFF_RUN=name`` into build/handoff/. It follows ``make
+signoff`` with no other step, since every file is made from those results by make.
+The target fails if the run is not named or any result is missing.
+
+========================================  ==================================================
+File                                      Contents
+========================================  ==================================================
+rae_cluster/rae_cluster.v                 final netlist
+rae_cluster/rae_cluster.gds               final layout, the engine merged in
+rae_cluster/rae_cluster_{ss,tt,ff}.spef   parasitics of the final layout, one extraction
+rae_cluster/rae_cluster_{func,shift}.sdc  constraints of each mode, written out by OpenROAD
+rae_cluster/rae_cluster.lef               abstract
+rae_cluster/rae_cluster_{ss,tt,ff}.lib    timing views
+rae_engine/rae_engine.v                   final netlist
+rae_engine/rae_engine.lef                 abstract of the final layout
+rae_engine/rae_engine_{ss,tt,ff}.lib      timing views
+rae_engine/rae_engine_{func,shift}.sdc    port budgets of each mode, written out by OpenROAD
+manifest.txt                              size, SHA-256, source, database, run and commit
+                                          of every file
+========================================  ==================================================
+
+The kit has one set of extraction rules, so the flow extracts the cluster once and
+times SS, TT and FF on the same parasitics. The three SPEF files are copies of that
+extraction, and the manifest says so.
+
+The source constraints place every port budget at the layout's mean clock arrival
+through a helper of the sign-off command, which a chip tool does not have. Each mode is
+therefore read by OpenROAD on the final layout with its parasitics at all three
+corners and written back with write_sdc. The written files give the register clock pin
+nearest the mean arrival as each budget's reference pin, and hold scan_en at 0 (func)
+or 1 (shift). The reference pins lie inside the level, so the files apply to timing on
+its netlist and SPEF, not on its Liberty view.
+
+The manifest's commit is that of the checkout that wrote the set (``git describe
+--always --dirty``). It is the run's own commit when ``make handoff`` follows ``make
+signoff`` in the same checkout.
+
+The flat setup and hold reports of both modes at SS and FF, every engine copy timed by
+its path, are made by ``make flat-reports FLAT_EXCERPT=runs/name-flat.txt`` in
+build/checks/flat/timing/. The excerpt gives each report's worst paths with their start,
+end and slack, and the failing endpoint counts of every mode and corner, and can be
+committed with the run's record.
 
 ----------------------------------------------------------------------------
 3 Engine abstract and placements

@@ -17,7 +17,7 @@ set ceiling  $::env(CEILING)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(ENGINE_LEF)
-read_verilog [file dirname [file normalize [info script]]]/top_layer.v
+read_verilog [file dirname [file normalize [info script]]]/../cases/top_layer.v
 link_design top_layer
 
 set master [[ord::get_db] findMaster rae_engine]
