@@ -63,8 +63,8 @@ R6    high      Core reset alone after the cluster id was set   Configuration re
 R7    medium    The hub alone needs about 18,000 cells at       FIFO entries are clock-gated. The spine's       Synthesis of the two-stage hub for run
                 depth 4, above the spine's 16,000 estimate,     count by module is stated with the causes of    rae_cluster-place-5: 31,320 cells by module
                 and enable multiplexers on FIFO entries would   the difference from the estimate                (14,434 in the FIFOs, 12,503 in the
-                add about 5,800.                                (Specification 5.6).                            outputs), under the 32,000 ceiling and about
-                                                                                                                twice the 16,000 estimate.
+                add about 5,800.                                (Specification 5.6).                            outputs), under the limits' 32,000 cells and
+                                                                                                                about twice the 16,000 estimate.
 R8    medium    54% utilization on the scan netlist becomes 56  Utilization is judged on the final layout. The  rae_engine-backend-3: 54.2% on the routed
                 to 59% on the routed layout, because cell area  outline is sized for routed area (193 x 126.9   183 x 124.74 um outline, fill left out.
                 grows by 8 to 24% and taps are added.           um) and corrected at RTL freeze (Specification  flow/ci_check.tcl, window 44 to 56% at

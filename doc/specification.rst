@@ -27,8 +27,10 @@ rae_cluster    top level, eight rae_engine instances and the   16,000      33,91
                                                                            5.6)
 =============  ==============================================  ==========  =================  ======================================
 
-The whole cluster holds about 370,000 cells and 48 SRAMs. The sign-off ceilings are
-52,000 cells for the engine and 32,000 for the cluster's own logic. TABLE_DEPTH is 48,
+The whole cluster holds about 370,000 cells and 48 SRAMs. The estimates are 26,000
+cells for the engine and 16,000 for the cluster's own logic. The limits set the cell
+counts at twice each estimate, 52,000 and 32,000, and the sign-off size check allows 1.5
+times those figures. TABLE_DEPTH is 48,
 the only value used, and rae_cluster instantiates the engine without a parameter
 override. Section 4.9 gives the sizing rule and why the engine is larger than its
 estimate.
@@ -451,8 +453,10 @@ rae_ls_arbiter              6,597        staging registers of the write sources 
                                          core port
 ==========================  ===========  ================================================
 
-The count stays under the sign-off ceiling of 52,000 cells. Nothing was removed or
-added to move it.
+The estimate is not met. The engine's limits set its cell count at 52,000, twice the
+estimate, and the sign-off size check allows 1.5 times that, 78,000 cells. The engine
+synthesized for the last clean run (make-signoff-2) has 42,784 cells at depth 48.
+Nothing was removed or added to move the count.
 
 ----------------------------------------------------------------------------
 5 Spine
@@ -589,12 +593,15 @@ The difference from the estimate has three causes. The FIFO entries were 84 bits
 (the 75 stored flit bits and a 9-bit route), not 80, in 16 x 4 + 2 x 8 = 80 entries,
 6,720 flops. The network FIFOs are 8 deep for the router's credit loop (section 8), not
 4. The outputs (crossbar, output registers and credit counters) and their arbiters take
-15,742 cells against about 8,200 estimated. The count is above the sign-off ceiling of
-32,000 cells, and port buffers and repeaters add to it at layout. Clock-gated FIFO
+15,742 cells against about 8,200 estimated. Port buffers and repeaters add to the count
+at layout. Clock-gated FIFO
 entries still avoid about 6,700 enable multiplexers.
 
 The two-stage hub (section 5.1) stores a 2-bit route kind instead of the 9-bit route,
-which makes each entry 77 bits wide. Its count is taken again with its placement.
+which makes each entry 77 bits wide. With it and the reset stages of section 7.2 the
+spine synthesizes to 31,415 cells (run rae_cluster-route-7), about twice the estimate,
+which is not met. The cluster's limits set the spine's cell count at 32,000, twice the
+estimate, and the sign-off size check allows 1.5 times that, 48,000 cells.
 
 ----------------------------------------------------------------------------
 6 Memories and wrappers
