@@ -82,10 +82,18 @@ in the following table.
    * - scripts/flat_timing.sh, flat_timing.tcl, clock_hierarchy.tcl
      - a missing cluster SPEF, a missing engine SPEF, an engine SPEF naming an
        absent net, an engine netlist without rae_engine: exit 2 with the
-       cause (tests/flat/bad_inputs.sh)
+       cause. A cluster SPEF without the net of a clock gate's output, and a
+       flop clocked from a data input: exit 1 in the timing and the clock
+       session, with the driver or register named. The same small cluster
+       without these faults passes, its gated flop clocked in mode shift
+       (tests/flat/bad_inputs.sh)
    * - scripts/bus_plan.tcl
      - a placed database without routing, a copy with one engine pin
-       disconnected, the engine's database: exit 1 with the cause
+       disconnected, the engine's database: exit 1 with the cause. A copy of
+       the run make-signoff-2 layout with the input of net_out_valid's port
+       buffer disconnected, engine constraints without the link output
+       budget, and cluster limits without the inbound latency goal: exit 1
+       with the missing path, budget or limit named, and no table written
    * - scripts/ir_drop.tcl
      - the engine's final layout against a share of 0.3%: exit 1, drop 0.50%
    * - tests/route/top_layer.sh
@@ -131,9 +139,20 @@ in the following table.
   tick is not tested, nor the ageing that the same term stops at ages 0
   and 1.
 - The expiry test calibrates on engine 0 and assumes every engine has the
-  same latency, and it relies on the lowest free tag being allocated first,
-  which the specification does not state. It also requires that a response
-  arriving exactly on the expiry tick wins, a tie rule taken from the RTL.
+  same latency. It walks the table in the order that the allocation rule of
+  the specification, section 4.6, gives, and fails if a freed tag goes to a
+  request other than the one that the rule names. It also requires that a
+  response arriving exactly on the expiry tick wins, a tie rule taken from
+  the RTL.
+- The allocation rule is checked on the request heads at net_out alone. A
+  loopback request's tag reaches no port, so each open loopback request
+  excuses one lower free tag. A tag counts as free only once an atomic
+  completion, an error completion or a later fence has shown its entry
+  retired, and an error completion adds two tick periods for the
+  quarantine, so the check judges the order only where that evidence is
+  complete. With the tracker changed in a copy of the RTL to take the
+  highest free tag, or to search round-robin from the last tag taken, each
+  of the twelve runs failed on it.
 - The core-share check beside an atomic stream covers engines 0, 3 and 6.
 - The four-state check on the cluster's gate netlist failed with
   net_out_valid unknown from 143 ns, on the tree netlist of run
