@@ -13,6 +13,7 @@ set out_dir         [setting FLAT_OUT $root/build/flat/clocks/${mode}_$corner]
 set insertion_limit [setting INSERTION_LIMIT_PS 600]
 set skew_limit      [setting SKEW_LIMIT_PS 100]
 file mkdir $out_dir
+write_annotation $out_dir/annotation.rpt
 
 # ----------------------------------------------------------------------------
 # Latency at every register
@@ -48,6 +49,7 @@ puts $summary "cluster netlist    $cluster_netlist"
 puts $summary "cluster parasitics $cluster_spef"
 puts $summary "engine netlist     $engine_netlist"
 puts $summary "engine parasitics  $engine_spef"
+puts $summary "unannotated nets   [llength $unannotated] drivers with a load, [unloaded_text], listed in annotation.rpt"
 puts $summary ""
 puts $summary "Late latency of the rising edge at the register clock pins (ps), limits $insertion_limit ps insertion and $skew_limit ps skew"
 puts $summary ""
@@ -87,9 +89,14 @@ set problems {}
 if {$failures} {
   lappend problems "$failures groups over a limit"
 }
+if {[llength $unannotated]} {
+  lappend problems "[llength $unannotated] unannotated drivers"
+  puts $summary "FAIL: unannotated drivers with a load: [llength $unannotated] (for example [lindex $unannotated 0])"
+  puts $csv [join [list $mode $corner none unannotated [llength $unannotated] "" "" "" "" "" "" FAIL] ,]
+}
 if {[llength $unclocked]} {
   lappend problems "[llength $unclocked] registers without a clock"
-  puts $summary "[llength $unclocked] registers have no clock, for example [lindex $unclocked 0]"
+  puts $summary "FAIL: registers without a clock: [llength $unclocked] (for example [lindex $unclocked 0])"
   puts $csv [join [list $mode $corner none unclocked [llength $unclocked] "" "" "" "" "" "" FAIL] ,]
 }
 if {[llength $unmeasured]} {

@@ -69,7 +69,10 @@ for session in $sessions; do
       FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir \
         "$sta" -no_splash -exit "$root/scripts/$script" > "$dir/session.log" 2>&1
       code=$?
-      if [[ $code -ne 0 ]]; then
+
+      # A session that ends without its summary's PASS line has failed,
+      # whatever its exit code
+      if [[ $code -ne 0 ]] || ! tail -n 1 "$dir/summary.txt" 2>/dev/null | grep -q ": PASS$"; then
         status=1
       fi
       echo "$session $mode $corner: exit $code in $(( $(date +%s) - start )) s: $(tail -n 1 "$dir/session.log")"

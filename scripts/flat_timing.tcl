@@ -136,6 +136,85 @@ if {$cluster_spef ne "none"} {
     fail_input "parasitics do not cover every load: [string trim $annotation]"
   }
 }
+
+# Drivers without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set listed {}
+set expected ""
+set reading 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> expected]} {
+    set reading 1
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set reading 0
+  } elseif {$reading && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
+  }
+}
+if {$expected eq "" || [llength $listed] != $expected} {
+  fail_input "annotation report not understood: [llength $listed] drivers listed, count '$expected'"
+}
+
+# A driver whose net has no load has no wire in the SPEF. The writer leaves
+# out nets of a single pin, and an open cell output (a clock tree's dummy
+# load) has no net at all. These drivers start no timing path, so they are
+# listed apart and not counted. Any other driver without parasitics fails.
+set unannotated {}
+set unloaded [dict create port {} open {} single {}]
+foreach name $listed {
+  set pin [sta::find_pin [string map {\\ ""} $name]]
+  if {$pin eq "NULL"} {
+    fail_input "unannotated driver $name not found in the netlist"
+  }
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $pin && [$other is_load]} {
+      incr loads
+    }
+  }
+  $connected finish
+  if {$loads} {
+    lappend unannotated $name
+  } elseif {[$pin is_top_level_port]} {
+    dict lappend unloaded port $name
+  } elseif {[$pin net] eq "NULL"} {
+    dict lappend unloaded open $name
+  } else {
+    dict lappend unloaded single $name
+  }
+}
+set unloaded_titles [dict create port "input ports without a load" open "open cell outputs" \
+                       single "nets with a driver only"]
+
+proc write_annotation {file_name} {
+  set file [open $file_name w]
+  puts $file "Drivers with a load and no parasitics: [llength $::unannotated]"
+  foreach name $::unannotated {
+    puts $file "  $name"
+  }
+  dict for {kind names} $::unloaded {
+    puts $file ""
+    puts $file "Not counted, [dict get $::unloaded_titles $kind]: [llength $names]"
+    foreach name $names {
+      puts $file "  $name"
+    }
+  }
+  close $file
+}
+
+proc unloaded_text {} {
+  set total 0
+  set parts {}
+  dict for {kind names} $::unloaded {
+    incr total [llength $names]
+    lappend parts "[dict get $::unloaded_titles $kind] [llength $names]"
+  }
+  return "$total without a load and not counted ([join $parts {, }])"
+}
 elapsed "parasitics read"
 
 # ----------------------------------------------------------------------------
@@ -145,6 +224,58 @@ elapsed "parasitics read"
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 read_sdc $root/constraints/rae_cluster.sdc
+
+# The constraints hold scan_en at 1 on its port, and OpenSTA passes no rising
+# edge through an ICG whose SE pin is held at 1, so the flops behind the
+# hub's clock gates would have no clock. The constant is moved instead to the
+# ends of the scan_en tree (the scan flops' SE pins and the scan_out gates),
+# each with the value the port gave it. The gates' SE pins are left free,
+# where they only keep the gate open, so the gates pass the clock as in func.
+#
+# The scan flop and ICG views also check D and ENA without a condition on SE,
+# which case analysis leaves in place. With SE at 1 the flop takes SI and the
+# gate stays open, so paths to those pins are false in this mode.
+if {$mode eq "shift"} {
+  set held {}
+  set gates 0
+  set functional {}
+  foreach pin [get_fanout -from [get_ports scan_en] -flat -trace_arcs all] {
+    if {![$pin is_leaf] || [get_property $pin direction] ne "input"} continue
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1}} continue
+    set instance [$pin instance]
+    set passes 0
+    set pins [$instance pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_driver] && [sta::pin_sim_logic_value $other] in {0 1}} {
+        set passes 1
+      }
+    }
+    $pins finish
+    if {$passes} continue
+    set port [get_property $pin lib_pin_name]
+    if {[string match ICG* [[$instance liberty_cell] name]]} {
+      incr gates
+      lappend functional [$instance find_pin ENA]
+    } else {
+      dict lappend held $value $pin
+      if {$port eq "SE"} {
+        lappend functional [$instance find_pin D]
+      }
+    }
+  }
+  if {[dict size $held] == 0 || "NULL" in $functional} {
+    fail_input "scan_en reaches no scan flop, or a scan flop or clock gate without D or ENA"
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict for {value pins} $held {
+    set_case_analysis $value $pins
+    puts "flat: scan_en case $value moved to [llength $pins] pins, $gates clock gate SE pins left free"
+  }
+  set_false_path -to $functional
+  puts "flat: paths to [llength $functional] scan flop D and clock gate ENA pins false"
+}
 sta::worst_slack_cmd max
 elapsed timed
 
@@ -189,7 +320,7 @@ set out_dir [setting FLAT_OUT $root/build/flat/timing/${mode}_$corner]
 file mkdir $out_dir
 sta::find_requireds
 write_sdc -no_timestamp $out_dir/constraints.sdc
-report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+write_annotation $out_dir/annotation.rpt
 
 # The uncertainties are read back from the constraints as linked, since the
 # port budgets below are split around them.
@@ -260,10 +391,13 @@ puts $summary "cluster netlist    $cluster_netlist"
 puts $summary "cluster parasitics $cluster_spef"
 puts $summary "engine netlist     $engine_netlist"
 puts $summary "engine parasitics  $engine_spef"
-set annotation [open $out_dir/annotation.rpt]
-regexp {Found (\d+) unannotated drivers} [read $annotation] -> unannotated
-close $annotation
-puts $summary "unannotated nets   $unannotated drivers, listed in annotation.rpt"
+puts $summary "unannotated nets   [llength $unannotated] drivers with a load, [unloaded_text], listed in annotation.rpt"
+set faults {}
+record unannotated_drivers all "" [llength $unannotated] 0 [expr {[llength $unannotated] == 0}]
+if {[llength $unannotated]} {
+  lappend faults "[llength $unannotated] unannotated drivers"
+  puts $summary "FAIL: unannotated drivers with a load: [llength $unannotated] (for example [lindex $unannotated 0])"
+}
 puts $summary ""
 puts $summary [format "%-9s %10s %13s %6s %10s %13s %6s" clock setup_wns setup_tns fail hold_wns hold_tns fail]
 foreach clock {clk apb_pclk} {
@@ -335,8 +469,9 @@ foreach pin [all_registers -clock_pins] {
 }
 record unclocked_registers all "" [llength $unclocked] 0 [expr {[llength $unclocked] == 0}]
 if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] unclocked registers"
   puts $summary ""
-  puts $summary "[llength $unclocked] registers have no clock, for example [lindex $unclocked 0]"
+  puts $summary "FAIL: registers without a clock: [llength $unclocked] (for example [lindex $unclocked 0])"
 }
 set means {}
 foreach engine $engines {
@@ -358,17 +493,21 @@ set hold_after [setting BUDGET_HOLD_PS 40]
 set setup_edge [expr {$period - $outside - [dict get $uncertainty setup]}]
 set hold_edge  [expr {$hold_after + [dict get $uncertainty hold]}]
 
+# Each engine input may change the hold budget before its mean edge, as the
+# engine's own constraints allow (Specification, section 11.3)
+set input_early [expr {-$hold_after}]
+
 # Configuration inputs go straight into registers inside the engine, so
 # they may arrive later than the links
 set limits [dict create \
-  in_config [list late [list $config_in max] early [list 0.0 min]] \
-  in  [list late  [list $outside max] early [list 0.0 min]] \
+  in_config [list late [list $config_in max] early [list $input_early min]] \
+  in  [list late  [list $outside max] early [list $input_early min]] \
   out [list late  [list $setup_edge max] early [list $hold_edge min] \
             setup [list $setup_edge min] hold  [list $hold_edge max]]]
 
 puts $summary ""
 puts $summary "Engine link and configuration ports against the mean register clock arrival of each copy (ps)."
-puts $summary "Inputs arrive at most $outside ps ($config_in ps for cfg_*) and at least 0 ps after it. Outputs arrive at most $setup_edge ps and"
+puts $summary "Inputs arrive at most $outside ps ($config_in ps for cfg_*) and at least $input_early ps after it. Outputs arrive at most $setup_edge ps and"
 puts $summary "at least $hold_edge ps after it, and the cluster requires them no earlier (setup) and no later (hold)."
 puts $summary ""
 puts $summary [format "%-22s %-18s %-3s %4s %9s %9s %9s %9s %9s %9s %s" instance port dir bits mean late early \
@@ -504,7 +643,7 @@ puts $summary ""
 if {$untimed} {
   puts $summary "$untimed engine port bits carry no clk data path"
 }
-set result [expr {$failures ? "FAIL ($failures checks)" : "PASS"}]
+set result [expr {$failures ? "FAIL ([join [linsert $faults 0 "$failures checks"] {, }])" : "PASS"}]
 puts $summary "flat timing $mode $corner: $result"
 close $summary
 close $csv
