@@ -80,12 +80,15 @@ set_load 10 [concat $link_outputs $cfg_outputs $scan_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Hold is carried by the engine at every input and at its link and
-# configuration outputs. In the cluster an engine's registers are clocked
-# up to 35.5 ps after the cluster's reference and the hub's, and the hub's
-# flits arrived up to 15.3 ps before an engine's mean clock (FF, run
-# rae_cluster-route-6), so inputs may change 40 ps before the mean edge and
-# outputs must hold 40 ps after it.
+# Hold is carried by the engine at its core, link and scan inputs and at
+# its link, configuration and scan outputs. In the cluster an engine's
+# registers are clocked up to 35.5 ps after the cluster's reference and the
+# hub's, and the hub's flits arrived up to 15.3 ps before an engine's mean
+# clock (FF, run rae_cluster-route-6), so those inputs may change 40 ps
+# before the mean edge and the outputs must hold 40 ps after it. The
+# configuration inputs keep a minimum of 0: they cross the band from the
+# APB block and arrived at least 20.8 ps after the mean at FF, and their
+# 800 ps setup budget leaves no room inside for 40 ps of hold delay.
 set hold_budget 40
 
 # Core interface
@@ -102,7 +105,8 @@ set_output_delay {*}$outside -min 0   $core_outputs
 # registers.
 set_input_delay  {*}$outside -max 600 $link_inputs
 set_input_delay  {*}$outside -max 800 $cfg_inputs
-set_input_delay  {*}$outside -min -$hold_budget [concat $link_inputs $cfg_inputs]
+set_input_delay  {*}$outside -min -$hold_budget $link_inputs
+set_input_delay  {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 600 [concat $link_outputs $cfg_outputs]
 set_output_delay {*}$outside -min -$hold_budget [concat $link_outputs $cfg_outputs]
 

@@ -1190,7 +1190,7 @@ core_*     engine  450 / -40 ps         400 / 0 ps           func, hold derived 
 net_*      top     550 / 0 ps           550 / 0 ps           func, registered at the port
 apb_*      top     4.0 / 0 ns           4.0 / 0 ns           func
 link_*     engine  600 / -40 ps         600 / -40 ps         func, derived in 11.3
-cfg_*      engine  800 / -40 ps         600 / -40 ps         func, inputs registered at the pins
+cfg_*      engine  800 / 0 ps           600 / -40 ps         func, inputs registered at the pins
 scan_*     top     4.0 / 0 ns           4.0 / 0 ns           shift
 scan_*     engine  4.0 / -0.04 ns       4.0 / -0.04 ns       shift, hold derived in 11.3
 =========  ======  ===================  ===================  ==============================
@@ -1226,11 +1226,15 @@ on the cluster's wires and repairs. The cluster's reference for its core ports i
 mean clock of all its registers, and its hub registers are clocked on either side of an
 engine's mean. On the routed cluster of run rae_cluster-route-6 at FF, the engines'
 means lay 20.5 to 35.5 ps after the cluster's reference, and the hub's flits reached an
-engine up to 15.3 ps before its mean. Every engine input may therefore change 40 ps
-before the engine's mean edge, and every link, configuration and scan output holds
-for 40 ps after it, which leaves at least 4.5 ps over the measured skew. The engine's
-own hold repair adds the delay inside the partition, where the cluster's route cannot
-change it.
+engine up to 15.3 ps before its mean. Every core, link and scan input may therefore
+change 40 ps before the engine's mean edge, and every link, configuration and scan
+output holds for 40 ps after it, which leaves at least 4.5 ps over the measured skew.
+The engine's own hold repair adds the delay inside the partition, where the cluster's
+route cannot change it. The configuration inputs keep a minimum of 0 ps. They cross the
+band from the APB block and arrived at least 20.8 ps after an engine's mean at FF on
+the same run, and their 800 ps setup budget leaves about 170 ps inside the engine,
+too little for 40 ps of hold delay at FF, which is about twice that at SS (run
+rae_engine-backend-5 left 63 ps of hold open at cfg_tile_id with the 40 ps budget).
 
 The configuration inputs run from the APB block at the west end of the band, up to
 780 ps at the east engines in the first routed cluster (run make-signoff-1). The

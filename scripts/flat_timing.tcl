@@ -493,21 +493,22 @@ set hold_after [setting BUDGET_HOLD_PS 40]
 set setup_edge [expr {$period - $outside - [dict get $uncertainty setup]}]
 set hold_edge  [expr {$hold_after + [dict get $uncertainty hold]}]
 
-# Each engine input may change the hold budget before its mean edge, as the
-# engine's own constraints allow (Specification, section 11.3)
+# Each core, link and scan input of an engine may change the hold budget
+# before its mean edge, as the engine's own constraints allow
+# (Specification, section 11.3); the configuration inputs may not
 set input_early [expr {-$hold_after}]
 
 # Configuration inputs go straight into registers inside the engine, so
 # they may arrive later than the links
 set limits [dict create \
-  in_config [list late [list $config_in max] early [list $input_early min]] \
+  in_config [list late [list $config_in max] early [list 0.0 min]] \
   in  [list late  [list $outside max] early [list $input_early min]] \
   out [list late  [list $setup_edge max] early [list $hold_edge min] \
             setup [list $setup_edge min] hold  [list $hold_edge max]]]
 
 puts $summary ""
 puts $summary "Engine link and configuration ports against the mean register clock arrival of each copy (ps)."
-puts $summary "Inputs arrive at most $outside ps ($config_in ps for cfg_*) and at least $input_early ps after it. Outputs arrive at most $setup_edge ps and"
+puts $summary "Inputs arrive at most $outside ps ($config_in ps for cfg_*) and at least $input_early ps (0 ps for cfg_*) after it. Outputs arrive at most $setup_edge ps and"
 puts $summary "at least $hold_edge ps after it, and the cluster requires them no earlier (setup) and no later (hold)."
 puts $summary ""
 puts $summary [format "%-22s %-18s %-3s %4s %9s %9s %9s %9s %9s %9s %s" instance port dir bits mean late early \
