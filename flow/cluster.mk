@@ -71,6 +71,13 @@ CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROU
 # Over the band's links M2 and M3 keep 15% and 50% of their capacity, which
 # took the long links near the network port from 80% to 21% on M2 at global
 # route, without overflow (run rae_cluster-grt-1).
+# The engine's output budget assumes about 50 um of wire to the first
+# repeater (Specification, section 11.4); a link net whose load lies
+# farther gets a repeater beside the engine pin at placement.
+LINK_FIRST_REPEATER_UM ?= 50
+LINK_REPEATER_CELL     ?= BUFx4f_ASAP7_75t_L
+LINK_PLACE_SETTINGS     = LINK_FIRST_REPEATER_UM=$(LINK_FIRST_REPEATER_UM) LINK_REPEATER_CELL=$(LINK_REPEATER_CELL)
+
 LINK_M2_ADJUSTMENT ?= 0.85
 LINK_M3_ADJUSTMENT ?= 0.5
 CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ROUTE_AFTER_REPAIR=none \
@@ -89,7 +96,7 @@ CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/
               ENGINE_VIEW_SS=$(CURDIR)/$(ENGINE)/rae_engine_ss.lib ENGINE_VIEW_TT=$(CURDIR)/$(ENGINE)/rae_engine_tt.lib \
               ENGINE_VIEW_FF=$(CURDIR)/$(ENGINE)/rae_engine_ff.lib \
               ENGINE_CLOCK_REPORT=$(CURDIR)/$(ENGINE_CLOCK_REPORT) \
-              $(CLUSTER_CTS_SETTINGS) $(CLUSTER_ROUTE_SETTINGS)
+              $(CLUSTER_CTS_SETTINGS) $(CLUSTER_ROUTE_SETTINGS) $(LINK_PLACE_SETTINGS)
 
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
@@ -123,7 +130,7 @@ $(CLUSTER)/3_pdn.odb: $(CLUSTER)/pdn.stamp $(CLUSTER)/2_floorplan.odb
 	$(call cluster_stage,flow/cluster/pdn.tcl,3_pdn)
 
 $(CLUSTER)/place.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB) $(CLUSTER_LAYERS) $(CLUSTER_PLACE_ADJUSTMENT)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
+	@$(STAMP) $@ "$(CLUSTER_ENGINE_LIB) $(CLUSTER_LAYERS) $(CLUSTER_PLACE_ADJUSTMENT) $(LINK_PLACE_SETTINGS)" flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) \
 	  $(CLUSTER_ENGINE_LIB) $(ENGINE_CLOCK_REPORT)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp $(CLUSTER)/3_pdn.odb

@@ -139,6 +139,7 @@ foreach port {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} {
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
+place_first_repeaters $::env(LINK_FIRST_REPEATER_UM) $::env(LINK_REPEATER_CELL)
 global_connect
 
 # Repair buffers join no group. Those that land inside a fence go into its
@@ -187,9 +188,13 @@ foreach region [$block getRegions] {
 }
 check_placement -verbose
 
-# Setup repair at SS, once the cells are legal
+# Setup repair at SS, once the cells are legal. Its buffer removal can
+# leave a long net unrepeated (a 44.6 fF net at 421 ps of slew between the
+# network port and the hub, run rae_cluster-route-7), so the electrical
+# repair follows it again.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 10
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 

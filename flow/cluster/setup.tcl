@@ -605,3 +605,63 @@ proc plan_link_layers {m2_adjustment m3_adjustment} {
       $m2_adjustment $m3_adjustment {*}$box]
   }
 }
+
+# ----------------------------------------------------------------------------
+# First repeaters at the engine pins
+# ----------------------------------------------------------------------------
+
+# The engine's output budget assumes about 50 um of wire to the first
+# repeater. Where the placed net's farthest load lies beyond that, a
+# repeater goes in beside the pin, 2 um into the band, and its input net
+# is kept from later buffer removal.
+proc place_first_repeaters {limit_um master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set count 0
+  foreach entry [engine_instances] {
+    set engine [lindex $entry 1]
+    set step   [expr {([$engine getOrient] eq "MX" ? 2 : -2) * $dbu}]
+    foreach iterm [$engine getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isOutputSignal] || ![regexp {^(link_out_|link_in_credit|cfg_stale_drop)} $name]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found x_load y_load
+        set far [expr {max($far, abs($x_load - $x) + abs($y_load - $y))}]
+      }
+      if {$far <= $limit} {
+        continue
+      }
+      # insert_buffer stops with a segmentation fault in its name maker
+      # here, so the repeater is made by odb
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] link_repeater_$count]
+      set output [odb::dbNet_create $block link_repeater_net_$count]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y + $step)}]
+      $buffer setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "links: $count first repeaters placed within $limit_um um of the engine pins"
+}
