@@ -109,12 +109,17 @@ in the following table.
 
 - OpenSTA passes no rising clock edge through an ICG whose SE pin is held at
   1. In mode shift the flops behind the hub's 89 clock gates are therefore
-  untimed in the flow and in the flat timing, which reports them as
-  registers without a clock and fails. The sign-off command times them.
-- The engine's link and configuration outputs have a minimum output delay of
-  40 ps, which lets their data change up to 40 ps before the edge. The
-  engine promises no hold margin there; the hub's hold is checked in the
-  cluster's own timing and in the flat timing.
+  untimed in the flow. The flat timing holds scan_en at 1 at the scan flops
+  and leaves the gates' SE pins free, so that every register is clocked, and
+  sets the functional data inputs false in shift. The sign-off command times
+  the gated flops itself.
+- In mode shift the flat timing's input and output delays are referenced to
+  the mean clock arrival taken while the constraints are read, before the
+  gated registers are clocked, so that mean leaves out their 6,844
+  registers.
+- Every net driver without parasitics in the flat timing is a driver with
+  no load (open dummy-load outputs, unread SRAM outputs and unread input
+  ports); the flat timing excludes exactly these and fails on any other.
 - Flat timing charges each net across the engine boundary to the side under
   check, since an engine pin has no timing node of its own in a flat session.
 - A staggered release of the spine's and an engine's resets cannot be
@@ -123,7 +128,7 @@ in the following table.
 - The mutant checks kill every mutant at the engine (30 of 30, commit
   4053c95) and 29 of 30 at the cluster (commit 3c7e423), with ``signoff run
   --only design,bench,mutants,coverage``. The survivor, a constant bit in the network port's room
-  comparison (rae_net_port, line 128), is equivalent under the link
+  comparison (rae_net_port, line 135 since the reset stage), is equivalent under the link
   protocol: the value is read only when a class closes with a flit accepted
   in that class, and no credit is granted while a class is closing. A probe
   on that branch never fired in the twelve runs. The argument holds for a
