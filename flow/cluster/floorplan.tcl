@@ -243,7 +243,9 @@ proc make_fence {name anchor fill} {
     west   { set x_low [expr {$::core_inset}];                 set x_high [expr {$x_low + $width}] }
     centre { set x_low [expr {($::die_width - $width) / 2}];   set x_high [expr {$x_low + $width}] }
     east   { set x_high [expr {$::die_width - $::core_inset}]; set x_low [expr {$x_high - $width}] }
+    beside_hub { set x_low [expr {$::fence_high(u_hub) + [um 10.0]}]; set x_high [expr {$x_low + $width}] }
   }
+  set ::fence_high($name) $x_high
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {int($x_low)}] $::band_low [expr {int($x_high)}] $::band_high
@@ -261,7 +263,13 @@ proc make_fence {name anchor fill} {
 # it twice and shorter wires are worth more than the room left for repair.
 make_fence u_apb      west   0.50
 make_fence u_hub      centre 0.55
-make_fence u_net_port east   0.50
+
+# The network port stands beside the hub, not at its pins on the east
+# edge. Its pin paths are plain register inputs and outputs with 450 ps of
+# budget inside, while its paths into the hub's network FIFO have logic at
+# both ends and missed setup by 207 ps at the clock tree with the port at
+# the east end (run rae_cluster-route-7).
+make_fence u_net_port beside_hub 0.50
 
 # The spine's reset synchronizer stands in the hub's fence, so that its
 # runs to the reset stages of the end blocks are half the band each and

@@ -591,12 +591,22 @@ proc plan_link_layers {m2_adjustment m3_adjustment} {
       if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
     }
     set extent($prefix) [list $low $high]
+    set ::link_extent($prefix) $extent($prefix)
   }
 
+  # The band's stretches between the blocks and from the last block to the
+  # die's east edge, where the network port's pins are
   set margin [expr {5 * $dbu}]
-  set gaps [list [lindex $extent(u_apb) 1] [lindex $extent(u_hub) 0] \
-                 [lindex $extent(u_hub) 1] [lindex $extent(u_net_port) 0]]
+  set edges {}
+  foreach prefix [lsort -command {apply {{a b} {
+      expr {[lindex $::link_extent($a) 0] < [lindex $::link_extent($b) 0] ? -1 : 1}}}} {u_apb u_hub u_net_port}] {
+    lappend edges {*}$extent($prefix)
+  }
+  set gaps [concat [lrange $edges 1 end] [[$block getDieArea] xMax]]
   foreach {x_low x_high} $gaps {
+    if {$x_high - $x_low < 4 * $margin} {
+      continue
+    }
     set box [list [expr {($x_low + $margin) / double($dbu)}] [expr {$band_low / double($dbu)}] \
                   [expr {($x_high - $margin) / double($dbu)}] [expr {$band_high / double($dbu)}]]
     set_global_routing_region_adjustment $box -layer M2 -adjustment $m2_adjustment
