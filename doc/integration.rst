@@ -127,7 +127,7 @@ engines of its column. The trunk's buffers are BUFx16f_ASAP7_75t_SL. The spine's
 registers hang from the centre through delay chains that set their mean arrival to the
 engines' internal latency after the engine pins; the hub's clock gates that arrive early
 get delay buffers up to the gates' 90th percentile. The registers of u_apb at the band's
-west end and of u_net_port at its east end hang from local trees (one buffer for each 20
+west end and of u_net_port beside the hub hang from local trees (one buffer for each 20
 registers) fed from the taps of columns 0 and 3 through chains of their own. The figures
 below are measured at SS on the final layouts of both levels in one flat session, with
 extracted parasitics, counted from the cluster's clk pin (run rae_cluster-route-6, whose

@@ -532,8 +532,10 @@ not counted, and the requesters of dropped requests time out.
 5.4 Network port
 ================
 
-The network port block (u_net_port) at the east end registers every net_* signal at the
-port, because the 550 ps budgets leave no time for logic there. It drives
+The network port block (u_net_port) stands beside the hub's east side and registers every
+net_* signal at the port, because the 550 ps budgets leave no time for logic there. The
+run from the east edge's pins to its registers is plain repeated wire, so the block's
+paths into the hub, which have logic at both ends, stay short. It drives
 net_cluster_up high once the spine is out of reset and the first configuration reload
 after the reset has arrived, and low while the spine is in reset.
 
@@ -998,8 +1000,8 @@ margins       5.184 east and west, 5.4 north and    port buffers, joins from clu
 ============  ====================================  ==========================================
 
 The spine band holds three fences, the APB block at the west end (x = 1.08 to
-21.38 um), the hub at the centre of the die (x = 399.1 um) and the network port block
-at the east end (x = 776.85 to 797.15 um). Each fence spans the band's rows and is as
+21.38 um), the hub at the centre of the die (x = 288.3 to 470.1 um) and the network port
+block 10 um east of the hub (x = 480.1 to 500.5 um, run rae_cluster-route-7). Each fence spans the band's rows and is as
 wide as its cells need at 50% fill (55% for the hub). Clock and repair buffers stay
 outside the fences. Rows stop 1.08 um short of every engine, and rows shorter than
 4 um are dropped, so the channels and the east and west margins are plain routing
