@@ -81,9 +81,14 @@ R10   high      Both resets together return the generation to   Every cfg_ready 
 R11   high      An engine leaves reset before the spine and     Engine input cfg_ready, raised by the spine     test=reset_core and test=reset_both (command
                 grants credits that the hub, still in reset,    once the reload has arrived and the engine is   ready held until the quiet period has
                 loses. Its inbound FIFO is then never fully     enabled. Until it first rises the engine keeps  passed, traffic afterwards), test=registers
-                used, or not at all.                            core_cmd_ready low and grants no credits.       (a disabled engine accepts nothing). Open:
-                                                                                                                RTL simulation cannot make the synchronizers
-                                                                                                                release in different cycles.
+                used, or not at all.                            core_cmd_ready low and grants no credits.       (a disabled engine accepts nothing).
+                                                                                                                tb/reset_offsets.sh (test=reset_offsets,
+                                                                                                                check-reset-offsets): the engines' and the
+                                                                                                                spine's synchronizers released -4 to +4
+                                                                                                                cycles apart, all engines together and one
+                                                                                                                at a time, on the RTL and the netlists; it
+                                                                                                                fails at -4 and -3 with the credit hold-off
+                                                                                                                removed.
 R12   high      A request held in the router during a long      The network port accepts and discards whole     test=link_drop, outage of 768 cycles at
                 link outage reaches its target after its        packets while the link is down, and the router  TIMEOUT 64, four times the entry timeout,
                 requester timed out, freed and reused the tag.  must do the same (Interface 4.2).               with requests waiting.

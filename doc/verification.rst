@@ -122,9 +122,27 @@ in the following table.
   ports); the flat timing excludes exactly these and fails on any other.
 - Flat timing charges each net across the engine boundary to the side under
   check, since an engine pin has no timing node of its own in a flat session.
-- A staggered release of the spine's and an engine's resets cannot be
-  produced in RTL simulation, so the credit hold-off at cfg_ready is checked
-  only with both released together.
+- The sign-off bench cannot release the synchronizers in different cycles.
+  It may not reach inside the design, it is limited to twelve runs, and its
+  netlist simulation flattens the netlist and renames every internal net.
+  The run test=reset_offsets therefore holds the synchronizer outputs by
+  force from a module of its own (tb/rae_reset_hold.sv), which
+  tb/reset_offsets.sh builds on the RTL or on the project's own netlists,
+  where spine_rst_n and each engine's rst_sync_n keep their names. Run in
+  the plain bench, the test fails at once with that reason. Offsets are
+  counted at the synchronizer outputs. The spine's registers follow
+  spine_rst_n one edge later through their reset stages (specification,
+  section 7.2), so the offsets of -4 to +4 cover -3 to +3 at the registers
+  with or without the stages. The run passed on the RTL of commits 3c6c54c
+  and f01bf98 (seeds 1 to 3), on the cluster's synthesized netlist of each
+  with the engines at RTL, and, before the stages, on the cluster's final
+  netlist with the engines at RTL and on the engine's final netlist with the
+  spine at RTL (seed 1). With the engines' initial credits granted on
+  leaving reset instead of at cfg_ready, it failed at offsets -4 and -3,
+  where the fetch-and-add interval rose to 2.97 and 2.39 cycles. make
+  check-reset-offsets, one of the own checks, runs it on the RTL and on the
+  final netlists of both levels. No final netlist with the stages has been
+  through it yet.
 - The mutant checks kill every mutant at the engine (30 of 30, commit
   4053c95) and 29 of 30 at the cluster (commit 3c7e423), with ``signoff run
   --only design,bench,mutants,coverage``. The survivor, a constant bit in the network port's room

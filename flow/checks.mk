@@ -5,7 +5,8 @@
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk own-checks signoff
+.PHONY: check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk \
+        check-reset-offsets own-checks signoff
 
 FINAL_VIEWS := $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef
 
@@ -63,7 +64,14 @@ check-trunk: $(CLUSTER)/6_final.def
 	tests/route/trunk_rule.sh $(CHECKS)/trunk_rule_test
 	scripts/trunk_rule.py $(CLUSTER)/6_final.def $(CHECKS)/trunk_rule.txt
 
-OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk
+# Staggered release of the spine's and the engines' resets, offsets -4 to
+# +4 at the synchronizers, on the RTL and on the final netlists of both levels
+check-reset-offsets: $(ENGINE)/6_final.v $(CLUSTER)/6_final.v
+	tb/reset_offsets.sh $(CURDIR)/$(CHECKS)/reset_offsets/rtl
+	tb/reset_offsets.sh $(CURDIR)/$(CHECKS)/reset_offsets/final $(CURDIR)/$(CLUSTER)/6_final.v $(CURDIR)/$(ENGINE)/6_final.v
+
+OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk \
+              check-reset-offsets
 
 # Each step runs whatever failed before it; the target fails at the end if
 # any step did, and lists them

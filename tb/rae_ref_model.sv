@@ -202,6 +202,8 @@ package rae_ref_model;
     longint      sent_cycle;
     longint      respond_cycle;
     longint      done_cycle;
+    longint      tag_free_by;
+    bit          port_given_up;
     bit          sent;
     bit          responded;
     bit          done;
@@ -226,6 +228,8 @@ package rae_ref_model;
       sent_cycle    = -1;
       respond_cycle = -1;
       done_cycle    = -1;
+      tag_free_by   = -1;
+      port_given_up = 0;
       tag           = -1;
       present_at    = 0;
       response_at   = -1;
@@ -373,6 +377,7 @@ package rae_ref_model;
     bit           generation_known;
     rae_memory    mem;
     rae_command   outstanding[ENGINES][$];
+    rae_command   allocations[ENGINES][$];
     rae_command   retired[ENGINES][$];
     rae_packet    expected[int];
     int           expected_pins[int][$];
@@ -462,6 +467,10 @@ package rae_ref_model;
       end
 
       outstanding[c.engine].push_back(c);
+      if (c.op != OP_FENCE) begin
+        allocations[c.engine].push_back(c);
+        if (allocations[c.engine].size() > 64) prune_allocations(c.engine);
+      end
     endfunction
 
     function void apply_target(rae_command c, int target);
@@ -506,8 +515,9 @@ package rae_ref_model;
     endfunction
 
     function void finish(rae_command c, longint now);
-      c.done      = 1;
-      c.done_cycle = now;
+      c.done        = 1;
+      c.done_cycle  = now;
+      c.tag_free_by = now;
       release_pins(c);
     endfunction
 
@@ -524,6 +534,86 @@ package rae_ref_model;
       n = 0;
       for (int e = 0; e < ENGINES; e++) n += outstanding[e].size();
       return n;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Tag allocation order
+    // --------------------------------------------------------------------------
+
+    // Every request takes a tag, in acceptance order, but only those for another
+    // cluster show theirs at net_out. A request still open, or finished too recently,
+    // may hold its tag.
+    function bit may_hold(rae_command o, longint when);
+      return !o.done || o.tag_free_by + 2 >= when;
+    endfunction
+
+    // A request that timed out in the hub still leaves through the port later
+    function bit awaits_port(rae_command o);
+      return !o.local_target && !o.sent && !o.port_given_up;
+    endfunction
+
+    // A request's tag is chosen in the cycle in which the request before it takes its
+    // own, which is after that one was accepted. Each tag below it must be held then.
+    // Loopback requests never reach a port, so each of them may hold any one tag.
+    function void check_tag_order(int e, rae_command c, int tag);
+      int     index;
+      int     unknown;
+      longint chosen;
+      bit     held [int];
+      string  free_tags;
+      int     free_count;
+
+      index = -1;
+      foreach (allocations[e][i]) if (allocations[e][i] == c) index = i;
+      if (index < 0 || c.port_given_up) return;
+      chosen = (index == 0) ? 0 : allocations[e][index - 1].accept_cycle;
+
+      unknown = 0;
+      for (int i = 0; i < index; i++) begin
+        rae_command o;
+        o = allocations[e][i];
+        if (i == index - 1 || may_hold(o, chosen)) begin
+          if (o.tag >= 0) held[o.tag] = 1;
+          else unknown++;
+        end
+      end
+
+      free_count = 0;
+      free_tags  = "";
+      for (int s = 0; s < tag; s++) begin
+        if (!held.exists(s)) begin
+          free_count++;
+          if (free_count <= 8) free_tags = {free_tags, $sformatf(" %0d", s)};
+        end
+      end
+      if (free_count > unknown) begin
+        fail($sformatf("%s took tag %0d, but %0d lower tags (%s ) were free when it was chosen, and %0d loopback requests could hold them",
+                       c.describe(), tag, free_count, free_tags, unknown));
+      end
+      prune_allocations(e);
+    endfunction
+
+    // Requests that are surely free before any check still to come are dropped. Requests
+    // that the network port discarded while the link was down never show their tags,
+    // so a long list gives up on those that have finished.
+    function void prune_allocations(int e);
+      int         first;
+      longint     chosen;
+      rae_command keep [$];
+
+      if (allocations[e].size() > 512) begin
+        foreach (allocations[e][i]) if (allocations[e][i].done) allocations[e][i].port_given_up = 1;
+      end
+      first = allocations[e].size();
+      foreach (allocations[e][i]) begin
+        if (first == allocations[e].size() && awaits_port(allocations[e][i])) first = i;
+      end
+      if (first < 2) return;
+      chosen = allocations[e][first - 1].accept_cycle;
+      foreach (allocations[e][i]) begin
+        if (i >= first - 1 || may_hold(allocations[e][i], chosen)) keep.push_back(allocations[e][i]);
+      end
+      allocations[e] = keep;
     endfunction
 
     // Engine request seen at the network port, answered as the remote tile would
@@ -596,6 +686,9 @@ package rae_ref_model;
               break;
             end
           end
+          check_tag_order(e, c, int'(f_tag(h)));
+          c.tag           = int'(f_tag(h));
+          c.port_given_up = 1;
           return null;
         end
       end
@@ -604,6 +697,8 @@ package rae_ref_model;
                        f_source(h), f_dest(h), f_addr(h), f_len(h), f_tag(h)));
         return null;
       end
+
+      check_tag_order(e, c, int'(f_tag(h)));
 
       // same destination and block only after the older entry has retired
       foreach (outstanding[e][i]) begin
@@ -842,6 +937,7 @@ package rae_ref_model;
             foreach (c.pin_store[i]) mem.forget(c.pin_store[i], 10'(c.pin_line[i]));
           end
           finish(c, now);
+          c.tag_free_by = now + 2 * longint'(timeout_cycles) + 4;
         end
         default: begin
           fail($sformatf("%s: completion kind %0d", c.describe(), kind));
@@ -993,6 +1089,7 @@ package rae_ref_model;
           release_pins(c);
         end
         outstanding[e].delete();
+        allocations[e].delete();
       end
       foreach (mem.pending[k]) begin
         if (mem.pending[k] > 0 && k < 256 * LINES) mem.forget(k / LINES, 10'(k % LINES));

@@ -110,7 +110,7 @@ module rae_tb;
   localparam int ENGINE_TURN_CYCLES  = 6;
   localparam int LS_READ_LATENCY     = 3;
   localparam int NET_IN_DEPTH        = 8;
-  localparam int CORE_RESET_CYCLES   = 8;
+  localparam int CORE_RESET_CYCLES   = 9;
   localparam int APB_RESET_CYCLES    = 4;
   // tracker entries of the engine as built, which the whole-table cases fill
   localparam int ENGINE_TAGS         = 48;
@@ -250,6 +250,15 @@ module rae_tb;
   int               atomic_engine;
   bit               r3_check;
 
+  // reset offsets, applied by rae_reset_hold where that module is compiled in
+  bit               reset_hold_bound;
+  int               spine_hold_cycles;
+  int               engine_hold_cycles [8];
+  longint           spine_release_cycle;
+  longint           engine_release_cycle [8];
+  bit               spine_held;
+  bit [7:0]         engine_held;
+
   // --------------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------------
@@ -357,6 +366,11 @@ module rae_tb;
     bit [79:0] cpl;
 
     judge = judging();
+
+    // outputs of an engine whose reset is held past its synchronizer
+    if (engine_held[e] && (core_cmd_ready[e] || core_ls_ready[e] || core_cpl_valid[e] || core_ls_rvalid[e])) begin
+      fail($sformatf("engine %0d ready or valid output high while its reset is held", e));
+    end
 
     // command port
     accepted = cmd_valid_q[e] && core_cmd_ready[e];
@@ -666,6 +680,9 @@ module rae_tb;
     end
     link_up = up_now;
 
+    if (spine_held && (net_out_valid || net_in_credit != 0 || net_cluster_up)) begin
+      fail("net_ output high while the spine's reset is held");
+    end
     if (judge && quiet()) begin
       if (net_out_valid) fail("net_out_valid while in reset");
       if (net_in_credit != 0) fail("net_in_credit while in reset");
@@ -1379,12 +1396,14 @@ module rae_tb;
     stale_sent               = 0;
     atomic_engine            = -1;
     r3_check                 = 0;
+    spine_hold_cycles        = 0;
     for (int e = 0; e < engine_total; e++) begin
-      cmd_beat[e]          = 0;
-      ls_wait[e]           = 0;
-      ls_run[e]            = 0;
-      engine_ready_seen[e] = 0;
-      put_span[e]          = 0;
+      cmd_beat[e]           = 0;
+      ls_wait[e]            = 0;
+      ls_run[e]             = 0;
+      engine_ready_seen[e]  = 0;
+      put_span[e]           = 0;
+      engine_hold_cycles[e] = 0;
     end
     for (int c = 0; c < 2; c++) begin
       out_credits_held[c] = 0;
@@ -1450,6 +1469,7 @@ module rae_tb;
       "reset_core":      test_reset_core();
       "reset_apb":       test_reset_apb();
       "reset_both":      test_reset_both();
+      "reset_offsets":   test_reset_offsets();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1252,7 +1252,7 @@
       for (int e = 0; e < engine_total; e++) begin
         foreach (tie_on_tick[e][k]) begin
           if (tie_retaken[e][k].tag != tie_on_tick[e][k].tag) begin
-            fail($sformatf("bench: engine %0d gave tag %0d, not tag %0d, to the put after a retire", e,
+            fail($sformatf("engine %0d gave tag %0d, not the lowest free tag %0d, to the put after a retire", e,
                            tie_retaken[e][k].tag, tie_on_tick[e][k].tag));
           end
           tie_covered[e][tie_on_tick[e][k].tag] = 1;
@@ -1803,4 +1803,168 @@
     traffic(8'hFF, 20, 20, 20, 60, 0);
     wait_quiet(20000, "final traffic");
     check_stores(8'hFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Staggered release of the spine's and the engines' resets
+  // --------------------------------------------------------------------------
+
+  // Figures of engine e alone. The put span and the fetch-and-add interval need
+  // every credit of the engine's links in both directions.
+  task automatic engine_figures(int e, output longint put, output longint outbound, output longint inbound,
+                                output real faa);
+    rae_command c;
+    rae_packet  p;
+    int         saved_cmd_gap;
+    int         saved_ls_gap;
+    int         saved_delay;
+    int         saved_turnaround;
+    int         count;
+
+    saved_cmd_gap      = cmd_gap_percent;
+    saved_ls_gap       = ls_gap_percent;
+    saved_delay        = response_delay_max;
+    saved_turnaround   = turnaround;
+    cmd_gap_percent    = 0;
+    ls_gap_percent     = 0;
+    response_delay_max = 0;
+    turnaround         = 3;
+    count              = 34;
+
+    put_span[e] = 0;
+    push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 64, 2'd3, 16));
+    push_fences(e, 1);
+    wait_quiet(2000, "put span after a staggered reset");
+    put = put_span[e];
+
+    c = stim.single_command(e, OP_GET, stim.remote_tile(), 80, 2'd0, GET_FIRST + e);
+    push_command(c);
+    push_fences(e, 1);
+    wait_quiet(2000, "outbound latency after a staggered reset");
+    outbound = last_request_head[e] - 1 - c.accept_cycle - ENGINE_ISSUE_CYCLES;
+
+    p = stim.make_router_request(e, OP_GET, ROUTER_FIRST, 2'd0, 0, 0, 0);
+    router_send(p);
+    wait_quiet(2000, "inbound latency after a staggered reset");
+    inbound = last_get_data_head[e] - 1 - p.head_cycle - ENGINE_TURN_CYCLES - outbound;
+
+    atomic_heads.delete();
+    atomic_engine = e;
+    for (int i = 0; i < count; i++) begin
+      router_send(stim.make_router_request(e, OP_FAA, ROUTER_FIRST + i, 2'd0, i[0], rng.next64(), 0));
+    end
+    wait_quiet(4000, "fetch-and-adds after a staggered reset");
+    if (atomic_heads.size() == count) faa = real'(atomic_heads[count - 1] - atomic_heads[0]) / real'(count - 1);
+    else faa = 99.0;
+    atomic_engine = -1;
+
+    cmd_gap_percent    = saved_cmd_gap;
+    ls_gap_percent     = saved_ls_gap;
+    response_delay_max = saved_delay;
+    turnaround         = saved_turnaround;
+  endtask
+
+  longint offset_put [8];
+  longint offset_outbound [8];
+  longint offset_inbound [8];
+  real    offset_faa [8];
+
+  // Core reset in mid-traffic whose engines leave reset 'offset' cycles after the
+  // spine (negative: before it), counted at the synchronizer outputs. With 'moved'
+  // at 0 to 7 only that engine is offset, and the others leave with the spine.
+  task automatic offset_reset(int offset, int moved);
+    bit [1:0] generation;
+    int       held;
+    int       stale_before;
+    int       expected;
+    longint   put;
+    longint   outbound;
+    longint   inbound;
+    real      faa;
+    string    what;
+
+    what = (moved < 0) ? $sformatf("offset %0d, every engine", offset) :
+                         $sformatf("offset %0d, engine %0d", offset, moved);
+    $display("staggered reset: %s", what);
+
+    // traffic in flight
+    generation         = model.generation;
+    response_delay_max = 4;
+    traffic(8'hFF, 16, 16, 20, 50, 2);
+    clocks(rng.range(60, 400));
+
+    // reset with the hold
+    spine_hold_cycles = (offset < 0) ? -offset : 0;
+    for (int e = 0; e < engine_total; e++) begin
+      if (moved < 0 || e == moved) engine_hold_cycles[e] = (offset > 0) ? offset : 0;
+      else                         engine_hold_cycles[e] = spine_hold_cycles;
+    end
+    check_hold = 1;
+    core_reset(rng.chance(50));
+    clocks(16);
+    for (int e = 0; e < engine_total; e++) begin
+      expected = (moved < 0 || e == moved) ? offset : 0;
+      if (engine_release_cycle[e] - spine_release_cycle != longint'(expected)) begin
+        fail($sformatf("%s: engine %0d left reset %0d cycles after the spine, planned %0d", what, e,
+                       engine_release_cycle[e] - spine_release_cycle, expected));
+      end
+      engine_hold_cycles[e] = 0;
+    end
+    spine_hold_cycles = 0;
+
+    // recovery, with the responses held in the mesh dropped as stale afterwards
+    wait_cluster_up(4000);
+    held = 0;
+    foreach (tx_queue[1][i]) held++;
+    after_core_reset(8'hFF, generation, 1);
+    wait_quiet(8000, "after a staggered reset");
+    clear_drop_stale();
+    stale_before = stale_sent;
+    release_held_as_stale();
+    wait_stale_sent(stale_before + held, 4000);
+    check_drop_stale(held, "stale responses after a staggered reset");
+    forget_lost();
+    check_stores(8'hFF);
+    init_stores(8'hFF);
+
+    // every link's credits and latencies as before the reset
+    for (int e = 0; e < engine_total; e++) begin
+      engine_figures(e, put, outbound, inbound, faa);
+      if (put != offset_put[e] || outbound != offset_outbound[e] || inbound != offset_inbound[e] ||
+          faa > offset_faa[e] + 0.01) begin
+        fail($sformatf("%s: engine %0d put %0d cycles, outbound %0d, inbound %0d, fetch-and-add %0.2f, against %0d, %0d, %0d, %0.2f before",
+                       what, e, put, outbound, inbound, faa, offset_put[e], offset_outbound[e], offset_inbound[e],
+                       offset_faa[e]));
+      end
+    end
+
+    // traffic in both directions
+    traffic(8'hFF, 12, 12, 12, 50, 2);
+    wait_quiet(20000, "traffic after a staggered reset");
+    check_stores(8'hFF);
+  endtask
+
+  task automatic test_reset_offsets();
+    if (!reset_hold_bound) begin
+      fail("reset_offsets needs rae_reset_hold (tb/reset_offsets.sh), which is not compiled in, so no offset can be applied");
+      finish_bench();
+    end
+
+    // 128 cycles per tick, as in the core reset run
+    configure(5'd9, 8'hFF, 128);
+    init_stores(8'hFF);
+    keep_responses_on_drop = 1;
+    for (int e = 0; e < engine_total; e++) begin
+      engine_figures(e, offset_put[e], offset_outbound[e], offset_inbound[e], offset_faa[e]);
+      $display("engine %0d before: put %0d cycles, outbound %0d, inbound %0d, fetch-and-add %0.2f", e, offset_put[e],
+               offset_outbound[e], offset_inbound[e], offset_faa[e]);
+      if (offset_put[e] != 9 || offset_faa[e] > 2.0) begin
+        fail($sformatf("engine %0d before the staggered resets: put %0d cycles, fetch-and-add %0.2f", e, offset_put[e],
+                       offset_faa[e]));
+      end
+    end
+
+    // every engine, then one engine against the spine and the others
+    for (int offset = -4; offset <= 4; offset++) offset_reset(offset, -1);
+    for (int offset = -4; offset <= 4; offset++) offset_reset(offset, (offset + 4) % engine_total);
   endtask
