@@ -65,10 +65,11 @@ CTS_SRAM_BUFFER      ?= BUFx8_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 30
 CTS_CLUSTER_DIAMETER ?= 30
 
-# The banks lead the flops' mean clock by this much (ps at SS): the atomic
-# loop from rd_out had 31 ps of setup slack with a lead of 45 ps (run
-# rae_engine-backend-4), and the hierarchy's skew limit counts the SRAMs.
-SRAM_BANK_LEAD       ?= 25
+# The banks lead the flops' mean clock by this much (ps at SS), for the
+# atomic loop from rd_out: with a lead of 45 ps it had 31 ps of setup slack
+# (run rae_engine-backend-4), with 25 ps it missed by 22.6 ps (run
+# rae_engine-backend-5). The tables go to the flops' mean.
+SRAM_BANK_LEAD       ?= 45
 CTS_SRAM_DELAY       ?= BUFx2_ASAP7_75t_L
 
 # Hold margin (ps) of every repair after the tree, for the 4 to 6 ps that
