@@ -260,6 +260,24 @@ detailed routing.
      - 0
      - 1 (route), 0 (ECO)
      - spine register spread 69.9 ps at SS (110.2 before)
+   * - `rae_cluster-grt-1`_
+     - bc20c55
+     - global routes of route-6's tree database with layer settings
+     - -61.03 (band cut)
+     - -2.21
+     -
+     - 0
+     -
+     - long port links 21% on M2 (80% before)
+   * - `rae_engine-backend-5`_
+     - cf175f0
+     - engine with balanced SRAM clocks and 40 ps hold budgets, final; not taken
+     - -22.6
+     - -0.08
+     - -24.0 (FF)
+     - 0
+     - 0
+     - engine sink spread 45 ps at the tree (94 before)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -287,3 +305,5 @@ detailed routing.
 .. _rae_cluster-route-5: rae_cluster-route-5.rst
 .. _make-signoff-2: make-signoff-2.rst
 .. _rae_cluster-route-6: rae_cluster-route-6.rst
+.. _rae_cluster-grt-1: rae_cluster-grt-1.rst
+.. _rae_engine-backend-5: rae_engine-backend-5.rst
