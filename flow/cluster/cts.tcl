@@ -109,16 +109,7 @@ proc add_buffer {name master input_net x y} {
 }
 
 set trunk_nets {}
-set band_low  0
-set band_high [[$block getDieArea] yMax]
-foreach entry [engine_instances] {
-  set box [[lindex $entry 1] getBBox]
-  if {[[lindex $entry 1] getOrient] eq "MX"} {
-    set band_low [expr {max($band_low, [$box yMax])}]
-  } else {
-    set band_high [expr {min($band_high, [$box yMin])}]
-  }
-}
+lassign [band_bounds] band_low band_high
 set band_centre [microns [expr {($band_low + $band_high) / 2}]]
 set die_centre  [microns [expr {[[$block getDieArea] xMax] / 2}]]
 

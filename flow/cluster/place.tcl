@@ -227,18 +227,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 # The band lies between the engine rows. Cells and rows are counted by
 # their centre, with taps and the margins' port buffers apart.
-set dbu        [$block getDbUnitsPerMicron]
-set band_low   0
-set band_high  [[$block getDieArea] yMax]
-foreach entry [engine_instances] {
-  set inst [lindex $entry 1]
-  set box  [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set band_low [expr {max($band_low, [$box yMax])}]
-  } else {
-    set band_high [expr {min($band_high, [$box yMin])}]
-  }
-}
+set dbu [$block getDbUnitsPerMicron]
+lassign [band_bounds] band_low band_high
 
 proc in_band {y} {
   return [expr {$y > $::band_low && $y < $::band_high}]

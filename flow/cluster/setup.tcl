@@ -563,15 +563,11 @@ proc balance_gates {sinks estimate percentile tolerance} {
 # Link layers
 # ----------------------------------------------------------------------------
 
-# The long links run through the band between the end blocks and the hub,
-# where the cells are repeaters and clock buffers. Left to itself the
-# global router took 80% of their wire to M2, at 46 ohm/um against 20 on
-# M4, so M2 and M3 keep only part of their capacity there.
-proc plan_link_layers {m2_adjustment m3_adjustment} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+# The band between the engine rows, in database units: from the top of the
+# mirrored south row to the bottom of the north row
+proc band_bounds {} {
   set band_low  0
-  set band_high [[$block getDieArea] yMax]
+  set band_high [[[ord::get_db_block] getDieArea] yMax]
   foreach entry [engine_instances] {
     set box [[lindex $entry 1] getBBox]
     if {[[lindex $entry 1] getOrient] eq "MX"} {
@@ -580,6 +576,17 @@ proc plan_link_layers {m2_adjustment m3_adjustment} {
       set band_high [expr {min($band_high, [$box yMin])}]
     }
   }
+  return [list $band_low $band_high]
+}
+
+# The long links run through the band between the end blocks and the hub,
+# where the cells are repeaters and clock buffers. Left to itself the
+# global router took 80% of their wire to M2, at 46 ohm/um against 20 on
+# M4, so M2 and M3 keep only part of their capacity there.
+proc plan_link_layers {m2_adjustment m3_adjustment} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [band_bounds] band_low band_high
 
   # Each block's extent along the band, from its own cells
   foreach prefix {u_apb u_hub u_net_port} {
