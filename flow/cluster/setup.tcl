@@ -618,8 +618,9 @@ proc plan_link_layers {m2_adjustment m3_adjustment} {
                   [expr {($x_high - $margin) / double($dbu)}] [expr {$band_high / double($dbu)}]]
     set_global_routing_region_adjustment $box -layer M2 -adjustment $m2_adjustment
     set_global_routing_region_adjustment $box -layer M3 -adjustment $m3_adjustment
+    lassign $box x0 y0 x1 y1
     puts [format "links: M2 at %.2f and M3 at %.2f over x %.1f .. %.1f um, y %.1f .. %.1f um" \
-      $m2_adjustment $m3_adjustment {*}$box]
+      $m2_adjustment $m3_adjustment $x0 $x1 $y0 $y1]
   }
 }
 
