@@ -413,6 +413,55 @@ foreach clock {clk apb_pclk} {
   }
   puts $summary $line
 }
+
+# Failing clk endpoints by class, from each endpoint and its worst path's
+# startpoint
+proc endpoint_class {start end_pin} {
+  set end_name [get_full_name $end_pin]
+  if {[string match */SI $end_name]} {
+    return "scan hops"
+  }
+  set start_name [get_full_name $start]
+  set start_port [expr {![string match */* $start_name]}]
+  if {[string match g_engine* $end_name]} {
+    if {$start_port && [string match core_* $start_name]} {
+      return "engine core inputs"
+    }
+    if {[regexp {^(g_engine\[\d+\])} $end_name -> engine] && [string match ${engine}* $start_name]} {
+      return "inside an engine"
+    }
+    return "engine link, configuration and other inputs"
+  }
+  if {![string match */* $end_name]} {
+    return "cluster outputs"
+  }
+  if {[string match g_engine* $start_name]} {
+    return "spine registers from engine links"
+  }
+  if {$start_port} {
+    return "spine registers from cluster ports"
+  }
+  return "spine registers"
+}
+
+foreach min_max {max min} check {setup hold} {
+  set classes [dict create]
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 200000 -endpoint_path_count 1 \
+                  -slack_max 0 -to [get_clocks clk]] {
+    set class [endpoint_class [get_property $path startpoint] [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    dict incr classes $class
+    if {![dict exists $classes $class,worst] || $slack < [dict get $classes $class,worst]} {
+      dict set classes $class,worst $slack
+    }
+  }
+  set parts {}
+  dict for {class count} $classes {
+    if {[string match *,worst $class]} continue
+    lappend parts [format "%s %d (worst %.1f)" $class $count [dict get $classes $class,worst]]
+  }
+  puts $summary "clk $check failing endpoints by class: [expr {[llength $parts] ? [join $parts {, }] : {none}}]"
+}
 elapsed "slack reported"
 
 # ----------------------------------------------------------------------------
