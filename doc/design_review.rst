@@ -147,9 +147,13 @@ R24   low       With a 1-cycle port reset the engines leave     None in the RTL,
                 credits and raises core_cmd_ready before the    is given with the minimum (Specification 7.3).  below the minimum.
                 quiet period (11 errors in test=reset_core at
                 1 cycle). Lengths of 2 to 8 cycles pass.
-R25   low       The bench's router drives net_in only while     The bench drives net_in and net_out_credit      Open: test=reset_core with net_in traffic
-                its link is up, so no net_in flit meets the     from the fall of rst_n to 5 cycles after its    through the reset.
-                port during a core reset, and the reset-output  release, and checks the reset outputs to the
-                check ends two cycles before the spine's last   spine's last reset edge.
-                reset edge.
+R25   low       The bench's router drives net_in only while     The bench drives net_in and net_out_credit      test=reset_core, heads for own engines and
+                its link is up, so no net_in flit meets the     from the fall of rst_n to 5 cycles after its    for another cluster on net_in and credits on
+                port during a core reset, and the reset-output  release, and checks the reset outputs to the    net_out_credit in every cycle from the fall
+                check ends two cycles before the spine's last   spine's last reset edge.                        of rst_n to release + 5, in each of its 76
+                reset edge.                                                                                     resets. No net_in credit, DROP_NET 0 and
+                                                                                                                every net_* output low to release + 5. A
+                                                                                                                network port that took flits while the link
+                                                                                                                was down passed the earlier bench and fails
+                                                                                                                this run.
 ====  ========  ==============================================  ==============================================  ============================================

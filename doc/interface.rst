@@ -305,8 +305,13 @@ sinks responses from the cluster at full rate whenever it can, because the deadl
 argument of the cluster rests on every response being sunk.
 
 ----------------------------------------------------------------------------
-5 Requests that meet
+5 Ordering and conflict rules
 ----------------------------------------------------------------------------
+
+This section gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free. Each rule names the bench run that checks
+it (Zapatawren-RAE Specification, section 13.1). A rule whose run is given as none is
+not checked by any test.
 
 5.1 Local store
 ===============
@@ -315,71 +320,164 @@ Every bank access is applied whole, in the order in which the bank grants it. Be
 the read and the write of a read-modify-write (a remote atomic or a partial core write)
 the row is locked against writes. No other write reaches the bank, and the core port
 accepts no access in that window. A remote read in that window (a served GET or
-outgoing put data) returns the line from before the read-modify-write. The table below
-states the outcome wherever requests meet on one line of a local store.
+outgoing put data) returns the line from before the read-modify-write. The rules for
+requests on one line of a local store are listed below.
 
-=============================================  ======================================================================
-Requests                                       Outcome
-=============================================  ======================================================================
-two remote atomics on one word                 applied one after the other in arrival order at the target. Each
-                                               returns the value before its own update and no update is lost. The
-                                               order between two sources is free.
-remote atomics on the two words of one line,   both applied, each leaves the other word unchanged (design review R1)
-back to back
-remote atomic and a partial core write to      both applied
-other bytes of the line
-remote atomic and a core write to the same     applied in grant order, which is free. The atomic returns the value
-word                                           that it found, so the core's data are either its old value or
-                                               overwrite its result.
-core full-line write and remote PUT or         the line holds one of them whole, the later one in grant order. The
-returning GET data to the same line            order is free.
-core read and a remote PUT or atomic on the    the read returns the line from before or after each whole access,
-same line                                      never a mix within the line. Lines of a multi-line PUT are separate
-                                               accesses, so a read may see some lines old and some new.
-core write then core read of the same line     the read returns the written data
-core writes then a PUT of those lines          the PUT carries the written data if every write was accepted no later
-                                               than the edge that accepts the PUT command
-GET into local lines and a core read of them   the read sees the returned data once the GET's counter has been seen
-                                               at zero by a fence. Before that the outcome per line is free.
-=============================================  ======================================================================
+====  ==============================  ==========================================================  ========================================
+Rule  Requests                        Outcome                                                     Checked by
+====  ==============================  ==========================================================  ========================================
+L1    remote atomics from one source  applied one after the other in arrival order. Each returns  test=atomics, router bursts of FAA, SWAP
+      on one word                     the value before its own update, and no update is lost.     and CAS on one word against the
+                                                                                                  reference model
+L2    remote atomics from several     applied one at a time in an order that is free. Each        test=atomics, three engines and the
+      sources on one word             returns the value before its own update, and no update is   router on one word of every engine, the
+                                      lost.                                                       returned values chained from the start
+                                                                                                  value to the final word
+L3    remote atomics on the two       both applied, each leaving the other word unchanged         test=atomics, bursts on both words of a
+      words of one line, back to      (design review R1)                                          line
+      back
+L4    remote atomic and a partial     both applied                                                test=atomics, partial writes to the high
+      core write to other bytes of                                                                word under fetch-and-adds on the low
+      the line                                                                                    word
+L5    remote atomic and a full-line   applied in grant order, which is free. A write granted      test=atomics, one or two atomics against
+      core write of the line          first gives the atomic its word. A write granted later      a core write at every delay from 0 to 19
+                                      replaces the atomic's result.                               cycles, judged against every serial
+                                                                                                  order
+L6    remote atomic and a partial     both are read-modify-writes and are applied one after the   none
+      core write to the same bytes    other in grant order, which is free
+L7    full-line core write and a      the line holds one of them whole, the later one in grant    test=atomics, a one-line router put
+      remote PUT of the line          order, which is free                                        against a core read, write and read of
+                                                                                                  the line at 24 delays, judged against
+                                                                                                  the four serial orders
+L8    full-line core write and        the line holds one of them whole, the later one in grant    test=atomics, get data against a core
+      returning GET data for the      order, which is free                                        write at 16 offsets
+      line
+L9    core read and a remote PUT or   the read returns the line from before or after each whole   test=atomics for one-line puts (rule
+      atomic on the line              access, never a mix within the line. The lines of a         L7). Multi-line puts and atomics are not
+                                      multi-line PUT are separate accesses, so a read may see     checked against a core read.
+                                      some lines old and some new.
+L10   core write, then core read of   the read returns the written data                           test=traffic, every core read against
+      the line                                                                                    the reference model
+L11   core write of a line, then a    the PUT carries the written data if the write was accepted  test=atomics, full and partial writes 0
+      PUT command with that line as   no later than the edge that accepts the PUT command, and    to 2 cycles ahead of a loopback put,
+      source                          either line otherwise                                       some accepted at the put's edge
+L12   GET into local lines and a      the read returns the GET's data once a fence has seen the   test=traffic
+      core read of them               GET's counter at zero. Before that the outcome per line is
+                                      free.
+L13   remote GET from one source and  order free per line. Each line of the GET data is the line  test=atomics, a four-line router get and
+      remote PUT from another to one  from before or after the PUT. A later PUT may be applied    a put of the same block from another
+      block                           ahead of the line reads of an earlier GET, because those    source 0 to 15 cycles behind it
+                                      are made when the response is sent.
+====  ==============================  ==========================================================  ========================================
 
 5.2 Remote operations and fences
 ================================
 
-The table below states the outcome for requests of one or several engines on one
-remote block and for fences.
+The requester's match array holds a request until every older request of the same
+engine to the same tile and 64-byte block has retired. The rules for requests of one or
+several engines and for fences are listed below.
 
-=============================================  ======================================================================
-Requests                                       Outcome
-=============================================  ======================================================================
-PUT then GET from one engine to one block      the GET is held until the PUT_ACK and returns the PUT's data
-two PUTs or atomics from one engine to one     performed at the target in issue order, one at a time
-block
-requests from one engine to different blocks   may be in flight together, performed and completed in any order
-or tiles
-PUT from one engine and GET from another to    order free. The GET returns each line either before or after the PUT
-one block                                      wrote it.
-requests from several engines to one target    order between sources is free, and so is the order between blocks.
-                                               Requests from one source to one block are performed in issue order.
-                                               A later PUT or atomic may be applied ahead of the line reads of an
-                                               earlier GET from another source or to another block.
-FENCE                                          completes after every earlier PUT, GET and atomic on its counter has
-                                               completed, and after their completions. Commands behind it are not
-                                               issued until it completes. Operations on other counters may still be
-                                               outstanding.
-atomic completion and a FENCE on its counter   the atomic's completion comes first
-completions of different operations            in the order in which the operations complete, which is free
-response after its entry timed out             dropped and counted in DROP_STALE, no second completion
-=============================================  ======================================================================
+====  ==============================  ==========================================================  ========================================
+Rule  Requests                        Outcome                                                     Checked by
+====  ==============================  ==========================================================  ========================================
+F1    PUT, then GET from one engine   the GET is held until the PUT_ACK and returns the PUT's     test=traffic, no request at net_out
+      to one block                    data                                                        ahead of the retirement of an older
+                                                                                                  request of its engine to the same block
+F2    two PUTs or atomics from one    performed at the target in issue order, one at a time       test=traffic, the same check
+      engine to one block
+F3    requests from one engine to     may be in flight together, and are performed and completed  order free
+      different blocks or tiles       in any order
+F4    requests from several engines   the order between sources is free. Requests from one        test=atomics, rules L2 and L13
+      to one block                    source keep their issue order (rules F1 and F2).
+F5    FENCE and the earlier PUTs,     the fence completes after each of them has completed and    test=traffic, fence checks of the
+      GETs and atomics on its         after their completions. Commands behind it are not issued  reference model
+      counter                         until it completes. Operations on other counters may still
+                                      be outstanding.
+F6    atomic completion and a FENCE   the atomic's completion comes first                         test=traffic
+      on its counter
+F7    completions of different        in the order in which the operations complete, which is     order free
+      operations                      free
+F8    response and the tick that      a response whose head arrives on the expiry tick completes  test=timeout
+      retires its entry               the entry. One that arrives later is dropped whole and
+                                      counted in DROP_STALE, and gives no second completion. A
+                                      tick between the head and the data flit drops the rest of
+                                      the response (design review R19).
+====  ==============================  ==========================================================  ========================================
 
 5.3 Shared resources of the spine
 =================================
 
-Where several sources meet on a hub output, a round-robin arbiter per class picks
-whole packets, so the order between sources is free and the order from one source is
-kept. On any link output a started request packet keeps the output while it has a
-flit and a credit, and responses use the cycles between request packets or in which
-the request stalls (design review R3). The order between the two classes is free.
+The rules for packets that meet in the hub and on the links are listed below.
 
-A write to CLUSTER_ID while any engine is enabled is refused with PSLVERR and has no
-effect. Writes to ENGINE_ENABLE and TIMEOUT take effect in write order.
+====  ==============================  ==========================================================  ========================================
+Rule  Requests                        Outcome                                                     Checked by
+====  ==============================  ==========================================================  ========================================
+S1    packets of several sources on   a round-robin arbiter per class picks whole packets, so     test=traffic, whole packets and
+      one hub output                  the order between sources is free and the order from one    per-block order at net_out
+                                      source is kept
+S2    request and response class on   a started request packet keeps the output while it has a    test=put_during_gets
+      one link output                 flit and a credit. Responses take the cycles between
+                                      request packets and those in which the request stalls
+                                      (design review R3).
+S3    packet for an engine that has   dropped whole by the hub and not counted. Its requester     test=timeout, test=registers
+      not been ready since its reset  times out.
+S4    packet from net_in for another  dropped whole and counted in DROP_NET                       test=traffic, test=registers
+      cluster
+====  ==============================  ==========================================================  ========================================
+
+5.4 Configuration writes during traffic
+=======================================
+
+A write to CLUSTER_ID, ENGINE_ENABLE or TIMEOUT reaches the clk domain with a reload
+(section 3.3). The rules for such writes while requests are in flight are listed below.
+
+====  ==============================  ==========================================================  ========================================
+Rule  Requests                        Outcome                                                     Checked by
+====  ==============================  ==========================================================  ========================================
+C1    write to CLUSTER_ID while an    refused with PSLVERR, no effect                             test=registers
+      engine is enabled
+C2    writes to CLUSTER_ID,           take effect in write order. A write during a reload is      the configuration step of the runs, four
+      ENGINE_ENABLE and TIMEOUT in a  delivered by a second reload.                               writes in a row followed by traffic
+      row                                                                                         under the last values
+C3    ENGINE_ENABLE bit e cleared     core_cmd_ready of engine e is low from the third edge       test=registers, engines 4 to 7 disabled
+      while engine e has commands     after the reload arrives. Accepted commands are issued and  in traffic. None accepts a command, and
+      and remote requests in flight   complete, remote requests to the engine are still served,   their accepted fences, atomics and
+                                      and a CAS whose compare beat has not been accepted waits    requests to other clusters, and router
+                                      for it. No credits are granted again.                       requests to them, finish meanwhile.
+C4    ENGINE_ENABLE bit e set again   core_cmd_ready rises with the reload, without a second      test=registers, engine 4 takes commands
+      after engine e has been ready   quiet period                                                within 200 cycles at TIMEOUT 1024
+C5    TIMEOUT written while entries   the new period applies from the reload. The tick count is   test=registers, entries allocated at
+      wait for responses              not restarted, so the period under way ends once it has     TIMEOUT 1024 end in error within 110
+                                      lasted the new number of cycles, at once if it already      cycles of a write of 16. A larger value
+                                      has. An entry keeps its age and ends in error on the third  written under load is not checked.
+                                      tick after its allocation.
+====  ==============================  ==========================================================  ========================================
+
+5.5 Link drops and core resets
+==============================
+
+Section 4.2 gives the behaviour of each end while the link is down, and the
+Zapatawren-RAE Specification, section 7.4, that of a core reset. The rules for packets
+that meet a link drop or a core reset are listed below.
+
+====  ==============================  ==========================================================  ========================================
+Rule  Requests                        Outcome                                                     Checked by
+====  ==============================  ==========================================================  ========================================
+N1    link drop while a packet from   the port closes the packet in its class with an inserted    test=link_drop, a put cut after 5 of its
+      the router is being received    error tail, and the engine abandons it without a response.  9 flits and get data cut after 4 of 9,
+                                      Lines of a cut PUT that were complete may be written. A     the get ending in error
+                                      cut response leaves its entry to end in error by timeout.
+N2    link drop while the cluster     the rest of the packet is discarded up to its tail, and     test=link_drop checks that every packet
+      sends a packet                  the router must discard the part that it has                after the outage starts with a head, but
+                                                                                                  no cut at net_out is forced
+N3    packets toward the router       accepted from the hub and discarded whole, net_out_valid    test=link_drop, an outage of 768 cycles
+      while the link is down          low. Their requesters time out.                             at TIMEOUT 64
+N4    net_in flits and net_out        those that meet an edge before the spine enters reset,      test=reset_core, heads for own engines
+      credits during a core reset,    while the link is still up, are taken and lost with the     and for another cluster in both classes
+      net_router_up high              reset. From the spine's reset until net_cluster_up rises    and credits of both classes in every
+                                      they are ignored. None reaches an engine or DROP_NET, and   cycle from the fall of rst_n to 5 cycles
+                                      net_in_credit stays low.                                    after its release (design review R25)
+N5    response to a request issued    dropped by the hub, uncounted, during the quiet period,     test=reset_core, test=reset_both
+      before a core reset             and by its engine as stale, counted in DROP_STALE, after
+                                      it
+====  ==============================  ==========================================================  ========================================

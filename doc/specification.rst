@@ -1333,7 +1333,12 @@ test=atomics                               back-to-back FAA, SWAP and CAS on bot
                                            full-line core write raced against one or two atomics at every delay
                                            from 0 to 19 cycles, loop-back atomics, get data and a remote
                                            fetch-and-add meeting on each bank of every engine three times in a
-                                           row (the winner alternates)
+                                           row (the winner alternates), atomics from three engines and the
+                                           router on one word of every engine, a router put against core reads
+                                           and a write of one line at 24 delays, a router get and a put of the
+                                           same block from another source at 16 gaps, get data against a core
+                                           write at 16 offsets, and core writes just ahead of a put of the same
+                                           line (Interface Specification, section 5.1)
 test=backpressure                          router at its 3-cycle turnaround, responses backing up while the
                                            router stops draining for 400 cycles, gets with an atomic and a put
                                            right behind them, credits returned late and in bursts
@@ -1341,10 +1346,12 @@ test=put_during_gets                       each engine serves 12 remote gets whi
                                            Each put must leave net_out in 9 cycles, and no request packet may
                                            stretch while the router holds credit (design review R3).
 test=registers                             reset values, generation 1 after both resets at power-up, engines
-                                           closed until enabled with the hub dropping their requests,
-                                           CLUSTER_ID refusal, field widths, TIMEOUT minimum, writes to
-                                           read-only registers, unmapped offsets, link state in STATUS, DROP_NET
-                                           count and clear, traffic under a new cluster id
+                                           closed until enabled with the hub dropping their requests, CLUSTER_ID
+                                           refusal, field widths, TIMEOUT minimum, writes to read-only
+                                           registers, unmapped offsets, link state in STATUS, DROP_NET count and
+                                           clear, traffic under a new cluster id, engines 4 to 7 disabled and
+                                           enabled again in traffic, TIMEOUT lowered from 1024 to 16 while
+                                           entries wait for responses
 test=timeout                               an engine never enabled (its packets dropped at the hub, uncounted,
                                            no other traffic blocked), every tag holding a later request to its
                                            block, every tag timing out with a second request waiting for each,
@@ -1352,14 +1359,19 @@ test=timeout                               an engine never enabled (its packets 
                                            and counted in DROP_STALE, a response whose entry times out between
                                            its head and its data, each of the 48 tags of every engine answered
                                            exactly on its expiry tick and then after it
-test=link_drop                             link lost half way through a put from the router (error tail),
-                                           loop-back traffic during the outage, a long outage (768 cycles at
-                                           TIMEOUT 64) with requests waiting, traffic afterwards
+test=link_drop                             link lost half way through a put from the router (error tail) and
+                                           through get data (the get ends in error), loop-back traffic during
+                                           the outage, a long outage (768 cycles at TIMEOUT 64) with requests
+                                           waiting, traffic afterwards
 test=reset_core                            core reset of exactly 9 cycles, asserted on and off the clock edge,
                                            four times in mid-traffic with held responses released in or after
                                            the quiet period, then in each of 72 cycles of a configuration
                                            transfer with changing enables. First access after each reset,
                                            generation advanced, command ready held for two timeout periods.
+                                           Heads for own engines and for another cluster on net_in and credits
+                                           on net_out_credit in every cycle from the fall of rst_n to 5 cycles
+                                           after its release, with no net_in credit, no DROP_NET count, and
+                                           every net_* output low to the spine's last reset edge (release + 5).
 test=reset_apb                             APB reset of exactly 4 cycles in each of 10 cycles of a
                                            configuration transfer with a write right after it, then three times
                                            in mid-traffic

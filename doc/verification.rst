@@ -62,10 +62,13 @@ they count against the figures above.
      - put continuation without tail
      - Needs a multi-line put whose data flits are split by a stall at the
        exact beat; not produced by the bench.
-   * - rae_tracker, lines 477 and 482
-     - response sink error and early tail
-     - A response that ends early or carries an error tail; the bench's
-       responses are always complete.
+   * - rae_tracker, line 477
+     - value flit of an atomic response without its tail
+     - An atomic response longer than two flits, which neither the bench
+       nor the design sends. Line 482, an error tail in get data, is
+       reached by test=link_drop since it cuts get data, measured with
+       ``signoff run --only coverage`` once that case was added (lines
+       98.6%, 1,153 of 1,169, branches 97.3%, 569 of 585).
 
 2 Project checks
 ----------------

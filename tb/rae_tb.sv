@@ -157,12 +157,14 @@ module rae_tb;
   longint           ignore_until;
   longint           quiet_from;
   longint           quiet_until;
+  longint           spine_quiet_until;
   longint           ready_not_before;
   bit               in_core_reset;
   int               reset_low_edges;
   longint           reset_release_cycle;
   bit               check_hold;
   bit               check_served_after_ready;
+  bit [7:0]         closed_mask;
   bit               engine_ready_seen [8];
 
   // core agents
@@ -239,6 +241,12 @@ module rae_tb;
   longint           response_next [8];
   bit               watch [int];
   bit [63:0]        watched [int];
+  rae_packet        watched_packet [int];
+  bit               cpl_watch [int];
+  bit [63:0]        cpl_watched [int];
+  bit               trace_reads;
+  longint           last_write_cycle [int];
+  line_t            read_trace [int][$];
   int               stale_sent;
   bit               stale_to_ready;
 
@@ -249,6 +257,12 @@ module rae_tb;
   longint           atomic_heads [$];
   int               atomic_engine;
   bit               r3_check;
+
+  // net_in flits and net_out credits driven through a core reset
+  bit               reset_flood;
+  bit               flooding;
+  longint           flood_last;
+  longint           flood_count;
 
   // reset offsets, applied by rae_reset_hold where that module is compiled in
   bit               reset_hold_bound;
@@ -308,6 +322,11 @@ module rae_tb;
     return checks_on && cycle >= quiet_from && cycle <= quiet_until;
   endfunction
 
+  // The spine leaves reset one edge after the engines, a second one if its first stage resolves late
+  function automatic bit spine_quiet();
+    return checks_on && cycle >= quiet_from && cycle <= spine_quiet_until;
+  endfunction
+
 
   function automatic int router_key(rae_packet p);
     return int'({f_source(p.head()), f_tag(p.head())});
@@ -322,6 +341,8 @@ module rae_tb;
     ignore_until     = cycle + 6;
     quiet_from       = cycle + 6;
     quiet_until      = 64'h7FFF_FFFF_FFFF_FFFF;
+    spine_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    flooding         = reset_flood;
     for (int e = 0; e < engine_total; e++) begin
       cmd_queue[e].delete();
       cmd_beat[e] = 0;
@@ -384,6 +405,7 @@ module rae_tb;
     if (judge && quiet() && (core_cmd_ready[e] || core_ls_ready[e])) begin
       fail($sformatf("engine %0d ready output high while in reset", e));
     end
+    if (judge && accepted && closed_mask[e]) fail($sformatf("engine %0d accepted a command after it was disabled", e));
     if (judge && accepted) begin
       if (quiet() || cmd_probe[e]) begin
         fail($sformatf("engine %0d accepted a command while in reset", e));
@@ -427,6 +449,7 @@ module rae_tb;
     cpl_stall_seen[e] = 0;
     if (judge && !quiet() && core_cpl_valid[e]) begin
       if (cpl_ready_q[e]) begin
+        if (cpl_watch.exists(e * 256 + int'(cpl[71:64]))) cpl_watched[e * 256 + int'(cpl[71:64])] = cpl[63:0];
         model.completion(e, cpl, cycle);
       end else begin
         cpl_stall_seen[e] = 1;
@@ -447,6 +470,7 @@ module rae_tb;
         line = ls_line_q[e].pop_front();
         if (w) begin
           model.mem.write(e, line, ls_data_q[e].pop_front(), ls_strb_q[e].pop_front());
+          last_write_cycle[e * LINES + int'(line)] = cycle;
           recent_write_line[e].push_back(line);
           recent_write_cycle[e].push_back(cycle);
           while (recent_write_cycle[e].size() > 0 && recent_write_cycle[e][0] + 8 < cycle) begin
@@ -479,6 +503,7 @@ module rae_tb;
         line  = ls_rline[e].pop_front();
         if (due != cycle) fail($sformatf("engine %0d read of line %0d returned %0d cycles late", e, line, cycle - due));
         ls_seen[e][int'(line)] = core_ls_rdata[128 * e +: 128];
+        if (trace_reads) read_trace[e * LINES + int'(line)].push_back(core_ls_rdata[128 * e +: 128]);
         if (known && core_ls_rdata[128 * e +: 128] != value) begin
           fail($sformatf("engine %0d line %0d read %h, expected %h", e, line, core_ls_rdata[128 * e +: 128], value));
         end
@@ -651,7 +676,10 @@ module rae_tb;
       end
       if (f_op(h) == OP_GET_DATA) last_get_data_head[e] = head_cycle;
       if (f_op(h) == OP_ATOMIC_DATA && e == atomic_engine) atomic_heads.push_back(head_cycle);
-      if (watch.exists(k)) watched[k] = p.flit[p.flit.size() - 1][63:0];
+      if (watch.exists(k)) begin
+        watched[k]        = p.flit[p.flit.size() - 1][63:0];
+        watched_packet[k] = p;
+      end
       if (router_maybe_lost.exists(k) && !model.expected.exists(k)) begin
         router_maybe_lost.delete(k);
         stim.router_busy.delete(k);
@@ -683,7 +711,7 @@ module rae_tb;
     if (spine_held && (net_out_valid || net_in_credit != 0 || net_cluster_up)) begin
       fail("net_ output high while the spine's reset is held");
     end
-    if (judge && quiet()) begin
+    if (judge && spine_quiet()) begin
       if (net_out_valid) fail("net_out_valid while in reset");
       if (net_in_credit != 0) fail("net_in_credit while in reset");
       if (net_cluster_up) fail("net_cluster_up while in reset");
@@ -890,6 +918,32 @@ module rae_tb;
     end
   endtask
 
+  // Heads for own engines and for another cluster, in both classes, with a credit of
+  // each class in every cycle. None may reach an engine, DROP_NET or net_in_credit.
+  task automatic flood_edge();
+    int       kind;
+    int       e;
+    bit [7:0] own;
+    bit [7:0] foreign;
+    bit [7:0] remote;
+
+    kind    = int'(flood_count % 4);
+    e       = int'((flood_count / 4) % 8);
+    own     = {model.cluster_id, 3'(e)};
+    foreign = {model.cluster_id + 5'd1, 3'(e)};
+    remote  = {model.cluster_id + 5'd3, 3'(e)};
+    case (kind)
+      0: in_flit_q = head_flit(0, 1, own, OP_GET, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'(ROUTER_FIRST << 4), 2'd0, 0);
+      1: in_flit_q = head_flit(0, 0, foreign, OP_PUT, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'(ROUTER_FIRST << 4), 2'd3, 0);
+      2: in_flit_q = head_flit(1, 1, own, OP_PUT_ACK, remote, 7'(flood_count % ENGINE_TAGS), model.generation + 2'd1, 14'h0, 2'd0, 0);
+      default: in_flit_q = head_flit(1, 1, foreign, OP_ATOMIC_DATA, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'h0, 2'd0, 0);
+    endcase
+    in_valid_q   = 1;
+    out_credit_q = 2'b11;
+    flood_count++;
+    if (!in_core_reset && cycle >= flood_last) flooding = 0;
+  endtask
+
   initial begin
     cycle = 0;
   end
@@ -906,6 +960,8 @@ module rae_tb;
           in_core_reset       = 0;
           reset_release_cycle = cycle + 1;
           quiet_until         = cycle + 3;
+          spine_quiet_until   = cycle + 5;
+          flood_last          = cycle + 4;
           ready_not_before    = cycle + 1 + 6 * model.timeout_cycles;
           first_access_after_reset();
         end
@@ -915,6 +971,7 @@ module rae_tb;
 
       for (int e = 0; e < 8; e++) core_edge(e);
       router_edge();
+      if (flooding) flood_edge();
     end
 
     core_cmd_valid <= cmd_valid_q;
@@ -1287,6 +1344,15 @@ module rae_tb;
     @(posedge clk);
     #(period_ns * (asynchronous ? 0.37 : 0.1));
     rst_n = 1'b0;
+    // the first flit of a flood meets the edge right after the fall
+    if (reset_flood) begin
+      flood_last = 64'h7FFF_FFFF_FFFF_FFFF;
+      flooding   = 1;
+      flood_edge();
+      net_in_valid   <= in_valid_q;
+      net_in_flit    <= in_flit_q;
+      net_out_credit <= out_credit_q;
+    end
     @(posedge clk);
     while (!rst_n) @(posedge clk);
   endtask
@@ -1358,6 +1424,7 @@ module rae_tb;
     reset_low_edges          = 0;
     check_hold               = 0;
     check_served_after_ready = 0;
+    closed_mask              = '0;
     cmd_valid_q              = '0;
     cmd_data_q               = '0;
     cmd_probe                = '0;
@@ -1397,6 +1464,12 @@ module rae_tb;
     atomic_engine            = -1;
     r3_check                 = 0;
     spine_hold_cycles        = 0;
+    reset_flood              = 0;
+    trace_reads              = 0;
+    flooding                 = 0;
+    flood_last               = 0;
+    flood_count              = 0;
+    spine_quiet_until        = 0;
     for (int e = 0; e < engine_total; e++) begin
       cmd_beat[e]           = 0;
       ls_wait[e]            = 0;

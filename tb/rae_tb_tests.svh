@@ -425,6 +425,337 @@
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Several sources on one word, one line or one block
+  // --------------------------------------------------------------------------
+
+  // Atomics from three engines of the cluster and from the router on one word of a
+  // target engine. The order between sources is free, so the returned values must
+  // chain from the start value to the final word in one serial order.
+  task automatic engines_on_one_word(int target, int line, bit word);
+    line_t      start;
+    line_t      result;
+    bit [3:0]   op [$];
+    bit [63:0]  operand [$];
+    bit [63:0]  compare [$];
+    int         key [$];
+    bit         from_core [$];
+    bit [63:0]  returned [$];
+    bit         used [$];
+    bit [63:0]  value;
+    bit [63:0]  other;
+    rae_command c;
+    rae_packet  p;
+    int         local_key;
+
+    start = rng.line();
+    ls_push(target, 1, line, start);
+    wait_quiet(2000, "line ahead of atomics from several engines");
+    local_key = model.mem.key(target, 10'(line));
+    model.mem.loose[local_key] = 1;
+    value = word ? start[127:64] : start[63:0];
+    other = word ? start[63:0] : start[127:64];
+
+    // four atomics from each of three engines, one CAS expecting the start value
+    for (int s = 1; s <= 3; s++) begin
+      int e;
+      e = (target + s) % engine_total;
+      for (int i = 0; i < 4; i++) begin
+        bit [3:0] pick;
+        pick = (i == 1) ? OP_SWAP : (i == 3 && s == 2) ? OP_CAS : OP_FAA;
+        c = stim.single_command(e, pick, model.tile_of(target), line, 2'd0, 0);
+        c.raddr[3] = word;
+        c.counter  = 4'(i);
+        if (pick == OP_CAS) c.compare = value;
+        op.push_back(pick);
+        operand.push_back(c.operand);
+        compare.push_back(c.compare);
+        key.push_back(e * 256 + int'(c.id));
+        from_core.push_back(1);
+        cpl_watch[e * 256 + int'(c.id)] = 1;
+        push_command(c);
+      end
+    end
+
+    // four fetch-and-adds from the router
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] addend;
+      addend = rng.next64();
+      p      = stim.make_router_request(target, OP_FAA, line, 2'd0, word, addend, 0);
+      op.push_back(OP_FAA);
+      operand.push_back(addend);
+      compare.push_back(64'h0);
+      key.push_back(router_key(p));
+      from_core.push_back(0);
+      watch[router_key(p)] = 1;
+      router_send(p, 6 + 2 * i);
+    end
+    wait_quiet(4000, "atomics from several engines on one word");
+    ls_push(target, 0, line, '0);
+    wait_quiet(2000, "word after atomics from several engines");
+    result = ls_seen[target][line];
+
+    foreach (op[i]) begin
+      bit seen;
+      seen = from_core[i] ? cpl_watched.exists(key[i]) : watched.exists(key[i]);
+      if (!seen) fail($sformatf("engine %0d line %0d: atomic %0d of the race returned nothing", target, line, i));
+      returned.push_back(!seen ? ~value : from_core[i] ? cpl_watched[key[i]] : watched[key[i]]);
+      used.push_back(0);
+    end
+
+    // Where two returned the same value, the one that left the word unchanged came first
+    for (int n = 0; n < op.size(); n++) begin
+      int pick;
+      pick = -1;
+      foreach (op[i]) begin
+        if (pick < 0 && !used[i] && returned[i] == value && atomic_result(op[i], value, operand[i], compare[i]) == value) pick = i;
+      end
+      foreach (op[i]) if (pick < 0 && !used[i] && returned[i] == value) pick = i;
+      if (pick < 0) begin
+        fail($sformatf("engine %0d line %0d: atomics from several sources fit no serial order after %0d of %0d", target,
+                       line, n, op.size()));
+        foreach (op[i]) $display("  %s operand %h returned %h", op_name(op[i]), operand[i], returned[i]);
+        break;
+      end
+      used[pick] = 1;
+      value      = atomic_result(op[pick], value, operand[pick], compare[pick]);
+    end
+    if ((word ? result[127:64] : result[63:0]) != value) begin
+      fail($sformatf("engine %0d line %0d: word %h after atomics from several sources, expected %h", target, line,
+                     word ? result[127:64] : result[63:0], value));
+    end
+    if ((word ? result[63:0] : result[127:64]) != other) begin
+      fail($sformatf("engine %0d line %0d: the other word changed under atomics from several sources", target, line));
+    end
+
+    foreach (key[i]) begin
+      if (from_core[i]) begin
+        cpl_watch.delete(key[i]);
+        cpl_watched.delete(key[i]);
+      end else begin
+        watch.delete(key[i]);
+        watched.delete(key[i]);
+        watched_packet.delete(key[i]);
+      end
+    end
+    model.mem.loose.delete(local_key);
+    model.mem.data[local_key] = result;
+  endtask
+
+  int race_put_last;
+  int race_core_last;
+
+  // A one-line put from the router races a core read, a full-line core write and a
+  // second read of the same line. Every read and the final line hold one whole version,
+  // in one of the four serial orders.
+  task automatic put_write_race(int e, int line, int delay);
+    line_t     start;
+    line_t     put_data;
+    line_t     written;
+    line_t     first;
+    line_t     second;
+    line_t     result;
+    rae_packet p;
+    int        local_key;
+    int        trace_key;
+
+    start = rng.line();
+    ls_push(e, 1, line, start);
+    wait_quiet(2000, "line ahead of a put race");
+    local_key = model.mem.key(e, 10'(line));
+    trace_key = e * LINES + line;
+    model.mem.loose[local_key] = 1;
+
+    p        = stim.make_router_request(e, OP_PUT, line, 2'd0, 0, 0, 0);
+    put_data = {p.flit[2][63:0], p.flit[1][63:0]};
+    written  = rng.line();
+    router_send(p, 2);
+    clocks(delay);
+    read_trace.delete(trace_key);
+    trace_reads = 1;
+    ls_push(e, 0, line, '0);
+    ls_push(e, 1, line, written);
+    ls_push(e, 0, line, '0);
+    wait_quiet(2000, "a put and core accesses on one line");
+    ls_push(e, 0, line, '0);
+    wait_quiet(2000, "line after a put race");
+    trace_reads = 0;
+
+    if (read_trace[trace_key].size() != 3) begin
+      fail($sformatf("engine %0d line %0d: %0d reads traced in a put race, expected 3", e, line,
+                     read_trace[trace_key].size()));
+    end else begin
+      first  = read_trace[trace_key][0];
+      second = read_trace[trace_key][1];
+      result = read_trace[trace_key][2];
+      if (result == put_data) race_put_last++;
+      else race_core_last++;
+      if (!((first == put_data && second == written && result == written) ||
+            (first == start && second == written && result == written) ||
+            (first == start && second == put_data && result == put_data) ||
+            (first == start && second == written && result == put_data))) begin
+        fail($sformatf("engine %0d line %0d: put and core accesses %0d cycles apart fit no serial order", e, line, delay));
+        $display("  start %h put %h core %h", start, put_data, written);
+        $display("  reads %h %h, line %h", first, second, result);
+      end
+      model.mem.data[local_key] = result;
+    end
+    read_trace.delete(trace_key);
+    model.mem.loose.delete(local_key);
+  endtask
+
+  int race_new_lines;
+
+  // A four-line get from one remote source and a put to the same block from another,
+  // 'gap' cycles behind it. Each line of the get data is the old or the new line whole.
+  task automatic get_put_race(int e, int first_line, int gap);
+    line_t     old [4];
+    line_t     fresh [4];
+    line_t     got;
+    rae_packet get;
+    rae_packet put;
+    int        key;
+
+    for (int l = 0; l < 4; l++) begin
+      old[l] = rng.line();
+      ls_push(e, 1, first_line + l, old[l]);
+    end
+    wait_quiet(2000, "block ahead of a get and a put");
+    for (int l = 0; l < 4; l++) model.mem.loose[model.mem.key(e, 10'(first_line + l))] = 1;
+
+    get = stim.make_router_request(e, OP_GET, first_line, 2'd3, 0, 0, 0);
+    put = stim.make_router_request(e, OP_PUT, first_line, 2'd3, 0, 0, 0);
+    for (int l = 0; l < 4; l++) fresh[l] = {put.flit[2 + 2 * l][63:0], put.flit[1 + 2 * l][63:0]};
+    key        = router_key(get);
+    watch[key] = 1;
+    router_send(get, 2);
+    router_send(put, 2 + gap);
+    wait_quiet(2000, "a get and a put on one block");
+    for (int l = 0; l < 4; l++) ls_push(e, 0, first_line + l, '0);
+    wait_quiet(2000, "block after a get and a put");
+
+    if (!watched_packet.exists(key) || watched_packet[key].flit.size() != 9) begin
+      fail($sformatf("engine %0d line %0d: get data of the race missing", e, first_line));
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        got = {watched_packet[key].flit[2 + 2 * l][63:0], watched_packet[key].flit[1 + 2 * l][63:0]};
+        if (got == fresh[l]) race_new_lines++;
+        if (got != old[l] && got != fresh[l]) begin
+          fail($sformatf("engine %0d line %0d: get data %h with a put %0d cycles behind, neither old %h nor new %h", e,
+                         first_line + l, got, gap, old[l], fresh[l]));
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (ls_seen[e][first_line + l] != fresh[l]) begin
+        fail($sformatf("engine %0d line %0d: %h after a get and a put, expected the put's %h", e, first_line + l,
+                       ls_seen[e][first_line + l], fresh[l]));
+      end
+      model.mem.loose.delete(model.mem.key(e, 10'(first_line + l)));
+      model.mem.data[model.mem.key(e, 10'(first_line + l))] = fresh[l];
+    end
+    watch.delete(key);
+    watched.delete(key);
+    watched_packet.delete(key);
+  endtask
+
+  int same_edge_puts;
+
+  // A core write to a put's source line, presented 'gap' cycles ahead of the put
+  // command. The put carries the write if the write was accepted no later than the
+  // command, and either version otherwise.
+  task automatic put_after_core_write(int e, int gap, bit partial);
+    int         source;
+    int         target;
+    int         dest_line;
+    int         dest_key;
+    line_t      old;
+    line_t      data;
+    line_t      merged;
+    line_t      got;
+    bit [15:0]  strb;
+    longint     write_cycle;
+    rae_command c;
+
+    source    = SOURCE_LAST - (gap % 8);
+    target    = (e + 1) % engine_total;
+    dest_line = LOOP_FIRST + e * LOOP_LINES + (gap % 4);
+    old       = rng.line();
+    ls_push(e, 1, source, old);
+    wait_quiet(2000, "source line ahead of a put");
+
+    data = rng.line();
+    strb = partial ? (16'(rng.next64()) & 16'h7FFE) | 16'h0100 : 16'hFFFF;
+    for (int b = 0; b < 16; b++) merged[8 * b +: 8] = strb[b] ? data[8 * b +: 8] : old[8 * b +: 8];
+    dest_key = model.mem.key(target, 10'(dest_line));
+    model.mem.loose[dest_key] = 1;
+    c = stim.single_command(e, OP_PUT, model.tile_of(target), dest_line, 2'd0, source);
+    ls_push(e, 1, source, data, strb);
+    clocks(gap);
+    push_command(c);
+    push_fences(e, 1);
+    wait_quiet(2000, "a put behind a core write of its source");
+    write_cycle = last_write_cycle[e * LINES + source];
+    ls_push(target, 0, dest_line, '0);
+    wait_quiet(2000, "line written by the put");
+    got = ls_seen[target][dest_line];
+
+    if (write_cycle <= c.accept_cycle) begin
+      if (write_cycle == c.accept_cycle) same_edge_puts++;
+      if (got != merged) begin
+        fail($sformatf("engine %0d put of line %0d accepted %0d cycles after a %s core write carried %h, expected %h", e,
+                       source, c.accept_cycle - write_cycle, partial ? "partial" : "full-line", got, merged));
+      end
+    end else if (got != merged && got != old) begin
+      fail($sformatf("engine %0d put of line %0d carried %h, neither the old line nor the write", e, source, got));
+    end
+    model.mem.loose.delete(dest_key);
+    model.mem.data[dest_key] = got;
+  endtask
+
+  int race_get_last;
+  int race_write_last;
+
+  // Get data returning into a local line race a full-line core write of it. The line
+  // ends with one of them whole.
+  task automatic get_data_write_race(int e, int line, int offset);
+    rae_command c;
+    bit [7:0]   tile;
+    line_t      fetched;
+    line_t      written;
+    line_t      result;
+    longint     arrival;
+    int         local_key;
+
+    tile             = {model.cluster_id + 5'd1, 3'(e)};
+    turn_remote_line = (turn_remote_line + 1) % LINES;
+    ls_push(e, 1, line, rng.line());
+    wait_quiet(2000, "line ahead of get data and a core write");
+    fetched   = model.mem.read(model.store_of(tile), 10'(turn_remote_line));
+    written   = rng.line();
+    local_key = model.mem.key(e, 10'(line));
+    model.mem.loose[local_key] = 1;
+
+    c             = stim.single_command(e, OP_GET, tile, turn_remote_line, 2'd0, line);
+    arrival       = cycle + 32;
+    c.present_at  = cycle + 8;
+    c.response_at = arrival;
+    push_command(c);
+    push_fences(e, 1);
+    clocks(int'(arrival - cycle) + offset);
+    ls_push(e, 1, line, written);
+    wait_quiet(2000, "get data and a core write on one line");
+    ls_push(e, 0, line, '0);
+    wait_quiet(2000, "line after get data and a core write");
+    result = ls_seen[e][line];
+
+    if (result == fetched) race_get_last++;
+    else if (result == written) race_write_last++;
+    else fail($sformatf("engine %0d line %0d: %h after get data and a core write, neither whole", e, line, result));
+    model.mem.loose.delete(local_key);
+    model.mem.data[local_key] = result;
+  endtask
+
   task automatic test_atomics();
     int worst_before;
 
@@ -538,6 +869,40 @@
                           (gap < 0 && delay % 3 == 1) ? OP_SWAP : (gap < 0 && delay % 3 == 2) ? OP_CAS : OP_FAA);
       end
     end
+
+    // atomics of four sources on one word of every engine
+    cmd_gap_percent = 0;
+    for (int e = 0; e < engine_total; e++) engines_on_one_word(e, ROUTER_FIRST + 104 + (e % 4), e[0]);
+    cmd_gap_percent = 10;
+
+    // a router put against core reads and a write of one line, at every delay
+    race_put_last  = 0;
+    race_core_last = 0;
+    for (int delay = 0; delay < 24; delay++) put_write_race(delay % 8, ROUTER_FIRST + 108 + (delay % 4), delay);
+    $display("put races: put last %0d times, core write last %0d times", race_put_last, race_core_last);
+    if (race_put_last == 0 || race_core_last == 0) fail("put races never changed order over the delays");
+
+    // a router get and a put from another source on one block, at every gap
+    race_new_lines = 0;
+    for (int gap = 0; gap < 16; gap++) get_put_race(gap % 8, ROUTER_FIRST + 112 + 4 * (gap % 2), gap);
+    $display("get and put races: %0d of 64 lines read after the put", race_new_lines);
+
+    // get data against a core write of the same local line
+    race_get_last   = 0;
+    race_write_last = 0;
+    for (int offset = -2; offset < 14; offset++) get_data_write_race((offset + 2) % 8, PRIVATE_FIRST + 24 + (offset & 3), offset);
+    $display("get data races: get data last %0d times, core write last %0d times", race_get_last, race_write_last);
+    if (race_get_last == 0 || race_write_last == 0) fail("get data races never changed order over the offsets");
+
+    // core writes, full and partial, right ahead of a put of the same line
+    cmd_gap_percent = 0;
+    same_edge_puts  = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int gap = 0; gap < 3; gap++) put_after_core_write(e, gap, bit'((e + gap) % 2));
+    end
+    cmd_gap_percent = 10;
+    $display("puts accepted with a core write of their source: %0d", same_edge_puts);
+    if (same_edge_puts == 0) fail("no put was accepted at the edge of a core write of its source");
     ls_gap_percent = 20;
 
     // loopback atomics from every core, each to its own lines
@@ -782,6 +1147,109 @@
     traffic(8'hFF, 30, 30, 30, 50, 0);
     wait_quiet(20000, "traffic after configuration");
     check_stores(8'hFF);
+
+    enable_change_in_traffic();
+    timeout_change_in_flight();
+  endtask
+
+  // Engines 4 to 7 are disabled and enabled again while their commands and remote
+  // requests are in flight
+  task automatic enable_change_in_traffic();
+    int         waiting;
+    int         key [$];
+    longint     written;
+    rae_packet  p;
+
+    traffic(8'hFF, 30, 30, 30, 50, 0);
+    clocks(40);
+    apb_write(REG_ENGINE_ENABLE, 32'h0000_000F);
+    // reload within 2 apb_pclk cycles, then three clk registers to core_cmd_ready
+    clocks(24);
+    closed_mask = 8'hF0;
+    for (int e = 4; e < 8; e++) begin
+      p = stim.make_router_request(e, (e % 2) ? OP_GET : OP_FAA, ROUTER_FIRST + 4 * e, 2'd1, 0, rng.next64(), 0);
+      key.push_back(router_key(p));
+      watch[router_key(p)] = 1;
+      router_send(p, 4);
+    end
+
+    // Accepted commands finish and remote requests are served while the engines are
+    // disabled. A successful loopback put or get shows only through a later fence.
+    for (int n = 0; n < 4000; n++) begin
+      waiting = 0;
+      for (int e = 4; e < 8; e++) begin
+        foreach (model.outstanding[e][i]) begin
+          rae_command o;
+          o = model.outstanding[e][i];
+          // a CAS cut between its beats waits for its compare beat
+          if (cmd_beat[e] == 1 && o == cmd_queue[e][0]) continue;
+          if (o.op == OP_FENCE || is_atomic(o.op) || !o.local_target && !o.responded) waiting++;
+        end
+      end
+      foreach (key[i]) if (!watched.exists(key[i])) waiting++;
+      if (waiting == 0) break;
+      @(posedge clk);
+    end
+    if (waiting != 0) fail($sformatf("%0d commands or remote requests of disabled engines still waiting", waiting));
+    for (int e = 4; e < 8; e++) begin
+      if (cmd_queue[e].size() == 0) fail($sformatf("bench: engine %0d had no command waiting while disabled", e));
+    end
+    clocks(100);
+
+    // enabled again: no second quiet period, so commands are taken within the reload time
+    apb_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+    closed_mask = 8'h00;
+    written     = cycle;
+    while (cmd_queue[4].size() > 0 && cycle < written + 200) @(posedge clk);
+    if (cmd_queue[4].size() > 0) fail("engine 4 took no command within 200 cycles of being enabled again");
+    wait_quiet(20000, "traffic after an enable change");
+    foreach (key[i]) begin
+      watch.delete(key[i]);
+      watched.delete(key[i]);
+      watched_packet.delete(key[i]);
+    end
+    check_stores(8'hFF);
+  endtask
+
+  // TIMEOUT drops from 1024 to 16 while requests wait for responses that never come.
+  // The tick count runs on, so the period under way ends at once and each entry then
+  // ends in error within three periods of 16.
+  task automatic timeout_change_in_flight();
+    rae_command list [$];
+    rae_command c;
+    longint     written;
+    int         waiting;
+
+    hold_responses = 1;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int i = 0; i < 3; i++) begin
+        c = stim.single_command(e, (i == 1) ? OP_FAA : OP_GET, stim.remote_tile(), 8 * i + e, 2'd0, GET_FIRST + i);
+        c.counter = 4'(i);
+        push_command(c);
+        list.push_back(c);
+      end
+    end
+    foreach (list[i]) wait_sent(list[i], 2000);
+    hold_responses = 0;
+    clocks(100);
+    foreach (list[i]) if (list[i].done) fail($sformatf("%s ended before the TIMEOUT change", list[i].describe()));
+
+    apb_write(REG_TIMEOUT, 16);
+    model.timeout_cycles = 16;
+    written = cycle;
+    do begin
+      waiting = 0;
+      foreach (list[i]) if (!list[i].done) waiting++;
+      if (waiting > 0) @(posedge clk);
+    end while (waiting > 0 && cycle < written + 2000);
+    foreach (list[i]) begin
+      if (!list[i].errored) fail($sformatf("%s did not end in error after the TIMEOUT change", list[i].describe()));
+    end
+    // reload 20, period under way 16, three periods 48, queueing of the error completions
+    if (cycle > written + 110) fail($sformatf("entries ended %0d cycles after TIMEOUT fell to 16", cycle - written));
+    $display("entries ended %0d cycles after TIMEOUT fell to 16", cycle - written);
+    fence_all(8'hFF);
+    wait_quiet(4000, "after the TIMEOUT change");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1471,8 +1939,9 @@
   // --------------------------------------------------------------------------
 
   task automatic test_link_drop();
-    rae_packet p;
-    int        n;
+    rae_packet  p;
+    rae_command cut;
+    int         n;
 
     configure(5'd12, 8'hFF, 64);
     init_stores(8'hFF);
@@ -1509,6 +1978,33 @@
     router_send(stim.make_router_request(2, OP_GET, ROUTER_FIRST + 8, 2'd3, 0, 0, 0));
     router_send(stim.make_router_request(2, OP_FAA, ROUTER_FIRST + 12, 2'd0, 1, rng.next64(), 0));
     wait_quiet(3000, "router requests after the outage");
+    forget_lost();
+    check_stores(8'hFF);
+
+    // get data cut after three data flits: engine 3 abandons the response, and the get ends in error
+    cut = stim.single_command(3, OP_GET, stim.remote_tile(), 40, 2'd3, GET_FIRST + 32);
+    push_command(cut);
+    push_fences(3, 1);
+    hold_responses = 1;
+    wait_sent(cut, 2000);
+    hold_responses = 0;
+    foreach (tx_queue[1][i]) begin
+      if (f_dest(tx_queue[1][i].head()) == model.tile_of(3) && int'(f_tag(tx_queue[1][i].head())) == cut.tag) begin
+        tx_queue[1][i].abort_after = 4;
+        tx_queue[1][i].held        = 0;
+      end
+    end
+    n = 0;
+    while (router_up_q && n < 500) begin
+      @(posedge clk);
+      n++;
+    end
+    if (router_up_q) fail("bench: get data was not cut");
+    clocks(100);
+    router_up_q = 1;
+    wait_cluster_up(500);
+    wait_quiet(3000, "get data cut by a link drop");
+    if (!cut.errored) fail($sformatf("%s: get data cut by a link drop did not end in error", cut.describe()));
     forget_lost();
     check_stores(8'hFF);
 
@@ -1560,6 +2056,8 @@
     init_stores(8'hFF);
     keep_responses_on_drop = 1;
     check_hold             = 1;
+    reset_flood            = 1;
+    apb_write(REG_DROP_NET, 0);
 
     // in mid-traffic, with stale responses afterwards
     for (int iteration = 0; iteration < 4; iteration++) begin
@@ -1591,6 +2089,7 @@
         wait_stale_sent(stale_before + held, 4000);
         check_drop_stale(held, "stale responses after a core reset");
       end
+      apb_check(REG_DROP_NET, 0, 32'h0000_FFFF);
       forget_lost();
       check_stores(8'hFF);
       init_stores(8'hFF);
@@ -1626,10 +2125,15 @@
     apb_write(REG_ENGINE_ENABLE, 32'hFF);
     stim.enabled_mask = 8'hFF;
     wait_engines_ready(8'hFF, 2000);
+    reset_flood = 0;
     init_stores(8'hFF);
     traffic(8'hFF, 20, 20, 20, 60, 0);
     wait_quiet(20000, "final traffic");
     check_stores(8'hFF);
+    // the heads driven through every reset of this test are the only ones for another cluster
+    apb_check(REG_DROP_NET, 0, 32'h0000_FFFF);
+    $display("net_in flits driven through 76 core resets: %0d", flood_count);
+    if (flood_count < 76 * (CORE_RESET_CYCLES + 5)) fail("bench: net_in was not driven through every core reset");
   endtask
 
   // --------------------------------------------------------------------------
