@@ -57,13 +57,14 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test. Three changes have been made since, each for a report:
+failing test. Four changes have been made since, each for a report:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 45b83ad | the hub FIFOs' head registers take the reset | the four-state check failed on the cluster's gate netlist |
 | 0a690c2 | the hub's engine outputs register the engines' credit pulses, and the engines' inbound FIFOs are 6 deep instead of 5 | cluster sign-off of make-signoff-1: 279 of the 341 setup misses start at an engine's credit output (worst -208.8 ps) |
 | 3c7e423 | the engine registers cfg_tile_id and cfg_generation at its pins | engine ECO of rae_engine-eco-1: 40 of its 44 setup misses start at those inputs; the cluster's cfg bundles to engines 3 and 7 miss by up to 60 ps |
+| f01bf98 | the spine's reset goes through one register stage per block (rae_reset_stage), and the minimum rst_n length is 9 cycles | cluster sign-off of make-signoff-2: setup misses by 207.0 ps at SS on the spine's reset, one synchronizer driving about 935 registers through a chain of repair buffers |
 
 On the last of them the bench passes at both levels with the same
 figures, coverage is 97.8% of lines and 96.9% of branches in the engine and
@@ -119,6 +120,8 @@ OpenROAD session, so that a run repeats exactly.
 | `make own-checks` | the project's own checks on both final layouts (below) |
 | `make signoff` | both levels from the committed files to GDS, sign-off at both levels and the project's own checks; it runs outside CI, carries on past a failing step and names the failed steps at the end |
 | `make cluster-image` | pictures of the placed and the finished cluster; `make doc/images/rae_cluster_final.png` scales the finished one for this page |
+| `make handoff HANDOFF_RUN=name` | the hand-off set of both levels from the final results into build/handoff/, with a manifest (Integration notes, section 2.1) |
+| `make flat-reports FLAT_EXCERPT=runs/name-flat.txt` | the flat setup and hold reports of both modes at SS and FF, and a short excerpt to commit with the run's record |
 | `make model` | the two Murphi protocol models, outside CI |
 
 The project's own checks, each run by `make own-checks` and each seen to fail
