@@ -1054,8 +1054,8 @@ not a flow setting.
 ================================
 
 The clk pin is on the south edge at the southwest corner. The trunk rises on M7 over
-engine 4 to the spine, runs east in the spine on M6 with double width and double
-spacing to the centre, and splits as an H-tree into four column taps. Each tap feeds
+engine 4 to the spine, runs east in the spine on M6 with double spacing at the default
+width (the kit's width table allows 0.032 or 0.16 um and up on M6) to the centre, and splits as an H-tree into four column taps. Each tap feeds
 the clk pins of its two engines, which sit at the centres of their link edges, and the
 spine registers nearby. Hub and port registers are tapped at the depth that matches the
 engines' internal insertion, and the port registers' arrivals are balanced by
@@ -1437,7 +1437,7 @@ scripts/flat_timing.sh  flat timing of both final netlists with each engine copy
 scripts/bus_plan.tcl    the spine link table: layers, stations, repeaters, cycles and routed slack
 scripts/ir_drop.tcl     static drop of a level within its share (engine 1.0%, cluster 2.0%)
 scripts/trunk_rule.py   the cluster's clock trunk, branches and taps in the routed DEF: each carries the
-                        double-width, double-spacing rule and lies at least 95% on M6 and M7
+                        double-spacing rule at a width the kit allows and lies at least 95% on M6 and M7
 ======================  ==================================================================================
 
 make own-checks runs them all on the final layouts, and make signoff runs them after

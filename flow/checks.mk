@@ -57,7 +57,7 @@ check-ir: $(ENGINE)/6_final.odb $(CLUSTER)/6_final.odb
 check-route-range: $(ENGINE_LEF)
 	ENGINE_LEF=$(ENGINE_LEF) tests/route/top_layer.sh $(CHECKS)/route_range
 
-# The trunk, branches and taps keep their double-width rule on M6 and M7 in
+# The trunk, branches and taps keep their double-spacing rule on M6 and M7 in
 # the routed layout (the router may drop it on congestion, GRT-0273)
 check-trunk: $(CLUSTER)/6_final.def
 	@mkdir -p $(CHECKS)

@@ -8,7 +8,7 @@
 #
 # The trunk, its H-tree branches and the column taps (nets driven by the
 # cells clkbuf_trunk*, clkbuf_branch_* and clkbuf_tap_*) are to carry the
-# double-width, double-spacing rule clock_trunk on M6 and M7 (Specification,
+# double-spacing rule clock_trunk, at a width the kit allows, on M6 and M7 (Specification,
 # clock structure). The global router may drop a net's rule on congestion
 # (GRT-0273), so the routed DEF is read: each such net must name the rule,
 # and at least TRUNK_MIN_SHARE (default 0.95) of its routed length must lie
@@ -24,8 +24,10 @@ import sys
 RULE = "clock_trunk"
 LAYERS = {"M6", "M7"}
 
-# Default wire widths of the trunk's layers in the kit's technology LEF (um)
-DEFAULT_WIDTH = {"M6": 0.032, "M7": 0.032}
+# Widths that the kit's technology LEF allows on the trunk's layers
+# (LEF58_WIDTHTABLE) and their default spacing (um)
+ALLOWED_WIDTHS = {"M6": (0.032, 0.16, 0.288, 0.416, 0.544), "M7": (0.032, 0.16, 0.288, 0.416, 0.544)}
+DEFAULT_SPACING = {"M6": 0.032, "M7": 0.032}
 DRIVERS = re.compile(r"^clkbuf_(trunk|branch_|tap_)")
 
 
@@ -70,9 +72,10 @@ def read_nets(path):
     fail_input(f"{path} ends inside its NETS section")
 
 
-def read_rule_widths(path, units):
-    """Widths of the rule's layers, in um, from the DEF's NONDEFAULTRULES."""
+def read_rule_layers(path, units):
+    """Width and spacing of the rule's layers, in um, from the DEF's NONDEFAULTRULES."""
     widths = {}
+    spacings = {}
     in_rules = False
     in_rule = False
     with open(path) as handle:
@@ -90,10 +93,12 @@ def read_rule_widths(path, units):
             name = re.match(r"-\s+(\S+)", stripped)
             if name:
                 in_rule = name.group(1) == RULE
-            width = re.search(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", stripped)
+            width = re.search(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+SPACING\s+(\d+))?", stripped)
             if in_rule and width:
                 widths[width.group(1)] = int(width.group(2)) / units
-    return widths
+                if width.group(3):
+                    spacings[width.group(1)] = int(width.group(3)) / units
+    return widths, spacings
 
 
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:\S+\s+)*?\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)"
@@ -130,13 +135,16 @@ def main():
     rows = []
     failed = 0
 
-    # The rule itself must be double width on M6 and M7
-    widths = read_rule_widths(path, units)
+    # The rule itself: a width that the kit allows and double spacing on M6 and M7
+    widths, spacings = read_rule_layers(path, units)
     for layer in sorted(LAYERS):
         if layer not in widths:
             problem = f"rule {RULE} has no width on {layer}"
-        elif widths[layer] < 2 * DEFAULT_WIDTH[layer] - 1e-6:
-            problem = f"rule {RULE} is {widths[layer]:.3f} um wide on {layer}, at least {2 * DEFAULT_WIDTH[layer]:.3f}"
+        elif not any(abs(widths[layer] - allowed) < 1e-6 for allowed in ALLOWED_WIDTHS[layer]):
+            problem = f"rule {RULE} is {widths[layer]:.3f} um wide on {layer}, a width the kit does not allow"
+        elif spacings.get(layer, 0.0) < 2 * DEFAULT_SPACING[layer] - 1e-6:
+            problem = (f"rule {RULE} has {spacings.get(layer, 0.0):.3f} um spacing on {layer}, "
+                       f"at least {2 * DEFAULT_SPACING[layer]:.3f}")
         else:
             problem = "pass"
         if problem != "pass":

@@ -196,12 +196,12 @@ set east_load [add_local_tree east $tap_3_net $east_pins]
 # Balance
 # ----------------------------------------------------------------------------
 
-# The balance times the clock on the trunk's wire: M6 at double width, half
-# the platform's M6 resistance at its capacitance. The trunk's long legs
-# carry most of the wire delay to the engines; the register trees' short
-# leaf wires are timed a little fast by it.
+# The balance times the clock on the trunk's wire, M6 at its default width
+# as the extraction sees it. The trunk's long legs carry most of the wire
+# delay to the engines; the register trees' short leaf wires are timed a
+# little fast by it.
 proc set_trunk_wire_rc {} {
-  set_wire_rc -clock -resistance [expr {1.18619e-02 / 2}] -capacitance 1.76146e-01
+  set_wire_rc -clock -resistance 1.18619e-02 -capacitance 1.76146e-01
 }
 
 set ::clock_tree_built 1
@@ -272,16 +272,19 @@ delay_subtree east $east_load {estimate_parasitics -placement} $east_sinks \
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# The trunk, branches and taps carry double width and double spacing. The
-# values go in as layer and value pairs: a "layer:value" list is read as a
-# layer range, and left the rule at single width with only ODB-1009 warnings.
-set double {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-create_ndr -name clock_trunk -width $double -spacing $double
+# The trunk, branches and taps carry double spacing at the default width.
+# The kit's width tables allow only 0.032 or 0.16 um and up on M6 and M7
+# (0.024 or 0.12 um on M4 and M5): a rule at double width left 143 RECTONLY
+# violations on the trunk nets, 121 of them on M5, after the detailed route
+# of run rae_cluster-route-7. The values go in as layer and value pairs, since
+# a "layer:value" list is read as a layer range.
+set width   {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+create_ndr -name clock_trunk -width $width -spacing $spacing
 foreach layer {M6 M7} {
-  set rule  [[ord::get_db_block] findNonDefaultRule clock_trunk]
-  set width [[$rule getLayerRule [[ord::get_db_tech] findLayer $layer]] getWidth]
-  if {$width != 2 * [[[ord::get_db_tech] findLayer $layer] getWidth]} {
-    error "cts: clock_trunk is [ord::dbu_to_microns $width] um wide on $layer, not double width"
+  set rule [[[ord::get_db_block] findNonDefaultRule clock_trunk] getLayerRule [[ord::get_db_tech] findLayer $layer]]
+  if {[$rule getSpacing] != 2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]} {
+    error "cts: clock_trunk has [ord::dbu_to_microns [$rule getSpacing]] um spacing on $layer, not double"
   }
 }
 foreach net $trunk_nets {

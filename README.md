@@ -137,7 +137,7 @@ on a bad input (doc/verification.rst, section 2):
 | `check-vt` | `scripts/vt_share.tcl` | the SLVT share of each level |
 | `check-ir` | `scripts/ir_drop.tcl` | the static IR drop of each level against its share of the 3% budget |
 | `check-route-range` | `tests/route/top_layer.sh` | that the global router still needs, and still honours, the cluster's M8 ceiling over the engines |
-| `check-trunk` | `scripts/trunk_rule.py` | that the cluster's clock trunk, branches and taps keep the double-width, double-spacing rule on M6 and M7 in the routed layout |
+| `check-trunk` | `scripts/trunk_rule.py` | that the cluster's clock trunk, branches and taps keep the double-spacing rule, at a width the kit allows, on M6 and M7 in the routed layout |
 | `check-reset-offsets` | `tb/reset_offsets.sh` | the staggered release of the spine's and the engines' reset synchronizers, -4 to +4 cycles apart, on the RTL and the final netlists |
 
 `flow/ci_check.tcl` checks the placed engine against its floorplan and scan
