@@ -89,8 +89,9 @@ dict for {name pins} $srams {
 lassign [centre_of $bank_pins] x y
 set bank_net [add_clock_buffer clkbuf_sram_banks $::env(CTS_ROOT_BUFFER) $root_net {} $x [expr {$y - 10 * $dbu}]]
 
-# The tables start from the net that feeds the nearest leaf buffer. Both
-# groups are moved to their targets once the tree is timed (below).
+# The tables get a buffer of their own from the root too. Hung on a net of
+# the register tree instead, they loaded it and left the 451 registers
+# below it up to 50 ps late after the route (run rae_engine-backend-5).
 set table_pins {}
 dict for {name pins} $srams {
   if {[string match *u_table* $name]} {
@@ -98,17 +99,7 @@ dict for {name pins} $srams {
   }
 }
 lassign [centre_of $table_pins] x y
-set nearest ""
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  lassign [$inst getLocation] x_leaf y_leaf
-  set distance [expr {abs($x_leaf - $x) + abs($y_leaf - $y)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest $inst
-    set nearest_distance $distance
-  }
-}
-set table_net [[$nearest findITerm A] getNet]
+set table_net [add_clock_buffer clkbuf_sram_tables $::env(CTS_ROOT_BUFFER) $root_net {} $x [expr {$y - 10 * $dbu}]]
 
 # One buffer beside the clock pins of each SRAM, 4 um off its edge
 dict for {name pins} $srams {
@@ -173,87 +164,52 @@ set flop_mean  [mean_ss_arrival $flop_pins]
 set bank_pins  [sram_clock_pins *u_bank*]
 set table_pins [sram_clock_pins *u_table*]
 
-# The tables go to the flops' mean: their inputs and read data both have
-# time to spare, and the hierarchy's skew counts their clock pins. Each net
-# from the nearest leaf's input up to the root is tried.
-set table_inputs {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_sram_table* [$inst getName]]} {
-    lappend table_inputs [$inst findITerm A]
-  }
-}
-set candidates {}
-set net $table_net
-while {$net ne "NULL"} {
-  lappend candidates $net
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Each group's buffer takes delay buffers ahead of it while its pins stay
+# at or before the group's target: the tables go to the flops' mean, the
+# banks lead it by SRAM_BANK_LEAD.
+proc delay_to_target {group pins target} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst clkbuf_sram_$group]
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    set mean [mean_ss_arrival $pins]
+    puts [format "cts: %s at %.1f ps after %d delay buffers, target %.1f ps" $group $mean $delays $target]
+    if {$mean > $target} {
+      if {$delays > 0} {
+        # One buffer too many: the last one comes out again
+        set last   [$block findInst clkbuf_sram_${group}_delay_[expr {$delays - 1}]]
+        set input  [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        incr delays -1
+        estimate_parasitics -placement
+      }
+      break
     }
+    if {$delays >= 8} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set feed  [$input getNet]
+    $input disconnect
+    lassign [$buffer getLocation] x y
+    add_clock_buffer clkbuf_sram_${group}_delay_$delays $::env(CTS_DELAY_BUFFER) $feed [list $input] \
+      $x [expr {$y - 2 * [$block getDbUnitsPerMicron]}]
+    incr delays
   }
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    break
-  }
-  set net [[$driver findITerm A] getNet]
-}
-set best_error ""
-foreach net $candidates {
-  foreach iterm $table_inputs {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  estimate_parasitics -placement
-  set mean [mean_ss_arrival $table_pins]
-  puts [format "cts: tables from %s at %.1f ps, flops' mean %.1f ps" [$net getName] $mean $flop_mean]
-  if {$best_error eq "" || abs($mean - $flop_mean) < $best_error} {
-    set best_error [expr {abs($mean - $flop_mean)}]
-    set table_net $net
-  }
-}
-foreach iterm $table_inputs {
-  $iterm disconnect
-  $iterm connect $table_net
+  puts [format "cts: %s at %.1f ps with %d delay buffers" $group [mean_ss_arrival $pins] $delays]
 }
 
-# The banks lead the flops' mean by SRAM_BANK_LEAD. Delay buffers go in
-# ahead of the banks' buffer while the banks stay at least that early.
-set bank_target [expr {$flop_mean - $::env(SRAM_BANK_LEAD)}]
-set bank_buffer [$block findInst clkbuf_sram_banks]
-set delays 0
-while {1} {
-  estimate_parasitics -placement
-  set bank_mean [mean_ss_arrival $bank_pins]
-  puts [format "cts: banks at %.1f ps after %d delay buffers, target %.1f ps" $bank_mean $delays $bank_target]
-  if {$delays > 0 && $bank_mean > $bank_target} {
-    # One buffer too many: take the last one out
-    set last  [$block findInst clkbuf_sram_bank_delay_[expr {$delays - 1}]]
-    set input [[$last findITerm A] getNet]
-    set output [[$last findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $output
-    incr delays -1
-    estimate_parasitics -placement
-    break
-  }
-  if {$bank_mean > $bank_target || $delays >= 6} {
-    break
-  }
-  set input [$bank_buffer findITerm A]
-  set feed  [$input getNet]
-  $input disconnect
-  lassign [$bank_buffer getLocation] x y
-  set net [add_clock_buffer clkbuf_sram_bank_delay_$delays $::env(CTS_DELAY_BUFFER) $feed [list $input] \
-             $x [expr {$y - 2 * $dbu}]]
-  incr delays
-}
-puts [format "cts: banks at %.1f ps with %d delay buffers" [mean_ss_arrival $bank_pins] $delays]
+delay_to_target tables $table_pins $flop_mean
+delay_to_target banks  $bank_pins  [expr {$flop_mean - $::env(SRAM_BANK_LEAD)}]
 
 report_clock_figures $out_dir/reports/cts_clock_before_repair.txt
 
