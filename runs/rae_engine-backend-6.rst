@@ -58,8 +58,7 @@ mean of 229.6 ps and the banks at 177.2 ps. After the route the flops
 spread 78.2 ps at SS (213.2 to 271.9 ps): as in rae_engine-backend-5, the
 registers below the tree net that feeds the tables' buffer were clocked
 late. The tables now take a buffer of their own from the root (commit
-that follows this record), which has been run through the clock tree stage
-only (tables at 222.8 ps, flops' mean 235.3 ps).
+3767590), which has been run through the clock tree stage only (tables at 222.8 ps, flops' mean 235.3 ps).
 
 Flat timing of this engine inside the cluster of run rae_cluster-route-7
 (its netlist and SPEF in place of rae_engine-backend-4's, the cluster's
