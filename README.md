@@ -20,35 +20,36 @@ integration notes.
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The figures below come from commit d31b050
+and the runs that each names; the last `make signoff` from a clean
+checkout is run make-signoff-2 (commit e485c65).
 
-- `make signoff` from a clean checkout of commit e485c65 (run
-  make-signoff-2) built both levels from the committed files to GDS and
+- make-signoff-2 built both levels from the committed files to GDS and
   reached a verdict at each: **SIGNOFF PASS** for rae_engine (28 checks;
-  setup +10.2 ps at SS, hold +2.6 ps at FF, the figures of run
-  rae_engine-backend-4 to the last digit) and **SIGNOFF OPEN** for
-  rae_cluster (26 checks pass, DRC, LVS, IR and levels among them; open
-  are slack, clocks and electrical, each on its row in signoff/pending).
-- The cluster's worst setup path is its synchronous reset: from the spine's
-  reset synchronizer through a chain of repair buffers into the network
-  port's and the hub's registers, -207.0 ps at SS (make-signoff-2). Hold
-  misses by 24.0 ps at FF at the APB block's scan inputs; slew is over at
-  287 pins and at the APB block's clock pins.
-- The cluster's clock tree has changed since that run (commit bc20c55, run
-  rae_cluster-route-6, stage commands of the flow run by hand): the APB
-  and network-port registers hang from local trees and the hub's clock
-  gates are balanced. The spine registers' routed spread at SS fell from
-  110.2 to 69.9 ps, clock insertion and skew across the hierarchy pass at
-  TT and FF, and every setup path not launched by the reset
-  synchronizer is within 3.6 ps at SS, on its final layout after the ECO's
-  sizing. The reset distribution is the next
-  work; that run also showed that the ECO with a full reroute makes the
-  cluster's setup worse, so the final stage keeps the routed database.
-- Flat timing across both levels of make-signoff-2 misses setup by 207.0
-  ps at SS and hold by 42.2 ps at FF in mode func, and hold by 42.2 ps at
-  FF in mode shift. Six engines' link_out ports miss their budgets. The
-  scan flush (4 chains in the engine, 37 in the cluster), the four-state
-  run, the static drop and the SLVT share pass on its final layouts.
+  setup +10.2 ps at SS, hold +2.6 ps at FF, run rae_engine-backend-4) and
+  **SIGNOFF OPEN** for rae_cluster (26 checks pass; open were slack, clocks
+  and electrical, with setup -207.0 ps at SS on the spine's reset).
+- Since then the spine's reset goes through one register stage per block
+  (RTL commit f01bf98), the network port stands beside the hub, the band's
+  long links route on M4, and every engine link output has its first
+  repeater within 50 um. The cluster built again with these changes on the
+  signed-off engine (run rae_cluster-route-7, stage commands of the flow
+  run by hand, without the ECO) was signed off in a checkout of d31b050:
+  **SIGNOFF OPEN**, setup -97.1 ps at SS on 109 endpoints inside the hub
+  (-207.0 ps on 206 before), hold -27.3 ps at FF on 194 (no hold repair
+  after the route in that run), slew over at 63 pins (287 before). No
+  reset path fails. Across both levels the clocks meet their limits at TT
+  and FF and reach 602.9 ps of insertion and 136.0 ps of skew at SS.
+- The engine now carries 40 ps of hold at its core, link and scan inputs
+  and at its outputs (Specification, section 11.3). Built with it (run
+  rae_engine-backend-6), the engine misses setup by 3.7 ps and hold by 4.1
+  ps at sign-off, so rae_engine-backend-4 remains the signed-off engine;
+  in the flat timing with rae_cluster-route-7 it removes all 1,715 hold
+  misses at the engines' core inputs.
+- The clock trunk's double-width rule of the earlier runs never took
+  effect, and at double width it breaks the kit's width table (147
+  detailed-route violations in rae_cluster-route-7). The trunk now carries
+  double spacing at the default width; that rule has not yet been routed.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -66,12 +67,11 @@ failing test. Four changes have been made since, each for a report:
 | 3c7e423 | the engine registers cfg_tile_id and cfg_generation at its pins | engine ECO of rae_engine-eco-1: 40 of its 44 setup misses start at those inputs; the cluster's cfg bundles to engines 3 and 7 miss by up to 60 ps |
 | f01bf98 | the spine's reset goes through one register stage per block (rae_reset_stage), and the minimum rst_n length is 9 cycles | cluster sign-off of make-signoff-2: setup misses by 207.0 ps at SS on the spine's reset, one synchronizer driving about 935 registers through a chain of repair buffers |
 
-On the last of them the bench passes at both levels with the same
-figures, coverage is 97.8% of lines and 96.9% of branches in the engine and
-98.5% and 97.1% in the cluster, and the mutant checks pass at both levels
-(`signoff run --only design,bench,mutants,coverage`); after the timeout
-test's new step (commit 4053c95) the engine's mutant check kills every
-mutant drawn.
+On the last of them the lock, design, bench, mutant and coverage checks
+pass at both levels with the same bench figures in the CI rehearsal of
+commit 414bd80 (a fresh clone, an empty HOME, 20 minutes). Cluster
+coverage is 98.63% of lines and 97.27% of branches with the bench's
+conflict and reset checks of that commit.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -79,26 +79,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | bench test=workload, 4053c95 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 |
-| Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 4053c95 |
-| Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 4053c95 |
-| Latency spread between engines | 0 | 0 | bench test=workload, 4053c95 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | bench test=workload, 4053c95 and 414bd80 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 and 414bd80 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 and 414bd80 |
+| Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 4053c95 and 414bd80 |
+| Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 4053c95 and 414bd80 |
+| Latency spread between engines | 0 | 0 | bench test=workload, 4053c95 and 414bd80 |
 | Engine setup slack, SS, routed and extracted | at least 0 | +10.2 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
 | Engine hold slack, FF, routed and extracted | at least 0 | +2.6 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -207.0 ps (cluster sign-off, 206 endpoints, and flat, 200, mode func; the spine's reset); -188.1 ps on the routed layout of the new tree, whose other paths are within 3.6 ps (flow reports) | make-signoff-2, e485c65; rae_cluster-route-6, bc20c55 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -42.2 ps on 2,335 endpoints (flat, mode func); -24.0 ps on 117 (cluster sign-off) | make-signoff-2, e485c65 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -97.1 ps on 109 endpoints inside the hub (cluster sign-off and flat, mode func); -207.0 ps on the spine's reset in the last clean run | rae_cluster-route-7, d31b050; make-signoff-2, e485c65 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -27.3 ps on 194 endpoints (cluster sign-off, no hold repair after the route); flat -27.8 ps on 1,730, of which 1,715 at the engines' core inputs, and 23 with the engine of rae_engine-backend-6 | rae_cluster-route-7, d31b050 |
 | Engine utilization, routed | 54% | 54.6% | rae_engine-backend-4, fbe6c97 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.26% (engine); 0.30% (cluster) | make-signoff-2, e485c65 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 671.2 ps at the spine's registers at SS (the engines' registers up to 638.4 ps); met at TT (523.6 ps) and FF (468.2 ps) (flat) | rae_cluster-route-6, bc20c55 |
-| Clock skew | at most 100 ps across the hierarchy | 145.5 ps over all clk registers at SS (70.8 ps in the spine, 92.1 ps inside each engine); met at TT (86.2 ps) and FF (79.3 ps) (flat) | rae_cluster-route-6, bc20c55 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 602.9 ps at the spine's registers at SS; met at TT (474.1 ps) and FF (418.8 ps) (flat) | rae_cluster-route-7, d31b050 |
+| Clock skew | at most 100 ps across the hierarchy | 136.0 ps over all clk registers at SS (99.6 ps in the spine, 92.1 ps inside each engine of rae_engine-backend-4); met at TT (90.7 ps) and FF (80.7 ps) (flat) | rae_cluster-route-7, d31b050 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine | make-signoff-2, e485c65 |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 | rae_engine-backend-4, fbe6c97 |
-| Spine size | about 16,000 cells (estimate) | 31,336 cells synthesized | make-signoff-2, e485c65 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst, from the final layout; every engine link meets setup (worst +95 ps), the port-to-hub link misses by 79 ps | make-signoff-2, e485c65 |
-| Flat timing across both levels | setup and hold met | func: setup -207.0 ps (SS), hold -42.2 ps (FF); shift: hold -42.2 ps (FF); link_out budgets missed at engines 1, 2, 3, 5, 6 and 7, link_in at engine 4 | make-signoff-2, e485c65 |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | rae_engine-backend-4, fbe6c97 |
+| Spine size | about 16,000 cells (estimate) | 31,415 cells synthesized with the reset stages (not met) | rae_cluster-route-7, d31b050 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst, from the last clean run: every engine link meets setup, the port-to-hub link misses by 79 ps; with the port beside the hub that link is 2.7 mm long and misses by 39 ps | make-signoff-2, e485c65; rae_cluster-route-7, d31b050 |
+| Flat timing across both levels | setup and hold met | func: setup -97.1 ps (SS), hold -27.8 ps (FF); shift: hold -51.2 ps (SS, 5 scan hops) | rae_cluster-route-7, d31b050 |
 
 ## Building
 
