@@ -278,6 +278,24 @@ detailed routing.
      - 0
      - 0
      - engine sink spread 45 ps at the tree (94 before)
+   * - `rae_engine-backend-6`_
+     - f96c999
+     - engine with the hold budgets, banks at a 45 ps lead, final, sign-off (FAIL)
+     - -3.7
+     - -0.02
+     - -4.1 (FF)
+     - 0
+     - 0
+     - 6,154.5 um2 cells; 2,758 hold buffers at the tree
+   * - `rae_cluster-route-7`_
+     - d31b050
+     - reset stages, link layers, first repeaters, port beside the hub; routed, final, sign-off (OPEN)
+     - -97.1
+     - -4.95
+     - -27.3 (FF)
+     - 0
+     - 147 (trunk rule)
+     - spine register spread 32.0 ps at the tree
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -307,3 +325,5 @@ detailed routing.
 .. _rae_cluster-route-6: rae_cluster-route-6.rst
 .. _rae_cluster-grt-1: rae_cluster-grt-1.rst
 .. _rae_engine-backend-5: rae_engine-backend-5.rst
+.. _rae_engine-backend-6: rae_engine-backend-6.rst
+.. _rae_cluster-route-7: rae_cluster-route-7.rst
