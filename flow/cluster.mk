@@ -175,12 +175,15 @@ $(CLUSTER)/eco.stamp: FORCE
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))
 
-# The final stage takes the routed database. The ECO (cluster-eco) routes
-# the whole design again after its repairs, since its incremental route did
-# not end at the hub (run rae_cluster-eco-1); its detailed route has not yet
-# been run through, so it is not part of the cluster's flow. The post-route
-# repair with its second detailed route (5_3_repair) is not either.
-CLUSTER_FINISH_FROM ?= 5_2_route
+# The final stage takes the ECO on the routed database, which routes the
+# whole design again after its repairs, since its incremental route did not
+# end at the hub (run rae_cluster-eco-1). With the spine's reset in stages
+# it took setup at SS from -97.1 to -28.1 ps and hold at FF from -27.3 to
+# -0.4 ps (run rae_cluster-route-7); before the stages its slew buffers
+# went into the reset chain and made setup worse (run rae_cluster-route-6).
+# The post-route repair with its second detailed route (5_3_repair) is not
+# part of the cluster's flow.
+CLUSTER_FINISH_FROM ?= 5_4_eco
 
 $(CLUSTER)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_FINISH_FROM)" flow/common/finish.tcl $(CLUSTER_BACKEND)

@@ -147,3 +147,30 @@ out-of-memory killer after its gatesim check (the sign-off's own process
 at 8.5 GB, beside the ECO's detailed route and an engine sign-off), so it
 gave no verdict. The checks it had not reached were run again with
 --only, beside the ECO alone.
+
+The ECO with a full reroute ran on a copy of the routed database (THREADS=6,
+78 minutes) and the final stage was run from it. By the flow's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - routed database
+     - after the ECO
+   * - setup at SS
+     - -97.1 ps, -4.94 ns
+     - -28.1 ps, -0.24 ns
+   * - hold at SS / TT / FF
+     - -50.3 / -32.6 / -27.3 ps
+     - -14.7 / +0.3 / -0.4 ps
+   * - repairs
+     -
+     - 193 slew buffers on 141 nets, 227 cells resized, 964 hold buffers
+   * - detailed route violations
+     - 147
+     - 127 (the trunk rule)
+
+Unlike run rae_cluster-route-6, the ECO now helps, since no slew buffer
+goes into a reset chain. The cluster's final stage takes the ECO from
+commit that follows this record (CLUSTER_FINISH_FROM = 5_4_eco). The ECO's
+layout was not signed off.
