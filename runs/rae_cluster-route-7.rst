@@ -172,5 +172,5 @@ The ECO with a full reroute ran on a copy of the routed database (THREADS=6,
 
 Unlike run rae_cluster-route-6, the ECO now helps, since no slew buffer
 goes into a reset chain. The cluster's final stage takes the ECO from
-commit that follows this record (CLUSTER_FINISH_FROM = 5_4_eco). The ECO's
+commit 6e2459c (CLUSTER_FINISH_FROM = 5_4_eco). The ECO's
 layout was not signed off.
