@@ -114,8 +114,16 @@ same layouts.
      -
      - 24.8 mm, 73%, -79 ps
 
-The sign-off verdict is OPEN on slack and electrical; the rest of its
-checks are in the table of the closing section below. The worst setup
+The sign-off, from its two parts (the first run stopped after gatesim,
+see below), gives these verdicts: PASS for lock, size, placement,
+structure, design, crossings, grid, macros, equiv, rtl, parasitics,
+corners, bench, coverage, power, gatesim, lvs, ir, exceptions,
+constrained and sdc; OPEN for slack, electrical and clocks (at SS the
+network port's 164 port registers sit up to 67.4 ps from their mean,
+against 50 ps, under the local tree that was built for the port at the east
+edge); FAIL for routing (147 violations on the trunk's nets, from its
+illegal rule). The DRC check's result is given at the end of this record
+where it finished in time. The worst setup
 paths are inside the hub, from a FIFO's head registers through the output
 arbitration back into the FIFO heads of inputs 6 and 2 (-97.1 ps). No path
 from the reset synchronizer or a reset stage is among the failing
