@@ -71,8 +71,9 @@ failing test. Four changes have been made since, each for a report:
 | f01bf98 | the spine's reset goes through one register stage per block (rae_reset_stage), and the minimum rst_n length is 9 cycles | cluster sign-off of make-signoff-2: setup misses by 207.0 ps at SS on the spine's reset, one synchronizer driving about 935 registers through a chain of repair buffers |
 
 On the last of them the lock, design, bench, mutant and coverage checks
-pass at both levels with the same bench figures in the CI rehearsal of
-commit 414bd80 (a fresh clone, an empty HOME, 20 minutes). Cluster
+pass at both levels with the same bench figures in the CI rehearsals of
+commits 414bd80 and fecd25d (a fresh clone, an empty HOME, about 20
+minutes each). Cluster
 coverage is 98.63% of lines and 97.27% of branches with the bench's
 conflict and reset checks of that commit.
 
