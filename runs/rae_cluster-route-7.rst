@@ -122,8 +122,11 @@ constrained and sdc; OPEN for slack, electrical and clocks (at SS the
 network port's 164 port registers sit up to 67.4 ps from their mean,
 against 50 ps, under the local tree that was built for the port at the east
 edge); FAIL for routing (147 violations on the trunk's nets, from its
-illegal rule). The DRC check's result is given at the end of this record
-where it finished in time. The worst setup
+illegal rule) and for drc (138 width and bend markers of M4 to M7, all on
+the trunk's wires, in 487 of the die's 2,432 windows). The second part
+also failed levels and goals, since a run with --only judged neither the
+engine's GDS nor the bench figures; those two checks passed in
+make-signoff-2 and were not judged on this layout. The worst setup
 paths are inside the hub, from a FIFO's head registers through the output
 arbitration back into the FIFO heads of inputs 6 and 2 (-97.1 ps). No path
 from the reset synchronizer or a reset stage is among the failing
