@@ -38,7 +38,7 @@ checkout is run make-signoff-2 (commit e485c65).
   **SIGNOFF OPEN**, setup -97.1 ps at SS on 109 endpoints inside the hub
   (-207.0 ps on 206 before), hold -27.3 ps at FF on 194 (no hold repair
   after the route in that run), slew over at 63 pins (287 before), and its
-  routing check fails on the trunk rule (below). No reset path fails. The
+  routing and DRC checks fail on the trunk rule (below). No reset path fails. The
   full-reroute ECO on a copy of that routed database took setup at SS to
   -28.1 ps and hold at FF to -0.4 ps by the flow's reports, and is now the
   cluster's final stage; its layout was not signed off. Across both levels the clocks meet their limits at TT
