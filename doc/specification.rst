@@ -1066,11 +1066,21 @@ local trees (one buffer for each 20 registers) fed from the taps of columns 0 an
 on the common register tree the network port drew the tree's root 135 um east of the
 hub, whose registers it then reached up to 80 ps late (run rae_cluster-route-5).
 
+The tree stage balances on an estimate that times every clock wire as the trunk's M6,
+while the register trees' leaf wires route on M4 and M5. On the extracted layout of run
+rae_cluster-route-7 the hub's registers came 47 ps later than that estimate (35 ps past
+the engines' own insertion) and the network port's registers, balanced to them at the
+tree stage, 77 ps ahead of them. The ECO on the routed database therefore balances the
+clock again on the extracted parasitics before its repairs: the spine's delay chain to
+the engines' insertion (a late spine loses delay buffers of its own before the engines
+gain any), then the APB block's and the network port's chains to the spine's mean.
+
 Inside the engine each SRAM has a clock buffer of its own beside its pins. The banks
-are fed from the root buffer, about 70 ps ahead of the flops, which gives the atomic
-loop from rd_out time that the bank inputs can spare. The tables are fed from the
-nearest leaf buffer, about 40 ps after the flops, because their read address is the
-late side (run rae_engine-backend-1).
+are fed from the root buffer through a delay chain to 45 ps ahead of the flops' mean,
+which gives the atomic loop from rd_out time that the bank inputs can spare. The tables
+are fed from the root through a buffer and delay chain of their own up to the flops'
+mean: hung from a leaf of the register tree, they drew the registers below that leaf
+up to 272 ps, 60 ps past the flops' mean (run rae_engine-backend-6).
 
 The budgets are given below with the engine's figures after routing from the sign-off
 of run rae_engine-backend-1 (insertion at SS, slew at TT), and the cluster's from the

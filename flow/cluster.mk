@@ -24,6 +24,10 @@ CTS_TRUNK_SPAN      ?= 200
 # budget left once the engine's own 264 ps (its table SRAMs at SS) is spent
 CTS_TRUNK_BUFFER    ?= BUFx16f_ASAP7_75t_SL
 
+# The trunk's width on M6 and M7 (um): 0.032 is the default width, 0.16
+# the next that the kit's width table allows
+CTS_TRUNK_WIDTH     ?= 0.032
+
 # The end blocks' registers (APB, network port) hang from a local tree of
 # one leaf buffer per CTS_LEAF_SIZE registers. The hub's clock gates that
 # are early get delay buffers up to this percentile of the gates' arrivals.
@@ -45,7 +49,7 @@ ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
 CLUSTER_CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_ARGS='-apply_ndr none' \
                        CTS_TRUNK_BUFFER=$(CTS_TRUNK_BUFFER) CTS_LEAF_SIZE=$(CTS_LEAF_SIZE) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
                        CTS_GATE_PERCENTILE=$(CTS_GATE_PERCENTILE) \
-                       CTS_TRUNK_SPAN=$(CTS_TRUNK_SPAN) CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
+                       CTS_TRUNK_SPAN=$(CTS_TRUNK_SPAN) CTS_TRUNK_WIDTH=$(CTS_TRUNK_WIDTH) CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_BIAS=$(CTS_BALANCE_BIAS) \
                        HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) $(CLUSTER_LAYERS)
 
 # The cluster routes on M2 to M7, and over the engines on M7 alone. M8
@@ -84,7 +88,12 @@ CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) RO
                          LINK_M2_ADJUSTMENT=$(LINK_M2_ADJUSTMENT) LINK_M3_ADJUSTMENT=$(LINK_M3_ADJUSTMENT) \
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ECO_REROUTE=full \
+                         ECO_CLOCK_TRIM=$(CLUSTER_ECO_CLOCK_TRIM) \
                          DRT_END_ITER=$(CLUSTER_DRT_END_ITER)
+
+# The ECO balances the clock again on the routed database's extracted
+# parasitics before its repairs (flow/common/eco.tcl, trim_cluster_clock)
+CLUSTER_ECO_CLOCK_TRIM ?= 1
 
 # Detailed-route rounds of the route stage and of the ECO, which routes the
 # whole design again

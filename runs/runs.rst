@@ -296,6 +296,15 @@ detailed routing.
      - 0
      - 147 (trunk rule)
      - spine register spread 32.0 ps at the tree
+   * - `rae_cluster-eco-2`_
+     - (this commit)
+     - ECO with the clock trimmed on extracted wires, on route-7's routed database, final
+     - -16.2
+     - -0.23
+     - -36.3 (FF)
+     - 0
+     - 130 (trunk rule)
+     - spine register spread 42.7 ps at SS (99.1 without the trim)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -327,3 +336,4 @@ detailed routing.
 .. _rae_engine-backend-5: rae_engine-backend-5.rst
 .. _rae_engine-backend-6: rae_engine-backend-6.rst
 .. _rae_cluster-route-7: rae_cluster-route-7.rst
+.. _rae_cluster-eco-2: rae_cluster-eco-2.rst

@@ -200,8 +200,14 @@ set east_load [add_local_tree east $tap_3_net $east_pins]
 # as the extraction sees it. The trunk's long legs carry most of the wire
 # delay to the engines; the register trees' short leaf wires are timed a
 # little fast by it.
+# At the legal wide width (CTS_TRUNK_WIDTH = 0.16 um) the resistance falls
+# with the width; the capacitance is an estimate, since the ECO balances
+# the clock again on the extracted wires.
 proc set_trunk_wire_rc {} {
-  set_wire_rc -clock -resistance 1.18619e-02 -capacitance 1.76146e-01
+  set width $::env(CTS_TRUNK_WIDTH)
+  set resistance [expr {1.18619e-02 * 0.032 / $width}]
+  set capacitance [expr {$width > 0.032 ? 2.2e-01 : 1.76146e-01}]
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 
 set ::clock_tree_built 1
@@ -272,19 +278,29 @@ delay_subtree east $east_load {estimate_parasitics -placement} $east_sinks \
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# The trunk, branches and taps carry double spacing at the default width.
-# The kit's width tables allow only 0.032 or 0.16 um and up on M6 and M7
-# (0.024 or 0.12 um on M4 and M5): a rule at double width left 143 RECTONLY
-# violations on the trunk nets, 121 of them on M5, after the detailed route
-# of run rae_cluster-route-7. The values go in as layer and value pairs, since
-# a "layer:value" list is read as a layer range.
-set width   {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
-set spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The trunk, branches and taps carry double spacing on M6 and M7, at the
+# width CTS_TRUNK_WIDTH. The kit's width tables allow only 0.032 or 0.16 um
+# and up on M6 and M7 (0.024 or 0.12 um on M4 and M5): a rule at double
+# width left 143 RECTONLY violations on the trunk nets, 121 of them on M5,
+# after the detailed route of run rae_cluster-route-7. The layers below M6
+# keep their default width. A wire wider than 0.032 um needs 0.072 um of
+# spacing, which the rule doubles. The values go in as layer and value
+# pairs, since a "layer:value" list is read as a layer range.
+set trunk_width $::env(CTS_TRUNK_WIDTH)
+if {$trunk_width ni {0.032 0.16 0.288}} {
+  error "cts: CTS_TRUNK_WIDTH is $trunk_width um, not a width that the kit allows on M6 and M7"
+}
+set trunk_spacing [expr {$trunk_width > 0.032 ? 0.144 : 0.064}]
+set width   [list M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 $trunk_width M7 $trunk_width]
+set spacing [list M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 $trunk_spacing M7 $trunk_spacing]
 create_ndr -name clock_trunk -width $width -spacing $spacing
 foreach layer {M6 M7} {
   set rule [[[ord::get_db_block] findNonDefaultRule clock_trunk] getLayerRule [[ord::get_db_tech] findLayer $layer]]
-  if {[$rule getSpacing] != 2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]} {
-    error "cts: clock_trunk has [ord::dbu_to_microns [$rule getSpacing]] um spacing on $layer, not double"
+  if {[$rule getSpacing] < 2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]} {
+    error "cts: clock_trunk has [ord::dbu_to_microns [$rule getSpacing]] um spacing on $layer, less than double"
+  }
+  if {abs([ord::dbu_to_microns [$rule getWidth]] - $trunk_width) > 1e-6} {
+    error "cts: clock_trunk is [ord::dbu_to_microns [$rule getWidth]] um wide on $layer, not $trunk_width"
   }
 }
 foreach net $trunk_nets {

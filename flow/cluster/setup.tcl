@@ -345,6 +345,8 @@ proc balance_clock {tolerance estimate {bias 0.0}} {
       return $offset
     }
     set last_offset $offset
+    # A late spine first loses delay buffers of its own, so that the
+    # insertion falls rather than the engines' rising to it
     if {$offset < 0} {
       if {[chain_length engines] > 0} {
         shrink_chain engines
@@ -353,6 +355,9 @@ proc balance_clock {tolerance estimate {bias 0.0}} {
         grow_chain regs
         set undo {shrink_chain regs}
       }
+    } elseif {[chain_length regs] > 0} {
+      shrink_chain regs
+      set undo {grow_chain regs}
     } else {
       grow_chain engines
       set undo {shrink_chain engines}
@@ -404,6 +409,104 @@ proc delay_subtree {name load estimate measure_pins target tolerance} {
     set last_offset $offset
   }
   error [format "%s stays %+.1f ps early" $name $offset]
+}
+
+# Delay buffers in front of an end block's register tree (clkbuf_NAME_regs),
+# added or removed one at a time on a routed database until the pins behind
+# it arrive within a tolerance of a target, a script evaluated after each
+# step. New buffers stand at the tree's root and continue the numbering of
+# delay_subtree; the one next to the root goes first. Of the last two
+# states the one nearer the target is kept.
+proc chain_buffers {name} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst clkbuf_${name}_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+proc remove_subtree_buffer {name} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst clkbuf_${name}_[expr {[chain_buffers $name] - 1}]]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads  [input_pins $output]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+proc add_subtree_buffer {name} {
+  set load [[[ord::get_db_block] findInst clkbuf_${name}_regs] findITerm A]
+  set net  [$load getNet]
+  lassign [$load getAvgXY] found x y
+  $load disconnect
+  set output [add_clock_buffer clkbuf_${name}_[chain_buffers $name] $::env(CTS_DELAY_BUFFER) $net $x $y]
+  $load connect $output
+}
+
+proc trim_subtree {name measure_pins target tolerance} {
+  set last_offset ""
+  for {set step 0} {$step < 20} {incr step} {
+    set arrival [mean_arrival $measure_pins]
+    set goal    [eval $target]
+    set offset  [expr {$arrival - $goal}]
+    puts [format "%s trim %2d: %.1f ps against %.1f ps, offset %+.1f ps, %d delay buffers" \
+      $name $step $arrival $goal $offset [chain_buffers $name]]
+    if {abs($offset) <= $tolerance} {
+      return $offset
+    }
+    if {$last_offset ne "" && $offset * $last_offset < 0} {
+      if {abs($last_offset) < abs($offset)} {
+        eval $undo
+        set offset $last_offset
+      }
+      puts [format "%s kept at offset %+.1f ps, one delay buffer apart" $name $offset]
+      return $offset
+    }
+    if {$offset < 0} {
+      add_subtree_buffer $name
+      set undo [list remove_subtree_buffer $name]
+    } elseif {[chain_buffers $name] > 0} {
+      remove_subtree_buffer $name
+      set undo [list add_subtree_buffer $name]
+    } else {
+      puts [format "%s stays %+.1f ps late with no delay buffer left" $name $offset]
+      return $offset
+    }
+    set last_offset $offset
+  }
+  error [format "%s stays %+.1f ps off its target" $name $offset]
+}
+
+# The clock balance again on the routed database's extracted parasitics.
+# The tree stage times every clock wire as the trunk's M6, while the leaf
+# wires route on M4 and M5: on the extracted layout of run
+# rae_cluster-route-7 the hub's registers came 47 ps later than the tree
+# stage's estimate, 35 ps past the engine's own latency, and the network
+# port's registers, balanced to them at the tree stage, 77 ps ahead of
+# them. The spine is balanced to the engines again, then each end block to
+# the spine. Nets that the steps touch keep no parasitics until the
+# reroute, which is right for the buffers beside each other at a chain.
+proc trim_cluster_clock {tolerance bias} {
+  set west_sinks [sinks_below [[[ord::get_db_block] findInst clkbuf_west_regs] findITerm A]]
+  set east_sinks [sinks_below [[[ord::get_db_block] findInst clkbuf_east_regs] findITerm A]]
+  set end_names [lmap pin [concat $west_sinks $east_sinks] {get_full_name $pin}]
+  set ::trim_spine_sinks {}
+  foreach pin [spine_register_pins] {
+    if {[get_full_name $pin] ni $end_names} {
+      lappend ::trim_spine_sinks $pin
+    }
+  }
+  balance_clock $tolerance {} $bias
+  trim_subtree west $west_sinks {mean_arrival $::trim_spine_sinks} $tolerance
+  trim_subtree east $east_sinks {mean_arrival $::trim_spine_sinks} $tolerance
 }
 
 # Sink pins below a clock input pin, through the tree's buffers, as timing

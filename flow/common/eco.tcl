@@ -70,6 +70,15 @@ proc eco_step {name script} {
 set before [connections]
 set masters [cell_masters]
 
+# The cluster's clock balance on the extracted parasitics (ECO_CLOCK_TRIM),
+# ahead of the repairs, which then see the clock that will be routed. Its
+# delay buffers are new cells, legalized with the repairs' cells.
+if {$::env(LEVEL) eq "rae_cluster" && [info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
+  report_cluster_clock $reports/eco_clock_before.txt [engine_clock_pins] [spine_register_pins]
+  trim_cluster_clock 8.0 $::env(CTS_BALANCE_BIAS)
+  report_cluster_clock $reports/eco_clock_trimmed.txt [engine_clock_pins] [spine_register_pins]
+}
+
 # The repaired nets are routed again incrementally (ECO_REROUTE =
 # incremental) or every signal wire is routed again (full). At the
 # cluster's hub the incremental route's rounds against the overflow widened
