@@ -297,7 +297,7 @@ detailed routing.
      - 147 (trunk rule)
      - spine register spread 32.0 ps at the tree
    * - `rae_cluster-eco-2`_
-     - (this commit)
+     - 3e592eb
      - ECO with the clock trimmed on extracted wires, on route-7's routed database, final
      - -16.2
      - -0.23
