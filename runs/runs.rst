@@ -296,6 +296,24 @@ detailed routing.
      - 0
      - 147 (trunk rule)
      - spine register spread 32.0 ps at the tree
+   * - `make-signoff-3`_
+     - bc29e37
+     - both levels from a clean checkout, GDS, sign-off verdicts (both FAIL); release 1.0
+     - -6.3 (engine), -86.5 (cluster)
+     - -0.04 (engine), -1.97 (cluster)
+     - -3.2 (engine), -5.6 (cluster)
+     - 0
+     - 0
+     - engine 6,142.7 um2 cells, cluster 7,095.1 um2
+   * - `rae_engine-eco-2`_
+     - 3e592eb
+     - engine ECO at 25 ps setup margin with hold repair, on make-signoff-3's routed engine, final
+     - -6.4
+     - -0.04
+     - -0.5 (FF)
+     - 0
+     - 0
+     - worst setup path unchanged; engine flops spread 70.2 ps at SS
    * - `rae_cluster-eco-2`_
      - 3e592eb
      - ECO with the clock trimmed on extracted wires, on route-7's routed database, final
@@ -337,3 +355,5 @@ detailed routing.
 .. _rae_engine-backend-6: rae_engine-backend-6.rst
 .. _rae_cluster-route-7: rae_cluster-route-7.rst
 .. _rae_cluster-eco-2: rae_cluster-eco-2.rst
+.. _rae_engine-eco-2: rae_engine-eco-2.rst
+.. _make-signoff-3: make-signoff-3.rst

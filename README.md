@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-2, from a clean checkout): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-3, release 1.0, from a clean checkout): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,39 +20,40 @@ integration notes.
 
 ## Status
 
-The design is not signed off. The figures below come from commit d31b050
-and the runs that each names; the last `make signoff` from a clean
-checkout is run make-signoff-2 (commit e485c65).
+**Release 1.0 is not signed off.** Release 1.0 is commit bc29e37 as built
+by run make-signoff-3: one `make signoff THREADS=8` from a clean checkout
+with an empty build folder, both levels to GDS, sign-off at both levels
+and the project's own checks. `signoff run --release` on its results
+fails at both levels (below). The figures in this section and in the table
+come from that run unless another is named.
 
-- make-signoff-2 built both levels from the committed files to GDS and
-  reached a verdict at each: **SIGNOFF PASS** for rae_engine (28 checks;
-  setup +10.2 ps at SS, hold +2.6 ps at FF, run rae_engine-backend-4) and
-  **SIGNOFF OPEN** for rae_cluster (26 checks pass; open were slack, clocks
-  and electrical, with setup -207.0 ps at SS on the spine's reset).
-- Since then the spine's reset goes through one register stage per block
-  (RTL commit f01bf98), the network port stands beside the hub, the band's
-  long links route on M4, and every engine link output has its first
-  repeater within 50 um. The cluster built again with these changes on the
-  signed-off engine (run rae_cluster-route-7, stage commands of the flow
-  run by hand, without the ECO) was signed off in a checkout of d31b050:
-  **SIGNOFF OPEN**, setup -97.1 ps at SS on 109 endpoints inside the hub
-  (-207.0 ps on 206 before), hold -27.3 ps at FF on 194 (no hold repair
-  after the route in that run), slew over at 63 pins (287 before), and its
-  routing and DRC checks fail on the trunk rule (below). No reset path fails. The
-  full-reroute ECO on a copy of that routed database took setup at SS to
-  -28.1 ps and hold at FF to -0.4 ps by the flow's reports, and is now the
-  cluster's final stage; its layout was not signed off. Across both levels the clocks meet their limits at TT
-  and FF and reach 602.9 ps of insertion and 136.0 ps of skew at SS.
-- The engine now carries 40 ps of hold at its core, link and scan inputs
-  and at its outputs (Specification, section 11.3). Built with it (run
-  rae_engine-backend-6), the engine misses setup by 3.7 ps and hold by 4.1
-  ps at sign-off, so rae_engine-backend-4 remains the signed-off engine;
-  in the flat timing with rae_cluster-route-7 it removes all 1,715 hold
-  misses at the engines' core inputs.
-- The clock trunk's double-width rule of the earlier runs never took
-  effect, and at double width it breaks the kit's width table (147
-  detailed-route violations in rae_cluster-route-7). The trunk now carries
-  double spacing at the default width; that rule has not yet been routed.
+- **rae_engine: SIGNOFF FAIL**, 26 checks pass (DRC, LVS, IR, clocks,
+  equivalence, bench, mutants, coverage and gate simulation among them).
+  Setup misses by 6.3 ps at SS on 16 of 14,379 endpoints and hold by 3.2
+  ps at FF on 1. The engine's flops spread 70.2 ps at SS after routing
+  against 33.9 ps at the tree stage: about 500 flops behind one level-3
+  clock net arrive 40 ps late, and the worst setup path's capture flop 41
+  ps early. Its one other failure is a pending row under which nothing
+  failed (slew now passes). The last signed-off engine,
+  rae_engine-backend-4 (SIGNOFF PASS in make-signoff-2), has no hold
+  budgets at its inputs.
+- **rae_cluster: SIGNOFF FAIL**, 23 checks pass (DRC, LVS, IR, routing
+  apart from its row, bench, mutants, coverage, gate simulation). Open:
+  setup -86.5 ps at SS on 93 endpoints (the engines' core inputs), hold
+  -5.6 ps at FF on 3, slew over at 79 pins at SS, and the network port's
+  registers 86.6 ps from the port registers' mean (limit 50 ps). The
+  levels check fails with the engine. The trunk's legal rule routes
+  without a violation.
+- The cluster's clock is balanced at the tree stage on an estimate that
+  times every clock wire as the trunk's M6. On the extracted layout the
+  spine's registers trail the engine pins by 57.1 ps more than the
+  engine's own latency, which moves every input budget late, and the
+  network port's registers lead. The ECO now balances again on the
+  extracted wires (commit 3e592eb, after this release): on the routed
+  database of run rae_cluster-route-7 it took the spine's spread at SS
+  from 99.1 to 42.7 ps, its latest register from 602.9 to 583.3 ps and
+  setup after the ECO from -28.1 to -16.2 ps (run rae_cluster-eco-2). No
+  clean run has been made with it.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
