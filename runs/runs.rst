@@ -305,6 +305,15 @@ detailed routing.
      - 0
      - 0
      - engine 6,142.7 um2 cells, cluster 7,095.1 um2
+   * - `rae_cluster-route-8`_
+     - 3e592eb
+     - wide trunk, clock trim and second slew pass from route-7's placement; routed, ECO, final
+     - -42.5
+     - -0.60
+     - -25.8 (FF)
+     - 0
+     - 0
+     - spine registers 545.9 to 592.0 ps at SS; 94 slew pins
    * - `rae_engine-eco-2`_
      - 3e592eb
      - engine ECO at 25 ps setup margin with hold repair, on make-signoff-3's routed engine, final
@@ -357,3 +366,4 @@ detailed routing.
 .. _rae_cluster-eco-2: rae_cluster-eco-2.rst
 .. _rae_engine-eco-2: rae_engine-eco-2.rst
 .. _make-signoff-3: make-signoff-3.rst
+.. _rae_cluster-route-8: rae_cluster-route-8.rst
