@@ -121,3 +121,23 @@ the trunk's M6; the ECO's clock trim of commit 3e592eb rebalances on the
 extracted wires (run rae_cluster-eco-2). The cluster's worst setup paths
 are the engines' core inputs, whose budgets count from the port
 registers' mean, the spine's late registers among them.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 4`` was run at both levels in
+a checkout of bc29e37 whose build folder named this run's results (the
+engine from 23:40 to 00:03, the cluster from 01:38, beside this run's own
+cluster sign-off):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rae_engine (not signed off): 26 passed; failed: slack, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL rae_cluster (not signed off): 23 passed; failed: routing, drc, slack, clocks,
+   electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the open items fail. The record check compares
+with the figures committed before this run: the engine's wire length
+(384,630 um against 368,940 um of rae_engine-backend-4) and the cluster's
+setup slack (-86.5 ps against -207.0 ps of make-signoff-2).

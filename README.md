@@ -55,6 +55,14 @@ come from that run unless another is named.
   setup after the ECO from -28.1 to -16.2 ps (run rae_cluster-eco-2). No
   clean run has been made with it.
 
+`signoff run --release` on the results of make-signoff-3 gives SIGNOFF
+FAIL at both levels: rae_engine fails slack, electrical (its stale pending
+row) and record (wire length 384,630 um against the 368,940 um recorded
+for rae_engine-backend-4); rae_cluster fails routing and DRC (stale rows),
+slack, clocks, electrical, levels and record (setup slack -86.5 ps against
+the -207.0 ps recorded by make-signoff-2). Under the release bars an
+open item counts as a failure.
+
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
 `signoff` command; such an item would carry a reason that starts with
@@ -84,26 +92,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | bench test=workload, 4053c95 and 414bd80 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 and 414bd80 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | bench test=workload, 4053c95 and 414bd80 |
-| Outbound latency, every engine | at most 5 cycles | 4 | bench test=workload, 4053c95 and 414bd80 |
-| Inbound latency, every engine | at most 5 cycles | 5 | bench test=workload, 4053c95 and 414bd80 |
-| Latency spread between engines | 0 | 0 | bench test=workload, 4053c95 and 414bd80 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +10.2 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
-| Engine hold slack, FF, routed and extracted | at least 0 | +2.6 ps (sign-off) | make-signoff-2, e485c65 (and rae_engine-backend-4, fbe6c97) |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -97.1 ps on 109 endpoints inside the hub (cluster sign-off and flat, mode func); -207.0 ps on the spine's reset in the last clean run | rae_cluster-route-7, d31b050; make-signoff-2, e485c65 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -27.3 ps on 194 endpoints (cluster sign-off, no hold repair after the route); flat -27.8 ps on 1,730, of which 1,715 at the engines' core inputs, and 23 with the engine of rae_engine-backend-6 | rae_cluster-route-7, d31b050 |
-| Engine utilization, routed | 54% | 54.6% | rae_engine-backend-4, fbe6c97 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
+| Engine setup slack, SS, routed and extracted | at least 0 | -6.3 ps on 16 endpoints (sign-off); +10.2 ps in the last signed-off engine, which has no input hold budgets | make-signoff-3, bc29e37; make-signoff-2, e485c65 |
+| Engine hold slack, FF, routed and extracted | at least 0 | -3.2 ps on 1 endpoint (sign-off) | make-signoff-3, bc29e37 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -86.5 ps on 93 endpoints at the engines' core inputs (cluster sign-off); flat -49.4 ps on 1,540 (1,379 engine core inputs); -42.5 ps with the clock trim (flow report, not signed off) | make-signoff-3, bc29e37; rae_cluster-route-8, 3e592eb |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -5.6 ps on 3 scan hops (cluster sign-off); flat -10.2 ps on 14 at FF and -35.1 ps on 399 at SS (spine registers from engine links) | make-signoff-3, bc29e37 |
+| Engine utilization, routed | 54% | 55.2% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-3, bc29e37 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.26% (engine); 0.30% (cluster) | make-signoff-2, e485c65 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 602.9 ps at the spine's registers at SS; met at TT (474.1 ps) and FF (418.8 ps) (flat) | rae_cluster-route-7, d31b050 |
-| Clock skew | at most 100 ps across the hierarchy | 136.0 ps over all clk registers at SS (99.6 ps in the spine, 92.1 ps inside each engine of rae_engine-backend-4); met at TT (90.7 ps) and FF (80.7 ps) (flat) | rae_cluster-route-7, d31b050 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, at an engine | make-signoff-2, e485c65 |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | rae_engine-backend-4, fbe6c97 |
-| Spine size | about 16,000 cells (estimate) | 31,415 cells synthesized with the reset stages (not met) | rae_cluster-route-7, d31b050 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst, from the last clean run: every engine link meets setup, the port-to-hub link misses by 79 ps; with the port beside the hub that link is 2.7 mm long and misses by 39 ps | make-signoff-2, e485c65; rae_cluster-route-7, d31b050 |
-| Flat timing across both levels | setup and hold met | func: setup -97.1 ps (SS), hold -27.8 ps (FF); shift: hold -51.2 ps (SS, 5 scan hops) | rae_cluster-route-7, d31b050 |
+| SLVT share per level | at most 28% | 0.50% (engine); 0.75% (cluster), scripts/vt_share.tcl | make-signoff-3, bc29e37 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 648.5 ps at the spine's registers at SS; 501.2 ps at TT, 432.0 ps at FF (flat); 592.0 ps at SS with the clock trim (flow report) | make-signoff-3, bc29e37; rae_cluster-route-8, 3e592eb |
+| Clock skew | at most 100 ps across the hierarchy | 178.1 ps over all clk registers at SS (140.6 in the spine, 102.8 inside each engine with its SRAMs), 115.7 ps at TT, 92.8 ps at FF (flat) | make-signoff-3, bc29e37 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, 0.64% and 0.57% in the engine | make-signoff-3, bc29e37 |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-3, bc29e37 |
+| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-3, bc29e37 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link and both network links meet setup at SS, the worst by 15 ps (network in); hold met on every link | make-signoff-3, bc29e37 |
+| Flat timing across both levels | setup and hold met | func: setup -49.4 ps (SS), hold -10.2 ps (FF) and -35.1 ps (SS); shift: hold -7.5 ps (SS), -5.6 ps (FF) | make-signoff-3, bc29e37 |
 
 ## Building
 
