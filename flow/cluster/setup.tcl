@@ -258,10 +258,9 @@ proc grow_chain {kind} {
   }
 }
 
-proc shrink_chain {kind} {
-  set block  [ord::get_db_block]
-  set centre [$block findNet clknet_trunk_centre]
-  set buffer [first_in_chain $kind]
+# Takes a clock buffer out and joins its loads to its input net
+proc bypass_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   set loads  [input_pins $output]
   foreach iterm $loads {
@@ -270,8 +269,12 @@ proc shrink_chain {kind} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
   foreach iterm $loads {
-    $iterm connect $centre
+    $iterm connect $input
   }
+}
+
+proc shrink_chain {kind} {
+  bypass_buffer [first_in_chain $kind]
 }
 
 proc chain_length {kind} {
@@ -427,19 +430,7 @@ proc chain_buffers {name} {
 }
 
 proc remove_subtree_buffer {name} {
-  set block  [ord::get_db_block]
-  set buffer [$block findInst clkbuf_${name}_[expr {[chain_buffers $name] - 1}]]
-  set input  [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set loads  [input_pins $output]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  foreach iterm $loads {
-    $iterm connect $input
-  }
+  bypass_buffer [[ord::get_db_block] findInst clkbuf_${name}_[expr {[chain_buffers $name] - 1}]]
 }
 
 proc add_subtree_buffer {name} {
