@@ -1082,28 +1082,32 @@ are fed from the root through a buffer and delay chain of their own up to the fl
 mean: hung from a leaf of the register tree, they drew the registers below that leaf
 up to 272 ps, 60 ps past the flops' mean (run rae_engine-backend-6).
 
-The budgets are given below with the engine's figures after routing from the sign-off
-of run rae_engine-backend-1 (insertion at SS, slew at TT), and the cluster's from the
-final layouts of run rae_cluster-route-6 (the engine pins from the flow's clock report;
-total insertion and skew from the flat clock session over every clk register of both
-levels, the SRAM clock pins included).
+The budgets are given below with the figures of run make-signoff-3 (engine insertion
+and the engine pins from the flows' clock reports at SS, slew at TT from the engine's
+sign-off; total insertion and skew from the flat clock session over every clk register
+of both levels, the SRAM clock pins included).
 
 =============================================  =========  =========  ==============  ==============
 Budget                                         Planned    Limit      Engine, routed  Cluster, SS
 =============================================  =========  =========  ==============  ==============
-insertion from clk pin to engine clk pins      300 ps                                383 to 402 ps
-insertion inside the engine                    220 ps                213 ps
-total insertion                                520 ps     600 ps                     671 ps
-skew across both levels                                   100 ps     30.6 ps inside  146 ps (92 ps
-                                                                     the engine      inside each
-                                                                                     engine)
-clock-pin slew at typical                                 60 ps      31.7 ps
+insertion from clk pin to engine clk pins      300 ps                                326 to 337 ps
+insertion inside the engine (flops' mean)      220 ps                218 ps
+total insertion                                520 ps     600 ps                     648.5 ps
+skew across both levels                                   100 ps     102.8 ps inside 178.1 ps
+                                                                     the engine
+clock-pin slew at typical                                 60 ps      passes
 =============================================  =========  =========  ==============  ==============
 
-The insertion from the clk pin to the engine pins is over its plan because the
-extracted trunk on M6 has the resistance of a single-width wire (2.26 kohm over 177 um
-in run rae_cluster-route-5), not the half that the tree's balance assumes. At TT and FF
-the same layout meets both limits (latest sink 524 and 468 ps, skew 86 and 79 ps).
+The total is over the cap at SS because the spine's registers trail the engine pins by
+57 ps more than the engine's own insertion, on the tree stage's estimate (section 10.6
+above), and the skew because of that offset, the network port's early registers and the
+engine's own spread: its flops spread 70.2 ps after routing against 33.9 ps at its tree
+stage, and its banks lead the flops by design. At FF the same layout meets both limits
+(432.0 ps, 92.8 ps); at TT the skew is 115.7 ps. With the ECO's clock trim the spine's
+registers stood at 545.9 to 592.0 ps at SS (run rae_cluster-route-8). The trunk at the
+next legal width, 0.16 um, routed clean but gave 335.6 ps to the engine pins against
+330.5 ps at the default width: the trunk's delay lies mostly in its buffers, so the
+default width is kept.
 
 10.7 Power grid and IR drop
 ===========================
