@@ -121,8 +121,8 @@ engine netlist and parasitics once per instance and checks all eight copies.
 clk enters at the cluster's south edge at the southwest corner. apb_pclk enters at the
 west end of the spine band. The cluster's tree is built as planned: two buffers carry
 the clock over engine 4 on M7 to the band's west end, the trunk runs east along the band
-to the centre with repeaters at most 200 um apart under a double-width, double-spacing
-rule, and an H-tree splits it to four column taps, each feeding the clk pins of the two
+to the centre with repeaters at most 200 um apart under a double-spacing rule at the
+default width, and an H-tree splits it to four column taps, each feeding the clk pins of the two
 engines of its column. The trunk's buffers are BUFx16f_ASAP7_75t_SL. The spine's
 registers hang from the centre through delay chains that set their mean arrival to the
 engines' internal latency after the engine pins; the hub's clock gates that arrive early
@@ -130,25 +130,25 @@ get delay buffers up to the gates' 90th percentile. The registers of u_apb at th
 west end and of u_net_port beside the hub hang from local trees (one buffer for each 20
 registers) fed from the taps of columns 0 and 3 through chains of their own. The figures
 below are measured at SS on the final layouts of both levels in one flat session, with
-extracted parasitics, counted from the cluster's clk pin (run rae_cluster-route-6, whose
-layout took the ECO; scripts/flat_timing.sh clocks).
+extracted parasitics, counted from the cluster's clk pin (run make-signoff-3, release
+1.0; scripts/flat_timing.sh clocks).
 
 ==========================================  ==========  ==========  ==============
 Item                                        Planned     Limit       Routed, SS
 ==========================================  ==========  ==========  ==============
-engine registers, earliest to latest                                526 to 638 ps
-skew inside each engine                                 100 ps      92 ps
-spine registers, earliest to latest                                 600 to 671 ps
-total insertion, latest sink                520 ps      600 ps      671 ps
-skew across both levels                                 100 ps      146 ps
-clock-pin slew at typical                               60 ps       under 60 ps
+engine registers, earliest to latest                                470 to 587 ps
+skew inside each engine                                 100 ps      102.8 ps
+spine registers, earliest to latest                                 508 to 649 ps
+total insertion, latest sink                520 ps      600 ps      648.5 ps
+skew across both levels                                 100 ps      178.1 ps
+clock-pin slew at typical                               60 ps       met (sign-off)
 ==========================================  ==========  ==========  ==============
 
-At TT and FF the same layout meets both limits (latest sink 524 and 468 ps, skew across
-both levels 86 and 79 ps). The clock-pin slew was read at every register clock pin by an
-OpenSTA probe on that layout, at the worst of the three corners; the sign-off command's
-own reading of it is on the layout of run make-signoff-2, before the local trees: 254
-pins over at TT, worst 156 ps.
+At FF the same layout meets both limits (latest sink 432.0 ps, skew 92.8 ps); at TT the
+latest sink is 501.2 ps and the skew 115.7 ps. Both limits are open items of the release
+(Zapatawren-RAE Specification, section 10.6). The ECO's clock trim, made after the
+release, put the spine's registers at 545.9 to 592.0 ps at SS by the flow's report on
+another layout (run rae_cluster-route-8); no flat figure has been taken on it.
 
 The chip's distribution must deliver clk to the pin with a slew no worse than that of
 a BUFx4_ASAP7_75t_R driving the pin, which the SDC assumes. The cluster's insertion adds
