@@ -82,7 +82,9 @@ failing test. Four changes have been made since, each for a report:
 On the last of them the lock, design, bench, mutant and coverage checks
 pass at both levels with the same bench figures in the CI rehearsals of
 commits 414bd80 and fecd25d (a fresh clone, an empty HOME, about 20
-minutes each). Cluster
+minutes each), and the test command passed again on commit 57f36e7 in 15
+minutes; make-signoff-3's sign-off ran the same checks on the release
+commit and they pass there. Cluster
 coverage is 98.63% of lines and 97.27% of branches with the bench's
 conflict and reset checks of that commit.
 
