@@ -141,3 +141,51 @@ Under the release bars the open items fail. The record check compares
 with the figures committed before this run: the engine's wire length
 (384,630 um against 368,940 um of rae_engine-backend-4) and the cluster's
 setup slack (-86.5 ps against -207.0 ps of make-signoff-2).
+
+Own checks
+----------
+
+``make own-checks`` ended at 04:02 with ``own checks failed: check-flat
+check-clocks`` (target: ``make signoff: failed: cluster-signoff
+engine-signoff own-checks``). The excerpt of the flat reports is
+runs/make-signoff-3-flat.txt (scripts/flat_excerpt.py on this run's
+check-flat reports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-flat
+     - FAIL: func SS setup -49.4 ps on 1,540 endpoints (1,379 engine core inputs), hold -35.1 ps on 399 spine registers from engine links; func FF hold -10.2 ps on 14; shift SS and FF hold -7.5 and -5.6 ps on 2 and 3 scan hops; every net with a load annotated
+   * - check-clocks
+     - FAIL at SS (latest sink 648.5 ps, skew 178.1 ps; 102.8 ps inside each engine) and TT (skew 115.7 ps), both modes; FF passes (432.0 ps, 92.8 ps)
+   * - check-bus
+     - writes doc/bus_plan.rst: every engine link and both network links meet setup at SS, the worst by 15 ps; hold met on every link, the least by 2 ps
+   * - check-scan
+     - PASS: 4 engine chains and 37 cluster chains shifted through the final netlists
+   * - check-fourstate
+     - PASS
+   * - check-vt
+     - SLVT 0.50% of the engine's cells and 0.75% of the cluster's (limit 28%)
+   * - check-ir
+     - PASS (engine 0.50% on VDD, 0.46% on VSS by the flow's own analysis)
+   * - check-route-range
+     - PASS
+   * - check-trunk
+     - PASS: 12 trunk nets, each with the rule and 95.7% to 99.7% of its length on M6 and M7
+   * - check-reset-offsets
+     - PASS on the RTL and, for the first time, on the final netlists of both levels (staggered release -4 to +4 cycles, all engines and one at a time; 84,056 cycles, 61 s in Verilator)
+
+The bus plan table names "commit bc29e37 with uncommitted changes" and the
+hand-off manifest "bc29e37-dirty": the uncommitted files of that checkout
+were runs/signoff.csv, written by the sign-off's ``--record``, and
+doc/bus_plan.rst, written by check-bus.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=make-signoff-3`` in the same checkout after the
+target collected the 18 files of both levels with their manifest
+(build/handoff/manifest.txt, not committed): netlists, the cluster's GDS,
+SPEF per corner name, SDC per mode, LEF and Liberty at SS, TT and FF.

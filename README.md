@@ -43,7 +43,10 @@ come from that run unless another is named.
   -5.6 ps at FF on 3, slew over at 79 pins at SS, and the network port's
   registers 86.6 ps from the port registers' mean (limit 50 ps). The
   levels check fails with the engine. The trunk's legal rule routes
-  without a violation.
+  without a violation. Of the project's own checks, check-flat and
+  check-clocks fail; the other eight pass, the staggered reset release
+  now on the final netlists too. The hand-off set of this run is built by
+  `make handoff HANDOFF_RUN=make-signoff-3`.
 - The cluster's clock is balanced at the tree stage on an estimate that
   times every clock wire as the trunk's M6. On the extracted layout the
   spine's registers trail the engine pins by 57.1 ps more than the
