@@ -64,6 +64,9 @@ CTS_BUFFERS          ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_SRAM_BUFFER      ?= BUFx8_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 30
 CTS_CLUSTER_DIAMETER ?= 30
+# A tree buffer this far (um) from the centre of its loads, as legalisation
+# beside a macro leaves it, moves next to them (cts.tcl)
+CTS_DISPLACED_UM     ?= 25
 
 # The banks lead the flops' mean clock by this much (ps at SS), for the
 # atomic loop from rd_out: with a lead of 45 ps it had 31 ps of setup slack
@@ -79,6 +82,13 @@ HOLD_MARGIN ?= 10
 # Engine routing. The repair after routing keeps a setup margin (ps) for
 # the difference between the flow's extraction and sign-off's.
 ROUTE_ADJUSTMENT   ?= 0.25
+# Global routing takes the top layer of its range as blocked over a macro.
+# With M6 as the top, no horizontal layer crossed the banks, and the clock
+# net clknet_3_7_0_clk went round them (320 um of wire, 500 flops 40 ps late
+# in run make-signoff-3). M7 as the ceiling at no capacity keeps M6 over the
+# macros: on make-signoff-3's tree, the flops' spread at SS on global routes
+# fell from 75.4 to 52.7 ps and setup from -147.1 to -63.8 ps before repair.
+ENGINE_ROUTE_CEILING ?= M7
 ROUTE_SETUP_MARGIN ?= 5
 
 # The ECO on the routed database aims higher, since its reroute moves
@@ -160,9 +170,9 @@ PLACE_SETTINGS     = PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_TIMING=$(PLACE_
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
                      CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-                     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_MARGIN) \
+                     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_DISPLACED_UM=$(CTS_DISPLACED_UM) HOLD_MARGIN=$(HOLD_MARGIN) \
                      SRAM_BANK_LEAD=$(SRAM_BANK_LEAD) CTS_DELAY_BUFFER=$(CTS_SRAM_DELAY)
-ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING= ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
+ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING=$(ENGINE_ROUTE_CEILING) ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
                      ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 

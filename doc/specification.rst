@@ -1075,6 +1075,15 @@ clock again on the extracted parasitics before its repairs: the spine's delay ch
 the engines' insertion (a late spine loses delay buffers of its own before the engines
 gain any), then the APB block's and the network port's chains to the spine's mean.
 
+Inside the engine the tree builder runs without obstruction handling, so some of its
+branch points fall on the SRAMs. A tree buffer that stands more than 25 um from the
+centre of its loads moves beside them, outside every macro's halo, before
+legalisation; and the engine's global routes may cross the SRAMs on M6 (M7 joins the
+global router's range at no capacity, as at the cluster). Without either, one level-3
+clock net went round the banks (320 um of wire) and its 500 flops came 40 ps late: the
+flops spread 70.2 ps at SS after routing (run make-signoff-3), and 34.2 ps with both
+(run rae_engine-backend-7).
+
 Inside the engine each SRAM has a clock buffer of its own beside its pins. The banks
 are fed from the root buffer through a delay chain to 45 ps ahead of the flops' mean,
 which gives the atomic loop from rd_out time that the bank inputs can spare. The tables

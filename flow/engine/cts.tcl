@@ -49,6 +49,112 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_obstruction_aware
 
 # ----------------------------------------------------------------------------
+# Tree buffers displaced by the macros
+# ----------------------------------------------------------------------------
+
+# Without obstruction handling, a branch point that falls on a macro is
+# legalised to the macro's nearest edge, which can be the side away from
+# its loads. In run make-signoff-3, clkbuf_3_7_0_clk stood 50 um west of
+# its four loads, across the banks, and its routed net (320 um against 76
+# on its twin) left 500 flops 40 ps late. A tree buffer that stands more
+# than CTS_DISPLACED_UM from the centre of its loads moves to the nearest
+# point outside every macro's halo to that centre.
+proc outside_macros {x y boxes} {
+  set candidates [list [list $x $y]]
+  for {set round 0} {$round < 3} {incr round} {
+    set next {}
+    foreach point $candidates {
+      lassign $point px py
+      set inside ""
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set inside $box
+          break
+        }
+      }
+      if {$inside eq ""} {
+        lappend next $point
+        continue
+      }
+      lassign $inside x0 y0 x1 y1
+      lappend next [list $x0 $py] [list $x1 $py] [list $px $y0] [list $px $y1]
+    }
+    set candidates $next
+  }
+  set best ""
+  foreach point $candidates {
+    lassign $point px py
+    set free 1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc relocate_displaced_clock_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  # Macro outlines with their halo and a micron for the buffer itself
+  set margin [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_sram* [$driver getName]]} continue
+    lassign [centre_of $loads] cx cy
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+    if {$distance <= $limit_um} continue
+    lassign [outside_macros $cx $cy $boxes] nx ny
+    if {$nx eq ""} {
+      puts "cts: no place outside the macros for [$driver getName]"
+      continue
+    }
+    set nx [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $nx))}]
+    set ny [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, $ny))}]
+    puts [format "cts: %s moved from (%.1f %.1f) to (%.1f %.1f), %.1f um from its %d loads' centre" \
+      [$driver getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}] $distance [llength $loads]]
+    $driver setLocation [expr {round($nx)}] [expr {round($ny)}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+  puts "cts: $moved tree buffers moved towards their loads"
+  if {$moved > 0} {
+    detailed_placement
+  }
+}
+relocate_displaced_clock_buffers $::env(CTS_DISPLACED_UM)
+
+# ----------------------------------------------------------------------------
 # SRAM clock branches
 # ----------------------------------------------------------------------------
 
