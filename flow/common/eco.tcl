@@ -101,8 +101,23 @@ if {$reroute eq "incremental"} {
 # Slew, capacitance and fanout first, then setup by sizing and threshold
 # swaps. Rebuffering stopped on nets whose stored guides reach only some of
 # their pins (RSZ-0074), so setup repair keeps to the cells in place.
+# The nets that this repair creates have no parasitics in the SPEF and
+# are timed as bare pins (EST-0027), so it took BUFx2 for buffers that then
+# drove up to 100 um of routed wire: in run rae_cluster-route-8, 188 of its
+# BUFx2 cells stood on the hub's output links and 94 pins broke the slew
+# limit after the reroute, the worst at 457 ps. Where ECO_STRONG_BUFFERS
+# is set (the cluster), the weakest buffers are barred from it, so that
+# each new buffer can drive the wire that the router gives it.
+set weak_buffers {}
+if {[info exists ::env(ECO_STRONG_BUFFERS)] && $::env(ECO_STRONG_BUFFERS)} {
+  set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}]
+  set_dont_use $weak_buffers
+}
 eco_step "slew and capacitance repair" {
   repair_design -slew_margin 10 -cap_margin 10
+}
+if {[llength $weak_buffers] > 0} {
+  unset_dont_use $weak_buffers
 }
 eco_step "setup repair" {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 \
