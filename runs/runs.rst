@@ -333,6 +333,16 @@ detailed routing.
      - 130 (trunk rule)
      - spine register spread 42.7 ps at SS (99.1 without the trim)
 
+   * - `rae_engine-backend-7`_
+     - f1d904d
+     - displaced tree buffers beside their loads, M7 ceiling; from make-signoff-3's placement to GDS, sign-off (PASS but for the stale pending row)
+     - +6.2
+     - 0.00
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 6,117.3 um2 cells; flops spread 34.2 ps at SS after routing (70.2 before)
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -367,3 +377,4 @@ detailed routing.
 .. _rae_engine-eco-2: rae_engine-eco-2.rst
 .. _make-signoff-3: make-signoff-3.rst
 .. _rae_cluster-route-8: rae_cluster-route-8.rst
+.. _rae_engine-backend-7: rae_engine-backend-7.rst
