@@ -80,7 +80,11 @@ CLUSTER_LAYERS = MAX_ROUTING_LAYER=M7 ROUTE_CEILING=M8 ROUTE_CLOCK_BOTTOM=M4 ROU
 # farther gets a repeater beside the engine pin at placement.
 LINK_FIRST_REPEATER_UM ?= 50
 LINK_REPEATER_CELL     ?= BUFx4f_ASAP7_75t_L
-LINK_PLACE_SETTINGS     = LINK_FIRST_REPEATER_UM=$(LINK_FIRST_REPEATER_UM) LINK_REPEATER_CELL=$(LINK_REPEATER_CELL)
+# Inbound link nets (hub register to engine pin) get repeaters at most this
+# far apart (um), evenly between driver and pin (place_inbound_repeaters)
+LINK_INBOUND_SPAN_UM   ?= 120
+LINK_PLACE_SETTINGS     = LINK_FIRST_REPEATER_UM=$(LINK_FIRST_REPEATER_UM) LINK_REPEATER_CELL=$(LINK_REPEATER_CELL) \
+                          LINK_INBOUND_SPAN_UM=$(LINK_INBOUND_SPAN_UM)
 
 LINK_M2_ADJUSTMENT ?= 0.85
 LINK_M3_ADJUSTMENT ?= 0.5

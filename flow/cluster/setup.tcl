@@ -777,3 +777,73 @@ proc place_first_repeaters {limit_um master} {
   }
   puts "links: $count first repeaters placed within $limit_um um of the engine pins"
 }
+
+# ----------------------------------------------------------------------------
+# Repeaters on the inbound links
+# ----------------------------------------------------------------------------
+
+# The hub's output registers drive the engines' link_in and link_out_credit
+# pins across the band, up to 320 um away for the far columns, and the
+# placement estimate saw no slew to repair there. On the routed cluster of
+# run rae_cluster-route-9, 40 of the 53 slew misses were such register
+# outputs (439 ps against 320), left by the ECO's repair when its full
+# reroute lengthened other bits than the ones it buffered. Each inbound net
+# whose engine pin lies more than span_um from its driver gets repeaters
+# evenly along the straight line between them, at most span_um apart; the
+# driver keeps its other loads, such as the next scan flop.
+proc place_inbound_repeaters {span_um master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set span  [expr {$span_um * $dbu}]
+  set count 0
+  set nets  0
+  foreach entry [engine_instances] {
+    set engine [lindex $entry 1]
+    foreach iterm [$engine getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(link_in_|link_out_credit)} $name]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x_pin y_pin
+      lassign [$driver getAvgXY] found x_drv y_drv
+      set distance [expr {abs($x_pin - $x_drv) + abs($y_pin - $y_drv)}]
+      set stages [expr {int(ceil(double($distance) / $span)) - 1}]
+      if {$stages < 1} {
+        continue
+      }
+      # The engine pin leaves the driver's net for the chain's last net
+      $iterm disconnect
+      set input $net
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set fraction [expr {double($stage) / ($stages + 1)}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] inbound_repeater_$count]
+        set output [odb::dbNet_create $block inbound_repeater_net_$count]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($x_drv + $fraction * ($x_pin - $x_drv))}] \
+                            [expr {int($y_drv + $fraction * ($y_pin - $y_drv))}]
+        $buffer setPlacementStatus PLACED
+        $input setDoNotTouch 1
+        set input $output
+        incr count
+      }
+      $iterm connect $input
+      $input setDoNotTouch 1
+      incr nets
+    }
+  }
+  puts "links: $count inbound repeaters on $nets nets, at most $span_um um apart"
+}

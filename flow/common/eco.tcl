@@ -47,12 +47,16 @@ proc connections {} {
   return $found
 }
 
-# Cells that the repair leaves as they were stay where they are: only new
-# and resized cells are legalized
+# Cells that the repair leaves as they were stay where they are: only new,
+# resized and moved cells are legalized. A cell counts as unchanged by its
+# name, master and location: the clock trim can take out a delay buffer and
+# make it again under the same name elsewhere, and held in place there it
+# overlapped the trunk's centre buffer, which stopped run make-signoff-4 at
+# its fill (DPL-0033).
 proc cell_masters {} {
   set found [dict create]
   foreach inst [$::block getInsts] {
-    dict set found [$inst getName] [[$inst getMaster] getName]
+    dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $found
 }
@@ -141,7 +145,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $now
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr locked
@@ -191,6 +196,22 @@ if {$reroute eq "incremental"} {
 }
 
 place_fill
-detailed_route_range $reports/eco_drc.rpt
+
+# The detailed router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the ECO did not touch: run rae_engine-backend-8
+# stopped so on a scan flop's SE pin. Every signal wire is then taken off
+# and routed again on its guide, once.
+if {[catch {detailed_route_range $reports/eco_drc.rpt} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: the detailed route stopped on a pin without an access point; every signal wire is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route_range $reports/eco_drc.rpt
+}
 
 write_db $out_dir/5_4_eco.odb
