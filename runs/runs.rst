@@ -343,6 +343,43 @@ detailed routing.
      - 0
      - 6,117.3 um2 cells; flops spread 34.2 ps at SS after routing (70.2 before)
 
+   * - `make-signoff-4`_
+     - cb69fc4
+     - both levels from a clean checkout with the clock trim; engine as make-signoff-3 (OPEN); cluster stopped at the ECO's fill (DPL-0033)
+     - -6.3 (engine)
+     - -0.04 (engine)
+     - -3.2 (engine)
+     - 0
+     -
+     - engine identical to make-signoff-3's
+   * - `rae_engine-backend-8`_
+     - f1d904d
+     - engine with a 525 ps core-input budget, from backend-7's placement to GDS, sign-off (FAIL)
+     - -20.4
+     - -0.41
+     - +7.4 (FF)
+     - 0
+     - 0
+     - not taken; ECO's route stopped once on DRT-1231
+   * - `rae_cluster-route-9`_
+     - a2a7f12
+     - tree to GDS with backend-7's engine, clock trim, strong ECO buffers; timing and electrical sign-off (OPEN)
+     - -56.5
+     - -0.61
+     - -16.1 (FF)
+     - 0
+     - 0
+     - spine registers 552.3 to 598.2 ps at SS; 53 slew pins
+   * - `rae_cluster-place-6`_
+     - 4c7d471
+     - inbound link repeaters; placement and a global-route probe, ideal clocks
+     - -24.7
+     - -0.25
+     -
+     - 0
+     -
+     - slew misses on the global route 7 -> 0
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -378,3 +415,7 @@ detailed routing.
 .. _make-signoff-3: make-signoff-3.rst
 .. _rae_cluster-route-8: rae_cluster-route-8.rst
 .. _rae_engine-backend-7: rae_engine-backend-7.rst
+.. _make-signoff-4: make-signoff-4.rst
+.. _rae_engine-backend-8: rae_engine-backend-8.rst
+.. _rae_cluster-route-9: rae_cluster-route-9.rst
+.. _rae_cluster-place-6: rae_cluster-place-6.rst

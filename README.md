@@ -58,6 +58,38 @@ come from that run unless another is named.
   setup after the ECO from -28.1 to -16.2 ps (run rae_cluster-eco-2). No
   clean run has been made with it.
 
+Since release 1.0 (hand runs on copies of the working tree, records in
+[runs/](runs/runs.rst); no clean run of these commits has finished yet):
+
+- **The engine signs off.** Its tree buffers that legalisation left on the
+  far side of an SRAM now move beside their loads, and its global routes
+  may cross the SRAMs on M6 (commit f1d904d). Run rae_engine-backend-7,
+  from make-signoff-3's placement: the flops' spread at SS after routing
+  fell from 70.2 to 34.2 ps, and sign-off gives setup +6.2 ps at SS and
+  hold +7.4 ps at FF; every check passes but slack, which failed only on
+  its pending row, since removed.
+- **The clean run of the clock trim (make-signoff-4, commit cb69fc4)
+  stopped at the cluster's ECO**: the trim re-made a delay buffer under
+  its old name, the ECO held it in place over the trunk's centre buffer,
+  and the fill stopped (DPL-0033). The ECO now counts a cell as unchanged
+  only at its old location (commit 4c7d471).
+- **The cluster with the new engine and the trim** (run
+  rae_cluster-route-9, sign-off of timing, electrical, clocks and
+  routing only): setup -56.5 ps at SS on 41 endpoints, all at the
+  engines' core_cmd_valid inputs; hold -16.1 ps at FF on 8 network-port
+  inputs; slew over at 53 pins (94 before the ECO's repair was barred from
+  BUFx2 to BUFx4), 40 of them hub output registers that drive inbound
+  link nets of up to 320 um without a repeater, for which the placement
+  now plans repeaters (run rae_cluster-place-6: 7 slew misses on the
+  global route to none). The spine's registers end at 598.2 ps at SS by
+  the flow's report.
+- The core inputs lose about 63 ps between the levels: the path from the
+  cluster port to the engine pin has no register, and is timed from the
+  cluster's reference register, late, against the engine pin's clock,
+  early, with no common path credited. An engine with a 525 ps core-input
+  budget to carry that loss missed by 20.4 ps inside (run
+  rae_engine-backend-8) and was not taken.
+
 `signoff run --release` on the results of make-signoff-3 gives SIGNOFF
 FAIL at both levels: rae_engine fails slack, electrical (its stale pending
 row) and record (wire length 384,630 um against the 368,940 um recorded
@@ -104,14 +136,14 @@ the commit it was made at.
 | Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
 | Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
 | Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Engine setup slack, SS, routed and extracted | at least 0 | -6.3 ps on 16 endpoints (sign-off); +10.2 ps in the last signed-off engine, which has no input hold budgets | make-signoff-3, bc29e37; make-signoff-2, e485c65 |
-| Engine hold slack, FF, routed and extracted | at least 0 | -3.2 ps on 1 endpoint (sign-off) | make-signoff-3, bc29e37 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -86.5 ps on 93 endpoints at the engines' core inputs (cluster sign-off); flat -49.4 ps on 1,540 (1,379 engine core inputs); -42.5 ps with the clock trim (flow report, not signed off) | make-signoff-3, bc29e37; rae_cluster-route-8, 3e592eb |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -5.6 ps on 3 scan hops (cluster sign-off); flat -10.2 ps on 14 at FF and -35.1 ps on 399 at SS (spine registers from engine links) | make-signoff-3, bc29e37 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +6.2 ps (sign-off); -6.3 ps on 16 endpoints in release 1.0 | rae_engine-backend-7, f1d904d; make-signoff-3, bc29e37 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +7.4 ps (sign-off); -3.2 ps on 1 endpoint in release 1.0 | rae_engine-backend-7, f1d904d; make-signoff-3, bc29e37 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -56.5 ps on 41 endpoints at the engines' core inputs (cluster sign-off, new engine tree and clock trim); -86.5 ps on 93 in release 1.0; flat -49.4 ps on 1,540 (1,379 engine core inputs) in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -16.1 ps on 8 network-port inputs (cluster sign-off, new engine tree and clock trim); -5.6 ps on 3 scan hops in release 1.0; flat -10.2 ps on 14 at FF and -35.1 ps on 399 at SS in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
 | Engine utilization, routed | 54% | 55.2% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-3, bc29e37 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.50% (engine); 0.75% (cluster), scripts/vt_share.tcl | make-signoff-3, bc29e37 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 648.5 ps at the spine's registers at SS; 501.2 ps at TT, 432.0 ps at FF (flat); 592.0 ps at SS with the clock trim (flow report) | make-signoff-3, bc29e37; rae_cluster-route-8, 3e592eb |
+| Clock insertion delay | at most 600 ps across the hierarchy | 598.2 ps at the spine's registers at SS with the clock trim and the new engine tree (flow report, not measured by check-clocks); 648.5 ps at SS, 501.2 ps at TT, 432.0 ps at FF (flat) in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
 | Clock skew | at most 100 ps across the hierarchy | 178.1 ps over all clk registers at SS (140.6 in the spine, 102.8 inside each engine with its SRAMs), 115.7 ps at TT, 92.8 ps at FF (flat) | make-signoff-3, bc29e37 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, 0.64% and 0.57% in the engine | make-signoff-3, bc29e37 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-3, bc29e37 |
