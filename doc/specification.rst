@@ -1113,7 +1113,9 @@ above), and the skew because of that offset, the network port's early registers 
 engine's own spread: its flops spread 70.2 ps after routing against 33.9 ps at its tree
 stage, and its banks lead the flops by design. At FF the same layout meets both limits
 (432.0 ps, 92.8 ps); at TT the skew is 115.7 ps. With the ECO's clock trim the spine's
-registers stood at 545.9 to 592.0 ps at SS (run rae_cluster-route-8). The trunk at the
+registers stood at 545.9 to 592.0 ps at SS (run rae_cluster-route-8), and with the
+engine's new tree as well at 552.3 to 598.2 ps, against engine flops that end by about
+582 ps (run rae_cluster-route-9, flow's report; check-clocks has not measured it). The trunk at the
 next legal width, 0.16 um, routed clean but gave 335.6 ps to the engine pins against
 330.5 ps at the default width: the trunk's delay lies mostly in its buffers, so the
 default width is kept.

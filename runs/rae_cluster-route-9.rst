@@ -95,5 +95,13 @@ at 398.3 ps, 81 ps later, so the input's three buffers (70 ps) fall
 short. The ECO repairs hold before its full reroute, with a 4 ps margin,
 and nothing repairs it after.
 
+Sign-off's clock check passes 16 of its 17 items; the 17th is the
+pending row of make-signoff-3's network-port skew, under which nothing
+fails any more: the trim brought the network port's registers within the
+50 ps of the port registers' mean. The levels check failed
+only because this run's output folder held no sign-off run of the engine
+GDS (the engine's own sign-off was run elsewhere, run
+rae_engine-backend-7).
+
 Result: the engine's new tree and the trim hold; the core inputs, the
 network port's hold at FF and the inbound links' slew stay open.

@@ -81,8 +81,9 @@ Since release 1.0 (hand runs on copies of the working tree, records in
   BUFx2 to BUFx4), 40 of them hub output registers that drive inbound
   link nets of up to 320 um without a repeater, for which the placement
   now plans repeaters (run rae_cluster-place-6: 7 slew misses on the
-  global route to none). The spine's registers end at 598.2 ps at SS by
-  the flow's report.
+  global route to none). The network port's registers now lie within the
+  port-skew limit (sign-off's clock check passes), and the spine's
+  registers end at 598.2 ps at SS by the flow's report.
 - The core inputs lose about 63 ps between the levels: the path from the
   cluster port to the engine pin has no register, and is timed from the
   cluster's reference register, late, against the engine pin's clock,
