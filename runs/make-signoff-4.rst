@@ -49,7 +49,7 @@ legalisation held every cell of unchanged name and master in place, so
 the new buffer was never legalised. make stopped the cluster there, and
 the cluster's sign-off and the project's own checks did not run.
 
-The fix (commit after this run): the ECO counts a cell as unchanged only
+The fix (commit 4c7d471): the ECO counts a cell as unchanged only
 with the same master, location and orientation. The ECO and final stages
 were then run by hand on this run's routed database (run
 rae_cluster-eco-3).
