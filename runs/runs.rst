@@ -380,6 +380,16 @@ detailed routing.
      -
      - slew misses on the global route 7 -> 0
 
+   * - `rae_cluster-eco-3`_
+     - 4c7d471
+     - ECO, final and GDS on make-signoff-4's routed cluster; timing and electrical sign-off (OPEN)
+     - -53.7
+     - -1.29
+     - -9.8 (FF)
+     - 0
+     - 0
+     - 19 slew pins; spine registers 538.1 to 607.8 ps at SS
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -419,3 +429,4 @@ detailed routing.
 .. _rae_engine-backend-8: rae_engine-backend-8.rst
 .. _rae_cluster-route-9: rae_cluster-route-9.rst
 .. _rae_cluster-place-6: rae_cluster-place-6.rst
+.. _rae_cluster-eco-3: rae_cluster-eco-3.rst

@@ -72,7 +72,11 @@ Since release 1.0 (hand runs on copies of the working tree, records in
   stopped at the cluster's ECO**: the trim re-made a delay buffer under
   its old name, the ECO held it in place over the trunk's centre buffer,
   and the fill stopped (DPL-0033). The ECO now counts a cell as unchanged
-  only at its old location (commit 4c7d471).
+  only at its old location (commit 4c7d471). With it, the ECO and final
+  stages on that run's routed database completed (run
+  rae_cluster-eco-3, make-signoff-3's engine): setup -53.7 ps at SS at the
+  engines' core inputs, hold -9.8 ps at FF on 4 scan hops in the hub,
+  slew over at 19 pins (79 in release 1.0).
 - **The cluster with the new engine and the trim** (run
   rae_cluster-route-9, sign-off of timing, electrical, clocks and
   routing only): setup -56.5 ps at SS on 41 endpoints, all at the
