@@ -82,19 +82,28 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# Files that the own checks read, made before they start so that no two
+# make processes build the same file
+OWN_CHECK_INPUTS := $(FINAL_VIEWS) $(ENGINE)/6_final.v $(CLUSTER)/6_final.v $(CLUSTER)/6_final.def $(ENGINE_LEF) \
+                    $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
+
 # Both levels from the committed files to GDS, sign-off at both levels and
 # the project's own checks. The engine's sign-off runs beside the cluster's
-# flow, which needs only the engine's views. Every step runs whatever failed
-# before it; the target fails at the end if any step did, and lists them.
+# flow, which needs only the engine's views, and the own checks beside the
+# cluster's sign-off, once the files that they read are made. Every step
+# runs whatever failed before it; the target fails at the end if any step
+# did, and lists them.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory engine-final engine-views || failed="$$failed engine-final"; \
 	mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory engine-signoff > $(BUILD)/engine_signoff.log 2>&1 & engine=$$!; \
-	for step in cluster-final cluster-signoff; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory cluster-final || failed="$$failed cluster-final"; \
+	$(MAKE) --no-print-directory $(OWN_CHECK_INPUTS) || failed="$$failed own-check-inputs"; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory cluster-signoff || failed="$$failed cluster-signoff"; \
 	wait $$engine || failed="$$failed engine-signoff"; \
 	cat $(BUILD)/engine_signoff.log; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(BUILD)/own_checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
