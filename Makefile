@@ -79,6 +79,12 @@ CTS_SRAM_DELAY       ?= BUFx2_ASAP7_75t_L
 # flat timing with the cluster reads worse than the engine alone
 HOLD_MARGIN ?= 10
 
+# Setup headroom (ps) that the engine's hold repairs leave at the core
+# inputs, for what the cluster loses between the levels there: 18 ps of
+# port buffer and wire, 40 ps of derates, 14 ps of clock offset (run
+# rae_engine-backend-8), rounded up (flow/engine/corners.tcl)
+CORE_HOLD_HEADROOM ?= 75
+
 # Engine routing. The repair after routing keeps a setup margin (ps) for
 # the difference between the flow's extraction and sign-off's.
 ROUTE_ADJUSTMENT   ?= 0.25
@@ -171,8 +177,10 @@ PLACE_SETTINGS     = PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_TIMING=$(PLACE_
 CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
                      CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
                      CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_DISPLACED_UM=$(CTS_DISPLACED_UM) HOLD_MARGIN=$(HOLD_MARGIN) \
+                     CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) \
                      SRAM_BANK_LEAD=$(SRAM_BANK_LEAD) CTS_DELAY_BUFFER=$(CTS_SRAM_DELAY)
 ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING=$(ENGINE_ROUTE_CEILING) ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
+                     CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
                      ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 

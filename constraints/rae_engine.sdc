@@ -91,8 +91,10 @@ set outside [at_mean_arrival clk]
 # 800 ps setup budget leaves no room inside for 40 ps of hold delay.
 set hold_budget 40
 
-# Core interface
-set_input_delay  {*}$outside -max 450 $core_inputs
+# Core interface. The budget is kept in core_input_budget, which the
+# engine flow's hold repair reads (the engine's flow notes).
+set core_input_budget 450
+set_input_delay  {*}$outside -max $core_input_budget $core_inputs
 set_input_delay  {*}$outside -min -$hold_budget $core_inputs
 set_output_delay {*}$outside -max 400 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs

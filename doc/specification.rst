@@ -1263,6 +1263,23 @@ the same run, and their 800 ps setup budget leaves about 170 ps inside the engin
 too little for 40 ps of hold delay at FF, which is about twice that at SS (run
 rae_engine-backend-5 left 63 ps of hold open at cfg_tile_id with the 40 ps budget).
 
+The core inputs have no register between the cluster port and the engine pin. The
+cluster times them from its reference register, late, to the engine pin's clock, early,
+and OpenSTA credits no common clock path to an input delay with a reference pin, so
+the engine's own setup slack at a core input shrinks by about 72 ps in the cluster:
+18 ps of port buffer and wire, 40 ps of derates on the two clock paths and 14 ps of
+clock offset after the cluster's clock trim (runs rae_cluster-route-8 and
+rae_engine-backend-8). The budget stays 450 ps at both levels; the engine keeps the
+difference as headroom inside. Its hold repairs run with the core inputs' setup budget
+raised by 75 ps, so that hold delay goes only where a setup path keeps that headroom,
+and after routing the hold buffers that the tree stage left in a core input's chain of
+buffers, where its setup slack is under the headroom, are taken out before the hold
+repair on extracted parasitics. In run rae_engine-backend-9 core_cmd_valid's setup arc
+in the SS view fell from 269.0 to 214.2 ps, and core_ls_valid's rose from 218.3 to
+227.1 ps: its repair put the hold delay on its own input while the path still had the
+headroom, and the reroute and the ECO then took 25 ps more. A core input met setup in
+the cluster of run rae_cluster-route-9 with an arc of about 212.5 ps.
+
 The configuration inputs run from the APB block at the west end of the band, up to
 780 ps at the east engines in the first routed cluster (run make-signoff-1). The
 engine registers cfg_tile_id and cfg_generation together with cfg_ready and

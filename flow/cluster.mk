@@ -36,6 +36,13 @@ CTS_LEAF_BUFFER     ?= BUFx8_ASAP7_75t_L
 CTS_GATE_PERCENTILE ?= 0.9
 CLUSTER_GLOBAL_ROUTE_ARGS ?= -resistance_aware
 CLUSTER_HOLD_MARGIN ?= 4
+# The ECO's hold mend (flow/common/backend.tcl, mend_hold) aims at this
+# margin (ps), for the reroute that follows it: in run rae_cluster-route-9
+# the reroute took 5.5 ps of hold from the network port's inputs. On that
+# run's final database, a mend to 10 ps put in 270 delay cells, the
+# worst hold went from -22.3 to -0.2 ps at FF and setup did not move.
+CLUSTER_MEND_MARGIN ?= 10
+CLUSTER_MEND_CELL   ?= HB1xp67_ASAP7_75t_R
 
 ENGINE_VIEWS        = $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
 ENGINE_CLOCK_REPORT = $(ENGINE)/reports/final_clock.txt
@@ -93,6 +100,7 @@ CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) RO
                          GLOBAL_ROUTE_ARGS='$(CLUSTER_GLOBAL_ROUTE_ARGS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=5_2_route ECO_HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) ECO_REROUTE=full \
                          ECO_CLOCK_TRIM=$(CLUSTER_ECO_CLOCK_TRIM) ECO_STRONG_BUFFERS=1 \
+                         ECO_MEND_MARGIN=$(CLUSTER_MEND_MARGIN) ECO_MEND_CELL=$(CLUSTER_MEND_CELL) \
                          DRT_END_ITER=$(CLUSTER_DRT_END_ITER)
 
 # The ECO balances the clock again on the routed database's extracted

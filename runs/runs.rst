@@ -390,6 +390,16 @@ detailed routing.
      - 0
      - 19 slew pins; spine registers 538.1 to 607.8 ps at SS
 
+   * - `rae_engine-backend-9`_
+     - 58b9cd7+
+     - engine with 75 ps of core-input setup headroom in its hold repairs, from backend-7's placement to GDS; timing sign-off (PARTIAL, all pass)
+     - +9.0
+     - 0.000
+     - +7.5 (FF)
+     - 0
+     - 0
+     - core_cmd_valid arc 269.0 to 214.2 ps, core_ls_valid 218.3 to 227.1 ps
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -430,3 +440,4 @@ detailed routing.
 .. _rae_cluster-route-9: rae_cluster-route-9.rst
 .. _rae_cluster-place-6: rae_cluster-place-6.rst
 .. _rae_cluster-eco-3: rae_cluster-eco-3.rst
+.. _rae_engine-backend-9: rae_engine-backend-9.rst

@@ -140,6 +140,14 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     repair_hold $::env(ECO_HOLD_MARGIN) 5
   }
   set_dont_use $delay_cells
+  # What the repair leaves under ECO_MEND_MARGIN gets delay cells at the
+  # endpoint (backend.tcl); the margin allows for the reroute, which took
+  # 5.5 ps of hold from the network port's inputs in run rae_cluster-route-9
+  if {[info exists ::env(ECO_MEND_MARGIN)] && $::env(ECO_MEND_MARGIN) ne ""} {
+    eco_step "hold mend" {
+      mend_hold $::env(ECO_MEND_MARGIN) $::env(ECO_MEND_CELL) 3.0 $::env(ECO_SETUP_MARGIN) 500
+    }
+  }
 }
 
 set locked 0

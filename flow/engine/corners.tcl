@@ -120,3 +120,108 @@ proc place_fill {} {
   global_connect
   check_placement -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Setup headroom at the core inputs during hold repair
+# ----------------------------------------------------------------------------
+
+# In the cluster, a core input reaches the engine pin through the cluster's
+# port buffer, from the cluster's reference register, late, to the engine
+# pin's clock, early, with no common path credited: about 72 ps of the
+# engine's own setup slack at its core inputs are lost between the levels
+# (18 ps buffer and wire, 40 ps of derates on the clock paths, 14 ps of
+# offset after the clock trim; rae_engine-backend-8). The hold repair put
+# the delay that the -40 ps hold budget asks for on the shared input nets,
+# where it took that slack: on the final database of run
+# rae_engine-backend-7, core_cmd_valid met its budget by 14.6 ps at SS, and
+# by 126.7 ps with its two hold buffers ahead of the input buffer and the
+# one after it taken out.
+# So the engine's hold repairs run with the core inputs' setup budget
+# raised by CORE_HOLD_HEADROOM (ps), and only where the setup paths keep
+# that headroom does hold delay go in; the budget is set back after. Setup
+# repair and sign-off keep the budget of the constraints.
+proc with_core_hold_headroom {script} {
+  set headroom 0
+  if {[info exists ::env(CORE_HOLD_HEADROOM)] && $::env(CORE_HOLD_HEADROOM) ne ""} {
+    set headroom $::env(CORE_HOLD_HEADROOM)
+  }
+  if {$headroom > 0} {
+    if {![info exists ::core_input_budget] || ![info exists ::core_inputs] || ![info exists ::outside]} {
+      error "CORE_HOLD_HEADROOM is set, but the constraints set no core_input_budget, core_inputs or outside"
+    }
+    set_input_delay {*}$::outside -max [expr {$::core_input_budget + $headroom}] $::core_inputs
+    puts "hold repair with the core inputs' setup budget at [expr {$::core_input_budget + $headroom}] ps"
+  }
+  set failed [catch {uplevel 1 $script} message options]
+  if {$headroom > 0} {
+    set_input_delay {*}$::outside -max $::core_input_budget $::core_inputs
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# The tree stage's hold repair times the core inputs on placement
+# estimates, which read their setup 100 ps better than the routed layout
+# (+119.2 ps at the tree stage against +14.6 ps on the final database of run
+# rae_engine-backend-7), so its hold buffers still take the headroom: on
+# run rae_engine-backend-9's routed engine, core_cmd_valid reached
+# beat_storage[1][76] through a hold buffer after its write-enable gate and
+# one at the flop's D pin, which its data bit shares. After routing, on
+# extracted parasitics, every hold buffer on a setup path from a core input
+# with less slack than the headroom is bypassed, ahead of the hold repair
+# with the headroom, which then puts the delay where setup can take it: the
+# loads of each bypassed buffer move to its input net, inside the global
+# router's incremental session (remove_buffers there stopped the router's
+# update with GRT-0703, run rae_engine-backend-9). Returns the bypassed
+# cells, left unconnected until remove_bypassed takes them out after the
+# session.
+proc bypass_core_hold_buffers {headroom} {
+  set block [ord::get_db_block]
+  # The paths are read before any edit, which stales them
+  set paths [find_timing_paths -from $::core_inputs -path_delay max -group_path_count 5000 \
+               -endpoint_path_count 1 -slack_max $headroom]
+  set names [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[string match hold* $name] && [string match BUF* [get_property $cell ref_name]]} {
+        dict set names $name 1
+      }
+    }
+  }
+  set bypassed {}
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    lappend bypassed $inst
+  }
+  puts "core inputs: [llength $bypassed] hold buffers bypassed on [llength $paths] setup paths under $headroom ps"
+  return $bypassed
+}
+
+proc remove_bypassed {bypassed} {
+  foreach inst $bypassed {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+}

@@ -322,7 +322,9 @@ report_clock_figures $out_dir/reports/cts_clock_before_repair.txt
 # Hold is repaired with margin, since flat timing with the cluster read
 # 4 to 6 ps worse than the engine alone.
 repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+with_core_hold_headroom {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+}
 detailed_placement
 check_placement -verbose
 global_connect
