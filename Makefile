@@ -84,6 +84,10 @@ HOLD_MARGIN ?= 10
 # port buffer and wire, 40 ps of derates, 14 ps of clock offset (run
 # rae_engine-backend-8), rounded up (flow/engine/corners.tcl)
 CORE_HOLD_HEADROOM ?= 75
+# A core input that reaches more registers than this drives enables or
+# state: its nets up to its first gate are held during the repair stage's
+# hold repair (flow/engine/corners.tcl); 0 holds none
+CORE_HOLD_FANOUT ?= 0
 
 # Engine routing. The repair after routing keeps a setup margin (ps) for
 # the difference between the flow's extraction and sign-off's.
@@ -180,7 +184,7 @@ CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFE
                      CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) \
                      SRAM_BANK_LEAD=$(SRAM_BANK_LEAD) CTS_DELAY_BUFFER=$(CTS_SRAM_DELAY)
 ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING=$(ENGINE_ROUTE_CEILING) ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
-                     CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) \
+                     CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) CORE_HOLD_FANOUT=$(CORE_HOLD_FANOUT) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
                      ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 

@@ -1278,7 +1278,10 @@ repair on extracted parasitics. In run rae_engine-backend-9 core_cmd_valid's set
 in the SS view fell from 269.0 to 214.2 ps, and core_ls_valid's rose from 218.3 to
 227.1 ps: its repair put the hold delay on its own input while the path still had the
 headroom, and the reroute and the ECO then took 25 ps more. A core input met setup in
-the cluster of run rae_cluster-route-9 with an arc of about 212.5 ps.
+the cluster of run rae_cluster-route-9 with an arc of about 212.5 ps. A headroom of
+100 ps (run rae_engine-backend-10) gave 197.4 and 228.9 ps: the hold repair still put
+its delay on core_ls_valid's own input, whose long paths share it. The headroom stays
+75 ps, and the core inputs' setup in the cluster stays open.
 
 The configuration inputs run from the APB block at the west end of the band, up to
 780 ps at the east engines in the first routed cluster (run make-signoff-1). The

@@ -28,7 +28,7 @@ headroom are bypassed before the hold repair (flow/engine/corners.tcl).
 Run
 ---
 
-A copy of the working tree after commit 58b9cd7 with those changes, from
+The flow of commit ae04d88, run from a copy of the working tree before it was committed, from
 the placement of run rae_engine-backend-7 (the placement stage is the
 same), through the tree, routing, repair, the ECO and the final stage,
 THREADS=6, then `signoff run signoff/rae_engine.toml -j 4 --only timing`.
@@ -83,6 +83,6 @@ In the cluster of run rae_cluster-route-9 a core input met setup with an
 arc of about 212.5 ps, so this engine would leave core_ls_valid about 15
 ps short there.
 
-Result: taken as a step (commit after 58b9cd7). The headroom has to
+Result: taken as a step (commit ae04d88). The headroom has to
 cover the loss from the repair stage to the final database as well as
 the 72 ps between the levels.

@@ -390,8 +390,18 @@ detailed routing.
      - 0
      - 19 slew pins; spine registers 538.1 to 607.8 ps at SS
 
+   * - `make-signoff-5`_
+     - 58b9cd7
+     - clean run, both levels to GDS, sign-off and own checks; engine SIGNOFF PASS, cluster SIGNOFF OPEN (slack, electrical)
+     - -45.7
+     - -1.30
+     - -18.9 (FF)
+     - 0
+     - 0
+     - 18 slew pins; check-flat, check-clocks and check-trunk fail
+
    * - `rae_engine-backend-9`_
-     - 58b9cd7+
+     - ae04d88
      - engine with 75 ps of core-input setup headroom in its hold repairs, from backend-7's placement to GDS; timing sign-off (PARTIAL, all pass)
      - +9.0
      - 0.000
@@ -399,6 +409,16 @@ detailed routing.
      - 0
      - 0
      - core_cmd_valid arc 269.0 to 214.2 ps, core_ls_valid 218.3 to 227.1 ps
+
+   * - `rae_engine-backend-10`_
+     - ae04d88
+     - backend-9's routed engine with 100 ps of core-input headroom, repair to GDS; timing sign-off (PARTIAL, all pass)
+     - +9.8
+     - 0.000
+     - +4.4 (FF)
+     - 0
+     - 0
+     - not taken: core_ls_valid arc 228.9 ps (hold buffers on its input)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -441,3 +461,5 @@ detailed routing.
 .. _rae_cluster-place-6: rae_cluster-place-6.rst
 .. _rae_cluster-eco-3: rae_cluster-eco-3.rst
 .. _rae_engine-backend-9: rae_engine-backend-9.rst
+.. _rae_engine-backend-10: rae_engine-backend-10.rst
+.. _make-signoff-5: make-signoff-5.rst

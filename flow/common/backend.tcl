@@ -97,15 +97,25 @@ proc mend_hold {margin cell setup_per_hold setup_margin limit} {
         continue
       }
       set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend left [format "%s hold %.1f (no net)" $name $slack]
+        continue
+      }
+      # A net held from buffer removal (the link repeaters' inputs, whose
+      # scan hops also end here: run rae_cluster-route-10 stopped on
+      # ODB-0372) is released for the edit and held again after it
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       set inst [odb::dbInst_create $block $master hold_mend_$made]
       set output [odb::dbNet_create $block hold_mend_net_$made]
+      lassign [[$iterm getInst] getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
       $iterm disconnect
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $output
       $iterm connect $output
-      lassign [[$iterm getInst] getLocation] x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $net setDoNotTouch $held
       incr made
       incr placed
     }

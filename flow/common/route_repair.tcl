@@ -25,11 +25,16 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes 10 -sk
 set headroom [expr {$::env(LEVEL) eq "rae_engine" && [info exists ::env(CORE_HOLD_HEADROOM)]
                      && $::env(CORE_HOLD_HEADROOM) > 0}]
 set bypassed {}
+set held {}
 if {$headroom} {
   report_checks -from $::core_inputs -format end -group_path_count 5 > $reports/route_repair_core_before.txt
   set bypassed [bypass_core_hold_buffers $::env(CORE_HOLD_HEADROOM)]
+  if {[info exists ::env(CORE_HOLD_FANOUT)] && $::env(CORE_HOLD_FANOUT) > 0} {
+    set held [hold_core_inputs $::env(CORE_HOLD_FANOUT)]
+  }
 }
 repair_hold $::env(HOLD_MARGIN) 10
+release_core_inputs $held
 if {$headroom} {
   report_checks -from $::core_inputs -format end -group_path_count 5 > $reports/route_repair_core_after.txt
   report_checks -from $::core_inputs -path_delay min -format end -group_path_count 5 >> $reports/route_repair_core_after.txt

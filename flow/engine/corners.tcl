@@ -225,3 +225,57 @@ proc remove_bypassed {bypassed} {
     }
   }
 }
+
+# A hold repair that finds a core input's shared nets free still puts its
+# delay there while the path has the headroom by the repair's own timing,
+# and the repair times its new nets without parasitics (EST-0027): in run
+# rae_engine-backend-10 it put three hold buffers (127 ps at SS) on
+# core_ls_valid's input at a headroom of 100 ps, and the path ended 56 ps
+# over its budget after the reroute. A core input that reaches more than
+# fanout_limit registers drives enables or state, whose long paths share
+# its input: its nets from the pin through the input buffer to the first
+# gate are held (dont_touch) during the hold repair, so that the hold delay
+# goes on the branches behind that gate. A data bit, which reaches a few
+# registers, keeps its hold delay on its own input, where it delays no
+# enable path. Returns the held nets, for release_core_inputs.
+proc hold_core_inputs {fanout_limit} {
+  set block [ord::get_db_block]
+  set held {}
+  set ports {}
+  foreach port $::core_inputs {
+    set reached [find_timing_paths -from $port -path_delay max -endpoint_path_count 1 \
+                   -group_path_count [expr {$fanout_limit + 1}]]
+    if {[llength $reached] <= $fanout_limit} {
+      continue
+    }
+    lappend ports [get_full_name $port]
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {1} {
+      lappend held $net
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "core inputs: [llength $held] nets of [llength $ports] inputs held during the hold repair: $ports"
+  return $held
+}
+proc release_core_inputs {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

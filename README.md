@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-3, release 1.0, from a clean checkout): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-5, from a clean checkout of commit 58b9cd7): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,88 +20,51 @@ integration notes.
 
 ## Status
 
-**Release 1.0 is not signed off.** Release 1.0 is commit bc29e37 as built
-by run make-signoff-3: one `make signoff THREADS=8` from a clean checkout
-with an empty build folder, both levels to GDS, sign-off at both levels
-and the project's own checks. `signoff run --release` on its results
-fails at both levels (below). The figures in this section and in the table
-come from that run unless another is named.
+**Neither level is released as signed off.** The latest clean run is
+make-signoff-5: one `make signoff THREADS=8` from a clean checkout of
+commit 58b9cd7 with an empty build folder, both levels to GDS, sign-off
+at both levels and the project's own checks. The figures in this section
+and in the table come from that run unless another is named.
 
-- **rae_engine: SIGNOFF FAIL**, 26 checks pass (DRC, LVS, IR, clocks,
+- **rae_engine: SIGNOFF PASS**, 28 checks (DRC, LVS, IR, clocks,
   equivalence, bench, mutants, coverage and gate simulation among them).
-  Setup misses by 6.3 ps at SS on 16 of 14,379 endpoints and hold by 3.2
-  ps at FF on 1. The engine's flops spread 70.2 ps at SS after routing
-  against 33.9 ps at the tree stage: about 500 flops behind one level-3
-  clock net arrive 40 ps late, and the worst setup path's capture flop 41
-  ps early. Its one other failure is a pending row under which nothing
-  failed (slew now passes). The last signed-off engine,
-  rae_engine-backend-4 (SIGNOFF PASS in make-signoff-2), has no hold
-  budgets at its inputs.
-- **rae_cluster: SIGNOFF FAIL**, 23 checks pass (DRC, LVS, IR, routing
-  apart from its row, bench, mutants, coverage, gate simulation). Open:
-  setup -86.5 ps at SS on 93 endpoints (the engines' core inputs), hold
-  -5.6 ps at FF on 3, slew over at 79 pins at SS, and the network port's
-  registers 86.6 ps from the port registers' mean (limit 50 ps). The
-  levels check fails with the engine. The trunk's legal rule routes
-  without a violation. Of the project's own checks, check-flat and
-  check-clocks fail; the other eight pass, the staggered reset release
-  now on the final netlists too. The hand-off set of this run is built by
-  `make handoff HANDOFF_RUN=make-signoff-3`.
-- The cluster's clock is balanced at the tree stage on an estimate that
-  times every clock wire as the trunk's M6. On the extracted layout the
-  spine's registers trail the engine pins by 57.1 ps more than the
-  engine's own latency, which moves every input budget late, and the
-  network port's registers lead. The ECO now balances again on the
-  extracted wires (commit 3e592eb, after this release): on the routed
-  database of run rae_cluster-route-7 it took the spine's spread at SS
-  from 99.1 to 42.7 ps, its latest register from 602.9 to 583.3 ps and
-  setup after the ECO from -28.1 to -16.2 ps (run rae_cluster-eco-2). No
-  clean run has been made with it.
+  Setup +6.2 ps at SS, hold +7.4 ps at FF.
+- **rae_cluster: SIGNOFF OPEN**, 27 checks pass (DRC, LVS, IR, routing,
+  clocks, levels, bench, mutants, coverage, gate simulation among them).
+  Open: setup -45.7 ps at SS on 64 endpoints, all at the engines'
+  core_cmd_valid inputs; hold -18.9 ps at FF on 30 network-port inputs;
+  slew over the limit at 18 pins at SS, 0.1 to 19.8 ps over.
+- Of the project's own checks, check-flat, check-clocks and check-trunk
+  fail (below and in [signoff/pending](signoff/pending)); check-bus,
+  check-scan, check-fourstate, check-vt, check-ir and check-route-range
+  pass, and check-reset-offsets passes on the RTL and the final netlists.
+- `signoff run --release` was not run on make-signoff-5; both levels'
+  open items would fail it. Release 1.0 (commit bc29e37, run
+  make-signoff-3) is the last release, and was not signed off either.
 
-Since release 1.0 (hand runs on copies of the working tree, records in
-[runs/](runs/runs.rst); no clean run of these commits has finished yet):
+Since make-signoff-5 (hand runs on copies of the working tree, records in
+[runs/](runs/runs.rst); no clean run of these commits yet):
 
-- **The engine signs off.** Its tree buffers that legalisation left on the
-  far side of an SRAM now move beside their loads, and its global routes
-  may cross the SRAMs on M6 (commit f1d904d). Run rae_engine-backend-7,
-  from make-signoff-3's placement: the flops' spread at SS after routing
-  fell from 70.2 to 34.2 ps, and sign-off gives setup +6.2 ps at SS and
-  hold +7.4 ps at FF; every check passes but slack, which failed only on
-  its pending row, since removed.
-- **The clean run of the clock trim (make-signoff-4, commit cb69fc4)
-  stopped at the cluster's ECO**: the trim re-made a delay buffer under
-  its old name, the ECO held it in place over the trunk's centre buffer,
-  and the fill stopped (DPL-0033). The ECO now counts a cell as unchanged
-  only at its old location (commit 4c7d471). With it, the ECO and final
-  stages on that run's routed database completed (run
-  rae_cluster-eco-3, make-signoff-3's engine): setup -53.7 ps at SS at the
-  engines' core inputs, hold -9.8 ps at FF on 4 scan hops in the hub,
-  slew over at 19 pins (79 in release 1.0).
-- **The cluster with the new engine and the trim** (run
-  rae_cluster-route-9, sign-off of timing, electrical, clocks and
-  routing only): setup -56.5 ps at SS on 41 endpoints, all at the
-  engines' core_cmd_valid inputs; hold -16.1 ps at FF on 8 network-port
-  inputs; slew over at 53 pins (94 before the ECO's repair was barred from
-  BUFx2 to BUFx4), 40 of them hub output registers that drive inbound
-  link nets of up to 320 um without a repeater, for which the placement
-  now plans repeaters (run rae_cluster-place-6: 7 slew misses on the
-  global route to none). The network port's registers now lie within the
-  port-skew limit (sign-off's clock check passes), and the spine's
-  registers end at 598.2 ps at SS by the flow's report.
-- The core inputs lose about 63 ps between the levels: the path from the
-  cluster port to the engine pin has no register, and is timed from the
-  cluster's reference register, late, against the engine pin's clock,
-  early, with no common path credited. An engine with a 525 ps core-input
-  budget to carry that loss missed by 20.4 ps inside (run
-  rae_engine-backend-8) and was not taken.
-
-`signoff run --release` on the results of make-signoff-3 gives SIGNOFF
-FAIL at both levels: rae_engine fails slack, electrical (its stale pending
-row) and record (wire length 384,630 um against the 368,940 um recorded
-for rae_engine-backend-4); rae_cluster fails routing and DRC (stale rows),
-slack, clocks, electrical, levels and record (setup slack -86.5 ps against
-the -207.0 ps recorded by make-signoff-2). Under the release bars an
-open item counts as a failure.
+- **Core inputs.** The core inputs have no register between the cluster
+  port and the engine pin, and the cluster times them from its reference
+  register, late, against the engine pin's clock, early, with no common
+  path credited: about 72 ps of the engine's own slack there are lost
+  between the levels. The engine's hold repair had spent that slack on
+  hold buffers on the inputs that its long enable paths share. Its hold
+  repairs now keep 75 ps of setup headroom at the core inputs, and after
+  routing the hold buffers on core-input setup paths under the headroom
+  are bypassed before the hold repair on extracted parasitics (commit
+  ae04d88). In run rae_engine-backend-9 core_cmd_valid's setup arc in the
+  SS view fell from 269.0 to 214.2 ps, but core_ls_valid's rose from
+  218.3 to 227.1 ps, where the cluster leaves about 212.5 ps; a headroom
+  of 100 ps (run rae_engine-backend-10) gave 197.4 and 228.9 ps, since
+  the hold repair still put its delay on core_ls_valid's own input. The
+  engine signs off its timing checks in both runs.
+- **Network-port hold.** The ECO's hold repair stops short (RSZ-0064) at
+  the network port's inputs; the ECO now mends what it leaves with delay
+  cells at the endpoint (commit ae04d88). On run rae_cluster-route-9's
+  final database the mend took the worst hold from -22.3 to -0.2 ps at FF
+  without moving setup.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -136,26 +99,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-3, bc29e37 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +6.2 ps (sign-off); -6.3 ps on 16 endpoints in release 1.0 | rae_engine-backend-7, f1d904d; make-signoff-3, bc29e37 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +7.4 ps (sign-off); -3.2 ps on 1 endpoint in release 1.0 | rae_engine-backend-7, f1d904d; make-signoff-3, bc29e37 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -56.5 ps on 41 endpoints at the engines' core inputs (cluster sign-off, new engine tree and clock trim); -86.5 ps on 93 in release 1.0; flat -49.4 ps on 1,540 (1,379 engine core inputs) in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -16.1 ps on 8 network-port inputs (cluster sign-off, new engine tree and clock trim); -5.6 ps on 3 scan hops in release 1.0; flat -10.2 ps on 14 at FF and -35.1 ps on 399 at SS in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
-| Engine utilization, routed | 54% | 55.2% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-3, bc29e37 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +6.2 ps (sign-off) | make-signoff-5, 58b9cd7 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +7.4 ps (sign-off) | make-signoff-5, 58b9cd7 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -45.7 ps on 64 endpoints at the engines' core_cmd_valid inputs (cluster sign-off); flat -54.8 ps on 1,369 (1,313 engine core inputs, 56 spine registers) | make-signoff-5, 58b9cd7 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -18.9 ps on 30 network-port inputs (cluster sign-off); flat -12.8 ps on 7 at FF (5 scan hops, 1 spine register, 1 behind a cluster port) and -3.3 ps on 2 at SS | make-signoff-5, 58b9cd7 |
+| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-5, 58b9cd7 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.50% (engine); 0.75% (cluster), scripts/vt_share.tcl | make-signoff-3, bc29e37 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 598.2 ps at the spine's registers at SS with the clock trim and the new engine tree (flow report, not measured by check-clocks); 648.5 ps at SS, 501.2 ps at TT, 432.0 ps at FF (flat) in release 1.0 | rae_cluster-route-9, a2a7f12; make-signoff-3, bc29e37 |
-| Clock skew | at most 100 ps across the hierarchy | 178.1 ps over all clk registers at SS (140.6 in the spine, 102.8 inside each engine with its SRAMs), 115.7 ps at TT, 92.8 ps at FF (flat) | make-signoff-3, bc29e37 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | sign-off: 1.69% on VDD and 1.74% on VSS in the cluster, 0.64% and 0.57% in the engine | make-signoff-3, bc29e37 |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-3, bc29e37 |
-| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-3, bc29e37 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link and both network links meet setup at SS, the worst by 15 ps (network in); hold met on every link | make-signoff-3, bc29e37 |
-| Flat timing across both levels | setup and hold met | func: setup -49.4 ps (SS), hold -10.2 ps (FF) and -35.1 ps (SS); shift: hold -7.5 ps (SS), -5.6 ps (FF) | make-signoff-3, bc29e37 |
+| SLVT share per level | at most 28% | 0.37% (engine); 0.67% (cluster), scripts/vt_share.tcl | make-signoff-5, 58b9cd7 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 601.3 ps at the spine's registers at SS (not met), 477.3 ps at TT, 415.7 ps at FF (flat, check-clocks) | make-signoff-5, 58b9cd7 |
+| Clock skew | at most 100 ps across the hierarchy | 117.1 ps over all clk registers at SS (not met; 52.8 in the spine, 73.0 inside each engine with its SRAMs), 78.7 ps at TT, 64.0 ps at FF (flat) | make-signoff-5, 58b9cd7 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-5, 58b9cd7 |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-5, 58b9cd7 |
+| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-5, 58b9cd7 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 162 ps, and the network links by 20 ps; hold met on every link, the least margin 45 ps | make-signoff-5, 58b9cd7 |
+| Flat timing across both levels | setup and hold met | func: setup -54.8 ps (SS), hold -12.8 ps (FF) and -3.3 ps (SS); shift: hold -10.2 ps (FF), SS met (not met) | make-signoff-5, 58b9cd7 |
 
 ## Building
 
