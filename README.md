@@ -38,7 +38,7 @@ and in the table come from that run unless another is named.
   fail (below and in [signoff/pending](signoff/pending)); check-bus,
   check-scan, check-fourstate, check-vt, check-ir and check-route-range
   pass, and check-reset-offsets passes on the RTL and the final netlists.
-- `signoff run --release` was not run on make-signoff-5; both levels'
+- `signoff run --release` was not run on make-signoff-5; the cluster's
   open items would fail it. Release 1.0 (commit bc29e37, run
   make-signoff-3) is the last release, and was not signed off either.
 
