@@ -420,6 +420,16 @@ detailed routing.
      - 0
      - not taken: core_ls_valid arc 228.9 ps (hold buffers on its input)
 
+   * - `rae_cluster-route-10`_
+     - ae04d88
+     - cluster with backend-9's engine, the ECO's hold mend and the inbound repeaters, placement to GDS; slack and electrical sign-off (OPEN)
+     - -24.4
+     - -0.18
+     - +5.6 (FF)
+     - 0
+     - 0
+     - core_ls_valid -2.9 ps; 24 slew pins at SS, 21 at FF
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -463,3 +473,4 @@ detailed routing.
 .. _rae_engine-backend-9: rae_engine-backend-9.rst
 .. _rae_engine-backend-10: rae_engine-backend-10.rst
 .. _make-signoff-5: make-signoff-5.rst
+.. _rae_cluster-route-10: rae_cluster-route-10.rst

@@ -64,7 +64,16 @@ Since make-signoff-5 (hand runs on copies of the working tree, records in
   the network port's inputs; the ECO now mends what it leaves with delay
   cells at the endpoint (commit ae04d88). On run rae_cluster-route-9's
   final database the mend took the worst hold from -22.3 to -0.2 ps at FF
-  without moving setup.
+  without moving setup. Its first use stopped on a link net held from
+  buffer removal (ODB-0372); the mend now releases such a net for its
+  edit (commit 54d80fb).
+- **The cluster with both** (run rae_cluster-route-10: backend-9's
+  engine, the mend and the inbound repeaters, placement to GDS; sign-off
+  of slack and electrical only): setup -24.4 ps at SS on 22 endpoints, 17
+  of them hub FIFO head_request and count registers and 5 at
+  core_ls_valid (-2.9 ps); hold met at every corner (+5.6 ps at FF); slew
+  over at 24 pins at SS, 19 at TT and 21 at FF, worst 359.1 ps at FF on
+  the scan enable of hub output 8's registers.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
