@@ -95,7 +95,7 @@ On the last of them the lock, design, bench, mutant and coverage checks
 pass at both levels with the same bench figures in the CI rehearsals of
 commits 414bd80 and fecd25d (a fresh clone, an empty HOME, about 20
 minutes each), and the test command passed again on commits 57f36e7 (15
-minutes) and e147693 (18 minutes): design, bench, mutants and coverage
+minutes), e147693 and 54d80fb (18 minutes each): design, bench, mutants and coverage
 pass at both levels, and the engine's placement check and the early
 constraint checks pass; lock is not applicable in a clone without the
 customer's lock folder, and passes in the sign-off of make-signoff-3. Cluster
