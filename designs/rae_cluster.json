@@ -14,6 +14,7 @@
     "rtl/rae_hub.sv",
     "rtl/rae_hub_fifo.sv",
     "rtl/rae_hub_output.sv",
+    "rtl/rae_hub_select.sv",
     "rtl/rae_local_store.sv",
     "rtl/rae_ls_arbiter.sv",
     "rtl/rae_match_array.sv",

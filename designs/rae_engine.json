@@ -53,6 +53,7 @@
       "rtl/rae_hub.sv",
       "rtl/rae_hub_fifo.sv",
       "rtl/rae_hub_output.sv",
+      "rtl/rae_hub_select.sv",
       "rtl/rae_net_port.sv",
       "rtl/rae_rr_arbiter.sv",
       "rtl/rae_sync.sv",

@@ -494,6 +494,17 @@ engine output therefore registers the pulse first, which adds one edge to the en
 loop, and the engine's inbound FIFOs are one entry deeper (section 8). A flit granted toward the network port is sent only if the link was up in
 every cycle from its grant to the net_out edge.
 
+The grant stage's longest paths run from one FIFO's head registers through an output's
+arbiter and the OR of up to nine grants into another FIFO's pop, and from the pop into
+that FIFO's head, count and pointer registers. Both outcomes of the pop are prepared
+from registers and the write, and the pop selects between them in a select block of its
+own (rae_hub_select), the last gate ahead of those registers. Synthesis maps each module
+on its own with every input early: merged into the FIFO's logic, the pop stood six gates
+from the head registers, and the path missed setup by 24.4 ps at SS (run
+rae_cluster-route-10). The select block takes 778 cells over the 18 FIFOs, and the FIFOs
+14 fewer; the function is unchanged. With it, the cluster's sign-off met setup at SS by
+2.6 ps (run rae_cluster-route-11).
+
 The single-stage hub of the first placement put arbitration and the 18:1 data
 multiplexer in one cycle across the 217 um wide hub, and missed 1 GHz by 1.02 ns (run
 rae_cluster-place-1, design review R22). The grant stage adds one edge to each

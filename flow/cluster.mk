@@ -9,11 +9,18 @@ CLUSTER_SDC := constraints/rae_cluster.sdc
 # Engine timing view at SS, read once the engine flow has written one
 CLUSTER_ENGINE_LIB ?= $(firstword $(wildcard $(ENGINE)/rae_engine_ss.lib $(ENGINE)/rae_engine_slow.lib))
 
-# The spine's registers scale less from SS to FF than the engine's own
-# tree, so they are balanced a little late at SS, to share the offset
-# between the corners. The engine keeps its own hold margin, and the
-# cluster's repairs a smaller one.
-CTS_BALANCE_BIAS    ?= 8
+# Offset (ps) of the spine registers' mean clock arrival from the engines'
+# at SS, as the tree stage and the ECO's trim balance it. On the final
+# layouts of run make-signoff-5, balanced at +8 ps, the spine's registers
+# arrived 25.7 ps after the engines' registers on average at SS and 21.5
+# ps before them at FF (the spine's tree scales more between the corners
+# than the engine's), and the latest reached 601.3 ps against the 600 ps
+# insertion limit. Balanced at -15 ps (run rae_cluster-route-11) their
+# mean came 18.5 ps earlier and the latest reached 599.2 ps; the skew
+# over all clk registers did not fall (128.0 ps against 100), since its
+# late end is the hub's gated output registers, which the balance leaves
+# where the gate balance put them.
+CTS_BALANCE_BIAS    ?= -15
 
 # Trunk repeaters stand at most this far apart (um). On M6 at double width
 # a BUFx16f stage is fastest per um between about 200 and 300 um.
@@ -90,8 +97,10 @@ LINK_REPEATER_CELL     ?= BUFx4f_ASAP7_75t_L
 # Inbound link nets (hub register to engine pin) get repeaters at most this
 # far apart (um), evenly between driver and pin (place_inbound_repeaters)
 LINK_INBOUND_SPAN_UM   ?= 120
+# and a net at least this long (um) gets one repeater at its middle
+LINK_INBOUND_MIN_UM    ?= 60
 LINK_PLACE_SETTINGS     = LINK_FIRST_REPEATER_UM=$(LINK_FIRST_REPEATER_UM) LINK_REPEATER_CELL=$(LINK_REPEATER_CELL) \
-                          LINK_INBOUND_SPAN_UM=$(LINK_INBOUND_SPAN_UM)
+                          LINK_INBOUND_SPAN_UM=$(LINK_INBOUND_SPAN_UM) LINK_INBOUND_MIN_UM=$(LINK_INBOUND_MIN_UM)
 
 LINK_M2_ADJUSTMENT ?= 0.85
 LINK_M3_ADJUSTMENT ?= 0.5
@@ -102,6 +111,12 @@ CLUSTER_ROUTE_SETTINGS = $(CLUSTER_LAYERS) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) RO
                          ECO_CLOCK_TRIM=$(CLUSTER_ECO_CLOCK_TRIM) ECO_STRONG_BUFFERS=1 \
                          ECO_MEND_MARGIN=$(CLUSTER_MEND_MARGIN) ECO_MEND_CELL=$(CLUSTER_MEND_CELL) \
                          DRT_END_ITER=$(CLUSTER_DRT_END_ITER)
+
+# The ECO's slew and capacitance repair aims this far (%) inside the limits,
+# for the full reroute that follows it. In run rae_cluster-route-10 three
+# hub nets that stood at 267 to 285 ps on the routed database, inside the
+# 10% margin (288 ps), reached 325 to 334 ps at SS after the reroute.
+CLUSTER_ECO_SLEW_MARGIN ?= 20
 
 # The ECO balances the clock again on the routed database's extracted
 # parasitics before its repairs (flow/common/eco.tcl, trim_cluster_clock)
@@ -191,10 +206,10 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
 
 $(CLUSTER)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER) $(CLUSTER_ECO_SLEW_MARGIN)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
-	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER))
+	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN))
 
 # The final stage takes the ECO on the routed database, which routes the
 # whole design again after its repairs, since its incremental route did not

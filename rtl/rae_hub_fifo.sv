@@ -46,6 +46,13 @@ module rae_hub_fifo #(
   logic [8:0]                  write_request;
   logic                        stay_drop;
   logic                        stay_tail;
+  logic [DEPTH-1:0]            next_read_pointer;
+  logic [COUNT_W-1:0]          count_stay;
+  logic [COUNT_W-1:0]          next_count;
+  logic                        next_head_valid;
+  logic [8:0]                  next_request;
+  logic                        next_drop;
+  logic                        next_tail;
 
   function automatic logic [8:0] request_of(logic valid, logic [1:0] kind, logic [2:0] index);
     request_of = {valid & kind[1], {8{valid & kind[0]}} & (8'(1) << index)};
@@ -96,11 +103,9 @@ module rae_hub_fifo #(
       if (write) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      if (pop) begin
-        read_pointer <= next_pointer;
-      end
-      count      <= count + COUNT_W'(write) - COUNT_W'(pop);
-      head_valid <= pop ? advance_valid : (head_valid | write);
+      read_pointer <= next_read_pointer;
+      count        <= next_count;
+      head_valid   <= next_head_valid;
     end
   end
 
@@ -118,6 +123,7 @@ module rae_hub_fifo #(
     end
   end
 
+  assign count_stay      = count + COUNT_W'(write);
   assign more            = count > COUNT_W'(1);
   assign advance_control = more ? next_control : write_control;
   assign advance_valid   = more | write;
@@ -126,6 +132,21 @@ module rae_hub_fifo #(
   assign stay_request    = head_valid ? head_request : write_request;
   assign stay_drop       = head_valid ? head_drop : (write & (write_kind == 2'b00));
   assign stay_tail       = head_valid ? head_tail : write_flit[73];
+
+  // The pop is the grant of up to nine outputs, decided across the hub in
+  // the same cycle, and arrives last. It selects between the two outcomes
+  // as the last gate ahead of the registers (rae_hub_select): merged into
+  // this module's logic, it stood six gates from head_request and count,
+  // which missed setup by 24.4 ps at SS in run rae_cluster-route-10.
+  rae_hub_select #(
+    .WIDTH (DEPTH + COUNT_W + 12)
+  ) u_pop_select (
+    .select     (pop),
+    .when_set   ({next_pointer, count_stay - COUNT_W'(1), advance_valid, advance_request,
+                  advance_valid & (advance_control.kind == 2'b00), advance_control.tail}),
+    .when_clear ({read_pointer, count_stay, head_valid | write, stay_request, stay_drop, stay_tail}),
+    .selected   ({next_read_pointer, next_count, next_head_valid, next_request, next_drop, next_tail})
+  );
 
   // Reset although head_valid alone would clear them at the second reset
   // edge: in gate simulation the unknown requests reach the arbiters and
@@ -136,9 +157,9 @@ module rae_hub_fifo #(
       head_drop    <= 1'b0;
       head_tail    <= 1'b0;
     end else begin
-      head_request <= pop ? advance_request : stay_request;
-      head_drop    <= pop ? (advance_valid & (advance_control.kind == 2'b00)) : stay_drop;
-      head_tail    <= pop ? advance_control.tail : stay_tail;
+      head_request <= next_request;
+      head_drop    <= next_drop;
+      head_tail    <= next_tail;
     end
   end
 

@@ -140,7 +140,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
 place_first_repeaters $::env(LINK_FIRST_REPEATER_UM) $::env(LINK_REPEATER_CELL)
-place_inbound_repeaters $::env(LINK_INBOUND_SPAN_UM) $::env(LINK_REPEATER_CELL)
+place_inbound_repeaters $::env(LINK_INBOUND_SPAN_UM) $::env(LINK_REPEATER_CELL) $::env(LINK_INBOUND_MIN_UM)
 global_connect
 
 # Repair buffers join no group. Those that land inside a fence go into its

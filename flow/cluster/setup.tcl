@@ -790,8 +790,13 @@ proc place_first_repeaters {limit_um master} {
 # reroute lengthened other bits than the ones it buffered. Each inbound net
 # whose engine pin lies more than span_um from its driver gets repeaters
 # evenly along the straight line between them, at most span_um apart; the
-# driver keeps its other loads, such as the next scan flop.
-proc place_inbound_repeaters {span_um master} {
+# driver keeps its other loads, such as the next scan flop. A net shorter
+# than the span but at least min_um long gets one repeater at its middle:
+# in run rae_cluster-route-10, 79 inbound nets of 74 to 116 um without a
+# repeater, driven by the hub's SDFHx1 output registers, stood over 200 ps
+# at SS by the flow's extraction after the ECO's reroute, the worst at
+# 345 ps (334 ps in sign-off, hub_out_flit[445], 82 um).
+proc place_inbound_repeaters {span_um master {min_um 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set span  [expr {$span_um * $dbu}]
@@ -821,6 +826,9 @@ proc place_inbound_repeaters {span_um master} {
       lassign [$driver getAvgXY] found x_drv y_drv
       set distance [expr {abs($x_pin - $x_drv) + abs($y_pin - $y_drv)}]
       set stages [expr {int(ceil(double($distance) / $span)) - 1}]
+      if {$stages < 1 && $min_um > 0 && $distance >= $min_um * $dbu} {
+        set stages 1
+      }
       if {$stages < 1} {
         continue
       }
@@ -845,5 +853,5 @@ proc place_inbound_repeaters {span_um master} {
       incr nets
     }
   }
-  puts "links: $count inbound repeaters on $nets nets, at most $span_um um apart"
+  puts "links: $count inbound repeaters on $nets nets, at most $span_um um apart, one on nets from $min_um um"
 }

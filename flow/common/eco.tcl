@@ -117,8 +117,14 @@ if {[info exists ::env(ECO_STRONG_BUFFERS)] && $::env(ECO_STRONG_BUFFERS)} {
   set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}]
   set_dont_use $weak_buffers
 }
+# The repair aims ECO_SLEW_MARGIN (%) inside the slew and capacitance
+# limits, 10 by default
+set slew_margin 10
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
 eco_step "slew and capacitance repair" {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 if {[llength $weak_buffers] > 0} {
   unset_dont_use $weak_buffers
