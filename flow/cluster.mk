@@ -10,17 +10,16 @@ CLUSTER_SDC := constraints/rae_cluster.sdc
 CLUSTER_ENGINE_LIB ?= $(firstword $(wildcard $(ENGINE)/rae_engine_ss.lib $(ENGINE)/rae_engine_slow.lib))
 
 # Offset (ps) of the spine registers' mean clock arrival from the engines'
-# at SS, as the tree stage and the ECO's trim balance it. On the final
-# layouts of run make-signoff-5, balanced at +8 ps, the spine's registers
-# arrived 25.7 ps after the engines' registers on average at SS and 21.5
-# ps before them at FF (the spine's tree scales more between the corners
-# than the engine's), and the latest reached 601.3 ps against the 600 ps
-# insertion limit. Balanced at -15 ps (run rae_cluster-route-11) their
-# mean came 18.5 ps earlier and the latest reached 599.2 ps; the skew
-# over all clk registers did not fall (128.0 ps against 100), since its
-# late end is the hub's gated output registers, which the balance leaves
-# where the gate balance put them.
-CTS_BALANCE_BIAS    ?= -15
+# at SS, as the tree stage and the ECO's trim balance it. The spine's
+# registers are balanced a little late at SS, to share the offset between
+# the corners. Balanced at -15 ps instead (run rae_cluster-route-11), their
+# mean came 18.5 ps earlier, but the clock hierarchy's skew did not fall
+# (128.0 ps; 120.1 ps in make-signoff-6, at +8 ps and without that run's
+# other changes), since its late end is the hub's gated output registers,
+# which this balance does not move. The flat core inputs came out worse
+# (-11.3 against -5.9 ps), with the ECO's slew margin changed as well, and
+# the engines' output budgets at FF the same (-27.1 against -26.4 ps).
+CTS_BALANCE_BIAS    ?= 8
 
 # Trunk repeaters stand at most this far apart (um). On M6 at double width
 # a BUFx16f stage is fastest per um between about 200 and 300 um.

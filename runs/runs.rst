@@ -430,6 +430,16 @@ detailed routing.
      - 0
      - core_ls_valid -2.9 ps; 24 slew pins at SS, 21 at FF
 
+   * - `rae_cluster-route-11`_
+     - e4a9bd9
+     - cluster with the hub's pop select, the spine balanced at -15 ps and a 20% ECO slew margin, synthesis to GDS; slack and electrical sign-off (OPEN), flat checks
+     - +2.6
+     - 0.000
+     - -0.7 (FF)
+     - 0
+     - 0
+     - 3 slew pins at SS; flat -11.3 ps (core_ls_valid); skew 128.0 ps
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -474,3 +484,4 @@ detailed routing.
 .. _rae_engine-backend-10: rae_engine-backend-10.rst
 .. _make-signoff-5: make-signoff-5.rst
 .. _rae_cluster-route-10: rae_cluster-route-10.rst
+.. _rae_cluster-route-11: rae_cluster-route-11.rst
