@@ -1,14 +1,14 @@
 Spine bus plan
 ==============
 
-Written by scripts/bus_plan.tcl on 2026-12-26 16:24 from build/rae_cluster/6_final.odb (saved 2026-12-26 15:47), with the detailed route, parasitics from 6_final.spef, at commit 58b9cd7 with uncommitted changes.
+Written by scripts/bus_plan.tcl on 2026-12-26 22:03 from build/rae_cluster/6_final.odb (saved 2026-12-26 21:18), with the detailed route, parasitics from 6_final.spef, at commit 1cb440c with uncommitted changes.
 
 1 Plan
 ------
 
-Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 77% of the links' 209.3 mm of wire is on M4 and M6, 10% on M2 and 12% on the vertical layers.
+Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 77% of the links' 212.5 mm of wire is on M4 and M6, 10% on M2 and 12% on the vertical layers.
 
-No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 162 ps (engine 3 out, bit link_out_flit[71]). The links between the hub and the network port meet setup, the worst by 20 ps (network in, bit hub_in_flit[709]). Hold is met on every link at SS, the least margin 45 ps (engine 5 out, bit link_out_flit[33]).
+No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 150 ps (engine 3 out, bit link_out_flit[72]). The links between the hub and the network port meet setup, the worst by 0 ps (network in, bit hub_out_credit[17]). Hold is met on every link at SS, the least margin 48 ps (engine 1 out, bit link_out_flit[2]).
 
 2 Links
 -------
@@ -20,32 +20,32 @@ Table 1 gives every spine link: the outbound link, the inbound link and the cfg 
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
    Link          Direction      Bits  Wire um  M2 %  M3 %  M4 %  M5 %  M6 %  M7 %  Stations  Repeaters  Per bit  First um  Link cycles  Path cycles  Setup ps  Hold ps
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
-   engine 0 out  engine to hub  79    18622    15    9     59    4     12    0     0         237        3        36/2      1            4            260       171
-   engine 0 in   hub to engine  83    18674    3     3     59    4     31    0     0         83         1        114/106   1            5            326       379
-   engine 0 cfg  both           13    1823     22    8     37    9     18    6     0         13         2        77/26     1            n/a          611       130
-   engine 1 out  engine to hub  79    1573     6     22    20    42    8     3     0         2          1        26/14     1            4            323       48
-   engine 1 in   hub to engine  83    3680     14    6     39    13    28    0     0         0          0        75/27     1            5            433       251
-   engine 1 cfg  both           13    3443     19    6     41    7     24    3     0         31         4        262/2     1            n/a          470       252
-   engine 2 out  engine to hub  79    7176     11    4     40    5     39    0     0         65         1        48/2      1            4            294       76
-   engine 2 in   hub to engine  83    577      17    31    32    20    0     0     0         0          0        25/4      1            5            516       232
-   engine 2 cfg  both           13    7139     19    4     28    4     25    19    0         63         9        393/16    1            n/a          202       430
-   engine 3 out  engine to hub  79    23677    10    5     61    2     21    0     0         282        4        50/21     1            4            162       195
-   engine 3 in   hub to engine  83    21939    6     5     60    5     25    0     0         135        3        119/95    1            5            294       365
-   engine 3 cfg  both           13    8706     14    3     29    8     29    17    0         75         9        112/110   1            n/a          158       510
-   engine 4 out  engine to hub  79    16945    18    9     62    2     9     0     0         215        3        50/2      1            4            232       146
-   engine 4 in   hub to engine  83    18303    4     3     60    4     29    0     0         83         1        112/105   1            5            307       363
-   engine 4 cfg  both           13    1737     31    8     25    11    19    6     0         12         2        100/48    1            n/a          636       140
-   engine 5 out  engine to hub  79    1916     6     17    30    31    16    1     0         2          1        35/21     1            4            384       45
-   engine 5 in   hub to engine  83    2355     14    12    34    20    20    1     0         0          0        37/25     1            5            452       284
-   engine 5 cfg  both           13    3863     17    12    36    10    22    3     0         35         4        271/53    1            n/a          432       240
-   engine 6 out  engine to hub  79    7602     9     6     45    6     34    0     0         65         2        48/2      1            4            286       84
-   engine 6 in   hub to engine  83    1096     34    21    30    11    4     0     0         0          0        79/6      1            5            418       245
-   engine 6 cfg  both           13    7672     16    3     28    8     26    19    0         71         10       394/64    1            n/a          168       372
-   engine 7 out  engine to hub  79    23141    11    5     58    3     23    0     0         279        4        47/15     1            4            190       194
-   engine 7 in   hub to engine  83    23041    7     5     50    6     32    0     0         141        3        119/98    1            5            280       342
-   engine 7 cfg  both           13    8655     14    3     31    8     28    17    0         76         9        163/136   1            n/a          154       469
-   network out   hub to port    85    1510     65    27    8     0     0     0     0         431        6        27/2      1            4            523       84
-   network in    port to hub    80    2672     17    21    45    3     14    1     0         4          2        131/26    1            5            20        64
+   engine 0 out  engine to hub  79    18130    17    8     59    2     13    0     0         237        3        35/2      1            4            279       180
+   engine 0 in   hub to engine  83    18495    5     3     54    4     34    0     0         83         1        115/106   1            5            340       378
+   engine 0 cfg  both           13    1979     18    10    35    16    18    3     0         13         2        78/24     1            n/a          604       122
+   engine 1 out  engine to hub  79    1447     4     21    19    46    9     0     0         2          1        25/16     1            4            370       48
+   engine 1 in   hub to engine  83    3642     17    7     43    8     26    0     0         2          1        84/25     1            5            452       262
+   engine 1 cfg  both           13    3525     20    7     43    8     20    2     0         34         5        264/2     1            n/a          457       267
+   engine 2 out  engine to hub  79    7308     6     6     47    6     35    0     0         65         1        49/2      1            4            309       96
+   engine 2 in   hub to engine  83    709      11    22    43    23    1     0     0         0          0        25/5      1            5            515       231
+   engine 2 cfg  both           13    7477     15    4     31    5     28    18    0         65         9        392/15    1            n/a          177       386
+   engine 3 out  engine to hub  79    23421    9     5     58    3     25    0     0         285        4        49/17     1            4            150       192
+   engine 3 in   hub to engine  83    22223    5     5     60    5     26    0     0         136        3        118/98    1            5            298       378
+   engine 3 cfg  both           13    8771     12    4     33    9     27    15    0         78         9        112/110   1            n/a          139       474
+   engine 4 out  engine to hub  79    16657    18    8     64    2     8     0     0         214        3        50/2      1            4            287       156
+   engine 4 in   hub to engine  83    18352    4     3     53    4     35    0     0         83         1        111/105   1            5            315       390
+   engine 4 cfg  both           13    1692     25    10    24    17    21    3     0         10         2        99/51     1            n/a          649       133
+   engine 5 out  engine to hub  79    2149     7     13    28    26    24    2     0         1          1        42/24     1            4            373       60
+   engine 5 in   hub to engine  83    4739     15    7     38    13    27    1     0         6          1        88/36     1            5            427       280
+   engine 5 cfg  both           13    3865     18    15    38    10    18    2     0         35         4        271/53    1            n/a          403       269
+   engine 6 out  engine to hub  79    7650     8     6     40    8     38    0     0         66         1        49/2      1            4            293       90
+   engine 6 in   hub to engine  83    1186     19    21    33    17    10    0     0         0          0        53/5      1            5            480       247
+   engine 6 cfg  both           13    7990     13    4     29    9     28    18    0         73         10       392/64    1            n/a          140       409
+   engine 7 out  engine to hub  79    23596    12    5     54    4     25    0     0         283        4        47/15     1            4            175       183
+   engine 7 in   hub to engine  83    22908    6     5     55    7     28    0     0         133        3        119/100   1            5            260       365
+   engine 7 cfg  both           13    8808     11    4     32    9     29    15    0         78         9        162/136   1            n/a          131       472
+   network out   hub to port    85    1421     67    25    8     0     0     0     0         456        6        27/2      1            4            517       114
+   network in    port to hub    80    2790     17    23    44    4     11    1     0         7          2        127/25    1            5            0         53
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
 
 3 Register stages

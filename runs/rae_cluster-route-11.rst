@@ -38,7 +38,8 @@ Changes against run rae_cluster-route-10
 Run
 ---
 
-The flow of commit 1cb440c with the three changes (committed as e4a9bd9), from a copy of the
+The flow of commit 1cb440c with the three changes (committed in e4a9bd9,
+with the inbound rule below, which this run did not have), from a copy of the
 working tree, with the engine of run rae_engine-backend-9 (the clean run
 make-signoff-6 built the same engine netlist, abstract and views, byte
 for byte), from

@@ -440,6 +440,26 @@ detailed routing.
      - 0
      - 3 slew pins at SS; flat -11.3 ps (core_ls_valid); skew 128.0 ps
 
+   * - `rae_cluster-eco-4`_
+     - e4a9bd9
+     - ECO with a 20 ps hold mend and a 30% slew margin on route-11's routed database, to GDS; flow's report only
+     - -469.0
+     - -2.96
+     - +2.8 (FF)
+     - 0
+     - 0
+     - not taken: stacked mend cells on engine 3's core inputs; 23 slew misses
+
+   * - `make-signoff-6`_
+     - 1cb440c
+     - clean run, both levels to GDS, sign-off and own checks; engine SIGNOFF PASS, cluster SIGNOFF OPEN (slack, electrical)
+     - -24.4
+     - -0.18
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 24 slew pins at SS; check-flat, check-clocks and check-trunk fail
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -485,3 +505,5 @@ detailed routing.
 .. _make-signoff-5: make-signoff-5.rst
 .. _rae_cluster-route-10: rae_cluster-route-10.rst
 .. _rae_cluster-route-11: rae_cluster-route-11.rst
+.. _rae_cluster-eco-4: rae_cluster-eco-4.rst
+.. _make-signoff-6: make-signoff-6.rst

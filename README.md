@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-5, from a clean checkout of commit 58b9cd7): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-6, from a clean checkout of commit 1cb440c): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -21,59 +21,57 @@ integration notes.
 ## Status
 
 **Neither level is released as signed off.** The latest clean run is
-make-signoff-5: one `make signoff THREADS=8` from a clean checkout of
-commit 58b9cd7 with an empty build folder, both levels to GDS, sign-off
+make-signoff-6: one `make signoff THREADS=8` from a clean checkout of
+commit 1cb440c with an empty build folder, both levels to GDS, sign-off
 at both levels and the project's own checks. The figures in this section
 and in the table come from that run unless another is named.
 
 - **rae_engine: SIGNOFF PASS**, 28 checks (DRC, LVS, IR, clocks,
   equivalence, bench, mutants, coverage and gate simulation among them).
-  Setup +6.2 ps at SS, hold +7.4 ps at FF.
+  Setup +9.0 ps at SS, hold +7.5 ps at FF.
 - **rae_cluster: SIGNOFF OPEN**, 27 checks pass (DRC, LVS, IR, routing,
-  clocks, levels, bench, mutants, coverage, gate simulation among them).
-  Open: setup -45.7 ps at SS on 64 endpoints, all at the engines'
-  core_cmd_valid inputs; hold -18.9 ps at FF on 30 network-port inputs;
-  slew over the limit at 18 pins at SS, 0.1 to 19.8 ps over.
+  clocks, levels, goals, bench, mutants, coverage, gate simulation among
+  them). Open: setup -24.4 ps at SS on 22 endpoints (17 hub FIFO
+  head_request and count registers fed through another input's pop, and
+  core_ls_valid of five engines at -2.9 ps); slew over the limit at 24
+  pins at SS, 19 at TT and 21 at FF. Hold is met at every corner.
 - Of the project's own checks, check-flat, check-clocks and check-trunk
   fail (below and in [signoff/pending](signoff/pending)); check-bus,
   check-scan, check-fourstate, check-vt, check-ir and check-route-range
   pass, and check-reset-offsets passes on the RTL and the final netlists.
-- `signoff run --release` was not run on make-signoff-5; the cluster's
+- `signoff run --release` was not run on make-signoff-6; the cluster's
   open items would fail it. Release 1.0 (commit bc29e37, run
   make-signoff-3) is the last release, and was not signed off either.
 
-Since make-signoff-5 (hand runs on copies of the working tree, records in
+Since make-signoff-6 (hand runs on copies of the working tree, records in
 [runs/](runs/runs.rst); no clean run of these commits yet):
 
-- **Core inputs.** The core inputs have no register between the cluster
-  port and the engine pin, and the cluster times them from its reference
-  register, late, against the engine pin's clock, early, with no common
-  path credited: about 72 ps of the engine's own slack there are lost
-  between the levels. The engine's hold repair had spent that slack on
-  hold buffers on the inputs that its long enable paths share. Its hold
-  repairs now keep 75 ps of setup headroom at the core inputs, and after
-  routing the hold buffers on core-input setup paths under the headroom
-  are bypassed before the hold repair on extracted parasitics (commit
-  ae04d88). In run rae_engine-backend-9 core_cmd_valid's setup arc in the
-  SS view fell from 269.0 to 214.2 ps, but core_ls_valid's rose from
-  218.3 to 227.1 ps, where the cluster leaves about 212.5 ps; a headroom
-  of 100 ps (run rae_engine-backend-10) gave 197.4 and 228.9 ps, since
-  the hold repair still put its delay on core_ls_valid's own input. The
-  engine signs off its timing checks in both runs.
-- **Network-port hold.** The ECO's hold repair stops short (RSZ-0064) at
-  the network port's inputs; the ECO now mends what it leaves with delay
-  cells at the endpoint (commit ae04d88). On run rae_cluster-route-9's
-  final database the mend took the worst hold from -22.3 to -0.2 ps at FF
-  without moving setup. Its first use stopped on a link net held from
-  buffer removal (ODB-0372); the mend now releases such a net for its
-  edit (commit 54d80fb).
-- **The cluster with both** (run rae_cluster-route-10: backend-9's
-  engine, the mend and the inbound repeaters, placement to GDS; sign-off
-  of slack and electrical only): setup -24.4 ps at SS on 22 endpoints, 17
-  of them hub FIFO head_request and count registers and 5 at
-  core_ls_valid (-2.9 ps); hold met at every corner (+5.6 ps at FF); slew
-  over at 24 pins at SS, 19 at TT and 21 at FF, worst 359.1 ps at FF on
-  the scan enable of hub output 8's registers.
+- **The hub's pop** (commit e4a9bd9, an RTL change listed below). Each
+  hub input FIFO's pop now selects between the prepared outcomes of its
+  head, count and pointer registers as the last gate ahead of them.
+  Synthesized inside the FIFO, it had stood six gates from them. Yosys
+  proves the changed FIFO equivalent to the one before, at 4 and 8
+  entries.
+- **ECO slew margin.** The ECO's slew repair aims 20% inside the limits
+  instead of 10%, for the reroute that follows it (commit e4a9bd9).
+- **The cluster with both** (run rae_cluster-route-11, synthesis to GDS;
+  sign-off of slack and electrical, the flat checks and the trunk rule):
+  sign-off setup +2.6 ps at SS (met), hold -0.7 ps at FF on one
+  network-port input, slew over at 3 pins at SS and none at TT or FF;
+  flat setup -11.3 ps on 64 engine core inputs from core_ls_valid, the
+  spine's paths met, flat hold met; the trunk rule passes; the clock skew
+  across the hierarchy is 128.0 ps at SS. That run also balanced the
+  spine at -15 ps instead of +8 ps (its registers' mean 18.5 ps
+  earlier), which did not narrow the skew and left the flat core inputs
+  worse; the balance is back at +8 ps (commit bf0ba5f).
+- **Not taken:** a hold mend to 20 ps with a 30% slew margin (run
+  rae_cluster-eco-4) stacked delay cells on engine 3's core inputs and
+  broke setup by 469.0 ps.
+- **Inbound link repeaters.** Link nets from a hub output register to an
+  engine pin of 60 um or more now get one repeater at their middle
+  (commit e4a9bd9): in run rae_cluster-route-10, 79 such nets of 74 to
+  116 um without one stood over 200 ps at SS after the ECO's reroute. A
+  placement with the rule put 24 more repeaters; it has not been routed.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -92,16 +90,14 @@ failing test. Five changes have been made since, each for a report:
 | f01bf98 | the spine's reset goes through one register stage per block (rae_reset_stage), and the minimum rst_n length is 9 cycles | cluster sign-off of make-signoff-2: setup misses by 207.0 ps at SS on the spine's reset, one synchronizer driving about 935 registers through a chain of repair buffers |
 | e4a9bd9 | each hub input FIFO's pop selects between its prepared outcomes in a block of its own (rae_hub_select), the last gate ahead of the head, count and pointer registers; Yosys proves the FIFO equivalent to the one before at 4 and 8 entries | cluster sign-off of rae_cluster-route-10: setup misses by 24.4 ps at SS on 17 hub FIFO head_request and count registers, the pop six gates from them |
 
-On the last of them the lock, design, bench, mutant and coverage checks
-pass at both levels with the same bench figures in the CI rehearsals of
-commits 414bd80 and fecd25d (a fresh clone, an empty HOME, about 20
-minutes each), and the test command passed again on commits 57f36e7 (15
-minutes), e147693 and 54d80fb (18 minutes each): design, bench, mutants and coverage
-pass at both levels, and the engine's placement check and the early
-constraint checks pass; lock is not applicable in a clone without the
-customer's lock folder, and passes in the sign-off of make-signoff-3. Cluster
-coverage is 98.63% of lines and 97.27% of branches with the bench's
-conflict and reset checks of that commit.
+On the last of them (e4a9bd9) the test command passed in a CI rehearsal
+of commit bf0ba5f (a fresh clone, an empty HOME, 16 minutes): design,
+bench, mutants and coverage pass at both levels with the same bench
+figures, and the engine's placement check and the early constraint
+checks pass; lock is not applicable in a clone without the customer's
+lock folder, and passes in the sign-off of make-signoff-6. Cluster
+coverage is 98.63% of lines and 97.23% of branches. Earlier rehearsals
+passed on commits 414bd80, fecd25d, 57f36e7, e147693 and 54d80fb.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -109,26 +105,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-5, 58b9cd7 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +6.2 ps (sign-off) | make-signoff-5, 58b9cd7 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +7.4 ps (sign-off) | make-signoff-5, 58b9cd7 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -45.7 ps on 64 endpoints at the engines' core_cmd_valid inputs (cluster sign-off); flat -54.8 ps on 1,369 (1,313 engine core inputs, 56 spine registers) | make-signoff-5, 58b9cd7 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -18.9 ps on 30 network-port inputs (cluster sign-off); flat -12.8 ps on 7 at FF (5 scan hops, 1 spine register, 1 behind a cluster port) and -3.3 ps on 2 at SS | make-signoff-5, 58b9cd7 |
-| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-5, 58b9cd7 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
+| Engine setup slack, SS, routed and extracted | at least 0 | +9.0 ps (sign-off) | make-signoff-6, 1cb440c |
+| Engine hold slack, FF, routed and extracted | at least 0 | +7.5 ps (sign-off) | make-signoff-6, 1cb440c |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -24.4 ps on 22 endpoints (cluster sign-off: 17 hub FIFO registers, 5 core_ls_valid); flat -24.4 ps on 34 (17 spine registers, 17 engine core inputs at -5.9 ps). Run rae_cluster-route-11 (commit e4a9bd9's pop select): sign-off +2.6 ps, flat -11.3 ps on 64 engine core inputs | make-signoff-6, 1cb440c; rae_cluster-route-11 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | met: sign-off and flat at every corner and in both modes (flat +5.6 ps at FF). Run rae_cluster-route-11: sign-off -0.7 ps on one network-port input, flat met | make-signoff-6, 1cb440c; rae_cluster-route-11 |
+| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-6, 1cb440c |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.37% (engine); 0.67% (cluster), scripts/vt_share.tcl | make-signoff-5, 58b9cd7 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 601.3 ps at the spine's registers at SS (not met), 477.3 ps at TT, 415.7 ps at FF (flat, check-clocks) | make-signoff-5, 58b9cd7 |
-| Clock skew | at most 100 ps across the hierarchy | 117.1 ps over all clk registers at SS (not met; 52.8 in the spine, 73.0 inside each engine with its SRAMs), 78.7 ps at TT, 64.0 ps at FF (flat) | make-signoff-5, 58b9cd7 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-5, 58b9cd7 |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-5, 58b9cd7 |
-| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-5, 58b9cd7 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 162 ps, and the network links by 20 ps; hold met on every link, the least margin 45 ps | make-signoff-5, 58b9cd7 |
-| Flat timing across both levels | setup and hold met | func: setup -54.8 ps (SS), hold -12.8 ps (FF) and -3.3 ps (SS); shift: hold -10.2 ps (FF), SS met (not met) | make-signoff-5, 58b9cd7 |
+| SLVT share per level | at most 28% | 0.27% (engine); 0.87% (cluster), scripts/vt_share.tcl | make-signoff-6, 1cb440c |
+| Clock insertion delay | at most 600 ps across the hierarchy | 591.7 ps at SS, 465.5 ps at TT, 402.2 ps at FF (flat, check-clocks) | make-signoff-6, 1cb440c |
+| Clock skew | at most 100 ps across the hierarchy | 120.1 ps over all clk registers at SS (not met; 49.9 in the spine, 74.5 inside each engine with its SRAMs), 79.0 ps at TT, 62.3 ps at FF (flat) | make-signoff-6, 1cb440c |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-6, 1cb440c |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-6, 1cb440c |
+| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-6, 1cb440c |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 150 ps, and the network links by 0 ps; hold met on every link, the least margin 48 ps | make-signoff-6, 1cb440c |
+| Flat timing across both levels | setup and hold met | func: setup -24.4 ps at SS (not met), hold met; shift: met at SS and FF; engine port budgets not met | make-signoff-6, 1cb440c |
 
 ## Building
 
