@@ -502,8 +502,9 @@ own (rae_hub_select), the last gate ahead of those registers. Synthesis maps eac
 on its own with every input early: merged into the FIFO's logic, the pop stood six gates
 from the head registers, and the path missed setup by 24.4 ps at SS (run
 rae_cluster-route-10). The select block takes 778 cells over the 18 FIFOs, and the FIFOs
-14 fewer; the function is unchanged. With it, the cluster's sign-off met setup at SS by
-2.6 ps (run rae_cluster-route-11).
+14 fewer. Yosys proves the FIFO with the select equivalent to the one without it, at 4
+and 8 entries, and with it the cluster's sign-off met setup at SS by 2.6 ps (run
+rae_cluster-route-11).
 
 The single-stage hub of the first placement put arbitration and the 18:1 data
 multiplexer in one cycle across the 217 um wide hub, and missed 1 GHz by 1.02 ns (run
