@@ -88,6 +88,11 @@ CORE_HOLD_HEADROOM ?= 75
 # state: its nets up to its first gate are held during the repair stage's
 # hold repair (flow/engine/corners.tcl); 0 holds none
 CORE_HOLD_FANOUT ?= 0
+# The ECO bypasses hold buffers on the core inputs' setup paths under the
+# headroom where the hold through them at FF keeps this much (ps) without
+# them: the hold margin of 10 ps and 5 ps for the reroute of the joined
+# nets (flow/engine/corners.tcl); 0 bypasses none
+CORE_HOLD_FLOOR ?= 15
 
 # Engine routing. The repair after routing keeps a setup margin (ps) for
 # the difference between the flow's extraction and sign-off's.
@@ -185,6 +190,7 @@ CTS_SETTINGS       = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFE
                      SRAM_BANK_LEAD=$(SRAM_BANK_LEAD) CTS_DELAY_BUFFER=$(CTS_SRAM_DELAY)
 ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING=$(ENGINE_ROUTE_CEILING) ROUTE_CLOCK_BOTTOM=M4 HOLD_MARGIN=$(HOLD_MARGIN) \
                      CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) CORE_HOLD_FANOUT=$(CORE_HOLD_FANOUT) \
+                     CORE_HOLD_FLOOR=$(CORE_HOLD_FLOOR) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
                      ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 

@@ -1293,7 +1293,16 @@ headroom, and the reroute and the ECO then took 25 ps more. A core input met set
 the cluster of run rae_cluster-route-9 with an arc of about 212.5 ps. A headroom of
 100 ps (run rae_engine-backend-10) gave 197.4 and 228.9 ps: the hold repair still put
 its delay on core_ls_valid's own input, whose long paths share it. The headroom stays
-75 ps, and the core inputs' setup in the cluster stays open.
+75 ps. On backend-9's final database that input still held by 29.8 ps at FF behind
+five hold buffers (186 ps at SS): more hold delay than its budget needs. So the ECO,
+on the extracted layout and before its repairs, bypasses each hold buffer on a setup
+path from a core input under the headroom, worst path first and from the pin inwards,
+where the hold through it at FF, less the buffer's own delay, keeps 15 ps (the hold
+margin of 10 ps and 5 ps for the reroute). In run rae_engine-backend-11 it bypassed two
+buffers: core_ls_valid's setup inside the engine went from +58.5 to +83.2 ps and its
+hold from +29.8 to +18.5 ps at FF, every core input kept the headroom (the worst at
++78.3 ps), and the longest setup arc of a core input in the SS view fell from 227.1 to
+208.1 ps.
 
 The configuration inputs run from the APB block at the west end of the band, up to
 780 ps at the east engines in the first routed cluster (run make-signoff-1). The

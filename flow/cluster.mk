@@ -136,7 +136,7 @@ CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion cluster-views \
-        cluster-early cluster-cts cluster-route cluster-eco cluster-final cluster-signoff
+        cluster-early cluster-cts cluster-route cluster-eco cluster-touch cluster-final cluster-signoff
 
 # One OpenROAD stage of the cluster: script, log name
 define cluster_stage
@@ -210,6 +210,25 @@ $(CLUSTER)/eco.stamp: FORCE
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN))
 
+# A second, smaller round on the ECO's routed result: the full reroute
+# changes layers and lengths, so that nets inside the limits before it
+# left them after (run rae_cluster-route-11: hub output 0's out_data_n[16]
+# went from 254 to 411.5 ps of slew at SS, and hold at the network port
+# from the mend's 10 ps to -0.7 ps). On the parasitics extracted after the
+# reroute, the same repairs run again without the clock trim, and only the
+# nets they change are routed again (incremental), so that the rest keep
+# their wires. Its hold mend aims at CLUSTER_TOUCH_MEND_MARGIN (ps).
+CLUSTER_TOUCH_MEND_MARGIN ?= 4
+CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=incremental ECO_CLOCK_TRIM=0 \
+                         ECO_MEND_MARGIN=$(CLUSTER_TOUCH_MEND_MARGIN) DRT_END_ITER=$(CLUSTER_ECO_END_ITER) \
+                         ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_SLEW_AGAIN=1
+
+$(CLUSTER)/touch.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_TOUCH_SETTINGS)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_5_touch.odb: $(CLUSTER)/touch.stamp $(CLUSTER)/5_4_eco.odb
+	$(call cluster_stage,flow/common/eco.tcl,5_touch,$(CLUSTER_TOUCH_SETTINGS))
+
 # The final stage takes the ECO on the routed database, which routes the
 # whole design again after its repairs, since its incremental route did not
 # end at the hub (run rae_cluster-eco-1). With the spine's reset in stages
@@ -217,8 +236,8 @@ $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 # -0.4 ps (run rae_cluster-route-7); before the stages its slew buffers
 # went into the reset chain and made setup worse (run rae_cluster-route-6).
 # The post-route repair with its second detailed route (5_3_repair) is not
-# part of the cluster's flow.
-CLUSTER_FINISH_FROM ?= 5_4_eco
+# part of the cluster's flow; the touch stage follows the ECO.
+CLUSTER_FINISH_FROM ?= 5_5_touch
 
 $(CLUSTER)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_FINISH_FROM)" flow/common/finish.tcl $(CLUSTER_BACKEND)
@@ -265,6 +284,7 @@ cluster-views:     $(CLUSTER_VIEWS)
 cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb
 cluster-eco:       $(CLUSTER)/5_4_eco.odb
+cluster-touch:     $(CLUSTER)/5_5_touch.odb
 cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds $(CLUSTER_VIEWS)
 
 cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds

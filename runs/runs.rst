@@ -460,6 +460,26 @@ detailed routing.
      - 0
      - 24 slew pins at SS; check-flat, check-clocks and check-trunk fail
 
+   * - `rae_engine-backend-11`_
+     - 7bf3716+
+     - make-signoff-6's repaired engine, ECO with the core inputs' surplus hold delay taken off, to GDS; timing and electrical sign-off (PARTIAL, all pass)
+     - +9.0
+     - 0.000
+     - +6.9 (FF)
+     - 0
+     - 0
+     - taken: longest core-input setup arc 227.1 to 208.1 ps
+
+   * - `rae_cluster-touch-1`_
+     - 7bf3716+
+     - touch stage (second ECO round, incremental reroute) on make-signoff-6's cluster, final stage; slack and electrical sign-off
+     - -3.0
+     - -0.006
+     - +5.5 (FF)
+     - 0
+     - 0
+     - taken: slew pins 24/19/21 to 4/0/0 (SS/TT/FF); hub FIFO paths met
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -507,3 +527,5 @@ detailed routing.
 .. _rae_cluster-route-11: rae_cluster-route-11.rst
 .. _rae_cluster-eco-4: rae_cluster-eco-4.rst
 .. _make-signoff-6: make-signoff-6.rst
+.. _rae_engine-backend-11: rae_engine-backend-11.rst
+.. _rae_cluster-touch-1: rae_cluster-touch-1.rst

@@ -14,10 +14,20 @@ if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
 # the detailed router found 618,750 violations in its first round on the
 # engine and ran out of memory. The parasitics come from a session of their
 # own (extract.tcl).
+# A second round on the ECO's own result (the cluster's touch stage) names
+# its database and reports with ECO_TO and ECO_TAG
+set eco_to 5_4_eco
+if {[info exists ::env(ECO_TO)] && $::env(ECO_TO) ne ""} {
+  set eco_to $::env(ECO_TO)
+}
+set tag eco
+if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) ne ""} {
+  set tag $::env(ECO_TAG)
+}
 set spef $out_dir/$eco_from.spef
 set ::env(EXTRACT_FROM) $eco_from
 set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_splash -exit $::env(FLOW_DIR)/common/extract.tcl > $out_dir/logs/5_eco_extract.log 2>@1
+exec openroad -no_splash -exit $::env(FLOW_DIR)/common/extract.tcl > $out_dir/logs/5_${tag}_extract.log 2>@1
 
 open_stage $eco_from.odb
 set reports $out_dir/reports
@@ -25,8 +35,8 @@ set block [ord::get_db_block]
 foreach corner {ss tt ff} {
   read_spef -corner $corner $spef
 }
-report_corner_timing $reports/eco_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
+report_corner_timing $reports/${tag}_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_before_electrical.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -78,9 +88,9 @@ set masters [cell_masters]
 # ahead of the repairs, which then see the clock that will be routed. Its
 # delay buffers are new cells, legalized with the repairs' cells.
 if {$::env(LEVEL) eq "rae_cluster" && [info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
-  report_cluster_clock $reports/eco_clock_before.txt [engine_clock_pins] [spine_register_pins]
+  report_cluster_clock $reports/${tag}_clock_before.txt [engine_clock_pins] [spine_register_pins]
   trim_cluster_clock 8.0 $::env(CTS_BALANCE_BIAS)
-  report_cluster_clock $reports/eco_clock_trimmed.txt [engine_clock_pins] [spine_register_pins]
+  report_cluster_clock $reports/${tag}_clock_trimmed.txt [engine_clock_pins] [spine_register_pins]
 }
 
 # The repaired nets are routed again incrementally (ECO_REROUTE =
@@ -100,6 +110,18 @@ if {$reroute ni {incremental full}} {
 remove_fillers
 if {$reroute eq "incremental"} {
   global_route -start_incremental
+}
+
+# The engine's core inputs give back the hold delay that they do not need
+# (CORE_HOLD_FLOOR, ps of hold left at FF; flow/engine/corners.tcl). The
+# bypassed cells go once the global route is done.
+set trimmed {}
+if {$::env(LEVEL) eq "rae_engine" && [info exists ::env(CORE_HOLD_FLOOR)]
+    && $::env(CORE_HOLD_FLOOR) ne "" && $::env(CORE_HOLD_FLOOR) > 0} {
+  report_checks -from $::core_inputs -format end -group_path_count 5 > $reports/${tag}_core_before.txt
+  set trimmed [trim_core_hold_surplus $::env(CORE_HOLD_HEADROOM) $::env(CORE_HOLD_FLOOR)]
+  report_checks -from $::core_inputs -format end -group_path_count 5 > $reports/${tag}_core_after.txt
+  report_checks -from $::core_inputs -path_delay min -format end -group_path_count 5 >> $reports/${tag}_core_after.txt
 }
 
 # Slew, capacitance and fanout first, then setup by sizing and threshold
@@ -156,6 +178,24 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   }
 }
 
+# The setup repair sizes cells up, and a larger input loads its driver's
+# net: in the cluster's touch stage of run rae_cluster-touch-1 two hub
+# output registers went to SDFHx2, and the scan and link nets that fed
+# them reached 329.8 ps of slew at SS. Where ECO_SLEW_AGAIN is set, the
+# slew and capacitance repair runs once more after the setup and hold
+# repairs.
+if {[info exists ::env(ECO_SLEW_AGAIN)] && $::env(ECO_SLEW_AGAIN)} {
+  if {[llength $weak_buffers] > 0} {
+    set_dont_use $weak_buffers
+  }
+  eco_step "slew and capacitance repair after the setup and hold repairs" {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
+  if {[llength $weak_buffers] > 0} {
+    unset_dont_use $weak_buffers
+  }
+}
+
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -198,16 +238,20 @@ if {$reroute eq "incremental"} {
   # The incremental global route stopped on congestion at the engine
   # (GRT-0116); what overflow is left goes to the detailed router
   global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-    -congestion_report_file $reports/eco_congestion.rpt
+    -congestion_report_file $reports/${tag}_congestion.rpt
 } else {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose \
+  global_route -congestion_iterations 30 -congestion_report_file $reports/${tag}_congestion.rpt -verbose \
     -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 }
+
+# The bypassed cells drive nothing and go; their input nets were routed
+# again on guides that reach every remaining pin
+remove_bypassed $trimmed
 
 place_fill
 
@@ -215,7 +259,7 @@ place_fill
 # (DRT-1231), on a net that the ECO did not touch: run rae_engine-backend-8
 # stopped so on a scan flop's SE pin. Every signal wire is then taken off
 # and routed again on its guide, once.
-if {[catch {detailed_route_range $reports/eco_drc.rpt} message]} {
+if {[catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }
@@ -225,7 +269,7 @@ if {[catch {detailed_route_range $reports/eco_drc.rpt} message]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route_range $reports/eco_drc.rpt
+  detailed_route_range $reports/${tag}_drc.rpt
 }
 
-write_db $out_dir/5_4_eco.odb
+write_db $out_dir/$eco_to.odb

@@ -183,37 +183,55 @@ proc bypass_core_hold_buffers {headroom} {
                -endpoint_path_count 1 -slack_max $headroom]
   set names [dict create]
   foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[string match hold* $name] && [string match BUF* [get_property $cell ref_name]]} {
-        dict set names $name 1
-      }
+    foreach name [path_hold_buffers $path] {
+      dict set names $name 1
     }
   }
   set bypassed {}
   foreach name [dict keys $names] {
     set inst [$block findInst $name]
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
-      continue
+    if {[bypass_buffer $inst]} {
+      lappend bypassed $inst
     }
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    [$inst findITerm A] disconnect
-    lappend bypassed $inst
   }
   puts "core inputs: [llength $bypassed] hold buffers bypassed on [llength $paths] setup paths under $headroom ps"
   return $bypassed
+}
+
+# The hold buffers (hold*, BUF*) along a timing path, from its start
+proc path_hold_buffers {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match hold* $name] && [string match BUF* [get_property $cell ref_name]]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# A buffer's loads move to its input net, and its input is left open.
+# Returns 0, with nothing changed, where the buffer drives a port or has
+# an open pin.
+proc bypass_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  return 1
 }
 
 proc remove_bypassed {bypassed} {
@@ -224,6 +242,83 @@ proc remove_bypassed {bypassed} {
       odb::dbNet_destroy $output
     }
   }
+}
+
+# What hold delay the repairs leave on a core input beyond its need is
+# setup delay that the cluster cannot take back: on run
+# rae_engine-backend-9's final database, core_ls_valid reached its worst
+# register through five hold buffers (186 ps at SS) and still held by 29.8
+# ps at FF, with 58.5 ps of setup slack against the 75 ps of headroom that
+# the cluster needs there. On the extracted layout, before the ECO's
+# repairs, each hold buffer on a setup path from a core input with less
+# slack than the headroom, worst path first and from the pin inwards, is
+# bypassed where the hold through it at FF, less the buffer's own delay
+# there, keeps hold_floor ps. Timing is read again after every bypass
+# (the changed net is then timed without its wire, which reads hold
+# early). Returns the bypassed cells, for remove_bypassed.
+proc trim_core_hold_surplus {headroom hold_floor} {
+  set block [ord::get_db_block]
+  set tried [dict create]
+  set bypassed {}
+  set log {}
+  while {1} {
+    set paths [find_timing_paths -from $::core_inputs -path_delay max -corner ss \
+                 -group_path_count 5000 -endpoint_path_count 1 -slack_max $headroom]
+    set found ""
+    foreach path $paths {
+      foreach name [path_hold_buffers $path] {
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        set found $name
+        set setup [get_property $path slack]
+        break
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq ""} {
+      break
+    }
+    dict set tried $found 1
+    set inst [$block findInst $found]
+    # Hold through the buffer at FF, and its delay on that path
+    set early [lindex [find_timing_paths -through [get_pins $found/Y] -path_delay min -corner ff] 0]
+    if {$early eq ""} {
+      continue
+    }
+    set hold [get_property $early slack]
+    set at_a ""
+    set at_y ""
+    foreach point [get_property $early points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name eq "$found/A"} {
+        set at_a [get_property $point arrival]
+      } elseif {$pin_name eq "$found/Y"} {
+        set at_y [get_property $point arrival]
+      }
+    }
+    if {$at_a eq "" || $at_y eq ""} {
+      continue
+    }
+    set delay [expr {$at_y - $at_a}]
+    if {$hold - $delay < $hold_floor} {
+      lappend log [format "%s kept: setup %.1f, hold %.1f, delay %.1f at FF" $found $setup $hold $delay]
+      continue
+    }
+    if {![bypass_buffer $inst]} {
+      lappend log "$found kept: it drives a port or has an open pin"
+      continue
+    }
+    lappend bypassed $inst
+    lappend log [format "%s bypassed: setup %.1f, hold %.1f, delay %.1f at FF" $found $setup $hold $delay]
+  }
+  puts "core inputs: [llength $bypassed] surplus hold buffers bypassed of [dict size $tried] on setup paths under $headroom ps"
+  foreach line $log {
+    puts "  $line"
+  }
+  return $bypassed
 }
 
 # A hold repair that finds a core input's shared nets free still puts its
