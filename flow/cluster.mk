@@ -96,8 +96,15 @@ LINK_REPEATER_CELL     ?= BUFx4f_ASAP7_75t_L
 # Inbound link nets (hub register to engine pin) get repeaters at most this
 # far apart (um), evenly between driver and pin (place_inbound_repeaters)
 LINK_INBOUND_SPAN_UM   ?= 120
-# and a net at least this long (um) gets one repeater at its middle
-LINK_INBOUND_MIN_UM    ?= 60
+# and a net at least this long (um) gets one repeater at its middle; 0
+# places none. At 60 um (commit e4a9bd9) the middles of hub output 1's
+# nets to engine 1 fell at the band's top edge (registers at y = 181.7 um,
+# engine pins at 184.1 um), and the final layout had 24 of the repeaters
+# above the engine, about 127 um from there (inbound_repeater_101 at y =
+# 310.2 um); their inputs, held from repair as link nets, reached 704.5 ps
+# of slew at SS in the sign-off of make-signoff-7. Off until the repeater
+# is kept in the band.
+LINK_INBOUND_MIN_UM    ?= 0
 LINK_PLACE_SETTINGS     = LINK_FIRST_REPEATER_UM=$(LINK_FIRST_REPEATER_UM) LINK_REPEATER_CELL=$(LINK_REPEATER_CELL) \
                           LINK_INBOUND_SPAN_UM=$(LINK_INBOUND_SPAN_UM) LINK_INBOUND_MIN_UM=$(LINK_INBOUND_MIN_UM)
 

@@ -461,7 +461,7 @@ detailed routing.
      - 24 slew pins at SS; check-flat, check-clocks and check-trunk fail
 
    * - `rae_engine-backend-11`_
-     - 7bf3716+
+     - 5a3596c
      - make-signoff-6's repaired engine, ECO with the core inputs' surplus hold delay taken off, to GDS; timing and electrical sign-off (PARTIAL, all pass)
      - +9.0
      - 0.000
@@ -471,7 +471,7 @@ detailed routing.
      - taken: longest core-input setup arc 227.1 to 208.1 ps
 
    * - `rae_cluster-touch-1`_
-     - 7bf3716+
+     - 5a3596c
      - touch stage (second ECO round, incremental reroute) on make-signoff-6's cluster, final stage; slack and electrical sign-off
      - -3.0
      - -0.006

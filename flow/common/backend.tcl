@@ -72,6 +72,7 @@ proc mend_hold {margin cell setup_per_hold setup_margin limit} {
     error "mend_hold: no cell $cell"
   }
   set made 0
+  set serial 0
   set left {}
   for {set round 0} {$round < 4} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 \
@@ -106,8 +107,15 @@ proc mend_hold {margin cell setup_per_hold setup_margin limit} {
       # ODB-0372) is released for the edit and held again after it
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
-      set inst [odb::dbInst_create $block $master hold_mend_$made]
-      set output [odb::dbNet_create $block hold_mend_net_$made]
+      # A later round (the cluster's touch stage) finds the names of the
+      # ECO's mend cells taken: dbInst_create then returns NULL, which
+      # stopped the touch stage's mend in run rae_cluster-route-12
+      while {[$block findInst hold_mend_$serial] ne "NULL" || [$block findNet hold_mend_net_$serial] ne "NULL"} {
+        incr serial
+      }
+      set inst [odb::dbInst_create $block $master hold_mend_$serial]
+      set output [odb::dbNet_create $block hold_mend_net_$serial]
+      incr serial
       lassign [[$iterm getInst] getLocation] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
