@@ -480,6 +480,26 @@ detailed routing.
      - 0
      - taken: slew pins 24/19/21 to 4/0/0 (SS/TT/FF); hub FIFO paths met
 
+   * - `make-signoff-7`_
+     - 7bf3716
+     - clean run, both levels to GDS, sign-off and own checks; engine SIGNOFF PASS, cluster SIGNOFF OPEN (slack, electrical)
+     - -21.9
+     - -0.17
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 44 slew pins at SS (the 60 um inbound rule's repeaters); check-flat and check-clocks fail
+
+   * - `rae_cluster-route-12`_
+     - 5a3596c
+     - make-signoff-7's routed cluster, ECO and touch stage with rae_engine-backend-11's engine
+     - -0.3 (after the ECO)
+     -
+     - -6.6 (FF, after the ECO)
+     -
+     -
+     - touch stage's mend stopped on taken names (fixed, 84ad178); its incremental route fell back to a full reroute (DRT-1231)
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -529,3 +549,5 @@ detailed routing.
 .. _make-signoff-6: make-signoff-6.rst
 .. _rae_engine-backend-11: rae_engine-backend-11.rst
 .. _rae_cluster-touch-1: rae_cluster-touch-1.rst
+.. _make-signoff-7: make-signoff-7.rst
+.. _rae_cluster-route-12: rae_cluster-route-12.rst

@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-6, from a clean checkout of commit 1cb440c): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-7, from a clean checkout of commit 7bf3716): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -21,8 +21,8 @@ integration notes.
 ## Status
 
 **Neither level is released as signed off.** The latest clean run is
-make-signoff-6: one `make signoff THREADS=8` from a clean checkout of
-commit 1cb440c with an empty build folder, both levels to GDS, sign-off
+make-signoff-7: one `make signoff THREADS=8` from a clean checkout of
+commit 7bf3716 with an empty build folder, both levels to GDS, sign-off
 at both levels and the project's own checks. The figures in this section
 and in the table come from that run unless another is named.
 
@@ -31,47 +31,56 @@ and in the table come from that run unless another is named.
   Setup +9.0 ps at SS, hold +7.5 ps at FF.
 - **rae_cluster: SIGNOFF OPEN**, 27 checks pass (DRC, LVS, IR, routing,
   clocks, levels, goals, bench, mutants, coverage, gate simulation among
-  them). Open: setup -24.4 ps at SS on 22 endpoints (17 hub FIFO
-  head_request and count registers fed through another input's pop, and
-  core_ls_valid of five engines at -2.9 ps); slew over the limit at 24
-  pins at SS, 19 at TT and 21 at FF. Hold is met at every corner.
-- Of the project's own checks, check-flat, check-clocks and check-trunk
-  fail (below and in [signoff/pending](signoff/pending)); check-bus,
-  check-scan, check-fourstate, check-vt, check-ir and check-route-range
-  pass, and check-reset-offsets passes on the RTL and the final netlists.
-- `signoff run --release` was not run on make-signoff-6; the cluster's
+  them). Open: setup -21.9 ps at
+  SS on 18 endpoints, engine core inputs and hub FIFO pointer registers
+  (-17.7 ps there, against -24.4 ps before the pop select); hold -1.9 ps at FF on
+  two scan hops; slew over the limit at 44 pins at SS, 15 at TT and 10
+  at FF, all but one on hub output 1's nets to engine 1, where the 60 um
+  inbound repeater rule put 24 repeaters above the engine (below).
+- Of the project's own checks, check-flat and check-clocks fail (below
+  and in [signoff/pending](signoff/pending)); check-bus passes, and
+  check-trunk's script passes on the run's final DEF (the least share
+  96.2%). check-scan passed on the engine; the cluster's scan flush and
+  the checks after it (check-fourstate, check-vt, check-ir,
+  check-route-range, check-reset-offsets) were still running when this
+  was written.
+- `signoff run --release` was not run on make-signoff-7; the cluster's
   open items would fail it. Release 1.0 (commit bc29e37, run
   make-signoff-3) is the last release, and was not signed off either.
 
-Since make-signoff-6 (hand runs on copies of the working tree, records in
+Since make-signoff-7 (hand runs on copies of the working tree, records in
 [runs/](runs/runs.rst); no clean run of these commits yet):
 
-- **The hub's pop** (commit e4a9bd9, an RTL change listed below). Each
-  hub input FIFO's pop now selects between the prepared outcomes of its
-  head, count and pointer registers as the last gate ahead of them.
-  Synthesized inside the FIFO, it had stood six gates from them. Yosys
-  proves the changed FIFO equivalent to the one before, at 4 and 8
-  entries.
-- **ECO slew margin.** The ECO's slew repair aims 20% inside the limits
-  instead of 10%, for the reroute that follows it (commit e4a9bd9).
-- **The cluster with both** (run rae_cluster-route-11, synthesis to GDS;
-  sign-off of slack and electrical, the flat checks and the trunk rule):
-  sign-off setup +2.6 ps at SS (met), hold -0.7 ps at FF on one
-  network-port input, slew over at 3 pins at SS and none at TT or FF;
-  flat setup -11.3 ps on 64 engine core inputs from core_ls_valid, the
-  spine's paths met, flat hold met; the trunk rule passes; the clock skew
-  across the hierarchy is 128.0 ps at SS. That run also balanced the
-  spine at -15 ps instead of +8 ps (its registers' mean 18.5 ps
-  earlier), which did not narrow the skew and left the flat core inputs
-  worse; the balance is back at +8 ps (commit bf0ba5f).
-- **Not taken:** a hold mend to 20 ps with a 30% slew margin (run
-  rae_cluster-eco-4) stacked delay cells on engine 3's core inputs and
-  broke setup by 469.0 ps.
-- **Inbound link repeaters.** Link nets from a hub output register to an
-  engine pin of 60 um or more now get one repeater at their middle
-  (commit e4a9bd9): in run rae_cluster-route-10, 79 such nets of 74 to
-  116 um without one stood over 200 ps at SS after the ECO's reroute. A
-  placement with the rule put 24 more repeaters; it has not been routed.
+- **The engine's core inputs** (commit 5a3596c, run
+  rae_engine-backend-11). The engine's ECO bypasses the hold buffers on
+  a core input's setup paths that its hold does not need (the hold
+  through each at FF, less its delay, keeps 15 ps). On make-signoff-6's
+  engine it took two out: core_ls_valid's setup inside the engine went
+  from +58.5 to +83.2 ps and its hold from +29.8 to +18.5 ps, and the
+  longest core-input setup arc in the SS view fell from 227.1 to 208.1
+  ps, under the 212.5 ps with which a core input met setup in the
+  cluster of run rae_cluster-route-9. Engine sign-off of timing and
+  electrical passes (setup +9.0, hold +6.9 ps).
+- **The touch stage** (commit 5a3596c, run rae_cluster-touch-1). After
+  the ECO's full reroute a second round of the same repairs runs on the
+  parasitics extracted from it, and only the nets that it changes are
+  routed again. On make-signoff-6's routed cluster it took sign-off's
+  slew misses from 24/19/21 pins (SS/TT/FF) to 4/0/0 and setup from
+  -24.4 to -3.0 ps (core_ls_valid only), with hold +5.5 ps. The four
+  pins left were loaded by the stage's own sizing; its slew repair now
+  runs once more after its setup and hold repairs.
+- **Run rae_cluster-route-12** (make-signoff-7's routed cluster, then
+  the ECO and the touch stage with the new engine): after the ECO the
+  flow's extraction read setup -0.3 ps at SS (make-signoff-7's final:
+  -17.7 ps) and hold -6.6 ps at FF at the network port. The touch
+  stage's hold mend stopped on names that the ECO's mend had taken, and
+  its incremental detailed route stopped on a pin without an access
+  point (DRT-1231) and fell back to routing every wire again; its
+  sign-off was not in at the time of writing.
+- **Fixes** (commit 84ad178): the touch stage's hold mend stopped on the
+  names that the ECO's mend had taken; it now takes free ones. The 60 um
+  inbound repeater rule is off: its repeaters on hub output 1's nets
+  stood above engine 1 and their held inputs kept the slew repair off.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -105,26 +114,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-6, 1cb440c |
-| Engine setup slack, SS, routed and extracted | at least 0 | +9.0 ps (sign-off) | make-signoff-6, 1cb440c |
-| Engine hold slack, FF, routed and extracted | at least 0 | +7.5 ps (sign-off) | make-signoff-6, 1cb440c |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -24.4 ps on 22 endpoints (cluster sign-off: 17 hub FIFO registers, 5 core_ls_valid); flat -24.4 ps on 34 (17 spine registers, 17 engine core inputs at -5.9 ps). Run rae_cluster-route-11 (commit e4a9bd9's pop select): sign-off +2.6 ps, flat -11.3 ps on 64 engine core inputs | make-signoff-6, 1cb440c; rae_cluster-route-11 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | met: sign-off and flat at every corner and in both modes (flat +5.6 ps at FF). Run rae_cluster-route-11: sign-off -0.7 ps on one network-port input, flat met | make-signoff-6, 1cb440c; rae_cluster-route-11 |
-| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-6, 1cb440c |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +9.0 ps (sign-off) | make-signoff-7, 7bf3716 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +7.5 ps (sign-off) | make-signoff-7, 7bf3716 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -21.9 ps on 18 endpoints (cluster sign-off: engine core inputs, and hub FIFO pointer registers at -17.7 ps); flat -17.7 ps on 67 (4 hub FIFO registers, 63 engine core inputs at up to -15.5 ps) (not met). Run rae_cluster-touch-1 (the touch stage on make-signoff-6's cluster): sign-off -3.0 ps, core_ls_valid only | make-signoff-7, 7bf3716; rae_cluster-touch-1 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -1.9 ps at FF on 2 scan hops (cluster sign-off); flat -9.9 ps at SS on 35 spine registers fed by engine links and -2.9 ps at FF on 2 scan hops (not met) | make-signoff-7, 7bf3716 |
+| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-7, 7bf3716 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.27% (engine); 0.87% (cluster), scripts/vt_share.tcl | make-signoff-6, 1cb440c |
-| Clock insertion delay | at most 600 ps across the hierarchy | 591.7 ps at SS, 465.5 ps at TT, 402.2 ps at FF (flat, check-clocks) | make-signoff-6, 1cb440c |
-| Clock skew | at most 100 ps across the hierarchy | 120.1 ps over all clk registers at SS (not met; 49.9 in the spine, 74.5 inside each engine with its SRAMs), 79.0 ps at TT, 62.3 ps at FF (flat) | make-signoff-6, 1cb440c |
+| Clock insertion delay | at most 600 ps across the hierarchy | 623.1 ps at SS (not met: the spine's latest registers), 478.4 ps at TT, 406.2 ps at FF (flat, check-clocks) | make-signoff-7, 7bf3716 |
+| Clock skew | at most 100 ps across the hierarchy | 151.9 ps over all clk registers at SS (not met; 66.8 in the spine, 74.5 inside each engine with its SRAMs), 92.2 ps at TT, 66.6 ps at FF (flat) | make-signoff-7, 7bf3716 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-6, 1cb440c |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-6, 1cb440c |
+| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-7, 7bf3716 |
 | Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-6, 1cb440c |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 150 ps, and the network links by 0 ps; hold met on every link, the least margin 48 ps | make-signoff-6, 1cb440c |
-| Flat timing across both levels | setup and hold met | func: setup -24.4 ps at SS (not met), hold met; shift: met at SS and FF; engine port budgets not met | make-signoff-6, 1cb440c |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
+| Flat timing across both levels | setup and hold met | func: setup -17.7 ps and hold -9.9 ps at SS, hold -2.9 ps at FF (not met); shift: met at SS, hold -2.9 ps at FF; engine port budgets not met | make-signoff-7, 7bf3716 |
 
 ## Building
 
