@@ -57,12 +57,49 @@ Two faults of the stage showed here:
   most of the 45, on the held inbound nets of hub output 1, which no
   repair may change.
 
+The touch stage's full reroute ended with 0 violations (5_5_touch.odb at
+05:47), and the final stage's report read setup +11.0 ps at SS and hold
+-2.1 ps at FF. Then `signoff run signoff/rae_cluster.toml -j 4 --only
+slack,electrical`::
+
+  OPEN  electrical   7 of 13 items passed, 320 s
+          fail slew/func/SS: 40 pins over; worst inbound_repeater_106/A 0.6871 ns (at most 0.32), ...
+          fail slew/func/TT: 16 pins over; ...
+          fail slew/func/FF: 10 pins over; ...
+  FAIL  slack        30 of 31 items passed, 320 s
+          fail pending/*: nothing fails under the pending row rae_cluster:slack: remove the row
+  figures: period_ns=1 setup_slack_ns=0.00381 hold_slack_ns=0.004771
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - make-signoff-7
+     - this run
+   * - setup at SS (func / shift)
+     - -21.9 ps on 18 endpoints / met
+     - +3.8 / +479.5 ps
+   * - hold at FF (func / shift)
+     - -1.9 ps on 2 scan hops
+     - +4.8 / +4.8 ps
+   * - slew over 320 ps: SS / TT / FF
+     - 44 / 15 / 10 pins
+     - 40 / 16 / 10 pins
+
+Every timing check of sign-off passes; its one failing item says that
+the pending row for slack has nothing left under it in this layout. The
+slew pins are all on hub output 1's nets to engine 1 (the 60 um rule's
+repeaters above the engine, whose input nets no repair may change), but
+for scan_out_33_gate/A.
+
 Result
 ------
 
-At the time of writing the touch stage's full reroute was still running;
-its sign-off figures are not in this record. Decided by this run: the
-mend's name fault (fixed), and that the touch stage needs an incremental
-route that survives DRT-1231 (destroying only the failing nets' wires,
-as the kit's notes describe for an ECO on a routed block) before it can
-keep the other nets' routes.
+The engine's trim of surplus hold delay and the touch stage together
+meet setup and hold in the cluster's sign-off, on make-signoff-7's
+placement. Slew stays open on the held inbound nets, whose rule is off
+from commit 84ad178. Also decided: the mend's name fault (fixed in
+commit 84ad178), and that the touch stage needs an incremental route
+that survives DRT-1231 (destroying only the failing nets' wires, as the
+kit's notes describe for an ECO on a routed block) before it can keep the
+other nets' routes; here it routed every wire again and still met timing.

@@ -492,13 +492,13 @@ detailed routing.
 
    * - `rae_cluster-route-12`_
      - 5a3596c
-     - make-signoff-7's routed cluster, ECO and touch stage with rae_engine-backend-11's engine
-     - -0.3 (after the ECO)
-     -
-     - -6.6 (FF, after the ECO)
-     -
-     -
-     - touch stage's mend stopped on taken names (fixed, 84ad178); its incremental route fell back to a full reroute (DRT-1231)
+     - make-signoff-7's routed cluster, ECO and touch stage with rae_engine-backend-11's engine, to GDS; slack and electrical sign-off
+     - +3.8
+     - 0.000
+     - +4.8 (FF)
+     - 0
+     - 0
+     - setup and hold met in sign-off; 40 slew pins at SS on the held inbound nets; touch mend fault fixed (84ad178); touch route fell back to a full reroute (DRT-1231)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst

@@ -70,13 +70,14 @@ Since make-signoff-7 (hand runs on copies of the working tree, records in
   pins left were loaded by the stage's own sizing; its slew repair now
   runs once more after its setup and hold repairs.
 - **Run rae_cluster-route-12** (make-signoff-7's routed cluster, then
-  the ECO and the touch stage with the new engine): after the ECO the
-  flow's extraction read setup -0.3 ps at SS (make-signoff-7's final:
-  -17.7 ps) and hold -6.6 ps at FF at the network port. The touch
-  stage's hold mend stopped on names that the ECO's mend had taken, and
-  its incremental detailed route stopped on a pin without an access
-  point (DRT-1231) and fell back to routing every wire again; its
-  sign-off was not in at the time of writing.
+  the ECO and the touch stage with the new engine; sign-off of slack and
+  electrical): every timing check passes, setup +3.8 ps at SS and hold
+  +4.8 ps at FF in both modes; slew stays over at 40 pins at SS, 16 at
+  TT and 10 at FF, all but one on the held inbound nets of hub output 1
+  (the 60 um rule, now off). The touch stage's hold mend stopped on names
+  that the ECO's mend had taken, and its incremental detailed route
+  stopped on a pin without an access point (DRT-1231) and fell back to
+  routing every wire again.
 - **Fixes** (commit 84ad178): the touch stage's hold mend stopped on the
   names that the ECO's mend had taken; it now takes free ones. The 60 um
   inbound repeater rule is off: its repeaters on hub output 1's nets
