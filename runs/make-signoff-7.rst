@@ -77,13 +77,16 @@ The own checks ran beside the cluster's sign-off.
 - check-bus: pass; doc/bus_plan.rst is regenerated from this run (every
   engine link meets setup at SS, the worst by 188 ps; the network links
   by 36 ps; hold met on every link, the least margin 27 ps).
-- check-trunk: scripts/trunk_rule.py on this run's final DEF passes all
-  12 trunk nets, the least clknet_tap_2 at 96.2% (clknet_tap_1, which
-  failed in make-signoff-6 at 90.2%, reads 98.9%).
-- check-scan passed on the engine's 4 chains. The cluster's scan flush,
-  and check-fourstate, check-vt, check-ir, check-route-range and
-  check-reset-offsets after it, were still running when this record was
-  written; their results are not in it.
+- check-trunk: all 12 trunk nets pass, the least clknet_tap_2 at 96.2%
+  (clknet_tap_1, which failed in make-signoff-6 at 90.2%, reads 98.9%).
+- check-scan (4 engine chains, 37 cluster chains), check-fourstate,
+  check-vt (SLVT 0.27% engine, 0.51% cluster), check-ir (engine 0.50%
+  of its 1.0% share, cluster 1.67% of its 2.0%), check-route-range and
+  check-trunk (the script's own bad-input tests fail as expected, and
+  the layout passes): pass.
+- check-reset-offsets: pass on the RTL (staggered release -4 to +4
+  cycles, all engines and one at a time); its run on the final netlists
+  was still going when this record was written.
 
 Result
 ------

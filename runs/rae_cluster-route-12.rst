@@ -86,6 +86,13 @@ slack,electrical`::
      - 44 / 15 / 10 pins
      - 40 / 16 / 10 pins
 
+Flat timing of this layout with the engine of rae_engine-backend-11
+(scripts/flat_timing.sh timing): func SS setup +7.6 ps (the engines'
+core inputs and the hub's FIFO paths met) and hold -13.8 ps on 68 spine
+registers fed by engine links; func FF setup and hold met (+5.0 ps);
+shift SS passes; shift FF and func FF fail on the engines' port budgets
+only.
+
 Every timing check of sign-off passes; its one failing item says that
 the pending row for slack has nothing left under it in this layout. The
 slew pins are all on hub output 1's nets to engine 1 (the 60 um rule's

@@ -38,12 +38,10 @@ and in the table come from that run unless another is named.
   at FF, all but one on hub output 1's nets to engine 1, where the 60 um
   inbound repeater rule put 24 repeaters above the engine (below).
 - Of the project's own checks, check-flat and check-clocks fail (below
-  and in [signoff/pending](signoff/pending)); check-bus passes, and
-  check-trunk's script passes on the run's final DEF (the least share
-  96.2%). check-scan passed on the engine; the cluster's scan flush and
-  the checks after it (check-fourstate, check-vt, check-ir,
-  check-route-range, check-reset-offsets) were still running when this
-  was written.
+  and in [signoff/pending](signoff/pending)); check-bus, check-scan,
+  check-fourstate, check-vt, check-ir, check-route-range and check-trunk
+  pass, and check-reset-offsets passes on the RTL (its run on the final
+  netlists was still going when this was written).
 - `signoff run --release` was not run on make-signoff-7; the cluster's
   open items would fail it. Release 1.0 (commit bc29e37, run
   make-signoff-3) is the last release, and was not signed off either.
@@ -77,7 +75,9 @@ Since make-signoff-7 (hand runs on copies of the working tree, records in
   (the 60 um rule, now off). The touch stage's hold mend stopped on names
   that the ECO's mend had taken, and its incremental detailed route
   stopped on a pin without an access point (DRT-1231) and fell back to
-  routing every wire again.
+  routing every wire again. Flat timing of that layout: func SS setup
+  +7.6 ps (core inputs met), hold -13.8 ps at SS on 68 spine registers
+  fed by engine links; FF setup and hold met; port budgets fail.
 - **Fixes** (commit 84ad178): the touch stage's hold mend stopped on the
   names that the ECO's mend had taken; it now takes free ones. The 60 um
   inbound repeater rule is off: its repeaters on hub output 1's nets
@@ -101,13 +101,13 @@ failing test. Five changes have been made since, each for a report:
 | e4a9bd9 | each hub input FIFO's pop selects between its prepared outcomes in a block of its own (rae_hub_select), the last gate ahead of the head, count and pointer registers; Yosys proves the FIFO equivalent to the one before at 4 and 8 entries | cluster sign-off of rae_cluster-route-10: setup misses by 24.4 ps at SS on 17 hub FIFO head_request and count registers, the pop six gates from them |
 
 On the last of them (e4a9bd9) the test command passed in a CI rehearsal
-of commit bf0ba5f (a fresh clone, an empty HOME, 16 minutes): design,
-bench, mutants and coverage pass at both levels with the same bench
-figures, and the engine's placement check and the early constraint
-checks pass; lock is not applicable in a clone without the customer's
-lock folder, and passes in the sign-off of make-signoff-6. Cluster
-coverage is 98.63% of lines and 97.23% of branches. Earlier rehearsals
-passed on commits 414bd80, fecd25d, 57f36e7, e147693 and 54d80fb.
+of commit 2577131 (a fresh clone, an empty HOME, 21 minutes): design,
+bench, mutants and coverage pass at both levels, and the engine's
+placement check and the early constraint checks pass; lock is not
+applicable in a clone without the customer's lock folder, and passes in
+the sign-off of make-signoff-7. Earlier rehearsals passed on commits
+414bd80, fecd25d, 57f36e7, e147693, 54d80fb and bf0ba5f (cluster coverage
+98.63% of lines and 97.23% of branches there).
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -127,12 +127,12 @@ the commit it was made at.
 | Cluster hold slack, FF, flat across both levels | at least 0 | -1.9 ps at FF on 2 scan hops (cluster sign-off); flat -9.9 ps at SS on 35 spine registers fed by engine links and -2.9 ps at FF on 2 scan hops (not met) | make-signoff-7, 7bf3716 |
 | Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-7, 7bf3716 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.27% (engine); 0.87% (cluster), scripts/vt_share.tcl | make-signoff-6, 1cb440c |
+| SLVT share per level | at most 28% | 0.27% (engine); 0.51% (cluster), scripts/vt_share.tcl | make-signoff-7, 7bf3716 |
 | Clock insertion delay | at most 600 ps across the hierarchy | 623.1 ps at SS (not met: the spine's latest registers), 478.4 ps at TT, 406.2 ps at FF (flat, check-clocks) | make-signoff-7, 7bf3716 |
 | Clock skew | at most 100 ps across the hierarchy | 151.9 ps over all clk registers at SS (not met; 66.8 in the spine, 74.5 inside each engine with its SRAMs), 92.2 ps at TT, 66.6 ps at FF (flat) | make-signoff-7, 7bf3716 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-6, 1cb440c |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-7, 7bf3716 |
-| Spine size | about 16,000 cells (estimate) | 31,385 cells synthesized (not met) | make-signoff-6, 1cb440c |
+| Spine size | about 16,000 cells (estimate) | 32,132 cells synthesized (not met; 31,385 before the pop select) | make-signoff-7, 7bf3716 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
 | Flat timing across both levels | setup and hold met | func: setup -17.7 ps and hold -9.9 ps at SS, hold -2.9 ps at FF (not met); shift: met at SS, hold -2.9 ps at FF; engine port budgets not met | make-signoff-7, 7bf3716 |
 
