@@ -255,10 +255,12 @@ $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 ENGINE_FINISH_FROM ?= 5_4_eco
 
 $(ENGINE)/finish.stamp: FORCE
-	@$(STAMP) $@ "$(ENGINE_FINISH_FROM)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+	@$(STAMP) $@ "$(ENGINE_FINISH_FROM) $(CTS_TRUNK_BUFFER)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
+# The final clock report also times the flops with the clk pin driven by
+# the cluster's column tap, a trunk buffer (flow/cluster.mk)
 $(ENGINE)/6_final.odb: $(ENGINE)/finish.stamp $(ENGINE)/$(ENGINE_FINISH_FROM).odb
-	$(call openroad_stage,flow/common/finish.tcl,6_final,FINISH_FROM=$(ENGINE_FINISH_FROM))
+	$(call openroad_stage,flow/common/finish.tcl,6_final,FINISH_FROM=$(ENGINE_FINISH_FROM) ENGINE_CLOCK_DRIVER=$(CTS_TRUNK_BUFFER))
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 

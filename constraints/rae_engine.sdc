@@ -91,6 +91,15 @@ set outside [at_mean_arrival clk]
 # 800 ps setup budget leaves no room inside for 40 ps of hold delay.
 set hold_budget 40
 
+# The link, credit and configuration outputs hold a further 40 ps in the
+# engine's own constraints. In the flat session of run make-signoff-7 at
+# FF they changed as early as 21.1 ps after their copy's mean clock
+# (link_out_flit, 48 ps required with the hold uncertainty), while the
+# engine's own timing held the same output 13.6 ps over its budget
+# against the reference pin (link_out_flit[66]): the flat session reads
+# them 40.5 ps earlier than the engine does (Specification, section 11.3).
+set output_hold_margin 40
+
 # Core interface. The budget is kept in core_input_budget, which the
 # engine flow's hold repair reads (the engine's flow notes).
 set core_input_budget 450
@@ -110,7 +119,7 @@ set_input_delay  {*}$outside -max 800 $cfg_inputs
 set_input_delay  {*}$outside -min -$hold_budget $link_inputs
 set_input_delay  {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 600 [concat $link_outputs $cfg_outputs]
-set_output_delay {*}$outside -min -$hold_budget [concat $link_outputs $cfg_outputs]
+set_output_delay {*}$outside -min -[expr {$hold_budget + $output_hold_margin}] [concat $link_outputs $cfg_outputs]
 
 # Scan, from and to the cluster ports
 if {$mode eq "shift"} {

@@ -1083,9 +1083,25 @@ while the register trees' leaf wires route on M4 and M5. On the extracted layout
 rae_cluster-route-7 the hub's registers came 47 ps later than that estimate (35 ps past
 the engines' own insertion) and the network port's registers, balanced to them at the
 tree stage, 77 ps ahead of them. The ECO on the routed database therefore balances the
-clock again on the extracted parasitics before its repairs: the spine's delay chain to
-the engines' insertion (a late spine loses delay buffers of its own before the engines
-gain any), then the APB block's and the network port's chains to the spine's mean.
+clock again on the extracted parasitics before its repairs: first the hub's clock
+gates, each of which loses or gains the delay buffers in front of its clock pin that
+bring its registers' mean nearest the ungated registers' mean; then the spine's delay
+chain to the engines' insertion (a late spine loses delay buffers of its own before the
+engines gain any); then the APB block's and the network port's chains to the spine's
+mean. Without the gates' trim, make-signoff-7's gates came out between 561 and 618 ps
+at SS, the latest being those that the tree stage's estimate had given delay buffers,
+and the spine's registers spread 66.8 ps in the flat clock session; on the same routed
+database the trim brought the flow's figure for the spine's spread at SS from 130.6 to
+32.9 ps (run rae_cluster-route-13, before the reroute).
+
+The engines' insertion that the spine is balanced to is the engine's flops' mean
+latency with its clk pin driven as the cluster drives it, by a column tap of the trunk
+(a BUFx16f in SLVT): the engine's final clock report gives it as the group
+flops_at_tap. The engine's constraints drive every input, the clock among them, by a
+BUFx4, whose slower edge made the same flops' mean 25.7 ps later at SS (233.1 against
+207.4 ps, run rae_cluster-route-13); make-signoff-7's flat clock session read 208 to
+210 ps from the engine pins to the flops' mean, and its spine, balanced to 233.1 ps,
+stood 32 ps after the engines' flops.
 
 Inside the engine the tree builder runs without obstruction handling, so some of its
 branch points fall on the SRAMs. A tree buffer that stands more than 25 um from the
@@ -1228,8 +1244,11 @@ core_*     top     450 / 0 ps           400 / 0 ps           func
 core_*     engine  450 / -40 ps         400 / 0 ps           func, hold derived in 11.3
 net_*      top     550 / 0 ps           550 / 0 ps           func, registered at the port
 apb_*      top     4.0 / 0 ns           4.0 / 0 ns           func
-link_*     engine  600 / -40 ps         600 / -40 ps         func, derived in 11.3
-cfg_*      engine  800 / 0 ps           600 / -40 ps         func, inputs registered at the pins
+link_*     engine  600 / -40 ps         600 / -40 ps         func, derived in 11.3; the
+                                                                engine's constraints hold
+                                                                outputs 80 ps (11.3)
+cfg_*      engine  800 / 0 ps           600 / -40 ps         func, inputs registered at the
+                                                                pins; outputs as link_*
 scan_*     top     4.0 / 0 ns           4.0 / 0 ns           shift
 scan_*     engine  4.0 / -0.04 ns       4.0 / -0.04 ns       shift, hold derived in 11.3
 =========  ======  ===================  ===================  ==============================
@@ -1269,7 +1288,22 @@ engine up to 15.3 ps before its mean. Every core, link and scan input may theref
 change 40 ps before the engine's mean edge, and every link, configuration and scan
 output holds for 40 ps after it, which leaves at least 4.5 ps over the measured skew.
 The engine's own hold repair adds the delay inside the partition, where the cluster's
-route cannot change it. The configuration inputs keep a minimum of 0 ps. They cross the
+route cannot change it.
+
+The engine's constraints give its link, credit and configuration outputs 40 ps more
+than that budget: they hold for 80 ps after the reference pin's edge. In the flat
+session of run make-signoff-7 at FF these outputs changed as early as 21.1 ps after
+their copy's mean clock (link_out_flit, 21.1 to 23.7 ps on the eight copies; 48 ps
+required, the 40 ps budget and the 8 ps hold uncertainty), while the engine's
+own timing of the same layout held link_out_flit[66] 13.6 ps over the budget against
+its reference pin. The flat session thus reads these outputs 40.5 ps earlier than the
+engine does. Two differences between the sessions account for it in part: the engine
+times its outputs from one reference register, which the sign-off's helper picks near
+the mean of its own measure, while the flat check takes each copy's mean of early and
+late latency; and the flat check sets each output's early arrival, with the early
+derate along the cluster's trunk and taps, against that mean with no common-path
+credit. The budget that the flat check holds the engine to stays 40 ps. The
+configuration inputs keep a minimum of 0 ps. They cross the
 band from the APB block and arrived at least 20.8 ps after an engine's mean at FF on
 the same run, and their 800 ps setup budget leaves about 170 ps inside the engine,
 too little for 40 ps of hold delay at FF, which is about twice that at SS (run

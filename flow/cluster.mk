@@ -127,6 +127,9 @@ CLUSTER_ECO_SLEW_MARGIN ?= 20
 # The ECO balances the clock again on the routed database's extracted
 # parasitics before its repairs (flow/common/eco.tcl, trim_cluster_clock)
 CLUSTER_ECO_CLOCK_TRIM ?= 1
+# and the hub's clock gates to the ungated registers first (setup.tcl,
+# trim_gates)
+CLUSTER_ECO_GATE_TRIM ?= 1
 
 # Detailed-route rounds of the route stage and of the ECO, which routes the
 # whole design again
@@ -212,10 +215,10 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
 
 $(CLUSTER)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER) $(CLUSTER_ECO_SLEW_MARGIN)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER) $(CLUSTER_ECO_SLEW_MARGIN) $(CLUSTER_ECO_GATE_TRIM)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
-	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN))
+	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_GATE_TRIM=$(CLUSTER_ECO_GATE_TRIM))
 
 # A second, smaller round on the ECO's routed result: the full reroute
 # changes layers and lengths, so that nets inside the limits before it

@@ -86,7 +86,13 @@ The own checks ran beside the cluster's sign-off.
   the layout passes): pass.
 - check-reset-offsets: pass on the RTL (staggered release -4 to +4
   cycles, all engines and one at a time); its run on the final netlists
-  was still going when this record was written.
+  was still going when this record was written, and did not finish: the
+  session that ran it ended during its build of the flattened netlists
+  (its log ends after the two flatten steps). Run again by hand later on
+  the same final netlists (tb/reset_offsets.sh, unchanged since commit
+  7bf3716), it passed: BENCH PASS, every offset from -4 to +4 with all
+  engines and one at a time (Verilator build 606 s on 3 threads, 3.7 GB;
+  13 minutes in all).
 
 Result
 ------

@@ -500,6 +500,36 @@ detailed routing.
      - 0
      - setup and hold met in sign-off; 40 slew pins at SS on the held inbound nets; touch mend fault fixed (84ad178); touch route fell back to a full reroute (DRT-1231)
 
+   * - `make-signoff-8`_
+     - f715b34
+     - clean run, stopped by hand at the engine's route repair
+     -
+     -
+     -
+     -
+     -
+     - stopped: the cluster ECO's clock trim of this commit leaves bypassed buffers with open outputs (found in rae_cluster-route-13)
+
+   * - `rae_cluster-route-13`_
+     - f715b34 + change
+     - route-12's routed cluster, ECO with the hub's clock gates trimmed and the spine aimed at the engine's latency at the tap's drive; stopped in its detailed route (DRT-0222)
+     -
+     -
+     -
+     -
+     -
+     - taken: the trim (spine spread at SS 130.6 to 32.9 ps on the flow's report); fault: the engine's bypass_buffer replaced the cluster's
+
+   * - `rae_engine-backend-12`_
+     - f715b34 + change
+     - rae_engine-backend-11's placement, outputs held 40 ps more, to GDS; timing and electrical sign-off (PARTIAL, all pass)
+     - +6.1
+     - 0.000
+     - +5.2 (FF)
+     - 0
+     - 0
+     - taken: link_out_flit[66] changes at 234.2 ps against 180.5 ps at FF
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -551,3 +581,6 @@ detailed routing.
 .. _rae_cluster-touch-1: rae_cluster-touch-1.rst
 .. _make-signoff-7: make-signoff-7.rst
 .. _rae_cluster-route-12: rae_cluster-route-12.rst
+.. _make-signoff-8: make-signoff-8.rst
+.. _rae_cluster-route-13: rae_cluster-route-13.rst
+.. _rae_engine-backend-12: rae_engine-backend-12.rst

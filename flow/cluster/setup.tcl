@@ -26,20 +26,21 @@ proc read_constraints {} {
 # Engine clock latency
 # ----------------------------------------------------------------------------
 
-# Mean clock arrival at the engine's registers at SS, behind its clk pin,
-# from the engine's final clock report
+# Mean clock arrival at the engine's flops at SS, behind its clk pin, with
+# the pin driven by the trunk's column tap, from the engine's final clock
+# report
 proc engine_clock_latency {} {
   set file_name $::env(ENGINE_CLOCK_REPORT)
   set report [open $file_name]
   set latency ""
   while {[gets $report line] >= 0} {
-    if {[regexp {^ss\s+flops\s+\d+\s+\S+\s+(\S+)} $line -> mean]} {
+    if {[regexp {^ss\s+flops_at_tap\s+\d+\s+\S+\s+(\S+)} $line -> mean]} {
       set latency $mean
     }
   }
   close $report
   if {![string is double -strict $latency]} {
-    error "no SS flop latency in $file_name"
+    error "no SS flop latency at the tap's drive in $file_name"
   }
   return $latency
 }
@@ -120,23 +121,12 @@ proc report_cluster_clock {file_name engine_pins register_pins} {
   puts $file [format "%-6s %-10s %6s %8s %8s %8s %8s" corner sinks count min_ps mean_ps max_ps spread_ps]
   foreach corner {ss tt ff} {
     foreach group {engines registers} pins [list $engine_pins $register_pins] {
-      set values {}
-      foreach pin $pins {
-        set arrivals [clock_arrivals $pin]
-        if {[dict exists $arrivals $corner]} {
-          lappend values [dict get $arrivals $corner]
-        }
-      }
-      if {[llength $values] == 0} {
+      set mean [arrival_row $file $corner $group 10 [lmap pin $pins {clock_arrivals $pin}]]
+      if {$mean eq ""} {
         close $file
         error "no clock arrival at $corner on the $group"
       }
-      set min  [tcl::mathfunc::min {*}$values]
-      set max  [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       dict set means $corner $group $mean
-      puts $file [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $values] \
-        $min $mean $max [expr {$max - $min}]]
     }
   }
   set ss_offset [expr {[dict get $means ss registers] - [dict get $means ss engines] - $target}]
@@ -258,8 +248,13 @@ proc grow_chain {kind} {
   }
 }
 
-# Takes a clock buffer out and joins its loads to its input net
-proc bypass_buffer {buffer} {
+# Takes a clock buffer out and joins its loads to its input net. The name
+# is the cluster's own: the engine's bypass_buffer (corners.tcl), sourced
+# after this file, leaves the cell in place with its output open until the
+# engine's ECO removes it, and the cluster's clock trim under that name left
+# 45 open buffer outputs that stopped the detailed route of run
+# rae_cluster-route-13 (DRT-0222).
+proc bypass_clock_buffer {buffer} {
   set input  [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   set loads  [input_pins $output]
@@ -274,7 +269,7 @@ proc bypass_buffer {buffer} {
 }
 
 proc shrink_chain {kind} {
-  bypass_buffer [first_in_chain $kind]
+  bypass_clock_buffer [first_in_chain $kind]
 }
 
 proc chain_length {kind} {
@@ -430,7 +425,7 @@ proc chain_buffers {name} {
 }
 
 proc remove_subtree_buffer {name} {
-  bypass_buffer [[ord::get_db_block] findInst clkbuf_${name}_[expr {[chain_buffers $name] - 1}]]
+  bypass_clock_buffer [[ord::get_db_block] findInst clkbuf_${name}_[expr {[chain_buffers $name] - 1}]]
 }
 
 proc add_subtree_buffer {name} {
@@ -495,9 +490,133 @@ proc trim_cluster_clock {tolerance bias} {
       lappend ::trim_spine_sinks $pin
     }
   }
+  if {[info exists ::env(ECO_GATE_TRIM)] && $::env(ECO_GATE_TRIM)} {
+    trim_gates $::trim_spine_sinks
+  }
   balance_clock $tolerance {} $bias
   trim_subtree west $west_sinks {mean_arrival $::trim_spine_sinks} $tolerance
   trim_subtree east $east_sinks {mean_arrival $::trim_spine_sinks} $tolerance
+}
+
+# The hub's clock gates again on the extracted parasitics. The tree stage
+# balances the gates on its estimate, and on the routed layout of run
+# make-signoff-7 their registers' means spread from 561 to 618 ps at SS
+# (gates' own registers within 5 ps): the gates that the estimate had
+# given delay buffers came out latest, 29 to 45 ps past the 573 ps mean
+# of the ungated registers, and left the spine 66.8 ps of skew. Each gate
+# whose registers' mean lies more than half a delay buffer from the
+# ungated registers' mean loses or gains the buffers in front of its clock
+# pin that bring it nearest. A gate without a chain cannot come earlier.
+# The chain of a gate is the run of clkbuf_gate<index>_<n> buffers in
+# front of its clock pin (grow_gate_chain); a gate without one takes a new
+# index. Returns the index and the chain's length.
+proc gate_chain {gate} {
+  set index ""
+  set count 0
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {![regexp {^clkbuf_gate(\d+)_\d+$} [$driver getName] -> found]} break
+    if {$index ne "" && $found ne $index} break
+    set index $found
+    incr count
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list $index $count]
+}
+
+# A chain buffer more at the gate's clock pin, under the next free name
+proc add_gate_buffer {gate index} {
+  set n 0
+  while {[[ord::get_db_block] findInst clkbuf_gate${index}_$n] ne "NULL"} {
+    incr n
+  }
+  grow_gate_chain $gate $index $n
+}
+
+proc trim_gates {spine_sinks} {
+  set block  [ord::get_db_block]
+  set groups [gate_groups $spine_sinks]
+  set gated  [dict create]
+  dict for {name pins} $groups {
+    foreach pin $pins {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set ungated {}
+  foreach pin $spine_sinks {
+    if {![dict exists $gated [get_full_name $pin]]} {
+      lappend ungated $pin
+    }
+  }
+  if {[llength $ungated] == 0} {
+    error "trim_gates: no ungated register in the spine"
+  }
+  set names [lsort [dict keys $groups]]
+  set next_index 0
+  foreach name $names {
+    set chain [gate_chain [$block findInst $name]]
+    if {$chain ne ""} {
+      set next_index [expr {max($next_index, [lindex $chain 0] + 1)}]
+    }
+  }
+  set step 15.0
+  set last_means ""
+  for {set round 0} {$round < 4} {incr round} {
+    set target [mean_arrival $ungated]
+    set means [dict create]
+    foreach name $names {
+      dict set means $name [mean_arrival [dict get $groups $name]]
+    }
+    # The delay of one buffer, from the gates that changed in the last round
+    if {$last_means ne ""} {
+      set gain 0.0
+      set moved 0
+      dict for {name delta} $changes {
+        set sign  [expr {$delta > 0 ? 1 : -1}]
+        set gain  [expr {$gain + $sign * ([dict get $means $name] - [dict get $last_means $name])}]
+        incr moved [expr {abs($delta)}]
+      }
+      if {$moved > 0 && $gain / $moved > 2.0} {
+        set step [expr {$gain / $moved}]
+      }
+    }
+    set values [lsort -real [dict values $means]]
+    puts [format "gate trim round %d: %d gates, %.1f to %.1f ps, ungated registers %.1f ps, %.1f ps a buffer" \
+      $round [llength $names] [lindex $values 0] [lindex $values end] $target $step]
+    set last_means $means
+    set changes [dict create]
+    foreach name $names {
+      set gate   [$block findInst $name]
+      set offset [expr {[dict get $means $name] - $target}]
+      set delta  [expr {-round($offset / $step)}]
+      set chain  [gate_chain $gate]
+      if {$chain eq ""} {
+        lassign [list $next_index 0] index count
+      } else {
+        lassign $chain index count
+      }
+      set delta [expr {max($delta, -$count)}]
+      if {$delta == 0} continue
+      if {$chain eq ""} {
+        incr next_index
+      }
+      for {set i 0} {$i < $delta} {incr i} {
+        add_gate_buffer $gate $index
+      }
+      for {set i 0} {$i < -$delta} {incr i} {
+        bypass_clock_buffer [net_driver [[$gate findITerm CLK] getNet]]
+      }
+      dict set changes $name $delta
+    }
+    if {[dict size $changes] == 0} {
+      break
+    }
+    puts "gate trim round $round: [dict size $changes] gates changed"
+  }
 }
 
 # Sink pins below a clock input pin, through the tree's buffers, as timing

@@ -116,8 +116,17 @@ proc mend_hold {margin cell setup_per_hold setup_margin limit} {
       set inst [odb::dbInst_create $block $master hold_mend_$serial]
       set output [odb::dbNet_create $block hold_mend_net_$serial]
       incr serial
-      lassign [[$iterm getInst] getLocation] x y
-      $inst setLocation $x $y
+      # The cell goes to the endpoint's pin. At the instance's origin, the
+      # four cells that mended engine core inputs in the ECO of run
+      # rae_cluster-route-14 stood 74 to 219 um from their pins, at the
+      # engines' corners: hold_mend_146 drove 29 fF into engine 3's
+      # core_cmd_data[86] at 673 ps of slew, and setup missed by 340.7 ps
+      # at SS.
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
       $inst setPlacementStatus PLACED
       $iterm disconnect
       [$inst findITerm A] connect $net

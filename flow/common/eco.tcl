@@ -84,6 +84,21 @@ proc eco_step {name script} {
 set before [connections]
 set masters [cell_masters]
 
+# The placement holds the cluster's planned link repeaters' nets from
+# buffer removal (DoNotTouch), which also kept the ECO's slew repair off
+# them: in the sign-off of make-signoff-7, 40 of the 44 slew misses at SS
+# were such nets, driven by the hub's output 1. No repair here removes a
+# buffer (setup repair runs with -skip_buffer_removal), so the nets are
+# released for the repairs and held again before the reroute.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets [$net getName]
+  }
+}
+puts "eco: [llength $held_nets] held nets released for the repairs"
+
 # The cluster's clock balance on the extracted parasitics (ECO_CLOCK_TRIM),
 # ahead of the repairs, which then see the clock that will be routed. Its
 # delay buffers are new cells, legalized with the repairs' cells.
@@ -196,6 +211,13 @@ if {[info exists ::env(ECO_SLEW_AGAIN)] && $::env(ECO_SLEW_AGAIN)} {
   }
 }
 
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -257,19 +279,67 @@ place_fill
 
 # The detailed router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO did not touch: run rae_engine-backend-8
-# stopped so on a scan flop's SE pin. Every signal wire is then taken off
-# and routed again on its guide, once.
-if {[catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
+# stopped so on a scan flop's SE pin, and the touch stage of run
+# rae_cluster-route-12 on a hub flop's. The wire of the net on that pin is
+# taken off and the route runs again, up to three times; after that every
+# signal wire is taken off and routed again on its guide, once. Taking
+# every wire off cost the touch stage of run rae_cluster-route-12 40
+# minutes.
+proc destroy_signal_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# The router's error names the pin in the stage's log only: the Tcl error
+# carries the message's number, and the touch stage of run
+# rae_cluster-route-14, which looked for the name there, fell back to
+# routing all 45,409 signal wires again. The pin is read from the last
+# such line of logs/5_<tag>.log.
+proc unreachable_pin {log_file} {
+  if {![file readable $log_file]} {
+    return ""
+  }
+  set found ""
+  set file [open $log_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+      set found [list $inst_name $pin_name]
+    }
+  }
+  close $file
+  return $found
+}
+
+set attempts 0
+while {[catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "eco: the detailed route stopped on a pin without an access point; every signal wire is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  incr attempts
+  set net ""
+  set pin [unreachable_pin $out_dir/logs/5_${tag}.log]
+  if {$attempts <= 3 && $pin ne ""} {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+      set net [[$inst findITerm $pin_name] getNet]
     }
   }
-  detailed_route_range $reports/${tag}_drc.rpt
+  if {$net ne "" && $net ne "NULL"} {
+    destroy_signal_wires [list $net]
+    puts "eco: the detailed route stopped on $inst_name/$pin_name without an access point; the wire of [$net getName] is routed again"
+  } elseif {$attempts <= 4} {
+    set attempts 4
+    puts "eco: the detailed route stopped on a pin without an access point; [destroy_signal_wires [$block getNets]] signal wires are routed again"
+  } else {
+    error "eco: the detailed route stops on pins without an access point: $message"
+  }
 }
 
 write_db $out_dir/$eco_to.odb

@@ -65,3 +65,13 @@ set file [open $reports/final_area.txt a]
 puts $file [format "utilization %.1f%% of the core, fill left out" \
   [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]]
 close $file
+
+# The engine's flops as the cluster clocks them: there its clk pin is
+# driven by a column tap of the clock trunk (ENGINE_CLOCK_DRIVER), not by
+# the BUFx4 of its constraints, whose slower edge made the flops' mean
+# 25.7 ps later at SS (233.1 against 207.4 ps on the engine of run
+# rae_engine-backend-11). The cluster balances its spine to this figure.
+# It is the session's last timing step, since it changes the port's driver.
+if {$::env(LEVEL) eq "rae_engine"} {
+  report_flops_as_driven $reports/final_clock.txt $::env(ENGINE_CLOCK_DRIVER)
+}

@@ -53,6 +53,27 @@ proc clock_arrivals {pin} {
   return $arrivals
 }
 
+# One row of a clock report: the count, least, mean, most and spread of
+# the arrivals (dicts from clock_arrivals) at one corner. Returns the
+# mean, or "" where none of them has that corner.
+proc arrival_row {file corner label width arrivals} {
+  set values {}
+  foreach arrival $arrivals {
+    if {[dict exists $arrival $corner]} {
+      lappend values [dict get $arrival $corner]
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  set min  [tcl::mathfunc::min {*}$values]
+  set max  [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $file [format "%-6s %-${width}s %6d %8.1f %8.1f %8.1f %8.1f" $corner $label [llength $values] \
+    $min $mean $max [expr {$max - $min}]]
+  return $mean
+}
+
 # Clock arrival at the flops, the banks and the tables, and the tree's skew
 proc report_clock_figures {file_name} {
   sta::worst_slack_cmd max
@@ -69,18 +90,7 @@ proc report_clock_figures {file_name} {
   puts $file [format "%-6s %-7s %6s %8s %8s %8s %8s" corner sinks count min_ps mean_ps max_ps spread_ps]
   foreach corner {ss tt ff} {
     dict for {group sinks} $groups {
-      set values {}
-      foreach arrivals $sinks {
-        if {[dict exists $arrivals $corner]} {
-          lappend values [dict get $arrivals $corner]
-        }
-      }
-      if {[llength $values] == 0} continue
-      set min  [tcl::mathfunc::min {*}$values]
-      set max  [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts $file [format "%-6s %-7s %6d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $values] \
-        $min $mean $max [expr {$max - $min}]]
+      arrival_row $file $corner $group 7 $sinks
     }
   }
   close $file
@@ -88,6 +98,28 @@ proc report_clock_figures {file_name} {
     report_clock_skew -setup -scenes $corner >> $file_name
     report_clock_skew -hold -scenes $corner >> $file_name
   }
+}
+
+# The flops' clock arrival with the clk port driven by another cell,
+# appended to a clock report as the group flops_at_tap
+proc report_flops_as_driven {file_name driver} {
+  set_driving_cell -lib_cell $driver -pin Y [get_ports clk]
+  sta::worst_slack_cmd max
+  set flops {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flops [clock_arrivals $pin]
+    }
+  }
+  set file [open $file_name a]
+  puts $file "Flops with the clk port driven by $driver"
+  foreach corner {ss tt ff} {
+    if {[arrival_row $file $corner flops_at_tap 7 $flops] eq ""} {
+      close $file
+      error "no clock arrival at $corner on the flops"
+    }
+  }
+  close $file
 }
 
 # Setup at SS and FF, hold at FF and SS, with the worst paths
