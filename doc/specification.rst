@@ -1119,34 +1119,37 @@ are fed from the root through a buffer and delay chain of their own up to the fl
 mean: hung from a leaf of the register tree, they drew the registers below that leaf
 up to 272 ps, 60 ps past the flops' mean (run rae_engine-backend-6).
 
-The budgets are given below with the figures of run make-signoff-3 (engine insertion
-and the engine pins from the flows' clock reports at SS, slew at TT from the engine's
-sign-off; total insertion and skew from the flat clock session over every clk register
-of both levels, the SRAM clock pins included).
+The budgets are given below with the figures of run rae_cluster-route-14 (engine
+insertion from its final clock report with the clk pin driven by the tap, the engine
+pins from the cluster's final clock report, both at SS; total insertion and skew from
+the flat clock session over every clk register of both levels, the SRAM clock pins
+included; slew at TT from the sign-off of make-signoff-7).
 
-=============================================  =========  =========  ==============  ==============
-Budget                                         Planned    Limit      Engine, routed  Cluster, SS
-=============================================  =========  =========  ==============  ==============
-insertion from clk pin to engine clk pins      300 ps                                326 to 337 ps
-insertion inside the engine (flops' mean)      220 ps                218 ps
-total insertion                                520 ps     600 ps                     648.5 ps
-skew across both levels                                   100 ps     102.8 ps inside 178.1 ps
-                                                                     the engine
+=============================================  =========  =========  ===============
+Budget                                         Planned    Limit      route-14, SS
+=============================================  =========  =========  ===============
+insertion from clk pin to engine clk pins      300 ps                331 to 340 ps
+insertion inside the engine (flops' mean)      220 ps                207.5 ps
+total insertion                                520 ps     600 ps     589.4 ps
+skew across both levels                                   100 ps     108.9 ps
 clock-pin slew at typical                                 60 ps      passes
-=============================================  =========  =========  ==============  ==============
+=============================================  =========  =========  ===============
 
-The total is over the cap at SS because the spine's registers trail the engine pins by
-57 ps more than the engine's own insertion, on the tree stage's estimate (section 10.6
-above), and the skew because of that offset, the network port's early registers and the
-engine's own spread: its flops spread 70.2 ps after routing against 33.9 ps at its tree
-stage, and its banks lead the flops by design. At FF the same layout meets both limits
-(432.0 ps, 92.8 ps); at TT the skew is 115.7 ps. With the ECO's clock trim the spine's
-registers stood at 545.9 to 592.0 ps at SS (run rae_cluster-route-8), and with the
-engine's new tree as well at 552.3 to 598.2 ps, against engine flops that end by about
-582 ps (run rae_cluster-route-9, flow's report; check-clocks has not measured it). The trunk at the
-next legal width, 0.16 um, routed clean but gave 335.6 ps to the engine pins against
-330.5 ps at the default width: the trunk's delay lies mostly in its buffers, so the
-default width is kept.
+Inside each engine the clk registers spread 74.5 ps at SS in the flat session, most of
+it the banks' designed lead over the flops; the engines' earliest pins (engines 1 and
+5's banks, 480.5 ps) set the skew's low end. The spine's registers spread 52.1 ps
+(537.4 to 589.4 ps): the ECO's full reroute moved them from the 32.9 ps that its trim
+read before it, and the latest gate had no delay chain of its own to lose. The touch
+stage therefore trims the clock again on the parasitics of that reroute, and a late
+gate without a chain may skip the tree builder's delay buffer in front of it: on
+route-14's final layout that trim read 537.4 to 565.1 ps for the spine (a session of
+its own, before any reroute). At TT and FF the flat skew is 70.7 and 63.2 ps and the
+latest registers 466.1 and 411.8 ps. make-signoff-7, before the gates' trim and with
+the spine aimed at the engine's latency under a BUFx4, read 151.9 ps of skew and
+623.1 ps of insertion at SS. The trunk at the next legal width, 0.16 um, routed clean
+but gave 335.6 ps to the engine pins against 330.5 ps at the default width (run
+rae_cluster-route-8): the trunk's delay lies mostly in its buffers, so the default
+width is kept.
 
 10.7 Power grid and IR drop
 ===========================

@@ -1,5 +1,5 @@
 rae_cluster-route-12: commit 7bf3716's cluster with the engine of rae_engine-backend-11 and the touch stage
-=========================================================================================================
+===========================================================================================================
 
 Question
 --------
@@ -57,8 +57,12 @@ Two faults of the stage showed here:
   most of the 45, on the held inbound nets of hub output 1, which no
   repair may change.
 
-The touch stage's full reroute ended with 0 violations (5_5_touch.odb at
-05:47), and the final stage's report read setup +11.0 ps at SS and hold
+The touch stage's full reroute did not end clean: its detailed route
+stood at 730 violations from its eighth round to its twentieth and last
+(DRT_END_ITER), and wrote 730 to reports/touch_drc.rpt (5_5_touch.odb at
+05:47). An earlier version of this record said 0 violations, read from
+the wrong line of the log; the sign-off below ran no DRC. The final
+stage's report read setup +11.0 ps at SS and hold
 -2.1 ps at FF. Then `signoff run signoff/rae_cluster.toml -j 4 --only
 slack,electrical`::
 

@@ -497,7 +497,7 @@ detailed routing.
      - 0.000
      - +4.8 (FF)
      - 0
-     - 0
+     - 730 (touch stage's detailed route)
      - setup and hold met in sign-off; 40 slew pins at SS on the held inbound nets; touch mend fault fixed (84ad178); touch route fell back to a full reroute (DRT-1231)
 
    * - `make-signoff-8`_
@@ -529,6 +529,16 @@ detailed routing.
      - 0
      - 0
      - taken: link_out_flit[66] changes at 234.2 ps against 180.5 ps at FF
+
+   * - `rae_cluster-route-14`_
+     - 64fc926 (before its mend and DRT-1231 fixes)
+     - route-12's routed cluster, ECO with the gates' trim and the spine aimed at flops_at_tap, touch, to GDS; slack and electrical sign-off; flat checks with two engines
+     - -78.1
+     - -0.144
+     - +1.5 (FF)
+     - 0
+     - 484 (touch stage's detailed route)
+     - taken: flat insertion met at every corner, skew at SS 151.9 to 108.9 ps; every electrical limit met; setup misses only behind four misplaced mend cells (fixed)
 
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
@@ -584,3 +594,4 @@ detailed routing.
 .. _make-signoff-8: make-signoff-8.rst
 .. _rae_cluster-route-13: rae_cluster-route-13.rst
 .. _rae_engine-backend-12: rae_engine-backend-12.rst
+.. _rae_cluster-route-14: rae_cluster-route-14.rst

@@ -537,6 +537,25 @@ proc add_gate_buffer {gate index} {
   grow_gate_chain $gate $index $n
 }
 
+# A gate's clock pin moves in front of the tree builder's delay buffer that
+# drives it; the buffer goes where the gate was its only load. Returns 1
+# where the gate moved.
+proc advance_gate {gate} {
+  set pin    [$gate findITerm CLK]
+  set driver [net_driver [$pin getNet]]
+  if {![string match delaybuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  if {[llength [input_pins [$pin getNet]]] == 1} {
+    bypass_clock_buffer $driver
+  } else {
+    set input [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $input
+  }
+  return 1
+}
+
 proc trim_gates {spine_sinks} {
   set block  [ord::get_db_block]
   set groups [gate_groups $spine_sinks]
@@ -598,6 +617,16 @@ proc trim_gates {spine_sinks} {
         lassign [list $next_index 0] index count
       } else {
         lassign $chain index count
+      }
+      # A late gate without a chain of its own can still skip the tree
+      # builder's delay buffer in front of it (delaybuf_*), one a round: in
+      # run rae_cluster-route-14 the latest gate, hub output 0's, had no
+      # chain and its registers ended the spine at 589.4 ps at SS
+      if {$count == 0 && $delta < 0} {
+        if {[advance_gate $gate]} {
+          dict set changes $name -1
+        }
+        continue
       }
       set delta [expr {max($delta, -$count)}]
       if {$delta == 0} continue

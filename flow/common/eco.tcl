@@ -282,8 +282,8 @@ place_fill
 # stopped so on a scan flop's SE pin, and the touch stage of run
 # rae_cluster-route-12 on a hub flop's. The wire of the net on that pin is
 # taken off and the route runs again, up to three times; after that every
-# signal wire is taken off and routed again on its guide, once. Taking
-# every wire off cost the touch stage of run rae_cluster-route-12 40
+# signal wire is taken off and routed again, once, on a new global route.
+# Taking every wire off cost the touch stage of run rae_cluster-route-12 40
 # minutes.
 proc destroy_signal_wires {nets} {
   set count 0
@@ -335,8 +335,15 @@ while {[catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
     destroy_signal_wires [list $net]
     puts "eco: the detailed route stopped on $inst_name/$pin_name without an access point; the wire of [$net getName] is routed again"
   } elseif {$attempts <= 4} {
+    # A new global route first: on the guides of the incremental route the
+    # detailed route of every wire stalled, at 730 violations from its
+    # eighth round to its twentieth in the touch stage of run
+    # rae_cluster-route-12 and at 484 in that of rae_cluster-route-14,
+    # while the ECO's full route, on a global route of its own, ends clean
     set attempts 4
-    puts "eco: the detailed route stopped on a pin without an access point; [destroy_signal_wires [$block getNets]] signal wires are routed again"
+    puts "eco: the detailed route stopped on a pin without an access point; [destroy_signal_wires [$block getNets]] signal wires are routed again on a new global route"
+    global_route -congestion_iterations 30 -congestion_report_file $reports/${tag}_congestion_again.rpt -verbose \
+      -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
   } else {
     error "eco: the detailed route stops on pins without an access point: $message"
   }

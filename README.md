@@ -29,7 +29,7 @@ and in the table come from that run unless another is named.
 - **rae_engine: SIGNOFF PASS**, 28 checks (DRC, LVS, IR, clocks,
   equivalence, bench, mutants, coverage and gate simulation among them).
   Setup +9.0 ps at SS, hold +7.5 ps at FF.
-- **rae_cluster: SIGNOFF OPEN**, 27 checks pass (DRC, LVS, IR, routing,
+- **rae_cluster: SIGNOFF OPEN** in make-signoff-7, 27 checks pass (DRC, LVS, IR, routing,
   clocks, levels, goals, bench, mutants, coverage, gate simulation among
   them). Open: setup -21.9 ps at
   SS on 18 endpoints, engine core inputs and hub FIFO pointer registers
@@ -40,48 +40,65 @@ and in the table come from that run unless another is named.
 - Of the project's own checks, check-flat and check-clocks fail (below
   and in [signoff/pending](signoff/pending)); check-bus, check-scan,
   check-fourstate, check-vt, check-ir, check-route-range and check-trunk
-  pass, and check-reset-offsets passes on the RTL (its run on the final
-  netlists was still going when this was written).
+  pass, and check-reset-offsets passes on the RTL and on the final
+  netlists (the latter run by hand on make-signoff-7's netlists after the
+  run, since the session that ran it ended during its build).
 - `signoff run --release` was not run on make-signoff-7; the cluster's
   open items would fail it. Release 1.0 (commit bc29e37, run
   make-signoff-3) is the last release, and was not signed off either.
+- make-signoff-8, a clean run of commit f715b34, was stopped at the
+  engine's route repair: in that commit the cluster ECO's clock trim
+  leaves the buffers it takes out in the database with open outputs
+  (the engine's proc of the same name replaced the cluster's), which
+  stops the cluster's detailed route (run rae_cluster-route-13).
 
 Since make-signoff-7 (hand runs on copies of the working tree, records in
 [runs/](runs/runs.rst); no clean run of these commits yet):
 
 - **The engine's core inputs** (commit 5a3596c, run
-  rae_engine-backend-11). The engine's ECO bypasses the hold buffers on
-  a core input's setup paths that its hold does not need (the hold
-  through each at FF, less its delay, keeps 15 ps). On make-signoff-6's
-  engine it took two out: core_ls_valid's setup inside the engine went
-  from +58.5 to +83.2 ps and its hold from +29.8 to +18.5 ps, and the
-  longest core-input setup arc in the SS view fell from 227.1 to 208.1
-  ps, under the 212.5 ps with which a core input met setup in the
-  cluster of run rae_cluster-route-9. Engine sign-off of timing and
-  electrical passes (setup +9.0, hold +6.9 ps).
-- **The touch stage** (commit 5a3596c, run rae_cluster-touch-1). After
+  rae_engine-backend-11): the engine's ECO bypasses the hold buffers on
+  a core input's setup paths that its hold does not need; the longest
+  core-input setup arc in the SS view fell from 227.1 to 208.1 ps.
+- **The touch stage** (commit 5a3596c, run rae_cluster-touch-1): after
   the ECO's full reroute a second round of the same repairs runs on the
-  parasitics extracted from it, and only the nets that it changes are
-  routed again. On make-signoff-6's routed cluster it took sign-off's
-  slew misses from 24/19/21 pins (SS/TT/FF) to 4/0/0 and setup from
-  -24.4 to -3.0 ps (core_ls_valid only), with hold +5.5 ps. The four
-  pins left were loaded by the stage's own sizing; its slew repair now
-  runs once more after its setup and hold repairs.
-- **Run rae_cluster-route-12** (make-signoff-7's routed cluster, then
-  the ECO and the touch stage with the new engine; sign-off of slack and
-  electrical): every timing check passes, setup +3.8 ps at SS and hold
-  +4.8 ps at FF in both modes; slew stays over at 40 pins at SS, 16 at
-  TT and 10 at FF, all but one on the held inbound nets of hub output 1
-  (the 60 um rule, now off). The touch stage's hold mend stopped on names
-  that the ECO's mend had taken, and its incremental detailed route
-  stopped on a pin without an access point (DRT-1231) and fell back to
-  routing every wire again. Flat timing of that layout: func SS setup
-  +7.6 ps (core inputs met), hold -13.8 ps at SS on 68 spine registers
-  fed by engine links; FF setup and hold met; port budgets fail.
-- **Fixes** (commit 84ad178): the touch stage's hold mend stopped on the
-  names that the ECO's mend had taken; it now takes free ones. The 60 um
-  inbound repeater rule is off: its repeaters on hub output 1's nets
-  stood above engine 1 and their held inputs kept the slew repair off.
+  parasitics extracted from it, and only the nets it changes are routed
+  again.
+- **The clock across the hierarchy** (commit 64fc926, runs
+  rae_cluster-route-13 and -14): the ECO trims each of the hub's clock
+  gates to the ungated registers on the extracted layout, and the spine
+  is balanced to the engine's flops' latency with its clk pin driven as
+  the cluster's column tap drives it (207.5 ps at SS, against 233.1 ps
+  under the BUFx4 of the engine's constraints). In the flat clock
+  session of route-14 insertion is met at every corner (589.4 ps at SS,
+  against 623.1) and skew at SS fell from 151.9 to 108.9 ps (TT 70.7, FF
+  63.2 ps). The touch stage now trims again after the ECO's reroute,
+  and a late gate without a delay chain may skip the tree builder's
+  delay buffer in front of it (a trim session on route-14's final layout
+  read 27.8 ps of spread for the spine, against 52.1).
+- **Electrical limits met** (route-14): the ECO's and the touch stage's
+  repairs now reach the placement's held link nets; the cluster's
+  sign-off finds every slew, capacitance and fanout limit met at every
+  corner, and its pending row is removed.
+- **Run rae_cluster-route-14's sign-off and flat timing**: setup misses
+  only at two engine-3 core inputs (-78.1 ps), behind hold mend cells
+  that the ECO placed at the engine's origin, up to 219 um from their
+  pins (fixed: a mend cell now goes to its pin); hold met (+1.5 ps). Flat:
+  setup fails only behind those cells, hold is met in both modes at SS
+  and FF.
+- **Engine port budgets** (run rae_engine-backend-12): the engine's
+  constraints hold its link, credit and configuration outputs 40 ps
+  more, for the 40.5 ps by which the flat session reads them earlier
+  than the engine's own timing (Specification, section 11.3). The engine
+  signs off timing and electrical (+6.1 and +5.2 ps). With it every port
+  budget at FF passes in the flat session; at SS the cluster then needs
+  three engines' link_out_flit up to 45.6 ps earlier than its share
+  allows, since an RVT hold buffer now drives the engine pin (open).
+- **Faults found and fixed**: the touch stage's full-reroute fallback
+  after DRT-1231 left 730 (route-12) and 484 (route-14) detailed-route
+  violations on the incremental route's guides; it now reads the pin's
+  name from the log and reroutes that net, and a full reroute runs on a
+  new global route. route-12's record had said 0 violations, and is
+  corrected.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -101,13 +118,13 @@ failing test. Five changes have been made since, each for a report:
 | e4a9bd9 | each hub input FIFO's pop selects between its prepared outcomes in a block of its own (rae_hub_select), the last gate ahead of the head, count and pointer registers; Yosys proves the FIFO equivalent to the one before at 4 and 8 entries | cluster sign-off of rae_cluster-route-10: setup misses by 24.4 ps at SS on 17 hub FIFO head_request and count registers, the pop six gates from them |
 
 On the last of them (e4a9bd9) the test command passed in a CI rehearsal
-of commit 2577131 (a fresh clone, an empty HOME, 21 minutes): design,
+of commit 64fc926 (a fresh clone, an empty HOME, 22 minutes): design,
 bench, mutants and coverage pass at both levels, and the engine's
 placement check and the early constraint checks pass; lock is not
 applicable in a clone without the customer's lock folder, and passes in
 the sign-off of make-signoff-7. Earlier rehearsals passed on commits
-414bd80, fecd25d, 57f36e7, e147693, 54d80fb and bf0ba5f (cluster coverage
-98.63% of lines and 97.23% of branches there).
+414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f (cluster coverage
+98.63% of lines and 97.23% of branches there) and 2577131.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -123,18 +140,18 @@ the commit it was made at.
 | Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
 | Engine setup slack, SS, routed and extracted | at least 0 | +9.0 ps (sign-off) | make-signoff-7, 7bf3716 |
 | Engine hold slack, FF, routed and extracted | at least 0 | +7.5 ps (sign-off) | make-signoff-7, 7bf3716 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -21.9 ps on 18 endpoints (cluster sign-off: engine core inputs, and hub FIFO pointer registers at -17.7 ps); flat -17.7 ps on 67 (4 hub FIFO registers, 63 engine core inputs at up to -15.5 ps) (not met). Run rae_cluster-touch-1 (the touch stage on make-signoff-6's cluster): sign-off -3.0 ps, core_ls_valid only | make-signoff-7, 7bf3716; rae_cluster-touch-1 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -1.9 ps at FF on 2 scan hops (cluster sign-off); flat -9.9 ps at SS on 35 spine registers fed by engine links and -2.9 ps at FF on 2 scan hops (not met) | make-signoff-7, 7bf3716 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -21.9 ps on 18 endpoints (cluster sign-off: engine core inputs, and hub FIFO pointer registers at -17.7 ps); flat -17.7 ps on 67 (4 hub FIFO registers, 63 engine core inputs at up to -15.5 ps) (not met). Hand run rae_cluster-route-14: sign-off -78.1 ps on 2 engine-3 core inputs behind misplaced hold mend cells (fixed since), every other endpoint met | make-signoff-7, 7bf3716; rae_cluster-route-14 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | -1.9 ps at FF on 2 scan hops (cluster sign-off); flat -9.9 ps at SS on 35 spine registers fed by engine links and -2.9 ps at FF on 2 scan hops (not met). Hand run rae_cluster-route-14: sign-off +1.5 ps, flat +2.6 ps at FF and +14.8 ps at SS (met) | make-signoff-7, 7bf3716; rae_cluster-route-14 |
 | Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-7, 7bf3716 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.27% (engine); 0.51% (cluster), scripts/vt_share.tcl | make-signoff-7, 7bf3716 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 623.1 ps at SS (not met: the spine's latest registers), 478.4 ps at TT, 406.2 ps at FF (flat, check-clocks) | make-signoff-7, 7bf3716 |
-| Clock skew | at most 100 ps across the hierarchy | 151.9 ps over all clk registers at SS (not met; 66.8 in the spine, 74.5 inside each engine with its SRAMs), 92.2 ps at TT, 66.6 ps at FF (flat) | make-signoff-7, 7bf3716 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 623.1 ps at SS (not met: the spine's latest registers), 478.4 ps at TT, 406.2 ps at FF (flat, check-clocks). Hand run rae_cluster-route-14: 589.4, 466.1 and 411.8 ps (met) | make-signoff-7, 7bf3716; rae_cluster-route-14, 64fc926 before its mend fix |
+| Clock skew | at most 100 ps across the hierarchy | 151.9 ps over all clk registers at SS (not met; 66.8 in the spine, 74.5 inside each engine with its SRAMs), 92.2 ps at TT, 66.6 ps at FF (flat). Hand run rae_cluster-route-14: 108.9 ps at SS (not met; 52.1 in the spine), 70.7 at TT, 63.2 at FF | make-signoff-7, 7bf3716; rae_cluster-route-14 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
 | Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-7, 7bf3716 |
 | Spine size | about 16,000 cells (estimate) | 32,132 cells synthesized (not met; 31,385 before the pop select) | make-signoff-7, 7bf3716 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
-| Flat timing across both levels | setup and hold met | func: setup -17.7 ps and hold -9.9 ps at SS, hold -2.9 ps at FF (not met); shift: met at SS, hold -2.9 ps at FF; engine port budgets not met | make-signoff-7, 7bf3716 |
+| Flat timing across both levels | setup and hold met | func: setup -17.7 ps and hold -9.9 ps at SS, hold -2.9 ps at FF (not met); shift: met at SS, hold -2.9 ps at FF; engine port budgets not met. Hand run rae_cluster-route-14: setup -89.2 ps only behind four misplaced hold mend cells (fixed since), hold met in both modes; port budgets not met | make-signoff-7, 7bf3716; rae_cluster-route-14 |
 
 ## Building
 
