@@ -118,7 +118,7 @@ failing test. Five changes have been made since, each for a report:
 | e4a9bd9 | each hub input FIFO's pop selects between its prepared outcomes in a block of its own (rae_hub_select), the last gate ahead of the head, count and pointer registers; Yosys proves the FIFO equivalent to the one before at 4 and 8 entries | cluster sign-off of rae_cluster-route-10: setup misses by 24.4 ps at SS on 17 hub FIFO head_request and count registers, the pop six gates from them |
 
 On the last of them (e4a9bd9) the test command passed in a CI rehearsal
-of commit 64fc926 (a fresh clone, an empty HOME, 22 minutes): design,
+of commits 64fc926 and 05273ee (a fresh clone, an empty HOME, 22 minutes each): design,
 bench, mutants and coverage pass at both levels, and the engine's
 placement check and the early constraint checks pass; lock is not
 applicable in a clone without the customer's lock folder, and passes in
