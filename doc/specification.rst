@@ -1139,11 +1139,12 @@ Inside each engine the clk registers spread 74.5 ps at SS in the flat session, m
 it the banks' designed lead over the flops; the engines' earliest pins (engines 1 and
 5's banks, 480.5 ps) set the skew's low end. The spine's registers spread 52.1 ps
 (537.4 to 589.4 ps): the ECO's full reroute moved them from the 32.9 ps that its trim
-read before it, and the latest gate had no delay chain of its own to lose. The touch
-stage therefore trims the clock again on the parasitics of that reroute, and a late
-gate without a chain may skip the tree builder's delay buffer in front of it: on
-route-14's final layout that trim read 537.4 to 565.1 ps for the spine (a session of
-its own, before any reroute). At TT and FF the flat skew is 70.7 and 63.2 ps and the
+read before it, and the latest gate had no delay chain of its own to lose. A late gate
+without a chain may therefore skip the tree builder's delay buffer in front of it: on
+route-14's final layout the trim with that step read 537.4 to 565.1 ps for the spine (a
+session of its own, before any reroute). The same trim at the start of the touch stage
+left that stage's incremental route at thousands of violations (run
+rae_cluster-touch-2), so only the ECO trims. At TT and FF the flat skew is 70.7 and 63.2 ps and the
 latest registers 466.1 and 411.8 ps. make-signoff-7, before the gates' trim and with
 the spine aimed at the engine's latency under a BUFx4, read 151.9 ps of skew and
 623.1 ps of insertion at SS. The trunk at the next legal width, 0.16 um, routed clean

@@ -228,14 +228,14 @@ $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 # reroute, the same repairs run again without the clock trim, and only the
 # nets they change are routed again (incremental), so that the rest keep
 # their wires. Its hold mend aims at CLUSTER_TOUCH_MEND_MARGIN (ps).
-# It trims the clock again first, as the ECO does: the ECO's full reroute
-# moved the spine's registers from 531.5 to 564.4 ps on the trim's figure
-# to 537.4 to 589.4 ps at SS, and the same trim on the routed result of
-# run rae_cluster-route-14 read 537.4 to 565.1 ps (the trim's own session,
-# before any reroute).
+# It does not trim the clock. The ECO's full reroute moved the spine's
+# registers from 531.5 to 564.4 ps on the trim's figure to 537.4 to
+# 589.4 ps at SS (run rae_cluster-route-14), but with the trim in the
+# touch stage its incremental detailed route started at 3,524 violations
+# and stopped three times on pins without an access point (run
+# rae_cluster-touch-2, stopped by hand).
 CLUSTER_TOUCH_MEND_MARGIN ?= 4
-CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=incremental \
-                         ECO_CLOCK_TRIM=$(CLUSTER_ECO_CLOCK_TRIM) ECO_GATE_TRIM=$(CLUSTER_ECO_GATE_TRIM) \
+CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=incremental ECO_CLOCK_TRIM=0 \
                          ECO_MEND_MARGIN=$(CLUSTER_TOUCH_MEND_MARGIN) DRT_END_ITER=$(CLUSTER_ECO_END_ITER) \
                          ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_SLEW_AGAIN=1
 

@@ -144,8 +144,9 @@ builder's delay buffer in front of it (advance_gate), read::
   gate trim round 3: 89 gates, 543.4 to 561.3 ps, ungated registers 551.4 ps, 16.5 ps a buffer
   ss     registers    8197    537.4    551.5    565.1     27.8
 
-with no clock buffer left with an open output. That trim now also runs
-at the start of the touch stage, on the parasitics of the ECO's reroute.
+with no clock buffer left with an open output. The gate's skip stays in
+the ECO's trim; the same trim at the start of the touch stage was tried
+in run rae_cluster-touch-2 and dropped.
 
 Result
 ------

@@ -540,6 +540,16 @@ detailed routing.
      - 484 (touch stage's detailed route)
      - taken: flat insertion met at every corner, skew at SS 151.9 to 108.9 ps; every electrical limit met; setup misses only behind four misplaced mend cells (fixed)
 
+   * - `rae_cluster-touch-2`_
+     - 05273ee
+     - route-14's ECO result, touch stage with the clock trim; stopped by hand in its detailed route
+     -
+     -
+     -
+     -
+     - 3,638 (first round of the third restart)
+     - not taken: the touch's trim (three DRT-1231 stops on other pins, 3,524 violations in the incremental route's first round)
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -595,3 +605,4 @@ detailed routing.
 .. _rae_cluster-route-13: rae_cluster-route-13.rst
 .. _rae_engine-backend-12: rae_engine-backend-12.rst
 .. _rae_cluster-route-14: rae_cluster-route-14.rst
+.. _rae_cluster-touch-2: rae_cluster-touch-2.rst

@@ -71,10 +71,12 @@ Since make-signoff-7 (hand runs on copies of the working tree, records in
   under the BUFx4 of the engine's constraints). In the flat clock
   session of route-14 insertion is met at every corner (589.4 ps at SS,
   against 623.1) and skew at SS fell from 151.9 to 108.9 ps (TT 70.7, FF
-  63.2 ps). The touch stage now trims again after the ECO's reroute,
-  and a late gate without a delay chain may skip the tree builder's
-  delay buffer in front of it (a trim session on route-14's final layout
-  read 27.8 ps of spread for the spine, against 52.1).
+  63.2 ps). A late gate without a delay chain may now skip the tree
+  builder's delay buffer in front of it (a trim session on route-14's
+  final layout read 27.8 ps of spread for the spine, against 52.1). The
+  same trim in the touch stage was tried and dropped: its incremental
+  route started at 3,524 violations and stopped three times on pins
+  without an access point (run rae_cluster-touch-2, stopped by hand).
 - **Electrical limits met** (route-14): the ECO's and the touch stage's
   repairs now reach the placement's held link nets; the cluster's
   sign-off finds every slew, capacitance and fanout limit met at every
