@@ -63,6 +63,8 @@ module rae_net_port #(
   // Port registers
   // ==========================================================================
 
+  // The pin term keeps back a flit loaded at the first edge of a drop, which
+  // the router would otherwise take at the next edge if the link is up again.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       in_valid_q   <= 1'b0;
@@ -77,7 +79,7 @@ module rae_net_port #(
       router_up_q  <= net_router_up;
       out_credit_q <= net_out_credit;
       cluster_up_q <= cluster_ready;
-      out_valid_q  <= hub_out_valid & link_up & link_up_prev;
+      out_valid_q  <= hub_out_valid & link_up & link_up_prev & net_router_up;
       in_credit_q  <= issue;
       link_up_prev <= link_up;
     end

@@ -168,6 +168,7 @@ module rae_packetizer
   logic                 fetch_done;
   logic [63:0]          request_data;
   logic                 busy_next;
+  logic [1:0]           head_lines;
 
   assign request_free = !req_valid_q || req_taken;
   assign request_last = (request_op_q == OP_PUT) ? {request_lines_q, 1'b1}
@@ -236,6 +237,9 @@ module rae_packetizer
     end
   end
 
+  // Only puts and gets carry a length
+  assign head_lines = ((issue_op == OP_PUT) || (issue_op == OP_GET)) ? issue_lines : 2'd0;
+
   // Busy until the last flit has left the output register
   always_comb begin
     busy_next = 1'b1;
@@ -247,7 +251,7 @@ module rae_packetizer
   always_ff @(posedge clk) begin
     if (request_state_q == REQUEST_IDLE && issue_valid) begin
       request_head_q    <= head_flit(CLASS_REQ, issue_op == OP_GET, issue_dest, issue_op, cfg_tile_id,
-                                     issue_tag, cfg_generation, issue_raddr, issue_lines);
+                                     issue_tag, cfg_generation, issue_raddr, head_lines);
       request_dest_q    <= issue_dest;
       request_op_q      <= issue_op;
       request_lines_q   <= issue_lines;
@@ -257,7 +261,7 @@ module rae_packetizer
       request_next_q    <= 3'd0;
       fetch_index_q     <= 3'd0;
       req_flit_q        <= head_flit(CLASS_REQ, issue_op == OP_GET, issue_dest, issue_op, cfg_tile_id,
-                                     issue_tag, cfg_generation, issue_raddr, issue_lines);
+                                     issue_tag, cfg_generation, issue_raddr, head_lines);
     end else if (request_state_q == REQUEST_FETCH) begin
       if (request_read && read_gnt) begin
         fetch_index_q <= fetch_index_q + 3'd1;
@@ -420,7 +424,7 @@ module rae_packetizer
       case (descriptor_kind)
         RSP_PUT_ACK: rsp_flit_q <= head_flit(CLASS_RSP, 1'b1, descriptor_dest, OP_PUT_ACK, cfg_tile_id,
                                              descriptor_tag, descriptor_gen, {descriptor_line, 4'd0},
-                                             descriptor_lines);
+                                             2'd0);
         RSP_ATOMIC:  rsp_flit_q <= head_flit(CLASS_RSP, 1'b0, descriptor_dest, OP_ATOMIC_DATA, cfg_tile_id,
                                              descriptor_tag, descriptor_gen, {descriptor_line, 4'd0},
                                              2'd0);

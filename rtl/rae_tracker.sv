@@ -83,6 +83,12 @@ module rae_tracker
   logic                   match_hit;
   logic                   alloc_valid_q;
   logic [TAG_W-1:0]       alloc_tag_q;
+  logic                   slot_held_q;
+  logic [TAG_W-1:0]       slot_tag_q;
+  logic                   slot_live;
+  logic                   slot_gone;
+  logic                   alloc_go;
+  logic                   send_ready;
   logic                   cpl_space;
   logic                   cpl_space_two;
   logic                   counter_zero;
@@ -101,11 +107,17 @@ module rae_tracker
   assign slot_is_request = slot_op <= OP_CAS;
   assign slot_is_atomic  = is_atomic(slot_op);
 
-  assign request_go = slot_valid_q && slot_compared_q && slot_is_request && !match_hit && alloc_valid_q
-                      && !request_busy && (!slot_is_atomic || cpl_space_two);
+  // A request takes its entry, counter and age once compared, and is sent when
+  // no older entry matches its block. A held request whose entry ends first
+  // leaves the slot unsent. It is not sent on a tick or while the sink holds
+  // its tag, the two cycles in which its entry can end.
+  assign alloc_go   = slot_valid_q && slot_compared_q && slot_is_request && !slot_held_q && alloc_valid_q
+                      && (!slot_is_atomic || cpl_space_two);
+  assign send_ready = !match_hit && !request_busy;
+  assign request_go = (alloc_go && send_ready) || (slot_live && send_ready);
   assign fence_go   = slot_valid_q && slot_is_fence && counter_zero && cpl_space && !sink_push && !scan_push;
   assign drop_go    = slot_valid_q && !slot_is_fence && !slot_is_request;
-  assign slot_done  = request_go || fence_go || drop_go;
+  assign slot_done  = request_go || fence_go || drop_go || slot_gone;
   assign slot_load  = cmd_valid && (!slot_valid_q || slot_done);
   assign cmd_pop    = slot_load;
 
@@ -123,6 +135,23 @@ module rae_tracker
     end
   end
 
+  // Held request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_held_q <= 1'b0;
+    end else if (request_go || slot_gone) begin
+      slot_held_q <= 1'b0;
+    end else if (alloc_go) begin
+      slot_held_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_go) begin
+      slot_tag_q <= alloc_tag_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_load) begin
       slot_q <= cmd_entry;
@@ -132,7 +161,7 @@ module rae_tracker
   assign issue_valid   = request_go;
   assign issue_op      = slot_op;
   assign issue_dest    = slot_q[C_DEST_LO +: TILE_W];
-  assign issue_tag     = alloc_tag_q;
+  assign issue_tag     = slot_held_q ? slot_tag_q : alloc_tag_q;
   assign issue_raddr   = slot_q[C_RADDR_LO +: RADDR_W];
   assign issue_lines   = slot_q[C_LEN_LO +: 2];
   assign issue_laddr   = slot_q[C_LADDR_LO +: LS_ADDR_W];
@@ -155,6 +184,7 @@ module rae_tracker
   logic [TAG_W-1:0]       alloc_next;
 
   logic                   sink_busy;
+  logic                   sink_closing;
   logic                   sink_gone_q;
   logic                   sink_retire;
   logic                   sink_fail;
@@ -171,8 +201,8 @@ module rae_tracker
     logic release_tag;
     logic age_up;
 
-    assign allocate    = request_go && (alloc_tag_q == TAG_W'(i));
-    assign held        = (sink_retire || sink_fail) && (sink_tag_q == TAG_W'(i));
+    assign allocate    = alloc_go && (alloc_tag_q == TAG_W'(i));
+    assign held        = sink_closing && (sink_tag_q == TAG_W'(i));
     assign retire      = sink_retire && (sink_tag_q == TAG_W'(i));
     assign fail        = sink_fail && (sink_tag_q == TAG_W'(i));
     assign reported    = scan_done && (scan_tag_q == TAG_W'(i));
@@ -219,7 +249,7 @@ module rae_tracker
     if (rst) begin
       alloc_valid_q <= 1'b0;
       alloc_tag_q   <= '0;
-    end else if (request_go || !alloc_valid_q) begin
+    end else if (alloc_go || !alloc_valid_q) begin
       alloc_valid_q <= alloc_found;
       alloc_tag_q   <= alloc_next;
     end
@@ -238,7 +268,7 @@ module rae_tracker
     .key_tile   (cmd_entry[C_DEST_LO +: TILE_W]),
     .key_block  (cmd_entry[C_RADDR_LO + 6 +: 8]),
     .set_entry  (request_go),
-    .set_index  (alloc_tag_q),
+    .set_index  (issue_tag),
     .clear_mask (clear_mask),
     .hit_any    (match_hit)
   );
@@ -275,7 +305,7 @@ module rae_tracker
 
     assign sink_here      = sink_read && (sink_read_tag[0] == t[0]);
     assign scan_here      = scan_read && (scan_tag_q[0] == t[0]);
-    assign table_write[t] = request_go && (alloc_tag_q[0] == t[0]);
+    assign table_write[t] = alloc_go && (alloc_tag_q[0] == t[0]);
     assign table_read[t]  = sink_here || scan_here;
     assign table_raddr[t] = sink_here ? sink_read_tag[ROWS_W:1] : scan_tag_q[ROWS_W:1];
   end
@@ -313,7 +343,7 @@ module rae_tracker
     logic decrement_sink;
     logic decrement_scan;
 
-    assign increment      = request_go && (slot_counter == 4'(c));
+    assign increment      = alloc_go && (slot_counter == 4'(c));
     assign decrement_sink = sink_retire && (sink_counter == 4'(c));
     assign decrement_scan = scan_done && (scan_counter == 4'(c));
 
@@ -384,9 +414,17 @@ module rae_tracker
   assign known_op      = (head_op == OP_PUT_ACK) || (head_op == OP_GET_DATA) || (head_op == OP_ATOMIC_DATA);
   assign stale         = (head_gen != cfg_generation) || !tag_live || !known_op;
 
+  assign slot_live = slot_held_q && valid_wide[slot_tag_q] && !timeout_tick
+                     && !(sink_busy && (sink_tag_q == slot_tag_q));
+  assign slot_gone = slot_held_q && !valid_wide[slot_tag_q];
+
   // Heads wait out a timeout tick, so the entry is live when the sink takes it
   assign sink_read  = (sink_state_q == SINK_IDLE) && rsp_valid && !timeout_tick && head && !stale;
   assign sink_busy  = sink_state_q != SINK_IDLE;
+
+  // A tick holds off for an entry that the sink is about to end. A one-flit
+  // response taken before the tick is still under lookup then.
+  assign sink_closing = sink_retire || sink_fail || ((sink_state_q == SINK_LOOKUP) && sink_tail_q);
   assign write_free = !write_req_q || write_gnt;
 
   assign entry_op     = sink_entry_q[E_OP_LO +: 4];
@@ -666,7 +704,7 @@ module rae_tracker
   assign cpl_space     = cpl_used < (CPL_CNT_W + 1)'(CPL_FULL);
   assign cpl_space_two = (cpl_used + 1'b1) < (CPL_CNT_W + 1)'(CPL_FULL);
 
-  assign reserve   = request_go && slot_is_atomic;
+  assign reserve   = alloc_go && slot_is_atomic;
   assign unreserve = sink_release || (scan_push && scan_atomic);
   assign cpl_push  = sink_push || scan_push || fence_go;
 
