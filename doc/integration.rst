@@ -201,8 +201,11 @@ summarized below.
 * When the link comes up, start from zero credits, grant its input buffer depth one
   credit per cycle per class, and send a head flit first in each class.
 * Turn a credit from net_in_credit into a flit on net_in within 3 cycles of sampling
-  it, and size its own input buffer for the cluster's turnaround of 3 cycles.
+  it, and size its own input buffer for the cluster's turnaround of 3 cycles to take
+  one flit per cycle per class.
 * Keep the order of flits within a class and send packets of one class whole.
+* Return the response to every request from the cluster within three tick periods of
+  the request's allocation, its wait for router credits in the cluster included.
 
 ----------------------------------------------------------------------------
 7 Reset sequencing
@@ -220,15 +223,17 @@ Step    Event                                                Time after rst_n ri
 1       engines leave reset, the spine one cycle later       3 to 5 clk cycles
 2       configuration reload arrives, generation advanced    about 5 apb_pclk cycles
 3       net_cluster_up rises, timeout tick starts            with step 2
-4       cfg_ready rises for enabled engines, commands        6 x TIMEOUT clk cycles after step 2
-        accepted                                             (6,144 at the reset value)
+4       cfg_ready rises for enabled engines, commands        6 timeout ticks after step 2 (6,144
+        accepted                                             clk cycles at the reset value)
 ======  ===================================================  =========================================
 
 During the quiet period of step 4 the hub drops every packet for the cluster's engines,
-so requests that other tiles send there end in timeouts. APB accesses work throughout
-a core reset, and writes made then take effect with the reload. An APB reset alone
-returns the registers to their reset values and reloads them, which disables every
-engine until software enables them again.
+so requests that other tiles send there end in timeouts. APB accesses work throughout a
+core reset, and writes made then take effect with the reload. The quiet period must
+last the worst round trip of the mesh, which sets when TIMEOUT is written after an APB
+reset (Zapatawren-RAE Specification, section 7.4). An APB reset alone returns the
+registers to their reset values and reloads them, which disables every engine until
+software enables them again.
 
 ----------------------------------------------------------------------------
 8 Estimates and open figures
@@ -236,9 +241,9 @@ engine until software enables them again.
 
 The figures below are estimates or targets, or measured with the limits given.
 
-==========================================  ===============================================
+==========================================  ================================================
 Figure                                      Basis
-==========================================  ===============================================
+==========================================  ================================================
 SRAM timing                                 typical-only views, derated 10% at SS and FF
 SRAM power                                  4 mW per 256x128, 1.5 mW per 64x64
 cell counts                                 synthesis: engine 42,001 (rae_engine-synth-1),
@@ -251,4 +256,4 @@ link wire delays and repeaters              estimates until the routed bus plan
 bump array                                  assumed, 50 um per rail and 16 um pads on M9
 latency and throughput figures              measured by the workload run: outbound 4,
                                             inbound 5, put 9, fetch-and-add 2.00
-==========================================  ===============================================
+==========================================  ================================================

@@ -123,8 +123,10 @@ accepts after a CAS beat as its compare beat, whether or not idle cycles come be
 them.
 
 core_cmd_ready is low while the engine is in reset, while cfg_ready is low and while
-the command queue is full. Commands behind a waiting FENCE are accepted into the queue
-while it has room, and wait there. core_cpl_valid stays high with its data until
+the command queue is full. The queue holds two commands behind the one in the
+tracker's issue slot (a request being sent or held back, or a FENCE that waits), a CAS
+with both beats counting as one. Commands behind a waiting FENCE are accepted into the
+queue while it has room, and wait there. core_cpl_valid stays high with its data until
 core_cpl_ready is high.
 
 2.4 Local-store port
@@ -146,10 +148,11 @@ order.
 A flit is transferred at every edge at which valid is high. A credit pulse of one
 cycle on bit c of a credit port returns one buffer entry of class c. Senders start
 from zero credits after reset and send a flit of class c only while they hold a credit
-of class c. The engine grants 5 credits per class, one per cycle, after cfg_ready first
-rises following its reset. The hub grants 4 per class to each engine once the spine is
-out of reset and that engine's cfg_ready has risen. Within one class the flits of a
-packet are contiguous. Flits of the other class may come between them.
+of class c. The engine grants 6 credits per class, one per cycle, after cfg_ready first
+rises following its reset. It counts at most 7 credits per class on link_out, so its
+link partner must grant no more. The hub grants 4 per class to each engine once the
+spine is out of reset and that engine's cfg_ready has risen. Within one class the
+flits of a packet are contiguous. Flits of the other class may come between them.
 
 2.6 Ports during reset
 ======================
@@ -216,16 +219,30 @@ GENERATION   5:4         reset generation, advanced by one on the reload after e
 =================
 
 A write to CLUSTER_ID, ENGINE_ENABLE or TIMEOUT starts a reload to the clk domain.
-The new values take effect in the clk domain within 2 apb_pclk cycles after the write
-completes, and RELOAD_DONE reads 1 again within 10 apb_pclk cycles if no further write
-follows. A write during a reload is delivered by a second reload. A reload also follows
-every core reset and every APB reset (Zapatawren-RAE Specification, section 7). The
-counters reach the APB side by transfers of their increments, so a read can lag the
-drops by up to 10 apb_pclk cycles.
+The reload is a four-phase handshake, which crosses a two-flop synchronizer twice in
+each direction and is busy for up to 7 apb_pclk cycles after the reload starts. The
+timing of a reload is given below, for a clk domain that has been out of reset for at
+least 64 clk cycles.
+
+============================================  ==========================  =========================
+Case                                          New values in the clk       RELOAD_DONE reads 1
+                                              domain                      again
+============================================  ==========================  =========================
+single write, no further write following      within 2 apb_pclk cycles    within 10 apb_pclk cycles
+                                              after the write completes   after the write completes
+write that completes while a reload is busy   within 9 apb_pclk cycles    within 17 apb_pclk cycles
+                                              after the write completes   after the write completes
+============================================  ==========================  =========================
+
+A write during a reload is delivered by a second reload, which starts once the
+handshake of the first has ended. A reload also follows every core reset and every APB
+reset (Zapatawren-RAE Specification, section 7). The counters reach the APB side by
+transfers of their increments, so a read can lag the drops by up to 10 apb_pclk
+cycles.
 
 cfg_ready of engine e is high when the first reload after the last core reset has
-arrived, the quiet period of 6 x TIMEOUT cycles after that reload has passed, and bit e
-of ENGINE_ENABLE in the latest reload is 1.
+arrived, the quiet period of 6 ticks after that reload has passed (Zapatawren-RAE
+Specification, section 7.4), and bit e of ENGINE_ENABLE in the latest reload is 1.
 
 ----------------------------------------------------------------------------
 4 Network port
@@ -256,13 +273,13 @@ down.
 ===========================================  =================================================  =================================================
 Item                                         Cluster                                            Router
 ===========================================  =================================================  =================================================
-credits it sends                             net_in_credit held at 0                            net_out_credit held at 0
+credits it sends                             net_in_credit low (timing below)                   net_out_credit held at 0
 credits it receives                          ignored, count cleared                             ignored, count cleared
 flits it receives                            discarded                                          discarded
 packet being received when the link drops    closed per class by an inserted error tail         must be closed per class by an inserted error
                                              toward the engine                                  tail toward its destination
 packets waiting to leave                     accepted from the hub and discarded whole,         must be discarded whole, never held for the
-                                             net_out_valid low                                  cluster until the link returns
+                                             net_out_valid low (timing below)                   cluster until the link returns
 packet being sent when the link drops        rest discarded up to its tail                      rest discarded up to its tail
 ===========================================  =================================================  =================================================
 
@@ -271,6 +288,17 @@ the packet that it closes, head 0 and payload 0. The receiving engine abandons s
 packet without a response. Discarding waiting packets bounds the age of every request
 that reaches a target, so a request cannot outlive its requester's tag. The requester
 of a discarded request times out.
+
+net_out_valid and net_in_credit come from registers, so they follow the link state one
+or two edges late. net_out_valid can be high in the cycle after edge k only if the
+link is up at edges k-1 and k, so it is low in the cycle after every edge at which the
+link is down. net_in_credit can be high in the cycle after edge k only if
+net_router_up was high at edge k-1. When the router lowers net_router_up,
+net_in_credit may therefore still pulse in the cycle after the first edge at which the
+link is down. The router counts that pulse only if the link is up again at the next
+edge (section 4.1), and the cluster counts it as held by the router under the same
+condition. When the cluster lowers net_cluster_up, the spine's reset clears
+net_out_valid and net_in_credit in the same cycle.
 
 4.3 Link coming up
 ==================
@@ -293,7 +321,8 @@ rate below one flit per cycle per class.
 
 In the other direction the cluster's turnaround is 3 cycles. A credit that the cluster
 samples on net_out_credit at edge k can be used by a flit that it drives on net_out at
-edge k+3. The router's input buffer must cover its own loop with this turnaround.
+edge k+3. The router's input buffer must cover its own loop with this turnaround for
+one flit per cycle per class. A smaller buffer works at a lower rate.
 
 4.5 Other obligations of the router
 ===================================
@@ -303,6 +332,12 @@ one class without interleaving. It sends to the cluster only packets whose desti
 cluster is the cluster's id. Other packets are dropped and counted in DROP_NET. It
 sinks responses from the cluster at full rate whenever it can, because the deadlock
 argument of the cluster rests on every response being sunk.
+
+The mesh beyond the router must return the response to every request from the cluster
+within three tick periods of the request's allocation in its engine, the time that the
+request waits in the cluster for router credits included. The tag quarantine rests on
+this bound (Zapatawren-RAE Specification, section 4.7), so TIMEOUT must be set above
+one third of the worst round trip (Protocol models, section 7.2).
 
 ----------------------------------------------------------------------------
 5 Ordering and conflict rules
@@ -397,11 +432,19 @@ F6    atomic completion and a FENCE   the atomic's completion comes first       
       on its counter
 F7    completions of different        in the order in which the operations complete, which is     order free
       operations                      free
-F8    response and the tick that      a response whose head arrives on the expiry tick completes  test=timeout
-      retires its entry               the entry. One that arrives later is dropped whole and
-                                      counted in DROP_STALE, and gives no second completion. A
-                                      tick between the head and the data flit drops the rest of
-                                      the response (design review R19).
+F8    response and the tick that      the tracker takes a head from the inbound FIFO 2 edges      test=timeout
+      retires its entry               after link_in at the earliest, and never at the expiry
+                                      edge, at which the tick takes the entry to age 3. A head
+                                      taken before the expiry edge completes the entry if it is
+                                      a PUT_ACK, an ATOMIC_DATA whose value flit is taken by the
+                                      expiry edge, or a GET_DATA that retires by the expiry
+                                      edge (one edge after its last data flit is taken, later
+                                      while its last line waits for its bank). Otherwise the
+                                      entry ends in error at the expiry edge and the rest of the
+                                      response is dropped without a count, though lines of a
+                                      GET_DATA taken before then may be written (design review
+                                      R19). A head taken after the expiry edge is dropped whole
+                                      and counted in DROP_STALE, and gives no second completion.
 ====  ==============================  ==========================================================  ========================================
 
 5.3 Shared resources of the spine

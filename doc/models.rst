@@ -23,7 +23,9 @@ counter, an outbound link with one request and one response packet in progress, 
 that assembles and serves a request, and a response receiver. The hub has one FIFO per input and class, and one
 lock per output and class that holds until the tail. The mesh stands for every tile beyond the network port. It
 takes request packets, serves them against its own memory and returns the responses in order. The link registers,
-the output registers and the credit return delay are folded into the credit counters.
+the output registers and the credit return delay are folded into the credit counters. A held request does not
+hold back the later commands of its engine in the model, so the model also covers issue orders that the tracker,
+which keeps a held request in its issue slot, never produces.
 
 Requests go to engine 1 (also from engine 1 itself, through the hub) or to the mesh. Every opcode is used. A put
 carries one data flit and a get returns one, so a put is two flits, a get one, a fetch-and-add or swap two and a
@@ -196,7 +198,7 @@ CREDITS_AT_RELOAD, checks the engine-side variant of the same rule (credits at t
 six ticks); the hub's drop rule itself is not modelled and rests on the bench runs test=reset_both and test=timeout.
 
 7.4 Timeout between response head and data
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A get response head matches a live entry, and a tick retires the entry before the data flit arrives. This is not a
 violation, but it had to be decided. The tracker checks the entry again at the data flit and drops the data when

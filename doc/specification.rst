@@ -82,13 +82,13 @@ GET reads its lines and returns them in GET_DATA. An atomic reads the 64-bit wor
 writes the new value and returns the old value in ATOMIC_DATA. The new value is
 computed as follows.
 
-=======  ===============================================================
+=======  ================================================================
 Command  New value of the word
-=======  ===============================================================
+=======  ================================================================
 FAA      old + operand, modulo 2^64
 SWAP     operand
 CAS      swap value if old equals the compare value, else old (unchanged)
-=======  ===============================================================
+=======  ================================================================
 
 Every response carries the tag and reset generation of its request and goes to the
 request's source tile. The status bit of every head sent by this design is 0.
@@ -97,11 +97,11 @@ request's source tile. The status bit of every head sent by this design is 0.
 ====================================
 
 Each engine has 16 completion counters. A PUT, GET or atomic names one of them. The
-counter is incremented when the command leaves the command queue and takes its tracker
-entry, and decremented when the operation completes. An operation completes when its
-PUT_ACK arrives, when the last line of its GET_DATA has been written to the local
-store, when its ATOMIC_DATA arrives, or when it ends in error (timeout or a response
-with status 1). A counter can reach TABLE_DEPTH (48), and it is 7 bits wide.
+counter is incremented when the request takes its tracker entry (section 4.6), and
+decremented when the operation completes. An operation completes when its PUT_ACK
+arrives, when the last line of its GET_DATA has been written to the local store, when
+its ATOMIC_DATA arrives, or when it ends in error (timeout or a response with status
+1). A counter can reach TABLE_DEPTH (48), and it is 7 bits wide.
 
 A FENCE waits at the head of the command queue until its counter is zero and then
 returns a fence completion. Commands behind a waiting fence wait as well, whatever
@@ -113,13 +113,16 @@ every fence, and every PUT, GET or atomic that ends in error. A successful put o
 gives no completion. The counter of an operation is decremented only after its
 completion, if it has one, has entered the completion queue, so a fence completion
 always follows the completions of the earlier operations on its counter. The core must
-accept completions without waiting for any other action of the engine. While the
-completion queue is full, the engine stops taking responses from its link.
+accept completions without waiting for any other action of the engine. The engine
+takes responses from its link whatever the state of the completion queue, because an
+atomic's completion has an entry reserved and an error completion waits in the tracker
+until there is room.
 
-The completion queue has 4 entries. An atomic reserves one of them when it is issued,
-and is issued only while at least two are free, so each engine has at most 3 of its
-own atomics outstanding. Once the core has drained the queue, the error completion of
-an entry that times out therefore always finds a free entry (design review R14).
+The completion queue has 4 entries. An atomic reserves one of them when it takes its
+tracker entry, and takes it only while at least two are free, so each engine has at
+most 3 of its own atomics outstanding. Once the core has drained the queue, the error
+completion of an entry that times out therefore always finds a free entry (design
+review R14).
 
 2.4 Ordering
 ============
@@ -127,10 +130,12 @@ an entry that times out therefore always finds a free entry (design review R14).
 The tracker's match array holds back a request whose destination tile and 64-byte
 block (remote address[13:6]) match those of an older valid entry. A held request is
 sent only after every older matching entry has retired, so two operations of one
-engine on one block are performed at the target in issue order and never overlap.
-Requests to other tiles or blocks may pass a held request, and their responses
-complete in any order. The links and the hub keep the order of packets of one class on
-one path, so requests from one source to one block also arrive in order.
+engine on one block are performed at the target in issue order and never overlap. A
+held request keeps the tracker's issue slot, so every later command of the engine
+waits behind it, whatever its destination (section 4.6). Requests that have been sent
+may be in flight together, and their responses complete in any order. The links and
+the hub keep the order of packets of one class on one path, so requests from one
+source to one block also arrive in order.
 
 At a bank of the local store, every access (a full-line read or write, and each
 read-modify-write) is applied whole and in the order in which the bank grants it.
@@ -182,19 +187,23 @@ destination of the packet that it closes and a payload of 0.
 
 A head flit carries the header below in its payload.
 
-=======  ===============  ================================================================
+=======  ===============  =================================================================
 Bits     Field            Meaning
-=======  ===============  ================================================================
+=======  ===============  =================================================================
 3:0      opcode           requests 0 PUT, 1 GET, 2 FAA, 3 SWAP, 4 CAS, responses 8 PUT_ACK,
                           9 GET_DATA, 10 ATOMIC_DATA
-11:4     source tile      requester's cfg_tile_id
+11:4     source tile      cfg_tile_id of the sending engine (the requester in a request,
+                          the target in a response)
 18:12    tag              requester's tracker entry, 0 to TABLE_DEPTH-1
 20:19    generation       requester's reset generation, echoed in the response
-34:21    remote address   byte address in the target's local store
+34:21    remote address   byte address in the target's local store. A request carries the
+                          command's remote address unchanged, the bits that section 2.1
+                          says are ignored included. A response carries its request's
+                          address with bits [3:0] at 0, and the requester ignores it.
 36:35    length           lines minus 1 (PUT, GET, GET_DATA), else 0
 37       status           1 = error at the target (bad address or engine disabled)
 63:38    reserved         0
-=======  ===============  ================================================================
+=======  ===============  =================================================================
 
 3.3 Packets
 ===========
@@ -293,8 +302,9 @@ Edge   Action
 =====  ================================================================================
 0      command enters the command queue
 1      queue head decoded, free tag chosen, match key registered (two copies)
-2      key compared with every entry, entry written to both tables
-3      match results reduced, counter incremented, head flit assembled
+2      key compared with every entry
+3      match results reduced, entry written to both tables, counter incremented,
+       head flit assembled
 4      head flit loaded into the link_out register (ENGINE_ISSUE_CYCLES = 4)
 =====  ================================================================================
 
@@ -387,13 +397,24 @@ is set aside for the next request (with none free, the lowest of the first tags 
 become free).
 
 The match array holds the key (destination tile, remote address[13:6]) of every valid
-entry, 16 bits each. The new request's key is registered in two copies, each driving
-half of the entries, because fanout to TABLE_DEPTH comparators is one of the engine's
-critical paths. The compare results are reduced in the following cycle (section 4.2).
+entry that has been sent, 16 bits each. The new request's key is registered in two
+copies, each driving half of the entries, because fanout to TABLE_DEPTH comparators is
+one of the engine's critical paths. The compare results are reduced in the following
+cycle (section 4.2).
 
-Each incoming response is checked against its tag and generation. A response whose
-generation differs from cfg_generation, or whose tag has no valid entry, is dropped
-whole, and the engine pulses cfg_stale_drop for one cycle per dropped packet.
+A request takes its tag, its counter increment and its age, and an atomic its
+completion reservation, at edge 3 of section 4.2 with the result of its compare, also
+when an older matching entry holds it back. A request that cannot be sent then,
+because an older entry matches or the packetizer is still sending the previous
+request, stays in the tracker's issue slot. It is sent once every older matching
+entry has retired and the packetizer is free. Its key enters the match array when it
+is sent, so a held request is compared only with older entries.
+
+Each incoming response is checked against its tag and generation when the tracker
+takes its head from the inbound FIFO. A response whose generation differs from
+cfg_generation, or whose tag has no valid entry, is dropped whole, and the engine
+pulses cfg_stale_drop for one cycle per dropped packet. A response that was on
+link_in before cfg_generation changed can therefore still be dropped and counted.
 
 4.7 Entry timeout and tag quarantine
 ====================================
@@ -406,7 +427,15 @@ quarantine until the next tick and returns to the free list after it. A late res
 to a retired or quarantined tag finds no valid entry and is dropped as stale.
 
 An entry therefore ends in error between 2 and 3 tick periods after allocation, 2,048
-to 3,072 cycles at the reset value, and its tag is free again 1 tick period later.
+to 3,072 cycles at the reset value, and its tag is free again 1 tick period later. A
+held request whose entry ends in this way before it is sent leaves the issue slot
+unsent, and its error completion is given as for any other entry.
+
+A request that waits in the hub for router credits can leave net_out after its entry
+has ended in error. Its response is then dropped as stale. The quarantine keeps such a
+response from a later request of the same tag only while every response returns within
+three tick periods of its request's allocation, the bound given in the Zapatawren-RAE
+Interface Specification, section 4.5.
 
 4.8 Enable and configuration inputs
 ===================================
@@ -523,7 +552,7 @@ cycles even while the engine serves remote gets.
 
 Deadlock freedom rests on separate buffers and credits per class and on every response
 being sunk. An engine issues a request only when it has a tracker entry for its
-response, and accepts responses at full rate except while its completion queue is full.
+response, and takes responses whatever the state of its completion queue (section 2.3).
 
 5.3 Routing
 ===========
@@ -554,8 +583,8 @@ after the reset has arrived, and low while the spine is in reset.
 The link is up when net_cluster_up and net_router_up are both high. While it is down,
 the port behaves as follows.
 
-* net_in_credit is held at 0, and credits on net_out_credit are ignored and the count
-  of router credits is cleared.
+* net_in_credit is held at 0 after at most one more pulse, and credits on
+  net_out_credit are ignored and the count of router credits is cleared.
 * Flits on net_in are discarded.
 * A packet that was being received from net_in into the hub is closed in each class by
   an inserted error tail, written as soon as the FIFO has a free entry.
@@ -564,8 +593,9 @@ the port behaves as follows.
 
 When the link comes up, the port grants the router one credit per cycle per class for
 every free entry of its input FIFO, after any pending error tail has been written, and
-afterwards one for every entry freed. The router's side is specified in the
-Zapatawren-RAE Interface Specification, section 4.
+afterwards one for every entry freed. The router's side, and the cycles from which
+net_out_valid and net_in_credit are low, are specified in the Zapatawren-RAE Interface
+Specification, section 4.
 
 5.5 APB block
 =============
@@ -748,11 +778,22 @@ reload done 0 and net_cluster_up 0 until then.
 
 After the reset ends, the spine requests a reload. The APB block advances the
 generation by one (modulo 4) and sends the reload. The spine then drives
-net_cluster_up high, starts the timeout tick and keeps every cfg_ready low for two full
-timeout periods, 6 ticks or 6 x TIMEOUT cycles (6,144 cycles at the reset value). The
-hub drops packets for the engines meanwhile (section 5.3), so a response from before
-the reset cannot reach a new tracker entry. cfg_ready then rises for each enabled
-engine, which grants its initial credits and raises core_cmd_ready.
+net_cluster_up high, starts the timeout tick and keeps every cfg_ready low for a quiet
+period of 6 ticks (6,144 cycles at the reset value). Each tick comes at the TIMEOUT in
+force, so a TIMEOUT written during the quiet period sets the period of the ticks still
+to come (Zapatawren-RAE Interface Specification, section 5.4, rule C5). cfg_ready then
+rises for each enabled engine, which grants its initial credits and raises
+core_cmd_ready.
+
+The hub drops packets for the engines during the quiet period (section 5.3). This
+keeps a response from before the reset away from the new tracker entries only if the
+quiet period lasts the response's round trip, so the rule that TIMEOUT is above one
+third of the worst round trip (Protocol models, section 7.2) holds during the quiet
+period too. After an APB reset, which returns TIMEOUT to 1024, TIMEOUT must therefore
+be written during the core reset or within the first tick period after the reload.
+With TIMEOUT 4096 before both resets and 1024 through the quiet period after them, for
+example, a response returned 6,506 cycles after its request retires the new entry of
+the same tag and generation with its data.
 
 7.5 APB reset alone
 ===================
@@ -761,11 +802,13 @@ An APB reset returns every register to its reset value (cluster id 0, all engine
 disabled, TIMEOUT 1024, generation 0, counters 0). The core domain keeps its
 configuration during the reset. apb_pready is low while the APB block is in reset, so
 no APB transfer completes then. After the reset the APB block sends a reload, which
-disables every engine (cfg_ready low) and carries generation 0. Accepted commands finish
-and remote requests are still served. If the generation has changed, responses to
-requests issued before the reload are dropped as stale, so those operations end in
-error by timeout. A handshake that the reset interrupts ends cleanly, because its source
-data have no reset and the clk side sees the request fall.
+disables every engine (cfg_ready low) and carries generation 0 and cluster id 0.
+Accepted commands finish and remote requests are still served. Commands accepted before
+the reload and sent after it are routed by cluster id 0 and carry cluster 0 in their
+source tile, as do the responses that the engines send after it. If the generation has
+changed, responses to requests issued before the reload are dropped as stale, so those
+operations end in error by timeout. A handshake that the reset interrupts ends cleanly,
+because its source data have no reset and the clk side sees the request fall.
 
 7.6 Both resets
 ===============
@@ -875,14 +918,14 @@ the flit on net_in to the edge that loads it into the engine's link_in register.
 The engine adds the two constants below, measured with an idle engine and no
 contention.
 
-====================  =====  =====================================================================
+====================  =====  ======================================================================
 Constant              Value  From, to
-====================  =====  =====================================================================
+====================  =====  ======================================================================
 ENGINE_ISSUE_CYCLES   4      edge completing the core_cmd handshake of a one-line GET, edge loading
                              its head into link_out
 ENGINE_TURN_CYCLES    6      edge loading a one-line GET head into link_in, edge loading the
                              GET_DATA head into link_out
-====================  =====  =====================================================================
+====================  =====  ======================================================================
 
 The local-store port returns read data with a latency of 3. core_ls_rvalid and
 core_ls_rdata are loaded into the engine's output registers at the third edge after
@@ -1389,6 +1432,10 @@ Event                                       Result
 ==========================================  ==========================================================
 entry reaches age 3                         error completion, counter decremented, tag quarantined
 response with status 1                      error completion, counter decremented, data discarded
+response that does not match its request    error completion, counter decremented, rest of the
+                                            packet discarded. A response matches when its source
+                                            tile is its request's destination and its opcode
+                                            answers the request.
 response of another generation or without   packet dropped, cfg_stale_drop pulse, counted in
 a valid entry                               DROP_STALE
 packet from net_in for another cluster      packet dropped, counted in DROP_NET
