@@ -1156,6 +1156,8 @@
   // requests are in flight
   task automatic enable_change_in_traffic();
     int         waiting;
+    int         queued;
+    int         beat;
     int         key [$];
     longint     written;
     rae_packet  p;
@@ -1196,12 +1198,29 @@
     end
     clocks(100);
 
-    // enabled again: no second quiet period, so commands are taken within the reload time
+    // Enabled again with no second quiet period, so the first waiting beat is taken
+    // within the same 24 cycles as the disable. The rest of the queue waits on fences
+    // and remote responses at no set rate, but a quiet period would stop it for
+    // 6 x TIMEOUT cycles, so it must be empty within TIMEOUT cycles (1024).
     apb_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
     closed_mask = 8'h00;
     written     = cycle;
-    while (cmd_queue[4].size() > 0 && cycle < written + 200) @(posedge clk);
-    if (cmd_queue[4].size() > 0) fail("engine 4 took no command within 200 cycles of being enabled again");
+    queued      = cmd_queue[4].size();
+    beat        = cmd_beat[4];
+    while (cmd_queue[4].size() == queued && cmd_beat[4] == beat && cycle < written + 24) @(posedge clk);
+    if (cmd_queue[4].size() == queued && cmd_beat[4] == beat) begin
+      fail("engine 4 took no command within 24 cycles of being enabled again");
+    end else begin
+      $display("engine 4 took its first command %0d cycles after being enabled again", cycle - written);
+    end
+
+    while (cmd_queue[4].size() > 0 && cycle < written + 1024) @(posedge clk);
+    if (cmd_queue[4].size() > 0) begin
+      fail($sformatf("engine 4 still had %0d of %0d commands waiting 1024 cycles after being enabled again",
+                     cmd_queue[4].size(), queued));
+    end else begin
+      $display("engine 4 took its %0d waiting commands in %0d cycles", queued, cycle - written);
+    end
     wait_quiet(20000, "traffic after an enable change");
     foreach (key[i]) begin
       watch.delete(key[i]);
