@@ -487,8 +487,10 @@ C3    ENGINE_ENABLE bit e cleared     core_cmd_ready of engine e is low from the
       and remote requests in flight   complete, remote requests to the engine are still served,   their accepted fences, atomics and
                                       and a CAS whose compare beat has not been accepted waits    requests to other clusters, and router
                                       for it. No credits are granted again.                       requests to them, finish meanwhile.
-C4    ENGINE_ENABLE bit e set again   core_cmd_ready rises with the reload, without a second      test=registers, engine 4 takes commands
-      after engine e has been ready   quiet period                                                within 200 cycles at TIMEOUT 1024
+C4    ENGINE_ENABLE bit e set again   core_cmd_ready rises with the reload, without a second      test=registers, engine 4 takes its
+      after engine e has been ready   quiet period                                                first waiting command within 24 cycles
+                                                                                                  of the write and the rest within 1024
+                                                                                                  (TIMEOUT) at TIMEOUT 1024
 C5    TIMEOUT written while entries   the new period applies from the reload. The tick count is   test=registers, entries allocated at
       wait for responses              not restarted, so the period under way ends once it has     TIMEOUT 1024 end in error within 110
                                       lasted the new number of cycles, at once if it already      cycles of a write of 16. A larger value
