@@ -762,7 +762,7 @@ package rae_ref_model;
       case (c.op)
         OP_PUT: begin
           for (int i = 0; i <= int'(c.len); i++) mem.write(target, line + 10'(i), c.put_lines[i], 16'hFFFF);
-          r.flit.push_back(head_flit(1, 1, f_source(h), OP_PUT_ACK, c.dest, f_tag(h), f_gen(h), c.raddr, c.len, 0));
+          r.flit.push_back(head_flit(1, 1, f_source(h), OP_PUT_ACK, c.dest, f_tag(h), f_gen(h), c.raddr, 2'd0, 0));
         end
         OP_GET: begin
           r.flit.push_back(head_flit(1, 0, f_source(h), OP_GET_DATA, c.dest, f_tag(h), f_gen(h), c.raddr, c.len, 0));
@@ -967,7 +967,7 @@ package rae_ref_model;
             mem.pin(target, line + 10'(i));
             expected_pins[k].push_back(target * LINES + int'(line) + i);
           end
-          r.flit.push_back(head_flit(1, 1, f_source(h), OP_PUT_ACK, f_dest(h), f_tag(h), f_gen(h), f_addr(h), f_len(h), 0));
+          r.flit.push_back(head_flit(1, 1, f_source(h), OP_PUT_ACK, f_dest(h), f_tag(h), f_gen(h), f_addr(h), 2'd0, 0));
         end
         OP_GET: begin
           r.flit.push_back(head_flit(1, 0, f_source(h), OP_GET_DATA, f_dest(h), f_tag(h), f_gen(h), f_addr(h), f_len(h), 0));
@@ -1061,8 +1061,9 @@ package rae_ref_model;
       if (f_op(h) != f_op(x.head()) || f_gen(h) != f_gen(x.head()) || f_status(h) != 0) begin
         fail($sformatf("response to %02h tag %0d: %s gen %0d status %0d, expected %s gen %0d", f_dest(h), f_tag(h),
                        op_name(f_op(h)), f_gen(h), f_status(h), op_name(f_op(x.head())), f_gen(x.head())));
-      end else if (f_op(h) == OP_GET_DATA && f_len(h) != f_len(x.head())) begin
-        fail($sformatf("response to %02h tag %0d: length %0d", f_dest(h), f_tag(h), f_len(h)));
+      end else if (f_len(h) != f_len(x.head())) begin
+        fail($sformatf("response %s to %02h tag %0d: length %0d, expected %0d", op_name(f_op(h)), f_dest(h), f_tag(h),
+                       f_len(h), f_len(x.head())));
       end else if (p.flit.size() != x.flit.size()) begin
         fail($sformatf("response to %02h tag %0d: %0d flits, expected %0d", f_dest(h), f_tag(h), p.flit.size(), x.flit.size()));
       end else if (!x.unknown) begin

@@ -207,6 +207,7 @@ module rae_tb;
   bit               router_up_q;
   bit               link_up;
   longint           link_down_cycle;
+  longint           outage_edge;
   int               turnaround;
   int               router_depth;
   int               out_credits_held [2];
@@ -695,6 +696,7 @@ module rae_tb;
     bit    up_now;
     bit    was_up;
     bit    judge;
+    bit    framed;
     flit_t f;
 
     // the link is up at an edge when both wires are high at that edge
@@ -730,8 +732,10 @@ module rae_tb;
       out_occupancy[c]++;
       if (f[67:64] != 0) fail("net_out flit with reserved bits set");
       if (f_error(f)) fail("net_out flit with the error bit set");
+      // a flit that starts no packet is counted in the buffer and not framed
+      framed = rx_flits[c].size() > 0 || f_head(f);
       if (rx_flits[c].size() == 0) begin
-        if (!f_head(f)) fail($sformatf("net_out class %0d packet starts without a head", c));
+        if (!framed) fail($sformatf("net_out class %0d packet starts without a head at cycle %0d", c, cycle));
         rx_head_cycle[c]         = cycle;
         rx_bubble_with_credit[c] = 0;
       end else begin
@@ -739,17 +743,22 @@ module rae_tb;
         if (f_dest(f) != f_dest(rx_flits[c][0])) fail($sformatf("net_out class %0d destination changed inside a packet", c));
       end
       if (f_head(f) && f[63:38] != 0) fail("net_out head with reserved payload bits set");
-      rx_flits[c].push_back(f);
-      if (f_tail(f)) begin
-        if (rx_flits[c].size() != flits_of(f_op(rx_flits[c][0]), f_len(rx_flits[c][0]))) begin
-          fail($sformatf("net_out %s packet of %0d flits", op_name(f_op(rx_flits[c][0])), rx_flits[c].size()));
+      if (f_head(f) && f_len(f) != 0 && !(f_op(f) inside {OP_PUT, OP_GET, OP_GET_DATA})) begin
+        fail($sformatf("net_out %s head from %02h with length %0d", op_name(f_op(f)), f_source(f), f_len(f)));
+      end
+      if (framed) begin
+        rx_flits[c].push_back(f);
+        if (f_tail(f)) begin
+          if (rx_flits[c].size() != flits_of(f_op(rx_flits[c][0]), f_len(rx_flits[c][0]))) begin
+            fail($sformatf("net_out %s packet of %0d flits", op_name(f_op(rx_flits[c][0])), rx_flits[c].size()));
+            rx_flits[c].delete();
+          end else begin
+            router_packet(c, rx_head_cycle[c]);
+          end
+        end else if (rx_flits[c].size() >= flits_of(f_op(rx_flits[c][0]), f_len(rx_flits[c][0]))) begin
+          fail($sformatf("net_out %s packet without its tail", op_name(f_op(rx_flits[c][0]))));
           rx_flits[c].delete();
-        end else begin
-          router_packet(c, rx_head_cycle[c]);
         end
-      end else if (rx_flits[c].size() >= flits_of(f_op(rx_flits[c][0]), f_len(rx_flits[c][0]))) begin
-        fail($sformatf("net_out %s packet without its tail", op_name(f_op(rx_flits[c][0]))));
-        rx_flits[c].delete();
       end
     end
     for (int c = 0; c < 2; c++) begin
@@ -914,6 +923,21 @@ module rae_tb;
           end
           tx_current[pick] = null;
         end
+      end
+    end
+
+    // net_router_up low at outage_edge alone
+    if (cycle + 1 == outage_edge) router_up_q = 0;
+    if (cycle == outage_edge) router_up_q = 1;
+  endtask
+
+  // A packet that the router still holds once the cluster is quiet has lost its tail
+  task automatic check_router_packets(string what);
+    for (int c = 0; c < 2; c++) begin
+      if (rx_flits[c].size() > 0) begin
+        fail($sformatf("%s: router holds a class %0d %s packet of %0d flits that no tail closes", what, c,
+                       op_name(f_op(rx_flits[c][0])), rx_flits[c].size()));
+        rx_flits[c].delete();
       end
     end
   endtask
@@ -1447,6 +1471,7 @@ module rae_tb;
     router_up_q              = 0;
     link_up                  = 0;
     link_down_cycle          = 0;
+    outage_edge              = -1;
     router_depth             = 8;
     stall_percent            = 0;
     stall_left               = 0;
@@ -1548,6 +1573,7 @@ module rae_tb;
 
     wait_quiet(20000, "end of test");
     if (model.open_count() != 0) fail("commands still open at the end");
+    check_router_packets("end of test");
     $display("cycles %0d, worst local-store wait %0d", cycle, ls_wait_worst);
     finish_bench();
   end

@@ -166,7 +166,7 @@ package rae_tb_stimulus;
       end else begin
         line    = block * 4 + rng.range(0, 3);
         c.raddr = 14'((line << 4) | (rng.range(0, 1) << 3));
-        c.len   = 0;
+        // atomics keep the drawn length, which the engine must ignore
         if (rng.chance(50)) begin
           line_t v;
           v         = model.mem.read(model.store_of(c.dest), c.raddr[13:4]);

@@ -909,7 +909,24 @@
     traffic(8'hFF, 40, 0, 0, 0, 0);
     wait_quiet(20000, "loopback atomics");
     atomics_behind_held_completions();
+    length_fields();
     check_stores(8'hFF);
+  endtask
+
+  // Router puts of 1 to 4 lines into every engine, each acknowledged with length 0, and
+  // atomics to another cluster whose commands carry an unused length of 1 to 3
+  task automatic length_fields();
+    for (int e = 0; e < engine_total; e++) begin
+      for (int lines = 1; lines <= 4; lines++) begin
+        router_send(stim.make_router_request(e, OP_PUT, ROUTER_FIRST + 120, 2'(lines - 1), 0, 0, 0));
+      end
+      for (int n = 0; n < 3; n++) begin
+        push_command(stim.single_command(e, OP_FAA + 4'(n), stim.remote_tile(), rng.range(0, 1023), 2'(1 + (e + n) % 3),
+                                         0));
+      end
+      push_fences(e, 1);
+    end
+    wait_quiet(4000, "length fields");
   endtask
 
   // The core holds its completions, so each engine issues three atomics and the rest wait
@@ -1938,6 +1955,75 @@
   // Router link drops
   // --------------------------------------------------------------------------
 
+  // A 64-byte put or a swap to another cluster, with net_router_up low at the one edge
+  // 'offset' edges after its handshake (none for 0). Returns the edge that loaded its
+  // head into net_out, or -1 if the router never took it whole.
+  task automatic one_edge_outage(int e, bit [3:0] op, int offset, output longint head_edge);
+    rae_command c;
+    int         n;
+    longint     age;
+
+    c = stim.single_command(e, op, stim.remote_tile(), 4 * rng.range(0, 255), (op == OP_PUT) ? 2'd3 : 2'd0,
+                            4 * rng.range(0, 15));
+    push_command(c);
+    push_fences(e, 1);
+    n = 0;
+    while (c.accept_cycle < 0 && n < 500) begin
+      @(posedge clk);
+      n++;
+    end
+    if (offset > 0) outage_edge = c.accept_cycle + offset;
+    wait_quiet(2000, "one-edge outage");
+    outage_edge = -1;
+    check_router_packets($sformatf("%s with net_router_up low %0d edges after its handshake", op_name(op), offset));
+
+    // a command whose packet or response the outage lost ends by timeout
+    age = c.done_cycle - c.accept_cycle;
+    if (!c.sent && !c.errored) fail($sformatf("%s: cut by a one-edge outage but not ended in error", c.describe()));
+    if (c.errored && (age < 2 * model.timeout_cycles || age > 3 * model.timeout_cycles + 40)) begin
+      fail($sformatf("%s: error completion %0d cycles after its handshake, tick period %0d", c.describe(), age,
+                     model.timeout_cycles));
+    end
+    head_edge = c.sent ? last_request_head[e] - 1 - c.accept_cycle : -1;
+  endtask
+
+  // The outage edge is swept from two edges ahead of the head at net_out to the edge
+  // after the router takes the tail, over the swap's two flits and the put's nine.
+  task automatic one_edge_outages();
+    longint head_edge;
+    longint first;
+    int     whole;
+
+    model.errors_allowed = 0;
+    cmd_gap_percent      = 0;
+
+    for (int k = 0; k < 2; k++) begin
+      bit [3:0] op;
+      int       e;
+      int       flits;
+      op    = (k == 0) ? OP_SWAP : OP_PUT;
+      e     = (k == 0) ? 7 : 1;
+      flits = (k == 0) ? 2 : 9;
+      one_edge_outage(e, op, 0, first);
+      if (first < 0) begin
+        fail($sformatf("bench: %s without an outage never reached the router", op_name(op)));
+        continue;
+      end
+      whole = 0;
+      for (longint offset = first - 2; offset <= first + flits + 1; offset++) begin
+        one_edge_outage(e, op, int'(offset), head_edge);
+        if (head_edge >= 0) whole++;
+      end
+      $display("one-edge outages: %s head at net_out %0d edges after the handshake, whole at %0d of %0d offsets",
+               op_name(op), first, whole, flits + 4);
+      // the sweep must reach past the tail and cut the packet
+      if (whole == 0 || whole == flits + 4) fail($sformatf("bench: one-edge outages missed the %s at net_out", op_name(op)));
+    end
+
+    cmd_gap_percent      = 10;
+    model.errors_allowed = 1;
+  endtask
+
   task automatic test_link_drop();
     rae_packet  p;
     rae_command cut;
@@ -2030,6 +2116,10 @@
     check_stores(8'hFF);
     traffic(8'hFF, 30, 30, 20, 60, 2);
     wait_quiet(20000, "traffic after the outage");
+    forget_lost();
+    check_stores(8'hFF);
+
+    one_edge_outages();
     forget_lost();
     check_stores(8'hFF);
   endtask
