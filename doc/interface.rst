@@ -512,9 +512,11 @@ N1    link drop while a packet from   the port closes the packet in its class wi
       the router is being received    error tail, and the engine abandons it without a response.  9 flits and get data cut after 4 of 9,
                                       Lines of a cut PUT that were complete may be written. A     the get ending in error
                                       cut response leaves its entry to end in error by timeout.
-N2    link drop while the cluster     the rest of the packet is discarded up to its tail, and     test=link_drop checks that every packet
-      sends a packet                  the router must discard the part that it has                after the outage starts with a head, but
-                                                                                                  no cut at net_out is forced
+N2    link drop while the cluster     the rest of the packet is discarded up to its tail, and     test=link_drop, one-edge outages of
+      sends a packet                  the router must discard the part that it has                net_router_up at each edge of a 64-byte
+                                                                                                  put and of a swap leaving net_out: every
+                                                                                                  packet after the outage starts with a
+                                                                                                  head, and none is left open
 N3    packets toward the router       accepted from the hub and discarded whole, net_out_valid    test=link_drop, an outage of 768 cycles
       while the link is down          low. Their requesters time out.                             at TIMEOUT 64
 N4    net_in flits and net_out        those that meet an edge before the spine enters reset,      test=reset_core, heads for own engines

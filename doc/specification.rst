@@ -1488,8 +1488,10 @@ test=atomics                               back-to-back FAA, SWAP and CAS on bot
                                            router on one word of every engine, a router put against core reads
                                            and a write of one line at 24 delays, a router get and a put of the
                                            same block from another source at 16 gaps, get data against a core
-                                           write at 16 offsets, and core writes just ahead of a put of the same
-                                           line (Interface Specification, section 5.1)
+                                           write at 16 offsets, core writes just ahead of a put of the same
+                                           line (Interface Specification, section 5.1), and length 0 in the
+                                           PUT_ACKs of router puts of 1 to 4 lines and in the heads of atomics
+                                           whose command gives a length of 1 to 3
 test=backpressure                          router at its 3-cycle turnaround, responses backing up while the
                                            router stops draining for 400 cycles, gets with an atomic and a put
                                            right behind them, credits returned late and in bursts
@@ -1513,7 +1515,9 @@ test=timeout                               an engine never enabled (its packets 
 test=link_drop                             link lost half way through a put from the router (error tail) and
                                            through get data (the get ends in error), loop-back traffic during
                                            the outage, a long outage (768 cycles at TIMEOUT 64) with requests
-                                           waiting, traffic afterwards
+                                           waiting, traffic afterwards, and net_router_up low for one edge at
+                                           each edge of a 64-byte put and of a swap to another cluster (no flit
+                                           of a cut packet after the outage, no packet left open)
 test=reset_core                            core reset of exactly 9 cycles, asserted on and off the clock edge,
                                            four times in mid-traffic with held responses released in or after
                                            the quiet period, then in each of 72 cycles of a configuration
