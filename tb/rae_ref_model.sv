@@ -9,7 +9,9 @@ package rae_ref_model;
   // Formats
   // --------------------------------------------------------------------------
 
+  // tags of the remote tiles' requests, and every value of the tag field
   localparam int TABLE_DEPTH  = 64;
+  localparam int TAG_SPAN     = 128;
   localparam int ENGINES      = 8;
   localparam int LINES        = 1024;
 
@@ -387,7 +389,8 @@ package rae_ref_model;
     int           errors;
     int           timeout_cycles;
     bit           check_timeout_window;
-    longint       tag_free_after[ENGINES][TABLE_DEPTH];
+    int           table_depth;
+    longint       tag_free_after[ENGINES][TAG_SPAN];
     longint       error_batch_start[ENGINES];
     longint       last_error_cycle[ENGINES];
     bit           link_is_down;
@@ -405,11 +408,12 @@ package rae_ref_model;
       stale_extra          = 0;
       timeout_cycles       = 1024;
       check_timeout_window = 0;
+      table_depth          = 48;
       link_is_down         = 0;
       errors_allowed       = 0;
       check_generation     = 1;
       for (int e = 0; e < ENGINES; e++) begin
-        for (int t = 0; t < TABLE_DEPTH; t++) tag_free_after[e][t] = 0;
+        for (int t = 0; t < TAG_SPAN; t++) tag_free_after[e][t] = 0;
         error_batch_start[e] = 0;
         last_error_cycle[e]  = -1000000;
       end
@@ -648,7 +652,7 @@ package rae_ref_model;
         fail($sformatf("engine %0d request with generation %0d, expected %0d", e, f_gen(h), generation));
         generation = f_gen(h);
       end
-      if (int'(f_tag(h)) >= TABLE_DEPTH) begin
+      if (int'(f_tag(h)) >= table_depth) begin
         fail($sformatf("engine %0d request tag %0d out of range", e, f_tag(h)));
       end
       if (now < tag_free_after[e][f_tag(h)]) begin
@@ -921,7 +925,7 @@ package rae_ref_model;
           // together are reported one after another, so the first report of a batch dates the tick.
           if (now - last_error_cycle[e] > timeout_cycles / 2) error_batch_start[e] = now;
           last_error_cycle[e] = now;
-          if (c.sent && !c.expect_error && c.tag >= 0 && c.tag < TABLE_DEPTH) begin
+          if (c.sent && !c.expect_error && c.tag >= 0 && c.tag < TAG_SPAN) begin
             tag_free_after[e][c.tag] = error_batch_start[e] + timeout_cycles - 12;
           end
           c.errored = 1;
@@ -1101,7 +1105,7 @@ package rae_ref_model;
       mem.clear_pins();
       generation_known = 0;
       for (int e = 0; e < ENGINES; e++) begin
-        for (int t = 0; t < TABLE_DEPTH; t++) tag_free_after[e][t] = 0;
+        for (int t = 0; t < TAG_SPAN; t++) tag_free_after[e][t] = 0;
       end
     endfunction
   endclass

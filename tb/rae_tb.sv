@@ -112,8 +112,6 @@ module rae_tb;
   localparam int NET_IN_DEPTH        = 8;
   localparam int CORE_RESET_CYCLES   = 9;
   localparam int APB_RESET_CYCLES    = 4;
-  // tracker entries of the engine as built, which the whole-table cases fill
-  localparam int ENGINE_TAGS         = 48;
   localparam int COUNTERS            = 16;
 
   // --------------------------------------------------------------------------
@@ -142,6 +140,8 @@ module rae_tb;
 
   // engines, and the local-store regions that the stimulus initialises
   int               engine_total;
+  // tracker entries of the engine as built, which the whole-table cases fill
+  int               engine_tags;
   int               region_first [4];
   int               region_last [4];
 
@@ -957,10 +957,10 @@ module rae_tb;
     foreign = {model.cluster_id + 5'd1, 3'(e)};
     remote  = {model.cluster_id + 5'd3, 3'(e)};
     case (kind)
-      0: in_flit_q = head_flit(0, 1, own, OP_GET, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'(ROUTER_FIRST << 4), 2'd0, 0);
-      1: in_flit_q = head_flit(0, 0, foreign, OP_PUT, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'(ROUTER_FIRST << 4), 2'd3, 0);
-      2: in_flit_q = head_flit(1, 1, own, OP_PUT_ACK, remote, 7'(flood_count % ENGINE_TAGS), model.generation + 2'd1, 14'h0, 2'd0, 0);
-      default: in_flit_q = head_flit(1, 1, foreign, OP_ATOMIC_DATA, remote, 7'(flood_count % ENGINE_TAGS), 2'd0, 14'h0, 2'd0, 0);
+      0: in_flit_q = head_flit(0, 1, own, OP_GET, remote, 7'(flood_count % engine_tags), 2'd0, 14'(ROUTER_FIRST << 4), 2'd0, 0);
+      1: in_flit_q = head_flit(0, 0, foreign, OP_PUT, remote, 7'(flood_count % engine_tags), 2'd0, 14'(ROUTER_FIRST << 4), 2'd3, 0);
+      2: in_flit_q = head_flit(1, 1, own, OP_PUT_ACK, remote, 7'(flood_count % engine_tags), model.generation + 2'd1, 14'h0, 2'd0, 0);
+      default: in_flit_q = head_flit(1, 1, foreign, OP_ATOMIC_DATA, remote, 7'(flood_count % engine_tags), 2'd0, 14'h0, 2'd0, 0);
     endcase
     in_valid_q   = 1;
     out_credit_q = 2'b11;
@@ -1435,8 +1435,11 @@ module rae_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("turnaround=%d", turnaround)) turnaround = 1;
+    // the engine's TABLE_DEPTH, which the bench cannot read from dut
+    if (!$value$plusargs("table_depth=%d", engine_tags)) engine_tags = 48;
     rng  = new(longint'(seed) * 1000 + longint'(test_name.len()));
     stim = new(model, rng);
+    model.table_depth = engine_tags;
 
     // reset values of the bench
     checks_on                = 0;

@@ -1379,13 +1379,18 @@
     check_stores(8'hFF);
   endtask
 
+  // Times of the whole-table cases are given for 48 entries
+  function automatic int table_cycles(int cycles);
+    return cycles * engine_tags / 48;
+  endfunction
+
   // The requests of each engine took every tag once
   task automatic check_tags_used(rae_command list [8][$], string what);
     bit used [int];
     for (int e = 0; e < engine_total; e++) begin
       used.delete();
       foreach (list[e][j]) used[list[e][j].tag] = 1;
-      if (used.size() != ENGINE_TAGS) fail($sformatf("engine %0d: %0d tags of %0d %s", e, used.size(), ENGINE_TAGS, what));
+      if (used.size() != engine_tags) fail($sformatf("engine %0d: %0d tags of %0d %s", e, used.size(), engine_tags, what));
     end
   endtask
 
@@ -1410,20 +1415,20 @@
     rae_command c;
     bit [7:0]   dest;
 
-    configure(5'd6, 8'hFF, 2048);
+    configure(5'd6, 8'hFF, table_cycles(2048));
     init_stores(8'hFF);
     response_delay_max = 0;
     response_spacing   = 64;
     for (int e = 0; e < engine_total; e++) begin
-      response_next[e] = cycle + 1200 + 8 * e;
+      response_next[e] = cycle + table_cycles(1200) + 8 * e;
       dest = stim.remote_tile();
-      for (int j = 0; j < ENGINE_TAGS; j++) begin
-        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j);
+      for (int j = 0; j < engine_tags; j++) begin
+        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j % (SOURCE_LAST + 1));
         push_command(c);
         first[e].push_back(c);
       end
       foreach (first[e][j]) begin
-        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j);
+        c = stim.single_command(e, OP_PUT, dest, 4 * j + 1, 2'd0, j % (SOURCE_LAST + 1));
         push_command(c);
         second[e].push_back(c);
       end
@@ -1431,7 +1436,7 @@
     end
 
     // later responses come at once, so that each waiting request finds a free tag
-    wait_all_sent(first, 2000);
+    wait_all_sent(first, table_cycles(2000));
     response_spacing = 0;
     wait_quiet(8000, "every tag holding a request");
     check_tags_used(first, "holding a request");
@@ -1448,8 +1453,9 @@
     response_delay_max = 0;
     drop_responses     = 1;
     for (int e = 0; e < engine_total; e++) begin
-      for (int j = 0; j < ENGINE_TAGS; j++) begin
-        c = stim.single_command(e, (j % 16 == 5) ? OP_FAA : OP_GET, stim.remote_tile(), 4 * j, 2'd0, GET_FIRST + j);
+      for (int j = 0; j < engine_tags; j++) begin
+        c = stim.single_command(e, (j % (engine_tags / 3) == 5) ? OP_FAA : OP_GET, stim.remote_tile(), 4 * j, 2'd0,
+                                GET_FIRST + j);
         c.counter = 4'(j % 4);
         push_command(c);
         first[e].push_back(c);
@@ -1464,7 +1470,9 @@
     response_spacing = 2;
     for (int e = 0; e < engine_total; e++) begin
       response_next[e] = cycle + 4000;
-      for (int j = 0; j < ENGINE_TAGS; j++) push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j, 2'd0, j));
+      for (int j = 0; j < engine_tags; j++) begin
+        push_command(stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j, 2'd0, j % (SOURCE_LAST + 1)));
+      end
       push_fences(e, 4);
     end
     wait_quiet(12000, "every tag timing out");
@@ -1482,17 +1490,22 @@
     rae_command first [8][$];
     rae_command c;
     bit         expired [int];
+    int         gets;
 
+    // A get takes the lowest free tag, which is often one that a response has just
+    // freed, so the gets outnumber the table by two thirds to reach its top.
+    gets               = engine_tags * 5 / 3;
     response_delay_max = 0;
     drop_tag_parity    = parity;
     for (int e = 0; e < engine_total; e++) begin
-      for (int j = 0; j < 80; j++) begin
-        c = stim.single_command(e, OP_GET, stim.remote_tile(), 4 * j + 2, 2'd0, GET_FIRST + j);
+      for (int j = 0; j < gets; j++) begin
+        c = stim.single_command(e, OP_GET, stim.remote_tile(), 4 * j + 2, 2'd0,
+                                GET_FIRST + j % (GET_LAST - GET_FIRST + 1));
         c.counter = 4'(j % COUNTERS);
         push_command(c);
         first[e].push_back(c);
       end
-      stim.get_next[e] = GET_FIRST + 80;
+      stim.get_next[e] = GET_FIRST + gets;
     end
     wait_all_sent(first, 2000);
     model.check_timeout_window = 1;
@@ -1516,8 +1529,8 @@
           fail($sformatf("%s: timed out", first[e][j].describe()));
         end
       end
-      if (expired.size() != ENGINE_TAGS / 2) begin
-        fail($sformatf("engine %0d: %0d tags of %0d timed out", e, expired.size(), ENGINE_TAGS / 2));
+      if (expired.size() != engine_tags / 2) begin
+        fail($sformatf("engine %0d: %0d tags of %0d timed out", e, expired.size(), engine_tags / 2));
       end
     end
     clocks(model.timeout_cycles + 16);
@@ -1532,19 +1545,19 @@
     response_spacing     = 4;
     error_status_percent = 100;
     for (int e = 0; e < engine_total; e++) begin
-      response_next[e] = cycle + 1200;
-      for (int j = 0; j < ENGINE_TAGS; j++) begin
-        c = stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j + 3, 2'd0, j);
+      response_next[e] = cycle + table_cycles(1200);
+      for (int j = 0; j < engine_tags; j++) begin
+        c = stim.single_command(e, OP_PUT, stim.remote_tile(), 4 * j + 3, 2'd0, j % (SOURCE_LAST + 1));
         c.counter = 4'(j % COUNTERS);
         push_command(c);
         first[e].push_back(c);
       end
       push_fences(e, COUNTERS);
     end
-    wait_all_sent(first, 2000);
+    wait_all_sent(first, table_cycles(2000));
 
     // error completions follow the responses well ahead of any timeout
-    wait_quiet(1500, "error status on every tag");
+    wait_quiet(table_cycles(1500), "error status on every tag");
     error_status_percent = 0;
     response_spacing     = 0;
     for (int e = 0; e < engine_total; e++) begin
@@ -1698,7 +1711,7 @@
     int         steps;
 
     tick  = longint'(model.timeout_cycles);
-    steps = ENGINE_TAGS / 2;
+    steps = engine_tags / 2;
     start = tie_slot(cycle + 64, 8);
     for (int e = 0; e < engine_total; e++) begin
       present = start + tick * longint'(e + 8);
@@ -1778,9 +1791,9 @@
     end
 
     for (int e = 0; e < engine_total; e++) begin
-      if (tie_covered[e].size() != ENGINE_TAGS) begin
+      if (tie_covered[e].size() != engine_tags) begin
         fail($sformatf("engine %0d: %0d tags of %0d answered on their expiry tick", e, tie_covered[e].size(),
-                       ENGINE_TAGS));
+                       engine_tags));
       end
     end
   endtask
@@ -1840,7 +1853,7 @@
 
     // rounds up the table, each engine on a tick of its own
     start     = tie_slot(cycle + 64, 0);
-    free_tags = ENGINE_TAGS;
+    free_tags = engine_tags;
     round     = 0;
     while (free_tags > 1) begin
       gets = (free_tags > 3) ? 3 : free_tags - 1;
@@ -1877,8 +1890,8 @@
         end
         if (tie_late[e][k].tag >= 0) tie_covered[e][tie_late[e][k].tag] = 1;
       end
-      if (tie_covered[e].size() != ENGINE_TAGS) begin
-        fail($sformatf("engine %0d: %0d tags of %0d expired beside a retire", e, tie_covered[e].size(), ENGINE_TAGS));
+      if (tie_covered[e].size() != engine_tags) begin
+        fail($sformatf("engine %0d: %0d tags of %0d expired beside a retire", e, tie_covered[e].size(), engine_tags));
       end
       late += tie_late[e].size();
       tie_late[e].delete();
@@ -1889,16 +1902,206 @@
     if (int'(value[15:0]) != late) fail($sformatf("DROP_STALE %0d after %0d late responses", value[15:0], late));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Requests held by the match array
+  // --------------------------------------------------------------------------
+
+  // Cycle of the error report of an unanswered get on engine 0. The tick that
+  // retired its entry came before it.
+  task automatic report_after_tick(output longint report);
+    rae_command c;
+    longint     start;
+
+    drop_responses = 1;
+    start          = cycle;
+    c              = stim.single_command(0, OP_GET, {model.cluster_id + 5'd2, 3'd0}, 4 * 30, 2'd0, GET_LAST);
+    c.may_error    = 1;
+    push_command(c);
+    while (!c.done && cycle < start + 4 * model.timeout_cycles + 100) @(posedge clk);
+    drop_responses = 0;
+    if (!c.errored) fail($sformatf("%s: no error completion", c.describe()));
+    report = c.done_cycle;
+  endtask
+
+  // Each engine sends a get to one block of another tile and, 'after' cycles
+  // later in the same tick period, a put to the same block and a fence on the
+  // same counter. The put waits behind the get in the match array. An
+  // unanswered get expires with the put, which is never sent. A get answered
+  // about 64 cycles ahead of its expiry tick lets the put leave, and the put
+  // still ends in error on that tick because its response is lost.
+  task automatic held_behind_get(longint report, bit answered);
+    rae_command first [8];
+    rae_command held [8];
+    rae_command fence [8];
+    int         after [8];
+    longint     tick;
+    longint     start;
+    longint     expiry;
+    bit [7:0]   dest;
+
+    after = '{4, 3, 8, 16, 32, 56, 72, 90};
+    tick  = longint'(model.timeout_cycles);
+    start = report + tick * ((cycle + 32 - report + tick - 1) / tick);
+    // upper bound of the tick on which both entries reach age 3
+    expiry = start + 3 * tick;
+
+    drop_responses = 1;
+    for (int e = 0; e < engine_total; e++) begin
+      dest = {model.cluster_id + 5'd2, 3'(e)};
+      first[e]            = stim.single_command(e, OP_GET, dest, 4 * (32 + int'(answered)), 2'd0, GET_LAST - 8 + e);
+      first[e].counter    = 4'd2;
+      first[e].present_at = start;
+      first[e].may_error  = !answered;
+      if (answered) first[e].response_at = expiry - 64 - 4 * e;
+      held[e]             = stim.single_command(e, OP_PUT, dest, 4 * (32 + int'(answered)), 2'd0, e);
+      held[e].counter     = 4'd2;
+      held[e].present_at  = start + after[e];
+      held[e].may_error   = 1;
+      fence[e]            = stim.fence(e, 2);
+      push_command(first[e]);
+      push_command(held[e]);
+      push_command(fence[e]);
+    end
+    wait_quiet(8 * model.timeout_cycles, "put held behind a get");
+    drop_responses = 0;
+
+    // first finding of each engine
+    for (int e = 0; e < engine_total; e++) begin
+      if (first[e].accept_cycle < 0 || held[e].accept_cycle != first[e].accept_cycle + after[e]) begin
+        fail($sformatf("bench: engine %0d took the put %0d cycles after the get, not %0d", e,
+                       held[e].accept_cycle - first[e].accept_cycle, after[e]));
+      end else if (answered && first[e].errored) begin
+        fail($sformatf("%s: answered ahead of its expiry tick, and error completion", first[e].describe()));
+      end else if (!answered && !first[e].errored) begin
+        fail($sformatf("%s: no error completion", first[e].describe()));
+      end else if (!held[e].errored) begin
+        fail($sformatf("%s: no error completion", held[e].describe()));
+      end else if (answered && !held[e].sent) begin
+        fail($sformatf("%s: never sent after the get ahead of it retired", held[e].describe()));
+      end else if (!answered && (held[e].sent || held[e].port_given_up)) begin
+        fail($sformatf("%s, accepted %0d cycles after the get: sent when the get timed out, although its own entry had reached age 3 with the get's",
+                       held[e].describe(), after[e]));
+      end else if (held[e].done_cycle < held[e].accept_cycle + 2 * tick) begin
+        fail($sformatf("%s, accepted %0d cycles after the get: error completion %0d cycles after acceptance, under two tick periods",
+                       held[e].describe(), after[e], held[e].done_cycle - held[e].accept_cycle));
+      end else if (held[e].done_cycle > expiry + 40) begin
+        // accepted in the get's tick period, so retired by the get's expiry tick
+        fail($sformatf("%s, accepted %0d cycles after the get: error completion %0d cycles after acceptance, past the get's expiry tick",
+                       held[e].describe(), after[e], held[e].done_cycle - held[e].accept_cycle));
+      end else if (!answered && (held[e].done_cycle > first[e].done_cycle + tick / 2 ||
+                                 first[e].done_cycle > held[e].done_cycle + tick / 2)) begin
+        fail($sformatf("%s: error completion %0d cycles from that of the get ahead of it, not on the same tick",
+                       held[e].describe(), held[e].done_cycle - first[e].done_cycle));
+      end else if (fence[e].done_cycle <= held[e].done_cycle || first[e].errored && fence[e].done_cycle <= first[e].done_cycle) begin
+        fail($sformatf("engine %0d: fence id %0d done ahead of an error completion on its counter", e, fence[e].id));
+      end
+
+      // a put that was never sent no longer waits for the port
+      held[e].port_given_up = 1;
+      foreach (model.retired[e][i]) begin
+        if (model.retired[e][i] == held[e]) begin
+          model.retired[e].delete(i);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic held_requests_time_out();
+    longint report;
+    int     gap_percent;
+
+    gap_percent     = cmd_gap_percent;
+    cmd_gap_percent = 0;
+    configure(5'd6, 8'hFF, 256);
+    model.check_timeout_window = 1;
+    report_after_tick(report);
+    held_behind_get(report, 0);
+    held_behind_get(report, 1);
+    model.check_timeout_window = 0;
+    cmd_gap_percent = gap_percent;
+    clocks(2 * model.timeout_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Acknowledgements around the expiry tick
+  // --------------------------------------------------------------------------
+
+  // Engine e answers its put 'e - 4' cycles from the latest response that beats
+  // the expiry tick, each on a tick of its own and with an empty inbound FIFO.
+  // Every acknowledgement either completes its put or gives exactly one
+  // DROP_STALE count with the put's error completion.
+  task automatic acks_around_expiry_tick();
+    rae_command c [8];
+    bit [31:0]  value;
+    int         count;
+    int         drops;
+    longint     tick;
+    longint     start;
+    int         gap_percent;
+
+    gap_percent        = cmd_gap_percent;
+    cmd_gap_percent    = 0;
+    response_delay_max = 0;
+    configure(5'd6, 8'hFF, 64);
+    for (int e = 0; e < engine_total; e++) tie_block[e] = 0;
+    calibrate_expiry_tick();
+    clear_drop_stale();
+
+    // five ticks apart, so that DROP_STALE settles between answers
+    tick  = longint'(model.timeout_cycles);
+    start = tie_slot(cycle + 64, 8);
+    for (int e = 0; e < engine_total; e++) begin
+      c[e]             = tie_put(e, start + 5 * tick * longint'(e));
+      c[e].response_at = tie_of(c[e].present_at) + longint'(e - 4);
+      c[e].may_error   = 1;
+      push_command(c[e]);
+    end
+
+    count = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      while (cycle < c[e].response_at + 3 * tick) @(posedge clk);
+      apb_read(REG_DROP_STALE, value);
+      drops = int'(value[15:0]) - count;
+      count = int'(value[15:0]);
+      $display("PUT_ACK at offset %0d from the last one that beats the expiry tick: error completion %0d, DROP_STALE +%0d",
+               e - 4, c[e].errored, drops);
+      if (c[e].errored && drops == 0) begin
+        fail($sformatf("%s: PUT_ACK at offset %0d from the last one that beats the expiry tick neither completed the put nor counted in DROP_STALE",
+                       c[e].describe(), e - 4));
+      end else if (!c[e].errored && drops != 0) begin
+        fail($sformatf("%s: PUT_ACK at offset %0d from the last one that beats the expiry tick completed the put and counted %0d in DROP_STALE",
+                       c[e].describe(), e - 4, drops));
+      end else if (drops > 1) begin
+        fail($sformatf("%s: PUT_ACK at offset %0d from the last one that beats the expiry tick counted %0d in DROP_STALE",
+                       c[e].describe(), e - 4, drops));
+      end
+      if (e > 0 && c[e - 1].errored && !c[e].errored) begin
+        fail($sformatf("PUT_ACK at offset %0d from the last one that beats the expiry tick completed its put after an earlier one did not",
+                       e - 4));
+      end
+    end
+    if (c[0].errored || !c[engine_total - 1].errored) begin
+      fail("acknowledgements around the expiry tick: no change from completed to dropped");
+    end
+
+    fence_all(8'hFF);
+    wait_quiet(4000, "acknowledgements around the expiry tick");
+    cmd_gap_percent = gap_percent;
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
 
     never_enabled_engine();
+    held_requests_time_out();
+    acks_around_expiry_tick();
 
     // The whole-table cases follow the timeouts and error responses, so that a tag
     // which any of them leaves behind shows as a missing tag.
     every_tag_times_out();
-    configure(5'd6, 8'hFF, 512);
+    configure(5'd6, 8'hFF, table_cycles(512));
     init_stores(8'hFF);
     alternate_tags_time_out(0);
     alternate_tags_time_out(1);
