@@ -110,6 +110,10 @@ ROUTE_SETUP_MARGIN ?= 5
 # slack by up to 25 ps
 ECO_SETUP_MARGIN ?= 15
 
+# Outputs whose pin the port buffer's cell drives after the hold repair
+# (flow/engine/corners.tcl)
+ENGINE_PORT_DRIVERS ?= link_* cfg_*
+
 # The abstract is written from this database. 3_pdn lets the cluster start
 # before the engine is routed, and has the same outline, pins and straps.
 ENGINE_ABSTRACT_SOURCE ?= 6_final
@@ -192,7 +196,8 @@ ROUTE_SETTINGS     = ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_CEILING=$(ENGINE
                      CORE_HOLD_HEADROOM=$(CORE_HOLD_HEADROOM) CORE_HOLD_FANOUT=$(CORE_HOLD_FANOUT) \
                      CORE_HOLD_FLOOR=$(CORE_HOLD_FLOOR) \
                      MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) GLOBAL_ROUTE_ARGS= \
-                     ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+                     ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+                     ECO_PORT_DRIVERS='$(ENGINE_PORT_DRIVERS)'
 
 ENGINE_ENV = LEVEL=rae_engine OUT_DIR=$(CURDIR)/$(ENGINE) SDC_FILE=$(CURDIR)/$(ENGINE_SDC) EXTRA_LEFS= EXTRA_LIBS= \
              $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)

@@ -1356,6 +1356,14 @@ the same run, and their 800 ps setup budget leaves about 170 ps inside the engin
 too little for 40 ps of hold delay at FF, which is about twice that at SS (run
 rae_engine-backend-5 left 63 ps of hold open at cfg_tile_id with the 40 ps budget).
 
+The hold repair puts its buffers between an output's port buffer and the pin, so that
+an RVT BUFx2 hold buffer drove the cluster's wire at most link and configuration
+outputs. After its repairs the engine's ECO swaps the cells of the port buffer and the
+pin's driver where only single-load buffers lie between them, so that the LVT cell
+drives the pin. On the routed engine of run make-signoff-9, with 10 fF on each output,
+this raised the outputs' setup slack at SS by 5.6 ps on average and lowered their
+hold at FF by at most 1.2 ps (run rae_engine-eco-3).
+
 The core inputs have no register between the cluster port and the engine pin. The
 cluster times them from its reference register, late, to the engine pin's clock, early,
 and OpenSTA credits no common clock path to an input delay with a reference pin, so

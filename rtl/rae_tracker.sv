@@ -176,6 +176,7 @@ module rae_tracker
   logic [TABLE_DEPTH-1:0] entry_error_q;
   logic [TABLE_DEPTH-1:0] entry_quarantine_q;
   logic [1:0]             entry_age_q [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0] due;
   logic [TABLE_DEPTH-1:0] expire;
   logic [TABLE_DEPTH-1:0] clear_mask;
   logic [TABLE_DEPTH-1:0] free_entries;
@@ -206,7 +207,8 @@ module rae_tracker
     assign retire      = sink_retire && (sink_tag_q == TAG_W'(i));
     assign fail        = sink_fail && (sink_tag_q == TAG_W'(i));
     assign reported    = scan_done && (scan_tag_q == TAG_W'(i));
-    assign expire[i]   = timeout_tick && entry_valid_q[i] && !held && (entry_age_q[i] == 2'd2);
+    assign due[i]      = timeout_tick && entry_valid_q[i] && (entry_age_q[i] == 2'd2);
+    assign expire[i]   = due[i] && !held;
     assign release_tag = entry_quarantine_q[i] && (entry_age_q[i] != 2'd0) && !entry_error_q[i];
     assign age_up      = timeout_tick && ((entry_valid_q[i] && !held) || entry_quarantine_q[i])
                          && (entry_age_q[i] != 2'd3);
@@ -400,7 +402,7 @@ module rae_tracker
   logic             write_free;
   logic             sink_release;
   logic [127:0]     valid_wide;
-  logic [127:0]     expire_wide;
+  logic [127:0]     due_wide;
 
   assign head          = rsp_flit[F_HEAD];
   assign tail          = rsp_flit[F_TAIL];
@@ -409,7 +411,7 @@ module rae_tracker
   assign head_gen      = rsp_flit[H_GEN_LO +: GEN_W];
   assign sink_read_tag = rsp_flit[H_TAG_LO +: TAG_W];
   assign valid_wide    = 128'(entry_valid_q);
-  assign expire_wide   = 128'(expire);
+  assign due_wide      = 128'(due);
   assign tag_live      = valid_wide[sink_read_tag];
   assign known_op      = (head_op == OP_PUT_ACK) || (head_op == OP_GET_DATA) || (head_op == OP_ATOMIC_DATA);
   assign stale         = (head_gen != cfg_generation) || !tag_live || !known_op;
@@ -544,13 +546,15 @@ module rae_tracker
     end
   end
 
-  // An entry that times out under the sink loses the rest of its response
+  // An entry that times out under the sink loses the rest of its response.
+  // A retire or fail in the tick's cycle is left out of the flag, which the
+  // sink no longer reads after it, to keep the local-store grant off its path.
   always_ff @(posedge clk) begin
     if (rst) begin
       sink_gone_q <= 1'b0;
     end else if (sink_read) begin
       sink_gone_q <= 1'b0;
-    end else if (sink_busy && expire_wide[sink_tag_q]) begin
+    end else if (sink_busy && due_wide[sink_tag_q] && !((sink_state_q == SINK_LOOKUP) && sink_tail_q)) begin
       sink_gone_q <= 1'b1;
     end
   end

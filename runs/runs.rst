@@ -550,6 +550,26 @@ detailed routing.
      - 3,638 (first round of the third restart)
      - not taken: the touch's trim (three DRT-1231 stops on other pins, 3,524 violations in the incremental route's first round)
 
+   * - `rae_engine-eco-3`_
+     - cf80054 + change
+     - make-signoff-9's engine route repair, ECO with the port buffer's cell at the outputs, final stage
+     - -0.1
+     - 0.000
+     - +9.4 (FF, outputs)
+     - 0
+     - 0
+     - taken: outputs' setup at SS +5.6 ps on average, hold at FF -1.2 ps at worst (10 fF model)
+
+   * - `rae_engine-backend-13`_
+     - 9a1995c + change
+     - synthesis to final, sink flag off the grant path and port buffer cells at the outputs; no sign-off
+     - +15.2
+     - 0.000
+     - +6.6 (FF)
+     - 0
+     - 373 (ECO's detailed route after DRT-1231)
+     - taken: the flag's path (make-signoff-9: -0.1 ps); layout not clean, the ECO's route stalled after a DRT-1231 retry
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -606,3 +626,5 @@ detailed routing.
 .. _rae_engine-backend-12: rae_engine-backend-12.rst
 .. _rae_cluster-route-14: rae_cluster-route-14.rst
 .. _rae_cluster-touch-2: rae_cluster-touch-2.rst
+.. _rae_engine-eco-3: rae_engine-eco-3.rst
+.. _rae_engine-backend-13: rae_engine-backend-13.rst

@@ -193,6 +193,17 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   }
 }
 
+# Strong cells at the engine's output pins (ECO_PORT_DRIVERS, the pins'
+# name patterns; flow/engine/corners.tcl)
+if {[info exists ::env(ECO_PORT_DRIVERS)] && $::env(ECO_PORT_DRIVERS) ne ""} {
+  report_checks -to [get_ports -filter "direction == output" $::env(ECO_PORT_DRIVERS)] -path_delay min -format end -group_path_count 20 \
+    > $reports/${tag}_port_drivers.txt
+  set count [strengthen_port_drivers $::env(ECO_PORT_DRIVERS)]
+  puts "eco: $count output pins now driven by their port buffer's cell"
+  report_checks -to [get_ports -filter "direction == output" $::env(ECO_PORT_DRIVERS)] -path_delay min -format end -group_path_count 20 \
+    >> $reports/${tag}_port_drivers.txt
+}
+
 # The setup repair sizes cells up, and a larger input loads its driver's
 # net: in the cluster's touch stage of run rae_cluster-touch-1 two hub
 # output registers went to SDFHx2, and the scan and link nets that fed

@@ -247,6 +247,67 @@ proc path_hold_buffers {path} {
   return $names
 }
 
+# Hold repair puts its buffers between an output's port buffer and the pin,
+# so that a weak hold buffer drives the cluster's wire: in the flat session
+# of run rae_cluster-route-14 with run rae_engine-backend-12's engine, an RVT
+# BUFx2 behind the LVT port buffer made link_out_flit of engines 0, 3 and 7
+# up to 45.6 ps late at SS. Where single-load buffers stand between the port
+# buffer and an output pin that matches one of the patterns, the port
+# buffer's cell and the pin driver's cell trade places, so that the strong
+# cell drives the pin. Returns the number of outputs changed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc strengthen_port_drivers {patterns} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set wanted 1
+      }
+    }
+    set net [$bterm getNet]
+    if {!$wanted || $net eq "NULL"} continue
+
+    # Buffers from the pin back to the port buffer
+    set inst [net_driver $net]
+    set chain {}
+    while {$inst ne "NULL" && ![string match output* [$inst getName]]} {
+      if {![string match {[BH][UB]*} [[$inst getMaster] getName]]} {
+        set inst NULL
+        break
+      }
+      lappend chain $inst
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] > 0} {
+        set inst NULL
+        break
+      }
+      set inst [net_driver $input]
+    }
+    if {$inst eq "NULL" || [llength $chain] == 0} continue
+
+    set last [lindex $chain 0]
+    set port_master [$inst getMaster]
+    set last_master [$last getMaster]
+    $inst swapMaster $last_master
+    $last swapMaster $port_master
+    puts "port driver: $port [$last getName] now [$port_master getName], [$inst getName] now [$last_master getName], [llength $chain] buffers behind the port buffer"
+    incr changed
+  }
+  return $changed
+}
+
 # A buffer's loads move to its input net, and its input is left open.
 # Returns 0, with nothing changed, where the buffer drives a port or has
 # an open pin.
