@@ -570,6 +570,16 @@ detailed routing.
      - 373 (ECO's detailed route after DRT-1231)
      - taken: the flag's path (make-signoff-9: -0.1 ps); layout not clean, the ECO's route stalled after a DRT-1231 retry
 
+   * - `make-signoff-9`_
+     - cf80054
+     - clean run, both levels to GDS, sign-off at both levels and own checks
+     - -0.3 (engine -0.1)
+     - 0.000
+     - +5.9 (FF; engine +5.8)
+     - 0
+     - 891 (touch stage's detailed route)
+     - open: setup 0.1 and 0.3 ps, flat skew at SS 116.1 ps, port budgets at SS; hold, electrical, insertion met; the touch's DRT-1231 retry left 891 violations
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -628,3 +638,4 @@ detailed routing.
 .. _rae_cluster-touch-2: rae_cluster-touch-2.rst
 .. _rae_engine-eco-3: rae_engine-eco-3.rst
 .. _rae_engine-backend-13: rae_engine-backend-13.rst
+.. _make-signoff-9: make-signoff-9.rst

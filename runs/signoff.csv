@@ -24,16 +24,16 @@ rae_engine,bench_inbound_latency_cycles,5
 rae_engine,bench_latency_spread_cycles,0
 rae_engine,bench_outbound_latency_cycles,4
 rae_engine,bench_put_cycles,9
-rae_engine,cell_area_um2,6117.24
+rae_engine,cell_area_um2,6177.24
 rae_engine,core_area_um2,22356.7
 rae_engine,die_area_um2,22827.4
 rae_engine,excepted_endpoints,4
 rae_engine,exceptions,4
-rae_engine,hold_slack_ns,0.007475
+rae_engine,hold_slack_ns,0.005797
 rae_engine,max_delays_ns,0.5
 rae_engine,period_ns,1
-rae_engine,power_mw,55.8653
-rae_engine,setup_slack_ns,0.00898
-rae_engine,synth_cells,42130
-rae_engine,timed_endpoints,29354
-rae_engine,wire_length_um,380153
+rae_engine,power_mw,55.9243
+rae_engine,setup_slack_ns,-0.000139
+rae_engine,synth_cells,42723
+rae_engine,timed_endpoints,29394
+rae_engine,wire_length_um,381425

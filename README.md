@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-7, from a clean checkout of commit 7bf3716): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-9, from a clean checkout of commit cf80054; its touch stage left 891 detailed-route violations): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,87 +20,60 @@ integration notes.
 
 ## Status
 
-**Neither level is released as signed off.** The latest clean run is
-make-signoff-7: one `make signoff THREADS=8` from a clean checkout of
-commit 7bf3716 with an empty build folder, both levels to GDS, sign-off
-at both levels and the project's own checks. The figures in this section
-and in the table come from that run unless another is named.
+**Neither level is signed off.** The latest clean run is make-signoff-9:
+one `make signoff THREADS=12` from a clean checkout of commit cf80054
+(the repairs of the network port, the tracker and the packetizer listed
+below) with an empty build folder, both levels to GDS, sign-off at both
+levels and the project's own checks. The figures in this section and in
+the table come from that run unless another is named (record in
+[runs/](runs/make-signoff-9.rst)).
 
-- **rae_engine: SIGNOFF PASS**, 28 checks (DRC, LVS, IR, clocks,
-  equivalence, bench, mutants, coverage and gate simulation among them).
-  Setup +9.0 ps at SS, hold +7.5 ps at FF.
-- **rae_cluster: SIGNOFF OPEN** in make-signoff-7, 27 checks pass (DRC, LVS, IR, routing,
-  clocks, levels, goals, bench, mutants, coverage, gate simulation among
-  them). Open: setup -21.9 ps at
-  SS on 18 endpoints, engine core inputs and hub FIFO pointer registers
-  (-17.7 ps there, against -24.4 ps before the pop select); hold -1.9 ps at FF on
-  two scan hops; slew over the limit at 44 pins at SS, 15 at TT and 10
-  at FF, all but one on hub output 1's nets to engine 1, where the 60 um
-  inbound repeater rule put 24 repeaters above the engine (below).
-- Of the project's own checks, check-flat and check-clocks fail (below
-  and in [signoff/pending](signoff/pending)); check-bus, check-scan,
-  check-fourstate, check-vt, check-ir, check-route-range and check-trunk
-  pass, and check-reset-offsets passes on the RTL and on the final
-  netlists (the latter run by hand on make-signoff-7's netlists after the
-  run, since the session that ran it ended during its build).
-- `signoff run --release` was not run on make-signoff-7; the cluster's
-  open items would fail it. Release 1.0 (commit bc29e37, run
-  make-signoff-3) is the last release, and was not signed off either.
-- make-signoff-8, a clean run of commit f715b34, was stopped at the
-  engine's route repair: in that commit the cluster ECO's clock trim
-  leaves the buffers it takes out in the database with open outputs
-  (the engine's proc of the same name replaced the cluster's), which
-  stops the cluster's detailed route (run rae_cluster-route-13).
+- **rae_engine: SIGNOFF FAIL** in make-signoff-9. Setup misses by 0.1 ps
+  at SS on one endpoint, u_tracker.sink_gone_q, through the atomic unit,
+  the local-store grant and the tracker's sink; hold +5.8 ps at FF. The
+  bench, gate simulation, coverage and mutants failed on that commit's
+  registers run, whose check waited for a whole queue of 37 commands
+  (the rule asks for the first command; the check is corrected in commit
+  d231aa2). The other 24 checks pass, DRC, LVS, IR, equivalence, clocks
+  and electrical among them.
+- **rae_cluster: SIGNOFF FAIL** in make-signoff-9. Setup misses by 0.3
+  ps at SS on one endpoint, core_cmd_valid[1] into engine 1; hold is met
+  at every corner (+5.9 ps at FF) and every slew, capacitance and fanout
+  limit is met. LVS, routing, IR, equivalence and electrical pass. The
+  touch stage's detailed route stopped three times on a hub flop's scan
+  enable pin without an access point (DRT-1231) and ended with 891
+  violations after the third retry, so the final layout is not clean
+  (its DRC check was still running when this was written). The bench,
+  gate simulation, coverage and mutants failed on the same registers run
+  as the engine's.
+- With the bench of commit 9a1995c (the same RTL, the corrected registers
+  check and the new cases) on make-signoff-9's netlists, the bench, gate
+  simulation, coverage and mutants pass for the engine, and the bench,
+  gate simulation and coverage for the cluster. At the current commit,
+  design, bench, coverage and mutants pass at both levels on the RTL, and
+  tests/depth/run.sh passes every run at TABLE_DEPTH 96.
+- Of the project's own checks, check-flat fails at SS only: setup -2.5
+  ps on 20 endpoints (12 engine core inputs, 8 link and configuration
+  inputs at -0.1 ps) and the port budgets of link_out_flit of engines 0
+  and 3 (-14.4 and -22.6 ps) and engine 3's link_out_valid (-5.9 ps);
+  hold is met at SS and FF in both modes. check-clocks fails at SS with
+  116.1 ps of skew over all clk registers (insertion 585.3 ps, met); TT
+  and FF pass. The other own checks were still running.
+- `signoff run --release` was not run; the open items would fail it.
+  Release 1.0 (commit bc29e37, run make-signoff-3) is the last release,
+  and was not signed off either.
 
-Since make-signoff-7 (hand runs on copies of the working tree, records in
-[runs/](runs/runs.rst); no clean run of these commits yet):
-
-- **The engine's core inputs** (commit 5a3596c, run
-  rae_engine-backend-11): the engine's ECO bypasses the hold buffers on
-  a core input's setup paths that its hold does not need; the longest
-  core-input setup arc in the SS view fell from 227.1 to 208.1 ps.
-- **The touch stage** (commit 5a3596c, run rae_cluster-touch-1): after
-  the ECO's full reroute a second round of the same repairs runs on the
-  parasitics extracted from it, and only the nets it changes are routed
-  again.
-- **The clock across the hierarchy** (commit 64fc926, runs
-  rae_cluster-route-13 and -14): the ECO trims each of the hub's clock
-  gates to the ungated registers on the extracted layout, and the spine
-  is balanced to the engine's flops' latency with its clk pin driven as
-  the cluster's column tap drives it (207.5 ps at SS, against 233.1 ps
-  under the BUFx4 of the engine's constraints). In the flat clock
-  session of route-14 insertion is met at every corner (589.4 ps at SS,
-  against 623.1) and skew at SS fell from 151.9 to 108.9 ps (TT 70.7, FF
-  63.2 ps). A late gate without a delay chain may now skip the tree
-  builder's delay buffer in front of it (a trim session on route-14's
-  final layout read 27.8 ps of spread for the spine, against 52.1). The
-  same trim in the touch stage was tried and dropped: its incremental
-  route started at 3,524 violations and stopped three times on pins
-  without an access point (run rae_cluster-touch-2, stopped by hand).
-- **Electrical limits met** (route-14): the ECO's and the touch stage's
-  repairs now reach the placement's held link nets; the cluster's
-  sign-off finds every slew, capacitance and fanout limit met at every
-  corner, and its pending row is removed.
-- **Run rae_cluster-route-14's sign-off and flat timing**: setup misses
-  only at two engine-3 core inputs (-78.1 ps), behind hold mend cells
-  that the ECO placed at the engine's origin, up to 219 um from their
-  pins (fixed: a mend cell now goes to its pin); hold met (+1.5 ps). Flat:
-  setup fails only behind those cells, hold is met in both modes at SS
-  and FF.
-- **Engine port budgets** (run rae_engine-backend-12): the engine's
-  constraints hold its link, credit and configuration outputs 40 ps
-  more, for the 40.5 ps by which the flat session reads them earlier
-  than the engine's own timing (Specification, section 11.3). The engine
-  signs off timing and electrical (+6.1 and +5.2 ps). With it every port
-  budget at FF passes in the flat session; at SS the cluster then needs
-  three engines' link_out_flit up to 45.6 ps earlier than its share
-  allows, since an RVT hold buffer now drives the engine pin (open).
-- **Faults found and fixed**: the touch stage's full-reroute fallback
-  after DRT-1231 left 730 (route-12) and 484 (route-14) detailed-route
-  violations on the incremental route's guides; it now reads the pin's
-  name from the log and reroutes that net, and a full reroute runs on a
-  new global route. route-12's record had said 0 violations, and is
-  corrected.
+Since make-signoff-9, commit 1e6b707 sets the tracker's sink flag from
+the entry's tick alone, off the local-store grant path (the engine's
+setup miss), and makes the engine's ECO give each link and configuration
+output pin the port buffer's LVT cell instead of an RVT hold buffer (run
+rae_engine-eco-3 on make-signoff-9's engine: the outputs' setup at SS
++5.6 ps on average, hold at FF 1.2 ps less at worst). Its engine was run
+by hand from synthesis (run rae_engine-backend-13): setup +15.2 ps at
+SS and hold +6.6 ps at FF in the flow's report, but its ECO's
+incremental route stopped on DRT-1231 too and stalled at 373 violations,
+so that engine has no clean layout and was not signed off. The touch
+stage's and the engine ECO's DRT-1231 retry is the next work.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -109,7 +82,7 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test. Five changes have been made since, each for a report:
+failing test. Ten changes have been made since, each for a report:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -118,15 +91,20 @@ failing test. Five changes have been made since, each for a report:
 | 3c7e423 | the engine registers cfg_tile_id and cfg_generation at its pins | engine ECO of rae_engine-eco-1: 40 of its 44 setup misses start at those inputs; the cluster's cfg bundles to engines 3 and 7 miss by up to 60 ps |
 | f01bf98 | the spine's reset goes through one register stage per block (rae_reset_stage), and the minimum rst_n length is 9 cycles | cluster sign-off of make-signoff-2: setup misses by 207.0 ps at SS on the spine's reset, one synchronizer driving about 935 registers through a chain of repair buffers |
 | e4a9bd9 | each hub input FIFO's pop selects between its prepared outcomes in a block of its own (rae_hub_select), the last gate ahead of the head, count and pointer registers; Yosys proves the FIFO equivalent to the one before at 4 and 8 entries | cluster sign-off of rae_cluster-route-10: setup misses by 24.4 ps at SS on 17 hub FIFO head_request and count registers, the pop six gates from them |
+| cf80054 | the network port loads net_out_valid's register only while the net_router_up pin is high as well | a one-edge outage of net_router_up let the router take a flit of a cut packet at the next edge (a data flit of a put, or a swap's head whose operand the hub then dropped); test=link_drop's one-edge outage sweep fails on the RTL before |
+| cf80054 | a request takes its tracker entry, counter, age and completion reservation when compared, also when an older entry to its block holds it back, and leaves unsent with an error completion if its entry ends while held | a held request had no entry and no age, so it ended in error five to six tick periods after its command and its fence waited throughout; test=timeout fails on the RTL before |
+| cf80054 | the tracker holds a tick off for an entry whose one-flit response it has taken and is still looking up | a PUT_ACK taken one cycle before the expiry tick was neither completed nor counted in DROP_STALE; test=timeout fails on the RTL before |
+| cf80054 | PUT_ACK heads and atomic request heads carry length 0 | they carried the put's and the command's line count; test=atomics fails on the RTL before |
+| 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
 
-On the last of them (e4a9bd9) the test command passed in a CI rehearsal
-of commits 64fc926 and 05273ee (a fresh clone, an empty HOME, 22 minutes each): design,
-bench, mutants and coverage pass at both levels, and the engine's
+On the last of them (1e6b707) the test command passed in a CI rehearsal
+(a fresh clone, an empty HOME, 30 minutes beside the sign-off runs):
+design, bench, mutants and coverage pass at both levels, and the engine's
 placement check and the early constraint checks pass; lock is not
 applicable in a clone without the customer's lock folder, and passes in
-the sign-off of make-signoff-7. Earlier rehearsals passed on commits
-414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f (cluster coverage
-98.63% of lines and 97.23% of branches there) and 2577131.
+the sign-off of make-signoff-9. Earlier rehearsals passed on commits
+414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f, 2577131, 64fc926
+and 05273ee.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
@@ -134,26 +112,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-7, 7bf3716 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +9.0 ps (sign-off) | make-signoff-7, 7bf3716 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +7.5 ps (sign-off) | make-signoff-7, 7bf3716 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -21.9 ps on 18 endpoints (cluster sign-off: engine core inputs, and hub FIFO pointer registers at -17.7 ps); flat -17.7 ps on 67 (4 hub FIFO registers, 63 engine core inputs at up to -15.5 ps) (not met). Hand run rae_cluster-route-14: sign-off -78.1 ps on 2 engine-3 core inputs behind misplaced hold mend cells (fixed since), every other endpoint met | make-signoff-7, 7bf3716; rae_cluster-route-14 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | -1.9 ps at FF on 2 scan hops (cluster sign-off); flat -9.9 ps at SS on 35 spine registers fed by engine links and -2.9 ps at FF on 2 scan hops (not met). Hand run rae_cluster-route-14: sign-off +1.5 ps, flat +2.6 ps at FF and +14.8 ps at SS (met) | make-signoff-7, 7bf3716; rae_cluster-route-14 |
-| Engine utilization, routed | 54% | 55.0% (flow's final report; the sign-off's placement and goal checks pass) | make-signoff-7, 7bf3716 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-9, cf80054 |
+| Engine setup slack, SS, routed and extracted | at least 0 | -0.1 ps on 1 endpoint, u_tracker.sink_gone_q (sign-off; not met). Hand run rae_engine-backend-13 of the path's fix: +15.2 ps in the flow's report, on a layout left with 373 route violations, not signed off | make-signoff-9, cf80054; rae_engine-backend-13 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +5.8 ps (sign-off) | make-signoff-9, cf80054 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | -0.3 ps on 1 endpoint, core_cmd_valid[1] into engine 1 (cluster sign-off); flat -2.5 ps on 20 (12 engine core inputs, 8 link and configuration inputs at -0.1 ps) (not met) | make-signoff-9, cf80054 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | +5.9 ps (cluster sign-off); flat +5.8 ps at FF and +19.4 ps at SS, in both modes (met) | make-signoff-9, cf80054 |
+| Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-9, cf80054 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
 | SLVT share per level | at most 28% | 0.27% (engine); 0.51% (cluster), scripts/vt_share.tcl | make-signoff-7, 7bf3716 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 623.1 ps at SS (not met: the spine's latest registers), 478.4 ps at TT, 406.2 ps at FF (flat, check-clocks). Hand run rae_cluster-route-14: 589.4, 466.1 and 411.8 ps (met) | make-signoff-7, 7bf3716; rae_cluster-route-14, 64fc926 before its mend fix |
-| Clock skew | at most 100 ps across the hierarchy | 151.9 ps over all clk registers at SS (not met; 66.8 in the spine, 74.5 inside each engine with its SRAMs), 92.2 ps at TT, 66.6 ps at FF (flat). Hand run rae_cluster-route-14: 108.9 ps at SS (not met; 52.1 in the spine), 70.7 at TT, 63.2 at FF | make-signoff-7, 7bf3716; rae_cluster-route-14 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 585.3 ps at SS, 459.5 ps at TT, 404.9 ps at FF (flat, check-clocks; met) | make-signoff-9, cf80054 |
+| Clock skew | at most 100 ps across the hierarchy | 116.1 ps over all clk registers at SS (not met; 43.1 in the spine, 81.1 inside each engine), 75.1 ps at TT, 66.5 ps at FF (flat) | make-signoff-9, cf80054 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
-| Engine size | about 26,000 cells (estimate) | 42,130 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-7, 7bf3716 |
-| Spine size | about 16,000 cells (estimate) | 32,132 cells synthesized (not met; 31,385 before the pop select) | make-signoff-7, 7bf3716 |
+| Engine size | about 26,000 cells (estimate) | 42,723 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-9, cf80054 |
+| Spine size | about 16,000 cells (estimate) | 32,180 cells synthesized (not met) | make-signoff-9, cf80054 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
-| Flat timing across both levels | setup and hold met | func: setup -17.7 ps and hold -9.9 ps at SS, hold -2.9 ps at FF (not met); shift: met at SS, hold -2.9 ps at FF; engine port budgets not met. Hand run rae_cluster-route-14: setup -89.2 ps only behind four misplaced hold mend cells (fixed since), hold met in both modes; port budgets not met | make-signoff-7, 7bf3716; rae_cluster-route-14 |
+| Flat timing across both levels | setup and hold met | func: setup -2.5 ps at SS on 20 endpoints, hold met at SS and FF; shift: met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0 and 3, -14.4 and -22.6 ps) | make-signoff-9, cf80054 |
 
 ## Building
 
