@@ -87,22 +87,25 @@ Two of the three flops have only their original neighbours; the third
 abuts a BUFx24 slew buffer of the ECO. The flow's final report: setup
 +6.9 ps at SS, hold +2.4 ps at FF, utilization 80.5% of the core.
 
-Sign-off of the cluster (``--record``), as far as it had come when this
-record was written: lock, size, placement, structure, design, crossings,
-equivalence, grid, macros, parasitics, electrical (every slew,
-capacitance and fanout limit met at every corner), corners, rtl, power,
-routing, IR and LVS pass. Failed:
+Sign-off of the cluster (``--record``): **SIGNOFF FAIL**, 23 checks pass
+(DRC in 3,399 s on 487 of the die's 2,432 windows, LVS, routing, IR 1.74%,
+electrical with every slew, capacitance and fanout limit met at every
+corner, equivalence, crossings, power among them). Failed or open:
 
-- slack: setup at SS misses by 0.3 ps on one endpoint::
+- slack (open): setup at SS misses by 0.3 ps on one endpoint::
 
     fail setup/func/SS: -0.000342 ns (at least 0), core_cmd_valid[1] to
     g_engine[1].u_engine/core_cmd_valid; 1 of 19546 endpoints miss
 
   Hold is met at every corner in both modes (+5.9 ps at FF).
+- levels: the engine's report says FAIL.
 - bench, gate simulation, coverage and mutants: the same registers run
   as the engine's.
 
-The DRC check was still running.
+The sign-off's routing check reads no router violation, while the
+router's own report after the touch stage counts 891; its DRC deck
+passes on the windows that it ran, with 762,022 markers in the 18 rules
+that stock blocks break too, which it does not judge.
 
 Bench of the current commit on this run's netlists
 --------------------------------------------------
@@ -111,8 +114,7 @@ Bench of the current commit on this run's netlists
 checkout of commit 9a1995c (the same RTL, with the corrected registers
 check and the new cases) on this run's build: bench, gate simulation
 (synthesized and final netlists, three random starts and all ones),
-coverage and mutants pass for the engine; bench, gate simulation and
-coverage pass for the cluster (its mutants were still running).
+coverage and mutants pass at both levels.
 
 Own checks
 ----------

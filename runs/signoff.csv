@@ -5,19 +5,19 @@ rae_cluster,bench_inbound_latency_cycles,5
 rae_cluster,bench_latency_spread_cycles,0
 rae_cluster,bench_outbound_latency_cycles,4
 rae_cluster,bench_put_cycles,9
-rae_cluster,cell_area_um2,7274.66
+rae_cluster,cell_area_um2,7252.97
 rae_cluster,core_area_um2,236030
 rae_cluster,die_area_um2,238357
 rae_cluster,excepted_endpoints,401
 rae_cluster,exceptions,11
-rae_cluster,hold_slack_ns,-0.001862
+rae_cluster,hold_slack_ns,0.005893
 rae_cluster,max_delays_ns,6
 rae_cluster,period_ns,1
-rae_cluster,power_mw,456.035
-rae_cluster,setup_slack_ns,-0.021858
-rae_cluster,synth_cells,32132
+rae_cluster,power_mw,456.384
+rae_cluster,setup_slack_ns,-0.000342
+rae_cluster,synth_cells,32134
 rae_cluster,timed_endpoints,42772
-rae_cluster,wire_length_um,722738
+rae_cluster,wire_length_um,719769
 rae_engine,bench_faa_interval_cycles,2
 rae_engine,bench_faa_same_address_interval_cycles,2
 rae_engine,bench_inbound_latency_cycles,5

@@ -36,22 +36,23 @@ the table come from that run unless another is named (record in
   (the rule asks for the first command; the check is corrected in commit
   d231aa2). The other 24 checks pass, DRC, LVS, IR, equivalence, clocks
   and electrical among them.
-- **rae_cluster: SIGNOFF FAIL** in make-signoff-9. Setup misses by 0.3
-  ps at SS on one endpoint, core_cmd_valid[1] into engine 1; hold is met
-  at every corner (+5.9 ps at FF) and every slew, capacitance and fanout
-  limit is met. LVS, routing, IR, equivalence and electrical pass. The
+- **rae_cluster: SIGNOFF FAIL** in make-signoff-9, 23 checks pass (DRC,
+  LVS, routing, IR, electrical, equivalence, crossings among them). Setup
+  misses by 0.3 ps at SS on one endpoint, core_cmd_valid[1] into engine
+  1 (open, in the pending list); hold is met at every corner (+5.9 ps at
+  FF) and every slew, capacitance and fanout limit is met. Failed: levels
+  (the engine's report says FAIL), and the bench, gate simulation,
+  coverage and mutants on the same registers run as the engine's. The
   touch stage's detailed route stopped three times on a hub flop's scan
-  enable pin without an access point (DRT-1231) and ended with 891
-  violations after the third retry, so the final layout is not clean
-  (its DRC check was still running when this was written). The bench,
-  gate simulation, coverage and mutants failed on the same registers run
-  as the engine's.
+  enable pin without an access point (DRT-1231) and the router ended its
+  third retry at 891 violations of its own rules; the sign-off's routing
+  check reads no router violation, and its DRC, which the deck ran on 487
+  of the die's 2,432 windows, passes.
 - With the bench of commit 9a1995c (the same RTL, the corrected registers
   check and the new cases) on make-signoff-9's netlists, the bench, gate
-  simulation, coverage and mutants pass for the engine, and the bench,
-  gate simulation and coverage for the cluster. At the current commit,
-  design, bench, coverage and mutants pass at both levels on the RTL, and
-  tests/depth/run.sh passes every run at TABLE_DEPTH 96.
+  simulation, coverage and mutants pass at both levels. At the current
+  commit, design, bench, coverage and mutants pass at both levels on the
+  RTL, and tests/depth/run.sh passes every run at TABLE_DEPTH 96.
 - Of the project's own checks, check-flat fails at SS only: setup -2.5
   ps on 20 endpoints (12 engine core inputs, 8 link and configuration
   inputs at -0.1 ps) and the port budgets of link_out_flit of engines 0
@@ -129,7 +130,7 @@ the commit it was made at.
 | Clock skew | at most 100 ps across the hierarchy | 116.1 ps over all clk registers at SS (not met; 43.1 in the spine, 81.1 inside each engine), 75.1 ps at TT, 66.5 ps at FF (flat) | make-signoff-9, cf80054 |
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
 | Engine size | about 26,000 cells (estimate) | 42,723 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-9, cf80054 |
-| Spine size | about 16,000 cells (estimate) | 32,180 cells synthesized (not met) | make-signoff-9, cf80054 |
+| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-9, cf80054 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
 | Flat timing across both levels | setup and hold met | func: setup -2.5 ps at SS on 20 endpoints, hold met at SS and FF; shift: met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0 and 3, -14.4 and -22.6 ps) | make-signoff-9, cf80054 |
 
