@@ -131,7 +131,7 @@ the commit it was made at.
 | Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
 | Engine size | about 26,000 cells (estimate) | 42,723 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-9, cf80054 |
 | Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-9, cf80054 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 188 ps, and the network links by 36 ps; hold met on every link, the least margin 27 ps | make-signoff-7, 7bf3716 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 44 ps (engine 0 out), and the network links by 36 ps; hold met on every link, the least margin 43 ps | make-signoff-9, cf80054 |
 | Flat timing across both levels | setup and hold met | func: setup -2.5 ps at SS on 20 endpoints, hold met at SS and FF; shift: met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0 and 3, -14.4 and -22.6 ps) | make-signoff-9, cf80054 |
 
 ## Building
