@@ -1519,7 +1519,11 @@ test=timeout                               an engine never enabled (its packets 
                                            timeouts and quarantine at TIMEOUT 16 and 64, late responses dropped
                                            and counted in DROP_STALE, a response whose entry times out between
                                            its head and its data, each of the 48 tags of every engine answered
-                                           exactly on its expiry tick and then after it
+                                           exactly on its expiry tick and then after it, a put held behind an
+                                           unanswered get to its block (3 to 90 cycles behind it, then a fence)
+                                           that ends in error with the get without being sent, and PUT_ACKs
+                                           from 4 cycles before to 3 after the last one that completes its put,
+                                           each completing it or counted in DROP_STALE
 test=link_drop                             link lost half way through a put from the router (error tail) and
                                            through get data (the get ends in error), loop-back traffic during
                                            the outage, a long outage (768 cycles at TIMEOUT 64) with requests

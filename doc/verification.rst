@@ -106,6 +106,10 @@ in the following table.
      - a trunk net without the clock_trunk rule and one routed on M4: exit 1
        with the net named; a DEF without a NETS section: exit 2
        (tests/route/trunk_rule.sh)
+   * - tests/depth/run.sh
+     - a copy of rae_engine.sv without the TABLE_DEPTH default, a truncated
+       copy, no verilator on PATH: exit 1 with the cause; the RTL of commit
+       efc6e51 at TABLE_DEPTH 96: exit 1, 11 of 12 runs failed
 
 3 Known weaknesses
 ------------------
@@ -125,6 +129,15 @@ in the following table.
   ports); the flat timing excludes exactly these and fails on any other.
 - Flat timing charges each net across the engine boundary to the side under
   check, since an engine pin has no timing node of its own in a flat session.
+- The sign-off bench runs at TABLE_DEPTH 48 only, since it may not override
+  parameters. tests/depth/run.sh runs the same twelve runs at 96 outside
+  the sign-off and outside CI.
+- The PUT_ACK cases around the expiry tick find the tick's position from the
+  design's own boundary (the last response that still completes) and check
+  that each response either completes or is counted, switching once. The
+  absolute rule of two edges from link_in to the tracker cannot be seen at
+  the ports. DROP_STALE is cluster-wide, so each count is tied to its
+  response only because nothing else is dropped in that window.
 - The sign-off bench cannot release the synchronizers in different cycles.
   It may not reach inside the design, it is limited to twelve runs, and its
   netlist simulation flattens the netlist and renames every internal net.
