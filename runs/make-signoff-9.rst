@@ -130,7 +130,18 @@ Own checks
   insertion met (585.3 ps); TT and FF pass (skew 75.1 and 66.5 ps,
   insertion 459.5 and 404.9 ps). Shift SS fails the same way.
 
-The rest of the own checks were still running.
+- check-trunk: **fail** on one net::
+
+    clknet_tap_1                     clkbuf_tap_1                       55.6   93.9%  93.9% on M6 and M7, at least 95%
+    12 trunk nets, 1 failed
+
+- check-bus (the engine links meet setup at SS by 44 ps at worst, the
+  network links by 36 ps, hold by 43 ps; doc/bus_plan.rst), check-scan
+  (4 chains of the engine, 37 of the cluster), check-fourstate, check-vt
+  (SLVT 0.35% of the engine's cells, 0.56% of the cluster's), check-ir
+  (cluster 1.61% on VDD and 1.67% on VSS against its 2.0% share, engine
+  0.50% and 0.45% against 1.0%) and check-route-range pass.
+  check-reset-offsets was still running when this record was written.
 
 .. list-table::
    :header-rows: 1

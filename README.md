@@ -59,7 +59,11 @@ the table come from that run unless another is named (record in
   and 3 (-14.4 and -22.6 ps) and engine 3's link_out_valid (-5.9 ps);
   hold is met at SS and FF in both modes. check-clocks fails at SS with
   116.1 ps of skew over all clk registers (insertion 585.3 ps, met); TT
-  and FF pass. The other own checks were still running.
+  and FF pass. check-trunk fails on one tap net, clknet_tap_1, with 93.9%
+  of its 55.6 um on M6 and M7 against the 95% that the rule asks; the
+  other eleven trunk nets pass. check-bus, check-scan (37 chains of the
+  cluster, 4 of the engine), check-fourstate, check-vt, check-ir and
+  check-route-range pass; check-reset-offsets was still running.
 - `signoff run --release` was not run; the open items would fail it.
   Release 1.0 (commit bc29e37, run make-signoff-3) is the last release,
   and was not signed off either.
@@ -125,10 +129,10 @@ the commit it was made at.
 | Cluster hold slack, FF, flat across both levels | at least 0 | +5.9 ps (cluster sign-off); flat +5.8 ps at FF and +19.4 ps at SS, in both modes (met) | make-signoff-9, cf80054 |
 | Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-9, cf80054 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.27% (engine); 0.51% (cluster), scripts/vt_share.tcl | make-signoff-7, 7bf3716 |
+| SLVT share per level | at most 28% | 0.35% (engine); 0.56% (cluster), scripts/vt_share.tcl | make-signoff-9, cf80054 |
 | Clock insertion delay | at most 600 ps across the hierarchy | 585.3 ps at SS, 459.5 ps at TT, 404.9 ps at FF (flat, check-clocks; met) | make-signoff-9, cf80054 |
 | Clock skew | at most 100 ps across the hierarchy | 116.1 ps over all clk registers at SS (not met; 43.1 in the spine, 81.1 inside each engine), 75.1 ps at TT, 66.5 ps at FF (flat) | make-signoff-9, cf80054 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-7, 7bf3716 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-9, cf80054 |
 | Engine size | about 26,000 cells (estimate) | 42,723 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-9, cf80054 |
 | Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-9, cf80054 |
 | Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 44 ps (engine 0 out), and the network links by 36 ps; hold met on every link, the least margin 43 ps | make-signoff-9, cf80054 |
