@@ -225,17 +225,21 @@ $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 # left them after (run rae_cluster-route-11: hub output 0's out_data_n[16]
 # went from 254 to 411.5 ps of slew at SS, and hold at the network port
 # from the mend's 10 ps to -0.7 ps). On the parasitics extracted after the
-# reroute, the same repairs run again without the clock trim, and only the
-# nets they change are routed again (incremental), so that the rest keep
-# their wires. Its hold mend aims at CLUSTER_TOUCH_MEND_MARGIN (ps).
+# reroute, the same repairs run again without the clock trim, and the
+# layout is routed again. Its hold mend aims at CLUSTER_TOUCH_MEND_MARGIN
+# (ps).
 # It does not trim the clock. The ECO's full reroute moved the spine's
 # registers from 531.5 to 564.4 ps on the trim's figure to 537.4 to
 # 589.4 ps at SS (run rae_cluster-route-14), but with the trim in the
 # touch stage its incremental detailed route started at 3,524 violations
 # and stopped three times on pins without an access point (run
-# rae_cluster-touch-2, stopped by hand).
+# rae_cluster-touch-2, stopped by hand). Without the trim the incremental
+# route stopped so three times too, and after the retries ended at 891
+# violations (make-signoff-9); every wire is therefore routed again, on a
+# global route of the stage's own, which ended clean in 42 minutes (run
+# rae_cluster-touch-3).
 CLUSTER_TOUCH_MEND_MARGIN ?= 4
-CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=incremental ECO_CLOCK_TRIM=0 \
+CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=full ECO_CLOCK_TRIM=0 \
                          ECO_MEND_MARGIN=$(CLUSTER_TOUCH_MEND_MARGIN) DRT_END_ITER=$(CLUSTER_ECO_END_ITER) \
                          ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_SLEW_AGAIN=1
 

@@ -580,6 +580,16 @@ detailed routing.
      - 891 (touch stage's detailed route)
      - open: setup 0.1 and 0.3 ps, flat skew at SS 116.1 ps, port budgets at SS; hold, electrical, insertion met; the touch's DRT-1231 retry left 891 violations
 
+   * - `rae_cluster-touch-3`_
+     - 3b18c22 + change
+     - make-signoff-9's ECO result, touch stage with every wire routed again, final stage; slack, electrical and routing sign-off
+     - -7.0
+     - -0.007
+     - -0.5 (FF)
+     - 0
+     - 0
+     - taken: the touch's route ends clean (make-signoff-9: 891 violations); one setup and one hold endpoint miss
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -639,3 +649,4 @@ detailed routing.
 .. _rae_engine-eco-3: rae_engine-eco-3.rst
 .. _rae_engine-backend-13: rae_engine-backend-13.rst
 .. _make-signoff-9: make-signoff-9.rst
+.. _rae_cluster-touch-3: rae_cluster-touch-3.rst

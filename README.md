@@ -63,7 +63,8 @@ the table come from that run unless another is named (record in
   of its 55.6 um on M6 and M7 against the 95% that the rule asks; the
   other eleven trunk nets pass. check-bus, check-scan (37 chains of the
   cluster, 4 of the engine), check-fourstate, check-vt, check-ir and
-  check-route-range pass; check-reset-offsets was still running.
+  check-route-range pass; check-reset-offsets passes on the RTL, and its
+  run on the final netlists was still going when this was written.
 - `signoff run --release` was not run; the open items would fail it.
   Release 1.0 (commit bc29e37, run make-signoff-3) is the last release,
   and was not signed off either.
@@ -77,8 +78,13 @@ rae_engine-eco-3 on make-signoff-9's engine: the outputs' setup at SS
 by hand from synthesis (run rae_engine-backend-13): setup +15.2 ps at
 SS and hold +6.6 ps at FF in the flow's report, but its ECO's
 incremental route stopped on DRT-1231 too and stalled at 373 violations,
-so that engine has no clean layout and was not signed off. The touch
-stage's and the engine ECO's DRT-1231 retry is the next work.
+so that engine has no clean layout and was not signed off. The cluster's
+touch stage now routes every wire again (run rae_cluster-touch-3, on
+make-signoff-9's ECO result): its route ended clean in 42 minutes, with
+one setup endpoint at -7.0 ps at SS and one hold endpoint at -0.5 ps at
+FF in the sign-off's slack check, electrical and routing passing. The
+engine ECO's retry after DRT-1231 is the next work: its full reroute
+mode stops in the setup repair's pin swaps.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
