@@ -18,7 +18,7 @@ Run
 ---
 
 ``make signoff THREADS=12`` in a fresh clone of cf80054 with an empty
-build folder, from 19:59 (an earlier start at THREADS=8 was stopped by
+build folder, from 19:59 to 02:19 (an earlier start at THREADS=8 was stopped by
 hand after the engine's synthesis, to give the run more threads).
 
 Engine
@@ -141,7 +141,9 @@ Own checks
   (SLVT 0.35% of the engine's cells, 0.56% of the cluster's), check-ir
   (cluster 1.61% on VDD and 1.67% on VSS against its 2.0% share, engine
   0.50% and 0.45% against 1.0%) and check-route-range pass.
-  check-reset-offsets was still running when this record was written.
+  check-reset-offsets passes on the RTL and on the final netlists. The
+  run ended at 02:19 with ``make signoff: failed: cluster-signoff
+  engine-signoff own-checks``.
 
 .. list-table::
    :header-rows: 1

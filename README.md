@@ -63,8 +63,8 @@ the table come from that run unless another is named (record in
   of its 55.6 um on M6 and M7 against the 95% that the rule asks; the
   other eleven trunk nets pass. check-bus, check-scan (37 chains of the
   cluster, 4 of the engine), check-fourstate, check-vt, check-ir and
-  check-route-range pass; check-reset-offsets passes on the RTL, and its
-  run on the final netlists was still going when this was written.
+  check-route-range pass, and check-reset-offsets passes on the RTL and
+  on the final netlists.
 - `signoff run --release` was not run; the open items would fail it.
   Release 1.0 (commit bc29e37, run make-signoff-3) is the last release,
   and was not signed off either.
