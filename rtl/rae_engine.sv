@@ -195,6 +195,7 @@ module rae_engine
     .cmd_entry      (cmd_entry),
     .cmd_pop        (cmd_pop),
     .request_busy   (request_busy),
+    .request_sent   (req_valid && req_taken && req_flit[F_HEAD]),
     .issue_valid    (issue_valid),
     .issue_op       (issue_op),
     .issue_dest     (issue_dest),

@@ -21,6 +21,7 @@ module rae_tracker
 
   // Request issue to the packetizer
   input  logic                   request_busy,
+  input  logic                   request_sent,
   output logic                   issue_valid,
   output logic [3:0]             issue_op,
   output logic [TILE_W-1:0]      issue_dest,
@@ -152,6 +153,34 @@ module rae_tracker
     end
   end
 
+  // Issued request whose head has not yet left link_out. Its entry does not
+  // age until the head leaves, and starts its age again then, so that every
+  // entry ends in error two to three tick periods after its request left the
+  // engine. The packetizer takes one request at a time.
+  logic             unsent_q;
+  logic [TAG_W-1:0] unsent_tag_q;
+  logic             sent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unsent_q <= 1'b0;
+      sent_q   <= 1'b0;
+    end else begin
+      sent_q <= request_sent;
+      if (request_go) begin
+        unsent_q <= 1'b1;
+      end else if (sent_q) begin
+        unsent_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_go) begin
+      unsent_tag_q <= issue_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_load) begin
       slot_q <= cmd_entry;
@@ -201,16 +230,20 @@ module rae_tracker
     logic reported;
     logic release_tag;
     logic age_up;
+    logic waiting;
+    logic restart;
 
     assign allocate    = alloc_go && (alloc_tag_q == TAG_W'(i));
+    assign waiting     = unsent_q && (unsent_tag_q == TAG_W'(i));
+    assign restart     = waiting && sent_q;
     assign held        = sink_closing && (sink_tag_q == TAG_W'(i));
     assign retire      = sink_retire && (sink_tag_q == TAG_W'(i));
     assign fail        = sink_fail && (sink_tag_q == TAG_W'(i));
     assign reported    = scan_done && (scan_tag_q == TAG_W'(i));
-    assign due[i]      = timeout_tick && entry_valid_q[i] && (entry_age_q[i] == 2'd2);
+    assign due[i]      = timeout_tick && entry_valid_q[i] && !waiting && (entry_age_q[i] == 2'd2);
     assign expire[i]   = due[i] && !held;
     assign release_tag = entry_quarantine_q[i] && (entry_age_q[i] != 2'd0) && !entry_error_q[i];
-    assign age_up      = timeout_tick && ((entry_valid_q[i] && !held) || entry_quarantine_q[i])
+    assign age_up      = timeout_tick && ((entry_valid_q[i] && !held && !waiting) || entry_quarantine_q[i])
                          && (entry_age_q[i] != 2'd3);
 
     always_ff @(posedge clk) begin
@@ -223,7 +256,7 @@ module rae_tracker
         entry_valid_q[i]      <= allocate || (entry_valid_q[i] && !retire && !fail && !expire[i]);
         entry_error_q[i]      <= fail || expire[i] || (entry_error_q[i] && !reported);
         entry_quarantine_q[i] <= expire[i] || (entry_quarantine_q[i] && !release_tag);
-        if (allocate || expire[i]) begin
+        if (allocate || restart || expire[i]) begin
           entry_age_q[i] <= 2'd0;
         end else if (age_up) begin
           entry_age_q[i] <= entry_age_q[i] + 2'd1;
