@@ -204,8 +204,10 @@ summarized below.
   it, and size its own input buffer for the cluster's turnaround of 3 cycles to take
   one flit per cycle per class.
 * Keep the order of flits within a class and send packets of one class whole.
-* Return the response to every request from the cluster within three tick periods of
-  the request's allocation, its wait for router credits in the cluster included.
+* Return the response to every request from the cluster so that it reaches its engine
+  within three tick periods of the request leaving that engine. The request's wait for
+  router credits in the cluster and the response's way through the hub count toward
+  that time (Zapatawren-RAE Interface Specification, section 4.5).
 
 ----------------------------------------------------------------------------
 7 Reset sequencing

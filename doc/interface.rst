@@ -220,9 +220,10 @@ GENERATION   5:4         reset generation, advanced by one on the reload after e
 
 A write to CLUSTER_ID, ENGINE_ENABLE or TIMEOUT starts a reload to the clk domain.
 The reload is a four-phase handshake, which crosses a two-flop synchronizer twice in
-each direction and is busy for up to 7 apb_pclk cycles after the reload starts. The
-timing of a reload is given below, for a clk domain that has been out of reset for at
-least 64 clk cycles.
+each direction and is busy for up to 7 apb_pclk cycles after the reload starts. The clk
+domain takes no reload in the first 64 clk cycles after its reset, so a write in that
+window waits behind the reload that follows the core reset. The timing of a reload is
+given below.
 
 ============================================  ==========================  =========================
 Case                                          New values in the clk       RELOAD_DONE reads 1
@@ -232,6 +233,8 @@ single write, no further write following      within 2 apb_pclk cycles    within
                                               after the write completes   after the write completes
 write that completes while a reload is busy   within 9 apb_pclk cycles    within 17 apb_pclk cycles
                                               after the write completes   after the write completes
+write that completes in the first 64 clk      within 14 apb_pclk cycles   within 21 apb_pclk cycles
+cycles after rst_n rises                      after the write completes   after the write completes
 ============================================  ==========================  =========================
 
 A write during a reload is delivered by a second reload, which starts once the
@@ -334,10 +337,12 @@ sinks responses from the cluster at full rate whenever it can, because the deadl
 argument of the cluster rests on every response being sunk.
 
 The mesh beyond the router must return the response to every request from the cluster
-within three tick periods of the request's allocation in its engine, the time that the
-request waits in the cluster for router credits included. The tag quarantine rests on
-this bound (Zapatawren-RAE Specification, section 4.7), so TIMEOUT must be set above
-one third of the worst round trip (Protocol models, section 7.2).
+early enough that it reaches its engine's link_in within three tick periods of the
+request's head leaving that engine's link_out. The time counts from the engine, not from
+net_out, so it includes the request's wait in the cluster for router credits and the
+response's way from net_in through the hub to link_in. The tag quarantine rests on this
+bound (Zapatawren-RAE Specification, section 4.7), so TIMEOUT must be set above one
+third of the worst round trip (Protocol models, section 7.2).
 
 ----------------------------------------------------------------------------
 5 Ordering and conflict rules
@@ -495,7 +500,8 @@ C5    TIMEOUT written while entries   the new period applies from the reload. Th
       wait for responses              not restarted, so the period under way ends once it has     TIMEOUT 1024 end in error within 110
                                       lasted the new number of cycles, at once if it already      cycles of a write of 16. A larger value
                                       has. An entry keeps its age and ends in error on the third  written under load is not checked.
-                                      tick after its allocation.
+                                      tick after its request's head left link_out, or after its
+                                      allocation if it is still held.
 ====  ==============================  ==========================================================  ========================================
 
 5.5 Link drops and core resets

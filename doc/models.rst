@@ -56,8 +56,9 @@ advances the generation (or returns it to 0 when the APB reset comes with it), c
 network port, and keeps what the mesh holds. The generation repeats only in the second case, because one reset
 cannot wrap two bits.
 
-The mesh and the remote tiles must return every response within three tick periods of its request's allocation.
-The model takes this as given. It stops the tick while a message that has seen three ticks is still in flight.
+The mesh and the remote tiles must return every response within three tick periods of its request's head leaving
+the engine. The model takes this as given. A request's entry and its head start at age 0 when the head leaves, and
+the model stops the tick while a message that has seen three ticks is still in flight.
 
 3. Pipeline model
 -----------------
@@ -113,17 +114,17 @@ the same word and another row.
 5. Results
 ----------
 
-The runs on four threads gave the following figures.
+The runs of make model on four threads, with the entry ages of section 7.2, gave the following figures.
 
 =============  ===========  =============  =======  ===========
 Model          States       Rules fired    Time     State size
 =============  ===========  =============  =======  ===========
-rae_message    4,717,622    14,139,419     121 s    1661 bits
-rae_pipeline   3,682,560    110,262,528    84 s     76 bits
+rae_message    4,804,852    14,409,859     125 s    1661 bits
+rae_pipeline   3,682,560    110,262,528    80 s     76 bits
 =============  ===========  =============  =======  ===========
 
-Both end with no error found, and every cover point is reached (for example 206,880 held requests and 14,545
-stale responses dropped in the message model). Compiling the generated C adds about two minutes.
+Both end with no error found, and every cover point is reached (for example 206,880 held requests and 71,053
+responses without an entry dropped in the message model). Compiling the generated C adds about two minutes.
 
 6. Omissions
 ------------
@@ -171,8 +172,10 @@ Test: hold the put acknowledgement back at the link for three ticks, issue a new
 release the old acknowledgement. It must be dropped (cfg_stale_drop), and the new put must complete only on its own
 acknowledgement.
 
-Decision: the quarantine of one tick period stays. It is enough only when every response returns within three tick
-periods of its request, so TIMEOUT must be set above one third of the worst round trip of the mesh. With the bound
+Decision: the quarantine of one tick period stays, and an entry restarts its age when its request's head leaves the
+engine. The quarantine is then enough only when every response returns within three tick periods of its request
+leaving the engine, its wait in the cluster for router credits included, so TIMEOUT must be set above one third of
+the worst round trip of the mesh. With the bound
 removed the model gives the same trace with four ticks, quarantine or not. The model checks the design under the
 bound.
 

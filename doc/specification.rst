@@ -404,7 +404,8 @@ cycle (section 4.2).
 
 A request takes its tag, its counter increment and its age, and an atomic its
 completion reservation, at edge 3 of section 4.2 with the result of its compare, also
-when an older matching entry holds it back. A request that cannot be sent then,
+when an older matching entry holds it back. Its entry starts ageing then (section 4.7).
+A request that cannot be sent then,
 because an older entry matches or the packetizer is still sending the previous
 request, stays in the tracker's issue slot. It is sent once every older matching
 entry has retired and the packetizer is free. Its key enters the match array when it
@@ -421,21 +422,28 @@ link_in before cfg_generation changed can therefore still be dropped and counted
 
 The spine pulses cfg_timeout_tick once every TIMEOUT cycles (APB register, reset value
 1024, minimum 16), in every engine in the same cycle. Each entry has a 2-bit age,
-cleared at allocation and incremented by each tick. An entry that reaches age 3 retires
-with an error completion and its counter is decremented. Its tag then stays in
-quarantine until the next tick and returns to the free list after it. A late response
-to a retired or quarantined tag finds no valid entry and is dropped as stale.
+cleared at allocation and incremented by each tick. From the cycle in which the request
+is issued to the packetizer until its head flit leaves on link_out, the age stands and
+the entry cannot end. The age is cleared again in the cycle after the head leaves, and
+from then on each tick increments it. An entry that reaches age 3 retires with an error
+completion and its counter is decremented. Its tag then stays in quarantine until the
+next tick and returns to the free list after it. A late response to a retired or
+quarantined tag finds no valid entry and is dropped as stale.
 
-An entry therefore ends in error between 2 and 3 tick periods after allocation, 2,048
-to 3,072 cycles at the reset value, and its tag is free again 1 tick period later. A
-held request whose entry ends in this way before it is sent leaves the issue slot
-unsent, and its error completion is given as for any other entry.
+A sent request's entry therefore ends in error between 2 and 3 tick periods after its
+head left link_out, 2,048 to 3,072 cycles at the reset value, and its tag is free again
+1 tick period later, more than 3 tick periods after the head left. A request that the
+match array holds back ages from its allocation. Once released it restarts its age when
+it leaves, and if its entry reaches age 3 while it is still held, it leaves the issue
+slot unsent and its error completion is given as for any other entry. A request that
+waits in the packetizer for link credits does not age.
 
-A request that waits in the hub for router credits can leave net_out after its entry
-has ended in error. Its response is then dropped as stale. The quarantine keeps such a
-response from a later request of the same tag only while every response returns within
-three tick periods of its request's allocation, the bound given in the Zapatawren-RAE
-Interface Specification, section 4.5.
+The quarantine keeps a late response from being taken for the response of a later
+request with the same tag only while every response reaches link_in within three tick
+periods of its request's head leaving link_out, the bound given in the Zapatawren-RAE
+Interface Specification, section 4.5. That time includes the request's wait in the hub
+for router credits. A response that arrives after its entry has ended in error is
+dropped as stale.
 
 4.8 Enable and configuration inputs
 ===================================

@@ -30,8 +30,8 @@ const
   CREDITS_AT_RELOAD : true;
 
   -- The mesh and remote tiles return every response within AGE_LIMIT timeout
-  -- ticks of the request's allocation. The model stops the tick while a
-  -- message of that age is still in flight.
+  -- ticks of the request's head leaving its engine. The model stops the tick
+  -- while a message of that age is still in flight.
   LATENCY_BOUND     : true;
 
 -- ----------------------------------------------------------------------------
@@ -242,7 +242,7 @@ begin
   p.flit[0].tag := t;
   p.flit[0].gen := generation;
   p.flit[0].addr := c.addr;
-  p.flit[0].age := engine[e].entry[t].age;
+  p.flit[0].age := 0;
   p.flit[0].cmd := engine[e].entry[t].cmd;
   if c.op = OP_CAS then
     p.flit[1].data := c.compare;
@@ -786,6 +786,7 @@ ruleset e: Engine; t: Tag do
     engine[e].request := requestPacket(e, t);
     engine[e].requestActive := true;
     engine[e].entry[t].issued := true;
+    engine[e].entry[t].age := 0;
     if !COUNT_AT_ALLOCATE then
       engine[e].entry[t].counted := true;
       engine[e].counter := engine[e].counter + 1;
