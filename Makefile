@@ -251,7 +251,7 @@ $(ENGINE)/5_3_repair.odb: $(ENGINE)/route_repair.stamp $(ENGINE)/5_2_route.odb
 	$(call openroad_stage,flow/common/route_repair.tcl,5_repair)
 
 $(ENGINE)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/common/eco.tcl flow/common/extract.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+	@$(STAMP) $@ "$(ROUTE_SETTINGS)" flow/common/eco.tcl flow/common/route_again.tcl flow/common/extract.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 	$(call openroad_stage,flow/common/eco.tcl,5_eco)

@@ -215,7 +215,7 @@ $(CLUSTER)/5_3_repair.odb: $(CLUSTER)/route_repair.stamp $(CLUSTER)/5_2_route.od
 	$(call cluster_stage,flow/common/route_repair.tcl,5_repair)
 
 $(CLUSTER)/eco.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER) $(CLUSTER_ECO_SLEW_MARGIN) $(CLUSTER_ECO_GATE_TRIM)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_ECO_END_ITER) $(CLUSTER_ECO_SLEW_MARGIN) $(CLUSTER_ECO_GATE_TRIM)" flow/common/eco.tcl flow/common/route_again.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_eco,DRT_END_ITER=$(CLUSTER_ECO_END_ITER) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_GATE_TRIM=$(CLUSTER_ECO_GATE_TRIM))
@@ -237,14 +237,16 @@ $(CLUSTER)/5_4_eco.odb: $(CLUSTER)/eco.stamp $(CLUSTER)/5_2_route.odb
 # route stopped so three times too, and after the retries ended at 891
 # violations (make-signoff-9); every wire is therefore routed again, on a
 # global route of the stage's own, which ended clean in 42 minutes (run
-# rae_cluster-touch-3).
-CLUSTER_TOUCH_MEND_MARGIN ?= 4
+# rae_cluster-touch-3). That reroute took 4.5 ps of hold from the network
+# port's net_in_flit[63], which the mend had left at its aim of 4 ps, so
+# the mend aims at 7.
+CLUSTER_TOUCH_MEND_MARGIN ?= 7
 CLUSTER_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_REROUTE=full ECO_CLOCK_TRIM=0 \
                          ECO_MEND_MARGIN=$(CLUSTER_TOUCH_MEND_MARGIN) DRT_END_ITER=$(CLUSTER_ECO_END_ITER) \
                          ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) ECO_SLEW_AGAIN=1
 
 $(CLUSTER)/touch.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_TOUCH_SETTINGS)" flow/common/eco.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_TOUCH_SETTINGS)" flow/common/eco.tcl flow/common/route_again.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_5_touch.odb: $(CLUSTER)/touch.stamp $(CLUSTER)/5_4_eco.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_touch,$(CLUSTER_TOUCH_SETTINGS))

@@ -291,28 +291,21 @@ place_fill
 # The detailed router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO did not touch: run rae_engine-backend-8
 # stopped so on a scan flop's SE pin, and the touch stage of run
-# rae_cluster-route-12 on a hub flop's. The wire of the net on that pin is
-# taken off and the route runs again, up to three times; after that every
-# signal wire is taken off and routed again, once, on a new global route.
-# Taking every wire off cost the touch stage of run rae_cluster-route-12 40
-# minutes.
-proc destroy_signal_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
+# rae_cluster-route-12 on a hub flop's. A second route in the same session
+# is not clean: in run rae_engine-backend-13 it stalled at 373 violations,
+# among them shorts of clock nets to VSS far from the pin. The database is
+# therefore written ahead of the route, and each retry runs in a session of
+# its own on it (route_again.tcl), with the wires of the nets on the
+# stopping pins taken off, up to three times. After that every signal wire
+# is taken off and routed again, once, on a new global route.
+write_db $out_dir/${eco_to}_unrouted.odb
 
 # The router's error names the pin in the stage's log only: the Tcl error
 # carries the message's number, and the touch stage of run
 # rae_cluster-route-14, which looked for the name there, fell back to
-# routing all 45,409 signal wires again. The pin is read from the last
-# such line of logs/5_<tag>.log.
-proc unreachable_pin {log_file} {
+# routing all 45,409 signal wires again. The net on the pin is read from
+# the last such line of the log.
+proc unreachable_net {log_file} {
   if {![file readable $log_file]} {
     return ""
   }
@@ -324,40 +317,59 @@ proc unreachable_pin {log_file} {
     }
   }
   close $file
-  return $found
+  if {$found eq ""} {
+    return ""
+  }
+  lassign $found inst_name pin_name
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  puts "eco: the detailed route stopped on $inst_name/$pin_name without an access point"
+  return [$net getName]
 }
 
-set attempts 0
-while {[catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  incr attempts
-  set net ""
-  set pin [unreachable_pin $out_dir/logs/5_${tag}.log]
-  if {$attempts <= 3 && $pin ne ""} {
-    lassign $pin inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-      set net [[$inst findITerm $pin_name] getNet]
-    }
-  }
-  if {$net ne "" && $net ne "NULL"} {
-    destroy_signal_wires [list $net]
-    puts "eco: the detailed route stopped on $inst_name/$pin_name without an access point; the wire of [$net getName] is routed again"
-  } elseif {$attempts <= 4} {
-    # A new global route first: on the guides of the incremental route the
-    # detailed route of every wire stalled, at 730 violations from its
-    # eighth round to its twentieth in the touch stage of run
-    # rae_cluster-route-12 and at 484 in that of rae_cluster-route-14,
-    # while the ECO's full route, on a global route of its own, ends clean
-    set attempts 4
-    puts "eco: the detailed route stopped on a pin without an access point; [destroy_signal_wires [$block getNets]] signal wires are routed again on a new global route"
-    global_route -congestion_iterations 30 -congestion_report_file $reports/${tag}_congestion_again.rpt -verbose \
-      -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+if {![catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
+  write_db $out_dir/$eco_to.odb
+  file delete $out_dir/${eco_to}_unrouted.odb
+  return
+}
+if {![string match *DRT-1231* $message]} {
+  error $message
+}
+
+set again_nets {}
+set log_file $out_dir/logs/5_${tag}.log
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set net_name [unreachable_net $log_file]
+  if {$attempt <= 3 && $net_name ne ""} {
+    lappend again_nets $net_name
+    set ::env(ECO_AGAIN_FULL) 0
   } else {
-    error "eco: the detailed route stops on pins without an access point: $message"
+    # On the guides of the incremental route the detailed route of every
+    # wire stalled, at 730 violations from its eighth round to its
+    # twentieth in the touch stage of run rae_cluster-route-12, while the
+    # ECO's full route, on a global route of its own, ends clean
+    set ::env(ECO_AGAIN_FULL) 1
+    set attempt 4
+  }
+  set ::env(ECO_AGAIN_FROM) ${eco_to}_unrouted
+  set ::env(ECO_AGAIN_TO) $eco_to
+  set ::env(ECO_AGAIN_NETS) $again_nets
+  set ::env(ECO_AGAIN_REPORT) $reports/${tag}_drc.rpt
+  set log_file $out_dir/logs/5_${tag}_again_$attempt.log
+  puts "eco: route again in a session of its own, attempt $attempt, wires off: [expr {$::env(ECO_AGAIN_FULL) ? {every signal net} : $again_nets}]"
+  if {![catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/common/route_again.tcl > $log_file 2>@1} result options]} {
+    puts "eco: attempt $attempt routed, see $log_file"
+    file delete $out_dir/${eco_to}_unrouted.odb
+    exit 0
+  }
+  if {[catch {exec grep -c {DRT-1231} $log_file} count] || $count == 0} {
+    error "eco: the route in a session of its own stopped without DRT-1231, see $log_file"
   }
 }
-
-write_db $out_dir/$eco_to.odb
+error "eco: the detailed route stops on pins without an access point, see $log_file"
