@@ -15,6 +15,9 @@ package rae_ref_model;
   localparam int ENGINES      = 8;
   localparam int LINES        = 1024;
 
+  // link_out to net_out through an idle hub
+  localparam int OUTBOUND_CYCLES = 4;
+
   localparam bit [3:0] OP_PUT         = 4'd0;
   localparam bit [3:0] OP_GET         = 4'd1;
   localparam bit [3:0] OP_FAA         = 4'd2;
@@ -202,6 +205,8 @@ package rae_ref_model;
     bit          local_target;
     longint      accept_cycle;
     longint      sent_cycle;
+    longint      head_cycle;
+    longint      release_cycle;
     longint      respond_cycle;
     longint      done_cycle;
     longint      tag_free_by;
@@ -228,6 +233,8 @@ package rae_ref_model;
       seq           = -1;
       accept_cycle  = -1;
       sent_cycle    = -1;
+      head_cycle    = -1;
+      release_cycle = -1;
       respond_cycle = -1;
       done_cycle    = -1;
       tag_free_by   = -1;
@@ -510,6 +517,32 @@ package rae_ref_model;
       endcase
     endfunction
 
+    // Once a request ends in error, the later open requests of its engine to the same
+    // block are no longer ordered against it. Loopback takes effect at acceptance in
+    // the model, so what those requests read or write is forgotten. Remote targets are
+    // modelled in net_out order, which stays exact.
+    function void forget_behind(rae_command c);
+      foreach (outstanding[c.engine][i]) begin
+        rae_command o;
+        bit [9:0]   line;
+        int         target;
+        o = outstanding[c.engine][i];
+        if (o.seq > c.seq && !o.done && o.op != OP_FENCE && o.local_target && o.dest == c.dest &&
+            o.block() == c.block()) begin
+          target = store_of(o.dest);
+          line   = o.raddr[13:4];
+          case (o.op)
+            OP_GET: for (int l = 0; l <= int'(o.len); l++) mem.forget(o.engine, o.laddr + 10'(l));
+            OP_PUT: for (int l = 0; l <= int'(o.len); l++) mem.forget(target, line + 10'(l));
+            default: begin
+              mem.forget(target, line);
+              o.old_known = 0;
+            end
+          endcase
+        end
+      end
+    endfunction
+
     function void release_pins(rae_command c);
       for (int i = 0; i < c.pin_store.size(); i++) begin
         mem.unpin(c.pin_store[i], 10'(c.pin_line[i]));
@@ -753,8 +786,20 @@ package rae_ref_model;
         endcase
       end
 
+      // earliest cycle it could have left link_out, after the older entries to its block retired
+      c.release_cycle = c.accept_cycle;
+      foreach (outstanding[e][i]) begin
+        rae_command o;
+        o = outstanding[e][i];
+        if (o.seq < c.seq && o.op != OP_FENCE && o.dest == c.dest && o.block() == c.block()) begin
+          if (o.responded && o.respond_cycle > c.release_cycle) c.release_cycle = o.respond_cycle;
+          if (o.errored && o.done_cycle > c.release_cycle) c.release_cycle = o.done_cycle;
+        end
+      end
+
       c.sent       = 1;
       c.sent_cycle = now;
+      c.head_cycle = p.head_cycle;
       c.tag        = int'(f_tag(h));
       c.generation = f_gen(h);
       last_request = c;
@@ -913,12 +958,21 @@ package rae_ref_model;
           end else if (value != 0) begin
             fail($sformatf("%s: error completion value %h", c.describe(), value));
           end
-          if (check_timeout_window && c.sent) begin
+          // The age starts at allocation and again when the head leaves link_out, and
+          // stands while the request waits for the link. A head that reached net_out left
+          // link_out after its release and no later than the idle hub's latency before.
+          if (check_timeout_window && !c.expect_error) begin
             if (now - c.accept_cycle < 2 * timeout_cycles) begin
-              fail($sformatf("%s: timed out after %0d cycles, tick period %0d", c.describe(), now - c.accept_cycle, timeout_cycles));
+              fail($sformatf("%s: timed out %0d cycles after acceptance, tick period %0d", c.describe(),
+                             now - c.accept_cycle, timeout_cycles));
             end
-            if (now - c.sent_cycle > 3 * timeout_cycles + 40) begin
-              fail($sformatf("%s: timed out only after %0d cycles, tick period %0d", c.describe(), now - c.sent_cycle, timeout_cycles));
+            if (c.sent && now - c.release_cycle < 2 * timeout_cycles) begin
+              fail($sformatf("%s: timed out %0d cycles after it was free to leave, tick period %0d", c.describe(),
+                             now - c.release_cycle, timeout_cycles));
+            end
+            if (c.sent && now - (c.head_cycle - OUTBOUND_CYCLES) > 3 * timeout_cycles + 40) begin
+              fail($sformatf("%s: timed out only %0d cycles after its head left link_out, tick period %0d", c.describe(),
+                             now - (c.head_cycle - OUTBOUND_CYCLES), timeout_cycles));
             end
           end
           // a timed-out tag stays in quarantine for one tick period. Entries that expire
@@ -940,6 +994,7 @@ package rae_ref_model;
           if (c.local_target) begin
             foreach (c.pin_store[i]) mem.forget(c.pin_store[i], 10'(c.pin_line[i]));
           end
+          forget_behind(c);
           finish(c, now);
           c.tag_free_by = now + 2 * longint'(timeout_cycles) + 4;
         end

@@ -1927,8 +1927,9 @@
   // later in the same tick period, a put to the same block and a fence on the
   // same counter. The put waits behind the get in the match array. An
   // unanswered get expires with the put, which is never sent. A get answered
-  // about 64 cycles ahead of its expiry tick lets the put leave, and the put
-  // still ends in error on that tick because its response is lost.
+  // about 64 cycles ahead of its expiry tick lets the put leave. The put's age
+  // starts again when its head leaves, so with its response lost it ends in
+  // error on the third tick after it left, two tick periods past the get's.
   task automatic held_behind_get(longint report, bit answered);
     rae_command first [8];
     rae_command held [8];
@@ -1984,10 +1985,14 @@
       end else if (held[e].done_cycle < held[e].accept_cycle + 2 * tick) begin
         fail($sformatf("%s, accepted %0d cycles after the get: error completion %0d cycles after acceptance, under two tick periods",
                        held[e].describe(), after[e], held[e].done_cycle - held[e].accept_cycle));
-      end else if (held[e].done_cycle > expiry + 40) begin
+      end else if (!answered && held[e].done_cycle > expiry + 40) begin
         // accepted in the get's tick period, so retired by the get's expiry tick
         fail($sformatf("%s, accepted %0d cycles after the get: error completion %0d cycles after acceptance, past the get's expiry tick",
                        held[e].describe(), after[e], held[e].done_cycle - held[e].accept_cycle));
+      end else if (answered && (held[e].done_cycle <= expiry + tick + 40 || held[e].done_cycle > expiry + 2 * tick + 40)) begin
+        // released ahead of the get's expiry tick, so retired two ticks after it
+        fail($sformatf("%s, released %0d cycles ahead of the get's expiry tick: error completion %0d cycles after its head reached net_out, not on the third tick after it left",
+                       held[e].describe(), expiry - held[e].release_cycle, held[e].done_cycle - held[e].head_cycle));
       end else if (!answered && (held[e].done_cycle > first[e].done_cycle + tick / 2 ||
                                  first[e].done_cycle > held[e].done_cycle + tick / 2)) begin
         fail($sformatf("%s: error completion %0d cycles from that of the get ahead of it, not on the same tick",
@@ -2007,6 +2012,80 @@
     end
   endtask
 
+  // Each engine in turn sends get A to a block of another tile just after a tick,
+  // and get B to another line of the same block four cycles later, held behind A.
+  // A is answered 40 cycles ahead of the tick on which B reaches age 3 counted from
+  // its allocation, so B leaves shortly before that tick. Had B's age run on, its
+  // tag would be free one tick period later. Four gets to other blocks then take
+  // the lowest free tags, and B's response comes 350 cycles after A's, inside two
+  // tick periods of B's departure, ahead of theirs. B must complete with its own
+  // data, no later get may take its tag, and nothing is dropped as stale.
+  task automatic held_get_keeps_its_tag(longint report);
+    rae_command first;
+    rae_command held;
+    rae_command later [4];
+    longint     tick;
+    longint     start;
+    longint     expiry;
+    bit [7:0]   dest;
+    bit         passed_over;
+
+    tick = longint'(model.timeout_cycles);
+    clocks(2 * model.timeout_cycles);
+    clear_drop_stale();
+    for (int e = 0; e < engine_total; e++) begin
+      start  = report + tick * ((cycle + 32 - report + tick - 1) / tick);
+      expiry = start + 3 * tick;
+      dest   = {model.cluster_id + 5'd3, 3'(e)};
+
+      first             = stim.single_command(e, OP_GET, dest, 4 * 40, 2'd0, GET_LAST - 20);
+      first.counter     = 4'd3;
+      first.present_at  = start;
+      first.response_at = expiry - 40;
+      held              = stim.single_command(e, OP_GET, dest, 4 * 40 + 1, 2'd0, GET_LAST - 21);
+      held.counter      = 4'd3;
+      held.present_at   = start + 4;
+      held.response_at  = first.response_at + 350;
+      push_command(first);
+      push_command(held);
+
+      // after the tick that would have ended B's quarantine
+      for (int k = 0; k < 4; k++) begin
+        later[k]             = stim.single_command(e, OP_GET, dest, 4 * (41 + k), 2'd0, GET_LAST - 22 - k);
+        later[k].counter     = 4'd3;
+        later[k].present_at  = expiry + tick + 8 + 3 * k;
+        later[k].response_at = held.response_at + 40 + 8 * k;
+        push_command(later[k]);
+      end
+      push_command(stim.fence(e, 3));
+      wait_quiet(8 * model.timeout_cycles, "get held behind a get to its block");
+
+      if (held.responded) begin
+        $display("held get on engine %0d: tag %0d, head at net_out %0d cycles ahead of its old expiry tick, answered %0d cycles after it",
+                 e, held.tag, expiry - held.head_cycle, held.respond_cycle - held.head_cycle);
+      end
+      passed_over = 0;
+      foreach (later[k]) if (later[k].tag > held.tag) passed_over = 1;
+      if (held.accept_cycle != first.accept_cycle + 4) begin
+        fail($sformatf("bench: engine %0d took the second get %0d cycles after the first, not 4", e,
+                       held.accept_cycle - first.accept_cycle));
+      end else if (!held.sent || held.errored || !held.responded) begin
+        fail($sformatf("%s: held behind %s and answered inside two tick periods of leaving, but sent %0d, error %0d, answered %0d",
+                       held.describe(), first.describe(), held.sent, held.errored, held.responded));
+      end else if (!passed_over) begin
+        fail($sformatf("bench: engine %0d, no later get took a tag above %0d", e, held.tag));
+      end
+      foreach (later[k]) begin
+        if (later[k].tag == held.tag) begin
+          fail($sformatf("%s took tag %0d while the response of %s was still due", later[k].describe(), held.tag,
+                         held.describe()));
+        end
+      end
+    end
+    check_drop_stale(0, "responses of gets that left just ahead of their old expiry tick");
+    check_stores(8'hFF);
+  endtask
+
   task automatic held_requests_time_out();
     longint report;
     int     gap_percent;
@@ -2018,6 +2097,7 @@
     report_after_tick(report);
     held_behind_get(report, 0);
     held_behind_get(report, 1);
+    held_get_keeps_its_tag(report);
     model.check_timeout_window = 0;
     cmd_gap_percent = gap_percent;
     clocks(2 * model.timeout_cycles);
