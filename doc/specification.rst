@@ -1529,9 +1529,13 @@ test=timeout                               an engine never enabled (its packets 
                                            its head and its data, each of the 48 tags of every engine answered
                                            exactly on its expiry tick and then after it, a put held behind an
                                            unanswered get to its block (3 to 90 cycles behind it, then a fence)
-                                           that ends in error with the get without being sent, and PUT_ACKs
-                                           from 4 cycles before to 3 after the last one that completes its put,
-                                           each completing it or counted in DROP_STALE
+                                           that ends in error with the get without being sent, the same put
+                                           released 64 to 92 cycles ahead of the get's expiry tick and ending in
+                                           error on the third tick after it left, a get released just ahead of
+                                           the tick on which it reaches age 3 and answered about 330 cycles
+                                           after it left (it completes, and four later gets pass over its tag),
+                                           and PUT_ACKs from 4 cycles before to 3 after the last one that
+                                           completes its put, each completing it or counted in DROP_STALE
 test=link_drop                             link lost half way through a put from the router (error tail) and
                                            through get data (the get ends in error), loop-back traffic during
                                            the outage, a long outage (768 cycles at TIMEOUT 64) with requests

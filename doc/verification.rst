@@ -11,6 +11,32 @@ reference model. Its twelve runs and their figures are described in the
 specification. Coverage is measured by the sign-off command on the RTL over
 all twelve runs, and has run in CI since the RTL freeze.
 
+An entry's age starts at allocation and again when its request's head leaves
+link_out, and it stands while the request waits in the packetizer. The model
+therefore accepts an error completion of a request seen at net_out no sooner
+than two tick periods after the request was free to leave, which is its
+acceptance or the retirement of the older request to its block that held it.
+It accepts it no later than three tick periods and 40 cycles after the head
+left link_out, taken as 4 cycles (the idle hub) before the head reached
+net_out. Any other error completion must come at least two tick periods after
+acceptance. The model applies loopback requests at acceptance. When a request
+ends in error, the later open loopback requests of its engine to the same
+block are no longer ordered against it, so the model forgets what they read
+or write: the destination lines of gets, the target lines of puts and
+atomics, and the old values of atomics.
+
+The timeout run has two cases for this rule at a tick period of 256 cycles.
+A put held behind a get and released 64 to 92 cycles ahead of the get's
+expiry tick, whose response is lost, must end in error on the third tick
+after it left. A get held behind a get to its block and released just ahead
+of the tick on which it reaches age 3 counted from its allocation is answered
+about 330 cycles after it left. It must complete with its own data, four gets
+that follow the tick on which its tag would have left quarantine must pass
+over its tag, and nothing is counted in DROP_STALE. On the tracker before
+commit 636d6be, both cases fail at table depths 48 and 96. The put ends in
+error on the get's tick, and the held get ends in error on its old tick while
+a later get takes its tag with the get's response still due.
+
 The coverage figures below come from the sign-off command's coverage check on
 the RTL of commit 433654b, the engine's in its whole run of run
 rae_engine-backend-1 and the cluster's in ``signoff run --only coverage``.
@@ -192,6 +218,16 @@ in the following table.
   complete. With the tracker changed in a copy of the RTL to take the
   highest free tag, or to search round-robin from the last tag taken, each
   of the twelve runs failed on it.
+- The bench cannot see link_out, so the time a head left it is bounded from
+  the ports alone. A request that waited for link credits is judged only
+  from its release at the lower end, and a request that never reached
+  net_out (loopback, or expired before the port) only from its acceptance,
+  with no upper bound.
+- Lines that the model forgets after an error stay unknown until the bench
+  writes them again, so the checks that follow such an error lose them.
+- The held get is answered inside two tick periods of leaving. A response
+  between two and three tick periods after departure, which may meet an
+  expired entry and must then be dropped as stale, is not placed on purpose.
 - The core-share check beside an atomic stream covers engines 0, 3 and 6.
 - The four-state check on the cluster's gate netlist failed with
   net_out_valid unknown from 143 ns, on the tree netlist of run
