@@ -107,7 +107,7 @@ failing test. Eleven changes have been made since, each for a report:
 | cf80054 | the tracker holds a tick off for an entry whose one-flit response it has taken and is still looking up | a PUT_ACK taken one cycle before the expiry tick was neither completed nor counted in DROP_STALE; test=timeout fails on the RTL before |
 | cf80054 | PUT_ACK heads and atomic request heads carry length 0 | they carried the put's and the command's line count; test=atomics fails on the RTL before |
 | 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
-| 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's late-release case fails on the RTL before |
+| 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
 
 On the last of them (1e6b707) the test command passed in a CI rehearsal
 (a fresh clone, an empty HOME, 30 minutes beside the sign-off runs):
