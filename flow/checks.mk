@@ -90,20 +90,24 @@ OWN_CHECK_INPUTS := $(FINAL_VIEWS) $(ENGINE)/6_final.v $(CLUSTER)/6_final.v $(CL
 # Both levels from the committed files to GDS, sign-off at both levels and
 # the project's own checks. The engine's sign-off runs beside the cluster's
 # flow, which needs only the engine's views, and the own checks beside the
-# cluster's sign-off, once the files that they read are made. Every step
+# cluster's sign-off, once the files that they read are made. A failed
+# layout stops what needs it, since the steps beside each other would
+# otherwise build it again in one folder at the same time. Every other step
 # runs whatever failed before it; the target fails at the end if any step
 # did, and lists them.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory engine-final engine-views || failed="$$failed engine-final"; \
+	$(MAKE) --no-print-directory engine-final engine-views || { echo "make signoff: failed: engine-final"; exit 1; }; \
 	mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory engine-signoff > $(BUILD)/engine_signoff.log 2>&1 & engine=$$!; \
-	$(MAKE) --no-print-directory cluster-final || failed="$$failed cluster-final"; \
-	$(MAKE) --no-print-directory $(OWN_CHECK_INPUTS) || failed="$$failed own-check-inputs"; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory cluster-signoff || failed="$$failed cluster-signoff"; \
+	if $(MAKE) --no-print-directory cluster-final $(OWN_CHECK_INPUTS); then \
+	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	  $(MAKE) --no-print-directory cluster-signoff || failed="$$failed cluster-signoff"; \
+	  wait $$own || failed="$$failed own-checks"; \
+	  cat $(BUILD)/own_checks.log; \
+	else \
+	  failed="$$failed cluster-final"; \
+	fi; \
 	wait $$engine || failed="$$failed engine-signoff"; \
 	cat $(BUILD)/engine_signoff.log; \
-	wait $$own || failed="$$failed own-checks"; \
-	cat $(BUILD)/own_checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -333,18 +333,16 @@ proc unreachable_net {log_file} {
   return [$net getName]
 }
 
-if {![catch {detailed_route_range $reports/${tag}_drc.rpt} message]} {
+set routed [expr {![catch {detailed_route_range $reports/${tag}_drc.rpt} message]}]
+if {$routed} {
   write_db $out_dir/$eco_to.odb
-  file delete $out_dir/${eco_to}_unrouted.odb
-  return
-}
-if {![string match *DRT-1231* $message]} {
+} elseif {![string match *DRT-1231* $message]} {
   error $message
 }
 
 set again_nets {}
 set log_file $out_dir/logs/5_${tag}.log
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+for {set attempt 1} {!$routed && $attempt <= 4} {incr attempt} {
   set net_name [unreachable_net $log_file]
   if {$attempt <= 3 && $net_name ne ""} {
     lappend again_nets $net_name
@@ -363,13 +361,14 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set ::env(ECO_AGAIN_REPORT) $reports/${tag}_drc.rpt
   set log_file $out_dir/logs/5_${tag}_again_$attempt.log
   puts "eco: route again in a session of its own, attempt $attempt, wires off: [expr {$::env(ECO_AGAIN_FULL) ? {every signal net} : $again_nets}]"
-  if {![catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/common/route_again.tcl > $log_file 2>@1} result options]} {
+  if {![catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/common/route_again.tcl > $log_file 2>@1} result]} {
     puts "eco: attempt $attempt routed, see $log_file"
-    file delete $out_dir/${eco_to}_unrouted.odb
-    exit 0
-  }
-  if {[catch {exec grep -c {DRT-1231} $log_file} count] || $count == 0} {
+    set routed 1
+  } elseif {[catch {exec grep -c {DRT-1231} $log_file} count] || $count == 0} {
     error "eco: the route in a session of its own stopped without DRT-1231, see $log_file"
   }
 }
-error "eco: the detailed route stops on pins without an access point, see $log_file"
+if {!$routed} {
+  error "eco: the detailed route stops on pins without an access point, see $log_file"
+}
+file delete $out_dir/${eco_to}_unrouted.odb
