@@ -138,7 +138,7 @@ export ENGINE_LEF
 OPENROAD_COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
 .PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-abstract \
-        engine-cts engine-route engine-eco engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
+        engine-cts engine-route engine-eco engine-mend engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
 
 all: engine
 
@@ -256,8 +256,23 @@ $(ENGINE)/eco.stamp: FORCE
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 	$(call openroad_stage,flow/common/eco.tcl,5_eco)
 
+# Threshold swaps on the routed database, for what the ECO's legalization
+# and reroute took back: on the engine of the clean run of commit aa026e8,
+# two swaps took setup at SS from -3.3 to +6.3 ps, hold unchanged (run
+# rae_engine-mend-1)
+MEND_SETUP_MARGIN ?= 5
+MEND_HOLD_FLOOR   ?= 5
+MEND_SETTINGS = MEND_SETUP_MARGIN=$(MEND_SETUP_MARGIN) MEND_HOLD_FLOOR=$(MEND_HOLD_FLOOR)
+
+$(ENGINE)/mend.stamp: FORCE
+	@$(STAMP) $@ "$(ROUTE_SETTINGS) $(MEND_SETTINGS)" flow/common/vt_mend.tcl flow/common/extract.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_5_mend.odb: $(ENGINE)/mend.stamp $(ENGINE)/5_4_eco.odb
+	$(call openroad_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_4_eco MEND_TO=5_5_mend $(MEND_SETTINGS))
+
 # The final stage takes the ECO on the routed database (run rae_engine-eco-1)
-ENGINE_FINISH_FROM ?= 5_4_eco
+# and its threshold swaps
+ENGINE_FINISH_FROM ?= 5_5_mend
 
 $(ENGINE)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(ENGINE_FINISH_FROM) $(CTS_TRUNK_BUFFER)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
@@ -306,6 +321,7 @@ engine-image:     $(ENGINE)/reports/place.png
 engine-cts:       $(ENGINE)/5_cts.odb
 engine-route:     $(ENGINE)/5_2_route.odb
 engine-eco:       $(ENGINE)/5_4_eco.odb
+engine-mend:      $(ENGINE)/5_5_mend.odb
 engine-final:     $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
 engine-views:     $(ENGINE_LEF) $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
 

@@ -146,7 +146,7 @@ CLUSTER_ENV = LEVEL=rae_cluster OUT_DIR=$(CURDIR)/$(CLUSTER) SDC_FILE=$(CURDIR)/
 CLUSTER_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/cluster/setup.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image cluster-congestion cluster-views \
-        cluster-early cluster-cts cluster-route cluster-eco cluster-touch cluster-final cluster-signoff
+        cluster-early cluster-cts cluster-route cluster-eco cluster-touch cluster-mend cluster-final cluster-signoff
 
 # One OpenROAD stage of the cluster: script, log name
 define cluster_stage
@@ -251,6 +251,13 @@ $(CLUSTER)/touch.stamp: FORCE
 $(CLUSTER)/5_5_touch.odb: $(CLUSTER)/touch.stamp $(CLUSTER)/5_4_eco.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_touch,$(CLUSTER_TOUCH_SETTINGS))
 
+# Threshold swaps on the touch stage's result, as at the engine
+$(CLUSTER)/mend.stamp: FORCE
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(MEND_SETTINGS)" flow/common/vt_mend.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+
+$(CLUSTER)/5_6_mend.odb: $(CLUSTER)/mend.stamp $(CLUSTER)/5_5_touch.odb
+	$(call cluster_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_5_touch MEND_TO=5_6_mend $(MEND_SETTINGS))
+
 # The final stage takes the ECO on the routed database, which routes the
 # whole design again after its repairs, since its incremental route did not
 # end at the hub (run rae_cluster-eco-1). With the spine's reset in stages
@@ -258,8 +265,9 @@ $(CLUSTER)/5_5_touch.odb: $(CLUSTER)/touch.stamp $(CLUSTER)/5_4_eco.odb
 # -0.4 ps (run rae_cluster-route-7); before the stages its slew buffers
 # went into the reset chain and made setup worse (run rae_cluster-route-6).
 # The post-route repair with its second detailed route (5_3_repair) is not
-# part of the cluster's flow; the touch stage follows the ECO.
-CLUSTER_FINISH_FROM ?= 5_5_touch
+# part of the cluster's flow; the touch stage and the threshold swaps
+# follow the ECO.
+CLUSTER_FINISH_FROM ?= 5_6_mend
 
 $(CLUSTER)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(CLUSTER_FINISH_FROM)" flow/common/finish.tcl $(CLUSTER_BACKEND)
@@ -307,6 +315,7 @@ cluster-cts:       $(CLUSTER)/5_cts.odb
 cluster-route:     $(CLUSTER)/5_2_route.odb
 cluster-eco:       $(CLUSTER)/5_4_eco.odb
 cluster-touch:     $(CLUSTER)/5_5_touch.odb
+cluster-mend:      $(CLUSTER)/5_6_mend.odb
 cluster-final:     $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds $(CLUSTER_VIEWS)
 
 cluster-signoff: $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds
