@@ -138,7 +138,7 @@ export ENGINE_LEF
 OPENROAD_COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
 .PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-abstract \
-        engine-cts engine-route engine-eco engine-mend engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
+        engine-cts engine-route engine-eco engine-touch engine-mend engine-final engine-views engine-signoff engine-image engine-check engine-early ci ci-flow ci-function cluster-early-synth model clean FORCE
 
 all: engine
 
@@ -256,10 +256,24 @@ $(ENGINE)/eco.stamp: FORCE
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/eco.stamp $(ENGINE)/5_3_repair.odb
 	$(call openroad_stage,flow/common/eco.tcl,5_eco)
 
-# Threshold swaps on the routed database, for what the ECO's legalization
-# and reroute took back: on the engine of the clean run of commit aa026e8,
-# two swaps took setup at SS from -3.3 to +6.3 ps, hold unchanged (run
-# rae_engine-mend-1)
+# A second, smaller round on the ECO's routed result, on its own extracted
+# parasitics, as at the cluster. In the clean run of commit aa026e8 the
+# ECO's reroute left one completion-queue net of 104 loads, driven by a
+# BUFx24, at 343 ps of slew at FF (limit 320 ps), which a faster threshold
+# of its driver took only to 340 ps (run rae_engine-mend-1). The port
+# drivers' swap is left to the ECO, since a second swap undoes the first.
+ENGINE_TOUCH_SETTINGS = ECO_FROM=5_4_eco ECO_TO=5_5_touch ECO_TAG=touch ECO_PORT_DRIVERS=
+
+$(ENGINE)/touch.stamp: FORCE
+	@$(STAMP) $@ "$(ROUTE_SETTINGS) $(ENGINE_TOUCH_SETTINGS)" flow/common/eco.tcl flow/common/route_again.tcl flow/common/extract.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
+
+$(ENGINE)/5_5_touch.odb: $(ENGINE)/touch.stamp $(ENGINE)/5_4_eco.odb
+	$(call openroad_stage,flow/common/eco.tcl,5_touch,$(ENGINE_TOUCH_SETTINGS))
+
+# Threshold swaps on the routed database, for what the legalization and
+# reroute of the repairs took back: on the engine of the clean run of commit
+# aa026e8, two swaps took setup at SS from -3.3 to +6.3 ps, hold unchanged
+# (run rae_engine-mend-1)
 MEND_SETUP_MARGIN ?= 5
 MEND_HOLD_FLOOR   ?= 5
 MEND_SETTINGS = MEND_SETUP_MARGIN=$(MEND_SETUP_MARGIN) MEND_HOLD_FLOOR=$(MEND_HOLD_FLOOR)
@@ -267,12 +281,12 @@ MEND_SETTINGS = MEND_SETUP_MARGIN=$(MEND_SETUP_MARGIN) MEND_HOLD_FLOOR=$(MEND_HO
 $(ENGINE)/mend.stamp: FORCE
 	@$(STAMP) $@ "$(ROUTE_SETTINGS) $(MEND_SETTINGS)" flow/common/vt_mend.tcl flow/common/extract.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
 
-$(ENGINE)/5_5_mend.odb: $(ENGINE)/mend.stamp $(ENGINE)/5_4_eco.odb
-	$(call openroad_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_4_eco MEND_TO=5_5_mend $(MEND_SETTINGS))
+$(ENGINE)/5_6_mend.odb: $(ENGINE)/mend.stamp $(ENGINE)/5_5_touch.odb
+	$(call openroad_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_5_touch MEND_TO=5_6_mend $(MEND_SETTINGS))
 
-# The final stage takes the ECO on the routed database (run rae_engine-eco-1)
-# and its threshold swaps
-ENGINE_FINISH_FROM ?= 5_5_mend
+# The final stage takes the ECO on the routed database (run rae_engine-eco-1),
+# its touch round and the threshold swaps
+ENGINE_FINISH_FROM ?= 5_6_mend
 
 $(ENGINE)/finish.stamp: FORCE
 	@$(STAMP) $@ "$(ENGINE_FINISH_FROM) $(CTS_TRUNK_BUFFER)" flow/common/finish.tcl $(BACKEND_COMMON) $(ENGINE_SDC)
@@ -305,8 +319,13 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.def $(ENGINE)/objects/klayout.lyt
 $(ENGINE)/rae_engine_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb
 	$(call openroad_stage,flow/common/views.tcl,views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
 
+# The abstract is replaced only when its content changes, so that a new
+# final stage with the same pins and obstructions (threshold swaps) leaves
+# the cluster's stages, which take the abstract by date, as they are
 $(ENGINE_LEF): flow/common/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
-	$(call openroad_stage,flow/common/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) ABSTRACT_LEF=$(CURDIR)/$(ENGINE_LEF))
+	$(call openroad_stage,flow/common/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) ABSTRACT_LEF=$(CURDIR)/$(ENGINE_LEF).new)
+	@if cmp -s $(ENGINE_LEF).new $(ENGINE_LEF); then rm $(ENGINE_LEF).new; echo "abstract unchanged"; \
+	else mv $(ENGINE_LEF).new $(ENGINE_LEF); fi
 
 $(ENGINE)/reports/place.png: flow/common/layout_image.py $(ENGINE)/4_place.odb
 	@mkdir -p $(@D)
@@ -321,7 +340,8 @@ engine-image:     $(ENGINE)/reports/place.png
 engine-cts:       $(ENGINE)/5_cts.odb
 engine-route:     $(ENGINE)/5_2_route.odb
 engine-eco:       $(ENGINE)/5_4_eco.odb
-engine-mend:      $(ENGINE)/5_5_mend.odb
+engine-touch:     $(ENGINE)/5_5_touch.odb
+engine-mend:      $(ENGINE)/5_6_mend.odb
 engine-final:     $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
 engine-views:     $(ENGINE_LEF) $(foreach corner,ss tt ff,$(ENGINE)/rae_engine_$(corner).lib)
 

@@ -111,7 +111,66 @@ for {set round 0} {$round < 5} {incr round} {
 foreach line $left {
   puts "mend left: $line"
 }
-puts "mend: $swapped cells swapped to a faster threshold, $undone swaps undone for hold"
+
+# Slew misses that the reroute left, on nets whose driver has a faster
+# flavour: the engine of the clean run of commit aa026e8 ended with 104
+# loads of one completion-queue net at 336 to 343 ps at FF against the
+# 320 ps limit, driven by an RVT BUFx24
+proc slew_violators {file_name} {
+  report_check_types -max_slew -violators > $file_name
+  set found {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+      lappend found $name
+    }
+  }
+  close $file
+  return [lsort -unique $found]
+}
+
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach name [slew_violators $reports/mend_slew_$round.txt] {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  set changed 0
+  foreach output [lsort -unique $drivers] {
+    set inst [get_cells -of_objects [get_pins $output]]
+    set before [get_property [get_lib_cells -of_objects $inst] name]
+    set faster [faster_cell $before]
+    if {$faster eq ""} {
+      continue
+    }
+    set hold_before [get_property [get_pins $output] slack_min]
+    replace_cell $inst $faster
+    set hold_after [get_property [get_pins $output] slack_min]
+    if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+      replace_cell $inst $before
+      incr undone
+      continue
+    }
+    incr slew_swaps
+    incr changed
+  }
+  puts "mend slew round $round: [llength [lsort -unique $drivers]] drivers of nets over the slew limit, $changed swapped"
+  if {$changed == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/mend_electrical.txt
+puts "mend: $swapped cells swapped for setup and $slew_swaps for slew to a faster threshold, $undone swaps undone for hold"
 
 # The swaps leave the session's worst-slack figures stale (-352.8 ps at SS
 # after two swaps, +6.3 ps read again in a new session), so the paths are
