@@ -70,17 +70,28 @@ check-reset-offsets: $(ENGINE)/6_final.v $(CLUSTER)/6_final.v
 	tb/reset_offsets.sh $(CURDIR)/$(CHECKS)/reset_offsets/rtl
 	tb/reset_offsets.sh $(CURDIR)/$(CHECKS)/reset_offsets/final $(CURDIR)/$(CLUSTER)/6_final.v $(CURDIR)/$(ENGINE)/6_final.v
 
-OWN_CHECKS := check-flat check-clocks check-bus check-scan check-fourstate check-vt check-ir check-route-range check-trunk \
-              check-reset-offsets
+# Three streams side by side: the flat timing sessions, the simulations,
+# and the layout reads. make signoff's own checks took two hours one after
+# the other (make-signoff-9), the flat sessions 50 minutes and the scan
+# flush of the cluster 40.
+OWN_CHECKS_TIMING     := check-flat check-clocks
+OWN_CHECKS_SIMULATION := check-scan check-fourstate check-reset-offsets
+OWN_CHECKS_LAYOUT     := check-bus check-vt check-ir check-route-range check-trunk
+OWN_CHECKS            := $(OWN_CHECKS_TIMING) $(OWN_CHECKS_SIMULATION) $(OWN_CHECKS_LAYOUT)
 
-# Each step runs whatever failed before it; the target fails at the end if
-# any step did, and lists them
+# Each step runs whatever failed before it in its stream; the target fails
+# at the end if any step did, and lists them
 own-checks:
-	@failed=""; \
-	for step in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/own_failed.txt; \
+	for stream in "$(OWN_CHECKS_TIMING)" "$(OWN_CHECKS_SIMULATION)" "$(OWN_CHECKS_LAYOUT)"; do \
+	  ( for step in $$stream; do \
+	      $(MAKE) --no-print-directory $$step > $(CHECKS)/$$step.log 2>&1 || echo $$step >> $(CHECKS)/own_failed.txt; \
+	      cat $(CHECKS)/$$step.log; \
+	    done ) & \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	wait; \
+	failed=$$(cat $(CHECKS)/own_failed.txt 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "own checks failed: $$failed"; exit 1; fi
 
 # Files that the own checks read, made before they start so that no two
 # make processes build the same file
