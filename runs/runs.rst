@@ -590,6 +590,26 @@ detailed routing.
      - 0
      - taken: the touch's route ends clean (make-signoff-9: 891 violations); one setup and one hold endpoint miss
 
+   * - `rae_engine-mend-1`_
+     - aa026e8 + change
+     - make-signoff-10's engine ECO result, threshold swaps on the routed database
+     - +6.3
+     - 0.000
+     - +8.1 (FF)
+     - 0
+     - 0
+     - taken: two swaps mend the setup miss (-3.3 ps); the slew miss of one 104-load net stays (339.6 ps at FF, limit 320)
+
+   * - `rae_engine-touch-1`_
+     - fa37e72
+     - make-signoff-10's engine ECO result, touch round, swaps, final stage, views; sign-off
+     - +12.4
+     - 0.000
+     - +8.7 (FF)
+     - 0
+     - 0
+     - taken: every engine sign-off check passes (drc, lvs and slack in a second run after the GDS was streamed in place)
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -650,3 +670,5 @@ detailed routing.
 .. _rae_engine-backend-13: rae_engine-backend-13.rst
 .. _make-signoff-9: make-signoff-9.rst
 .. _rae_cluster-touch-3: rae_cluster-touch-3.rst
+.. _rae_engine-mend-1: rae_engine-mend-1.rst
+.. _rae_engine-touch-1: rae_engine-touch-1.rst
