@@ -251,12 +251,17 @@ $(CLUSTER)/touch.stamp: FORCE
 $(CLUSTER)/5_5_touch.odb: $(CLUSTER)/touch.stamp $(CLUSTER)/5_4_eco.odb
 	$(call cluster_stage,flow/common/eco.tcl,5_touch,$(CLUSTER_TOUCH_SETTINGS))
 
-# Threshold swaps on the touch stage's result, as at the engine
+# Threshold swaps on the touch stage's result, as at the engine. Sign-off
+# read the core inputs 7.2 ps worse than the flow's final report did in
+# make-signoff-9 (core_cmd_valid[1] at -0.3 ps against the flow's worst of
+# +6.9 ps), so the cluster's swaps aim at 12 ps.
+CLUSTER_MEND_SETTINGS = MEND_SETUP_MARGIN=12 MEND_HOLD_FLOOR=$(MEND_HOLD_FLOOR)
+
 $(CLUSTER)/mend.stamp: FORCE
-	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(MEND_SETTINGS)" flow/common/vt_mend.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
+	@$(STAMP) $@ "$(CLUSTER_ROUTE_SETTINGS) $(CLUSTER_MEND_SETTINGS)" flow/common/vt_mend.tcl flow/common/extract.tcl $(CLUSTER_BACKEND)
 
 $(CLUSTER)/5_6_mend.odb: $(CLUSTER)/mend.stamp $(CLUSTER)/5_5_touch.odb
-	$(call cluster_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_5_touch MEND_TO=5_6_mend $(MEND_SETTINGS))
+	$(call cluster_stage,flow/common/vt_mend.tcl,5_mend,MEND_FROM=5_5_touch MEND_TO=5_6_mend $(CLUSTER_MEND_SETTINGS))
 
 # The final stage takes the ECO on the routed database, which routes the
 # whole design again after its repairs, since its incremental route did not

@@ -163,7 +163,7 @@ OpenROAD session, so that a run repeats exactly.
 | `make cluster-final` | the cluster on the engine's abstract through placement, clock tree, routing, GDS and its hand-off views (LEF, Liberty at SS, TT and FF) |
 | `make cluster-signoff` | `signoff run signoff/rae_cluster.toml --record` on the finished cluster |
 | `make own-checks` | the project's own checks on both final layouts (below) |
-| `make signoff` | both levels from the committed files to GDS, sign-off at both levels and the project's own checks; it runs outside CI, carries on past a failing step and names the failed steps at the end |
+| `make signoff` | both levels from the committed files to GDS, sign-off at both levels and the project's own checks (in three streams side by side); it runs outside CI, stops where a level's layout fails, otherwise carries on past a failing check, and names the failed steps at the end |
 | `make cluster-image` | pictures of the placed and the finished cluster; `make doc/images/rae_cluster_final.png` scales the finished one for this page |
 | `make handoff HANDOFF_RUN=name` | the hand-off set of both levels from the final results into build/handoff/, with a manifest (Integration notes, section 2.1) |
 | `make flat-reports FLAT_EXCERPT=runs/name-flat.txt` | the flat setup and hold reports of both modes at SS and FF, and a short excerpt to commit with the run's record |
