@@ -109,13 +109,14 @@ failing test. Eleven changes have been made since, each for a report:
 | 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
 | 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
 
-On the last of them (1e6b707) the test command passed in a CI rehearsal
-(a fresh clone, an empty HOME, 30 minutes beside the sign-off runs):
+On the last of them (636d6be) the test command passed in a CI rehearsal
+of commit 3b28a3e (a fresh clone, an empty HOME, 24 minutes beside the
+sign-off runs):
 design, bench, mutants and coverage pass at both levels, and the engine's
 placement check and the early constraint checks pass; lock is not
 applicable in a clone without the customer's lock folder, and passes in
 the sign-off of make-signoff-9. Earlier rehearsals passed on commits
-414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f, 2577131, 64fc926
+45b239e, 1e6b707, 414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f, 2577131, 64fc926
 and 05273ee.
 
 The table below gives the requirements' targets against the measured results.
