@@ -321,11 +321,18 @@ $(ENGINE)/rae_engine_%.lib: flow/common/views.tcl flow/engine/corners.tcl $(ENGI
 
 # The abstract is replaced only when its content changes, so that a new
 # final stage with the same pins and obstructions (threshold swaps) leaves
-# the cluster's stages, which take the abstract by date, as they are
-$(ENGINE_LEF): flow/common/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
+# the cluster's stages, which take the abstract by date, as they are. The
+# stage's own stamp keeps the rule from running again in every make: in
+# make-signoff-10 two own-check streams ran it side by side, and one found
+# the other's file gone.
+$(ENGINE)/abstract.stamp: flow/common/abstract.tcl $(ENGINE)/$(ENGINE_ABSTRACT_SOURCE).odb
+	@rm -f $(ENGINE_LEF).new
 	$(call openroad_stage,flow/common/abstract.tcl,abstract,ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) ABSTRACT_LEF=$(CURDIR)/$(ENGINE_LEF).new)
 	@if cmp -s $(ENGINE_LEF).new $(ENGINE_LEF); then rm $(ENGINE_LEF).new; echo "abstract unchanged"; \
 	else mv $(ENGINE_LEF).new $(ENGINE_LEF); fi
+	@touch $@
+
+$(ENGINE_LEF): $(ENGINE)/abstract.stamp ;
 
 $(ENGINE)/reports/place.png: flow/common/layout_image.py $(ENGINE)/4_place.odb
 	@mkdir -p $(@D)
