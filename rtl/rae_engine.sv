@@ -120,6 +120,7 @@ module rae_engine
   logic                         in_rsp_valid;
   logic [FLIT_W-1:0]            in_rsp_flit;
   logic                         in_rsp_pop;
+  logic [LINK_LEVEL_W-1:0]      in_rsp_level;
 
   logic                         sink_req;
   logic [LS_ADDR_W-1:0]         sink_line;
@@ -208,6 +209,7 @@ module rae_engine
     .rsp_valid      (in_rsp_valid),
     .rsp_flit       (in_rsp_flit),
     .rsp_pop        (in_rsp_pop),
+    .rsp_level      (in_rsp_level),
     .write_req      (sink_req),
     .write_line     (sink_line),
     .write_data     (sink_data),
@@ -374,7 +376,8 @@ module rae_engine
     .in_req_pop      (in_req_pop),
     .in_rsp_valid    (in_rsp_valid),
     .in_rsp_flit     (in_rsp_flit),
-    .in_rsp_pop      (in_rsp_pop)
+    .in_rsp_pop      (in_rsp_pop),
+    .in_rsp_level    (in_rsp_level)
   );
 
 endmodule

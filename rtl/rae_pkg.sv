@@ -74,6 +74,7 @@ package rae_pkg;
   localparam int BANKS           = 4;
   localparam int ROW_W           = 8;
   localparam int LINK_FIFO_DEPTH = 6;
+  localparam int LINK_LEVEL_W    = $clog2(LINK_FIFO_DEPTH + 1);
   localparam int CMD_ENTRY_W     = 178;
 
   // Command queue entry: command fields, operand, CAS compare value

@@ -32,7 +32,9 @@ module rae_skid_buffer
   input  logic              in_req_pop,
   output logic              in_rsp_valid,
   output logic [FLIT_W-1:0] in_rsp_flit,
-  input  logic              in_rsp_pop
+  input  logic              in_rsp_pop,
+  // Response flits taken at link_in and not yet popped, the one entering included
+  output logic [LINK_LEVEL_W-1:0] in_rsp_level
 );
 
   localparam int CREDIT_W = 3;
@@ -128,6 +130,7 @@ module rae_skid_buffer
   // Per-class FIFOs
   logic [1:0] push;
   logic [1:0] pop;
+  logic [LINK_LEVEL_W-1:0] rsp_count;
 
   assign push[0] = link_in_valid_q && (link_in_flit_q[F_CLASS] == CLASS_REQ);
   assign push[1] = link_in_valid_q && (link_in_flit_q[F_CLASS] == CLASS_RSP);
@@ -161,9 +164,12 @@ module rae_skid_buffer
     .pop       (pop[1]),
     .pop_data  (in_rsp_flit),
     .not_empty (in_rsp_valid),
-    .count     ()
+    .count     (rsp_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Credits keep the sum within LINK_FIFO_DEPTH
+  assign in_rsp_level = rsp_count + LINK_LEVEL_W'(push[1]);
 
   // Credit return, the initial grant included
   logic                granted_q;

@@ -36,6 +36,7 @@ module rae_tracker
   input  logic                   rsp_valid,
   input  logic [FLIT_W-1:0]      rsp_flit,
   output logic                   rsp_pop,
+  input  logic [LINK_LEVEL_W-1:0] rsp_level,
 
   // Returning get data to the local store
   output logic                   write_req,
@@ -215,6 +216,10 @@ module rae_tracker
 
   logic                   sink_busy;
   logic                   sink_closing;
+  logic [TABLE_DEPTH-1:0] ripe;
+  logic                   drain_load;
+  logic                   drained;
+  logic [LINK_LEVEL_W-1:0] drain_q;
   logic                   sink_gone_q;
   logic                   sink_retire;
   logic                   sink_fail;
@@ -242,9 +247,14 @@ module rae_tracker
     assign reported    = scan_done && (scan_tag_q == TAG_W'(i));
     assign due[i]      = timeout_tick && entry_valid_q[i] && !waiting && (entry_age_q[i] == 2'd2);
     assign expire[i]   = due[i] && !held;
-    assign release_tag = entry_quarantine_q[i] && (entry_age_q[i] != 2'd0) && !entry_error_q[i];
-    assign age_up      = timeout_tick && ((entry_valid_q[i] && !held && !waiting) || entry_quarantine_q[i])
-                         && (entry_age_q[i] != 2'd3);
+    // A quarantined tag counts its age 0 to 1 at the next tick and 1 to 2 when
+    // the drain count takes the inbound FIFO's response flits; it is released
+    // at age 2 once those flits are taken
+    assign ripe[i]     = entry_quarantine_q[i] && (entry_age_q[i] == 2'd1);
+    assign release_tag = entry_quarantine_q[i] && (entry_age_q[i] == 2'd2) && drained && !entry_error_q[i];
+    assign age_up      = (timeout_tick && entry_valid_q[i] && !held && !waiting && (entry_age_q[i] != 2'd3))
+                         || (timeout_tick && entry_quarantine_q[i] && (entry_age_q[i] == 2'd0))
+                         || (drain_load && ripe[i]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -265,6 +275,22 @@ module rae_tracker
     end
 
     assign clear_mask[i] = retire || fail || expire[i];
+  end
+
+  // Response flits that were in the inbound FIFO, or entering it, when the drain
+  // count was loaded and are not yet taken. It is loaded only when empty, so
+  // every load ends after at most LINK_FIFO_DEPTH pops.
+  assign drained    = (drain_q == '0);
+  assign drain_load = drained && |ripe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_q <= '0;
+    end else if (drain_load) begin
+      drain_q <= rsp_level - LINK_LEVEL_W'(rsp_pop);
+    end else if (rsp_pop && !drained) begin
+      drain_q <= drain_q - 1'b1;
+    end
   end
 
   // The next tag is found while the current one waits, so issue only selects it
