@@ -610,6 +610,16 @@ detailed routing.
      - 0
      - taken: every engine sign-off check passes (drc, lvs and slack in a second run after the GDS was streamed in place)
 
+   * - `make-signoff-10`_
+     - 636d6be to ee53995
+     - both levels to GDS with the final engine of rae_engine-touch-1, sign-off at both levels and own checks (hand composition)
+     - +15.1 (engine +12.4)
+     - 0.000
+     - +8.6 (FF; engine +8.7)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; own checks open: port budgets at SS, flat skew at SS 116.0 ps, two trunk nets under 95 % on M6 and M7
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -672,3 +682,4 @@ detailed routing.
 .. _rae_cluster-touch-3: rae_cluster-touch-3.rst
 .. _rae_engine-mend-1: rae_engine-mend-1.rst
 .. _rae_engine-touch-1: rae_engine-touch-1.rst
+.. _make-signoff-10: make-signoff-10.rst

@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-9, from a clean checkout of commit cf80054; its touch stage left 891 detailed-route violations): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-10): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,71 +20,49 @@ integration notes.
 
 ## Status
 
-**Neither level is signed off.** The latest clean run is make-signoff-9:
-one `make signoff THREADS=12` from a clean checkout of commit cf80054
-(the repairs of the network port, the tracker and the packetizer listed
-below) with an empty build folder, both levels to GDS, sign-off at both
-levels and the project's own checks. The figures in this section and in
-the table come from that run unless another is named (record in
-[runs/](runs/make-signoff-9.rst)).
+**Both levels pass the sign-off command in run make-signoff-10, on the
+RTL of commit 636d6be; the tracker change of commit d49b043 (below) has
+not been laid out yet.** Its layout, one `make signoff THREADS=12` from a
+clean clone with an empty build folder (run make-signoff-11), is under
+way. The figures in this section and in the table come from
+make-signoff-10 unless another run is named (record in
+[runs/](runs/make-signoff-10.rst)).
 
-- **rae_engine: SIGNOFF FAIL** in make-signoff-9. Setup misses by 0.1 ps
-  at SS on one endpoint, u_tracker.sink_gone_q, through the atomic unit,
-  the local-store grant and the tracker's sink; hold +5.8 ps at FF. The
-  bench, gate simulation, coverage and mutants failed on that commit's
-  registers run, whose check waited for a whole queue of 37 commands
-  (the rule asks for the first command; the check is corrected in commit
-  d231aa2). The other 24 checks pass, DRC, LVS, IR, equivalence, clocks
-  and electrical among them.
-- **rae_cluster: SIGNOFF FAIL** in make-signoff-9, 23 checks pass (DRC,
-  LVS, routing, IR, electrical, equivalence, crossings among them). Setup
-  misses by 0.3 ps at SS on one endpoint, core_cmd_valid[1] into engine
-  1 (open, in the pending list); hold is met at every corner (+5.9 ps at
-  FF) and every slew, capacitance and fanout limit is met. Failed: levels
-  (the engine's report says FAIL), and the bench, gate simulation,
-  coverage and mutants on the same registers run as the engine's. The
-  touch stage's detailed route stopped three times on a hub flop's scan
-  enable pin without an access point (DRT-1231) and the router ended its
-  third retry at 891 violations of its own rules; the sign-off's routing
-  check reads no router violation, and its DRC, which the deck ran on 487
-  of the die's 2,432 windows, passes.
-- With the bench of commit 9a1995c (the same RTL, the corrected registers
-  check and the new cases) on make-signoff-9's netlists, the bench, gate
-  simulation, coverage and mutants pass at both levels. At the current
-  commit, design, bench, coverage and mutants pass at both levels on the
-  RTL, and tests/depth/run.sh passes every run at TABLE_DEPTH 96.
-- Of the project's own checks, check-flat fails at SS only: setup -2.5
-  ps on 20 endpoints (12 engine core inputs, 8 link and configuration
-  inputs at -0.1 ps) and the port budgets of link_out_flit of engines 0
-  and 3 (-14.4 and -22.6 ps) and engine 3's link_out_valid (-5.9 ps);
-  hold is met at SS and FF in both modes. check-clocks fails at SS with
-  116.1 ps of skew over all clk registers (insertion 585.3 ps, met); TT
-  and FF pass. check-trunk fails on one tap net, clknet_tap_1, with 93.9%
-  of its 55.6 um on M6 and M7 against the 95% that the rule asks; the
-  other eleven trunk nets pass. check-bus, check-scan (37 chains of the
-  cluster, 4 of the engine), check-fourstate, check-vt, check-ir and
-  check-route-range pass, and check-reset-offsets passes on the RTL and
-  on the final netlists.
-- `signoff run --release` was not run; the open items would fail it.
-  Release 1.0 (commit bc29e37, run make-signoff-3) is the last release,
-  and was not signed off either.
+make-signoff-10 is not a clean run. The engine failed its first sign-off
+(setup -3.3 ps at SS on one atomic-unit endpoint, and the slew of one
+104-load net), and was mended on its routed database by a touch round and
+threshold swaps (run rae_engine-touch-1, now stages 5_5_touch and
+5_6_mend of the flow). The cluster was placed and routed on the views of
+the engine before that mend, which differ from the final engine's by at
+most 0.1 ps, and took the final engine's views from its threshold swaps
+on. A clean `make signoff` builds the cluster on the final engine's views
+from its floorplan.
 
-Since make-signoff-9, commit 1e6b707 sets the tracker's sink flag from
-the entry's tick alone, off the local-store grant path (the engine's
-setup miss), and makes the engine's ECO give each link and configuration
-output pin the port buffer's LVT cell instead of an RVT hold buffer (run
-rae_engine-eco-3 on make-signoff-9's engine: the outputs' setup at SS
-+5.6 ps on average, hold at FF 1.2 ps less at worst). Its engine was run
-by hand from synthesis (run rae_engine-backend-13): setup +15.2 ps at
-SS and hold +6.6 ps at FF in the flow's report, but its ECO's
-incremental route stopped on DRT-1231 too and stalled at 373 violations,
-so that engine has no clean layout and was not signed off. The cluster's
-touch stage now routes every wire again (run rae_cluster-touch-3, on
-make-signoff-9's ECO result): its route ended clean in 42 minutes, with
-one setup endpoint at -7.0 ps at SS and one hold endpoint at -0.5 ps at
-FF in the sign-off's slack check, electrical and routing passing. The
-engine ECO's retry after DRT-1231 is the next work: its full reroute
-mode stops in the setup repair's pin swaps.
+- **rae_engine: SIGNOFF PASS**, 28 checks pass (DRC, LVS, IR, gate
+  simulation, mutants, coverage, equivalence among them). Setup +12.4 ps
+  at SS, hold +8.7 ps at FF.
+- **rae_cluster: SIGNOFF PASS**, 29 checks pass (slack, electrical, DRC,
+  LVS, routing, IR, levels among them). Setup +15.1 ps at SS, hold
+  +8.6 ps at FF.
+- The mutation checks pass at both levels with one survivor each, which
+  no bench case tells apart: the age restart of one tracker entry stuck
+  at 0, and one bit of the network port's input-room constant.
+- Of the project's own checks, check-flat meets setup (+12.4 ps) and hold
+  (+24.5 ps at SS, +8.6 ps at FF) in both modes, and fails only on the
+  engine port budgets at SS: the cluster needs link_out_flit of engines
+  3, 4 and 7 earlier than the engine's 370 ps share allows (-7.5, -11.9
+  and -16.6 ps). check-clocks fails at SS with 116.0 ps of skew over all
+  clk registers (75.7 ps inside each engine, 40.9 ps in the spine;
+  insertion 583.0 ps, met); TT and FF pass. check-trunk fails on two of
+  twelve nets, clknet_tap_1 and clknet_trunk_centre_1, with 92.9% and
+  94.2% of their length on M6 and M7 against the 95% that the rule asks.
+  check-bus, check-scan (37 chains of the cluster, 4 of the engine),
+  check-fourstate, check-vt, check-ir, check-route-range and
+  check-reset-offsets pass. They were run one by one on the composed
+  build, since `make own-checks` would have built the cluster again.
+- `signoff run --release` was not run; the open own checks would have to
+  be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
+  last release, and was not signed off.
 
 Every open item is listed, with its figure, in
 [signoff/pending](signoff/pending). None of them is open for a fault of the
@@ -93,7 +71,7 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test. Eleven changes have been made since, each for a report:
+failing test. Twelve changes have been made since, each for a report:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -108,6 +86,7 @@ failing test. Eleven changes have been made since, each for a report:
 | cf80054 | PUT_ACK heads and atomic request heads carry length 0 | they carried the put's and the command's line count; test=atomics fails on the RTL before |
 | 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
 | 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
+| d49b043 | a quarantined tag returns to the free list only once the response flits that the inbound FIFO held after its quarantine tick have been taken and judged | a response that reached link_in within three tick periods but waited in the inbound FIFO behind other responses was taken by the next request of its tag, so that GET completed with the old data; test=timeout's queued-response case fails on the RTL before |
 
 On the last of them (636d6be) the test command passed in a CI rehearsal
 of commit 3b28a3e (a fresh clone, an empty HOME, 24 minutes beside the
@@ -125,26 +104,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-9, cf80054 |
-| Engine setup slack, SS, routed and extracted | at least 0 | -0.1 ps on 1 endpoint, u_tracker.sink_gone_q (sign-off; not met). Hand run rae_engine-backend-13 of the path's fix: +15.2 ps in the flow's report, on a layout left with 373 route violations, not signed off | make-signoff-9, cf80054; rae_engine-backend-13 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +5.8 ps (sign-off) | make-signoff-9, cf80054 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | -0.3 ps on 1 endpoint, core_cmd_valid[1] into engine 1 (cluster sign-off); flat -2.5 ps on 20 (12 engine core inputs, 8 link and configuration inputs at -0.1 ps) (not met) | make-signoff-9, cf80054 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | +5.9 ps (cluster sign-off); flat +5.8 ps at FF and +19.4 ps at SS, in both modes (met) | make-signoff-9, cf80054 |
-| Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-9, cf80054 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-10, ee53995 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +12.4 ps (sign-off) | make-signoff-10, ee53995 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +8.7 ps (sign-off) | make-signoff-10, ee53995 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | +15.1 ps (cluster sign-off); flat +12.4 ps, in both modes (met) | make-signoff-10, ee53995 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | +8.6 ps (cluster sign-off); flat +8.6 ps at FF and +24.5 ps at SS, in both modes (met) | make-signoff-10, ee53995 |
+| Engine utilization, routed | 54% | 55.2% (sign-off's figure; its placement and goal checks pass) | make-signoff-10, ee53995 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.35% (engine); 0.56% (cluster), scripts/vt_share.tcl | make-signoff-9, cf80054 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 585.3 ps at SS, 459.5 ps at TT, 404.9 ps at FF (flat, check-clocks; met) | make-signoff-9, cf80054 |
-| Clock skew | at most 100 ps across the hierarchy | 116.1 ps over all clk registers at SS (not met; 43.1 in the spine, 81.1 inside each engine), 75.1 ps at TT, 66.5 ps at FF (flat) | make-signoff-9, cf80054 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-9, cf80054 |
-| Engine size | about 26,000 cells (estimate) | 42,723 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-9, cf80054 |
-| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-9, cf80054 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 44 ps (engine 0 out), and the network links by 36 ps; hold met on every link, the least margin 43 ps | make-signoff-9, cf80054 |
-| Flat timing across both levels | setup and hold met | func: setup -2.5 ps at SS on 20 endpoints, hold met at SS and FF; shift: met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0 and 3, -14.4 and -22.6 ps) | make-signoff-9, cf80054 |
+| SLVT share per level | at most 28% | 0.33% (engine); 0.58% (cluster), scripts/vt_share.tcl | make-signoff-10, ee53995 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 583.0 ps at SS, 451.8 ps at TT, 398.3 ps at FF (flat, check-clocks; met) | make-signoff-10, ee53995 |
+| Clock skew | at most 100 ps across the hierarchy | 116.0 ps over all clk registers at SS (not met; 40.9 in the spine, 75.7 inside each engine), 69.6 ps at TT, 61.9 ps at FF (flat) | make-signoff-10, ee53995 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-10, ee53995 |
+| Engine size | about 26,000 cells (estimate) | 42,420 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-10, ee53995 |
+| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-10, ee53995 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 46 ps (engine 7 out), and the network links by 29 ps; hold met on every link, the least margin 55 ps | make-signoff-10, ee53995 |
+| Flat timing across both levels | setup and hold met | func and shift: setup and hold met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 3, 4 and 7, -7.5, -11.9 and -16.6 ps) | make-signoff-10, ee53995 |
 
 ## Building
 
