@@ -425,18 +425,25 @@ The spine pulses cfg_timeout_tick once every TIMEOUT cycles (APB register, reset
 cleared at allocation and incremented by each tick. From the cycle in which the request
 is issued to the packetizer until its head flit leaves on link_out, the age stands and
 the entry cannot end. The age is cleared again in the cycle after the head leaves, and
-from then on each tick increments it. An entry that reaches age 3 retires with an error
-completion and its counter is decremented. Its tag then stays in quarantine until the
-next tick and returns to the free list after it. A late response to a retired or
-quarantined tag finds no valid entry and is dropped as stale.
+from then on each tick increments it, a tick taken at the same edge as the head included
+because the engine registers cfg_timeout_tick. An entry that reaches age 3 retires with
+an error completion and its counter is decremented. Its tag then stays in quarantine
+until the next tick. After that tick the tracker notes the response flits that the
+inbound FIFO holds or is taking in (at most 6), and returns the tag to the free list
+once they have all been taken and judged. A late response to a retired or quarantined
+tag finds no valid entry and is dropped as stale.
 
 A sent request's entry therefore ends in error between 2 and 3 tick periods after its
 head left link_out, 2,048 to 3,072 cycles at the reset value, and its tag is free again
-1 tick period later, more than 3 tick periods after the head left. A request that the
-match array holds back ages from its allocation. Once released it restarts its age when
-it leaves, and if its entry reaches age 3 while it is still held, it leaves the issue
-slot unsent and its error completion is given as for any other entry. A request that
-waits in the packetizer for link credits does not age.
+at least 1 tick period later, more than 3 tick periods after the head left. A response
+that reached link_in by the tick that ends the quarantine is among the flits noted, so
+it is dropped as stale whatever waits ahead of it in the inbound FIFO. Flits noted for
+an earlier tag are taken first.
+
+A request that the match array holds back ages from its allocation. Once released it
+restarts its age when it leaves, and if its entry reaches age 3 while it is still held,
+it leaves the issue slot unsent and its error completion is given as for any other
+entry. A request that waits in the packetizer for link credits does not age.
 
 The quarantine keeps a late response from being taken for the response of a later
 request with the same tag only while every response reaches link_in within three tick
