@@ -37,6 +37,19 @@ commit 636d6be, both cases fail at table depths 48 and 96. The put ends in
 error on the get's tick, and the held get ends in error on its old tick while
 a later get takes its tag with the get's response still due.
 
+A third case, at a tick period of 128 cycles, holds a get on every tag of
+every engine. Each get waits two ticks behind a get to its block, which is
+answered just after the second, and is answered itself 133 cycles after its
+head left link_out, after the tick on which it would expire had its age not
+been cleared. It must complete with its data, and DROP_STALE must stay at 0.
+Gets that are never answered keep the tags below the held one while the
+completions are held back, and the walk up the table follows the allocation
+rule of the specification, section 4.6. A table above 72 entries is walked
+in two halves, because the 8-bit command id allows at most 256 open
+commands per engine. With the age restart of entry 33 tied to 0 in a copy of
+the RTL, the case fails at table depths 48 and 96 on tag 33 of every engine,
+whose response is counted in DROP_STALE.
+
 The coverage figures below come from the sign-off command's coverage check on
 the RTL of commit 433654b, the engine's in its whole run of run
 rae_engine-backend-1 and the cluster's in ``signoff run --only coverage``.

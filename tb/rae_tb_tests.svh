@@ -2104,6 +2104,197 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Held requests answered late, on every tag
+  // --------------------------------------------------------------------------
+
+  localparam int INBOUND_CYCLES = 5;
+
+  rae_command late_held [8][$];
+
+  // First presentation that leaves after tick n of the calibrated grid
+  function automatic longint late_present(longint n);
+    return tie_grid + longint'(tie_turn) + n * longint'(model.timeout_cycles);
+  endfunction
+
+  // Latest response head at net_in that the tracker takes ahead of tick n
+  function automatic longint late_answer(longint n);
+    return tie_grid + longint'(tie_offset) + (n - 2) * longint'(model.timeout_cycles);
+  endfunction
+
+  function automatic rae_command late_get(int e, bit [4:0] hops, int line, int laddr, longint present);
+    rae_command c;
+    c            = stim.single_command(e, OP_GET, {model.cluster_id + hops, 3'(e)}, line, 2'd0, laddr);
+    c.counter    = 4'd3;
+    c.present_at = present;
+    return c;
+  endfunction
+
+  // Get A is answered just after tick n, so get B, held behind it since the period
+  // ahead of tick n-1, leaves with an age of two, which its departure must clear.
+  // B is answered after tick n+1, on which it would expire with that age, and
+  // less than two tick periods after it left. A pin, a get to another tile that is
+  // never answered, follows once A has retired. Engine e runs 4e cycles behind
+  // engine 0, so that no two planned heads meet at net_in.
+  task automatic late_step(int index, longint n, bit pin);
+    rae_command c;
+    longint     shift;
+    for (int e = 0; e < engine_total; e++) begin
+      shift         = 4 * longint'(e);
+      c             = late_get(e, 5'd2, 4 * index, GET_FIRST + 64 + index % 56, late_present(n - 2) + 8 + shift);
+      c.response_at = late_answer(n) + 16 + shift;
+      push_command(c);
+
+      c             = late_get(e, 5'd2, 4 * index + 1, GET_FIRST + index % 64, late_present(n - 2) + 64 + shift);
+      c.response_at = late_answer(n + 1) + 32 + shift;
+      push_command(c);
+      late_held[e].push_back(c);
+
+      if (pin) begin
+        c           = late_get(e, 5'd3, 4 * (64 + index), GET_LAST - index % 8, late_present(n) + 64 + shift);
+        c.may_error = 1;
+        push_command(c);
+      end
+    end
+  endtask
+
+  // Held fences fill the completion queue, so expired pins keep their tags
+  task automatic late_hold_completions();
+    clocks(3 * model.timeout_cycles);
+    free_list_from_zero();
+    clear_drop_stale();
+    cpl_ready_percent = 0;
+    for (int e = 0; e < engine_total; e++) begin
+      for (int k = COUNTERS - 4; k < COUNTERS; k++) push_command(stim.fence(e, k));
+    end
+    clocks(64);
+    drop_responses = 1;
+  endtask
+
+  task automatic late_release_completions();
+    drop_responses    = 0;
+    cpl_ready_percent = 100;
+    fence_all(8'hFF);
+    wait_quiet(8000, "held gets answered late");
+  endtask
+
+  // A late response to an expired entry is dropped and counted
+  task automatic late_stale_check(int first, output bit clean);
+    bit [31:0] value;
+    apb_read(REG_DROP_STALE, value);
+    clean = (value[15:0] == 0);
+    if (!clean) begin
+      for (int e = 0; e < engine_total; e++) begin
+        for (int j = first; j < late_held[e].size(); j++) begin
+          rae_command c;
+          c = late_held[e][j];
+          if (c.responded) begin
+            fail($sformatf("%s, tag %0d: held %0d cycles and answered %0d cycles after its head left link_out, but DROP_STALE reads %0d",
+                           c.describe(), c.tag, c.head_cycle - c.accept_cycle,
+                           c.response_at + INBOUND_CYCLES - (c.head_cycle - OUTBOUND_CYCLES), value[15:0]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Tags first to first+size-1 hold a get each. Gets that expire take the tags
+  // below the window. The first two steps have no pin, and each step after them
+  // pins the tag of the get held two steps before, so the held gets walk up
+  // the window one tag at a time.
+  task automatic late_window(int first, int size);
+    rae_command fill [8][$];
+    rae_command c;
+    longint     tick;
+    longint     n;
+    bit         clean;
+    bit         waiting;
+
+    tick = longint'(model.timeout_cycles);
+    late_hold_completions();
+    for (int e = 0; e < engine_total; e++) begin
+      for (int k = 0; k < first; k++) begin
+        c           = late_get(e, 5'd3, 4 * k, GET_LAST - k % 8, cycle);
+        c.may_error = 1;
+        push_command(c);
+        fill[e].push_back(c);
+      end
+    end
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int e = 0; e < engine_total; e++) foreach (fill[e][k]) if (!fill[e][k].sent) waiting = 1;
+    end while (waiting);
+
+    // steps three tick periods apart, each pushed one step ahead
+    n = (cycle + 64 - late_present(0) + tick - 1) / tick + 2;
+    late_step(first, n, 0);
+    for (int j = 0; j < size; j++) begin
+      if (j + 1 < size) late_step(first + j + 1, n + 3 * longint'(j + 1), j + 1 >= 2);
+      while (cycle < late_answer(n + 3 * longint'(j) + 1) + 200) @(posedge clk);
+      late_stale_check(first + j, clean);
+      if (!clean) break;
+    end
+    late_release_completions();
+  endtask
+
+  // Every tag of every engine holds a get behind another get to its block for two
+  // ticks and is answered more than one tick period after it left. Tables above 72
+  // entries are walked in two windows, to stay within the 256 command ids.
+  task automatic every_tag_answered_late_after_hold();
+    longint     tick;
+    int         gap_percent;
+    int         delay_max;
+    int         window;
+    bit         covered [int];
+    rae_command c;
+
+    gap_percent        = cmd_gap_percent;
+    delay_max          = response_delay_max;
+    cmd_gap_percent    = 0;
+    response_delay_max = 0;
+    configure(5'd6, 8'hFF, 128);
+    init_stores(8'hFF);
+    for (int e = 0; e < engine_total; e++) begin
+      tie_block[e] = 0;
+      late_held[e].delete();
+    end
+    calibrate_expiry_tick();
+    tick = longint'(model.timeout_cycles);
+
+    window = (engine_tags > 72) ? engine_tags / 2 : engine_tags;
+    late_window(0, window);
+    if (window < engine_tags) late_window(window, engine_tags - window);
+
+    // every held get completed with its data
+    for (int e = 0; e < engine_total; e++) begin
+      covered.delete();
+      foreach (late_held[e][j]) begin
+        longint held_cycles;
+        longint answer_cycles;
+        c             = late_held[e][j];
+        held_cycles   = c.head_cycle - c.accept_cycle;
+        answer_cycles = c.response_at + INBOUND_CYCLES - (c.head_cycle - OUTBOUND_CYCLES);
+        if (!c.sent || c.errored || !c.responded) begin
+          fail($sformatf("%s, tag %0d: held %0d cycles and answered %0d cycles after its head left link_out, but sent %0d, error %0d, answered %0d",
+                         c.describe(), c.tag, held_cycles, answer_cycles, c.sent, c.errored, c.responded));
+        end else if (held_cycles < tick || answer_cycles <= tick || answer_cycles >= 2 * tick) begin
+          fail($sformatf("bench: %s, tag %0d: held %0d cycles, answered %0d cycles after its head left link_out",
+                         c.describe(), c.tag, held_cycles, answer_cycles));
+        end else begin
+          covered[c.tag] = 1;
+        end
+      end
+      if (covered.size() != engine_tags) begin
+        fail($sformatf("engine %0d: %0d tags of %0d held and answered late", e, covered.size(), engine_tags));
+      end
+      if (e == 0) $display("held gets answered late on %0d of %0d tags of engine 0", covered.size(), engine_tags);
+    end
+    check_stores(8'hFF);
+    cmd_gap_percent    = gap_percent;
+    response_delay_max = delay_max;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Acknowledgements around the expiry tick
   // --------------------------------------------------------------------------
 
@@ -2190,6 +2381,7 @@
     every_tag_holds();
     every_tag_meets_its_expiry_tick();
     every_tag_expires_as_another_retires();
+    every_tag_answered_late_after_hold();
     configure(5'd6, 8'hFF, 16);
     init_stores(8'hFF);
     model.check_timeout_window = 1;
