@@ -2170,6 +2170,191 @@
     cmd_gap_percent = gap_percent;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Answers in the inbound FIFO at the end of a quarantine
+  // --------------------------------------------------------------------------
+
+  int queued_cases;
+  int queued_retaken;
+
+  // First tick at or after 'from'. The last answer that beats an expiry tick is
+  // driven on net_in 7 edges ahead of it, 5 through the hub and 2 to the tracker.
+  function automatic longint tick_from(longint from);
+    longint tick;
+    longint first;
+    longint n;
+    tick  = longint'(model.timeout_cycles);
+    first = tie_grid + longint'(tie_offset) + 7;
+    n     = from - first;
+    n     = (n >= 0) ? (n + tick - 1) / tick : -((-n) / tick);
+    return first + tick * n;
+  endfunction
+
+  // Get A on engine e takes tag 0, and a tick comes 'phase' edges after its head
+  // leaves link_out. Its GET_DATA comes after the entry has ended in error, but
+  // inside the bound: the tail is driven to reach link_in 'margin' edges before
+  // the end of A's three tick periods, right behind the PUT_ACKs of 'acks' puts.
+  // Eight gets to A's tile are accepted from 8 edges ahead of the tick that ends
+  // the quarantine of tag 0, and are answered well after it. A's GET_DATA must
+  // be counted in DROP_STALE before those answers, and each later get must leave
+  // its own data in its line.
+  task automatic answer_behind_acks(int e, int acks, int margin, int phase, inout int count);
+    rae_command first;
+    rae_command later [8];
+    rae_command c;
+    line_t      own [8];
+    line_t      stale;
+    bit [31:0]  value;
+    bit [7:0]   tile;
+    longint     tick;
+    longint     present;
+    longint     depart;
+    longint     answer;
+    longint     expiry;
+    longint     reopen;
+    longint     freed [$];
+    longint     tail;
+    int         line;
+    int         drops;
+    string      where;
+
+    tick = longint'(model.timeout_cycles);
+    tile = {model.cluster_id + 5'd4, 3'(e)};
+    line = GET_FIRST + 40;
+    free_list_from_zero();
+
+    // The hub takes a head from link_out 6 edges after its presentation, and a
+    // flit driven on net_in reaches link_in 5 edges later.
+    depart  = tick_from(cycle + 64) + tick - longint'(phase);
+    present = depart - 6;
+    answer  = depart + 3 * tick - longint'(margin) - 7;
+
+    first             = stim.single_command(e, OP_GET, tile, 4 * 16, 2'd0, line);
+    first.counter     = 4'd6;
+    first.present_at  = present;
+    first.response_at = answer;
+    first.may_error   = 1;
+    push_command(first);
+
+    // puts answered just ahead of A
+    for (int k = 0; k < acks; k++) begin
+      c             = stim.single_command(e, OP_PUT, {model.cluster_id + 5'd5, 3'(e)}, 4 * (16 + k), 2'd0,
+                                          rng.range(0, SOURCE_LAST));
+      c.counter     = 4'd6;
+      c.present_at  = answer - tick - 32;
+      c.response_at = answer - longint'(acks - k);
+      push_command(c);
+    end
+
+    // Gets around the end of the quarantine, once A has ended in error. Their
+    // answers follow the DROP_STALE read below, 8 edges apart so that no flit
+    // waits in the hub.
+    while (!first.done && cycle < answer) @(posedge clk);
+    if (!first.errored) begin
+      fail($sformatf("%s: no error completion ahead of its answer", first.describe()));
+      expiry = answer;
+    end else begin
+      expiry = tick_from(first.done_cycle - tick + 1);
+    end
+    reopen = expiry + tick;
+    for (int k = 0; k < 8; k++) begin
+      later[k]             = stim.single_command(e, OP_GET, tile, 4 * (17 + k), 2'd0, line + 1 + k);
+      later[k].counter     = 4'd6;
+      later[k].present_at  = reopen - 9;
+      later[k].response_at = reopen + 224 + 8 * longint'(k);
+      push_command(later[k]);
+    end
+    push_command(stim.fence(e, 6));
+
+    // The router sees the credit of a response flit at the edge that loads the
+    // flit into link_in, both 2 edges after the hub's grant. Behind five
+    // PUT_ACKs the tail waits for an inbound credit of the engine and can reach
+    // link_in on the last edge of the window, which the bound includes.
+    while (cycle < reopen + 130) begin
+      @(posedge clk);
+      if (cycle > answer - longint'(acks) && net_in_credit[1]) freed.push_back(cycle);
+    end
+    tail  = (freed.size() > acks + 2) ? freed[acks + 2] : -1;
+    where = $sformatf("with its tail at link_in %0d edges before the end of the window, behind %0d PUT_ACKs, tick %0d edges after the head left",
+                      depart + 3 * tick - tail, acks, phase);
+    if (tail < 0 || tail > depart + 3 * tick) begin
+      fail($sformatf("bench: %s, GET_DATA tail at link_in at cycle %0d, past its window", first.describe(), tail));
+    end
+
+    // A's drop reaches the APB side within 10 apb_pclk cycles
+    apb_read(REG_DROP_STALE, value);
+    if (cycle >= later[0].response_at) fail("bench: DROP_STALE read after the answers of the later gets");
+    drops = int'(value[15:0]) - count;
+    count = int'(value[15:0]);
+    if (first.accept_cycle != present + 1 || first.head_cycle != first.accept_cycle + 9) begin
+      fail($sformatf("bench: %s accepted %0d cycles after its presentation, head at net_out %0d cycles after acceptance",
+                     first.describe(), first.accept_cycle - present, first.head_cycle - first.accept_cycle));
+    end else if (first.tag != 0) begin
+      fail($sformatf("bench: %s took tag %0d, not 0", first.describe(), first.tag));
+    end else if (drops != 1) begin
+      fail($sformatf("%s: GET_DATA %s: DROP_STALE +%0d, expected +1", first.describe(), where, drops));
+    end
+
+    wait_quiet(6 * model.timeout_cycles, "answers in the inbound FIFO at the end of a quarantine");
+    clocks(200);
+    apb_read(REG_DROP_STALE, value);
+    drops = int'(value[15:0]) - count;
+    count = int'(value[15:0]);
+    if (drops != 0) begin
+      fail($sformatf("gets after %s, GET_DATA %s: DROP_STALE +%0d for their own answers", first.describe(), where, drops));
+    end
+
+    // lines of the later gets, each judged here
+    stale = model.mem.read(model.store_of(tile), 10'(4 * 16));
+    for (int k = 0; k < 8; k++) begin
+      own[k] = model.mem.read(e, 10'(line + 1 + k));
+      model.mem.loose[model.mem.key(e, 10'(line + 1 + k))] = 1;
+      ls_seen[e].delete(line + 1 + k);
+      ls_push(e, 0, line + 1 + k, '0);
+    end
+    wait_quiet(2000, "lines of the gets after a quarantine");
+    for (int k = 0; k < 8; k++) begin
+      if (later[k].tag == first.tag) queued_retaken++;
+      if (!ls_seen[e].exists(line + 1 + k)) begin
+        fail($sformatf("bench: engine %0d line %0d not read", e, line + 1 + k));
+      end else if (ls_seen[e][line + 1 + k] == stale) begin
+        fail($sformatf("%s, tag %0d: line %0d holds the data of %s, whose GET_DATA came %s",
+                       later[k].describe(), later[k].tag, line + 1 + k, first.describe(), where));
+      end else if (ls_seen[e][line + 1 + k] != own[k]) begin
+        fail($sformatf("%s, tag %0d: line %0d holds %h, expected %h", later[k].describe(), later[k].tag, line + 1 + k,
+                       ls_seen[e][line + 1 + k], own[k]));
+      end
+      model.mem.loose.delete(model.mem.key(e, 10'(line + 1 + k)));
+    end
+    queued_cases++;
+  endtask
+
+  task automatic answers_behind_acks();
+    int gap_percent;
+    int count;
+    int margins [3];
+
+    gap_percent     = cmd_gap_percent;
+    cmd_gap_percent = 0;
+    configure(5'd6, 8'hFF, 192);
+    init_stores(8'hFF);
+    calibrate_expiry_tick();
+    clear_drop_stale();
+    count          = 0;
+    queued_cases   = 0;
+    queued_retaken = 0;
+    margins        = '{2, 3, 4};
+
+    foreach (margins[m]) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int acks = 0; acks <= 5; acks++) answer_behind_acks(queued_cases % engine_total, acks, margins[m], phase, count);
+      end
+    end
+    $display("answers in the inbound FIFO at the end of a quarantine: %0d cases, tag 0 taken again by a later get in %0d",
+             queued_cases, queued_retaken);
+    cmd_gap_percent = gap_percent;
+  endtask
+
   task automatic test_timeout();
     bit [31:0] count_before;
     int        sent;
@@ -2177,6 +2362,7 @@
     never_enabled_engine();
     held_requests_time_out();
     acks_around_expiry_tick();
+    answers_behind_acks();
 
     // The whole-table cases follow the timeouts and error responses, so that a tag
     // which any of them leaves behind shows as a missing tag.
