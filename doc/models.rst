@@ -175,9 +175,13 @@ acknowledgement.
 Decision: the quarantine of one tick period stays, and an entry restarts its age when its request's head leaves the
 engine. The quarantine is then enough only when every response returns within three tick periods of its request
 leaving the engine, its wait in the cluster for router credits included, so TIMEOUT must be set above one third of
-the worst round trip of the mesh. With the bound
-removed the model gives the same trace with four ticks, quarantine or not. The model checks the design under the
-bound.
+the worst round trip of the mesh. With the bound removed the model gives the same trace with four ticks, quarantine
+or not. The model checks the design under the bound.
+
+The model takes a response as judged by the tracker in the step in which it reaches the engine, so it has no inbound
+FIFO. In the design a response that reached link_in in time can still wait there behind others when the quarantine
+tick comes, and the tracker keeps the tag until the flits that the FIFO holds at that tick have been taken
+(Zapatawren-RAE Specification, section 4.7). That wait is checked by the testbench's timeout run, not by the model.
 
 7.3 Stale responses held during the reset hold (CREDITS_AT_RELOAD)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -37,6 +37,22 @@ commit 636d6be, both cases fail at table depths 48 and 96. The put ends in
 error on the get's tick, and the held get ends in error on its old tick while
 a later get takes its tag with the get's response still due.
 
+A third case of the timeout run covers a response that is in time but waits
+in the inbound FIFO when the quarantine of its tag ends (Zapatawren-RAE
+Specification, section 4.7). At a tick period of 192 cycles a get forced
+onto tag 0 goes unanswered until its entry has ended in error, and its
+GET_DATA is then driven so that its tail reaches link_in 2 to 4 edges
+before the end of its three tick periods, right behind the PUT_ACKs of 0 to
+5 puts. The first tick after the get's head leaves comes 0 to 7 edges after
+it, 144 cases on the eight engines in turn. Eight gets to the same tile are
+accepted from 8 edges ahead of the tick that ends the quarantine. The old
+GET_DATA must be counted in DROP_STALE before their answers come, their own
+answers must not be counted, and each of their lines must hold its own data.
+The bench sees link_in only through the router's response credits, and takes
+the tail's arrival from them. On the tracker before commit d49b043, 7 of the
+144 cases fail at table depths 48 and 96, all with 4 or 5 PUT_ACKs ahead;
+in three of them the tail reaches link_in on the last edge of the window.
+
 The coverage figures below come from the sign-off command's coverage check on
 the RTL of commit 433654b, the engine's in its whole run of run
 rae_engine-backend-1 and the cluster's in ``signoff run --only coverage``.
@@ -229,6 +245,25 @@ in the following table.
   between two and three tick periods after departure, which may meet an
   expired entry and must then be dropped as stale, is not placed on purpose.
 - The core-share check beside an atomic stream covers engines 0, 3 and 6.
+- The case of a response waiting in the inbound FIFO at the end of a
+  quarantine times the tail's arrival at link_in from the router's response
+  credits. Behind five PUT_ACKs the last flits wait in the hub, so three of
+  the cases that fail on the tracker before commit d49b043 have the tail on
+  the last edge of the window, which the bench counts as inside the bound.
+  A scratch run with 30 PUT_ACKs back to back from 10 edges before the
+  release tick saw tag 0 taken again 22 edges after the tick, against 16
+  with no stream. A tag held for long because the tracker cannot drain its
+  inbound FIFO (completions held back by the core) is not tested.
+- The expiry calibration of the timeout run shows that for a one-line put a
+  tick up to 3 edges after the head left link_out is not counted in the
+  entry's age, where for a get a tick at the head's edge is. A put's entry
+  can therefore end in error a few cycles later than the Specification,
+  section 4.7, states. This was seen at the ports and not traced in the RTL.
+- The tracker matches a response to any valid entry of its tag and
+  generation, also one whose request has not yet left link_out. Inside the
+  bound of the Interface Specification, section 4.5, the quarantine keeps
+  such a response away; a response outside it can complete a request that
+  has not been sent.
 - The four-state check on the cluster's gate netlist failed with
   net_out_valid unknown from 143 ns, on the tree netlist of run
   rae_cluster-cts-3. The hub FIFOs' unreset head registers fed unknown

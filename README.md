@@ -86,7 +86,7 @@ failing test. Twelve changes have been made since, each for a report:
 | cf80054 | PUT_ACK heads and atomic request heads carry length 0 | they carried the put's and the command's line count; test=atomics fails on the RTL before |
 | 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
 | 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
-| d49b043 | a quarantined tag returns to the free list only once the response flits that the inbound FIFO held after its quarantine tick have been taken and judged | a response that reached link_in within three tick periods but waited in the inbound FIFO behind other responses was taken by the next request of its tag, so that GET completed with the old data; test=timeout's queued-response case fails on the RTL before |
+| d49b043 | a quarantined tag returns to the free list only once the response flits that the inbound FIFO held after its quarantine tick have been taken and judged | a response that reached link_in within three tick periods but waited in the inbound FIFO behind other responses was taken by the next request of its tag, so that GET completed with the old data; test=timeout's case of answers behind PUT_ACKs (answers_behind_acks) fails on the RTL before |
 
 On the last of them (636d6be) the test command passed in a CI rehearsal
 of commit 3b28a3e (a fresh clone, an empty HOME, 24 minutes beside the
