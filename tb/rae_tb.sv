@@ -1544,7 +1544,8 @@ module rae_tb;
     checks_on   = 1;
     // the timeout run keeps engine 7 disabled from power-up
     if (test_name == "timeout") stim.enabled_mask = 8'h7F;
-    watchdog_cycles = 400000;
+    // the whole-table cases of the timeout run grow with the table
+    watchdog_cycles = 400000 * longint'(engine_tags) / 48;
     // a short tick period from the first APB access keeps the quiet period after reset short
     if (test_name != "registers") model.timeout_cycles = 16;
     if (test_name == "registers") begin
