@@ -222,6 +222,21 @@ in the following table.
   in that class, and no credit is granted while a class is closing. A probe
   on that branch never fired in the twelve runs. The argument holds for a
   router turnaround of at least one cycle, which the bench draws from 1 to 3.
+  The sign-off of the cluster in run make-signoff-10 reports the same
+  survivor. With the mutation made in a copy of the RTL,
+  the twelve runs pass at table depth 48, and sweeps of one-edge outages
+  with the network input FIFO partly full or full never reached the branch.
+- A harness around rae_net_port alone, outside the repository's benches,
+  overflows the port's input FIFO in this sequence: the FIFO is full and
+  the router is stalled inside a packet, the hub pops one entry and the
+  port returns one credit, the router drops the link for one edge two
+  edges after that pop, counts the credit that survived the outage and
+  sends a new head after it. The port writes the error tail of the cut
+  packet into the freed entry, so the head is written into a full FIFO.
+  This was seen at router turnarounds of 1 to 3 cycles. Whether the
+  Interface Specification, section 4.2, lets the router count that credit
+  has not been settled, the sequence has not been reproduced in the cluster
+  testbench, and the RTL is unchanged. It is an open item.
 - A mutant that held every tracker entry whenever any tag retired or failed
   (rae_tracker, line 175) survived the bench after the inbound FIFOs went
   to 6 entries (commit 3c7e423). The timeout run now expires every tag on
