@@ -88,15 +88,16 @@ failing test. Twelve changes have been made since, each for a report:
 | 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
 | d49b043 | a quarantined tag returns to the free list only once the response flits that the inbound FIFO held after its quarantine tick have been taken and judged | a response that reached link_in within three tick periods but waited in the inbound FIFO behind other responses was taken by the next request of its tag, so that GET completed with the old data; test=timeout's case of answers behind PUT_ACKs (answers_behind_acks) fails on the RTL before |
 
-On the last of them (636d6be) the test command passed in a CI rehearsal
-of commit 3b28a3e (a fresh clone, an empty HOME, 24 minutes beside the
-sign-off runs):
-design, bench, mutants and coverage pass at both levels, and the engine's
-placement check and the early constraint checks pass; lock is not
-applicable in a clone without the customer's lock folder, and passes in
-the sign-off of make-signoff-9. Earlier rehearsals passed on commits
-45b239e, 1e6b707, 414bd80, fecd25d, 57f36e7, e147693, 54d80fb, bf0ba5f, 2577131, 64fc926
-and 05273ee.
+On the last of them (d49b043), with the bench cases that go with it, the
+test command passed in a CI rehearsal of commit 844a038 (a fresh clone, an
+empty HOME, 23 minutes beside the sign-off run): design, bench, mutants
+and coverage pass at both levels, and the engine's placement check and the
+early constraint checks pass. Lock is not applicable in a clone without
+the customer's lock folder, and passes in the sign-off runs. The mutation
+check leaves no engine survivor and one cluster survivor, the network
+port's room constant (Zapatawren-RAE Verification, section 3). Earlier rehearsals
+passed on commits 3b28a3e, 45b239e, 1e6b707, 414bd80, fecd25d, 57f36e7,
+e147693, 54d80fb, bf0ba5f, 2577131, 64fc926 and 05273ee.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
