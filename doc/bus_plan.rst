@@ -1,14 +1,14 @@
 Spine bus plan
 ==============
 
-Written by scripts/bus_plan.tcl on 2026-12-28 10:18 from build/rae_cluster/6_final.odb (saved 2026-12-28 09:30), with the detailed route, parasitics from 6_final.spef, at commit ee53995 with uncommitted changes.
+Written by scripts/bus_plan.tcl on 2026-12-28 20:42 from build/rae_cluster/6_final.odb (saved 2026-12-28 20:37), with the detailed route, parasitics from 6_final.spef, at commit d49b043 with uncommitted changes.
 
 1 Plan
 ------
 
-Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 79% of the links' 212.4 mm of wire is on M4 and M6, 10% on M2 and 12% on the vertical layers.
+Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 78% of the links' 211.9 mm of wire is on M4 and M6, 10% on M2 and 11% on the vertical layers.
 
-No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 46 ps (engine 7 out, bit link_out_flit[68]). The links between the hub and the network port meet setup, the worst by 29 ps (network in, bit hub_in_flit[708]). Hold is met on every link at SS, the least margin 55 ps (network in, bit hub_in_flit[660]).
+No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 74 ps (engine 3 out, bit link_out_flit[75]). The links between the hub and the network port meet setup, the worst by 32 ps (network in, bit hub_out_credit[17]). Hold is met on every link at SS, the least margin 46 ps (network in, bit hub_in_flit[703]).
 
 2 Links
 -------
@@ -20,32 +20,32 @@ Table 1 gives every spine link: the outbound link, the inbound link and the cfg 
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
    Link          Direction      Bits  Wire um  M2 %  M3 %  M4 %  M5 %  M6 %  M7 %  Stations  Repeaters  Per bit  First um  Link cycles  Path cycles  Setup ps  Hold ps
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
-   engine 0 out  engine to hub  79    18855    10    7     61    3     19    0     0         238        4        49/6      1            4            81        271
-   engine 0 in   hub to engine  83    18470    5     3     57    4     31    0     0         83         1        114/106   1            5            361       341
-   engine 0 cfg  both           13    1546     31    13    18    11    23    3     0         10         2        88/39     1            n/a          608       169
-   engine 1 out  engine to hub  79    1509     5     22    19    44    9     1     0         2          1        24/15     1            4            254       149
-   engine 1 in   hub to engine  83    1947     6     12    51    15    16    0     0         0          0        35/21     1            5            489       237
-   engine 1 cfg  both           13    3585     19    11    39    6     22    2     0         34         5        263/3     1            n/a          447       245
-   engine 2 out  engine to hub  79    7852     12    5     34    6     43    0     0         64         1        50/2      1            4            224       177
-   engine 2 in   hub to engine  83    620      15    23    43    17    1     0     0         0          0        23/5      1            5            518       239
-   engine 2 cfg  both           13    7273     16    5     29    5     26    19    0         68         10       393/18    1            n/a          206       444
-   engine 3 out  engine to hub  79    24008    10    4     57    3     26    0     0         288        4        50/25     1            4            51        289
-   engine 3 in   hub to engine  83    22572    6     4     57    5     28    0     0         146        3        119/99    1            5            248       352
-   engine 3 cfg  both           13    8656     15    4     24    8     33    16    0         79         9        162/110   1            n/a          180       453
-   engine 4 out  engine to hub  79    16489    20    8     62    2     8     0     0         214        4        50/2      1            4            68        253
-   engine 4 in   hub to engine  83    19458    2     3     57    5     33    0     0         99         2        121/105   1            5            350       355
-   engine 4 cfg  both           13    1531     36    11    13    13    23    4     0         10         2        97/55     1            n/a          602       179
-   engine 5 out  engine to hub  79    3452     8     11    41    11    29    0     0         21         1        51/24     1            4            214       165
-   engine 5 in   hub to engine  83    1790     15    11    40    16    18    0     0         0          0        33/22     1            5            502       240
-   engine 5 cfg  both           13    3702     18    14    38    8     20    2     0         34         4        265/53    1            n/a          456       274
-   engine 6 out  engine to hub  79    8025     10    7     37    6     41    0     0         74         2        51/2      1            4            228       174
-   engine 6 in   hub to engine  83    795      13    29    34    15    8     0     0         0          0        24/5      1            5            510       235
-   engine 6 cfg  both           13    7528     17    5     26    7     26    19    0         72         10       393/60    1            n/a          179       392
-   engine 7 out  engine to hub  79    23667    12    5     55    3     25    0     0         285        4        49/24     1            4            46        299
-   engine 7 in   hub to engine  83    23437    5     4     52    6     32    0     0         145        3        120/102   1            5            273       330
-   engine 7 cfg  both           13    8688     14    4     27    8     31    16    0         78         9        163/111   1            n/a          166       470
-   network out   hub to port    85    1739     60    27    13    0     0     0     0         412        6        30/2      1            4            531       94
-   network in    port to hub    80    3113     18    25    47    4     6     1     0         7          2        58/31     1            5            29        55
+   engine 0 out  engine to hub  79    18200    12    7     62    3     16    0     0         235        3        49/2      1            4            83        255
+   engine 0 in   hub to engine  83    18634    5     3     54    4     34    0     0         83         1        116/106   1            5            354       376
+   engine 0 cfg  both           13    1800     24    11    41    16    8     0     0         12         2        79/25     1            n/a          622       181
+   engine 1 out  engine to hub  79    1702     6     25    26    40    4     1     0         2          1        48/17     1            4            276       150
+   engine 1 in   hub to engine  83    2143     9     13    45    14    18    0     0         0          0        50/22     1            5            481       268
+   engine 1 cfg  both           13    3435     20    6     42    10    22    0     0         33         5        262/2     1            n/a          458       228
+   engine 2 out  engine to hub  79    8080     9     5     34    6     46    0     0         79         2        50/2      1            4            207       184
+   engine 2 in   hub to engine  83    845      16    20    42    20    2     0     0         0          0        39/6      1            5            521       253
+   engine 2 cfg  both           13    7415     17    3     31    6     25    18    0         65         9        396/18    1            n/a          191       394
+   engine 3 out  engine to hub  79    24223    9     5     60    3     24    0     0         296        5        49/23     1            4            74        309
+   engine 3 in   hub to engine  83    22775    7     4     57    5     27    0     0         146        3        119/99    1            5            269       375
+   engine 3 cfg  both           13    8690     16    4     28    10    28    15    0         78         9        112/110   1            n/a          153       477
+   engine 4 out  engine to hub  79    16411    18    7     67    1     6     0     0         215        4        50/2      1            4            154       269
+   engine 4 in   hub to engine  83    18799    5     2     49    4     40    0     0         90         2        119/107   1            5            342       359
+   engine 4 cfg  both           13    1601     31    9     32    20    8     0     0         10         2        100/59    1            n/a          616       179
+   engine 5 out  engine to hub  79    3085     10    12    43    13    23    0     0         11         1        52/30     1            4            224       156
+   engine 5 in   hub to engine  83    1781     12    14    48    13    13    0     0         0          0        34/20     1            5            499       254
+   engine 5 cfg  both           13    3733     18    15    39    11    17    0     0         35         4        266/53    1            n/a          427       259
+   engine 6 out  engine to hub  79    7908     11    6     41    6     37    0     0         78         2        49/2      1            4            254       186
+   engine 6 in   hub to engine  83    754      11    23    46    19    1     0     0         0          0        26/4      1            5            499       255
+   engine 6 cfg  both           13    7824     16    4     29    9     25    17    0         73         10       396/64    1            n/a          156       375
+   engine 7 out  engine to hub  79    23459    11    4     59    3     23    0     0         285        5        48/22     1            4            89        297
+   engine 7 in   hub to engine  83    23032    9     4     52    5     29    0     0         142        3        112/103   1            5            288       368
+   engine 7 cfg  both           13    8645     15    3     30    9     28    15    0         77         9        162/136   1            n/a          145       446
+   network out   hub to port    85    1789     58    27    14    1     1     0     0         372        5        32/2      1            4            532       86
+   network in    port to hub    80    2891     20    28    44    2     5     1     0         8          2        53/30     1            5            32        46
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
 
 3 Register stages

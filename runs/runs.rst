@@ -620,6 +620,16 @@ detailed routing.
      - 0
      - SIGNOFF PASS at both levels; own checks open: port budgets at SS, flat skew at SS 116.0 ps, two trunk nets under 95 % on M6 and M7
 
+   * - `make-signoff-11`_
+     - d49b043
+     - clean run, both levels to GDS, sign-off at both levels and own checks
+     - -1.3 in the flow, +8.7 in the sign-off (engine +4.9)
+     - 0.000
+     - +5.8 (FF; engine +3.0)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels from one clean run; own checks open: port budgets at SS, flat skew at SS 102.8 ps
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -683,3 +693,4 @@ detailed routing.
 .. _rae_engine-mend-1: rae_engine-mend-1.rst
 .. _rae_engine-touch-1: rae_engine-touch-1.rst
 .. _make-signoff-10: make-signoff-10.rst
+.. _make-signoff-11: make-signoff-11.rst

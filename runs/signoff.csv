@@ -5,35 +5,35 @@ rae_cluster,bench_inbound_latency_cycles,5
 rae_cluster,bench_latency_spread_cycles,0
 rae_cluster,bench_outbound_latency_cycles,4
 rae_cluster,bench_put_cycles,9
-rae_cluster,cell_area_um2,7284.61
+rae_cluster,cell_area_um2,7281.85
 rae_cluster,core_area_um2,236030
 rae_cluster,die_area_um2,238357
 rae_cluster,excepted_endpoints,401
 rae_cluster,exceptions,11
-rae_cluster,hold_slack_ns,0.008578
+rae_cluster,hold_slack_ns,0.005814
 rae_cluster,max_delays_ns,6
 rae_cluster,period_ns,1
-rae_cluster,power_mw,457.068
-rae_cluster,setup_slack_ns,0.015128
+rae_cluster,power_mw,456.662
+rae_cluster,setup_slack_ns,0.008665
 rae_cluster,synth_cells,32134
 rae_cluster,timed_endpoints,42772
-rae_cluster,wire_length_um,715943
+rae_cluster,wire_length_um,719785
 rae_engine,bench_faa_interval_cycles,2
 rae_engine,bench_faa_same_address_interval_cycles,2
 rae_engine,bench_inbound_latency_cycles,5
 rae_engine,bench_latency_spread_cycles,0
 rae_engine,bench_outbound_latency_cycles,4
 rae_engine,bench_put_cycles,9
-rae_engine,cell_area_um2,6155.5
+rae_engine,cell_area_um2,6170.58
 rae_engine,core_area_um2,22356.7
 rae_engine,die_area_um2,22827.4
 rae_engine,excepted_endpoints,4
 rae_engine,exceptions,4
-rae_engine,hold_slack_ns,0.008658
+rae_engine,hold_slack_ns,0.00299
 rae_engine,max_delays_ns,0.5
 rae_engine,period_ns,1
-rae_engine,power_mw,55.9525
-rae_engine,setup_slack_ns,0.012433
-rae_engine,synth_cells,42420
-rae_engine,timed_endpoints,29430
-rae_engine,wire_length_um,374735
+rae_engine,power_mw,55.9003
+rae_engine,setup_slack_ns,0.004883
+rae_engine,synth_cells,42583
+rae_engine,timed_endpoints,29442
+rae_engine,wire_length_um,376809

@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-10): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-11): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,46 +20,47 @@ integration notes.
 
 ## Status
 
-**Both levels pass the sign-off command in run make-signoff-10, on the
-RTL of commit 636d6be; the tracker change of commit d49b043 (below) has
-not been laid out yet.** Its layout, one `make signoff THREADS=12` from a
-clean clone with an empty build folder (run make-signoff-11), is under
-way. The figures in this section and in the table come from
-make-signoff-10 unless another run is named (record in
-[runs/](runs/make-signoff-10.rst)).
-
-make-signoff-10 is not a clean run. The engine failed its first sign-off
-(setup -3.3 ps at SS on one atomic-unit endpoint, and the slew of one
-104-load net), and was mended on its routed database by a touch round and
-threshold swaps (run rae_engine-touch-1, now stages 5_5_touch and
-5_6_mend of the flow). The cluster was placed and routed on the views of
-the engine before that mend, which differ from the final engine's by at
-most 0.1 ps, and took the final engine's views from its threshold swaps
-on. A clean `make signoff` builds the cluster on the final engine's views
-from its floorplan.
+**Both levels pass the sign-off command in run make-signoff-11**, one
+`make signoff THREADS=12` from a clean clone of commit d49b043 with an
+empty build folder: both levels from the committed files to GDS, sign-off
+at both levels and the project's own checks, with nothing run by hand.
+The figures in this section and in the table come from that run unless
+another is named (record in [runs/](runs/make-signoff-11.rst)).
 
 - **rae_engine: SIGNOFF PASS**, 28 checks pass (DRC, LVS, IR, gate
-  simulation, mutants, coverage, equivalence among them). Setup +12.4 ps
-  at SS, hold +8.7 ps at FF.
+  simulation, mutants, coverage, equivalence among them). Setup +4.9 ps
+  at SS, hold +3.0 ps at FF.
 - **rae_cluster: SIGNOFF PASS**, 29 checks pass (slack, electrical, DRC,
-  LVS, routing, IR, levels among them). Setup +15.1 ps at SS, hold
-  +8.6 ps at FF.
-- The mutation checks pass at both levels with one survivor each, which
-  no bench case tells apart: the age restart of one tracker entry stuck
-  at 0, and one bit of the network port's input-room constant.
-- Of the project's own checks, check-flat meets setup (+12.4 ps) and hold
-  (+24.5 ps at SS, +8.6 ps at FF) in both modes, and fails only on the
-  engine port budgets at SS: the cluster needs link_out_flit of engines
-  3, 4 and 7 earlier than the engine's 370 ps share allows (-7.5, -11.9
-  and -16.6 ps). check-clocks fails at SS with 116.0 ps of skew over all
-  clk registers (75.7 ps inside each engine, 40.9 ps in the spine;
-  insertion 583.0 ps, met); TT and FF pass. check-trunk fails on two of
-  twelve nets, clknet_tap_1 and clknet_trunk_centre_1, with 92.9% and
-  94.2% of their length on M6 and M7 against the 95% that the rule asks.
-  check-bus, check-scan (37 chains of the cluster, 4 of the engine),
-  check-fourstate, check-vt, check-ir, check-route-range and
-  check-reset-offsets pass. They were run one by one on the composed
-  build, since `make own-checks` would have built the cluster again.
+  LVS, routing, IR, levels among them). Setup +8.7 ps at SS, hold +5.8 ps
+  at FF. Its mutation check leaves the network port's room survivor,
+  which the bench cannot tell apart (Zapatawren-RAE Verification,
+  section 3).
+- The sign-off ran the bench of d49b043. The two bench cases added after
+  it pass on the RTL at table depths 48 and 96 and in the CI rehearsal
+  below, and the engine's gate simulation with them passes on this run's
+  engine (24 of 24 items). The cluster's gate simulation has not been run
+  with them.
+- The flow's own final reports differ from the sign-off's slack check:
+  the engine's shows hold -6.0 ps at FF on a cfg_tile_id register, and
+  the cluster's setup -1.3 ps at SS on core_cmd_valid of engines 2 and 6.
+  The sign-off passes both on its own extraction; the difference was not
+  examined.
+- Of the project's own checks, check-flat meets setup (+5.8 ps at SS) and
+  hold (+18.6 ps at SS, +5.8 ps at FF) in both modes, and fails only on the
+  engine port budgets at SS: the cluster needs link_out_flit of engines 0,
+  3 and 7 earlier than the engine's 370 ps share allows (-9.1, -7.3 and
+  -1.4 ps). check-clocks fails at SS with 102.8 ps of skew over all clk
+  registers (69.9 ps inside each engine, 40.6 ps in the spine; insertion
+  586.2 ps, met); TT and FF pass. check-trunk, check-vt, check-ir and
+  check-route-range pass, as do check-bus, check-scan (37 chains of the
+  cluster, 4 of the engine) and check-fourstate. check-reset-offsets
+  passes on the RTL; its run on the final netlists had not ended when
+  this page was written.
+- A harness around the network port alone overflows its input FIFO when
+  the router counts a credit returned two edges before a one-edge outage
+  and the error tail of the cut packet takes the freed entry
+  (Zapatawren-RAE Verification, section 3). It has not been reproduced in
+  the cluster testbench and the RTL is unchanged. It is an open item.
 - `signoff run --release` was not run; the open own checks would have to
   be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
   last release, and was not signed off.
@@ -105,26 +106,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-10, ee53995 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +12.4 ps (sign-off) | make-signoff-10, ee53995 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +8.7 ps (sign-off) | make-signoff-10, ee53995 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | +15.1 ps (cluster sign-off); flat +12.4 ps, in both modes (met) | make-signoff-10, ee53995 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | +8.6 ps (cluster sign-off); flat +8.6 ps at FF and +24.5 ps at SS, in both modes (met) | make-signoff-10, ee53995 |
-| Engine utilization, routed | 54% | 55.2% (sign-off's figure; its placement and goal checks pass) | make-signoff-10, ee53995 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-11, d49b043 |
+| Engine setup slack, SS, routed and extracted | at least 0 | +4.9 ps (sign-off) | make-signoff-11, d49b043 |
+| Engine hold slack, FF, routed and extracted | at least 0 | +3.0 ps (sign-off) | make-signoff-11, d49b043 |
+| Cluster setup slack, SS, flat across both levels | at least 0 | +8.7 ps (cluster sign-off); flat +5.8 ps, in both modes (met) | make-signoff-11, d49b043 |
+| Cluster hold slack, FF, flat across both levels | at least 0 | +5.8 ps (cluster sign-off); flat +5.8 ps at FF and +18.6 ps at SS, in both modes (met) | make-signoff-11, d49b043 |
+| Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-11, d49b043 |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.33% (engine); 0.58% (cluster), scripts/vt_share.tcl | make-signoff-10, ee53995 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 583.0 ps at SS, 451.8 ps at TT, 398.3 ps at FF (flat, check-clocks; met) | make-signoff-10, ee53995 |
-| Clock skew | at most 100 ps across the hierarchy | 116.0 ps over all clk registers at SS (not met; 40.9 in the spine, 75.7 inside each engine), 69.6 ps at TT, 61.9 ps at FF (flat) | make-signoff-10, ee53995 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-10, ee53995 |
-| Engine size | about 26,000 cells (estimate) | 42,420 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-10, ee53995 |
-| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-10, ee53995 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 46 ps (engine 7 out), and the network links by 29 ps; hold met on every link, the least margin 55 ps | make-signoff-10, ee53995 |
-| Flat timing across both levels | setup and hold met | func and shift: setup and hold met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 3, 4 and 7, -7.5, -11.9 and -16.6 ps) | make-signoff-10, ee53995 |
+| SLVT share per level | at most 28% | 0.58% (engine); 0.61% (cluster), scripts/vt_share.tcl | make-signoff-11, d49b043 |
+| Clock insertion delay | at most 600 ps across the hierarchy | 586.2 ps at SS, 461.4 ps at TT, 406.7 ps at FF (flat, check-clocks; met) | make-signoff-11, d49b043 |
+| Clock skew | at most 100 ps across the hierarchy | 102.8 ps over all clk registers at SS (not met; 40.6 in the spine, 69.9 inside each engine), 63.8 ps at TT, 56.0 ps at FF (flat) | make-signoff-11, d49b043 |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-11, d49b043 |
+| Engine size | about 26,000 cells (estimate) | 42,583 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-11, d49b043 |
+| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-11, d49b043 |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 74 ps (engine 3 out), and the network links by 32 ps; hold met on every link, the least margin 46 ps | make-signoff-11, d49b043 |
+| Flat timing across both levels | setup and hold met | func and shift: setup and hold met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0, 3 and 7, -9.1, -7.3 and -1.4 ps) | make-signoff-11, d49b043 |
 
 ## Building
 
