@@ -148,8 +148,10 @@ The own checks ran in their three streams beside the cluster's sign-off.
    * - check-bus, check-fourstate, check-route-range
      - PASS
    * - check-reset-offsets
-     - PASS on the RTL; the run on the final netlists had not ended when
-       this record was written
+     - PASS on the RTL and on the final netlists
+
+The make ended at 21:39, 5 h 40 min after its start, with ``make signoff:
+failed: own-checks`` for check-flat and check-clocks alone.
 
 Result
 ------

@@ -53,9 +53,10 @@ another is named (record in [runs/](runs/make-signoff-11.rst)).
   registers (69.9 ps inside each engine, 40.6 ps in the spine; insertion
   586.2 ps, met); TT and FF pass. check-trunk, check-vt, check-ir and
   check-route-range pass, as do check-bus, check-scan (37 chains of the
-  cluster, 4 of the engine) and check-fourstate. check-reset-offsets
-  passes on the RTL; its run on the final netlists had not ended when
-  this page was written.
+  cluster, 4 of the engine), check-fourstate and check-reset-offsets (on
+  the RTL and on the final netlists). The run took 5 h 40 min and ended
+  with `make signoff: failed: own-checks` for check-flat and
+  check-clocks alone.
 - A harness around the network port alone overflows its input FIFO when
   the router counts a credit returned two edges before a one-edge outage
   and the error tail of the cut packet takes the freed entry
