@@ -63,8 +63,10 @@ module rae_net_port #(
   // Port registers
   // ==========================================================================
 
-  // The pin term keeps back a flit loaded at the first edge of a drop, which
-  // the router would otherwise take at the next edge if the link is up again.
+  // The pin terms keep back a flit and a credit loaded at the first edge of a
+  // drop, which the router would otherwise take or count at the next edge if
+  // the link is up again. Such a credit could promise the entry that an error
+  // tail then takes.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       in_valid_q   <= 1'b0;
@@ -80,7 +82,7 @@ module rae_net_port #(
       out_credit_q <= net_out_credit;
       cluster_up_q <= cluster_ready;
       out_valid_q  <= hub_out_valid & link_up & link_up_prev & net_router_up;
-      in_credit_q  <= issue;
+      in_credit_q  <= issue & {2{net_router_up}};
       link_up_prev <= link_up;
     end
   end
@@ -104,10 +106,12 @@ module rae_net_port #(
   // ==========================================================================
 
   // A packet cut off by a link drop is closed with an error tail, request
-  // class first. The tail waits for a free entry and never meets a router
-  // flit, because no credit is granted while a class is closing. Room for
-  // the tail is registered, because the count comes from across the hub, and
-  // counts the writes of its own cycle but not the pops, so it never
+  // class first. The tail waits for a free entry and never takes one that a
+  // credit has promised, nor meets a router flit: the router holds no credit
+  // once the link is down, no credit is loaded at an edge at which
+  // net_router_up is low, and none is granted while a class is closing. Room
+  // for the tail is registered, because the count comes from across the hub,
+  // and counts the writes of its own cycle but not the pops, so it never
   // overstates the free entries.
   assign in_class  = in_flit_q[rae_pkg::F_CLASS];
   assign accept    = in_valid_q & link_up;
@@ -164,8 +168,9 @@ module rae_net_port #(
   // ==========================================================================
 
   // Granted counts the credits the router may hold. While the link is down
-  // only the pulse now at the pin survives, because the router counts it if
-  // it is up again in this cycle and drops all older ones.
+  // only the pulse now at the pin could survive, since the router drops all
+  // older ones. After an edge at which net_router_up is low there is no such
+  // pulse, so a drop by the router leaves none held.
   for (genvar c = 0; c < 2; c++) begin : g_credit
     assign committed[c] = {1'b0, hub_in_count[c]} + {1'b0, granted[c]};
     assign issue[c]     = link_up & ~(|closing) & (committed[c] < 5'(INPUT_DEPTH));
