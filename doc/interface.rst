@@ -295,13 +295,14 @@ of a discarded request times out.
 net_out_valid and net_in_credit come from registers, so they follow the link state one
 or two edges late. net_out_valid can be high in the cycle after edge k only if the
 link is up at edges k-1 and k, so it is low in the cycle after every edge at which the
-link is down. net_in_credit can be high in the cycle after edge k only if
-net_router_up was high at edge k-1. When the router lowers net_router_up,
-net_in_credit may therefore still pulse in the cycle after the first edge at which the
-link is down. The router counts that pulse only if the link is up again at the next
-edge (section 4.1), and the cluster counts it as held by the router under the same
-condition. When the cluster lowers net_cluster_up, the spine's reset clears
-net_out_valid and net_in_credit in the same cycle.
+link is down. net_in_credit can be high in the cycle after edge k only if the link is
+up at edge k-1 and net_router_up is high at edge k, so it is low in the cycle after
+every edge at which net_router_up is low. No pulse therefore reaches the router after
+the first edge at which the link is down, and neither end counts a credit of the
+cluster's input buffer as held until the link comes up again. An error tail inserted
+after a drop takes an entry that no credit has promised. When the cluster lowers
+net_cluster_up, the spine's reset clears net_out_valid and net_in_credit in the same
+cycle.
 
 4.3 Link coming up
 ==================

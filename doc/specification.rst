@@ -589,17 +589,20 @@ not counted, and the requesters of dropped requests time out.
 ================
 
 The network port block (u_net_port) stands beside the hub's east side and registers every
-net_* signal at the port, because the 550 ps budgets leave no time for logic there. The
-run from the east edge's pins to its registers is plain repeated wire, so the block's
-paths into the hub, which have logic at both ends, stay short. It drives
-net_cluster_up high once the spine is out of reset and the first configuration reload
-after the reset has arrived, and low while the spine is in reset.
+net_* signal at the port, because the 550 ps budgets leave no time for logic there.
+The exception is net_router_up, which also gates the loads of the net_out_valid and
+net_in_credit registers, so that neither is set at an edge at which the router's
+link-state wire is low. The run from the east edge's pins to its registers is plain
+repeated wire, so the block's paths into the hub, which have logic at both ends, stay
+short. It drives net_cluster_up high once the spine is out of reset and the first
+configuration reload after the reset has arrived, and low while the spine is in reset.
 
 The link is up when net_cluster_up and net_router_up are both high. While it is down,
 the port behaves as follows.
 
-* net_in_credit is held at 0 after at most one more pulse, and credits on
-  net_out_credit are ignored and the count of router credits is cleared.
+* net_in_credit is low in the cycle after every edge at which net_router_up is low,
+  so the router holds no credit of the port. Credits on net_out_credit are ignored and
+  the count of router credits is cleared.
 * Flits on net_in are discarded.
 * A packet that was being received from net_in into the hub is closed in each class by
   an inserted error tail, written as soon as the FIFO has a free entry.
