@@ -1551,7 +1551,10 @@ test=link_drop                             link lost half way through a put from
                                            the outage, a long outage (768 cycles at TIMEOUT 64) with requests
                                            waiting, traffic afterwards, and net_router_up low for one edge at
                                            each edge of a 64-byte put and of a swap to another cluster (no flit
-                                           of a cut packet after the outage, no packet left open)
+                                           of a cut packet after the outage, no packet left open), then at each
+                                           of seven edges around the credit of an entry freed in a full request
+                                           class of the network input FIFO (no request answered twice or by
+                                           another engine)
 test=reset_core                            core reset of exactly 9 cycles, asserted on and off the clock edge,
                                            four times in mid-traffic with held responses released in or after
                                            the quiet period, then in each of 72 cycles of a configuration

@@ -66,6 +66,39 @@ commands per engine. With the age restart of entry 33 tied to 0 in a copy of
 the RTL, the case fails at table depths 48 and 96 on tag 33 of every engine,
 whose response is counted in DROP_STALE.
 
+The link_drop run has a case for a one-edge outage that meets the credit of
+an entry freed in a full class of the network input FIFO (Interface
+Specification, sections 4.2 and 4.3). The router holds back its response
+credits while it sends 16 one-line gets and a 4-line put to engine 7. Engine
+7 stops taking requests once its get data cannot leave, and the request class
+fills when the put's head and six of its data flits are in. The router then
+returns three response credits, engine 7 takes one more request, and the port
+returns a credit for the freed entry. A pass without an outage finds the edge
+that loads this credit. Seven passes follow, each with net_router_up low at
+one edge from three edges before that edge to three after it, and once the
+link is back the router sends a one-line get to engine 6 and one to engine 7.
+The calibration and the sweep are repeated at router turnarounds of 1, 2 and
+3 cycles. Every request must be answered at most once, by the engine that it
+names and with the line's data, and the cut put must get no response. The
+get to engine 7 must be answered, which shows that an error tail closed the
+put. The reference model checks the source tile of every response against
+the tile that its request named, in every run.
+
+The bench fails the case unless, at each turnaround, the pass at the load
+edge and the pass one edge later match the calibration at every net_ pin up
+to their outage edges, and the later pass shows the credit at its own outage
+edge, where the router ignores it. Nothing at an outage edge reaches a
+register before that edge, so the pass at the load edge loads the credit on
+its outage edge. On the RTL of commit 31dd5db the case fails in that pass at
+every turnaround. The router counts the credit and sends the get to engine 6
+on it, the error tail has already taken the freed entry, and engine 7 answers
+the get a second time. On commit a4bb878 the case passes at table depths 48
+and 96, and the link_drop run takes 17,967 cycles (1.4 s) against 9,654
+(0.6 s) without it. The FIFO's count is not seen at the
+ports, so an overflow is found only by the answers that it disturbs. The
+case drives the request class alone, with one stall pattern, and the lines
+of the cut put are forgotten rather than checked.
+
 The coverage figures below come from the sign-off command's coverage check on
 the RTL of commit 433654b, the engine's in its whole run of run
 rae_engine-backend-1 and the cluster's in ``signoff run --only coverage``.
@@ -226,17 +259,17 @@ in the following table.
   survivor. With the mutation made in a copy of the RTL,
   the twelve runs pass at table depth 48, and sweeps of one-edge outages
   with the network input FIFO partly full or full never reached the branch.
-- A harness around rae_net_port alone, outside the repository's benches,
-  overflows the port's input FIFO in this sequence: the FIFO is full and
-  the router is stalled inside a packet, the hub pops one entry and the
-  port returns one credit, the router drops the link for one edge two
-  edges after that pop, counts the credit that survived the outage and
-  sends a new head after it. The port writes the error tail of the cut
-  packet into the freed entry, so the head is written into a full FIFO.
-  This was seen at router turnarounds of 1 to 3 cycles. Whether the
-  Interface Specification, section 4.2, lets the router count that credit
-  has not been settled, the sequence has not been reproduced in the cluster
-  testbench, and the RTL is unchanged. It is an open item.
+- The network port's input FIFO overflowed after a one-edge outage on the
+  credit of an entry freed in a full class, seen first in a harness around
+  rae_net_port alone and then in the link_drop run (section 1). Since commit
+  a4bb878 the port loads no credit at an edge at which net_router_up is low.
+  The Interface Specification, section 4.2, still describes a pulse in the
+  cycle after the first edge of a drop that the router may count, and has
+  not been brought in line with the RTL.
+- The router model neither counts nor fails a pulse on net_in_credit in the
+  6 edges after the link goes down. A pulse later than the Interface
+  Specification, section 4.2, allows after a drop by the router is therefore
+  found only by its effect on the traffic.
 - A mutant that held every tracker entry whenever any tag retired or failed
   (rae_tracker, line 175) survived the bench after the inbound FIFOs went
   to 6 entries (commit 3c7e423). The timeout run now expires every tag on

@@ -1113,10 +1113,15 @@ package rae_ref_model;
       h = p.head();
       k = int'({f_dest(h), f_tag(h)});
       if (!expected.exists(k)) begin
-        fail($sformatf("unexpected response at net_out: %s to %02h tag %0d", op_name(f_op(h)), f_dest(h), f_tag(h)));
+        fail($sformatf("unexpected response at net_out: %s from %02h to %02h tag %0d", op_name(f_op(h)), f_source(h),
+                       f_dest(h), f_tag(h)));
         return;
       end
       x = expected[k];
+      if (f_source(h) != f_source(x.head())) begin
+        fail($sformatf("response %s to %02h tag %0d from tile %02h, request sent to %02h", op_name(f_op(h)), f_dest(h),
+                       f_tag(h), f_source(h), f_source(x.head())));
+      end
       if (f_op(h) != f_op(x.head()) || f_gen(h) != f_gen(x.head()) || f_status(h) != 0) begin
         fail($sformatf("response to %02h tag %0d: %s gen %0d status %0d, expected %s gen %0d", f_dest(h), f_tag(h),
                        op_name(f_op(h)), f_gen(h), f_status(h), op_name(f_op(x.head())), f_gen(x.head())));

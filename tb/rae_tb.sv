@@ -215,6 +215,10 @@ module rae_tb;
   longint           out_credit_due [2][$];
   int               out_initial [2];
   bit [1:0]         out_credit_q;
+  // credits for drained entries still to return (-1 for no limit), reloaded at out_quota_edge
+  int               out_credit_quota [2];
+  longint           out_quota_edge [2];
+  int               out_quota_next [2];
   int               stall_percent;
   int               stall_left;
   flit_t            rx_flits [2][$];
@@ -250,6 +254,10 @@ module rae_tb;
   line_t            read_trace [int][$];
   int               stale_sent;
   bit               stale_to_ready;
+  // requests held for the link's return, and the net_ pins at each edge
+  rae_packet        relink_queue [$];
+  bit               port_trace_on;
+  bit [14:0]        port_trace [longint];
 
   // measurements
   longint           put_span [8];
@@ -707,8 +715,24 @@ module rae_tb;
     if (!was_up && up_now) begin
       for (int c = 0; c < 2; c++) out_initial[c] = router_depth;
       model.link_is_down = 0;
+
+      // Requests held for the link's return count as busy only from now, so that
+      // the drop just before does not excuse their responses.
+      foreach (relink_queue[i]) begin
+        stim.router_busy[router_key(relink_queue[i])] = 1;
+        relink_queue[i].not_before = cycle;
+        tx_queue[0].push_back(relink_queue[i]);
+      end
+      relink_queue.delete();
     end
     link_up = up_now;
+
+    // pins at this edge, net_in_credit in bits 14:13
+    if (port_trace_on) begin
+      port_trace[cycle] = {net_in_credit, net_out_valid, net_out_valid ? net_out_flit[79:77] : 3'b000,
+                           (net_out_valid && net_out_flit[78]) ? net_out_flit[3:0] : 4'h0, net_out_credit,
+                           net_in_valid, net_in_valid ? net_in_flit[79:78] : 2'b00};
+    end
 
     if (spine_held && (net_out_valid || net_in_credit != 0 || net_cluster_up)) begin
       fail("net_ output high while the spine's reset is held");
@@ -778,14 +802,18 @@ module rae_tb;
         out_occupancy[c]--;
         out_credit_due[c].push_back(cycle + turnaround);
       end
+
+      // a quota limits the credits for drained entries, not the grant at link-up
+      if (cycle == out_quota_edge[c]) out_credit_quota[c] = out_quota_next[c];
       out_credit_q[c] = 0;
       if (link_up) begin
         if (out_initial[c] > 0) begin
           out_credit_q[c] = 1;
           out_initial[c]--;
-        end else if (out_credit_due[c].size() > 0 && out_credit_due[c][0] <= cycle) begin
+        end else if (out_credit_quota[c] != 0 && out_credit_due[c].size() > 0 && out_credit_due[c][0] <= cycle) begin
           out_credit_q[c] = 1;
           void'(out_credit_due[c].pop_front());
+          if (out_credit_quota[c] > 0) out_credit_quota[c]--;
         end
       end
       if (out_credit_q[c]) out_credits_held[c]++;
@@ -1489,6 +1517,7 @@ module rae_tb;
     error_status_percent     = 0;
     keep_responses_on_drop   = 0;
     stale_sent               = 0;
+    port_trace_on            = 0;
     atomic_engine            = -1;
     r3_check                 = 0;
     spine_hold_cycles        = 0;
@@ -1510,6 +1539,9 @@ module rae_tb;
       out_credits_held[c] = 0;
       out_occupancy[c]    = 0;
       out_initial[c]      = 0;
+      out_credit_quota[c] = -1;
+      out_quota_edge[c]   = -1;
+      out_quota_next[c]   = -1;
       in_credits[c]       = 0;
       in_credit_total[c]  = 0;
       in_flit_total[c]    = 0;

@@ -2704,6 +2704,160 @@
     model.errors_allowed = 1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Outage on the credit of a freed entry
+  // --------------------------------------------------------------------------
+
+  // release of the response credits, in edges after the first get's head
+  localparam int FREED_RELEASE  = 240;
+  localparam int FREED_SPREAD   = 3;
+  // net_in_credit[0] in a port_trace entry
+  localparam int TRACE_CREDIT_0 = 13;
+
+  longint freed_first;
+  longint freed_release;
+
+  function automatic bit request_credit_at(longint at);
+    return port_trace.exists(at) && port_trace[at][TRACE_CREDIT_0];
+  endfunction
+
+  // Engine 7 is held on response credits until the request class of the network
+  // input FIFO fills inside a 4-line put, and three response credits come back at
+  // freed_release. For an offset of 0 or more, net_router_up is low at the one edge
+  // freed_release + offset, and gets to engines 6 and 7 follow the link's return.
+  // Returns the put's flits at net_in when the credits came back, or -1 if the class
+  // was not full then.
+  task automatic freed_entry_pass(int offset, output int cut);
+    rae_packet gets [$];
+    rae_packet put;
+    rae_packet after [2];
+    int        n;
+    longint    seen;
+
+    port_trace.delete();
+    port_trace_on       = 1;
+    out_credit_quota[1] = 0;
+    for (int i = 0; i < 16; i++) begin
+      gets.push_back(stim.make_router_request(7, OP_GET, ROUTER_FIRST + i, 2'd0, 0, 0, 0));
+      router_send(gets[i]);
+    end
+    put = stim.make_router_request(7, OP_PUT, ROUTER_FIRST + 64, 2'd3, 0, 0, 0);
+    router_send(put);
+
+    n = 0;
+    while (gets[0].head_cycle < 0 && n < 100) begin
+      @(posedge clk);
+      n++;
+    end
+    if (gets[0].head_cycle < 0) fail("bench: first get of the freed-entry pass never left the router");
+    freed_first       = gets[0].head_cycle;
+    freed_release     = freed_first + FREED_RELEASE;
+    out_quota_edge[1] = freed_release;
+    out_quota_next[1] = 3;
+    if (offset >= 0) begin
+      outage_edge = freed_release + offset;
+      after[0]    = stim.make_router_request(6, OP_GET, ROUTER_FIRST + 16, 2'd0, 0, 0, 0);
+      after[1]    = stim.make_router_request(7, OP_GET, ROUTER_FIRST + 20, 2'd0, 0, 0, 0);
+      foreach (after[i]) begin
+        stim.router_busy.delete(router_key(after[i]));
+        relink_queue.push_back(after[i]);
+      end
+    end
+
+    // full class, the put cut and no credit for 64 edges
+    while (cycle < freed_release - 1) @(posedge clk);
+    cut = (tx_current[0] == put) ? tx_index[0] : -1;
+    if (in_credits[0] != 0 || in_credit_due[0].size() != 0) cut = -1;
+    for (longint k = freed_release - 64; k < cycle; k++) if (request_credit_at(k)) cut = -1;
+    if (cut < 0) fail($sformatf("bench: request class not full inside the put before the release at turnaround %0d",
+                                turnaround));
+
+    // The calibration holds the quota as long as the latest pass of the sweep, so that
+    // its pins stay comparable up to every outage edge.
+    if (offset < 0) begin
+      n = 0;
+      while (!request_credit_at(cycle - 1) && n < 300) begin
+        @(posedge clk);
+        n++;
+      end
+      seen = cycle;
+      while (cycle < seen + FREED_SPREAD + 2) @(posedge clk);
+    end else begin
+      while (cycle < outage_edge + 2) @(posedge clk);
+      outage_edge = -1;
+    end
+    out_quota_edge[1]   = -1;
+    out_credit_quota[1] = -1;
+    wait_quiet(20000, "outage on the credit of a freed entry");
+    if (relink_queue.size() != 0) fail("bench: requests held for the link's return were never sent");
+    relink_queue.delete();
+    port_trace_on = 0;
+    forget_lost();
+  endtask
+
+  // Each pass without an outage gives the edge that loads the freed entry's credit
+  // and the pins up to it. A pass whose pins match those up to its outage edge is
+  // taken to load the credit on the same edge, since nothing at the outage edge
+  // reaches a register before it.
+  task automatic freed_entry_outages();
+    int        saved;
+    int        cut;
+    int        loaded;
+    int        matched;
+    int        counted;
+    bit        hit [2];
+    bit [14:0] reference [$];
+
+    saved = turnaround;
+    for (int e = 6; e < 8; e++) begin
+      for (int l = ROUTER_FIRST; l < ROUTER_FIRST + 32; l++) ls_push(e, 1, l, rng.line());
+    end
+    wait_quiet(2000, "lines for the freed-entry passes");
+
+    for (int t = 1; t <= 3; t++) begin
+      turnaround = t;
+
+      // calibration without an outage
+      freed_entry_pass(-1, cut);
+      loaded = -1;
+      for (longint k = freed_release + 1; k <= freed_release + 300 && loaded < 0; k++) begin
+        if (request_credit_at(k)) loaded = int'(k - 1 - freed_release);
+      end
+      if (cut < 0 || loaded < 0) begin
+        fail($sformatf("bench: no credit for a freed entry after the release at turnaround %0d", t));
+        continue;
+      end
+      reference.delete();
+      for (longint k = freed_first; k <= freed_release + loaded + FREED_SPREAD; k++) begin
+        reference.push_back(port_trace.exists(k) ? port_trace[k] : '1);
+      end
+
+      // Sweep. The pass one edge later must show the credit at its outage edge, where
+      // the router ignores it, which places the load edge on either RTL.
+      matched = 0;
+      counted = 0;
+      hit     = '{0, 0};
+      for (int offset = loaded - FREED_SPREAD; offset <= loaded + FREED_SPREAD; offset++) begin
+        bit same;
+        freed_entry_pass(offset, cut);
+        same = cut >= 0;
+        for (int k = 0; k <= FREED_RELEASE + offset; k++) begin
+          if (!port_trace.exists(freed_first + k) || port_trace[freed_first + k] != reference[k]) same = 0;
+        end
+        if (same) matched++;
+        if (request_credit_at(freed_release + offset + 1)) counted++;
+        if (same && offset == loaded) hit[0] = 1;
+        if (same && offset == loaded + 1 && request_credit_at(freed_release + offset)) hit[1] = 1;
+      end
+      $display("freed-entry outages: turnaround %0d, put cut after %0d flits, credit loaded %0d edges after the release, %0d of %0d passes as calibrated, credit counted after %0d outages",
+               t, cut, loaded, matched, 2 * FREED_SPREAD + 1, counted);
+      if (!hit[0] || !hit[1]) begin
+        fail($sformatf("bench: no outage fell on the edge that loaded the freed entry's credit at turnaround %0d", t));
+      end
+    end
+    turnaround = saved;
+  endtask
+
   task automatic test_link_drop();
     rae_packet  p;
     rae_command cut;
@@ -2800,6 +2954,10 @@
     check_stores(8'hFF);
 
     one_edge_outages();
+    forget_lost();
+    check_stores(8'hFF);
+
+    freed_entry_outages();
     forget_lost();
     check_stores(8'hFF);
   endtask
