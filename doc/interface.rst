@@ -517,8 +517,9 @@ Rule  Requests                        Outcome                                   
 ====  ==============================  ==========================================================  ========================================
 N1    link drop while a packet from   the port closes the packet in its class with an inserted    test=link_drop, a put cut after 5 of its
       the router is being received    error tail, and the engine abandons it without a response.  9 flits and get data cut after 4 of 9,
-                                      Lines of a cut PUT that were complete may be written. A     the get ending in error
-                                      cut response leaves its entry to end in error by timeout.
+                                      Lines of a cut PUT that were complete may be written. A     the get ending in error, and one-edge
+                                      cut response leaves its entry to end in error by timeout.   outages around the credit of an entry
+                                                                                                  freed in a full request class
 N2    link drop while the cluster     the rest of the packet is discarded up to its tail, and     test=link_drop, one-edge outages of
       sends a packet                  the router must discard the part that it has                net_router_up at each edge of a 64-byte
                                                                                                   put and of a swap leaving net_out: every

@@ -1585,7 +1585,7 @@ The router model and the port monitors check the following in every run.
 * Flits on net_out only with a credit, whole packets with a head first and the
   destination unchanged, reserved bits and the error bit at 0.
 * Credits on net_in_credit never above the 8-entry buffer, and none while the link is
-  down.
+  down, apart from the first 6 edges after it goes down, which are not judged.
 * net_* outputs change only at clock edges, also for a reset asserted off the edge.
 * Every ready, valid and credit output low while its logic is in reset.
 * Completions held while stalled, read data exactly 3 cycles after acceptance, and

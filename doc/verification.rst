@@ -89,13 +89,12 @@ edge and the pass one edge later match the calibration at every net_ pin up
 to their outage edges, and the later pass shows the credit at its own outage
 edge, where the router ignores it. Nothing at an outage edge reaches a
 register before that edge, so the pass at the load edge loads the credit on
-its outage edge. On the RTL of commit 31dd5db the case fails in that pass at
-every turnaround. The router counts the credit and sends the get to engine 6
-on it, the error tail has already taken the freed entry, and engine 7 answers
-the get a second time. On commit a4bb878 the case passes at table depths 48
-and 96, and the link_drop run takes 17,967 cycles (1.4 s) against 9,654
-(0.6 s) without it. The FIFO's count is not seen at the
-ports, so an overflow is found only by the answers that it disturbs. The
+its outage edge. On the RTL of commit 31dd5db, whose credit register had no
+net_router_up term, the case fails in that pass at every turnaround, with
+the get to engine 6 answered a second time by engine 7. It passes on commit
+a4bb878 at table depths 48 and 96, and the link_drop run takes 17,967 cycles
+(1.4 s) against 9,654 (0.6 s) without it. The FIFO's count is not seen at
+the ports, so an overflow is found only by the answers that it disturbs. The
 case drives the request class alone, with one stall pattern, and the lines
 of the cut put are forgotten rather than checked.
 
@@ -250,7 +249,7 @@ in the following table.
 - The mutant checks kill every mutant at the engine (30 of 30, commit
   4053c95) and 29 of 30 at the cluster (commit 3c7e423), with ``signoff run
   --only design,bench,mutants,coverage``. The survivor, a constant bit in the network port's room
-  comparison (rae_net_port, line 135 since the reset stage), is equivalent under the link
+  comparison (rae_net_port, line 141), is equivalent under the link
   protocol: the value is read only when a class closes with a flit accepted
   in that class, and no credit is granted while a class is closing. A probe
   on that branch never fired in the twelve runs. The argument holds for a
@@ -259,13 +258,6 @@ in the following table.
   survivor. With the mutation made in a copy of the RTL,
   the twelve runs pass at table depth 48, and sweeps of one-edge outages
   with the network input FIFO partly full or full never reached the branch.
-- The network port's input FIFO overflowed after a one-edge outage on the
-  credit of an entry freed in a full class, seen first in a harness around
-  rae_net_port alone and then in the link_drop run (section 1). Since commit
-  a4bb878 the port loads no credit at an edge at which net_router_up is low.
-  The Interface Specification, section 4.2, still describes a pulse in the
-  cycle after the first edge of a drop that the router may count, and has
-  not been brought in line with the RTL.
 - The router model neither counts nor fails a pulse on net_in_credit in the
   6 edges after the link goes down. A pulse later than the Interface
   Specification, section 4.2, allows after a drop by the router is therefore
