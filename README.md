@@ -57,11 +57,13 @@ another is named (record in [runs/](runs/make-signoff-11.rst)).
   the RTL and on the final netlists). The run took 5 h 40 min and ended
   with `make signoff: failed: own-checks` for check-flat and
   check-clocks alone.
-- A harness around the network port alone overflows its input FIFO when
-  the router counts a credit returned two edges before a one-edge outage
-  and the error tail of the cut packet takes the freed entry
-  (Zapatawren-RAE Verification, section 3). It has not been reproduced in
-  the cluster testbench and the RTL is unchanged. It is an open item.
+- Commit a4bb878 changes the network port, so that no credit pulse to the
+  router follows an edge at which net_router_up is low (table below). Its
+  layout, run make-signoff-12, has not finished: the last finished layout
+  is make-signoff-11 of d49b043, which does not hold this repair. The
+  link_drop run's case of a one-edge outage around the credit of an entry
+  freed in a full request class fails on the RTL before it and passes on
+  the RTL after it.
 - `signoff run --release` was not run; the open own checks would have to
   be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
   last release, and was not signed off.
@@ -73,7 +75,7 @@ Every open item is listed, with its figure, in
 
 The RTL is frozen at commit 433654b. Coverage runs in CI from that commit
 on, and an RTL change needs a reason from a report, a review finding or a
-failing test. Twelve changes have been made since, each for a report:
+failing test. Thirteen changes have been made since, each for a report:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -89,17 +91,18 @@ failing test. Twelve changes have been made since, each for a report:
 | 1e6b707 | the tracker's sink flag (sink_gone_q) is set from the entry's tick alone, not from its expiry, which the sink's retire holds off; the outputs are unchanged | engine sign-off of make-signoff-9: setup misses by 0.1 ps at SS on that flag, through the local-store grant and the sink's retire |
 | 636d6be | a tracker entry does not age while its request waits in the packetizer, and starts its age again when the request's head leaves link_out; a held request still ages from its allocation | a held request released shortly before age 3 ended in error soon after it left, and its tag was given to a later request while its response could still arrive within three tick periods, so that request completed with the wrong GET data; test=timeout's held-get case fails on the RTL before |
 | d49b043 | a quarantined tag returns to the free list only once the response flits that the inbound FIFO held after its quarantine tick have been taken and judged | a response that reached link_in within three tick periods but waited in the inbound FIFO behind other responses was taken by the next request of its tag, so that GET completed with the old data; test=timeout's case of answers behind PUT_ACKs (answers_behind_acks) fails on the RTL before |
+| a4bb878 | the network port loads net_in_credit's register only while the net_router_up pin is high as well | after a one-edge outage with the network input FIFO full, the credit loaded at the first down edge was counted by the router while the error tail of the cut packet took the entry it returned, so the router's next request was written into the full FIFO and answered twice; test=link_drop's case of outages around a freed entry's credit fails on the RTL before |
 
-On the last of them (d49b043), with the bench cases that go with it, the
-test command passed in a CI rehearsal of commit 844a038 (a fresh clone, an
-empty HOME, 23 minutes beside the sign-off run): design, bench, mutants
-and coverage pass at both levels, and the engine's placement check and the
+On the last of them (a4bb878), with the bench case that goes with it, the
+test command passed in a CI rehearsal of commit 5599779 (a fresh clone, an
+empty HOME, 37 minutes beside a layout run): design, bench, mutants and
+coverage pass at both levels, and the engine's placement check and the
 early constraint checks pass. Lock is not applicable in a clone without
 the customer's lock folder, and passes in the sign-off runs. The mutation
 check leaves no engine survivor and one cluster survivor, the network
-port's room constant (Zapatawren-RAE Verification, section 3). Earlier rehearsals
-passed on commits 3b28a3e, 45b239e, 1e6b707, 414bd80, fecd25d, 57f36e7,
-e147693, 54d80fb, bf0ba5f, 2577131, 64fc926 and 05273ee.
+port's room constant (Zapatawren-RAE Verification, section 3). Earlier
+rehearsals passed on commits 3b28a3e, 45b239e, 1e6b707, 414bd80, fecd25d,
+57f36e7, e147693, 54d80fb, bf0ba5f, 2577131, 64fc926, 05273ee and 844a038.
 
 The table below gives the requirements' targets against the measured results.
 Each figure names the run that made it (records in [runs/](runs/runs.rst)) and
