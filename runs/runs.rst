@@ -630,6 +630,16 @@ detailed routing.
      - 0
      - SIGNOFF PASS at both levels from one clean run; own checks open: port budgets at SS, flat skew at SS 102.8 ps
 
+   * - `make-signoff-12`_
+     - a4bb878, restarted at 947c71f
+     - clean run, both levels to GDS, sign-off at both levels and own checks; the cluster not finished in the record
+     - engine +16.2 in the flow, +4.9 in the sign-off; cluster -40.8 after the tree stage
+     -
+     - engine +3.0 (FF)
+     -
+     -
+     - engine SIGNOFF PASS with the bench of the network port's mend; cluster layout and sign-off not finished
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -694,3 +704,4 @@ detailed routing.
 .. _rae_engine-touch-1: rae_engine-touch-1.rst
 .. _make-signoff-10: make-signoff-10.rst
 .. _make-signoff-11: make-signoff-11.rst
+.. _make-signoff-12: make-signoff-12.rst

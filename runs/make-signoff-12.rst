@@ -1,0 +1,71 @@
+make-signoff-12: both levels with the network port's credit register gated by net_router_up
+=============================================================================================
+
+Question
+--------
+
+Commit a4bb878 changes the network port: its credit register to the router
+is loaded only while the net_router_up pin is high, so that no credit pulse
+follows an edge at which the router's link-state wire is low. Before it, the
+pulse loaded at the first edge of a one-edge outage was counted by the
+router while the error tail of the cut packet took the entry it returned,
+and with the input FIFO full the router's next request was written into the
+full FIFO and answered twice. Do both levels, laid out again from that RTL
+in one run, sign off, and do the own checks stay at or better than
+make-signoff-11?
+
+Run
+---
+
+``make signoff THREADS=12`` in a fresh clone of commit a4bb878 with an empty
+build folder, started at 14:30. At 15:27, with the engine in its route
+repair, the make was stopped and started again in the same clone and build
+folder at commit 947c71f, which adds the bench case of the mend
+(test=link_drop, one-edge outages around the credit of an entry freed in a
+full request class) and changes no file that a layout stage reads. Every
+finished stage was kept by its content stamp, and the route repair ran
+again from the start. The sign-off therefore runs the bench of 947c71f.
+
+Engine
+------
+
+The engine's RTL is that of make-signoff-11, and its layout repeats it: the
+flow's final report gives the same figures (setup +16.2 ps at SS, hold
+-6.0 ps at FF on tile_id_q[0]). Stage times were longer than in make-signoff-11, with bench runs and a CI
+rehearsal beside the run until 16:06:
+synthesis 93 s, placement 351 s, tree 313 s, route 2,530 s, route repair
+2,607 s, ECO 1,964 s (3,705 cells legalized, one detailed route stopped on
+a pin without an access point and routed again in a session of its own),
+touch 1,159 s (8 cells), threshold swaps 141 s (one cell), final 113 s.
+
+Sign-off of the engine, with the bench of 947c71f: **SIGNOFF PASS
+rae_engine**, 28 checks pass, with no mutant left::
+
+  figures: synth_cells=42583 die_area_um2=22827 cell_area_um2=6170.6 power_mw=55.9
+  setup_slack_ns=0.004883 hold_slack_ns=0.00299 timed_endpoints=29442
+  SIGNOFF PASS rae_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The engine's bench and gate simulation run the cluster's RTL around the
+engine under test, so they include the mended port and the new case (bench
+15 of 15 items, gate simulation 24 of 24).
+
+Cluster
+-------
+
+Synthesis 72 s, floorplan 16 s, pdn 380 s, placement 1,371 s, tree stage
+1,348 s. The tree stage's repair left setup at -40.8 ps at SS (worst
+cfg_tile_id of engine 7) and hold at +4.0 ps at FF, before routing. At SS
+the eight engine clock pins spread 10.7 ps and the spine's 8,197 registers
+53.8 ps, 215.7 ps behind the engine pins.
+
+The route stage started at 18:06. At the rate of this run, the cluster's
+layout would end after 21:00 and its sign-off and own checks about an hour
+later, so neither has a result in this record.
+
+Result
+------
+
+The engine signs off with the mend's bench. The cluster has not been laid
+out to the end, so the mend is not yet signed off at the cluster level.
+The last finished cluster layout is that of make-signoff-11 (d49b043),
+which does not hold the repair.

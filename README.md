@@ -60,10 +60,13 @@ another is named (record in [runs/](runs/make-signoff-11.rst)).
 - Commit a4bb878 changes the network port, so that no credit pulse to the
   router follows an edge at which net_router_up is low (table below). Its
   layout, run make-signoff-12, has not finished: the last finished layout
-  is make-signoff-11 of d49b043, which does not hold this repair. The
-  link_drop run's case of a one-edge outage around the credit of an entry
-  freed in a full request class fails on the RTL before it and passes on
-  the RTL after it.
+  is make-signoff-11 of d49b043, which does not hold this repair. In that
+  run the engine, laid out again with the same figures, passes the
+  sign-off with the bench of commit 947c71f (SIGNOFF PASS rae_engine, 28
+  checks, gate simulation among them), and the cluster was still in its
+  route stage when this record was written. The link_drop run's case of a
+  one-edge outage around the credit of an entry freed in a full request
+  class fails on the RTL before the repair and passes on the RTL after it.
 - `signoff run --release` was not run; the open own checks would have to
   be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
   last release, and was not signed off.
