@@ -58,9 +58,14 @@ cfg_tile_id of engine 7) and hold at +4.0 ps at FF, before routing. At SS
 the eight engine clock pins spread 10.7 ps and the spine's 8,197 registers
 53.8 ps, 215.7 ps behind the engine pins.
 
-The route stage started at 18:06. At the rate of this run, the cluster's
-layout would end after 21:00 and its sign-off and own checks about an hour
-later, so neither has a result in this record.
+The route stage started at 18:06. Its global route ended with no overflow
+on any layer (812,533 um of wire, 44,825 nets), with setup at -50.3 ps at SS
+and hold at -8.3 ps at SS and -1.3 ps at FF on its estimated parasitics
+(make-signoff-11: -61.3 ps at SS before the ECO, after the detailed route).
+At 19:11 the detailed route was in its fourth iteration with about 12,000
+violations. At the rate of this run the ECO and touch stages would each
+take about another hour, so the cluster's layout, sign-off and own checks
+have no result in this record. The make was left running.
 
 Result
 ------
