@@ -62,7 +62,7 @@ The route stage started at 18:06. Its global route ended with no overflow
 on any layer (812,533 um of wire, 44,825 nets), with setup at -50.3 ps at SS
 and hold at -8.3 ps at SS and -1.3 ps at FF on its estimated parasitics
 (make-signoff-11: -61.3 ps at SS before the ECO, after the detailed route).
-At 19:11 the detailed route was in its fourth iteration with about 12,000
+At 19:15 the detailed route was in its fourth iteration with about 7,100
 violations. At the rate of this run the ECO and touch stages would each
 take about another hour, so the cluster's layout, sign-off and own checks
 have no result in this record. The make was left running.
