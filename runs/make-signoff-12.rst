@@ -60,12 +60,32 @@ the eight engine clock pins spread 10.7 ps and the spine's 8,197 registers
 
 The route stage started at 18:06. Its global route ended with no overflow
 on any layer (812,533 um of wire, 44,825 nets), with setup at -50.3 ps at SS
-and hold at -8.3 ps at SS and -1.3 ps at FF on its estimated parasitics
-(make-signoff-11: -61.3 ps at SS before the ECO, after the detailed route).
-At 19:15 the detailed route was in its fourth iteration with about 7,100
-violations. At the rate of this run the ECO and touch stages would each
-take about another hour, so the cluster's layout, sign-off and own checks
-have no result in this record. The make was left running.
+and hold at -8.3 ps at SS and -1.3 ps at FF on its estimated parasitics.
+The detailed route ended clean (0 violations) after 4,796 s for the whole
+stage. On the extracted parasitics before the ECO, the flow's report gives
+the following, against make-signoff-11 at the same point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figure before the ECO (ps)
+     - make-signoff-11
+     - make-signoff-12
+   * - setup WNS at SS
+     - -61.3
+     - -125.4
+   * - hold WNS at FF
+     - -27.9
+     - -23.9
+
+The worst setup endpoints are the pop registers of the network input
+FIFO's request class (hub input 8: read_pointer[0] at -125.4 ps,
+head_request and count near -116 ps). At SS the spine's registers then spread 127.1 ps (481.2 to 608.2 ps), which
+the ECO's clock trim is there to narrow. The ECO stage started at 19:46. At
+the rate of this run the ECO and touch stages would each take more than an
+hour, so the cluster's layout, sign-off and own checks have no result in
+this record, and whether the SS setup figure closes as in make-signoff-11
+is not known. The make was left running.
 
 Result
 ------
