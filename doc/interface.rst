@@ -296,7 +296,7 @@ net_out_valid and net_in_credit come from registers, so they follow the link sta
 or two edges late. net_out_valid can be high in the cycle after edge k only if the
 link is up at edges k-1 and k, so it is low in the cycle after every edge at which the
 link is down. net_in_credit can be high in the cycle after edge k only if the link is
-up at edge k-1 and net_router_up is high at edge k, so it is low in the cycle after
+up at edge k and net_router_up is high at edges k-1 and k, so it is low in the cycle after
 every edge at which net_router_up is low. No pulse therefore reaches the router after
 the first edge at which the link is down, and neither end counts a credit of the
 cluster's input buffer as held until the link comes up again. An error tail inserted
