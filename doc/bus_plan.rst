@@ -1,14 +1,14 @@
 Spine bus plan
 ==============
 
-Written by scripts/bus_plan.tcl on 2026-12-28 20:42 from build/rae_cluster/6_final.odb (saved 2026-12-28 20:37), with the detailed route, parasitics from 6_final.spef, at commit d49b043 with uncommitted changes.
+Written by scripts/bus_plan.tcl on 2026-12-30 06:17 from build/rae_cluster/6_final.odb (saved 2026-12-30 06:10), with the detailed route, parasitics from 6_final.spef, at commit ccb794b.
 
 1 Plan
 ------
 
-Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 78% of the links' 211.9 mm of wire is on M4 and M6, 10% on M2 and 11% on the vertical layers.
+Each link between an engine and the hub is a single cycle of 1000 ps. The engine's constraints give every link_* port 600 ps outside the engine, for the spine's wire to or from a hub register, and leave 370 ps inside for the engine's pin register and output buffer after the 30 ps setup uncertainty. The links run east and west along the spine band on its horizontal layers. M4 and M6 were planned for them because they are wider than M2 (24 and 32 nm against 18 nm), while M5 carries the engine pins and M7 is kept for the routes that cross the engines. In this layout 78% of the links' 215.4 mm of wire is on M4 and M6, 10% on M2 and 12% on the vertical layers.
 
-No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 74 ps (engine 3 out, bit link_out_flit[75]). The links between the hub and the network port meet setup, the worst by 32 ps (network in, bit hub_out_credit[17]). Hold is met on every link at SS, the least margin 46 ps (network in, bit hub_in_flit[703]).
+No link has a station. In the netlist a flit takes 4 edges from an engine's link_out register to net_out and 5 from net_in to an engine's link_in register, the same for every engine, against a limit of 5 each way. A station adds an edge to its path and two to its credit loop. The outbound path has 1 edge to spare, and the inbound path has none to spare. No station is needed, because the repeated wire of every engine link meets setup at SS within its cycle, the worst by 73 ps (engine 0 out, bit link_out_flit[74]). The links between the hub and the network port meet setup, the worst by 39 ps (network in, bit hub_in_flit[712]). Hold is met on every link at SS, the least margin 55 ps (network in, bit hub_in_flit[700]).
 
 2 Links
 -------
@@ -20,32 +20,32 @@ Table 1 gives every spine link: the outbound link, the inbound link and the cfg 
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
    Link          Direction      Bits  Wire um  M2 %  M3 %  M4 %  M5 %  M6 %  M7 %  Stations  Repeaters  Per bit  First um  Link cycles  Path cycles  Setup ps  Hold ps
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
-   engine 0 out  engine to hub  79    18200    12    7     62    3     16    0     0         235        3        49/2      1            4            83        255
-   engine 0 in   hub to engine  83    18634    5     3     54    4     34    0     0         83         1        116/106   1            5            354       376
-   engine 0 cfg  both           13    1800     24    11    41    16    8     0     0         12         2        79/25     1            n/a          622       181
-   engine 1 out  engine to hub  79    1702     6     25    26    40    4     1     0         2          1        48/17     1            4            276       150
-   engine 1 in   hub to engine  83    2143     9     13    45    14    18    0     0         0          0        50/22     1            5            481       268
-   engine 1 cfg  both           13    3435     20    6     42    10    22    0     0         33         5        262/2     1            n/a          458       228
-   engine 2 out  engine to hub  79    8080     9     5     34    6     46    0     0         79         2        50/2      1            4            207       184
-   engine 2 in   hub to engine  83    845      16    20    42    20    2     0     0         0          0        39/6      1            5            521       253
-   engine 2 cfg  both           13    7415     17    3     31    6     25    18    0         65         9        396/18    1            n/a          191       394
-   engine 3 out  engine to hub  79    24223    9     5     60    3     24    0     0         296        5        49/23     1            4            74        309
-   engine 3 in   hub to engine  83    22775    7     4     57    5     27    0     0         146        3        119/99    1            5            269       375
-   engine 3 cfg  both           13    8690     16    4     28    10    28    15    0         78         9        112/110   1            n/a          153       477
-   engine 4 out  engine to hub  79    16411    18    7     67    1     6     0     0         215        4        50/2      1            4            154       269
-   engine 4 in   hub to engine  83    18799    5     2     49    4     40    0     0         90         2        119/107   1            5            342       359
-   engine 4 cfg  both           13    1601     31    9     32    20    8     0     0         10         2        100/59    1            n/a          616       179
-   engine 5 out  engine to hub  79    3085     10    12    43    13    23    0     0         11         1        52/30     1            4            224       156
-   engine 5 in   hub to engine  83    1781     12    14    48    13    13    0     0         0          0        34/20     1            5            499       254
-   engine 5 cfg  both           13    3733     18    15    39    11    17    0     0         35         4        266/53    1            n/a          427       259
-   engine 6 out  engine to hub  79    7908     11    6     41    6     37    0     0         78         2        49/2      1            4            254       186
-   engine 6 in   hub to engine  83    754      11    23    46    19    1     0     0         0          0        26/4      1            5            499       255
-   engine 6 cfg  both           13    7824     16    4     29    9     25    17    0         73         10       396/64    1            n/a          156       375
-   engine 7 out  engine to hub  79    23459    11    4     59    3     23    0     0         285        5        48/22     1            4            89        297
-   engine 7 in   hub to engine  83    23032    9     4     52    5     29    0     0         142        3        112/103   1            5            288       368
-   engine 7 cfg  both           13    8645     15    3     30    9     28    15    0         77         9        162/136   1            n/a          145       446
-   network out   hub to port    85    1789     58    27    14    1     1     0     0         372        5        32/2      1            4            532       86
-   network in    port to hub    80    2891     20    28    44    2     5     1     0         8          2        53/30     1            5            32        46
+   engine 0 out  engine to hub  79    19798    11    7     62    3     17    0     0         240        4        39/16     1            4            73        274
+   engine 0 in   hub to engine  83    18985    3     4     56    5     33    0     0         83         1        120/107   1            5            346       382
+   engine 0 cfg  both           13    1804     23    11    26    13    24    3     0         12         2        78/25     1            n/a          617       193
+   engine 1 out  engine to hub  79    1408     4     22    24    41    7     1     0         2          1        29/14     1            4            282       150
+   engine 1 in   hub to engine  83    2095     11    13    44    15    16    1     0         0          0        51/22     1            5            492       264
+   engine 1 cfg  both           13    3473     18    6     36    8     29    2     0         33         5        262/2     1            n/a          477       302
+   engine 2 out  engine to hub  79    8809     8     5     42    5     41    0     0         96         2        46/2      1            4            207       186
+   engine 2 in   hub to engine  83    599      15    31    31    23    0     0     0         0          0        23/4      1            5            469       244
+   engine 2 cfg  both           13    7382     18    3     25    6     31    18    0         65         9        395/17    1            n/a          193       386
+   engine 3 out  engine to hub  79    23322    10    5     59    2     24    0     0         286        4        49/22     1            4            100       310
+   engine 3 in   hub to engine  83    23198    5     4     54    5     33    0     0         153        3        119/102   1            5            287       374
+   engine 3 cfg  both           13    8687     14    3     29    9     29    16    0         78         9        112/110   1            n/a          141       443
+   engine 4 out  engine to hub  79    16407    19    8     66    2     6     0     0         213        4        49/2      1            4            130       265
+   engine 4 in   hub to engine  83    19376    3     3     58    5     31    0     0         99         2        119/105   1            5            363       337
+   engine 4 cfg  both           13    1602     30    9     14    17    27    3     0         10         2        99/61     1            n/a          616       185
+   engine 5 out  engine to hub  79    4955     16    7     33    6     33    6     0         44         5        50/16     1            4            128       168
+   engine 5 in   hub to engine  83    2083     10    11    44    12    22    0     0         0          0        49/22     1            5            505       262
+   engine 5 cfg  both           13    3785     14    14    33    10    27    2     0         35         4        267/53    1            n/a          423       327
+   engine 6 out  engine to hub  79    8711     10    6     39    7     39    0     0         98         2        42/2      1            4            224       190
+   engine 6 in   hub to engine  83    972      14    26    31    21    8     1     0         0          0        33/5      1            5            507       248
+   engine 6 cfg  both           13    7774     16    5     22    8     31    18    0         73         10       396/64    1            n/a          148       347
+   engine 7 out  engine to hub  79    23767    9     5     58    3     25    0     0         282        4        49/26     1            4            94        312
+   engine 7 in   hub to engine  83    21060    9     5     56    6     24    0     0         124        3        120/97    1            5            309       355
+   engine 7 cfg  both           13    8639     14    3     27    9     31    16    0         77         9        162/136   1            n/a          132       450
+   network out   hub to port    85    1621     60    31    9     0     0     0     0         363        5        36/2      1            4            514       107
+   network in    port to hub    80    2950     20    21    46    4     8     2     0         5          2        81/32     1            5            39        55
    ============  =============  ====  =======  ====  ====  ====  ====  ====  ====  ========  =========  =======  ========  ===========  ===========  ========  =======
 
 3 Register stages

@@ -640,6 +640,16 @@ detailed routing.
      -
      - engine SIGNOFF PASS with the bench of the network port's mend; cluster layout and sign-off not finished
 
+   * - `make-signoff-13`_
+     - ccb794b
+     - clean run, both levels to GDS, sign-off at both levels and own checks
+     - +7.9 in the flow, +12.3 in the sign-off (engine +4.9)
+     - 0.000
+     - +6.1 (FF; engine +3.0)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels from one clean run with the network port's credit mend; own checks open: port budgets at SS (engine 0 -20.8 ps, engine 7 -1.3 ps); flat skew met at SS (94.8 ps)
+
 .. _rae_engine-synth-1: rae_engine-synth-1.rst
 .. _rae_engine-place-1: rae_engine-place-1.rst
 .. _rae_cluster-place-1: rae_cluster-place-1.rst
@@ -705,3 +715,4 @@ detailed routing.
 .. _make-signoff-10: make-signoff-10.rst
 .. _make-signoff-11: make-signoff-11.rst
 .. _make-signoff-12: make-signoff-12.rst
+.. _make-signoff-13: make-signoff-13.rst

@@ -5,19 +5,19 @@ rae_cluster,bench_inbound_latency_cycles,5
 rae_cluster,bench_latency_spread_cycles,0
 rae_cluster,bench_outbound_latency_cycles,4
 rae_cluster,bench_put_cycles,9
-rae_cluster,cell_area_um2,7281.85
+rae_cluster,cell_area_um2,7287.07
 rae_cluster,core_area_um2,236030
 rae_cluster,die_area_um2,238357
 rae_cluster,excepted_endpoints,401
 rae_cluster,exceptions,11
-rae_cluster,hold_slack_ns,0.005814
+rae_cluster,hold_slack_ns,0.002261
 rae_cluster,max_delays_ns,6
 rae_cluster,period_ns,1
-rae_cluster,power_mw,456.662
-rae_cluster,setup_slack_ns,0.008665
-rae_cluster,synth_cells,32134
+rae_cluster,power_mw,456.349
+rae_cluster,setup_slack_ns,0.012292
+rae_cluster,synth_cells,32139
 rae_cluster,timed_endpoints,42772
-rae_cluster,wire_length_um,719785
+rae_cluster,wire_length_um,721524
 rae_engine,bench_faa_interval_cycles,2
 rae_engine,bench_faa_same_address_interval_cycles,2
 rae_engine,bench_inbound_latency_cycles,5

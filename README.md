@@ -12,7 +12,7 @@ response class, loops traffic between engines back inside the cluster, and holds
 the APB registers. The design is SystemVerilog, and the flow is Yosys and
 OpenROAD Tcl driven by make.
 
-![Routed cluster (run make-signoff-11): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
+![Routed cluster (run make-signoff-13): eight engines around the spine, hub at the centre](doc/images/rae_cluster_final.png)
 
 The specification is in [doc/](doc/specification.rst): the datasheet, the
 interface specification, the review table, the protocol models and the
@@ -20,53 +20,43 @@ integration notes.
 
 ## Status
 
-**Both levels pass the sign-off command in run make-signoff-11**, one
-`make signoff THREADS=12` from a clean clone of commit d49b043 with an
+**Both levels pass the sign-off command in run make-signoff-13**, one
+`make signoff THREADS=12` from a clean clone of commit ccb794b with an
 empty build folder: both levels from the committed files to GDS, sign-off
 at both levels and the project's own checks, with nothing run by hand.
-The figures in this section and in the table come from that run unless
-another is named (record in [runs/](runs/make-signoff-11.rst)).
+That commit holds every RTL change in the table below, the network port's
+credit mend (a4bb878) the last of them, and the bench of 947c71f. The
+figures in this section and in the table come from that run unless
+another is named (record in [runs/](runs/make-signoff-13.rst)).
 
 - **rae_engine: SIGNOFF PASS**, 28 checks pass (DRC, LVS, IR, gate
   simulation, mutants, coverage, equivalence among them). Setup +4.9 ps
   at SS, hold +3.0 ps at FF.
 - **rae_cluster: SIGNOFF PASS**, 29 checks pass (slack, electrical, DRC,
-  LVS, routing, IR, levels among them). Setup +8.7 ps at SS, hold +5.8 ps
-  at FF. Its mutation check leaves the network port's room survivor,
-  which the bench cannot tell apart (Zapatawren-RAE Verification,
-  section 3).
-- The sign-off ran the bench of d49b043. The two bench cases added after
-  it pass on the RTL at table depths 48 and 96 and in the CI rehearsal
-  below, and the engine's gate simulation with them passes on this run's
-  engine (24 of 24 items). The cluster's gate simulation has not been run
-  with them.
-- The flow's own final reports differ from the sign-off's slack check:
-  the engine's shows hold -6.0 ps at FF on a cfg_tile_id register, and
-  the cluster's setup -1.3 ps at SS on core_cmd_valid of engines 2 and 6.
-  The sign-off passes both on its own extraction; the difference was not
-  examined.
-- Of the project's own checks, check-flat meets setup (+5.8 ps at SS) and
-  hold (+18.6 ps at SS, +5.8 ps at FF) in both modes, and fails only on the
-  engine port budgets at SS: the cluster needs link_out_flit of engines 0,
-  3 and 7 earlier than the engine's 370 ps share allows (-9.1, -7.3 and
-  -1.4 ps). check-clocks fails at SS with 102.8 ps of skew over all clk
-  registers (69.9 ps inside each engine, 40.6 ps in the spine; insertion
-  586.2 ps, met); TT and FF pass. check-trunk, check-vt, check-ir and
-  check-route-range pass, as do check-bus, check-scan (37 chains of the
-  cluster, 4 of the engine), check-fourstate and check-reset-offsets (on
-  the RTL and on the final netlists). The run took 5 h 40 min and ended
-  with `make signoff: failed: own-checks` for check-flat and
-  check-clocks alone.
-- Commit a4bb878 changes the network port, so that no credit pulse to the
-  router follows an edge at which net_router_up is low (table below). Its
-  layout, run make-signoff-12, has not finished: the last finished layout
-  is make-signoff-11 of d49b043, which does not hold this repair. In that
-  run the engine, laid out again with the same figures, passes the
-  sign-off with the bench of commit 947c71f (SIGNOFF PASS rae_engine, 28
-  checks, gate simulation among them), and the cluster was still in its
-  route stage when this record was written. The link_drop run's case of a
+  LVS, routing, IR, levels among them). Setup +12.3 ps at SS, hold
+  +2.3 ps at FF. Its mutation check leaves the network port's room
+  survivor, which the bench cannot tell apart (Zapatawren-RAE
+  Verification, section 3).
+- Both sign-offs ran the bench of 947c71f, whose link_drop case of a
   one-edge outage around the credit of an entry freed in a full request
-  class fails on the RTL before the repair and passes on the RTL after it.
+  class fails on the RTL before the credit mend and passes after it; the
+  gate simulation of each level passes on this run's netlists (24 of 24
+  items).
+- The flow's own final reports: the engine's shows hold -6.0 ps at FF on
+  a cfg_tile_id register, which the sign-off passes on its own
+  extraction (the difference was not examined); the cluster's shows
+  setup +7.9 ps at SS and hold +6.1 ps at FF.
+- Of the project's own checks, check-flat meets setup (+4.9 ps at SS) and
+  hold (+19.1 ps at SS, +6.9 ps at FF) in both modes, and fails only on the
+  engine port budgets at SS: the cluster needs link_out_flit of engines 0
+  and 7 earlier than the engine's 370 ps share allows (-20.8 and -1.3 ps;
+  make-signoff-11: engines 0, 3 and 7 at -9.1, -7.3 and -1.4 ps, so
+  engine 0's figure is worse). check-clocks passes at SS, TT and FF in
+  both modes: 94.8 ps of skew over all clk registers at SS (69.9 ps inside
+  each engine, 39.8 ps in the spine; insertion 576.5 ps). check-trunk,
+  check-vt, check-ir, check-route-range, check-bus, check-scan (37 chains
+  of the cluster, 4 of the engine) and check-fourstate pass;
+  check-reset-offsets: see the run's record.
 - `signoff run --release` was not run; the open own checks would have to
   be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
   last release, and was not signed off.
@@ -113,26 +103,26 @@ the commit it was made at.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-11, d49b043 |
-| Engine setup slack, SS, routed and extracted | at least 0 | +4.9 ps (sign-off) | make-signoff-11, d49b043 |
-| Engine hold slack, FF, routed and extracted | at least 0 | +3.0 ps (sign-off) | make-signoff-11, d49b043 |
-| Cluster setup slack, SS, flat across both levels | at least 0 | +8.7 ps (cluster sign-off); flat +5.8 ps, in both modes (met) | make-signoff-11, d49b043 |
-| Cluster hold slack, FF, flat across both levels | at least 0 | +5.8 ps (cluster sign-off); flat +5.8 ps at FF and +18.6 ps at SS, in both modes (met) | make-signoff-11, d49b043 |
-| Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-11, d49b043 |
+| Put of 64 bytes at the link | at most 9 cycles | 9 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Incoming fetch-and-add, distinct addresses | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Incoming fetch-and-add, one address | at most 2.0 cycles each | 2.00 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Outbound latency, every engine | at most 5 cycles | 4 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Inbound latency, every engine | at most 5 cycles | 5 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Latency spread between engines | 0 | 0 | sign-off bench (test=workload), make-signoff-13, ccb794b |
+| Engine setup slack, SS, routed and extracted | at least 0 | +4.9 ps (sign-off) | make-signoff-13, ccb794b |
+| Engine hold slack, FF, routed and extracted | at least 0 | +3.0 ps (sign-off) | make-signoff-13, ccb794b |
+| Cluster setup slack, SS, flat across both levels | at least 0 | +12.3 ps (cluster sign-off); flat +4.9 ps, in both modes (met) | make-signoff-13, ccb794b |
+| Cluster hold slack, FF, flat across both levels | at least 0 | +2.3 ps (cluster sign-off); flat +6.9 ps at FF and +19.1 ps at SS, in both modes (met) | make-signoff-13, ccb794b |
+| Engine utilization, routed | 54% | 55.3% (sign-off's figure; its placement and goal checks pass) | make-signoff-13, ccb794b |
 | Channels between engines | at most 10 um | 5.352 um | rae_cluster-place-5, 41bd115 |
-| SLVT share per level | at most 28% | 0.58% (engine); 0.61% (cluster), scripts/vt_share.tcl | make-signoff-11, d49b043 |
-| Clock insertion delay | at most 600 ps across the hierarchy | 586.2 ps at SS, 461.4 ps at TT, 406.7 ps at FF (flat, check-clocks; met) | make-signoff-11, d49b043 |
-| Clock skew | at most 100 ps across the hierarchy | 102.8 ps over all clk registers at SS (not met; 40.6 in the spine, 69.9 inside each engine), 63.8 ps at TT, 56.0 ps at FF (flat) | make-signoff-11, d49b043 |
-| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-11, d49b043 |
-| Engine size | about 26,000 cells (estimate) | 42,583 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-11, d49b043 |
-| Spine size | about 16,000 cells (estimate) | 32,134 cells synthesized (not met) | make-signoff-11, d49b043 |
-| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 74 ps (engine 3 out), and the network links by 32 ps; hold met on every link, the least margin 46 ps | make-signoff-11, d49b043 |
-| Flat timing across both levels | setup and hold met | func and shift: setup and hold met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0, 3 and 7, -9.1, -7.3 and -1.4 ps) | make-signoff-11, d49b043 |
+| SLVT share per level | at most 28% | 0.58% (engine); 0.75% (cluster), scripts/vt_share.tcl | make-signoff-13, ccb794b |
+| Clock insertion delay | at most 600 ps across the hierarchy | 576.5 ps at SS, 463.4 ps at TT, 408.7 ps at FF (flat, check-clocks; met) | make-signoff-13, ccb794b |
+| Clock skew | at most 100 ps across the hierarchy | 94.8 ps over all clk registers at SS (met; 39.8 in the spine, 69.9 inside each engine), 67.3 ps at TT, 59.7 ps at FF (flat) | make-signoff-13, ccb794b |
+| Static IR drop | at most 3% per rail (1.0% engine, 2.0% cluster) | check-ir: 1.61% on VDD and 1.67% on VSS in the cluster, 0.50% and 0.45% in the engine; sign-off's IR check passes at both levels | make-signoff-13, ccb794b |
+| Engine size | about 26,000 cells (estimate) | 42,583 cells synthesized at TABLE_DEPTH 48 (not met) | make-signoff-13, ccb794b |
+| Spine size | about 16,000 cells (estimate) | 32,139 cells synthesized (not met) | make-signoff-13, ccb794b |
+| Bus plan table | each spine link routed | doc/bus_plan.rst: every engine link meets setup at SS, the worst by 73 ps (engine 0 out), and the network links by 39 ps; hold met on every link, the least margin 55 ps | make-signoff-13, ccb794b |
+| Flat timing across both levels | setup and hold met | func and shift: setup and hold met at SS and FF; engine port budgets not met at SS (link_out_flit of engines 0 and 7, -20.8 and -1.3 ps) | make-signoff-13, ccb794b |
 
 ## Building
 
