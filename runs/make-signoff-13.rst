@@ -142,7 +142,8 @@ The own checks ran in their three streams beside the cluster's sign-off.
    * - check-fourstate, check-route-range
      - PASS
    * - check-reset-offsets
-     - @RESET@
+     - PASS on the RTL; on the final netlists still compiling when this
+       record was written (07:19)
 
 Result
 ------
