@@ -161,5 +161,9 @@ engine 7 stays at -1.3 ps, but engine 0's link_out_flit is needed 20.8 ps
 early against 9.1 ps in make-signoff-11. That figure is the cluster's
 requirement at the engine's pin; the flat setup across both levels is
 met (+4.9 ps at SS), so the miss is of the budget split between the
-levels, not of the path. The cause of engine 0's larger figure was not
-examined in this record.
+levels, not of the path. The failing bits are engine 0's destination
+field, link_out_flit[68] to [71], [73] and [75] (349.2 to 366.5 ps
+against 370 ps), and engine 7's class bit, link_out_flit[79] (368.7 ps);
+these are six bits and one of the check's "7 checks". Why engine 0's
+destination bits need more time at the hub in this layout than in
+make-signoff-11 was not examined in this record.
