@@ -142,8 +142,10 @@ The own checks ran in their three streams beside the cluster's sign-off.
    * - check-fourstate, check-route-range
      - PASS
    * - check-reset-offsets
-     - PASS on the RTL; on the final netlists still compiling when this
-       record was written (07:19)
+     - PASS on the RTL and on the final netlists
+
+The make ended at 07:22, 5 h 59 min after its start, with ``make signoff:
+failed: own-checks`` for check-flat alone.
 
 Result
 ------

@@ -55,9 +55,10 @@ another is named (record in [runs/](runs/make-signoff-13.rst)).
   both modes: 94.8 ps of skew over all clk registers at SS (69.9 ps inside
   each engine, 39.8 ps in the spine; insertion 576.5 ps). check-trunk,
   check-vt, check-ir, check-route-range, check-bus, check-scan (37 chains
-  of the cluster, 4 of the engine) and check-fourstate pass;
-  check-reset-offsets passes on the RTL, and on the final netlists had
-  not ended when this was written.
+  of the cluster, 4 of the engine), check-fourstate and
+  check-reset-offsets (on the RTL and on the final netlists). The run
+  took 5 h 59 min and ended with `make signoff: failed: own-checks` for
+  check-flat alone.
 - `signoff run --release` was not run; the open own checks would have to
   be judged first. Release 1.0 (commit bc29e37, run make-signoff-3) is the
   last release, and was not signed off.
