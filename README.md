@@ -56,7 +56,7 @@ another is named (record in [runs/](runs/make-signoff-13.rst)).
   each engine, 39.8 ps in the spine; insertion 576.5 ps). check-trunk,
   check-vt, check-ir, check-route-range, check-bus, check-scan (37 chains
   of the cluster, 4 of the engine), check-fourstate and
-  check-reset-offsets (on the RTL and on the final netlists). The run
+  check-reset-offsets (on the RTL and on the final netlists) pass. The run
   took 5 h 59 min and ended with `make signoff: failed: own-checks` for
   check-flat alone.
 - `signoff run --release` was not run; the open own checks would have to
